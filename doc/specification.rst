@@ -1,0 +1,496 @@
+Specification
+=============
+
+``tsa`` is the transport-stream analyzer of an IP video probe, built as one
+flat block in IHP SG13G2. It takes MPEG-2 transport packets (ISO/IEC
+13818-1) from the de-encapsulator at the west edge, one 188-byte packet in
+24 cycles of a 117.5 MHz clock. Each packet's stream tag and PID are looked
+up in a hashed table of 1,024 slots, the slot's state is checked to the
+per-PID rules of ETSI TR 101 290 priorities one and two, PSI/SI sections of
+16 selected PIDs are reassembled with their CRC-32, and the PCR of up to 64
+programs is measured by a digital PLL against the chip's time of day. Error
+and change records leave at the east edge for the event DMA. A 144-bit
+capture bus crosses the block from north to south through exactly two
+register stages. Configuration, counters and memory windows are on APB.
+
+Ports, record formats and registers are in the interface document.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - period
+     - uncertainty (setup, hold)
+   * - ``clk``
+     - 117.5 MHz
+     - 8.51 ns
+     - 0.26 ns, 0.05 ns
+   * - ``pclk``
+     - 50 MHz
+     - 20 ns
+     - 0.26 ns, 0.05 ns
+
+The two clocks are asynchronous. Timing is signed off at the slow corner
+(1.08 V, 125 C) for setup and the fast corner (1.32 V, -40 C) for hold, with
+5% on-chip variation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``scan_en``
+     - ``test_mode``
+   * - ``func``
+     - at speed
+     - 0
+     - 0
+   * - ``shift``
+     - both 25 MHz (40 ns)
+     - 1
+     - 1
+
+Every flop is a scan flop. There are 16 chains of at most about 400 flops,
+each in one clock domain, so no lockup latch is needed. No chain ends on the
+first stage of a synchronizer. In ``test_mode`` the reset synchronizers are
+bypassed, and ``scan_en`` holds every clock gate open.
+
+Clock domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - scheme
+   * - ``rst_n``
+     - pin
+     - ``clk``
+     - reset synchronizer, 2 stages
+   * - ``presetn``
+     - pin
+     - ``pclk``
+     - reset synchronizer, 3 stages
+   * - ``presetn``
+     - pin
+     - ``clk``
+     - synchronizer, 2 stages (the core's view of the APB reset)
+   * - core ready
+     - ``clk``
+     - ``pclk``
+     - synchronizer, 2 stages
+   * - request
+     - ``pclk``
+     - ``clk``
+     - synchronizer, 2 stages, four-phase handshake
+   * - acknowledge
+     - ``clk``
+     - ``pclk``
+     - synchronizer, 2 stages
+   * - request kind, address and data
+     - ``pclk``
+     - ``clk``
+     - held while the request is high, loaded by the core on the request
+   * - response data
+     - ``clk``
+     - ``pclk``
+     - held while the acknowledge is high
+   * - applied registers
+     - ``pclk``
+     - ``clk``
+     - held while the apply request is high, loaded at one ``clk`` edge
+
+The APB side keeps the request high until it sees the acknowledge, then
+lowers it, and the core lowers the acknowledge when it sees the request low.
+The core acts on a request only after it has seen the request low once
+since its own reset. When the APB side sees the core's ready status low
+while a request is high, it lowers the request and ends the transfer with
+``apb_pslverr``.
+
+The APB side's reset is asserted three ``pclk`` edges after ``presetn``
+falls (at least 40 ns), while the core sees ``presetn`` low through its
+own synchronizer after at most two ``clk`` edges (17 ns) and from then on
+loads no configuration and starts no request. The held registers therefore
+never change under a load. The request kind, address and data registers
+are not reset by ``presetn``.
+
+Core pipeline
+-------------
+
+A packet slot is 24 cycles. Cycle numbers count from edge 0, the ``clk``
+edge at which the ingress accepts beat 0 at the port. Cycle N is the time
+between edges N and N+1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge or cycle
+     - step
+   * - edge 0
+     - beat 0 enters the ingress buffer
+   * - cycle 0
+     - the header is launched: ``hdr_valid`` with its fields; both lookup
+       hashes are computed
+   * - edge 1, 2, 3
+     - way address registers load, the ways are read, read data is
+       registered
+   * - cycle 3
+     - tag compare in both buckets, slot and program chosen: ``lk_valid``
+   * - edge 4
+     - the checker's bank address registers and the PCR unit load the slot;
+       the lookup writes a new entry in cycle 4
+   * - edge 6
+     - slot state registered
+   * - cycles 6 to 8
+     - continuity, duplicate, scrambling, TEI and interval checks, counters
+   * - edge 9
+     - verdict record and state write-back registered
+   * - edge 10, 11
+     - arbiter and queue; the record is on ``evt_data`` after edge 11
+   * - P to P+16
+     - PCR loop: P is the later of edge 4 and the edge after beat 1 is
+       accepted; state read P to P+3, update P+5 to P+12, write-back and
+       histogram update P+13 to P+16
+
+A read whose address register loads at edge N is sampled by the macro at
+edge N+1 and its data is registered at edge N+2, with no logic between the
+macro's output and that register.
+
+Ingress
+-------
+
+The ingress has a two-entry buffer behind ``ts_valid`` and ``ts_ready``,
+so that ``ts_ready`` is a register. It counts beats, checks the sync byte
+and the framing as the interface document gives, and launches a header at
+most once in 24 cycles. ``hdr_valid`` is high for one cycle with the
+fields of beat 0. For a packet that carries a valid PCR field, exactly one
+of ``pcr_valid`` (beat 1 accepted) or ``pcr_drop`` (the packet ended before
+beat 1) follows its header, before the next header.
+
+Header fields come from beat 0 bytes 1 to 3. An adaptation field is present
+when ``adaptation_field_control`` bit 1 is set; its length is byte 4 and,
+when the length is at least 1, its flags are byte 5 (bit 7 discontinuity
+indicator, bit 4 PCR flag). The PCR is valid when the adaptation field is
+present, its length is at least 7 and the PCR flag is set. PCR base and
+extension are bytes 6 to 11: base = {b6, b7, b8, b9, b10[7]}, extension =
+{b10[0], b11}, and the sample value is base x 300 + extension in 27 MHz
+ticks. The payload starts at byte 4 when ``adaptation_field_control`` is 1,
+at byte 5 + length when it is 3 (no payload when that is 188 or more), and
+there is no payload when it is 0 or 2.
+
+PID lookup
+----------
+
+The key is {tag, PID}, 17 bits. It is split into L = key[16:9] and R =
+key[8:0]. Way w uses bucket ``R xor ((L x C_w) mod 512)`` and stores L as
+the entry's key tag, with C_0 = 0x1A7 and C_1 = 0x0D3. Since the multiplier
+is odd, a key is found from its bucket and tag, and keys of one L never
+share a bucket. Each way word holds two entries, so the table has 2,048
+places for 1,024 slots.
+
+A key hits when a valid entry of its bucket in either way holds its tag.
+On a miss the entry goes to the way whose bucket has fewer valid entries,
+way 0 on a tie, and within the word to the low entry if it is free. It
+takes the next slot of a counter that starts at 0 after reset. A packet
+with ``transport_error_indicator`` set never takes a slot or a place. A miss
+is refused when all slots are taken (``no_slot``) or both buckets are full
+(``no_place``); slots are not released in this revision.
+
+A packet with a valid PCR field whose entry has no program takes the next
+of 64 programs, and the entry is written back with it. With all 64 taken,
+``no_program`` is reported and the sample is not measured.
+
+A type-2 record is sent for the first refusal after reset, and after that
+for a refusal at least 117,500 cycles (1 ms) after the previous type-2
+record; it carries the number of refusals since the previous one.
+
+Per-PID checker
+---------------
+
+Slot state is 128 bits in a bank pair, bank ``slot[9]``, word
+``slot[8:0]``. A slot that the lookup has just taken starts from its reset
+state, all zero, whatever the macro holds. Time is counted in ticks of
+1.024 us, ``tod_time[49:26]``, 24 bits, compared modulo 2^24.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - TEI
+     - ``transport_error_indicator`` set: ``tei`` flagged and counted; no
+       other check and no update of the continuity counter or arrival time
+   * - continuity
+     - skipped for a new slot and for a packet without payload; a
+       discontinuity indicator accepts any counter; the counter equal to
+       the last one is a first duplicate (``duplicate``) or, if a duplicate
+       was already seen, ``cc_error``; the last plus one (mod 16) is in
+       order; any other value is ``cc_error``
+   * - scrambling
+     - ``transport_scrambling_control`` not 0 is counted, and flagged as
+       ``scrambled_psi`` on PID 0 and PID 1
+   * - interval
+     - for a slot that is not new, ticks since the last arrival above the
+       limit are ``interval_error``; the limit is 488,281 ticks (0.5 s) for
+       PID 0 and ``PID_PERIOD`` for other PIDs, where 0 disables it
+   * - absence
+     - with ``CTRL.absence_scan`` set, slots are scanned one every 32
+       cycles in cycles that no packet uses; a valid slot whose ticks since
+       the last arrival exceed its limit gets one type-4 record and its
+       ``absent reported`` bit is set; the next packet clears it
+
+A scan step never overlaps a packet's read and write-back of the same bank,
+and writes only the ``absent reported`` bit.
+
+Section reassembler
+-------------------
+
+Sixteen contexts each match one {tag, PID} through ``FILTER_A``, the lowest
+matching context winning. Only packets with a payload, without TEI and
+with ``transport_scrambling_control`` 0 reach a context, and only while
+``CTRL.section_enable`` is set.
+
+Each context keeps its own continuity counter. A packet whose counter
+equals the last one is a duplicate and is dropped before it touches the
+buffer or the CRC. A counter that is neither the last nor the last plus
+one, without a discontinuity indicator, abandons the open section (type-5
+record, kind 2, reason 0), and the packet is then processed. A malformed
+packet abandons its open section (reason 1).
+
+With ``payload_unit_start_indicator`` set, the first payload byte is the
+pointer field: the bytes it counts finish the open section, and a new
+section starts after them. Without it, every payload byte continues the
+open section; bytes with no open section are skipped. A table_id of 0xFF
+is stuffing and ends the packet's sections. A section is 3 +
+``section_length`` bytes. One longer than 1,024 bytes gives a kind-3
+record and is skipped to its end.
+
+A section with ``section_syntax_indicator`` set is checked by CRC-32
+(polynomial 0x04C11DB7, initial value 0xFFFFFFFF, not reflected, no final
+inversion; a good section leaves 0). A CRC error gives a kind-0 record. A
+good section, or one without the syntax indicator, is counted in
+``SECTIONS``. A good section that the filter tracks (``table_id`` and
+``table_id_extension`` as ``FILTER_B`` gives, where ``FILTER_A`` enables
+the match) and whose ``current_next_indicator`` is 1 is compared with the
+context's last version. A first section, or a new version, gives a kind-1
+record, and the version is stored.
+
+While a context holds no section, the bytes of its open section are written
+into its 1,024-byte buffer from byte 0. A tracked section with a new
+version that was written whole is held until software releases it through
+``CTX_RELEASE``, and nothing is written to a held buffer.
+
+Two CRC engines of 64 bits a cycle serve the section that ends and the
+section that starts in one beat.
+
+PCR unit
+--------
+
+Each program has four state words and a 16-bin jitter histogram. A sample
+is the PCR value P (27 MHz ticks, modulo M = 2^33 x 300) and T =
+``tod_time[63:16]`` in ns, both taken when beat 1 is accepted, with the
+packet's discontinuity indicator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - rule
+   * - first sample
+     - an unlocked program locks: P and T are stored, phase, frequency and
+       drift are 0, no record
+   * - intervals
+     - dT = T - T_last modulo 2^48; ``repetition_error`` when dT exceeds
+       40 ms; ``discontinuity_error`` when dT exceeds 100 ms and the
+       discontinuity indicator is clear
+   * - prediction
+     - dP = P - P_last modulo M; dP_ns = (dP x 2427259) >> 16; advance = dT
+       + ((dT x F) >>> 32); phase error e = phase + advance - dP_ns
+   * - lock lost
+     - dT of 2^30 or more, dP of 2^32 or more, or abs(e) of 2^20 or more:
+       the program locks again on this sample with frequency 0, and
+       ``lock_lost`` is flagged
+   * - update
+     - phase = e >>> 2; F' = F - 32e, saturated to 32 bits; drift = F' -
+       F, saturated; ``accuracy_error`` when abs(e) > 500 ns;
+       ``frequency_error`` when abs(F') > 128,849 (30 ppm) and it was not
+       flagged at the previous sample
+   * - histogram
+     - bin min(max(floor(e / 64) + 8, 0), 15) counts up, saturating at
+       65,535
+   * - record
+     - a type-6 record when any error flag is set, with e saturated to 31
+       bits
+
+F is the frequency offset in units of 2^-32. The discontinuity indicator
+is carried into the update step and used only by the 100 ms check in this
+revision. With ``CTRL.absence_scan`` set, one locked program is checked
+every 32 cycles in free cycles of the state memory, and one that has had
+no sample for over 100 ms gets one type-7 record until its next sample.
+
+Event queue
+-----------
+
+Five sources (ingress, lookup, checker, section, PCR) each hold a record
+until the round-robin arbiter takes it, one record a cycle. Every source
+but the section reassembler makes at most one record in 24 cycles; the
+section reassembler has its own buffer of 8 records. The queue holds
+``EVQ_DEPTH`` records in flops.
+
+Unit interfaces
+---------------
+
+Every core unit has ``clk``, ``rst_n`` (the synchronized core reset) and
+``scan_en`` for its clock gates. Signals named ``cfg_*`` are the core's
+copies of the applied registers, and change only when ``APPLY`` loads them.
+
+.. list-table:: Header launch, from ``tsa_ingress``, valid in cycle 0
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``hdr_valid``
+     - 1
+     - one cycle per launched header
+   * - ``hdr_tag``, ``hdr_pid``
+     - 4, 13
+     - stream and PID
+   * - ``hdr_tei``, ``hdr_pusi``
+     - 1, 1
+     - transport error and payload unit start indicators
+   * - ``hdr_tsc``, ``hdr_afc``, ``hdr_cc``
+     - 2, 2, 4
+     - scrambling control, adaptation field control, continuity counter
+   * - ``hdr_disc``
+     - 1
+     - discontinuity indicator (0 without adaptation field flags)
+   * - ``hdr_pcr``
+     - 1
+     - the packet carries a valid PCR field
+   * - ``hdr_time``
+     - 64
+     - ``tod_time`` when beat 0 was accepted
+
+.. list-table:: PCR sample, from ``tsa_ingress``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``pcr_valid``
+     - 1
+     - one cycle, beat 1 of a PCR packet accepted
+   * - ``pcr_value``
+     - 42
+     - base x 300 + extension
+   * - ``pcr_time``
+     - 64
+     - ``tod_time`` when beat 1 was accepted
+   * - ``pcr_disc``
+     - 1
+     - discontinuity indicator
+   * - ``pcr_drop``
+     - 1
+     - one cycle, a PCR packet ended before beat 1
+
+.. list-table:: Payload, from ``tsa_ingress``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``pay_valid``
+     - 1
+     - a beat of the current packet, beats 0 to 23 in order
+   * - ``pay_data``
+     - 64
+     - the beat as received
+   * - ``pay_beat``
+     - 5
+     - beat number
+   * - ``pay_start``
+     - 8
+     - byte offset of the payload in the packet, 188 for none, valid from
+       the header on
+   * - ``pay_end``
+     - 1
+     - one cycle after the last beat of a packet, with ``pay_abort`` set if
+       the packet was malformed
+
+.. list-table:: Lookup result, from ``tsa_pid_lookup``, valid in cycle 3
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``lk_valid``
+     - 1
+     - one cycle per header
+   * - ``lk_slot``
+     - 10
+     - slot
+   * - ``lk_new``
+     - 1
+     - the slot was taken by this packet
+   * - ``lk_refused``
+     - 1
+     - no slot (refused, or TEI on a miss)
+   * - ``lk_prog_valid``, ``lk_prog``
+     - 1, 6
+     - the packet's PCR program
+
+.. list-table:: Record source, one per unit, to ``tsa_event_queue``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``*_rec_valid``
+     - 1
+     - a record is offered, held until taken
+   * - ``*_rec_ready``
+     - 1
+     - the arbiter takes it at this edge
+   * - ``*_rec_data``
+     - 64
+     - the record
+
+.. list-table:: Memory window, one per unit with memories
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``win_valid``
+     - 1
+     - a window access is requested, held until ``win_ack``
+   * - ``win_write``
+     - 1
+     - write
+   * - ``win_sel``
+     - 2
+     - the unit's macro, in the order of the interface document
+   * - ``win_addr``
+     - 9
+     - word
+   * - ``win_wdata``
+     - 64
+     - write data
+   * - ``win_ack``
+     - 1
+     - one cycle, the access is done
+   * - ``win_rdata``
+     - 64
+     - read data, valid with ``win_ack``
+
+Counters leave each unit as 32-bit buses (``cnt_*``), cleared by a one-cycle
+``cnt_clear``. The lookup and PCR units raise ``init_done`` when their
+table clear ends; ``core_ready`` is the registered AND of both, and gates
+``ts_ready``.
