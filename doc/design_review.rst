@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and who were given only the requirements and the plan. Each worked
+concrete cases through it and reported only faults that they could show.
+A second review of the plan, by reading alone, added cases R1 to R6. The
+table keeps each finding with its severity, the fix now in the
+specification (or the reason for none) and the testbench run or flow run
+that covers it. Runs are named as ``design.json`` lists them
+(``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A reset of one side during a window write made the core act on a
+       stale or reset-valued request.
+     - serious
+     - Four-phase request and acknowledge through synchronizers. The core
+       acts only after seeing the request low once since its reset; the
+       APB side drops a request when it sees the core not ready; the kind,
+       address and data holding registers have no reset.
+     - ``test=resets``: each reset at minimum length in each cycle of a
+       window write and a window read
+   * - DR2
+     - ``presetn`` cleared filters and limits while the core was using
+       them, giving records that no configuration gives.
+     - serious
+     - Applied registers reach the core only through ``APPLY``, loaded at
+       one ``clk`` edge; ``presetn`` leaves the core's copies alone.
+     - ``test=resets``: ``presetn`` around filter and interval compares
+   * - DR3
+     - After ``rst_n`` or at power-up the lookup ways pointed at slots
+       that the allocator handed out again.
+     - serious
+     - The core clears both ways, the PCR state and the histograms after
+       every core reset before raising ``ts_ready``; core-side accesses
+       end with ``apb_pslverr`` until then.
+     - ``test=resets`` (200 PIDs, reset, 100 new PIDs);
+       ``test=resets_random`` from a random start state
+   * - DR4
+     - ``rst_n`` stopped the pass-through bus and dropped outputs between
+       clock edges.
+     - serious
+     - The pass-through stages have no reset; both resets are asserted and
+       released through synchronizers.
+     - ``test=resets``: counting pattern through reset pulses; timing of
+       the reset paths in sign-off
+   * - DR5
+     - A truncated PCR packet followed at once by a full one gave two
+       misses for one key and two accesses in one cycle on a PCR macro.
+     - serious
+     - The ingress launches a header at most once in 24 cycles and no
+       earlier than 23 cycles after the previous beat 1, holding
+       ``ts_ready`` low for an early ``ts_sop``.
+     - ``test=framing``: 2-beat PCR packet followed by a full one
+   * - DR6
+     - Macro input hold failed by about 0.8 ns with the macro clock
+       balanced to its interface registers.
+     - serious
+     - Macro clock pins on an earlier branch of the tree; delay cells for
+       the rest.
+     - hold report after the clock tree on every macro input pin (first
+       full flow run)
+   * - DR7
+     - The pipeline schedule ignored the macros' two-cycle read.
+     - serious
+     - Schedule restated under one convention: verdict at edge 9, PCR
+       update from P+5 and write-back to P+16.
+     - ``test=latency``; ``test=pcr``: back-to-back PCR packets of one
+       program with a window access in the same slot
+   * - DR8
+     - The PCR sample and its time of day were taken before beat 1
+       existed.
+     - serious
+     - PCR fields and ``tod_time`` are taken when beat 1 is accepted; P
+       counts from the later of the lookup result and beat 1.
+     - ``test=pcr``: 0, 1, 5 and 30 idle cycles between beats 0 and 1
+   * - DR9
+     - Duplicate packets and continuity breaks corrupted section
+       reassembly.
+     - serious
+     - Each section context keeps its own continuity counter, drops a
+       duplicate before the buffer and CRC, and abandons the open section
+       on a discontinuity without a CRC error.
+     - ``test=sections``: a 400-byte PMT with its second packet repeated,
+       and with it lost
+   * - DR10
+     - Sizing the event queue by cell count looked like logic added to
+       reach a size.
+     - minor
+     - None: the requirements name the depth as the sizing parameter,
+       within 8 to 24. The specification states the burst absorbed.
+     - ``test=queue``: workload with ``evt_ready`` held low
+   * - DR11
+     - "Ends at once with ``apb_pslverr``" did not fit a synchronized
+       ready status.
+     - minor
+     - Core-side accesses end with ``apb_pslverr`` within 6 ``pclk``
+       cycles of the synchronized status showing reset.
+     - ``test=resets``: an access started in each ``pclk`` cycle around
+       ``rst_n``
+   * - DR12
+     - The pass-through pins did not fit a 100 um street.
+     - minor
+     - Street about 130 um wide, ``pt_*`` pins one Metal2 track apart.
+     - floorplan check: every ``pt_*`` pin inside the street
+   * - DR13
+     - MEN and WEN setup was understated.
+     - minor
+     - 0.97 ns stated.
+     - setup report on macro pins after placement
+   * - R1
+     - A PID that stops arriving is never reported, since intervals were
+       checked only on arrival.
+     - serious
+     - Absence scans of the checker slots and the PCR programs in free
+       memory cycles, one record each until the next arrival.
+     - ``test=absence``
+   * - R2
+     - One entry per word gave 1,024 places for 1,024 slots, and random
+       placement refused about a quarter of a full table.
+     - serious
+     - Two entries per word with an invertible hash (8-bit key tag), and
+       the less full bucket of the two ways takes a new key.
+     - ``test=lookup``: refusals against the model's hash
+   * - R3
+     - Several tables on one PID (SDT actual and other, BAT) gave a
+       version change on every repetition.
+     - serious
+     - Filters match ``table_id`` and ``table_id_extension`` where
+       enabled; only tracked sections are version-compared and captured.
+     - ``test=sections``: three tables on one PID
+   * - R4
+     - ``presetn`` during an apply could load a mixed configuration.
+     - serious
+     - The APB side's reset asserts three ``pclk`` edges after
+       ``presetn``, after the core has seen it and stopped loading.
+     - ``test=resets``: ``presetn`` in each cycle around an apply
+   * - R5
+     - A malformed packet's results were to be dropped after they were
+       written.
+     - serious
+     - Header and PCR results of a malformed packet stand and only its
+       section is abandoned; a PCR packet without beat 1 is cancelled.
+     - ``test=framing``
+   * - R6
+     - Slots are never released, so corrupted or retired PIDs fill the
+       table.
+     - serious
+     - A packet with ``transport_error_indicator`` takes no slot. Release
+       of retired slots is not built in this revision.
+     - ``test=lookup``: TEI miss takes no slot; release open
