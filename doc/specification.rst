@@ -319,8 +319,8 @@ packet's discontinuity indicator.
    * - update
      - phase = e >>> 2; F' = F - 32e, saturated to 32 bits; drift = F' -
        F, saturated; ``accuracy_error`` when abs(e) > 500 ns;
-       ``frequency_error`` when abs(F') > 128,849 (30 ppm) and it was not
-       flagged at the previous sample
+       ``frequency_error`` when abs(F') > 128,849 (30 ppm) and abs(F) <=
+       128,849, so only on entering the limit
    * - histogram
      - bin min(max(floor(e / 64) + 8, 0), 15) counts up, saturating at
        65,535
