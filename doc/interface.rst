@@ -193,11 +193,14 @@ of 16 streams. Beats transfer on ``ts_valid`` and ``ts_ready`` high at a
 rising edge of ``clk``.
 
 ``ts_ready`` is a register. It is low while the core is in reset or
-clearing its tables, and low when the beat that would be accepted next
-could be a new packet's beat 0 that comes too early. A new packet's beat 0
-is accepted no earlier than 24 cycles after the previous packet's beat 0
-and no earlier than 23 cycles after the previous packet's beat 1. At the
-full rate of one packet in 24 cycles with no gaps, ``ts_ready`` stays high.
+clearing its tables. A new packet's header is launched no earlier than 24
+cycles after the previous packet's header and no earlier than 23 cycles
+after the previous packet's beat 1 was taken. A ``ts_sop`` beat that comes
+earlier is accepted into the two-entry ingress buffer and waits there, and
+``ts_ready`` falls once both entries are full. ``tod_time`` is still taken
+at port acceptance. At the full rate of one packet in 24 cycles with no
+gaps, ``ts_ready`` stays high and every beat passes the buffer in the cycle
+it is accepted.
 
 The ingress handles bad framing as follows.
 
@@ -272,7 +275,8 @@ Each record is 64 bits. The common fields are:
        counter, 25:16 slot, 15:0 reserved
    * - 4
      - per-PID checker, absence scan
-     - 42 ``absent``, 25:16 slot
+     - 42 ``absent``, 25:16 slot; tag and PID are 0, since the bank
+       holds no key (software finds it through the lookup windows)
    * - 5
      - section reassembler
      - 42:40 kind (0 CRC error, 1 version change, 2 section abandoned,
@@ -513,7 +517,8 @@ read and write-back. The word formats are:
        tag, 22:13 slot, 12 program valid, 11:6 program
    * - checker bank low word
      - 63 valid, 62:59 last continuity counter, 58 duplicate seen, 57
-       absent reported, 56:33 last arrival in ticks, 31:0 packets
+       absent reported, 56:33 last arrival in ticks, 32 PID 0, 31:0
+       packets
    * - checker bank high word
      - 63:48 continuity errors, 47:32 TEI packets, 31:16 scrambled
        packets, 15:0 interval errors, each saturating
