@@ -1,0 +1,53 @@
+TSA_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+
+export DESIGN_NAME = tsa
+export DESIGN_NICKNAME = tsa
+export PLATFORM = ihp-sg13g2
+export NUM_CORES = 4
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES = $(TSA_ROOT)/build/flow/synth/tsa.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(TSA_ROOT)/constraints/tsa_flow.sdc
+export TSA_FLOW_SDC = $(SDC_FILE)
+
+# memories
+SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lef/$(sram).lef)
+export ADDITIONAL_GDS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/gds/$(sram).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach sram,$(SRAMS),$(PLATFORM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(TSA_ROOT)/flow/outline.tcl
+export POST_FLOORPLAN_TCL = $(TSA_ROOT)/flow/scan_swap.tcl
+export MAKE_TRACKS = $(TSA_ROOT)/flow/tracks.tcl
+export MACRO_PLACEMENT_TCL = $(TSA_ROOT)/flow/macro_place.tcl
+export TAPCELL_TCL = $(TSA_ROOT)/flow/keepout.tcl
+export PDN_TCL = $(TSA_ROOT)/flow/pdn.tcl
+export TARGET_UTILIZATION = 0.46
+export TARGET_ASPECT_RATIO = 1.4
+export REMOVE_ABC_BUFFERS = 1
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TSA_ROOT)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(TSA_ROOT)/flow/pins.tcl
+export PRE_DETAIL_PLACE_TCL = $(TSA_ROOT)/flow/street.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export PLACE_DENSITY = 0.60
+export SCAN_CHAINS = 16
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# timing repair
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TSA_ROOT)/flow/cts_post.tcl
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100

@@ -1,0 +1,358 @@
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $::env(DEF)
+source flow/scan_trace.tcl
+
+set failures 0
+proc check {condition text} {
+  global failures
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "ok    $text"
+  } else {
+    puts "FAIL  $text"
+    incr failures
+  }
+}
+
+# flow settings
+set settings [dict create]
+set config [open flow/config.mk]
+foreach line [split [read $config] "\n"] {
+  if {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> name value]} {
+    dict set settings $name [string trim $value]
+  }
+}
+close $config
+check {[dict get $settings TARGET_UTILIZATION] == 0.46} "utilization target 0.46"
+check {[dict get $settings TARGET_ASPECT_RATIO] == 1.4} "aspect ratio target 1.4"
+check {[dict get $settings MIN_ROUTING_LAYER] eq "Metal2" && [dict get $settings MAX_ROUTING_LAYER] eq "Metal5"} \
+  "signals routed on Metal2 to Metal5"
+check {[dict get $settings SCAN_CHAINS] == 16} "16 scan chains"
+
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set core_width [expr {[$core dx] / $dbu}]
+set core_height [expr {[$core dy] / $dbu}]
+puts [format "die %.2f x %.2f um, core %.2f x %.2f um" [expr {[[$block getDieArea] dx] / $dbu}] \
+  [expr {[[$block getDieArea] dy] / $dbu}] $core_width $core_height]
+
+# outline
+check {abs($core_width / $core_height - 1.4) <= 0.03} [format "core aspect ratio %.3f" [expr {$core_width / $core_height}]]
+set cell_area 0.0
+set macro_area 0.0
+set placed 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+    if {[$inst isPlaced]} {
+      incr placed
+    }
+  }
+}
+set utilization [expr {($cell_area + $macro_area) / $core_width / $core_height}]
+if {$placed == 0} {
+  check {abs($utilization - 0.46) <= 0.015} [format "utilization at the floorplan %.1f%%" [expr {$utilization * 100}]]
+} else {
+  puts [format "note  utilization after placement %.1f%%" [expr {$utilization * 100}]]
+}
+
+# memories: rotated, in pairs facing each other, flush with the north and south core edges
+set rows {
+  north {u_lookup_way0 u_lookup_way1 u_check_bank0_lo u_check_bank0_hi u_section_ram0 u_section_ram1}
+  south {u_pcr_state u_pcr_hist u_check_bank1_lo u_check_bank1_hi u_section_ram2 u_section_ram3}
+}
+proc find_macro {wrapper} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])${wrapper}\[./\]u_mem\$" [$inst getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+proc pin_side {inst} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      set sum [expr {$sum + [[$iterm getBBox] xCenter]}]
+      incr count
+    }
+  }
+  expr {$sum / $count > [[$inst getBBox] xCenter] ? "east" : "west"}
+}
+set halo 10.0
+dict for {row wrappers} $rows {
+  set previous ""
+  foreach {west east} $wrappers {
+    set west_macro [find_macro $west]
+    set east_macro [find_macro $east]
+    if {$west_macro eq "" || $east_macro eq ""} {
+      check 0 "memories $west and $east found"
+      continue
+    }
+    foreach inst [list $west_macro $east_macro] facing {east west} {
+      set box [$inst getBBox]
+      set name [$inst getName]
+      check {[$box dx] == [[$inst getMaster] getHeight] && [pin_side $inst] eq $facing} \
+        "$name rotated, orientation [$inst getOrient], pins face $facing"
+      set edge [expr {$row eq "north" ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+      check $edge "$name against the $row core edge"
+    }
+    set channel [expr {([[$east_macro getBBox] xMin] - [[$west_macro getBBox] xMax]) / $dbu}]
+    check {abs($channel - 160) <= 1} [format "$west and $east around a %.1f um channel" $channel]
+    if {$previous ne ""} {
+      check {[[$west_macro getBBox] xMin] > $previous} "$west east of the pair before it"
+    }
+    set previous [[$east_macro getBBox] xMax]
+  }
+}
+set band [expr {([[[find_macro u_lookup_way0] getBBox] yMin] - [[[find_macro u_pcr_state] getBBox] yMax]) / $dbu}]
+puts [format "note  center band %.1f um" $band]
+
+# keep-outs: no row and no cell within the halo of a memory
+set intruders 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set margin [expr {round(($halo - 0.01) * $dbu)}]
+  set low_x [expr {[$box xMin] - $margin}]
+  set low_y [expr {[$box yMin] - $margin}]
+  set high_x [expr {[$box xMax] + $margin}]
+  set high_y [expr {[$box yMax] + $margin}]
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area xMax] > $low_x && [$area xMin] < $high_x && [$area yMax] > $low_y && [$area yMin] < $high_y} {
+      incr intruders
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set cell [$inst getBBox]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set box [$macro getBBox]
+    if {[$cell xMax] > [$box xMin] && [$cell xMin] < [$box xMax] && [$cell yMax] > [$box yMin] && [$cell yMin] < [$box yMax]} {
+      incr intruders
+    }
+  }
+}
+check {$intruders == 0} "no row or cell within $halo um of a memory ($intruders found)"
+
+# pass-through street: an exclusive region clear of memories from edge to edge, holding the pass-through alone
+set region [$block findRegion street]
+check {$region ne "NULL"} "street region"
+if {$region ne "NULL"} {
+  set street [lindex [$region getBoundaries] 0]
+  set street_low [$street xMin]
+  set street_high [$street xMax]
+  check {abs(($street_high - $street_low) / $dbu - 130) <= 2 && [$street yMin] == [$core yMin] && [$street yMax] == [$core yMax]} \
+    [format "street %.1f um wide from edge to edge" [expr {($street_high - $street_low) / $dbu}]]
+  check {[$region getRegionType] eq "EXCLUSIVE"} "street is exclusive"
+  set blocked 0
+  set strangers 0
+  set outside 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMax] > $street_low && [$box xMin] < $street_high}]
+    set passthru [regexp {^u_passthru[./]} [$inst getName]]
+    if {[[$inst getMaster] isBlock]} {
+      incr blocked $inside
+    } elseif {[$inst isPlaced]} {
+      if {$inside && !$passthru && ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        incr strangers
+      }
+      if {$passthru && !$inside} {
+        incr outside
+      }
+    }
+  }
+  check {$blocked == 0} "no memory in the street"
+  check {$strangers == 0 && $outside == 0} "street holds the pass-through and its buffers ($strangers others, $outside outside)"
+}
+
+# pins
+proc side {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [$bterm getBBox]
+  if {[$box xMin] == [$die xMin]} { return west }
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box yMax] == [$die yMax]} { return north }
+  return inside
+}
+set sides {
+  {clk rst_n ts_* tod_time*} west
+  {evt_*} east
+  {pt_i_*} north
+  {pt_o_* apb_* pclk presetn test_mode scan_en scan_in* scan_out*} south
+}
+set misplaced {}
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE" || [$bterm getFirstPinPlacementStatus] eq "UNPLACED"} {
+    incr unplaced
+    continue
+  }
+  foreach {patterns edge} $sides {
+    foreach pattern $patterns {
+      if {[string match $pattern $name] && [side $bterm] ne $edge} {
+        lappend misplaced $name
+      }
+    }
+  }
+  if {[string match apb_* $name] || $name in {pclk presetn}} {
+    if {[[$bterm getBBox] xMin] < [[[find_macro u_section_ram3] getBBox] xMax]} {
+      lappend misplaced $name
+    }
+  }
+}
+if {$unplaced > 0} {
+  puts "note  $unplaced pins not placed yet"
+} else {
+  check {[llength $misplaced] == 0} "pins on their sides ([llength $misplaced] off, [lrange $misplaced 0 4])"
+  set gaps {}
+  set columns 0
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^pt_i_(.*)$} [$bterm getName] -> bit]} {
+      set out [$block findBTerm pt_o_$bit]
+      set x [[$bterm getBBox] xCenter]
+      lappend gaps $x
+      set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+      if {$out ne "NULL" && [[$out getBBox] xCenter] == $x && $x > $street_low && $x < $street_high && $layer eq "Metal2"} {
+        incr columns
+      }
+    }
+  }
+  set gaps [lsort -integer $gaps]
+  set spread 1
+  foreach a [lrange $gaps 0 end-1] b [lrange $gaps 1 end] {
+    if {$b - $a != round(0.48 * $dbu)} {
+      set spread 0
+    }
+  }
+  check {$columns == [llength $gaps] && $spread} "pt_i_* over pt_o_* inside the street, one Metal2 track apart"
+}
+
+# layers: signal pins and wires up to Metal5, supply pins on TopMetal1, nothing on TopMetal2
+set layers [dict create]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        dict set layers [[$shape getTechLayer] getName] 1
+      }
+    }
+  }
+}
+check {[dict exists $layers Metal1] && [dict exists $layers Metal5] && [dict exists $layers TopMetal1]} \
+  "grid of Metal1 rails, Metal5 and TopMetal1 straps"
+check {![dict exists $layers TopMetal2]} "no grid on TopMetal2"
+set pin_layers [dict create]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict set pin_layers [$bterm getSigType] [[$box getTechLayer] getName] 1
+    }
+  }
+}
+if {$unplaced == 0} {
+  check {[lsort [dict keys [dict get $pin_layers SIGNAL]]] eq {Metal2 Metal3}} "signal pins on Metal2 and Metal3"
+}
+check {[dict keys [dict get $pin_layers POWER]] eq {TopMetal1} && [dict keys [dict get $pin_layers GROUND]] eq {TopMetal1}} \
+  "supply pins on TopMetal1"
+
+# scan chains, once stitched
+set flops 0
+set plain 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr flops
+  } elseif {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"} {
+    incr plain
+  }
+}
+check {$plain == 0} "every flop a scan flop ($flops scan, $plain plain)"
+proc next_flop {net} {
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        return $inst
+      }
+      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+proc source_flop {net} {
+  while {[set driver [driver_of $net]] ne ""} {
+    set inst [$driver getInst]
+    if {[$inst findITerm SCD] ne "NULL"} {
+      return $inst
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+set stitched 0
+set chained 0
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+  set last [source_flop [[$block findBTerm "scan_out\[$index\]"] getNet]]
+  if {$last eq ""} {
+    continue
+  }
+  incr stitched
+  set chain {}
+  set flop [next_flop [[$block findBTerm "scan_in\[$index\]"] getNet]]
+  while {$flop ne "" && [llength $chain] <= $flops} {
+    lappend chain $flop
+    set flop [next_flop [[$flop findITerm Q] getNet]]
+  }
+  set domains [lsort -unique [lmap inst $chain { clock_root [[$inst findITerm CLK] getNet] }]]
+  check {[llength $chain] <= 420 && [llength $domains] == 1 && [lindex $chain end] eq $last && ![first_stage $last]} \
+    "chain $index: [llength $chain] flops on $domains, ends on [$last getName]"
+  incr chained [llength $chain]
+}
+if {$stitched == 0} {
+  puts "note  scan chains not stitched yet"
+} else {
+  check {$stitched == 16 && $chained == $flops} "16 chains hold all $flops scan flops ($chained chained)"
+  set fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+  check {$fanout <= 8} "scan_en drives a buffer tree ($fanout loads at the port)"
+}
+
+puts "check_floorplan: $failures faults"
+if {$failures > 0} {
+  exit 1
+}
