@@ -54,16 +54,24 @@
     "files": [
       "tb/tsa_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=sections",
+      "+test=pcr",
+      "+test=framing",
+      "+test=lookup",
+      "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=apb",
+      "+test=queue",
+      "+test=latency",
+      "+test=absence"
     ]
   },
   "spec": "doc/specification.rst",

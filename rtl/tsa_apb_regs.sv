@@ -171,7 +171,8 @@ module tsa_apb_regs (
   // address decode
   assign word = apb_paddr[11:2];
 
-  assign setup = apb_psel & ~apb_penable;
+  // an access phase whose setup phase fell inside the APB reset starts here as well
+  assign setup = apb_psel & (~apb_penable | ~apb_pready);
 
   assign filter_index = {~word[4], word[3:1]};
 

@@ -1,0 +1,131 @@
+import unittest
+
+from tsa_model import (Analyzer, Config, Counters, Pcr, Sections, crc32_mpeg2, lookup_buckets, parse_header,
+                       CTRL_SECTION_ENABLE)
+from ts_packets import Stream, packetize, pcr_bytes, psi_section, ts_packet
+
+
+class CrcTest(unittest.TestCase):
+    def test_check_value(self):
+        self.assertEqual(crc32_mpeg2(b"123456789"), 0x0376E6E7)
+
+    def test_section_residue(self):
+        section = psi_section(0x02, 0x0001, 5, list(range(40)))
+        self.assertEqual(crc32_mpeg2(section), 0)
+        section[10] ^= 1
+        self.assertNotEqual(crc32_mpeg2(section), 0)
+
+
+class LookupHashTest(unittest.TestCase):
+    def test_one_left_never_shares_a_bucket(self):
+        for left in (0, 1, 0x5A, 0xFF):
+            for way in (0, 1):
+                buckets = {lookup_buckets(left >> 4, ((left & 0xF) << 9) | right)[0][way] for right in range(512)}
+                self.assertEqual(len(buckets), 512)
+
+    def test_key_from_bucket_and_tag(self):
+        for tag, pid in ((0, 0), (15, 0x1FFF), (3, 0x123), (9, 0x1000)):
+            buckets, left = lookup_buckets(tag, pid)
+            right = buckets[0] ^ ((left * 0x1A7) & 0x1FF)
+            self.assertEqual((left << 9) | right, (tag << 13) | pid)
+
+
+class HeaderTest(unittest.TestCase):
+    def test_pcr_field(self):
+        value = 123456789012 % (300 << 33)
+        packet = ts_packet(0x100, 3, pcr=value, disc=1)
+        header = parse_header(2, packet)
+        self.assertTrue(header.pcr_valid)
+        self.assertEqual(header.pcr_value, value)
+        self.assertEqual(header.disc, 1)
+        self.assertEqual(header.payload_start, 12)
+        self.assertEqual(len(pcr_bytes(value)), 6)
+
+    def test_payload_start(self):
+        self.assertEqual(parse_header(0, ts_packet(0x20, 0)).payload_start, 4)
+        self.assertEqual(parse_header(0, ts_packet(0x20, 0, has_payload=False)).payload_start, 188)
+
+
+class SectionTest(unittest.TestCase):
+    def setUp(self):
+        self.sections = Sections()
+        self.sections.keys = [(1, 0x30)] + [(0, 0)] * 15
+        self.config = Config(ctrl=CTRL_SECTION_ENABLE, filter_a=[(1 << 31) | (1 << 16) | 0x30] + [0] * 15)
+        self.counters = Counters()
+
+    def run_section(self, section, drop=None, repeat=None):
+        stream = Stream(1, 0x30)
+        packets = stream.section_packets([section])
+        if repeat is not None:
+            packets.insert(repeat + 1, list(packets[repeat]))
+        if drop is not None:
+            del packets[drop]
+        records = []
+        for data in packets:
+            records += self.sections.packet(parse_header(1, data), data, 188, False, self.config, self.counters)
+        return records
+
+    def test_multi_packet_section(self):
+        section = psi_section(0x02, 1, 4, list(range(256)) * 2)
+        records = self.run_section(section)
+        self.assertEqual([(record.value >> 40) & 7 for record in records], [1])
+        self.assertEqual(self.counters.sections, 1)
+        self.assertEqual(self.sections.contexts[0].buffer[:len(section)], section)
+
+    def test_duplicate_packet_is_dropped(self):
+        records = self.run_section(psi_section(0x02, 1, 4, [7] * 388), repeat=1)
+        self.assertEqual([(record.value >> 40) & 7 for record in records], [1])
+        self.assertEqual(self.counters.crc_errors, 0)
+
+    def test_lost_packet_abandons(self):
+        records = self.run_section(psi_section(0x02, 1, 4, [7] * 388), drop=1)
+        self.assertEqual([((record.value >> 40) & 7, record.value & 3) for record in records], [(2, 0)])
+        self.assertEqual(self.counters.crc_errors, 0)
+
+    def test_packetize_pointer(self):
+        payloads = packetize([[1] * 180, [2] * 20])
+        self.assertEqual([pusi for pusi, _ in payloads], [1, 0])
+        payloads = packetize([[1] * 190, [2] * 20])
+        self.assertEqual([pusi for pusi, _ in payloads], [1, 1])
+        self.assertEqual(payloads[1][1][:9], [7] + [1] * 7 + [2])
+
+
+class PcrTest(unittest.TestCase):
+    class Header:
+        tag = 0
+        pid = 0x100
+        disc = 0
+
+    def test_clean_stream_locks_and_stays_quiet(self):
+        pcr = Pcr()
+        counters = Counters()
+        for sample in range(20):
+            time = 10**12 + sample * 30_000_000
+            self.assertIsNone(pcr.sample(self.Header, 0, (time * 27 // 1000) % (300 << 33), time, counters))
+        self.assertEqual(counters.pcr_samples, 20)
+        self.assertEqual(pcr.programs[0].locked, 1)
+
+    def test_interval_flags(self):
+        pcr = Pcr()
+        counters = Counters()
+        time = 10**12
+        pcr.sample(self.Header, 0, time * 27 // 1000, time, counters)
+        time += 105_000_000
+        record = pcr.sample(self.Header, 0, time * 27 // 1000, time, counters)
+        self.assertEqual((record.value >> 40) & 3, 3)
+
+
+class AnalyzerTest(unittest.TestCase):
+    def test_new_pid_then_in_order(self):
+        analyzer = Analyzer()
+        stream = Stream(4, 0x55)
+        first = analyzer.packet(4, stream.packet([0] * 184))
+        second = analyzer.packet(4, stream.packet([0] * 184))
+        self.assertEqual(len(first), 1)
+        self.assertEqual((first[0].value >> 42) & 1, 1)
+        self.assertEqual(second, [])
+        self.assertEqual(analyzer.counters.slots_used, 1)
+
+
+if __name__ == "__main__":
+    unittest.main()

@@ -1,0 +1,895 @@
+"""Reference model of the transport-stream analyzer, one packet at a time."""
+
+from dataclasses import dataclass, field
+
+MASK64 = (1 << 64) - 1
+SLOTS = 1024
+PROGRAMS = 64
+CONTEXTS = 16
+BUFFER_BYTES = 1024
+PID0_LIMIT_TICKS = 488281
+RATE_LIMIT_CYCLES = 117500
+PCR_MODULUS = (1 << 33) * 300
+NS_PER_TICK_NUMERATOR = 2427259
+REPETITION_NS = 40_000_000
+DISCONTINUITY_NS = 100_000_000
+PCR_ABSENCE_NS = 100_000_000
+ACCURACY_NS = 500
+FREQUENCY_LIMIT = 128849
+HASH_CONSTANTS = (0x1A7, 0x0D3)
+
+CTRL_ABSENCE_SCAN = 1
+CTRL_SECTION_ENABLE = 2
+CTRL_PCR_ENABLE = 4
+
+
+class Unspecified(Exception):
+    """Raised when a case reaches behaviour that the specification leaves open."""
+
+
+# crc-32/mpeg-2
+
+def _crc_table():
+    table = []
+    for index in range(256):
+        crc = index << 24
+        for _ in range(8):
+            crc = ((crc << 1) ^ 0x04C11DB7) if crc & 0x80000000 else (crc << 1)
+            crc &= 0xFFFFFFFF
+        table.append(crc)
+    return table
+
+
+CRC_TABLE = _crc_table()
+
+
+def crc32_mpeg2(data, crc=0xFFFFFFFF):
+    for byte in data:
+        crc = ((crc << 8) & 0xFFFFFFFF) ^ CRC_TABLE[((crc >> 24) ^ byte) & 0xFF]
+    return crc
+
+
+# helpers
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def to_unsigned(value, bits):
+    return value & ((1 << bits) - 1)
+
+
+def field_mask(high, low):
+    return ((1 << (high - low + 1)) - 1) << low
+
+
+def record_value(record_type, tag, pid, body):
+    return (record_type << 60) | (tag << 56) | (pid << 43) | body
+
+
+@dataclass
+class Expect:
+    value: int
+    mask: int = MASK64
+    optional: bool = False
+    group: int = 0
+
+    @property
+    def record_type(self):
+        return self.value >> 60
+
+
+def lookup_buckets(tag, pid):
+    key = (tag << 13) | pid
+    left = key >> 9
+    right = key & 0x1FF
+    return [right ^ ((left * constant) & 0x1FF) for constant in HASH_CONSTANTS], left
+
+
+# packet parsing
+
+@dataclass
+class Header:
+    tag: int
+    pid: int
+    tei: int
+    pusi: int
+    tsc: int
+    afc: int
+    cc: int
+    disc: int
+    pcr_valid: bool
+    pcr_value: int
+    payload_start: int
+
+
+def parse_header(tag, data):
+    tei = data[1] >> 7
+    pusi = (data[1] >> 6) & 1
+    pid = ((data[1] & 0x1F) << 8) | data[2]
+    tsc = data[3] >> 6
+    afc = (data[3] >> 4) & 3
+    cc = data[3] & 0xF
+    disc = 0
+    pcr_valid = False
+    pcr_value = 0
+    if afc & 2:
+        length = data[4]
+        if length >= 1:
+            disc = data[5] >> 7
+            pcr_valid = length >= 7 and bool(data[5] & 0x10)
+        if pcr_valid:
+            base = (data[6] << 25) | (data[7] << 17) | (data[8] << 9) | (data[9] << 1) | (data[10] >> 7)
+            extension = ((data[10] & 1) << 8) | data[11]
+            pcr_value = base * 300 + extension
+    if afc == 1:
+        payload_start = 4
+    elif afc == 3:
+        payload_start = min(5 + data[4], 188)
+    else:
+        payload_start = 188
+    return Header(tag, pid, tei, pusi, tsc, afc, cc, disc, pcr_valid, pcr_value, payload_start)
+
+
+# pid lookup
+
+class Lookup:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.ways = [[0] * 512, [0] * 512]
+        self.next_slot = 0
+        self.next_program = 0
+        self.refusals_pending = 0
+        self.flags_pending = (0, 0)
+        self.last_record_cycle = None
+
+    @staticmethod
+    def entry(word, half):
+        return (word >> (32 * half)) & 0xFFFFFFFF
+
+    def find(self, tag, pid):
+        buckets, left = lookup_buckets(tag, pid)
+        for way in (0, 1):
+            word = self.ways[way][buckets[way]]
+            for half in (0, 1):
+                entry = self.entry(word, half)
+                if entry >> 31 and ((entry >> 23) & 0xFF) == left:
+                    return way, buckets[way], half, entry
+        return None
+
+    def write_entry(self, way, bucket, half, entry):
+        word = self.ways[way][bucket]
+        word &= ~(0xFFFFFFFF << (32 * half)) & MASK64
+        word |= entry << (32 * half)
+        self.ways[way][bucket] = word
+
+    def valid_count(self, way, bucket):
+        word = self.ways[way][bucket]
+        return sum((self.entry(word, half) >> 31) for half in (0, 1))
+
+    def would_place(self, tag, pid):
+        buckets, _ = lookup_buckets(tag, pid)
+        return any(self.valid_count(way, buckets[way]) < 2 for way in (0, 1))
+
+    def access(self, header):
+        """Returns (slot, new, refusal, program) where refusal is None or a
+        tuple of flags (no_slot, no_place)."""
+        found = self.find(header.tag, header.pid)
+        buckets, left = lookup_buckets(header.tag, header.pid)
+        if found:
+            way, bucket, half, entry = found
+            slot = (entry >> 13) & 0x3FF
+            program = (entry >> 6) & 0x3F if entry & (1 << 12) else None
+            if header.pcr_valid and program is None and not header.tei:
+                program = self.take_program()
+                entry |= (1 << 12) | (program << 6)
+                self.write_entry(way, bucket, half, entry)
+            return slot, False, None, program
+        if header.tei:
+            return None, False, None, None
+        counts = [self.valid_count(way, buckets[way]) for way in (0, 1)]
+        no_slot = self.next_slot >= SLOTS
+        no_place = counts[0] == 2 and counts[1] == 2
+        if no_slot or no_place:
+            return None, False, (no_slot, no_place), None
+        way = 0 if counts[0] <= counts[1] else 1
+        word = self.ways[way][buckets[way]]
+        half = 0 if not self.entry(word, 0) >> 31 else 1
+        slot = self.next_slot
+        self.next_slot += 1
+        program = self.take_program() if header.pcr_valid else None
+        entry = (1 << 31) | (left << 23) | (slot << 13)
+        if program is not None:
+            entry |= (1 << 12) | (program << 6)
+        self.write_entry(way, buckets[way], half, entry)
+        return slot, True, None, program
+
+    def take_program(self):
+        if self.next_program >= PROGRAMS:
+            raise Unspecified("no_program reporting")
+        program = self.next_program
+        self.next_program += 1
+        return program
+
+    def refusal(self, header, flags, cycle):
+        """Rate limiter of type-2 records; cycle is (earliest, latest)."""
+        self.refusals_pending += 1
+        self.flags_pending = tuple(int(old or new) for old, new in zip(self.flags_pending, flags))
+        if self.last_record_cycle is not None:
+            since_min = cycle[0] - self.last_record_cycle[1]
+            since_max = cycle[1] - self.last_record_cycle[0]
+            if since_max < RATE_LIMIT_CYCLES:
+                return None
+            if since_min < RATE_LIMIT_CYCLES:
+                raise Unspecified("refusal too close to the rate limit")
+        no_slot, no_place = self.flags_pending
+        body = (no_slot << 42) | (no_place << 41) | min(self.refusals_pending, 0xFFFFFFFF)
+        self.refusals_pending = 0
+        self.flags_pending = (0, 0)
+        self.last_record_cycle = cycle
+        return Expect(record_value(2, header.tag, header.pid, body))
+
+
+# per-pid checker
+
+@dataclass
+class SlotState:
+    valid: int = 0
+    cc: int = 0
+    duplicate_seen: int = 0
+    absent: int = 0
+    arrival: int = 0
+    packets: int = 0
+    cc_errors: int = 0
+    tei: int = 0
+    scrambled: int = 0
+    interval_errors: int = 0
+    key: tuple = (0, 0)
+
+    def low_word(self):
+        return ((self.valid << 63) | (self.cc << 59) | (self.duplicate_seen << 58)
+                | (self.absent << 57) | (self.arrival << 33) | (int(self.key[1] == 0) << 32) | self.packets)
+
+    def high_word(self):
+        return ((self.cc_errors << 48) | (self.tei << 32) | (self.scrambled << 16)
+                | self.interval_errors)
+
+
+def count16(value):
+    return min(value + 1, 0xFFFF)
+
+
+def count32(value):
+    return min(value + 1, 0xFFFFFFFF)
+
+
+class Checker:
+    def __init__(self):
+        self.slots = {}
+
+    def reset(self):
+        self.slots = {}
+
+    def limit(self, pid, config):
+        return PID0_LIMIT_TICKS if pid == 0 else config.pid_period
+
+    def check(self, header, slot, new, ticks, config, counters):
+        if slot is None:
+            if not header.tei:
+                return None
+            counters.tei_packets = count32(counters.tei_packets)
+            body = (1 << 39) | (1 << 36) | (header.cc << 28)
+            return Expect(record_value(3, header.tag, header.pid, body), MASK64 & ~field_mask(35, 32))
+        state = SlotState(key=(header.tag, header.pid)) if new else self.slots[slot]
+        expected_cc = header.cc if new else (state.cc + 1) & 0xF
+        flags = {"new_pid": new, "cc_error": 0, "duplicate": 0, "tei": 0, "scrambled_psi": 0, "interval_error": 0}
+        state.packets = count32(state.packets)
+        state.absent = 0
+        if header.tei:
+            flags["tei"] = 1
+            state.tei = count16(state.tei)
+            counters.tei_packets = count32(counters.tei_packets)
+        else:
+            has_payload = header.payload_start < 188
+            if not new and has_payload:
+                if header.disc:
+                    state.duplicate_seen = 0
+                elif header.cc == state.cc:
+                    if state.duplicate_seen:
+                        flags["cc_error"] = 1
+                    else:
+                        flags["duplicate"] = 1
+                        state.duplicate_seen = 1
+                elif header.cc == expected_cc:
+                    state.duplicate_seen = 0
+                else:
+                    flags["cc_error"] = 1
+                    state.duplicate_seen = 0
+            if has_payload:
+                state.cc = header.cc
+            elif new:
+                state.cc = header.cc
+            if header.tsc:
+                state.scrambled = count16(state.scrambled)
+                if header.pid in (0, 1):
+                    flags["scrambled_psi"] = 1
+            limit = self.limit(header.pid, config)
+            if not new and limit:
+                if ((ticks - state.arrival) & 0xFFFFFF) > limit:
+                    flags["interval_error"] = 1
+                    state.interval_errors = count16(state.interval_errors)
+            state.arrival = ticks
+            if flags["cc_error"]:
+                state.cc_errors = count16(state.cc_errors)
+                counters.cc_errors = count32(counters.cc_errors)
+        state.valid = 1
+        self.slots[slot] = state
+        send = (flags["new_pid"] or flags["cc_error"] or flags["tei"] or flags["scrambled_psi"]
+                or flags["interval_error"])
+        if not send:
+            return None
+        body = ((flags["new_pid"] << 42) | (flags["cc_error"] << 41) | (flags["duplicate"] << 40)
+                | (flags["tei"] << 39) | (flags["scrambled_psi"] << 38) | (flags["interval_error"] << 37)
+                | (expected_cc << 32) | (header.cc << 28) | (slot << 16))
+        return Expect(record_value(3, header.tag, header.pid, body))
+
+    def absence_scan(self, ticks, config):
+        records = []
+        for slot in sorted(self.slots):
+            state = self.slots[slot]
+            limit = self.limit(state.key[1], config)
+            if state.valid and not state.absent and limit and ((ticks - state.arrival) & 0xFFFFFF) > limit:
+                state.absent = 1
+                records.append(Expect(record_value(4, 0, 0, (1 << 42) | (slot << 16))))
+        return records
+
+    def pending_absence(self, ticks, config):
+        for state in self.slots.values():
+            limit = self.limit(state.key[1], config)
+            if state.valid and not state.absent and limit and ((ticks - state.arrival) & 0xFFFFFF) > limit:
+                return True
+        return False
+
+
+# section reassembler
+
+class Context:
+    def __init__(self):
+        self.buffer = [None] * BUFFER_BYTES
+        self.reset()
+
+    def reset(self):
+        self.cc = None
+        self.version = None
+        self.held = False
+        self.section = None
+
+
+class Section:
+    def __init__(self):
+        self.data = []
+        self.total = None
+        self.too_long = False
+        self.whole = True
+
+
+class Sections:
+    def __init__(self):
+        self.contexts = [Context() for _ in range(CONTEXTS)]
+
+    def reset(self):
+        for context in self.contexts:
+            context.reset()
+
+    def held_mask(self):
+        return sum(1 << index for index, context in enumerate(self.contexts) if context.held)
+
+    def release(self, mask):
+        for index, context in enumerate(self.contexts):
+            if mask >> index & 1:
+                context.held = False
+
+    @staticmethod
+    def match(header, config):
+        for index in range(CONTEXTS):
+            filter_a = config.filter_a[index]
+            if filter_a >> 31 and ((filter_a >> 16) & 0xF) == header.tag and (filter_a & 0x1FFF) == header.pid:
+                return index
+        return None
+
+    def packet(self, header, data, accepted_bytes, malformed, config, counters):
+        records = []
+        if not config.ctrl & CTRL_SECTION_ENABLE:
+            return records
+        if header.payload_start >= 188 or header.tei or header.tsc:
+            return records
+        index = self.match(header, config)
+        if index is None:
+            return records
+        context = self.contexts[index]
+        if context.cc is not None:
+            if header.cc == context.cc:
+                return records
+            if header.cc != (context.cc + 1) & 0xF and not header.disc and context.section:
+                records.append(self.abandon(index, 0))
+        context.cc = header.cc
+        payload = data[header.payload_start:max(header.payload_start, accepted_bytes)]
+        if header.pusi and payload:
+            pointer = payload[0]
+            tail = payload[1:1 + pointer]
+            if len(tail) < pointer and not malformed:
+                raise Unspecified("pointer field beyond the packet")
+            for position, byte in enumerate(tail):
+                if not context.section:
+                    if position:
+                        raise Unspecified("pointer field longer than the open section")
+                    break
+                records += self.feed(index, byte, config, counters)
+            if context.section and len(tail) == pointer:
+                raise Unspecified("pointer field ends before the open section")
+            for byte in payload[1 + pointer:]:
+                if not context.section:
+                    if byte == 0xFF:
+                        break
+                    context.section = Section()
+                records += self.feed(index, byte, config, counters)
+        elif not header.pusi:
+            for byte in payload:
+                if not context.section:
+                    break
+                records += self.feed(index, byte, config, counters)
+        if malformed and context.section:
+            records.append(self.abandon(index, 1))
+        return records
+
+    def abandon(self, index, reason):
+        context = self.contexts[index]
+        section = context.section
+        context.section = None
+        body = (2 << 40) | (index << 36) | reason
+        mask = MASK64 & ~field_mask(11, 2)
+        if len(section.data) >= 1:
+            body |= section.data[0] << 28
+        else:
+            mask &= ~field_mask(35, 28)
+        if len(section.data) >= 5:
+            body |= ((section.data[3] << 8) | section.data[4]) << 12
+        else:
+            mask &= ~field_mask(27, 12)
+        tag, pid = self.context_key(index)
+        return Expect(record_value(5, tag, pid, body), mask)
+
+    def context_key(self, index):
+        return self.keys[index]
+
+    def feed(self, index, byte, config, counters):
+        context = self.contexts[index]
+        section = context.section
+        offset = len(section.data)
+        section.data.append(byte)
+        if not section.too_long:
+            if context.held:
+                section.whole = False
+            elif offset < BUFFER_BYTES:
+                context.buffer[offset] = byte
+        if offset == 2:
+            section.total = 3 + (((section.data[1] & 0x0F) << 8) | section.data[2])
+            if section.total > BUFFER_BYTES:
+                section.too_long = True
+                tag, pid = self.context_key(index)
+                body = (3 << 40) | (index << 36) | (section.data[0] << 28)
+                return [Expect(record_value(5, tag, pid, body), MASK64 & ~field_mask(27, 0))]
+        if section.total is not None and len(section.data) == section.total:
+            context.section = None
+            if section.too_long:
+                return []
+            return self.complete(index, section, config, counters)
+        return []
+
+    def complete(self, index, section, config, counters):
+        context = self.contexts[index]
+        data = section.data
+        syntax = data[1] >> 7
+        tag, pid = self.context_key(index)
+        if syntax:
+            if section.total < 12:
+                raise Unspecified("section with syntax indicator shorter than its header and CRC")
+            table_id = data[0]
+            extension = (data[3] << 8) | data[4]
+            if crc32_mpeg2(data) != 0:
+                counters.crc_errors = count32(counters.crc_errors)
+                body = (0 << 40) | (index << 36) | (table_id << 28) | (extension << 12)
+                return [Expect(record_value(5, tag, pid, body), MASK64 & ~field_mask(11, 2))]
+        counters.sections = count32(counters.sections)
+        if not syntax:
+            return []
+        version = (data[5] >> 1) & 0x1F
+        current = data[5] & 1
+        filter_a = config.filter_a[index]
+        filter_b = config.filter_b[index]
+        tracked = True
+        if filter_a >> 30 & 1 and table_id != (filter_b >> 16) & 0xFF:
+            tracked = False
+        if filter_a >> 29 & 1 and extension != filter_b & 0xFFFF:
+            tracked = False
+        if not tracked or not current:
+            return []
+        if context.version is not None and context.version == version:
+            return []
+        if not section.whole:
+            body = (2 << 40) | (index << 36) | (table_id << 28) | (extension << 12) | 2
+            return [Expect(record_value(5, tag, pid, body), MASK64 & ~field_mask(11, 2))]
+        old = 31 if context.version is None else context.version
+        context.version = version
+        context.held = True
+        body = (1 << 40) | (index << 36) | (table_id << 28) | (extension << 12) | (version << 7) | (old << 2)
+        return [Expect(record_value(5, tag, pid, body))]
+
+    def buffer_word(self, index, word):
+        """Expected 64-bit word of a context buffer and the mask of known bytes."""
+        value = 0
+        mask = 0
+        for byte_index in range(8):
+            byte = self.contexts[index].buffer[word * 8 + byte_index]
+            shift = 56 - 8 * byte_index
+            if byte is not None:
+                value |= byte << shift
+                mask |= 0xFF << shift
+        return value, mask
+
+
+# pcr unit
+
+@dataclass
+class ProgramState:
+    locked: int = 0
+    pcr: int = 0
+    time: int = 0
+    frequency: int = 0
+    phase: int = 0
+    drift: int = 0
+    count: int = 0
+    absent: int = 0
+    histogram: list = field(default_factory=lambda: [0] * 16)
+
+    def words(self):
+        return [
+            (self.locked << 63) | self.pcr,
+            self.time,
+            (to_unsigned(self.frequency, 32) << 32) | to_unsigned(self.phase, 32),
+            (to_unsigned(self.drift, 32) << 32) | self.count,
+        ]
+
+    def histogram_words(self):
+        return [sum(self.histogram[4 * word + bin_index] << (16 * bin_index) for bin_index in range(4))
+                for word in range(4)]
+
+
+PCR_WORD_MASKS = [MASK64 & ~field_mask(62, 42), field_mask(47, 0), MASK64, MASK64]
+
+
+class Pcr:
+    def __init__(self):
+        self.programs = [ProgramState() for _ in range(PROGRAMS)]
+
+    def reset(self):
+        self.programs = [ProgramState() for _ in range(PROGRAMS)]
+
+    def sample(self, header, program, pcr_value, time_ns, counters):
+        state = self.programs[program]
+        counters.pcr_samples = count32(counters.pcr_samples)
+        state.absent = 0
+        if not state.locked:
+            state.locked = 1
+            state.pcr = pcr_value
+            state.time = time_ns
+            state.frequency = state.phase = state.drift = 0
+            state.count = count32(state.count)
+            return None
+        delta_time = (time_ns - state.time) % (1 << 48)
+        delta_pcr = (pcr_value - state.pcr) % PCR_MODULUS
+        repetition = int(delta_time > REPETITION_NS)
+        discontinuity = int(delta_time > DISCONTINUITY_NS and not header.disc)
+        delta_pcr_ns = (delta_pcr * NS_PER_TICK_NUMERATOR) >> 16
+        advance = delta_time + ((delta_time * state.frequency) >> 32)
+        error = state.phase + advance - delta_pcr_ns
+        body_common = (repetition << 41) | (discontinuity << 40) | (header.disc << 37) | (program << 31)
+        state.count = count32(state.count)
+        if delta_time >= 1 << 30 or delta_pcr >= 1 << 32 or abs(error) >= 1 << 20:
+            state.pcr = pcr_value
+            state.time = time_ns
+            state.frequency = state.phase = state.drift = 0
+            body = body_common | (1 << 39)
+            mask = MASK64 & ~field_mask(30, 0) & ~(1 << 42) & ~(1 << 38)
+            return Expect(record_value(6, header.tag, header.pid, body), mask)
+        new_frequency = saturate(state.frequency - 32 * error, 32)
+        state.drift = saturate(new_frequency - state.frequency, 32)
+        accuracy = int(abs(error) > ACCURACY_NS)
+        frequency_flag = int(abs(new_frequency) > FREQUENCY_LIMIT >= abs(state.frequency))
+        state.frequency = new_frequency
+        state.phase = error >> 2
+        state.pcr = pcr_value
+        state.time = time_ns
+        bin_index = min(max(error // 64 + 8, 0), 15)
+        state.histogram[bin_index] = min(state.histogram[bin_index] + 1, 0xFFFF)
+        if accuracy:
+            counters.pcr_errors = count32(counters.pcr_errors)
+        if not (accuracy or repetition or discontinuity or frequency_flag):
+            return None
+        body = (body_common | (accuracy << 42) | (frequency_flag << 38)
+                | to_unsigned(saturate(error, 31), 31))
+        return Expect(record_value(6, header.tag, header.pid, body))
+
+    def absence_scan(self, time_ns):
+        records = []
+        for index, state in enumerate(self.programs):
+            if state.locked and not state.absent and (time_ns - state.time) % (1 << 48) > PCR_ABSENCE_NS:
+                state.absent = 1
+                records.append(Expect(record_value(7, 0, 0, (1 << 42) | (index << 31)),
+                                      MASK64 & ~field_mask(59, 43)))
+        return records
+
+    def pending_absence(self, time_ns):
+        return any(state.locked and not state.absent and (time_ns - state.time) % (1 << 48) > PCR_ABSENCE_NS
+                   for state in self.programs)
+
+
+# registers and counters
+
+COUNTER_NAMES = ["packets", "sync_errors", "malformed", "discarded", "refused", "dropped",
+                 "cc_errors", "tei_packets", "pcr_samples", "pcr_errors", "crc_errors",
+                 "sections", "slots_used", "programs_used"]
+COUNTER_ADDRESS = {name: 0x100 + 4 * index for index, name in enumerate(COUNTER_NAMES)}
+
+
+class Counters:
+    def __init__(self):
+        for name in COUNTER_NAMES:
+            setattr(self, name, 0)
+
+    def clear(self):
+        for name in COUNTER_NAMES:
+            if name not in ("slots_used", "programs_used"):
+                setattr(self, name, 0)
+
+
+@dataclass
+class Config:
+    ctrl: int = 0x7
+    pid_period: int = 0
+    filter_a: list = field(default_factory=lambda: [0] * CONTEXTS)
+    filter_b: list = field(default_factory=lambda: [0] * CONTEXTS)
+
+    def copy(self):
+        return Config(self.ctrl, self.pid_period, list(self.filter_a), list(self.filter_b))
+
+
+REG_ID = 0x000
+REG_STATUS = 0x004
+REG_CTRL = 0x008
+REG_PID_PERIOD = 0x00C
+REG_APPLY = 0x010
+REG_WIN_SEL = 0x014
+REG_WIN_DATA_LO = 0x018
+REG_WIN_DATA_HI = 0x01C
+REG_WIN_CMD = 0x020
+REG_CTX_RELEASE = 0x024
+REG_CTX_HELD = 0x028
+REG_COUNTER_CLEAR = 0x13C
+ID_VALUE = 0x54534131
+
+WRITABLE_MASK = {REG_CTRL: 0x7, REG_PID_PERIOD: 0x00FFFFFF, REG_WIN_SEL: 0x000F01FF,
+                 REG_WIN_DATA_LO: 0xFFFFFFFF, REG_WIN_DATA_HI: 0xFFFFFFFF}
+for _index in range(CONTEXTS):
+    WRITABLE_MASK[0x40 + 8 * _index] = 0xE00F1FFF
+    WRITABLE_MASK[0x44 + 8 * _index] = 0x00FFFFFF
+PCLK_REGISTERS = {REG_ID, REG_STATUS} | set(WRITABLE_MASK)
+CORE_REGISTERS = {REG_APPLY, REG_WIN_CMD, REG_CTX_RELEASE, REG_CTX_HELD, REG_COUNTER_CLEAR} | set(COUNTER_ADDRESS.values())
+
+
+def listed(address):
+    return address in WRITABLE_MASK or address in CORE_REGISTERS or address in (REG_ID, REG_STATUS)
+
+
+class ApbRegisters:
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.values = {address: 0 for address in WRITABLE_MASK}
+        self.values[REG_CTRL] = 0x7
+
+    def write(self, address, data):
+        if address in WRITABLE_MASK:
+            self.values[address] = data & WRITABLE_MASK[address]
+
+    def config(self):
+        return Config(self.values[REG_CTRL], self.values[REG_PID_PERIOD],
+                      [self.values[0x40 + 8 * index] for index in range(CONTEXTS)],
+                      [self.values[0x44 + 8 * index] for index in range(CONTEXTS)])
+
+
+# top
+
+@dataclass
+class PacketResult:
+    records: list
+    header: Header = None
+    slot: int = None
+
+
+class Analyzer:
+    def __init__(self):
+        self.lookup = Lookup()
+        self.checker = Checker()
+        self.sections = Sections()
+        self.sections.keys = [(0, 0)] * CONTEXTS
+        self.pcr = Pcr()
+        self.counters = Counters()
+        self.registers = ApbRegisters()
+        self.config = Config()
+        self.open_packet = None
+
+    def core_reset(self):
+        self.lookup.reset()
+        self.checker.reset()
+        self.sections.reset()
+        self.pcr.reset()
+        self.counters = Counters()
+        self.config = Config()
+        self.sections.keys = [(0, 0)] * CONTEXTS
+        self.open_packet = None
+
+    def apb_reset(self):
+        self.registers.reset()
+
+    def apply(self):
+        self.config = self.registers.config()
+        self.sections.keys = [((value >> 16) & 0xF, value & 0x1FFF) for value in self.config.filter_a]
+        for value, context in zip(self.config.filter_a, self.sections.contexts):
+            if not value >> 31:
+                context.reset()
+
+    # ingress: beats arrive as (data bytes of the packet, accepted beat count, sop, eop beat)
+
+    def packet(self, tag, data, beats=24, eop_beat=23, sop=True, tod0=0, tod1=0, cycle=(0, 0)):
+        """One PKT command: beats 0..beats-1 of data, ts_sop on beat 0 when sop,
+        ts_eop on beat eop_beat (None for none)."""
+        records = []
+        for beat in range(beats):
+            is_sop = sop and beat == 0
+            is_eop = eop_beat == beat
+            if is_sop:
+                records += self.close_open_packet(malformed_at=None)
+                if data[0] != 0x47:
+                    self.counters.sync_errors = count32(self.counters.sync_errors)
+                    pid = ((data[1] & 0x1F) << 8) | data[2]
+                    records.append(Expect(record_value(1, tag, pid, 1 << 42), MASK64 & ~field_mask(4, 0)))
+                    self.open_packet = None
+                    continue
+                self.counters.packets = count32(self.counters.packets)
+                self.open_packet = {"tag": tag, "data": data, "beat": 0, "tod0": tod0, "tod1": tod1,
+                                    "cycle": cycle}
+                records += self.launch_header()
+            elif self.open_packet is None:
+                self.counters.discarded = count32(self.counters.discarded)
+                continue
+            else:
+                self.open_packet["beat"] += 1
+                if self.open_packet["beat"] == 1:
+                    records += self.beat_one()
+            if is_eop:
+                last = self.open_packet["beat"]
+                records += self.finish_packet(malformed=last != 23, last_beat=last)
+            elif self.open_packet is not None and self.open_packet["beat"] == 23:
+                records += self.finish_packet(malformed=True, last_beat=23)
+        return records
+
+    def close_open_packet(self, malformed_at):
+        if self.open_packet is None:
+            return []
+        return self.finish_packet(malformed=True, last_beat=self.open_packet["beat"])
+
+    def launch_header(self):
+        packet = self.open_packet
+        header = parse_header(packet["tag"], packet["data"])
+        packet["header"] = header
+        records = []
+        slot, new, refusal, program = self.lookup.access(header)
+        if refusal:
+            self.counters.refused = count32(self.counters.refused)
+            record = self.lookup.refusal(header, refusal, packet["cycle"])
+            if record:
+                records.append(record)
+        self.counters.slots_used = self.lookup.next_slot
+        self.counters.programs_used = self.lookup.next_program
+        packet["slot"] = slot
+        packet["program"] = program
+        ticks = (packet["tod0"] >> 26) & 0xFFFFFF
+        record = self.checker.check(header, slot, new, ticks, self.config, self.counters)
+        if record:
+            records.append(record)
+        return records
+
+    def beat_one(self):
+        packet = self.open_packet
+        header = packet["header"]
+        if not header.pcr_valid or packet["program"] is None or header.tei:
+            return []
+        if not self.config.ctrl & CTRL_PCR_ENABLE:
+            return []
+        record = self.pcr.sample(header, packet["program"], header.pcr_value, packet["tod1"] >> 16, self.counters)
+        return [record] if record else []
+
+    def finish_packet(self, malformed, last_beat):
+        packet = self.open_packet
+        self.open_packet = None
+        header = packet["header"]
+        records = []
+        if malformed:
+            self.counters.malformed = count32(self.counters.malformed)
+            records.append(Expect(record_value(1, header.tag, header.pid, (1 << 41) | last_beat)))
+        accepted = min(188, 8 * (last_beat + 1))
+        records += self.sections.packet(header, packet["data"], accepted, malformed, self.config, self.counters)
+        return records
+
+    # absence scans, evaluated at a point where the testbench waits long enough
+
+    def absence_scan(self, tod):
+        if not self.config.ctrl & CTRL_ABSENCE_SCAN:
+            return []
+        return self.checker.absence_scan((tod >> 26) & 0xFFFFFF, self.config) + self.pcr.absence_scan(tod >> 16)
+
+    def absence_pending(self, tod):
+        if not self.config.ctrl & CTRL_ABSENCE_SCAN:
+            return False
+        return (self.checker.pending_absence((tod >> 26) & 0xFFFFFF, self.config)
+                or self.pcr.pending_absence(tod >> 16))
+
+    # register reads as the core gives them
+
+    def counter(self, name):
+        return getattr(self.counters, name)
+
+    def read(self, address):
+        if address == REG_ID:
+            return ID_VALUE
+        if address == REG_STATUS:
+            return 1
+        if address in self.registers.values:
+            return self.registers.values[address]
+        if address == REG_CTX_HELD:
+            return self.sections.held_mask()
+        for name, counter_address in COUNTER_ADDRESS.items():
+            if address == counter_address:
+                return self.counter(name)
+        return 0
+
+    def memory_word(self, memory, word):
+        """Expected value and mask of a window read, or None when unknown."""
+        if memory in (0, 1):
+            return self.lookup.ways[memory][word & 0x1FF], MASK64 & ~field_mask(5, 0) & ~field_mask(37, 32)
+        if 2 <= memory <= 5:
+            bank = (memory - 2) >> 1
+            slot = (bank << 9) | (word & 0x1FF)
+            state = self.checker.slots.get(slot)
+            if state is None:
+                return None
+            if (memory - 2) & 1:
+                return state.high_word(), MASK64
+            return state.low_word(), MASK64
+        if 6 <= memory <= 9:
+            index = ((memory - 6) << 2) | ((word >> 7) & 3)
+            return self.sections.buffer_word(index, word & 0x7F)
+        if memory == 10:
+            program = (word >> 2) & 0x3F
+            state = self.pcr.programs[program]
+            return state.words()[word & 3], PCR_WORD_MASKS[word & 3]
+        if memory == 11:
+            program = (word >> 2) & 0x3F
+            return self.pcr.programs[program].histogram_words()[word & 3], MASK64
+        return None
