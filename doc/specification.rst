@@ -154,8 +154,8 @@ between edges N and N+1.
    * - edge 10, 11
      - arbiter and queue; the record is on ``evt_data`` after edge 11
    * - P to P+16
-     - PCR loop: P is the later of edge 4 and the edge after beat 1 is
-       accepted; state read P to P+3, update P+5 to P+12, write-back and
+     - PCR loop: P is the later of edge 4 and the second edge after beat 1
+       is accepted; state read P to P+3, update P+5 to P+12, write-back and
        histogram update P+13 to P+16
 
 A read whose address register loads at edge N is sampled by the macro at
@@ -184,6 +184,19 @@ ticks. The payload starts at byte 4 when ``adaptation_field_control`` is 1,
 at byte 5 + length when it is 3 (no payload when that is 188 or more), and
 there is no payload when it is 0 or 2.
 
+The spacing rule applies when the framing logic takes a ``ts_sop`` beat out
+of the buffer, and a beat 0 with a bad sync byte counts for it too. A packet
+that is ended by a ``ts_sop`` gets its ``pay_end`` with ``pay_abort``, its
+``pcr_drop`` if one is due and its malformed record in the cycle after that
+``ts_sop`` is seen; the new packet is launched later. At full rate
+``pay_end`` of one packet falls in the cycle of the next ``hdr_valid``.
+Beats after a bad sync byte or a missing ``ts_eop``, up to the next
+``ts_sop``, are counted in ``DISCARDED``, so every accepted beat belongs to a
+launched packet, to ``SYNC_ERRORS`` or to ``DISCARDED``. A beat 0 with both
+``ts_sop`` and ``ts_eop`` launches its header and is malformed at beat 0.
+The ingress holds one record at a time and stalls its buffer while a second
+one waits, so no ingress record is lost.
+
 PID lookup
 ----------
 
@@ -209,6 +222,13 @@ of 64 programs, and the entry is written back with it. With all 64 taken,
 A type-2 record is sent for the first refusal after reset, and after that
 for a refusal at least 117,500 cycles (1 ms) after the previous type-2
 record; it carries the number of refusals since the previous one.
+
+A refusal is a packet refused a slot (``no_slot``, ``no_place``) or a
+program (``no_program``); a TEI packet that misses is not one. The flags of
+a type-2 record are those of every refusal since the previous type-2 record,
+and its tag and PID are those of the refusal that sent it. ``lk_slot`` is 0
+when ``lk_refused`` is high. Window accesses to the ways are served only
+after the table clear, and never in cycle 0 or cycle 4 of a header.
 
 Per-PID checker
 ---------------
@@ -247,6 +267,20 @@ state, all zero, whatever the macro holds. Time is counted in ticks of
 
 A scan step never overlaps a packet's read and write-back of the same bank,
 and writes only the ``absent reported`` bit.
+
+A TEI packet updates only the packet and TEI counts of its slot, so it does
+not end an absence. A packet without payload leaves the last continuity
+counter and duplicate bit unchanged. The expected counter in a type-3
+record is the last counter plus one for a packet with payload, the last
+counter for one without, the received counter for a new slot and 0 without
+a slot. The interval check applies to every packet of a slot that is not
+new and not TEI, and a ``PID_PERIOD`` of 0 leaves the 0.5 s limit of PID 0
+in force. Bit 32 of the low word marks a PID 0 slot for the scan. The
+checker banks are not cleared at reset, so the scan visits only slots taken
+since the last core reset. A scan step starts only while the record buffer
+is empty and no header came in the current or the eight previous cycles; a
+full pass of 1,024 slots takes 32,768 cycles (279 us). Type-4 records carry
+tag 0 and PID 0.
 
 Section reassembler
 -------------------
@@ -334,6 +368,22 @@ revision. With ``CTRL.absence_scan`` set, one locked program is checked
 every 32 cycles in free cycles of the state memory, and one that has had
 no sample for over 100 ms gets one type-7 record until its next sample.
 
+A sample is measured when its header has a valid PCR field while
+``CTRL.pcr_enable`` is set and the lookup gives a program. The state words
+are read at P to P+3, the update results are registered at P+12, the words
+are written at P+13 to P+16, and the histogram word is read at P+13 and
+written at P+16. With a header no earlier than 24 cycles after the previous
+one and 23 after its beat 1, the next loop's first read is at least 8 edges
+after the last write-back. A first sample sets the sample count to 1 and
+gives no record and no histogram count. A lock-lost sample stores phase,
+frequency and drift as 0, sets neither ``accuracy_error`` nor
+``frequency_error``, is not counted in the histogram, and carries the two
+interval flags and the saturated phase error (0 when dT or dP was out of
+range). The sample count counts every measured sample since the program
+last locked from the unlocked state. The absence flags are kept in flops.
+A type-7 record has tag, PID and bits 41:37 and 30:0 at 0. Window accesses
+are served while no loop is active or starting.
+
 Event queue
 -----------
 
@@ -342,6 +392,29 @@ until the round-robin arbiter takes it, one record a cycle. Every source
 but the section reassembler makes at most one record in 24 cycles; the
 section reassembler has its own buffer of 8 records. The queue holds
 ``EVQ_DEPTH`` records in flops.
+
+``EVQ_DEPTH`` counts the output register that drives ``evt_data``; one
+stage register between the arbiter and the queue is not counted. A record
+is dropped only when the queue is full in the cycle it arrives and
+``evt_data`` is not taken in that cycle. After a grant to source s, source
+s+1 has priority. The count of records lost but not yet reported saturates
+and is not cleared by ``COUNTER_CLEAR``.
+
+APB register file
+-----------------
+
+A core-side access ends once the APB side has captured the acknowledge and
+seen the core ready for the three following ``pclk`` cycles, so a core reset
+that clears the response before it is read always gives ``apb_pslverr``. An
+apply takes 7 wait states, and a window access adds its unit's service
+time. Writes of ``APPLY`` or ``COUNTER_CLEAR`` with bit 0 clear end at once
+with no effect. Reads of the write-only registers return 0, and writes to
+the read-only ones are ignored, without an error. ``WIN_CMD`` values other
+than 1 and 2 end with ``apb_pslverr``. The core starts a request only while
+it is ready, sees ``presetn`` high, and has seen the request low since its
+own reset and since ``presetn`` was last low. For two ``pclk`` cycles after
+the APB reset ends, a core-side access waits instead of failing. The core
+copies reset to the APB registers' reset values.
 
 Unit interfaces
 ---------------
@@ -386,7 +459,8 @@ copies of the applied registers, and change only when ``APPLY`` loads them.
      - meaning
    * - ``pcr_valid``
      - 1
-     - one cycle, beat 1 of a PCR packet accepted
+     - one cycle, two cycles after beat 1 of a PCR packet was accepted,
+       since the multiply by 300 has a cycle of its own
    * - ``pcr_value``
      - 42
      - base x 300 + extension

@@ -112,6 +112,10 @@ module tsa_ingress (
   logic             gclk_header;
   logic             gclk_payload;
   logic             gclk_pcr;
+  logic             gclk_pcr_value;
+  logic             pcr_sample_q;
+  logic [32:0]      pcr_base_q;
+  logic [8:0]       pcr_extension_q;
   logic             gclk_record;
 
   // input buffer
@@ -362,13 +366,31 @@ module tsa_ingress (
     .gclk    (gclk_pcr)
   );
 
+  // the multiply by 300 takes a cycle of its own, away from the port's input delay
   always_ff @(posedge gclk_pcr or negedge rst_n) begin
     if (!rst_n) begin
-      pcr_value <= '0;
-      pcr_time  <= '0;
+      pcr_base_q      <= '0;
+      pcr_extension_q <= '0;
+      pcr_time        <= '0;
     end else begin
-      pcr_value <= pcr_base * 42'd300 + {33'd0, pcr_extension};
-      pcr_time  <= beat_time;
+      pcr_base_q      <= pcr_base;
+      pcr_extension_q <= pcr_extension;
+      pcr_time        <= beat_time;
+    end
+  end
+
+  tsa_clock_gate u_gate_pcr_value (
+    .clk     (clk),
+    .enable  (pcr_sample_q),
+    .test_en (scan_en),
+    .gclk    (gclk_pcr_value)
+  );
+
+  always_ff @(posedge gclk_pcr_value or negedge rst_n) begin
+    if (!rst_n) begin
+      pcr_value <= '0;
+    end else begin
+      pcr_value <= pcr_base_q * 42'd300 + {33'd0, pcr_extension_q};
     end
   end
 
@@ -377,6 +399,7 @@ module tsa_ingress (
     if (!rst_n) begin
       hdr_valid <= 1'b0;
       pay_valid <= 1'b0;
+      pcr_sample_q <= 1'b0;
       pcr_valid <= 1'b0;
       pcr_drop  <= 1'b0;
       pay_end   <= 1'b0;
@@ -384,7 +407,8 @@ module tsa_ingress (
     end else begin
       hdr_valid <= consume & launch;
       pay_valid <= consume & (launch | continue_beat);
-      pcr_valid <= consume & continue_beat & pcr_pending_q;
+      pcr_sample_q <= consume & continue_beat & pcr_pending_q;
+      pcr_valid <= pcr_sample_q;
       pcr_drop  <= (close_now & pcr_pending_q) | end_drop_q;
       pay_end   <= close_now | end_pending_q;
       pay_abort <= close_now | end_abort_q;
