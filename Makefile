@@ -11,12 +11,18 @@ RESULTS = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/base
 FLOORPLAN_DEF = build/flow/floorplan/$(DESIGN).def
 PLACED_DEF = build/flow/place/$(DESIGN).def
 CASES_DIR = build/flow/cases
+PLACED_NETLIST = build/flow/place/$(DESIGN).v
+PLACED_GDS = build/flow/place/$(DESIGN).gds
+FINAL_GDS = build/flow/final/$(DESIGN).gds
+PYTHON_EXE ?= python3
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ORFS_HOME) $(orfs_tools) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 to_def = ODB=$(1) DEF=$(2) $(pnr_command) flow/write_def.tcl
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-case early picture cts route final eqcheck clean
+.PHONY: check-scan check-scan-case check-reset-x check-reset-x-case
+.PHONY: check-tm2 check-tm2-case check-cells check-cells-case
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
@@ -56,6 +62,74 @@ check-floorplan-case:
 	! DEF=$(CASES_DIR)/unrotated_macro.def $(pnr_command) scripts/check_floorplan.tcl \
 	  > $(CASES_DIR)/unrotated_macro.log 2>&1
 	grep "FAIL.*orientation" $(CASES_DIR)/unrotated_macro.log
+
+# scan shift through every chain
+$(PLACED_NETLIST): $(RESULTS)/3_place.odb
+	ODB=$< VERILOG=$@ $(pnr_command) scripts/write_netlist.tcl
+
+SCAN_NETLIST = $(PLACED_NETLIST)
+KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_MODELS = $(addprefix $(KIT_MODELS)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+SRAM_MODELS = $(addprefix $(KIT_MODELS)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+scan_shift = $(call sim_run,scan_shift_tb) scripts/scan_shift_tb.sv $(1) $(CELL_MODELS) $(SRAM_MODELS) \
+  +flops=$$(grep -cE '^\s*sg13g2_sdf\w+\s' $(1))
+
+check-scan: check-scan-case
+	$(call scan_shift,$(SCAN_NETLIST))
+
+# a netlist with one chain cut open must fail
+check-scan-case: $(SCAN_NETLIST)
+	mkdir -p $(CASES_DIR)
+	python3 tests/cases/cut_chain.py $(SCAN_NETLIST) $(CASES_DIR)/cut_chain.v
+	! $(call scan_shift,$(CASES_DIR)/cut_chain.v) > $(CASES_DIR)/cut_chain.log 2>&1
+	grep "FAIL  chain" $(CASES_DIR)/cut_chain.log
+
+# no unknown control output after reset
+reset_x = $(call sim_run,reset_x_tb) scripts/reset_x_tb.sv $(1) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
+
+check-reset-x: check-reset-x-case
+	$(call reset_x,$(RTL_FILES))
+
+# the event queue's valid flops without their reset must fail
+check-reset-x-case:
+	mkdir -p $(CASES_DIR)
+	python3 tests/cases/lost_reset.py rtl/tsa_event_queue.sv 'entry_valid_q[i]' $(CASES_DIR)/tsa_event_queue.sv
+	! $(call reset_x,$(patsubst rtl/tsa_event_queue.sv,$(CASES_DIR)/tsa_event_queue.sv,$(RTL_FILES))) \
+	  > $(CASES_DIR)/lost_reset.log 2>&1
+	grep "FAIL  evt_valid" $(CASES_DIR)/lost_reset.log
+
+# TopMetal2, on the final layout once there is one
+TM2_GDS = $(firstword $(wildcard $(FINAL_GDS)) $(PLACED_GDS))
+
+$(PLACED_GDS): $(PLACED_DEF) scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py $< $@
+
+check-tm2: check-tm2-case $(TM2_GDS)
+	$(PYTHON_EXE) scripts/check_tm2.py $(TM2_GDS)
+
+# of five pairs of TopMetal2 lines, exactly two break TM2.bR
+check-tm2-case:
+	mkdir -p $(CASES_DIR)
+	$(PYTHON_EXE) tests/cases/tm2_lines.py $(CASES_DIR)/tm2_lines.gds
+	! $(PYTHON_EXE) scripts/check_tm2.py $(CASES_DIR)/tm2_lines.gds > $(CASES_DIR)/tm2_lines.log 2>&1
+	grep "FAIL  TM2.bR: 2 spaces" $(CASES_DIR)/tm2_lines.log
+
+# synthesized cells against the plan
+PLANNED_CELLS = 31000
+
+check-cells: check-cells-case
+	python3 scripts/check_cells.py $(SYNTH_DIR)/cells_by_unit.txt $(PLANNED_CELLS)
+
+# 11% over the plan must fail and 3% over must pass
+check-cells-case:
+	mkdir -p $(CASES_DIR)
+	python3 tests/cases/cell_count.py $(SYNTH_DIR)/cells_by_unit.txt $$(($(PLANNED_CELLS) * 111 / 100)) \
+	  $(CASES_DIR)/cells_over.txt
+	! python3 scripts/check_cells.py $(CASES_DIR)/cells_over.txt $(PLANNED_CELLS)
+	python3 tests/cases/cell_count.py $(SYNTH_DIR)/cells_by_unit.txt $$(($(PLANNED_CELLS) * 103 / 100)) \
+	  $(CASES_DIR)/cells_near.txt
+	python3 scripts/check_cells.py $(CASES_DIR)/cells_near.txt $(PLANNED_CELLS)
 
 early: $(PLACED_DEF)
 	signoff run signoff/tsa.toml --early $(PLACED_DEF)
