@@ -515,8 +515,9 @@ module tsa_pcr (
     histogram_write   = 1'b0;
     histogram_address = {program_q, histogram_bin[3:2]};
     histogram_wdata   = {4{bin_next}};
-    histogram_wmask   = '0;
-    histogram_wmask[16 * histogram_bin[1:0] +: 16] = 16'hFFFF;
+    for (int lane = 0; lane < 4; lane++) begin
+      histogram_wmask[16 * lane +: 16] = {16{histogram_bin[1:0] == 2'(lane)}};
+    end
     if (clear_active_q) begin
       histogram_request = 1'b1;
       histogram_write   = 1'b1;

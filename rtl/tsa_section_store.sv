@@ -81,6 +81,7 @@ module tsa_section_store (
 
   assign tail_next = (tail == 3'(DEPTH - 1)) ? 3'd0 : tail + 3'd1;
 
+  // consecutive writes land in different banks, so each bank takes one of two inputs
   assign even_data = tail[0] ? next : lead;
 
   assign odd_data = tail[0] ? lead : next;
