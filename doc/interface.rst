@@ -283,7 +283,7 @@ Each record is 64 bits. The common fields are:
        3 section too long), 39:36 context, 35:28 table_id, 27:12
        table_id_extension, 11:7 new version, 6:2 old version (31 for the
        first section of a context), 1:0 abandon reason (0 continuity,
-       1 malformed packet, 2 buffer held)
+       1 malformed packet, 2 new version not written whole)
    * - 6
      - PCR unit
      - 42 ``accuracy_error``, 41 ``repetition_error``, 40
@@ -493,7 +493,8 @@ copies.
 
 Only one core-side access is in progress at a time. ``apb_pready`` stays
 low until the core answers, which takes between 4 and 40 ``pclk`` cycles
-in functional use.
+in functional use, and up to about 80 for a section memory window under
+dense section traffic.
 
 Memory windows
 --------------

@@ -323,6 +323,33 @@ version that was written whole is held until software releases it through
 Two CRC engines of 64 bits a cycle serve the section that ends and the
 section that starts in one beat.
 
+In each beat the reassembler handles the section open at its start and one
+section that starts in it. A section that lies wholly inside one beat and
+ends before the beat's last byte makes the rest of that packet's payload be
+skipped without a record, which only sections shorter than 8 bytes can
+cause. A duplicate is dropped even when its discontinuity indicator is set;
+a context with no packet since reset or since its filter was enabled
+accepts any counter. A pointer field past the end of the payload lets the
+open section go on into the next packet, and no section starts in that
+packet. When the bytes a pointer field counts end before the open section
+is complete, that section is abandoned (reason 0). A section with the
+syntax indicator and a ``section_length`` below 9 is a CRC error. The
+kind-3 record is sent when the length bytes arrive, and the section is then
+followed to its end without a check. A good tracked section with a new
+version that was not written whole (the buffer was held when it began, or
+one of its writes was dropped) gives a kind-2 record with reason 2 instead
+of kind 1, and its version is not stored, so a later copy is reported and
+held once software releases the buffer. A section that is not held may
+miss its last partial word when the memory port is busy. Up to two
+records come per beat, the open section's first, and header fields not yet
+received read as 0. Clearing a filter's enable clears that context's
+counter, open section and stored version, but not its held flag. When the
+8-record buffer is full, a further section record is dropped without a
+count, while counters, versions and held flags are still updated. A
+window access to a section memory waits for a cycle with no traffic write
+to that macro, and after 16 cycles of waiting the window takes one cycle
+from the write queue.
+
 PCR unit
 --------
 
@@ -392,6 +419,14 @@ until the round-robin arbiter takes it, one record a cycle. Every source
 but the section reassembler makes at most one record in 24 cycles; the
 section reassembler has its own buffer of 8 records. The queue holds
 ``EVQ_DEPTH`` records in flops.
+
+``EVQ_DEPTH`` is 8, the allowed depth that brings the block nearest the
+planned 31,000 cells. While ``evt_ready`` is low the queue keeps 8 records
+and its stage register one more, and the sources hold their own (up to 8
+section records, 2 each in the checker and the PCR unit, 1 each in the
+ingress and the lookup), so about 22 records are kept before any is
+dropped. That covers the largest burst of one packet slot, about 21
+records of which 15 are section records.
 
 ``EVQ_DEPTH`` counts the output register that drives ``evt_data``; one
 stage register between the arbiter and the queue is not counted. A record
