@@ -71,7 +71,8 @@
       "+test=apb",
       "+test=queue",
       "+test=latency",
-      "+test=absence"
+      "+test=absence",
+      "+test=bypass"
     ]
   },
   "spec": "doc/specification.rst",

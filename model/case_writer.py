@@ -28,6 +28,7 @@ OP_CHECK_GROUPS = 0x14
 OP_CHECK_DROPS = 0x15
 OP_STEP = 0x16
 OP_WAIT_PCLK = 0x17
+OP_TEST_MODE = 0x18
 
 RESP_OKAY = 0
 RESP_ERROR = 1
@@ -386,6 +387,10 @@ class Case:
         self.advance(int(cycles * PCLK_NS / CLK_NS), int(cycles * PCLK_NS / CLK_NS) + 2)
 
     # testbench controls
+
+    def test_mode(self, value):
+        """Sets the static test_mode pin; only while both resets are low, as at the start of a run."""
+        self.emit((OP_TEST_MODE << 56) | int(value))
 
     def event_mode(self, mode, probability=255, lossy=False):
         self.emit((OP_EVENT_MODE << 56) | (mode << 48) | (probability << 40) | (int(lossy) << 39))

@@ -10,7 +10,7 @@ from case_writer import Case, dump, ns, CLK_NS, RESP_ANY, RESP_ANY_OR_CUT, RESP_
 from tsa_model import (COUNTER_ADDRESS, MASK64, NS_PER_TICK_NUMERATOR, PCR_MODULUS, REG_APPLY, REG_CTRL, REG_CTX_HELD, REG_ID,
                        REG_PID_PERIOD, REG_STATUS, REG_WIN_CMD, REG_WIN_DATA_HI, REG_WIN_DATA_LO, REG_WIN_SEL,
                        ID_VALUE, WRITABLE_MASK, Header, lookup_buckets, listed)
-from ts_packets import Stream, filler_bytes, packetize, plain_section, psi_section, ts_packet
+from ts_packets import Stream, filler_bytes, packetize, plain_section, psi_section, short_section, ts_packet
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -247,7 +247,149 @@ def case_sections():
     assert kinds(records) == [1]
     case.drain()
     case.read_counters(["sections", "crc_errors"])
+
+    section_limits(case)
+    section_contexts(case)
     return case
+
+
+def sized_section(table_id, extension, version, total, seed=None):
+    """A section of total bytes; without a seed its body is one repeated byte, so that
+    the middle packets of long sections share their body in the case file."""
+    if total < 12:
+        return short_section(table_id, extension, version, total)
+    body = [0x5A] * (total - 12) if seed is None else filler_bytes(seed, total - 12)
+    return psi_section(table_id, extension, version, body)
+
+
+def section_limits(case):
+    probe = Stream(6, 0x0A0)
+    case.release(0xFFFF)
+    case.configure(ctrl=0x7, filters=[(0, 0)] * 16)
+    case.configure(ctrl=0x7, filters=[(filter_a(6, 0x0A0, table=True), filter_b(0x72))] + [(0, 0)] * 15)
+    marks = iter(range(1, 1000))
+
+    # a follower with a CRC error shows where the reassembler found the next section, and holds nothing
+    def follower():
+        mark = next(marks)
+        return psi_section(0x73, mark, mark % 32, filler_bytes(mark, 20), corrupt=True)
+
+    def expect_kinds(sections, expected, skip=0):
+        records = send(case, probe, probe.section_packets(sections, skip))
+        assert kinds(records) == expected, (kinds(records), expected)
+
+    case.step("sections over 1,024 bytes starting at every byte lane after another section")
+    for lane in range(8):
+        start = 8 * (3 + 2 * lane) + lane
+        lead = sized_section(0x73, 0x0002, 0, start - 5, lane)
+        expect_kinds([lead, sized_section(0x7E, 0x0003, 1, 1025 + 37 * lane), follower()], [3, 0])
+    case.drain()
+
+    case.step("sections over 1,024 bytes starting at every byte lane with no section open")
+    for lane in range(8):
+        start = 8 * (20 - 2 * lane) + lane
+        expect_kinds([sized_section(0x7E, 0x0004, 2, 1030 + 11 * lane), follower()], [3, 0], skip=start - 5)
+    case.drain()
+
+    case.step("sections over 1,024 bytes starting in beat 23 and across packets")
+    for start in range(181, 190):
+        lead = sized_section(0x73, 0x0005, 0, start - 5, start)
+        expect_kinds([lead, sized_section(0x7E, 0x0006, 3, 1025 + 3 * (start - 181)), follower()], [3, 0])
+    for skip in range(176, 183):
+        expect_kinds([sized_section(0x7E, 0x0007, 4, 1030 + skip), follower()], [3, 0], skip=skip)
+    case.drain()
+
+    case.step("two sections over 1,024 bytes back to back")
+    for offset in range(8):
+        first = sized_section(0x7E, 0x0008, 5, 1090 + offset)
+        expect_kinds([first, sized_section(0x7D, 0x0009, 6, 1025 + 5 * offset), follower()], [3, 3, 0])
+    case.drain()
+
+    case.step("sections of 1,019 to 1,028 bytes")
+    for total in range(1019, 1029):
+        for skip in (0, 3, 6):
+            version = next(marks) % 32
+            if total < 1021 or total > 1024:
+                section = sized_section(0x73, 0x0001, version, total)
+                expect_kinds([section], [3] if total > 1024 else [], skip=skip)
+                continue
+            section = sized_section(0x72, 0x0001, version, total, total)
+            expect_kinds([section], [1], skip=skip)
+            case.drain()
+            case.window_read(6, (total - 1) // 8)
+            case.release(0x0001)
+    case.drain()
+
+    case.step("sections of 9 to 14 bytes across beats")
+    for skip in (0, 1, 2, 5):
+        sections = [sized_section(0x73, 0x0010 + index, index % 32, 9 + (index + skip) % 6, index)
+                    for index in range(24)]
+        expect_kinds(sections, [0] * sum(len(section) < 12 for section in sections), skip=skip)
+    case.drain()
+    case.read_counters(["sections", "crc_errors"])
+
+
+def section_contexts(case):
+    streams = [Stream(7, 0x0B0 + index) for index in range(16)]
+    filters = [(filter_a(7, 0x0B0 + index, table=True), filter_b(0x72)) for index in range(16)]
+    case.configure(ctrl=0x7, filters=[(0, 0)] * 16)
+    case.configure(ctrl=0x7, filters=filters)
+
+    def table(index, version, length=440):
+        return [psi_section(0x72, 0x0100 + index, version, filler_bytes(version, length))]
+
+    def each(packets, expected):
+        records = []
+        for index, stream in enumerate(streams):
+            records += case.packet(stream.tag, packets[index])
+        assert kinds(records) == expected, (kinds(records), expected)
+
+    case.step("duplicate and lost packets on every context")
+    packets = [stream.section_packets(table(index, 1)) for index, stream in enumerate(streams)]
+    for number in (0, 1, 1, 2):
+        each([own[number] for own in packets], [1] * 16 if number == 2 else [])
+    case.drain()
+    case.release(0xFFFF)
+    packets = [stream.section_packets(table(index, 2)) for index, stream in enumerate(streams)]
+    each([own[0] for own in packets], [])
+    each([own[2] for own in packets], [2] * 16)
+    packets = [stream.section_packets(table(index, 2)) for index, stream in enumerate(streams)]
+    for number in range(3):
+        each([own[number] for own in packets], [1] * 16 if number == 2 else [])
+    case.drain()
+    case.release(0xFFFF)
+
+    for parity, label in ((1, "odd"), (0, "even")):
+        case.step("%s filters cleared and set again through APPLY while sections are open" % label)
+        held = 5 if parity else 10
+        assert kinds(send(case, streams[held], streams[held].section_packets(table(held, 3, 60)))) == [1]
+        version, stored = (4, 2) if parity else (5, 4)
+        packets = [stream.section_packets(table(index, version)) for index, stream in enumerate(streams)]
+        each([own[0] for own in packets], [])
+        case.drain()
+        for index in range(parity, 16, 2):
+            case.write(0x40 + 8 * index, 0)
+        case.apply()
+        for index in range(parity, 16, 2):
+            case.write(0x40 + 8 * index, filters[index][0])
+        case.apply()
+        case.read(REG_CTX_HELD)
+        records = []
+        for index, stream in enumerate(streams):
+            if index % 2 == parity:
+                # the counter of the open section's first packet and the version last stored, which a
+                # context that was not cleared would drop and ignore
+                cc = packets[index][0][3] & 15
+                first = stream.packet(packetize(table(index, stored, 60))[0][1], 1, cc=cc)
+                records += case.packet(stream.tag, first)
+                stream.cc = (cc + 1) & 15
+            else:
+                for own in packets[index][1:]:
+                    records += case.packet(stream.tag, own)
+        assert sorted(kinds(records)) == [1] * 15 + [2]
+        case.drain()
+        case.read(REG_CTX_HELD)
+        case.release(0xFFFF)
 
 
 # pcr
@@ -824,6 +966,82 @@ def case_resets():
     return case
 
 
+def case_bypass():
+    case = Case("bypass")
+    case.test_mode(1)
+    case.power_up()
+    rng = random.Random(31)
+    used = set()
+    streams = {}
+    data = payload(31)
+    section_stream = Stream(2, 0x040)
+    pcr_stream = Stream(4, 0x200)
+    filters = [(filter_a(2, 0x040), filter_b())]
+
+    case.step("table clear with test_mode set")
+    for memory in (0, 1, 10, 11):
+        case.window_write(memory, 0x55, 0x0123_4567_89AB_CDEF)
+    case.reset_core(4)
+    case.wait_ready()
+    for memory in (0, 1, 10, 11):
+        case.window_read(memory, 0x55, expected=(0, MASK64))
+    case.read(REG_STATUS, 1)
+
+    case.step("traffic with test_mode set")
+    case.configure(ctrl=0x7, filters=filters)
+    keys = new_keys(case, 40, rng, used, streams)
+    traffic(case, keys, streams, data)
+    records = send(case, section_stream, section_stream.section_packets([psi_section(0x10, 1, 3, filler_bytes(3, 300))]))
+    assert kinds(records) == [1]
+    time = case.tod >> 16
+    for sample in range(4):
+        time += 20 * MS
+        case.packet(pcr_stream.tag, pcr_packet(pcr_stream, pcr_at(time, jitter_ns=700 * sample)), tod0=ns(time - 9),
+                    tod1=ns(time))
+    traffic(case, keys, streams, data)
+    case.drain()
+    case.read_counters()
+
+    case.step("rst_n in mid-traffic with test_mode set")
+    traffic(case, keys[:20], streams, data)
+    case.in_flight_optional()
+    case.reset_core(4, background=True, delay=9, model=False)
+    key = keys[20]
+    case.packet(key[0], streams[key].packet(data), abortable=True, optional=True)
+    case.core_reset_model()
+    case.wait_ready()
+    case.drain()
+    case.read(COUNTER_ADDRESS["slots_used"], 0)
+    case.apply()
+    traffic(case, keys, streams, data)
+    case.drain()
+
+    case.step("presetn in mid-traffic with test_mode set")
+    case.write(REG_PID_PERIOD, 0x1234)
+    traffic(case, keys[:10], streams, data)
+    case.reset_apb(4, background=True, delay=3)
+    traffic(case, keys[10:30], streams, data)
+    case.drain()
+    case.read(REG_CTRL, 0x7)
+    case.read(REG_PID_PERIOD, 0)
+    case.read(0x40, 0)
+    records = send(case, section_stream, section_stream.section_packets([psi_section(0x10, 1, 4, filler_bytes(4, 40))]))
+    assert kinds(records) == [1]
+    case.drain()
+
+    case.step("core access during the table clear with test_mode set")
+    case.reset_core(4)
+    case.read(COUNTER_ADDRESS["slots_used"], response=RESP_ERROR, max_cycles=6)
+    case.wait_ready()
+    case.read(COUNTER_ADDRESS["slots_used"], 0)
+    case.configure(ctrl=0x7, filters=filters)
+    traffic(case, keys[:10], streams, data)
+    case.drain()
+    case.read_counters(["packets", "slots_used", "cc_errors"])
+    case.read(REG_STATUS, 1)
+    return case
+
+
 # apb
 
 def case_apb():
@@ -1257,6 +1475,7 @@ CASE_BUILDERS = {
     "sections": case_sections,
     "apb": case_apb,
     "resets": case_resets,
+    "bypass": case_bypass,
     "lookup": case_lookup,
     "framing": case_framing,
     "pcr": case_pcr,

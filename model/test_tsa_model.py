@@ -2,7 +2,7 @@ import unittest
 
 from tsa_model import (Analyzer, Config, Counters, Pcr, Sections, crc32_mpeg2, lookup_buckets, parse_header,
                        CTRL_SECTION_ENABLE)
-from ts_packets import Stream, packetize, pcr_bytes, psi_section, ts_packet
+from ts_packets import Stream, packetize, pcr_bytes, psi_section, short_section, ts_packet
 
 
 class CrcTest(unittest.TestCase):
@@ -52,10 +52,10 @@ class SectionTest(unittest.TestCase):
         self.sections.keys = [(1, 0x30)] + [(0, 0)] * 15
         self.config = Config(ctrl=CTRL_SECTION_ENABLE, filter_a=[(1 << 31) | (1 << 16) | 0x30] + [0] * 15)
         self.counters = Counters()
+        self.stream = Stream(1, 0x30)
 
     def run_section(self, section, drop=None, repeat=None):
-        stream = Stream(1, 0x30)
-        packets = stream.section_packets([section])
+        packets = self.stream.section_packets([section])
         if repeat is not None:
             packets.insert(repeat + 1, list(packets[repeat]))
         if drop is not None:
@@ -82,12 +82,47 @@ class SectionTest(unittest.TestCase):
         self.assertEqual([((record.value >> 40) & 7, record.value & 3) for record in records], [(2, 0)])
         self.assertEqual(self.counters.crc_errors, 0)
 
+    def test_too_long_section(self):
+        records = self.run_section(psi_section(0x7E, 1, 4, [7] * 1013))
+        self.assertEqual([(record.value >> 40) & 7 for record in records], [3])
+        records = self.run_section(psi_section(0x7E, 1, 5, [7] * 1012))
+        self.assertEqual([(record.value >> 40) & 7 for record in records], [1])
+        self.assertEqual(self.counters.sections, 1)
+
+    def test_short_section_is_a_crc_error(self):
+        for total in (9, 10, 11):
+            section = short_section(0x72, 3, 1, total)
+            self.assertEqual(crc32_mpeg2(section), 0)
+            records = self.run_section(section)
+            self.assertEqual([(record.value >> 40) & 7 for record in records], [0])
+        self.assertEqual(self.counters.crc_errors, 3)
+        self.assertEqual(self.counters.sections, 0)
+
+    def test_packetize_skip(self):
+        payloads = packetize([[1] * 20], skip=30)
+        self.assertEqual(payloads[0][1][:32], [30] + [0xFF] * 30 + [1])
+
     def test_packetize_pointer(self):
         payloads = packetize([[1] * 180, [2] * 20])
         self.assertEqual([pusi for pusi, _ in payloads], [1, 0])
         payloads = packetize([[1] * 190, [2] * 20])
         self.assertEqual([pusi for pusi, _ in payloads], [1, 1])
         self.assertEqual(payloads[1][1][:9], [7] + [1] * 7 + [2])
+
+
+class FilterEnableTest(unittest.TestCase):
+    def test_cleared_enable_keeps_the_held_flag(self):
+        analyzer = Analyzer()
+        stream = Stream(1, 0x30)
+        analyzer.registers.write(0x40, (1 << 31) | (1 << 16) | 0x30)
+        analyzer.apply()
+        for data in stream.section_packets([psi_section(0x02, 1, 4, [7] * 20)]):
+            analyzer.packet(1, data)
+        self.assertEqual(analyzer.sections.held_mask(), 1)
+        analyzer.registers.write(0x40, 0)
+        analyzer.apply()
+        context = analyzer.sections.contexts[0]
+        self.assertEqual((context.cc, context.version, context.section, context.held), (None, None, None, True))
 
 
 class PcrTest(unittest.TestCase):

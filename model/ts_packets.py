@@ -49,6 +49,15 @@ def psi_section(table_id, extension, version, body, current=1, number=0, last=0,
     return data
 
 
+def short_section(table_id, extension, version, total):
+    """A section with the syntax indicator and a good CRC, cut to total bytes (9 to 11)."""
+    length = total - 3
+    data = [table_id, 0xB0 | (length >> 8), length & 0xFF, extension >> 8, extension & 0xFF,
+            0xC0 | (version << 1) | 1, 0][:total - 4]
+    crc = crc32_mpeg2(data)
+    return data + [(crc >> 24) & 0xFF, (crc >> 16) & 0xFF, (crc >> 8) & 0xFF, crc & 0xFF]
+
+
 def plain_section(table_id, body):
     length = len(body)
     return [table_id, 0x70 | (length >> 8), length & 0xFF] + list(body)
@@ -63,9 +72,10 @@ def filler_bytes(seed, count):
     return data
 
 
-def packetize(sections):
-    """Payloads (pusi, bytes) that carry the sections back to back and end in stuffing."""
-    data = []
+def packetize(sections, skip=0):
+    """Payloads (pusi, bytes) that carry the sections back to back and end in stuffing;
+    skip puts that many bytes of no section between the pointer field and the first one."""
+    data = [0xFF] * skip
     starts = []
     for section in sections:
         starts.append(len(data))
@@ -105,5 +115,5 @@ class Stream:
             cc = self.take_cc(has_payload)
         return ts_packet(self.pid, cc, payload, pusi, **options)
 
-    def section_packets(self, sections, **options):
-        return [self.packet(payload, pusi, **options) for pusi, payload in packetize(sections)]
+    def section_packets(self, sections, skip=0, **options):
+        return [self.packet(payload, pusi, **options) for pusi, payload in packetize(sections, skip)]

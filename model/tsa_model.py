@@ -363,9 +363,12 @@ class Context:
         self.reset()
 
     def reset(self):
+        self.disable()
+        self.held = False
+
+    def disable(self):
         self.cc = None
         self.version = None
-        self.held = False
         self.section = None
 
 
@@ -478,6 +481,8 @@ class Sections:
                 context.buffer[offset] = byte
         if offset == 2:
             section.total = 3 + (((section.data[1] & 0x0F) << 8) | section.data[2])
+            if section.total < 8:
+                raise Unspecified("section shorter than 8 bytes")
             if section.total > BUFFER_BYTES:
                 section.too_long = True
                 tag, pid = self.context_key(index)
@@ -496,11 +501,11 @@ class Sections:
         syntax = data[1] >> 7
         tag, pid = self.context_key(index)
         if syntax:
-            if section.total < 12:
-                raise Unspecified("section with syntax indicator shorter than its header and CRC")
+            if section.total < 5:
+                raise Unspecified("section with syntax indicator that ends before its extension")
             table_id = data[0]
             extension = (data[3] << 8) | data[4]
-            if crc32_mpeg2(data) != 0:
+            if section.total < 12 or crc32_mpeg2(data) != 0:
                 counters.crc_errors = count32(counters.crc_errors)
                 body = (0 << 40) | (index << 36) | (table_id << 28) | (extension << 12)
                 return [Expect(record_value(5, tag, pid, body), MASK64 & ~field_mask(11, 2))]
@@ -752,7 +757,7 @@ class Analyzer:
         self.sections.keys = [((value >> 16) & 0xF, value & 0x1FFF) for value in self.config.filter_a]
         for value, context in zip(self.config.filter_a, self.sections.contexts):
             if not value >> 31:
-                context.reset()
+                context.disable()
 
     # ingress: beats arrive as (data bytes of the packet, accepted beat count, sop, eop beat)
 

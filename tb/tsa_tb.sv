@@ -33,6 +33,7 @@ module tsa_tb;
   localparam logic [7:0] OP_CHECK_DROPS = 8'h15;
   localparam logic [7:0] OP_STEP = 8'h16;
   localparam logic [7:0] OP_WAIT_PCLK = 8'h17;
+  localparam logic [7:0] OP_TEST_MODE = 8'h18;
 
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_ERROR = 2'd1;
@@ -905,6 +906,11 @@ module tsa_tb;
           pc++;
           repeat (int'(command[31:0])) pclk_cycle();
           @(negedge clk);
+        end
+        OP_TEST_MODE: begin
+          pc++;
+          if (rst_n || presetn) fail("test_mode changed outside reset");
+          test_mode = command[0];
         end
         default: begin
           fail($sformatf("unknown command %016h at word %0d", command, pc));
