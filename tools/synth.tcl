@@ -27,7 +27,7 @@ set_keep_hierarchy -all -across
 read_rtl -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize
+synthesize -stages $out_dir/stages
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells_by_module.txt
 

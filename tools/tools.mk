@@ -12,3 +12,42 @@ pnr_command = $(PNR_TOOL) -exit -no_splash
 # simulation: four states, and the kit's models without their timing
 SIM_TOOL = poppy
 sim_run = $(SIM_TOOL) sim --threads 4 -nospecify --top $(1)
+
+# equivalence: the placed netlist, with scan flops swapped and chains stitched, against the RTL
+EQ_DIR = build/flow/eqcheck
+EQ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+
+# eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real folder with its
+# inputs one below. The reference holds x where the event queue reads past its last entry (SV-276), and the
+# netlist may put any value there, so golden_x is dont_care.
+.PHONY: eqcheck
+eqcheck: $(RESULTS)/3_place.odb $(SYNTH_DIR)/$(DESIGN).v
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	ODB=$(RESULTS)/3_place.odb NETLIST=$(EQ_DIR)/in/$(DESIGN).v $(pnr_command) flow/scan_free_netlist.tcl \
+	  > $(EQ_DIR)/netlist.log 2>&1
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/$(DESIGN).v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN)'" \
+	  "verilog_design2_top: '$(DESIGN)'" \
+	  "liberty_files:" $(foreach lib,$(EQ_LIBS),"  - '$(lib)'") \
+	  "mode: replace" \
+	  "golden_x: dont_care" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'pclk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: 4" \
+	  "budget_wall_s: 300" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -3 eqcheck.out; exit 1)
+	grep -o "Verdict: .*" $(EQ_DIR)/eqcheck.out
