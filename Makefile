@@ -1,5 +1,3 @@
-include tools/tools.mk
-
 DESIGN = tsa
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_SDC = constraints/tsa_flow.sdc
@@ -20,7 +18,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CUR
   WORK_HOME=$(ORFS_HOME) $(orfs_tools) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 to_def = ODB=$(1) DEF=$(2) $(pnr_command) flow/write_def.tcl
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-case early picture cts route final eqcheck clean
+.PHONY: synth floorplan place check-floorplan check-floorplan-case early picture cts route final clean
 .PHONY: check-scan check-scan-case check-reset-x check-reset-x-case
 .PHONY: check-tm2 check-tm2-case check-cells check-cells-case
 
@@ -139,9 +137,55 @@ picture: build/flow/place/$(DESIGN).png
 build/flow/place/$(DESIGN).png: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
-cts route final eqcheck:
-	@echo "$@ is not part of the flow yet"
-	@exit 1
+# a stage runs again only when the content of its inputs changes, which are the database before it, the settings
+# and its scripts. The stock flow goes by dates, so the stage's own results are cleared before it runs.
+KEYS = build/flow/keys
+define stage
+	mkdir -p $(KEYS)
+	key=$$(cat $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(4) ] && [ "$$key" = "$$(cat $(KEYS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(KEYS)/$(1) $(3) && $(orfs) $(1) && echo $$key > $(KEYS)/$(1); \
+	fi
+endef
+STAGE_INPUTS = flow/config.mk $(FLOW_SDC) constraints/tsa_func.sdc
+
+CTS_DIR = build/flow/cts
+CTS_SCRIPTS = flow/memory_clock_detach.tcl flow/cts_post.tcl flow/memory_clock.tcl flow/clock_arrival.tcl flow/scan_trace.tcl
+
+cts: place
+	$(call stage,cts,$(RESULTS)/3_place.odb $(STAGE_INPUTS) $(CTS_SCRIPTS),$(RESULTS)/4_*,$(RESULTS)/4_cts.odb)
+	mkdir -p $(CTS_DIR)
+	$(call to_def,$(RESULTS)/4_cts.odb,$(CTS_DIR)/$(DESIGN).def)
+	ODB=$(RESULTS)/4_cts.odb TSA_FLOW_SDC=$(FLOW_SDC) $(pnr_command) flow/clock_report.tcl > $(CTS_DIR)/clock.log 2>&1
+	sed -n '/^clock  corner/,$$p' $(CTS_DIR)/clock.log
+	DEF=$(CTS_DIR)/$(DESIGN).def PNG=$(CTS_DIR)/congestion.png CONGESTION=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(CTS_DIR)/picture.log 2>&1
+
+ROUTE_DIR = build/flow/route
+
+route: cts
+	$(call stage,grt,$(RESULTS)/4_cts.odb $(STAGE_INPUTS) flow/route_layers.tcl,$(RESULTS)/5_*,$(RESULTS)/5_1_grt.odb)
+	$(call stage,route,$(RESULTS)/5_1_grt.odb $(STAGE_INPUTS) flow/route_gate.tcl,$(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*,$(RESULTS)/5_route.odb)
+	mkdir -p $(ROUTE_DIR)
+	$(call to_def,$(RESULTS)/5_route.odb,$(ROUTE_DIR)/$(DESIGN).def)
+
+FINAL_DIR = build/flow/final
+
+final: route
+	$(call stage,finish,$(RESULTS)/5_route.odb $(STAGE_INPUTS),$(RESULTS)/6_*,$(RESULTS)/6_final.gds)
+	mkdir -p $(FINAL_DIR)
+	$(call to_def,$(RESULTS)/6_final.odb,$(FINAL_DIR)/$(DESIGN).def)
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN).gds
+	ODB=$(RESULTS)/6_final.odb SPEF=$(FINAL_DIR)/$(DESIGN).spef TSA_FLOW_SDC=$(FLOW_SDC) $(pnr_command) \
+	  flow/clock_report.tcl > $(FINAL_DIR)/clock.log 2>&1
+	sed -n '/^clock  corner/,$$p' $(FINAL_DIR)/clock.log
+	DEF=$(FINAL_DIR)/$(DESIGN).def PNG=$(FINAL_DIR)/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
 clean:
 	rm -rf build/flow
+
+# tool commands and the equivalence check, after the paths that they use
+include tools/tools.mk

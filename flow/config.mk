@@ -32,6 +32,8 @@ export TARGET_ASPECT_RATIO = 1.4
 export REMOVE_ABC_BUFFERS = 1
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TSA_ROOT)/flow/passthru.tcl
+export POST_GLOBAL_PLACE_TCL = $(TSA_ROOT)/flow/passthru_release.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TSA_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(TSA_ROOT)/flow/pins.tcl
 export PRE_DETAIL_PLACE_TCL = $(TSA_ROOT)/flow/street.tcl
@@ -47,7 +49,12 @@ export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
 
 # clock tree
+export PRE_CTS_TCL = $(TSA_ROOT)/flow/memory_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TSA_ROOT)/flow/cts_post.tcl
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.15
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TSA_ROOT)/flow/route_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TSA_ROOT)/flow/route_gate.tcl
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

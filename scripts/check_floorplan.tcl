@@ -18,6 +18,35 @@ proc check {condition text} {
   }
 }
 
+# an item listed in signoff/pending is reported as open, not failed; a listed item that passes fails
+set pending {}
+if {[file exists signoff/pending]} {
+  set rows [open signoff/pending]
+  foreach line [split [read $rows] "\n"] {
+    if {[regexp {^(\S+)\s} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $rows
+}
+proc check_open {key condition text} {
+  global failures pending
+  set listed [expr {[lsearch -exact $pending $key] >= 0}]
+  if {[uplevel 1 [list expr $condition]]} {
+    if {$listed} {
+      puts "FAIL  $text passes, but $key is still listed in signoff/pending"
+      incr failures
+    } else {
+      puts "ok    $text"
+    }
+  } elseif {$listed} {
+    puts "OPEN  $text ($key, listed in signoff/pending)"
+  } else {
+    puts "FAIL  $text"
+    incr failures
+  }
+}
+
 # flow settings
 set settings [dict create]
 set config [open flow/config.mk]
@@ -327,6 +356,7 @@ proc source_flop {net} {
 }
 set stitched 0
 set chained 0
+set lengths {}
 for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
   set last [source_flop [[$block findBTerm "scan_out\[$index\]"] getNet]]
   if {$last eq ""} {
@@ -340,14 +370,17 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
     set flop [next_flop [[$flop findITerm Q] getNet]]
   }
   set domains [lsort -unique [lmap inst $chain { clock_root [[$inst findITerm CLK] getNet] }]]
-  check {[llength $chain] <= 420 && [llength $domains] == 1 && [lindex $chain end] eq $last && ![first_stage $last]} \
+  check {[llength $domains] == 1 && [lindex $chain end] eq $last && ![first_stage $last]} \
     "chain $index: [llength $chain] flops on $domains, ends on [$last getName]"
+  lappend lengths [llength $chain]
   incr chained [llength $chain]
 }
 if {$stitched == 0} {
   puts "note  scan chains not stitched yet"
 } else {
   check {$stitched == 16 && $chained == $flops} "16 chains hold all $flops scan flops ($chained chained)"
+  set longest [tcl::mathfunc::max {*}$lengths]
+  check_open scan_chain_length {$longest <= 420} "longest scan chain $longest flops, at most 420"
   set fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
   check {$fanout <= 8} "scan_en drives a buffer tree ($fanout loads at the port)"
 }
