@@ -46,6 +46,20 @@ module tsa_event_queue #(
   logic [63:0]                write_data;
 
   logic        gclk_dropped;
+  logic [7:0]  valid_padded;
+  logic [63:0] winner_data;
+
+  // padded to eight so that no index runs past the last source
+  assign valid_padded = {3'b000, src_valid};
+
+  always_comb begin
+    winner_data = src_data[0];
+    for (int source = 1; source < 5; source++) begin
+      if (winner == 3'(source)) begin
+        winner_data = src_data[source];
+      end
+    end
+  end
 
   // round robin: the first valid source from first_q wins
   always_comb begin
@@ -57,7 +71,7 @@ module tsa_event_queue #(
       if (candidate >= 4'd5) begin
         candidate = candidate - 4'd5;
       end
-      if (src_valid[candidate[2:0]]) begin
+      if (valid_padded[candidate[2:0]]) begin
         winner = candidate[2:0];
         any_valid = 1'b1;
       end
@@ -104,7 +118,7 @@ module tsa_event_queue #(
     if (!rst_n) begin
       stage_data_q <= '0;
     end else begin
-      stage_data_q <= src_data[winner];
+      stage_data_q <= winner_data;
     end
   end
 
