@@ -29,6 +29,10 @@ export TAPCELL_TCL = $(TSA_ROOT)/flow/keepout.tcl
 export PDN_TCL = $(TSA_ROOT)/flow/pdn.tcl
 export TARGET_UTILIZATION = 0.46
 export TARGET_ASPECT_RATIO = 1.4
+
+# outline frozen at RTL freeze: 46.0% of the scan netlist's cells and macros, 1.40:1
+export DIE_AREA = 0 0 2875.20 2060.10
+export CORE_AREA = 10.08 11.34 2865.12 2048.76
 export REMOVE_ABC_BUFFERS = 1
 
 # placement
