@@ -20,8 +20,7 @@ EQ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real folder with its
-# inputs one below. The reference holds x where the event queue reads past its last entry (SV-276), and the
-# netlist may put any value there, so golden_x is dont_care.
+# inputs one below.
 .PHONY: eqcheck
 eqcheck: $(RESULTS)/3_place.odb $(SYNTH_DIR)/$(DESIGN).v
 	rm -rf $(EQ_DIR)
@@ -39,7 +38,6 @@ eqcheck: $(RESULTS)/3_place.odb $(SYNTH_DIR)/$(DESIGN).v
 	  "verilog_design2_top: '$(DESIGN)'" \
 	  "liberty_files:" $(foreach lib,$(EQ_LIBS),"  - '$(lib)'") \
 	  "mode: replace" \
-	  "golden_x: dont_care" \
 	  "coarse_cells: true" \
 	  "clock: ['clk', 'pclk']" \
 	  "control_rule: off" \
