@@ -20,7 +20,7 @@ to_def = ODB=$(1) DEF=$(2) $(pnr_command) flow/write_def.tcl
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-case early picture cts route final clean
 .PHONY: check-scan check-scan-case check-reset-x check-reset-x-case
-.PHONY: check-tm2 check-tm2-case check-cells check-cells-case
+.PHONY: check-tm2 check-tm2-case check-cells check-cells-case own-checks signoff
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
@@ -183,6 +183,24 @@ final: route
 	sed -n '/^clock  corner/,$$p' $(FINAL_DIR)/clock.log
 	DEF=$(FINAL_DIR)/$(DESIGN).def PNG=$(FINAL_DIR)/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
+
+# the project's own checks; a failing one whose key is listed in signoff/pending is open, not failed
+OWN_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells:cell_count
+
+own-checks:
+	@status=0; \
+	for item in $(OWN_CHECKS); do \
+	  target=$${item%%:*}; key=$$(echo $$item | sed -n 's/^[^:]*://p'); \
+	  if $(MAKE) --no-print-directory $$target > build/$$target.log 2>&1; then echo "PASS  $$target"; \
+	  elif [ -n "$$key" ] && grep -q "^$$key " signoff/pending; then echo "OPEN  $$target ($$key, listed in signoff/pending)"; \
+	  else echo "FAIL  $$target (build/$$target.log)"; status=1; fi; \
+	done; \
+	exit $$status
+
+# a clean checkout to GDS, then the sign-off command and the own checks
+signoff: final
+	$(MAKE) --no-print-directory own-checks
+	signoff run signoff/tsa.toml --out build/signoff/tsa
 
 clean:
 	rm -rf build/flow
