@@ -941,8 +941,8 @@ module tsa_tb;
   initial begin
     clk = 1'b0;
     pclk = 1'b0;
-    rst_n = 1'b0;
-    presetn = 1'b0;
+    rst_n = 1'b1;
+    presetn = 1'b1;
     ts_valid = 1'b0;
     ts_data = 64'h0;
     ts_tag = 4'h0;
@@ -1038,6 +1038,12 @@ module tsa_tb;
         end
       end
     join_none
+
+    // both resets fall after time 0: a two-state simulator resets a flop behind a stopped clock gate only on an
+    // edge of its reset, and the synchronizers must hold a known 1 before that edge
+    repeat (4) @(negedge pclk);
+    rst_n = 1'b0;
+    presetn = 1'b0;
 
     @(negedge clk);
     fork
