@@ -451,6 +451,82 @@ own reset and since ``presetn`` was last low. For two ``pclk`` cycles after
 the APB reset ends, a core-side access waits instead of failing. The core
 copies reset to the APB registers' reset values.
 
+Floorplan
+---------
+
+The outline was fixed at RTL freeze from the synthesized netlist with every
+flop counted as its scan version: 990,613 um2 of cells and 1,687,385 um2 of
+macros over a utilization of 46% give a core of 5.82 mm2, which at 1.4:1 and
+on the site and row grid is 2,855.04 x 2,037.42 um. The die adds 10.08 um
+(whole Metal2 and Metal3 tracks) at each side and 11.34 um (three rows) at
+the top and bottom, for 2,875.20 x 2,060.10 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2,875.20 x 2,060.10 um
+   * - core
+     - (10.08, 11.34) to (2,865.12, 2,048.76) um
+   * - utilization at the floorplan
+     - 46.0%
+   * - channel between the macros of a pair
+     - 160 um
+   * - pass-through street
+     - 130 um, an exclusive placement region from the north to the south edge
+   * - centre band between the macro rows
+     - about 480 um
+
+The macros stand rotated, 191.34 um (118.78 um for the 256x64) wide and
+784.48 um tall, in two rows against the north and south core edges. Each
+row is made of facing pairs whose pins point into the channel between them,
+where the wrapper registers sit. The north row holds, west to east, the
+lookup ways, the street, checker bank 0 and section memories 0 and 1; the
+south row the PCR state and histogram, the street, checker bank 1 and
+section memories 2 and 3. The space left over is shared out equally west
+of the first pair, between the checker and section pairs and east of the
+last. The packet flow runs along the centre band from the ingress pins on
+the west edge to the event pins on the east edge. The stage-1 registers of
+the pass-through bus are placed at the north end of the street and stage 2
+at the south end, under their pins.
+
+Pins are placed by interface on the edge that faces the neighbor:
+``ts_*``, ``tod_time``, ``clk`` and ``rst_n`` on the west edge, ``evt_*``
+on the east edge, ``pt_i_*`` on the north and ``pt_o_*`` on the south edge
+inside the street, and the APB, ``pclk``, ``presetn`` and test pins on the
+south edge, the APB toward the south-east corner. Signals route on Metal2
+to Metal5; Metal1 carries the rails and pin access.
+
+The grid has Metal1 rails, TopMetal1 straps of 2.2 um at a 75.6 um pitch
+over the whole core (the block's supply pins), and over each macro Metal5
+straps of 2.0 um at an 80 um pitch with TopMetal1 straps placed from the
+macro's own supply pins, so that both its periphery and array bars are
+reached by stacked vias. No TopMetal2 is drawn. The IR analysis feeds the
+TopMetal1 straps where the top's TopMetal2 straps cross them, at 75.6 um,
+with the two nets interleaved at half a pitch.
+
+Clock tree
+----------
+
+One tree serves ``clk`` from the west edge and one ``pclk`` from the south
+edge, with at most 8 sinks on any clock net and the clock gates on the
+tree. The register tree is built with a skew bound of 0.15 ns. The SRAM
+clock pins are taken off before the tree is built and are then hung, each
+through its own buffer, on the branch that is about 0.8 ns ahead of the
+macro's interface registers at the slow corner. That lead covers most of
+the macros' input hold (up to 1.05 ns on DIN and BM), widens the read
+margin by the same amount, and leaves the rest to delay cells.
+
+RTL freeze
+----------
+
+The RTL was frozen at the commit that bounded the event queue's indices,
+with ``EVQ_DEPTH`` 8 and 37,753 synthesized cells (35,430 without buffers
+and ties) plus the 12 macros. The outline above never changes after it. A
+later RTL change needs a reason from a report, a review or a failing test.
+
 Unit interfaces
 ---------------
 
