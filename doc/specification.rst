@@ -523,7 +523,7 @@ RTL freeze
 ----------
 
 The RTL was frozen at the commit that bounded the event queue's indices,
-with ``EVQ_DEPTH`` 8 and 37,753 synthesized cells (35,430 without buffers
+with ``EVQ_DEPTH`` 8 and 37,739 synthesized cells (35,384 without buffers
 and ties) plus the 12 macros. The outline above never changes after it. A
 later RTL change needs a reason from a report, a review or a failing test.
 
