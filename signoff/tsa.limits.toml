@@ -76,3 +76,9 @@ load_ff = 15
 [[goal]]
 figure = "bench_cycles_per_packet"
 max = 24.0
+
+# outline fixed at RTL freeze (46% utilization at start, 1.40:1): die 2,875.20 x 2,060.10 um
+[[goal]]
+figure = "die_area_um2"
+min = 5923190.0
+max = 5923210.0
