@@ -274,9 +274,9 @@ Each record is 64 bits. The common fields are:
        35:32 expected continuity counter, 31:28 received continuity
        counter, 25:16 slot, 15:0 reserved
    * - 4
-     - per-PID checker, absence scan
-     - 42 ``absent``, 25:16 slot; tag and PID are 0, since the bank
-       holds no key (software finds it through the lookup windows)
+     - per-PID checker, absence scan and release
+     - 42 ``absent``, 41 ``released``, 25:16 slot; tag and PID are those
+       of the slot's key
    * - 5
      - section reassembler
      - 42:40 kind (0 CRC error, 1 version change, 2 section abandoned,
@@ -399,6 +399,26 @@ core has served the request, with wait states.
      - RO
      - 0
      - 15:0 contexts holding a section
+   * - 0x02C
+     - ``STREAMS``
+     - pclk, applied
+     - RW
+     - 0
+     - 15:0 bit t makes the PAT (PID 0x0000) of stream t mandatory and
+       puts the ``MANDATORY`` entries of stream t in force
+   * - 0x030
+     - ``PID_RELEASE``
+     - core
+     - WO
+     -
+     - 19:16 tag, 12:0 PID: releases that key's slot now
+   * - 0x034
+     - ``RELEASE_TIME``
+     - pclk, applied
+     - RW
+     - 0
+     - 23:0 release limit in ticks of 1.024 us, 0 disables automatic
+       release
    * - 0x040 + 8n
      - ``FILTER_A[n]``, n = 0 to 15
      - pclk, applied
@@ -412,7 +432,13 @@ core has served the request, with wait states.
      - RW
      - 0
      - 23:16 table_id, 15:0 table_id_extension
-   * - 0x100 to 0x134
+   * - 0x0C0 + 4n
+     - ``MANDATORY[n]``, n = 0 to 7
+     - pclk, applied
+     - RW
+     - 0
+     - 31 enable, 19:16 tag, 12:0 PID
+   * - 0x100 to 0x138
      - counters
      - core
      - RO
@@ -475,17 +501,23 @@ word bits 7:0.
      - sections with a good CRC, or complete without one
    * - 0x130
      - ``SLOTS_USED``
-     - slots taken since reset, not cleared by ``COUNTER_CLEAR``
+     - slots in use (taken and not released), not cleared by
+       ``COUNTER_CLEAR``
    * - 0x134
      - ``PROGRAMS_USED``
-     - PCR programs taken since reset, not cleared by ``COUNTER_CLEAR``
+     - PCR programs in use (taken and not released), not cleared by
+       ``COUNTER_CLEAR``
+   * - 0x138
+     - ``SECTION_DROPPED``
+     - section records dropped because the section reassembler's own
+       8-record buffer was full
 
 Configuration transfer
 ----------------------
 
-Applied registers (``CTRL``, ``PID_PERIOD``, ``FILTER_A``, ``FILTER_B``)
-are written on ``pclk`` and have no effect on the core until ``APPLY`` is
-written. ``APPLY`` ends when the core has loaded every applied register
+Applied registers (``CTRL``, ``PID_PERIOD``, ``FILTER_A``, ``FILTER_B``,
+``STREAMS``, ``RELEASE_TIME`` and ``MANDATORY``) are written on ``pclk`` and
+have no effect on the core until ``APPLY`` is written. ``APPLY`` ends when the core has loaded every applied register
 into its own copies at one ``clk`` edge. A packet's header is handled with
 either the whole old or the whole new configuration. ``presetn`` returns
 the applied registers to their reset values without touching the core's
@@ -493,8 +525,84 @@ copies.
 
 Only one core-side access is in progress at a time. ``apb_pready`` stays
 low until the core answers, which takes between 4 and 40 ``pclk`` cycles
-in functional use, and up to about 80 for a section memory window under
-dense section traffic.
+in functional use, up to about 80 for a section memory window under dense
+section traffic, and up to about 60 for a ``PID_RELEASE`` write, or 200
+while a creation of mandatory slots runs.
+
+Mandatory keys and release
+--------------------------
+
+A key is {tag, PID}. The mandatory keys are the PAT key {t, 0x0000} of
+every stream t whose ``STREAMS`` bit is set, and the key of every
+``MANDATORY[n]`` with bit 31 set whose stream's ``STREAMS`` bit is set. An
+entry whose stream is not enabled is not in force. A mandatory key keeps a
+slot whether or not its packets arrive, so that the absence scan reports a
+PID that is missing from the start.
+
+After the table clear that follows a core reset, and after every
+``APPLY``, the core creates a slot for each mandatory key that has none. It
+takes the keys in the order PAT of stream 0 to 15, then ``MANDATORY[0]`` to
+``MANDATORY[7]``, with the configuration then in force (after a core reset
+the reset values, so no key). Creation starts at the ``clk`` edge at which
+the apply loads the core copies and ends within 300 ``clk`` cycles
+(2.6 us), also under full-rate packet traffic. An ``APPLY`` during a
+creation starts it again from the first key. Software sees the created
+slots through ``SLOTS_USED`` and the lookup windows.
+
+A created slot is taken exactly as a packet of a new key would take it,
+with the same hash, way and entry choice and slot numbering, and is counted
+in ``SLOTS_USED``. No packet is counted, no record is sent and no PCR
+program is taken. Its checker state is valid, with the last arrival set to
+the tick of the creation, the PID 0 mark set for PID 0, a packet count of 0
+and every other field 0. A creation that finds no free slot or no free
+place is a refusal. It is counted in ``REFUSED`` and reported by type-2
+records as a packet's refusal is, with the tag and PID of the key, and it
+is not tried again before the next ``APPLY``.
+
+The absence scan treats a created slot like any other. The first packet of
+a created slot (packet count 0) is checked as the first packet of a new
+slot, without continuity and interval checks, but does not set
+``new_pid``.
+
+A slot is released in two ways:
+
+- by the absence scan, when ``RELEASE_TIME`` is not 0, ``CTRL.absence_scan``
+  is set, the slot is valid, its ticks since the last arrival exceed
+  ``RELEASE_TIME`` and its key is not mandatory;
+- by a write of its key to ``PID_RELEASE``. The write ends with
+  ``apb_pslverr`` when the key has no slot, is mandatory, or the free list
+  is full. Otherwise it ends without error once the release is done.
+
+A release removes the key's lookup entry, puts its slot on the free list
+and frees its PCR program if it has one. The released slot is no longer
+scanned, so it gives no absence record and no second release. The free list
+holds 16 slots. A new key takes the most recently released slot while the
+list is not empty, and otherwise the next slot never used since the core
+reset. While the list is full a release by the scan waits for a later pass.
+
+A new PCR program is the lowest-numbered free program, so a released
+program is taken again before any program never used. A program taken
+again starts from its reset state: its first measured sample is handled as
+the first sample of an unlocked program and clears the program's four
+histogram words. Until that sample the program's state and histogram words
+keep their old values in the memory window, and the PCR absence scan passes
+over it.
+
+Each release sends one type-4 record with ``released`` set, the slot, and
+the tag and PID of the key. A scan step that finds a slot absent and
+releases it sends a single record with both ``absent`` and ``released``
+set.
+
+A release reads the key's buckets in a ``clk`` cycle in which no header is
+launched and none was launched in the four cycles before, and removes the
+entry four cycles later. A header launched in between makes the release
+start again, so a packet never sees a release half done. The release takes
+effect at the ``clk`` edge at which the entry is removed. A packet whose
+header came before the read is handled with the old slot and program: its
+records are sent, and its checker and PCR results are written back and then
+discarded with the slot, because the slot and the program are taken again
+only after those write-backs. A packet whose header comes after the removal
+misses and takes a slot as a new key, with ``new_pid``.
 
 Memory windows
 --------------

@@ -57,7 +57,10 @@ The two clocks are asynchronous. Timing is signed off at the slow corner
 Every flop is a scan flop. There are 16 chains of at most about 400 flops,
 each in one clock domain, so no lockup latch is needed. No chain ends on the
 first stage of a synchronizer. In ``test_mode`` the reset synchronizers are
-bypassed, and ``scan_en`` holds every clock gate open.
+bypassed, and ``scan_en`` holds every clock gate open. The bypass is a kit
+multiplexer cell (``sg13g2_mux2_1``, instance ``u_test_mux``) in each reset
+synchronizer, not logic left to synthesis, and is kept through synthesis and
+layout.
 
 Clock domain crossings
 ----------------------
@@ -210,25 +213,90 @@ places for 1,024 slots.
 A key hits when a valid entry of its bucket in either way holds its tag.
 On a miss the entry goes to the way whose bucket has fewer valid entries,
 way 0 on a tie, and within the word to the low entry if it is free. It
-takes the next slot of a counter that starts at 0 after reset. A packet
-with ``transport_error_indicator`` set never takes a slot or a place. A miss
-is refused when all slots are taken (``no_slot``) or both buckets are full
-(``no_place``); slots are not released in this revision.
+takes the slot on top of the free list if the list holds one, and otherwise
+the next slot of a counter that starts at 0 after reset. A packet with
+``transport_error_indicator`` set never takes a slot or a place. A miss is
+refused when the list is empty and the counter has passed slot 1,023
+(``no_slot``), or when both buckets are full (``no_place``).
 
-A packet with a valid PCR field whose entry has no program takes the next
-of 64 programs, and the entry is written back with it. With all 64 taken,
-``no_program`` is reported and the sample is not measured.
+The free list is a stack of 16 released slots in flops, last in, first out.
+``SLOTS_USED`` is the counter less the slots on the list.
+
+A packet with a valid PCR field whose entry has no program takes the
+lowest-numbered free program of a 64-bit mask, and the entry is written back
+with it. With no program free, ``no_program`` is reported and the sample is
+not measured. ``PROGRAMS_USED`` counts the programs taken and not released.
+A released program is marked stale until its next measured sample: the
+lookup gives ``lk_prog_fresh`` with a stale program, and the PCR unit then
+starts the program from its reset state.
 
 A type-2 record is sent for the first refusal after reset, and after that
 for a refusal at least 117,500 cycles (1 ms) after the previous type-2
 record; it carries the number of refusals since the previous one.
 
 A refusal is a packet refused a slot (``no_slot``, ``no_place``) or a
-program (``no_program``); a TEI packet that misses is not one. The flags of
-a type-2 record are those of every refusal since the previous type-2 record,
-and its tag and PID are those of the refusal that sent it. ``lk_slot`` is 0
-when ``lk_refused`` is high. Window accesses to the ways are served only
-after the table clear, and never in cycle 0 or cycle 4 of a header.
+program (``no_program``), or a creation refused a slot; a TEI packet that
+misses is not one. The flags of a type-2 record are those of every refusal
+since the previous type-2 record, and its tag and PID are those of the
+refusal that sent it. ``lk_slot`` is 0 when ``lk_refused`` is high.
+
+The ways serve, in this order of priority, the table clear, a header's
+read (cycle 0), its entry write (cycle 4), a sequencer write (k+4) and read
+(k), a window access and the absence scan's read of a place. Window
+accesses are served only after the table clear.
+
+With ``CTRL.absence_scan`` set, the lookup walks the 2,048 places for the
+absence scan in order of word, way and entry, the low entry first. It reads
+one place in a free cycle and holds it, together with its key (the bucket
+gives the PID's low bits back from the entry's key tag), until the checker
+has stepped it. A place without a valid entry is passed over in 4 cycles.
+A release committed by the sequencer makes the lookup read the held place
+again.
+
+Creation and release
+--------------------
+
+Creations of mandatory slots and releases go through one sequencer in the
+lookup, which takes one key at a time: a creation key first, then a
+``PID_RELEASE`` command, then a release asked for by the absence scan. An
+operation starts in a cycle k in which no header is launched and none was
+launched in the four cycles before. It reads both buckets of its key in
+cycle k through the header's hash and holding registers, compares in cycle
+k+3 as a header does, and in cycle k+4 writes the entry and changes the
+free list, the program mask and the counters. A header launched in cycles
+k+1 to k+4 cancels the operation before it has changed anything, and the
+operation starts again once the condition holds. A packet therefore sees
+an operation either not at all or complete. The sequencer returns to idle
+in cycle k+5 and can start the next operation in cycle k+6, so three
+operations fit between two headers at full rate (k = h+5, h+11 and h+17).
+
+A creation walks 24 key sources, the PAT of streams 0 to 15 and then
+``MANDATORY[0]`` to ``MANDATORY[7]``, one cycle for a source not in force.
+A creation of all 24 keys ends within 8 packet slots of three operations
+after an operation already loaded into the sequencer, so within 300 cycles
+of the apply. A creation that hits does nothing. One that misses takes a
+slot and a place as a header would, without a program, and in cycle k+5
+the checker writes the slot's two words: the low word valid, with the
+current tick as last arrival and bit 32 set for PID 0, and the rest 0. A
+creation refused for ``no_slot`` or ``no_place`` counts and reports the
+refusal in cycle k+4 as a header's refusal is in cycle 3.
+
+A release needs a hit, a key that is not mandatory and a free list with
+room, and for a scan release an entry that still holds the scanned slot.
+It writes the entry's half of the word to 0, pushes the slot on the free
+list, and frees and marks stale the entry's program. The key is mandatory
+when its stream's ``STREAMS`` bit is set and it is the PAT or matches an
+enabled ``MANDATORY`` entry. The sequencer then hands the type-4 record
+(slot, key, ``absent`` from the scan, ``released``) to the checker, and
+starts no further release until the checker has taken it. A command ends
+with its result in cycle k+4, an error for a miss, a mandatory key or a
+full list.
+
+Packets whose headers came at or before cycle k-5 have written their entry
+by cycle k-1 and their checker state by cycle k+3. Their PCR loop can still
+run after the release, with the old program. The next header is launched
+only after that loop has started, so a new owner of the program, which
+finds it stale, starts it again from the reset state after the old loop.
 
 Per-PID checker
 ---------------
@@ -260,13 +328,24 @@ state, all zero, whatever the macro holds. Time is counted in ticks of
        limit are ``interval_error``; the limit is 488,281 ticks (0.5 s) for
        PID 0 and ``PID_PERIOD`` for other PIDs, where 0 disables it
    * - absence
-     - with ``CTRL.absence_scan`` set, slots are scanned one every 32
-       cycles in cycles that no packet uses; a valid slot whose ticks since
-       the last arrival exceed its limit gets one type-4 record and its
-       ``absent reported`` bit is set; the next packet clears it
+     - with ``CTRL.absence_scan`` set, the slot of each valid lookup entry
+       is scanned, one every 32 cycles in cycles that no packet uses; a
+       valid slot whose ticks since the last arrival exceed its limit gets
+       one type-4 record and its ``absent reported`` bit is set; the next
+       packet clears it
+   * - release
+     - in the same scan step, a valid slot whose ticks since the last
+       arrival exceed ``RELEASE_TIME`` (not 0) is released unless its key
+       is mandatory or the free list is full
 
 A scan step never overlaps a packet's read and write-back of the same bank,
 and writes only the ``absent reported`` bit.
+
+A slot that a creation has taken and that has had no packet yet has a
+packet count of 0. Its first packet is checked as the first packet of a new
+slot (no continuity or interval check, the received counter as the expected
+one) but without ``new_pid``. Its state is read from the bank, so a TEI
+packet keeps the creation's arrival time.
 
 A TEI packet updates only the packet and TEI counts of its slot, so it does
 not end an absence. A packet without payload leaves the last continuity
@@ -276,11 +355,29 @@ counter for one without, the received counter for a new slot and 0 without
 a slot. The interval check applies to every packet of a slot that is not
 new and not TEI, and a ``PID_PERIOD`` of 0 leaves the 0.5 s limit of PID 0
 in force. Bit 32 of the low word marks a PID 0 slot for the scan. The
-checker banks are not cleared at reset, so the scan visits only slots taken
-since the last core reset. A scan step starts only while the record buffer
-is empty and no header came in the current or the eight previous cycles; a
-full pass of 1,024 slots takes 32,768 cycles (279 us). Type-4 records carry
-tag 0 and PID 0.
+checker banks are not cleared at reset. The scan visits only slots that a
+lookup entry points at, and the ways are cleared at reset, so it never
+reads a slot not taken since the last core reset. A released slot has no
+entry and is not scanned.
+
+A scan step starts only while the record buffer is empty, the lookup holds
+a place with a valid entry, the sequencer has no operation in flight and no
+header came in the current or the eight previous cycles. It reads the
+slot's low word in cycle s and decides in cycle s+3. A step with a slot due
+for release asks the sequencer for it and waits until the release is done
+or refused. The sequencer then sends the record, with ``absent`` if the
+step found the slot absent and ``released`` if it released it, or no
+record when it found neither. Other steps send their absence record
+themselves. A full pass takes at most 32 cycles for each valid entry, 6 for
+each of the 2,048 places and 48 for each release, so 45,056 cycles
+(383 us) for a full table without releases.
+
+Type-4 records carry the key of the scanned entry, or for a release on
+command the key written to ``PID_RELEASE``. The checker takes a record from
+the sequencer into its buffer, as it takes its own absence records, only
+while the buffer is empty and no verdict is pushed. In cycle k+5 of a
+creation the checker writes the created slot's words, a cycle that no
+packet, scan step or window uses.
 
 Section reassembler
 -------------------
@@ -344,9 +441,9 @@ miss its last partial word when the memory port is busy. Up to two
 records come per beat, the open section's first, and header fields not yet
 received read as 0. Clearing a filter's enable clears that context's
 counter, open section and stored version, but not its held flag. When the
-8-record buffer is full, a further section record is dropped without a
-count, while counters, versions and held flags are still updated. A
-window access to a section memory waits for a cycle with no traffic write
+8-record buffer is full, a further section record is dropped and counted in
+``SECTION_DROPPED`` (up to two in a cycle), while counters, versions and
+held flags are still updated. A window access to a section memory waits for a cycle with no traffic write
 to that macro, and after 16 cycles of waiting the window takes one cycle
 from the write queue.
 
@@ -411,6 +508,14 @@ last locked from the unlocked state. The absence flags are kept in flops.
 A type-7 record has tag, PID and bits 41:37 and 30:0 at 0. Window accesses
 are served while no loop is active or starting.
 
+A program that the lookup gives with ``lk_prog_fresh`` (released since its
+last measured sample) is read as unlocked, so its sample is a first sample,
+and the loop writes 0 to its four histogram words at P+13 to P+16, which a
+first sample leaves free. At P+1 the unit tells the lookup, which clears the
+stale mark unless the program is free again by then. The absence scan asks
+the lookup for the stale mark of the program it checks and passes over a
+stale program.
+
 Event queue
 -----------
 
@@ -443,7 +548,9 @@ seen the core ready for the three following ``pclk`` cycles, so a core reset
 that clears the response before it is read always gives ``apb_pslverr``. An
 apply takes 7 wait states, and a window access adds its unit's service
 time. Writes of ``APPLY`` or ``COUNTER_CLEAR`` with bit 0 clear end at once
-with no effect. Reads of the write-only registers return 0, and writes to
+with no effect. A ``PID_RELEASE`` write is held until the lookup's sequencer
+has done or refused the release, and its result comes back in bit 0 of the
+response word, so a refusal ends the access with ``apb_pslverr``. Reads of the write-only registers return 0, and writes to
 the read-only ones are ignored, without an error. ``WIN_CMD`` values other
 than 1 and 2 end with ``apb_pslverr``. The core starts a request only while
 it is ready, sees ``presetn`` high, and has seen the request low since its
@@ -630,6 +737,9 @@ copies of the applied registers, and change only when ``APPLY`` loads them.
    * - ``lk_prog_valid``, ``lk_prog``
      - 1, 6
      - the packet's PCR program
+   * - ``lk_prog_fresh``
+     - 1
+     - the program was released since its last measured sample
 
 .. list-table:: Record source, one per unit, to ``tsa_event_queue``
    :header-rows: 1
@@ -674,6 +784,49 @@ copies of the applied registers, and change only when ``APPLY`` loads them.
    * - ``win_rdata``
      - 64
      - read data, valid with ``win_ack``
+
+.. list-table:: Creation, release and scan, between ``tsa_pid_lookup``, ``tsa_pid_check``, ``tsa_pcr`` and ``tsa_apb_regs``
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``cfg_apply``
+     - 1
+     - one cycle after an apply has loaded the core copies
+   * - ``pid_release_valid``, ``pid_release_key``
+     - 1, 17
+     - a ``PID_RELEASE`` command, held until ``pid_release_ack``
+   * - ``pid_release_ack``, ``pid_release_error``
+     - 1, 1
+     - one cycle, the command is done or refused
+   * - ``place_valid``, ``place_slot``, ``place_tag``, ``place_pid``
+     - 1, 10, 4, 13
+     - the held place of the scan and its key
+   * - ``place_done``
+     - 1
+     - one cycle, the checker has stepped the held place
+   * - ``scan_release``, ``scan_release_absent``
+     - 1, 1
+     - the step found the slot due for release, held until
+       ``scan_release_done``
+   * - ``seq_busy``
+     - 1
+     - a sequencer operation or a created slot's write is in flight
+   * - ``create_valid``, ``create_slot``, ``create_pid_zero``
+     - 1, 10, 1
+     - one cycle, write the created slot's words
+   * - ``notice_valid``, ``notice_taken``
+     - 1, 1
+     - a type-4 record from the sequencer (``notice_slot``, ``notice_tag``,
+       ``notice_pid``, ``notice_absent``, ``notice_released``), held until
+       taken
+   * - ``fresh_done``, ``fresh_program``
+     - 1, 6
+     - one cycle, a loop has started a stale program
+   * - ``stale_program``, ``stale``
+     - 6, 1
+     - the PCR scan's program and its stale mark
 
 Counters leave each unit as 32-bit buses (``cnt_*``), cleared by a one-cycle
 ``cnt_clear``. The lookup and PCR units raise ``init_done`` when their
