@@ -205,5 +205,7 @@ signoff: final
 clean:
 	rm -rf build/flow
 
+include eco/eco.mk
+
 # tool commands and the equivalence check, after the paths that they use
 include tools/tools.mk

@@ -1,0 +1,1688 @@
+5453414300000143
+0040b0270001c300
+0074fb69dee1194c
+4fa7a07cce93e05e
+861024e658fd57d4
+674973b06054adfe
+36f526ffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+0040b0270001c500
+000df26d12a4867b
+44735b4c800862a9
+9ca8dccea1fa95f9
+6e75e1b30b8b581a
+2a7698ffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+0040b0270001c700
+00a6ea714667f2aa
+3940161c337de4f4
+b13f94b6eaf8d41e
+74a250b7b7c20394
+bcea03ffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+0040b0270001c900
+003fe1757a2a5fd8
+2e0cd1ece5f2663f
+c7d74c9f33f51243
+7bcebeba62f9ae3e
+9fdc35ffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+0040b0270001cb00
+00d7d979aeedcb07
+23d98cbc9867e78a
+dd6e04877cf25068
+82fa2dbe0e305938
+6851cbffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+0040b0270001d100
+00a2bf8549351193
+013ebe2cafc56d6c
+1e352c4056eb0cd7
+967f78c810d55937
+eb4943ffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+0040b0270001d300
+003ab6897df87ec2
+f60b79fc623aeeb7
+34cde4299fe84afc
+9dabe7ccbb0b0430
+d0b644ffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+0040b0270001d500
+00d3ae8db1baeaf1
+ebd734cc14af7002
+4a649c11e8e58821
+a3d855cf6742aff6
+386a53ffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+0040b0270001d700
+006ca591e57d5720
+e0a4ef9dc624f24d
+60fc54f931e3c746
+aa04c4d312795a4d
+569352ffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+0040b0270001cd00
+0070d07de1af3836
+17a5478c4adb69d6
+f306bc70c5f08f8d
+89279bc1b967034a
+38a2f8ffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+a2bf854935119301
+3ebe2cafc56d6c1e
+352c4056eb0cd796
+7f78c810d5590367
+e2ec7ae93e5e8b8c
+6e2c34aaef3df57c
+02bc84583bb733aa
+c77922b480a72405
+b21d72bbab861278
+04be0525b2e73369
+cc4d17e81afa2a3c
+611911b4710b85cf
+eb4b0676d3023ffd
+d96938d867e23e1d
+69d692bde04dd482
+264e2dc8fffc3ffb
+636dced40d492b52
+c327647b64a72dd0
+b34f8d91e62648b5
+ec1310a782f36ac2
+f47b618bb4d4eeb1
+9cf022c503ad19b9
+81b19f1a82009f0d
+0040b0270001e900
+002efb69dee1194c
+4fa7a07cce93e05e
+861024e658fd57d4
+674973b06054add2
+7406edffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+0710000000000000
+09c7811572a5650c
+72035cfd50eb2109
+9e74580eedcdb28f
+530ac5659eaea823
+55fc524a72feb031
+e25288b3b8b81096
+355b4dbe78e22d16
+05366339f81206e4
+054ce91d37e5b81f
+64d2d70c7287fa51
+4d4984d8a431a1f1
+66ff22feffa41be0
+538d3e2577b1f6ee
+325943a236b25854
+1e14f6f427108639
+ae3cf94a6dbe602f
+75994afbebbae1b5
+82c1c40bbc91a2b5
+e0969aaabad95506
+15c5e1b6f9b64ce9
+a54705364b58f28d
+8ee150dfbc7a4f8d
+0040b0270001fd00
+00c201ddbff26498
+0cd2d20d06d093e0
+fe3bfc3899b26806
+2a4df716cc8d0963
+7b9921ffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+0f00000000000000
+0000000000cc3d71
+000000000008828f
+000000000008828f
+0e00000000000000
+034630b8a0000000
+0b00000000080000
+1700000000000004
+0a00000000080000
+0c00000000000000
+1600000000000001
+0800002154534131
+0800042100000001
+0800082100000007
+08000c2100000000
+0800142100000000
+0800182100000000
+08001c2100000000
+0800402100000000
+0800442100000000
+0800482100000000
+08004c2100000000
+0800502100000000
+0800542100000000
+0800582100000000
+08005c2100000000
+0800602100000000
+0800642100000000
+0800682100000000
+08006c2100000000
+0800702100000000
+0800742100000000
+0800782100000000
+08007c2100000000
+0800802100000000
+0800842100000000
+0800882100000000
+08008c2100000000
+0800902100000000
+0800942100000000
+0800982100000000
+08009c2100000000
+0800a02100000000
+0800a42100000000
+0800a82100000000
+0800ac2100000000
+0800b02100000000
+0800b42100000000
+0800b82100000000
+0800bc2100000000
+0800282000000000
+0801002000000000
+0801042000000000
+0801082000000000
+08010c2000000000
+0801102000000000
+0801142000000000
+0801182000000000
+08011c2000000000
+0801202000000000
+0801242000000000
+0801282000000000
+08012c2000000000
+0801302000000000
+0801342000000000
+1600000000000002
+08800801ffffffff
+0800082100000007
+088008015a5a5a5a
+0800082100000002
+08800801a5a5a5a5
+0800082100000005
+0880080100000000
+0800082100000000
+08800c01ffffffff
+08000c2100ffffff
+08800c015a5a5a5a
+08000c21005a5a5a
+08800c01a5a5a5a5
+08000c2100a5a5a5
+08800c0100000000
+08000c2100000000
+08801401ffffffff
+08001421000f01ff
+088014015a5a5a5a
+08001421000a005a
+08801401a5a5a5a5
+08001421000501a5
+0880140100000000
+0800142100000000
+08801801ffffffff
+08001821ffffffff
+088018015a5a5a5a
+080018215a5a5a5a
+08801801a5a5a5a5
+08001821a5a5a5a5
+0880180100000000
+0800182100000000
+08801c01ffffffff
+08001c21ffffffff
+08801c015a5a5a5a
+08001c215a5a5a5a
+08801c01a5a5a5a5
+08001c21a5a5a5a5
+08801c0100000000
+08001c2100000000
+08804001ffffffff
+08004021e00f1fff
+088040015a5a5a5a
+08004021400a1a5a
+08804001a5a5a5a5
+08004021a00505a5
+0880400100000000
+0800402100000000
+08804401ffffffff
+0800442100ffffff
+088044015a5a5a5a
+08004421005a5a5a
+08804401a5a5a5a5
+0800442100a5a5a5
+0880440100000000
+0800442100000000
+08804801ffffffff
+08004821e00f1fff
+088048015a5a5a5a
+08004821400a1a5a
+08804801a5a5a5a5
+08004821a00505a5
+0880480100000000
+0800482100000000
+08804c01ffffffff
+08004c2100ffffff
+08804c015a5a5a5a
+08004c21005a5a5a
+08804c01a5a5a5a5
+08004c2100a5a5a5
+08804c0100000000
+08004c2100000000
+08805001ffffffff
+08005021e00f1fff
+088050015a5a5a5a
+08005021400a1a5a
+08805001a5a5a5a5
+08005021a00505a5
+0880500100000000
+0800502100000000
+08805401ffffffff
+0800542100ffffff
+088054015a5a5a5a
+08005421005a5a5a
+08805401a5a5a5a5
+0800542100a5a5a5
+0880540100000000
+0800542100000000
+08805801ffffffff
+08005821e00f1fff
+088058015a5a5a5a
+08005821400a1a5a
+08805801a5a5a5a5
+08005821a00505a5
+0880580100000000
+0800582100000000
+08805c01ffffffff
+08005c2100ffffff
+08805c015a5a5a5a
+08005c21005a5a5a
+08805c01a5a5a5a5
+08005c2100a5a5a5
+08805c0100000000
+08005c2100000000
+08806001ffffffff
+08006021e00f1fff
+088060015a5a5a5a
+08006021400a1a5a
+08806001a5a5a5a5
+08006021a00505a5
+0880600100000000
+0800602100000000
+08806401ffffffff
+0800642100ffffff
+088064015a5a5a5a
+08006421005a5a5a
+08806401a5a5a5a5
+0800642100a5a5a5
+0880640100000000
+0800642100000000
+08806801ffffffff
+08006821e00f1fff
+088068015a5a5a5a
+08006821400a1a5a
+08806801a5a5a5a5
+08006821a00505a5
+0880680100000000
+0800682100000000
+08806c01ffffffff
+08006c2100ffffff
+08806c015a5a5a5a
+08006c21005a5a5a
+08806c01a5a5a5a5
+08006c2100a5a5a5
+08806c0100000000
+08006c2100000000
+08807001ffffffff
+08007021e00f1fff
+088070015a5a5a5a
+08007021400a1a5a
+08807001a5a5a5a5
+08007021a00505a5
+0880700100000000
+0800702100000000
+08807401ffffffff
+0800742100ffffff
+088074015a5a5a5a
+08007421005a5a5a
+08807401a5a5a5a5
+0800742100a5a5a5
+0880740100000000
+0800742100000000
+08807801ffffffff
+08007821e00f1fff
+088078015a5a5a5a
+08007821400a1a5a
+08807801a5a5a5a5
+08007821a00505a5
+0880780100000000
+0800782100000000
+08807c01ffffffff
+08007c2100ffffff
+08807c015a5a5a5a
+08007c21005a5a5a
+08807c01a5a5a5a5
+08007c2100a5a5a5
+08807c0100000000
+08007c2100000000
+08808001ffffffff
+08008021e00f1fff
+088080015a5a5a5a
+08008021400a1a5a
+08808001a5a5a5a5
+08008021a00505a5
+0880800100000000
+0800802100000000
+08808401ffffffff
+0800842100ffffff
+088084015a5a5a5a
+08008421005a5a5a
+08808401a5a5a5a5
+0800842100a5a5a5
+0880840100000000
+0800842100000000
+08808801ffffffff
+08008821e00f1fff
+088088015a5a5a5a
+08008821400a1a5a
+08808801a5a5a5a5
+08008821a00505a5
+0880880100000000
+0800882100000000
+08808c01ffffffff
+08008c2100ffffff
+08808c015a5a5a5a
+08008c21005a5a5a
+08808c01a5a5a5a5
+08008c2100a5a5a5
+08808c0100000000
+08008c2100000000
+08809001ffffffff
+08009021e00f1fff
+088090015a5a5a5a
+08009021400a1a5a
+08809001a5a5a5a5
+08009021a00505a5
+0880900100000000
+0800902100000000
+08809401ffffffff
+0800942100ffffff
+088094015a5a5a5a
+08009421005a5a5a
+08809401a5a5a5a5
+0800942100a5a5a5
+0880940100000000
+0800942100000000
+08809801ffffffff
+08009821e00f1fff
+088098015a5a5a5a
+08009821400a1a5a
+08809801a5a5a5a5
+08009821a00505a5
+0880980100000000
+0800982100000000
+08809c01ffffffff
+08009c2100ffffff
+08809c015a5a5a5a
+08009c21005a5a5a
+08809c01a5a5a5a5
+08009c2100a5a5a5
+08809c0100000000
+08009c2100000000
+0880a001ffffffff
+0800a021e00f1fff
+0880a0015a5a5a5a
+0800a021400a1a5a
+0880a001a5a5a5a5
+0800a021a00505a5
+0880a00100000000
+0800a02100000000
+0880a401ffffffff
+0800a42100ffffff
+0880a4015a5a5a5a
+0800a421005a5a5a
+0880a401a5a5a5a5
+0800a42100a5a5a5
+0880a40100000000
+0800a42100000000
+0880a801ffffffff
+0800a821e00f1fff
+0880a8015a5a5a5a
+0800a821400a1a5a
+0880a801a5a5a5a5
+0800a821a00505a5
+0880a80100000000
+0800a82100000000
+0880ac01ffffffff
+0800ac2100ffffff
+0880ac015a5a5a5a
+0800ac21005a5a5a
+0880ac01a5a5a5a5
+0800ac2100a5a5a5
+0880ac0100000000
+0800ac2100000000
+0880b001ffffffff
+0800b021e00f1fff
+0880b0015a5a5a5a
+0800b021400a1a5a
+0880b001a5a5a5a5
+0800b021a00505a5
+0880b00100000000
+0800b02100000000
+0880b401ffffffff
+0800b42100ffffff
+0880b4015a5a5a5a
+0800b421005a5a5a
+0880b401a5a5a5a5
+0800b42100a5a5a5
+0880b40100000000
+0800b42100000000
+0880b801ffffffff
+0800b821e00f1fff
+0880b8015a5a5a5a
+0800b821400a1a5a
+0880b801a5a5a5a5
+0800b821a00505a5
+0880b80100000000
+0800b82100000000
+0880bc01ffffffff
+0800bc2100ffffff
+0880bc015a5a5a5a
+0800bc21005a5a5a
+0880bc01a5a5a5a5
+0800bc2100a5a5a5
+0880bc0100000000
+0800bc2100000000
+0880080100000010
+0800082100000000
+0880080100000017
+0800082100000007
+0880000112345678
+0800002154534131
+08800401ffffffff
+0800042100000001
+08a028000000ffff
+0800282000000000
+08a1000000001234
+0801002000000000
+0800032054534131
+08800e0000123456
+08000d2000123456
+08800c0100000000
+1600000000000003
+08102c2000000000
+08902c00ffffffff
+0810302000000000
+08903000ffffffff
+0810342000000000
+08903400ffffffff
+0810382000000000
+08903800ffffffff
+08103c2000000000
+08903c00ffffffff
+0810c02000000000
+0890c000ffffffff
+0810c42000000000
+0890c400ffffffff
+0810f82000000000
+0890f800ffffffff
+0810fc2000000000
+0890fc00ffffffff
+0811382000000000
+08913800ffffffff
+0811402000000000
+08914000ffffffff
+0811442000000000
+08914400ffffffff
+0812002000000000
+08920000ffffffff
+0814002000000000
+08940000ffffffff
+0818002000000000
+08980000ffffffff
+081ffc2000000000
+089ffc00ffffffff
+0800082100000007
+08000c2100000000
+0800142100000000
+0800182100000000
+08001c2100000000
+0800402100000000
+0800442100000000
+0800482100000000
+08004c2100000000
+0800502100000000
+0800542100000000
+0800582100000000
+08005c2100000000
+0800602100000000
+0800642100000000
+0800682100000000
+08006c2100000000
+0800702100000000
+0800742100000000
+0800782100000000
+08007c2100000000
+0800802100000000
+0800842100000000
+0800882100000000
+08008c2100000000
+0800902100000000
+0800942100000000
+0800982100000000
+08009c2100000000
+0800a02100000000
+0800a42100000000
+0800a82100000000
+0800ac2100000000
+0800b02100000000
+0800b42100000000
+0800b82100000000
+0800bc2100000000
+1600000000000004
+0880140100000000
+0880180180000001
+08801c0190000000
+0880200000000002
+0880140100000001
+088018018007000a
+08801c0190010003
+0880200000000002
+0880140100000055
+08801801825303a6
+08801c01905500ff
+0880200000000002
+08801401000000aa
+0880180184a6074f
+08801c0190aa01fe
+0880200000000002
+08801401000001fe
+088018018df215eb
+08801c0191fe05fa
+0880200000000002
+08801401000001ff
+088018018df915f4
+08801c0191ff05fd
+0880200000000002
+0880140100010000
+0880180180000002
+08801c01a0000000
+0880200000000002
+0880140100010001
+0880180180070009
+08801c01a0010003
+0880200000000002
+0880140100010055
+08801801825303a5
+08801c01a05500ff
+0880200000000002
+08801401000100aa
+0880180184a6074c
+08801c01a0aa01fe
+0880200000000002
+08801401000101fe
+088018018df215e8
+08801c01a1fe05fa
+0880200000000002
+08801401000101ff
+088018018df915f7
+08801c01a1ff05fd
+0880200000000002
+0880140100020000
+0880180180000003
+08801c01b0000000
+0880200000000002
+0880140100020001
+0880180180070008
+08801c01b0010003
+0880200000000002
+0880140100020055
+08801801825303a4
+08801c01b05500ff
+0880200000000002
+08801401000200aa
+0880180184a6074d
+08801c01b0aa01fe
+0880200000000002
+08801401000201fe
+088018018df215e9
+08801c01b1fe05fa
+0880200000000002
+08801401000201ff
+088018018df915f6
+08801c01b1ff05fd
+0880200000000002
+0880140100030000
+0880180180000004
+08801c01c0000000
+0880200000000002
+0880140100030001
+088018018007000f
+08801c01c0010003
+0880200000000002
+0880140100030055
+08801801825303a3
+08801c01c05500ff
+0880200000000002
+08801401000300aa
+0880180184a6074a
+08801c01c0aa01fe
+0880200000000002
+08801401000301fe
+088018018df215ee
+08801c01c1fe05fa
+0880200000000002
+08801401000301ff
+088018018df915f1
+08801c01c1ff05fd
+0880200000000002
+0880140100040000
+0880180180000005
+08801c01d0000000
+0880200000000002
+0880140100040001
+088018018007000e
+08801c01d0010003
+0880200000000002
+0880140100040055
+08801801825303a2
+08801c01d05500ff
+0880200000000002
+08801401000400aa
+0880180184a6074b
+08801c01d0aa01fe
+0880200000000002
+08801401000401fe
+088018018df215ef
+08801c01d1fe05fa
+0880200000000002
+08801401000401ff
+088018018df915f0
+08801c01d1ff05fd
+0880200000000002
+0880140100050000
+0880180180000006
+08801c01e0000000
+0880200000000002
+0880140100050001
+088018018007000d
+08801c01e0010003
+0880200000000002
+0880140100050055
+08801801825303a1
+08801c01e05500ff
+0880200000000002
+08801401000500aa
+0880180184a60748
+08801c01e0aa01fe
+0880200000000002
+08801401000501fe
+088018018df215ec
+08801c01e1fe05fa
+0880200000000002
+08801401000501ff
+088018018df915f3
+08801c01e1ff05fd
+0880200000000002
+0880140100060000
+0880180180000007
+08801c01f0000000
+0880200000000002
+0880140100060001
+088018018007000c
+08801c01f0010003
+0880200000000002
+0880140100060055
+08801801825303a0
+08801c01f05500ff
+0880200000000002
+08801401000600aa
+0880180184a60749
+08801c01f0aa01fe
+0880200000000002
+08801401000601fe
+088018018df215ed
+08801c01f1fe05fa
+0880200000000002
+08801401000601ff
+088018018df915f2
+08801c01f1ff05fd
+0880200000000002
+0880140100070000
+0880180180000008
+08801c0100000000
+0880200000000002
+0880140100070001
+0880180180070003
+08801c0100010003
+0880200000000002
+0880140100070055
+08801801825303af
+08801c01005500ff
+0880200000000002
+08801401000700aa
+0880180184a60746
+08801c0100aa01fe
+0880200000000002
+08801401000701fe
+088018018df215e2
+08801c0101fe05fa
+0880200000000002
+08801401000701ff
+088018018df915fd
+08801c0101ff05fd
+0880200000000002
+0880140100080000
+0880180180000009
+08801c0110000000
+0880200000000002
+0880140100080001
+0880180180070002
+08801c0110010003
+0880200000000002
+0880140100080055
+08801801825303ae
+08801c01105500ff
+0880200000000002
+08801401000800aa
+0880180184a60747
+08801c0110aa01fe
+0880200000000002
+08801401000801fe
+088018018df215e3
+08801c0111fe05fa
+0880200000000002
+08801401000801ff
+088018018df915fc
+08801c0111ff05fd
+0880200000000002
+0880140100090000
+088018018000000a
+08801c0120000000
+0880200000000002
+0880140100090001
+0880180180070001
+08801c0120010003
+0880200000000002
+0880140100090055
+08801801825303ad
+08801c01205500ff
+0880200000000002
+08801401000900aa
+0880180184a60744
+08801c0120aa01fe
+0880200000000002
+08801401000901fe
+088018018df215e0
+08801c0121fe05fa
+0880200000000002
+08801401000901ff
+088018018df915ff
+08801c0121ff05fd
+0880200000000002
+08801401000a0000
+088018018000000b
+08801c0130000000
+0880200000000002
+08801401000a0001
+0880180180070000
+08801c0130010003
+0880200000000002
+08801401000a0055
+08801801825303ac
+08801c01305500ff
+0880200000000002
+08801401000a00aa
+0880180184a60745
+08801c0130aa01fe
+0880200000000002
+08801401000a00fe
+0880180186f20ae1
+08801c0130fe02fa
+0880200000000002
+08801401000a00ff
+0880180186f90afe
+08801c0130ff02fd
+0880200000000002
+08801401000b0000
+088018018000000c
+08801c0140000000
+0880200000000002
+08801401000b0001
+0880180180070007
+08801c0140010003
+0880200000000002
+08801401000b0055
+08801801825303ab
+08801c01405500ff
+0880200000000002
+08801401000b00aa
+0880180184a60742
+08801c0140aa01fe
+0880200000000002
+08801401000b00fe
+0880180186f20ae6
+08801c0140fe02fa
+0880200000000002
+08801401000b00ff
+0880180186f90af9
+08801c0140ff02fd
+0880200000000002
+0880140100000000
+0880200000000001
+0800182180000001
+08001c2190000000
+0880140100000001
+0880200000000001
+080018218007000a
+08001c2190010003
+0880140100000055
+0880200000000001
+08001821825303a6
+08001c21905500ff
+08801401000000aa
+0880200000000001
+0800182184a6074f
+08001c2190aa01fe
+08801401000001fe
+0880200000000001
+080018218df215eb
+08001c2191fe05fa
+08801401000001ff
+0880200000000001
+080018218df915f4
+08001c2191ff05fd
+0880140100010000
+0880200000000001
+0800182180000002
+08001c21a0000000
+0880140100010001
+0880200000000001
+0800182180070009
+08001c21a0010003
+0880140100010055
+0880200000000001
+08001821825303a5
+08001c21a05500ff
+08801401000100aa
+0880200000000001
+0800182184a6074c
+08001c21a0aa01fe
+08801401000101fe
+0880200000000001
+080018218df215e8
+08001c21a1fe05fa
+08801401000101ff
+0880200000000001
+080018218df915f7
+08001c21a1ff05fd
+0880140100020000
+0880200000000001
+0800182180000003
+08001c21b0000000
+0880140100020001
+0880200000000001
+0800182180070008
+08001c21b0010003
+0880140100020055
+0880200000000001
+08001821825303a4
+08001c21b05500ff
+08801401000200aa
+0880200000000001
+0800182184a6074d
+08001c21b0aa01fe
+08801401000201fe
+0880200000000001
+080018218df215e9
+08001c21b1fe05fa
+08801401000201ff
+0880200000000001
+080018218df915f6
+08001c21b1ff05fd
+0880140100030000
+0880200000000001
+0800182180000004
+08001c21c0000000
+0880140100030001
+0880200000000001
+080018218007000f
+08001c21c0010003
+0880140100030055
+0880200000000001
+08001821825303a3
+08001c21c05500ff
+08801401000300aa
+0880200000000001
+0800182184a6074a
+08001c21c0aa01fe
+08801401000301fe
+0880200000000001
+080018218df215ee
+08001c21c1fe05fa
+08801401000301ff
+0880200000000001
+080018218df915f1
+08001c21c1ff05fd
+0880140100040000
+0880200000000001
+0800182180000005
+08001c21d0000000
+0880140100040001
+0880200000000001
+080018218007000e
+08001c21d0010003
+0880140100040055
+0880200000000001
+08001821825303a2
+08001c21d05500ff
+08801401000400aa
+0880200000000001
+0800182184a6074b
+08001c21d0aa01fe
+08801401000401fe
+0880200000000001
+080018218df215ef
+08001c21d1fe05fa
+08801401000401ff
+0880200000000001
+080018218df915f0
+08001c21d1ff05fd
+0880140100050000
+0880200000000001
+0800182180000006
+08001c21e0000000
+0880140100050001
+0880200000000001
+080018218007000d
+08001c21e0010003
+0880140100050055
+0880200000000001
+08001821825303a1
+08001c21e05500ff
+08801401000500aa
+0880200000000001
+0800182184a60748
+08001c21e0aa01fe
+08801401000501fe
+0880200000000001
+080018218df215ec
+08001c21e1fe05fa
+08801401000501ff
+0880200000000001
+080018218df915f3
+08001c21e1ff05fd
+0880140100060000
+0880200000000001
+0800182180000007
+08001c21f0000000
+0880140100060001
+0880200000000001
+080018218007000c
+08001c21f0010003
+0880140100060055
+0880200000000001
+08001821825303a0
+08001c21f05500ff
+08801401000600aa
+0880200000000001
+0800182184a60749
+08001c21f0aa01fe
+08801401000601fe
+0880200000000001
+080018218df215ed
+08001c21f1fe05fa
+08801401000601ff
+0880200000000001
+080018218df915f2
+08001c21f1ff05fd
+0880140100070000
+0880200000000001
+0800182180000008
+08001c2100000000
+0880140100070001
+0880200000000001
+0800182180070003
+08001c2100010003
+0880140100070055
+0880200000000001
+08001821825303af
+08001c21005500ff
+08801401000700aa
+0880200000000001
+0800182184a60746
+08001c2100aa01fe
+08801401000701fe
+0880200000000001
+080018218df215e2
+08001c2101fe05fa
+08801401000701ff
+0880200000000001
+080018218df915fd
+08001c2101ff05fd
+0880140100080000
+0880200000000001
+0800182180000009
+08001c2110000000
+0880140100080001
+0880200000000001
+0800182180070002
+08001c2110010003
+0880140100080055
+0880200000000001
+08001821825303ae
+08001c21105500ff
+08801401000800aa
+0880200000000001
+0800182184a60747
+08001c2110aa01fe
+08801401000801fe
+0880200000000001
+080018218df215e3
+08001c2111fe05fa
+08801401000801ff
+0880200000000001
+080018218df915fc
+08001c2111ff05fd
+0880140100090000
+0880200000000001
+080018218000000a
+08001c2120000000
+0880140100090001
+0880200000000001
+0800182180070001
+08001c2120010003
+0880140100090055
+0880200000000001
+08001821825303ad
+08001c21205500ff
+08801401000900aa
+0880200000000001
+0800182184a60744
+08001c2120aa01fe
+08801401000901fe
+0880200000000001
+080018218df215e0
+08001c2121fe05fa
+08801401000901ff
+0880200000000001
+080018218df915ff
+08001c2121ff05fd
+08801401000a0000
+0880200000000001
+080018218000000b
+08001c2130000000
+08801401000a0001
+0880200000000001
+0800182180070000
+08001c2130010003
+08801401000a0055
+0880200000000001
+08001821825303ac
+08001c21305500ff
+08801401000a00aa
+0880200000000001
+0800182184a60745
+08001c2130aa01fe
+08801401000a00fe
+0880200000000001
+0800182186f20ae1
+08001c2130fe02fa
+08801401000a00ff
+0880200000000001
+0800182186f90afe
+08001c2130ff02fd
+08801401000b0000
+0880200000000001
+080018218000000c
+08001c2140000000
+08801401000b0001
+0880200000000001
+0800182180070007
+08001c2140010003
+08801401000b0055
+0880200000000001
+08001821825303ab
+08001c21405500ff
+08801401000b00aa
+0880200000000001
+0800182184a60742
+08001c2140aa01fe
+08801401000b00fe
+0880200000000001
+0800182186f20ae6
+08001c2140fe02fa
+08801401000b00ff
+0880200000000001
+0800182186f90af9
+08001c2140ff02fd
+08801401000a0155
+0880200000000001
+08001821825303ac
+08001c21305500ff
+08801401000a0101
+0880180189abcdef
+08801c0101234567
+0880200000000002
+08801401000a0001
+0880200000000001
+0800182189abcdef
+08001c2101234567
+08801401000b0155
+0880200000000001
+08001821825303ab
+08001c21405500ff
+08801401000b0101
+0880180189abcdef
+08801c0101234567
+0880200000000002
+08801401000b0001
+0880200000000001
+0800182189abcdef
+08001c2101234567
+0880140100000055
+0880180111111111
+08801c0122222222
+08801401000c0055
+0890200000000001
+0890200000000002
+08801401000d0055
+0890200000000001
+0890200000000002
+08801401000e0055
+0890200000000001
+0890200000000002
+08801401000f0055
+0890200000000001
+0890200000000002
+0800182111111111
+08001c2122222222
+0880140100000055
+0880200000000001
+08001821825303a6
+08001c21905500ff
+0880140100010055
+0880200000000001
+08001821825303a5
+08001c21a05500ff
+0880140100020055
+0880200000000001
+08001821825303a4
+08001c21b05500ff
+0880140100030055
+0880200000000001
+08001821825303a3
+08001c21c05500ff
+0880140100040055
+0880200000000001
+08001821825303a2
+08001c21d05500ff
+0880140100050055
+0880200000000001
+08001821825303a1
+08001c21e05500ff
+0880140100060055
+0880200000000001
+08001821825303a0
+08001c21f05500ff
+0880140100070055
+0880200000000001
+08001821825303af
+08001c21005500ff
+0880140100080055
+0880200000000001
+08001821825303ae
+08001c21105500ff
+0880140100090055
+0880200000000001
+08001821825303ad
+08001c21205500ff
+08801401000a0055
+0880200000000001
+08001821825303ac
+08001c21305500ff
+08801401000b0055
+0880200000000001
+08001821825303ab
+08001c21405500ff
+0a00000000040000
+0c00000000000000
+0880140100000055
+0880200000000001
+0800182100000000
+08001c2100000000
+0880140100010055
+0880200000000001
+0800182100000000
+08001c2100000000
+08801401000a0055
+0880200000000001
+0800182100000000
+08001c2100000000
+08801401000b0055
+0880200000000001
+0800182100000000
+08001c2100000000
+0880140100020055
+0880200000000001
+08001821825303a4
+08001c21b05500ff
+0880140100070055
+0880200000000001
+08001821825303af
+08001c21005500ff
+1600000000000005
+0880080100000007
+08800c0100000000
+0880400180010060
+0880440100000000
+0880100000000001
+0600000000000002
+3103040000000000
+51030104000010fc
+0114060100000001
+0700003000000fa0
+0400000000000040
+0880240000000001
+0880400100000000
+0880480180010061
+08800c0100000005
+0880080100000006
+0600000000000001
+5103010400001104
+0114060110000018
+0600000000000001
+31030c0000010000
+0114061100000018
+040000000000001e
+0700003000000fa0
+0400000000000040
+0880240000000001
+0600000000000001
+5103010400001188
+011406012000002f
+0114061110000018
+040000000000001e
+0700003000000fa0
+0400000000000040
+0880240000000001
+0600000000000001
+510301040000120c
+0114060130000046
+0114061120000018
+040000000000001e
+0700003000000fa0
+0400000000000040
+0880240000000001
+0600000000000001
+5103010400001290
+011406014000005d
+0114061130000018
+040000000000001e
+0700003000000fa0
+0400000000000040
+0880240000000001
+0880100000000001
+0114060150000074
+0600000000000001
+51030914000011fc
+011406114000002f
+040000000000001e
+0700003000000fa0
+0400000000000040
+0880240000000002
+011406016000008b
+0600000000000001
+510309140000120c
+0114061150000046
+040000000000001e
+0700003000000fa0
+0400000000000040
+0880240000000002
+01140601700000a2
+0600000000000001
+5103091400001290
+011406116000005d
+040000000000001e
+0700003000000fa0
+0400000000000040
+0880240000000002
+01140601800000b9
+0600000000000001
+5103091400001314
+01140611700000d0
+040000000000001e
+0700003000000fa0
+0400000000000040
+0880240000000002
+0880080100000007
+08800c0100000000
+0880400180010060
+0880440100000000
+0880480100000000
+08804c0100000000
+0880100000000001
+1600000000000006
+0600000000000001
+3503840000020000
+01500701000000e7
+0500800000000000
+1503840000000000
+ffffffffffffffe0
+03500701100000e7
+000018bc00000000
+0600000000000001
+1503820000000006
+03500701100000e7
+0047073400000000
+03500701200000e7
+2047040000000000
+0600000000000001
+3503808220020000
+01580701200000e7
+0600000000000001
+3503820270020000
+01500701700000e7
+0500800000000000
+5103000400001000
+fffffffffffff003
+01140601900000fe
+0600000000000001
+35038c0000030000
+0350071300000115
+c04718bc00000000
+000009a7f686fee8
+034631e9e01c0000
+034631e9e0250000
+0600000000000001
+65038c007ffffc65
+0350071310000115
+c04718bc00000000
+000009a7fa0aff01
+0346331b0d1c0000
+0346331b0d250000
+0600000000000001
+65038c007ffffc2c
+0350071320000115
+c04718bc00000000
+000009a7fd8eff19
+0346344c3a1c0000
+0346344c3a250000
+0700003000000fa0
+0400000000000040
+0801002000000019
+0801042000000001
+0801082000000001
+08010c200000001b
+0801102000000000
+0801142000000000
+0801182000000001
+08011c2000000001
+0801202000000003
+0801242000000002
+0801282000000001
+08012c2000000009
+0801302000000004
+0801342000000001
+08813c0000000001
+0801002000000000
+0801042000000000
+0801082000000000
+08010c2000000000
+0801102000000000
+0801142000000000
+0801182000000000
+08011c2000000000
+0801202000000000
+0801242000000000
+0801282000000000
+08012c2000000000
+0801302000000004
+0801342000000001
+01500701800000e7
+0700003000000fa0
+0400000000000040
+0801002000000001
+0801042000000000
+0801082000000000
+08010c2000000000
+0801102000000000
+0801142000000000
+0801182000000000
+08011c2000000000
+0801202000000000
+0801242000000000
+0801282000000000
+08012c2000000000
+0801302000000004
+0801342000000001
+1600000000000007
+0880080100000007
+08800c0100000000
+0880400180010060
+0880440100000000
+0880480100000000
+08804c0100000000
+0880500100000000
+0880540100000000
+0880580180010063
+08805c0100000000
+0880100000000001
+0600000000000001
+5103010400001f7c
+01140601a000012c
+0600000000000002
+31031c0000040000
+5103193400001f7c
+011406310000012c
+0700003000000fa0
+0400000000000040
+0800282000000009
+0880240000000001
+0800282000000008
+088024000000ffff
+0800282000000000
+088024000000ffff
+0800282000000000
+1600000000000008
+0a00000000040000
+1700000000000004
+0800044000000000
+0000000100000000
+0811000600000000
+0890100000000001
+0c00000000000000
+1700000000000004
+0800042100000001
+0801002000000000
+0000000000000000
