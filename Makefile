@@ -205,6 +205,8 @@ signoff: final
 clean:
 	rm -rf build/flow
 
+include flow/eco/eco.mk
+
 include eco/eco.mk
 
 # tool commands and the equivalence check, after the paths that they use

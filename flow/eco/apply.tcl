@@ -1,0 +1,517 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/scan_cells.tcl
+source $flow_dir/scan_trace.tcl
+source $flow_dir/eco/chains.tcl
+
+set_thread_count 8
+set out_dir $::env(ECO_OUT)
+file mkdir $out_dir
+
+# corners and the routed start
+set platform $::env(PLATFORM_DIR)
+define_corners slow fast
+foreach {corner suffix memory_suffix} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$suffix.lib
+  foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+    read_liberty -corner $corner $platform/lib/${macro}_$memory_suffix.lib
+  }
+}
+read_db $::env(START_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(TSA_FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set prefix $::env(ECO_PREFIX)
+set new_insts {}
+set touched [dict create]
+
+proc touch {net} {
+  global touched
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
+
+proc net_named {name} {
+  global block prefix
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    if {![string match ${prefix}_* $name]} {
+      error "eco: net $name is not in the start database"
+    }
+    set net [odb::dbNet_create $block $name]
+  }
+  return $net
+}
+
+proc inst_named {name} {
+  global block
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: instance $name is not in the start database"
+  }
+  return $inst
+}
+
+proc attach {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] has no pin $pin"
+  }
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# report of the touched paths, also read by the final timing report
+proc touched_timing {label pins} {
+  global out_dir
+  set report [open $out_dir/timing_$label.txt w]
+  set worst [dict create]
+  foreach scene {slow fast} {
+    foreach {kind delay} {setup max hold min} {
+      set slack 1e9
+      set paths [find_timing_paths -through $pins -path_delay $delay -scene $scene -group_path_count 5]
+      foreach path $paths {
+        set slack [expr {min($slack, [get_property $path slack])}]
+        puts $report [format "%-5s %-5s %8.3f  %s -> %s" $scene $kind [get_property $path slack] \
+          [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+      }
+      dict set worst $scene $kind $slack
+      puts [format "eco %s: %s %s worst %.3f ns over %d paths" $label $scene $kind $slack [llength $paths]]
+    }
+  }
+  close $report
+  foreach scene {slow fast} {
+    report_checks -through $pins -path_delay min_max -scene $scene -fields {fanout cap slew} -digits 3 \
+      > $out_dir/paths_${label}_$scene.txt
+  }
+  return $worst
+}
+
+# only new and resized cells move; the rest are locked and set back after
+proc place_changed {moving} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set far 0
+  dict for {name start} $moving {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && $start ne ""} {
+      lassign [$inst getLocation] x y
+      set far [expr {max($far, abs($x - [lindex $start 0]) + abs($y - [lindex $start 1]))}]
+    }
+  }
+  puts [format "eco: %d cells placed, %d locked, farthest %.1f um from its estimate" [dict size $moving] \
+    [llength $locked] [expr {$far / double([$block getDbUnitsPerMicron])}]]
+}
+
+# rerouting of every net whose pins changed or moved
+proc reroute_touched {} {
+  global touched
+  set count 0
+  dict for {name net} $touched {
+    if {[catch {$net getName}]} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "eco: wires of $count nets removed for rerouting"
+  global_route -end_incremental
+}
+
+# chain order before the change
+set chains_before [scan_chains $block]
+write_chains $chains_before $out_dir/chains_start.txt
+
+remove_fillers
+source $flow_dir/route_layers.tcl
+global_route -start_incremental
+
+# the edit list: removals, new cells and flops, then reconnections
+set edits [open $::env(EDITS)]
+set deferred {}
+set flops {}
+set removed 0
+while {[gets $edits line] >= 0} {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] == 0 || [string index $line 0] eq "#"} {
+    continue
+  }
+  set kind [lindex $fields 0]
+  switch $kind {
+    remove {
+      set inst [inst_named [lindex $fields 1]]
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    cell - flop {
+      lassign $fields kind name master
+      if {$kind eq "flop" && [dict exists $scan_twin $master]} {
+        set master [dict get $scan_twin $master]
+      }
+      set library_cell [$db findMaster $master]
+      if {$library_cell eq "NULL"} {
+        error "eco: no cell $master"
+      }
+      set inst [odb::dbInst_create $block $library_cell $name]
+      lappend new_insts $inst
+      if {$kind eq "flop"} {
+        lappend flops $inst
+      }
+      foreach connection [lrange $fields 3 end] {
+        regexp {^([^=]+)=(.*)$} $connection -> pin nets
+        set nets [split $nets |]
+        if {[string index $nets 0] eq "@"} {
+          dict set deferred $inst $pin $nets
+        } elseif {[llength $nets] == 1} {
+          attach $inst $pin [net_named [lindex $nets 0]]
+        } else {
+          dict set deferred $inst $pin $nets
+        }
+      }
+    }
+    connect {
+      lassign $fields kind name pin nets
+      set inst [inst_named $name]
+      set nets [split $nets |]
+      if {[llength $nets] == 1} {
+        attach $inst $pin [net_named [lindex $nets 0]]
+      } else {
+        dict set deferred $inst $pin $nets
+      }
+    }
+    default {
+      error "eco: unknown edit $kind"
+    }
+  }
+}
+close $edits
+
+# drop the nets that lost their driver; antenna diodes on them go too
+dict for {name net} $touched {
+  if {[catch {$net getName}]} {
+    dict unset touched $name
+    continue
+  }
+  set driven [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    }
+  }
+  if {$driven} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match *antenna* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    } else {
+      error "eco: [$inst getName]/[[$iterm getMTerm] getName] is left on the undriven net $name"
+    }
+  }
+  dict unset touched $name
+  odb::dbNet_destroy $net
+}
+puts "eco: $removed cells removed, [llength $new_insts] cells and [llength $flops] flops added"
+
+# new cells start at the mean of what they connect to; a few rounds settle cells that only meet each other
+set estimate [dict create]
+for {set round 0} {$round < 20} {incr round} {
+  foreach inst $new_insts {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set others [$net getITerms]
+      if {[llength $others] > 24} {
+        set others [lmap other $others {expr {[$other isOutputSignal] ? $other : [continue]}}]
+      }
+      foreach other $others {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} {
+          continue
+        }
+        if {[dict exists $estimate [$neighbour getName]]} {
+          lassign [dict get $estimate [$neighbour getName]] x y
+        } elseif {[$neighbour getPlacementStatus] ne "NONE" && [lsearch -exact $new_insts $neighbour] < 0} {
+          lassign [center $neighbour] x y
+        } else {
+          continue
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $xs] > 0} {
+      dict set estimate [$inst getName] [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    }
+  }
+}
+
+# of nets that carry the same value, the nearest with room for one more load
+proc distance_to {net point} {
+  set driver [driver_of $net]
+  if {$driver ne ""} {
+    lassign [center [$driver getInst]] x y
+  } else {
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    incr count [$iterm isInputSignal]
+  }
+  return $count
+}
+
+proc nearest {nets point} {
+  global block
+  set best ""
+  set unit [$block getDbUnitsPerMicron]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name is not in the start database"
+    }
+    set cost [distance_to $net $point]
+    if {[load_count $net] >= 8} {
+      set cost [expr {$cost + 1000 * $unit}]
+    }
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+# clock leaves of each root, for new flops
+proc clock_leaves {root} {
+  global block
+  set leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SCD] ne "NULL"} {
+        incr sinks
+      }
+    }
+    if {$sinks > 0 && [leaf_root $net] eq $root} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc leaf_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set insertions {}
+dict for {inst pins} $deferred {
+  set point [expr {[dict exists $estimate [$inst getName]] ? [dict get $estimate [$inst getName]] : [center $inst]}]
+  dict for {pin nets} $pins {
+    if {[string index $nets 0] eq "@"} {
+      set leaves [clock_leaves [string range $nets 1 end]]
+      if {[llength $leaves] == 0} {
+        error "eco: no clock leaf under $nets for [$inst getName]"
+      }
+      set net [nearest [lmap leaf $leaves {$leaf getName}] $point]
+      # the flop sits with the other sinks of its leaf
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks [center [$iterm getInst]]
+        }
+      }
+      set x [expr {([lindex $point 0] + [tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 0}]] / double([llength $sinks])) / 2}]
+      set y [expr {([lindex $point 1] + [tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double([llength $sinks])) / 2}]
+      dict set estimate [$inst getName] [list [expr {round($x)}] [expr {round($y)}]]
+      set point [dict get $estimate [$inst getName]]
+      attach $inst $pin $net
+      puts "eco: [$inst getName] clocked from leaf [$net getName] ([load_count $net] sinks)"
+    } else {
+      attach $inst $pin [nearest $nets $point]
+    }
+  }
+}
+
+# scan: each new flop goes into a chain of its clock, just ahead of the nearest flop
+foreach flop $flops {
+  set point [dict get $estimate [$flop getName]]
+  set domain [clock_root [[$flop findITerm CLK] getNet]]
+  set best ""
+  foreach inst [$block getInsts] {
+    if {$inst eq $flop || [lsearch -exact $flops $inst] >= 0 || [$inst findITerm SCD] eq "NULL"} {
+      continue
+    }
+    if {[[$inst findITerm SCD] getNet] eq "NULL" || [clock_root [[$inst findITerm CLK] getNet]] ne $domain} {
+      continue
+    }
+    lassign [center $inst] x y
+    set cost [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $inst
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no scan flop on $domain for [$flop getName]"
+  }
+  set shift_in [[$best findITerm SCD] getNet]
+  attach $flop SCD $shift_in
+  attach $flop SCE [[$best findITerm SCE] getNet]
+  attach $best SCD [[$flop findITerm Q] getNet]
+  lappend insertions "[$flop getName] ahead of [$best getName]"
+}
+
+# place, legalize and route the touched nets
+set moving [dict create]
+foreach inst $new_insts {
+  set point [expr {[dict exists $estimate [$inst getName]] ? [dict get $estimate [$inst getName]] : ""}]
+  if {$point eq ""} {
+    error "eco: no place for [$inst getName], which connects to nothing placed"
+  }
+  $inst setLocation {*}$point
+  $inst setPlacementStatus PLACED
+  dict set moving [$inst getName] $point
+}
+global_connect
+place_changed $moving
+reroute_touched
+
+# repair where a touched path misses
+set touched_pins {}
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND CLOCK}} {
+      lappend touched_pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$net getSigType] ne "CLOCK"} {
+      lappend touched_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+}
+set touched_pins [lsort -unique $touched_pins]
+set pin_file [open $out_dir/touched_pins.txt w]
+puts $pin_file [join $touched_pins "\n"]
+close $pin_file
+
+estimate_parasitics -global_routing
+set worst [touched_timing global_route [get_pins $touched_pins]]
+set setup_miss [expr {min([dict get $worst slow setup], [dict get $worst fast setup]) < 0}]
+set hold_miss [expr {min([dict get $worst slow hold], [dict get $worst fast hold]) < 0}]
+if {$setup_miss || $hold_miss} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set touched [dict create]
+  global_route -start_incremental
+
+  # the start meets both checks at zero margin, so only the touched ends are repaired
+  if {$setup_miss} {
+    repair_timing -setup -setup_margin 0 -few_cells -skip_cell_moves
+  }
+  if {$hold_miss} {
+    repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
+  }
+  set repaired [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      dict set repaired $name ""
+      lappend new_insts $inst
+      foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+      }
+    }
+  }
+  puts "eco: timing repair changed [dict size $repaired] cells"
+  global_connect
+  place_changed $repaired
+  reroute_touched
+  estimate_parasitics -global_routing
+  touched_timing repaired [get_pins $touched_pins]
+}
+
+detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+set chains_after [scan_chains $block]
+write_chains $chains_after $out_dir/chains.txt
+set record [open $out_dir/scan_insertions.txt w]
+puts $record [join $insertions "\n"]
+close $record
+if {[llength $chains_after] != [llength $chains_before]} {
+  error "eco: [llength $chains_before] scan chains before the change and [llength $chains_after] after"
+}
+
+write_db $::env(ECO_ODB)

@@ -1,0 +1,105 @@
+# functional ECOs on the routed netlist-freeze database: start check, patch, layout, GDS and cell count
+ECO_BASE ?= $(RESULTS)
+ECO_SUMS ?= flow/eco/freeze.sha256
+ECO_HOME ?= build
+ECO_SRC_HOME ?= build
+ECO_LIMIT = 400
+ECO_REVISIONS = eco1 eco2
+eco_each = $(foreach revision,$(ECO_REVISIONS),$(ECO_HOME)/$(revision)/$(1))
+ECO_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+ECO_RESULTS = results/ihp-sg13g2/$(DESIGN)/base
+eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(ECO_HOME)/$(1)/orfs) $(orfs_tools)
+eco_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# each step notes its wall time
+eco_step = start=$$(date +%s); $(2); status=$$?; \
+  echo "$(1) $$(($$(date +%s) - start)) s" >> $(ECO_HOME)/$*/times.txt; exit $$status
+
+.PHONY: $(ECO_REVISIONS) eco-sums eco-start-case eco-count-case FORCE
+
+$(ECO_REVISIONS):
+	mkdir -p $(ECO_HOME)/$@
+	rm -f $(ECO_HOME)/$@/times.txt
+ifeq ($(ECO_SRC_HOME),build)
+	$(MAKE) --no-print-directory $@-src
+endif
+	$(MAKE) --no-print-directory $(ECO_HOME)/$@/cells.txt
+	cat $(ECO_HOME)/$@/times.txt
+
+# the sums are written once, at netlist freeze, from the database that the committed files rebuild
+eco-sums:
+	python3 scripts/freeze_sums.py write $(ECO_SUMS) $(ECO_BASE)
+
+$(call eco_each,start.txt): $(ECO_HOME)/%/start.txt: FORCE
+	mkdir -p $(dir $@)
+	$(call eco_step,start,python3 scripts/freeze_sums.py check $(ECO_SUMS) $(ECO_BASE) > $@.new || (cat $@.new; exit 1))
+	mv $@.new $@
+
+# the revision's synthesis, flattened so that its names follow the layout's
+$(call eco_each,synth/tsa_flat.v): $(ECO_HOME)/%/synth/tsa_flat.v: $(ECO_HOME)/%/start.txt $(ECO_SRC_HOME)/%/design.json tools/synth.tcl $(FLOW_SDC)
+	mkdir -p $(dir $@)
+	$(if $(eco_synth),,$(error the ECO synthesis command eco_synth is not defined))
+	$(call eco_step,synthesis,$(call eco_synth,$(dir $@),$(call eco_files,$(ECO_SRC_HOME)/$*/design.json)) \
+	  > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1))
+	PLATFORM_DIR=$(PLATFORM_DIR) DESIGN_NAME=$(DESIGN) NETLIST=$(dir $@)$(DESIGN).v FLAT_NETLIST=$@ \
+	  $(pnr_command) flow/eco/flat_netlist.tcl > $(dir $@)flat.log 2>&1
+
+$(call eco_each,patch/edits.txt): $(ECO_HOME)/%/patch/edits.txt: $(ECO_HOME)/%/synth/tsa_flat.v scripts/eco_patch.py
+	mkdir -p $(dir $@)
+	$(call eco_step,patch,python3 scripts/eco_patch.py $(addprefix --liberty ,$(ECO_LIBS)) \
+	  --start $(ECO_BASE)/6_final.v --revision $< --prefix $* --ignore-port 'scan_out*' \
+	  --output $@ --summary $(dir $@)summary.txt)
+
+$(call eco_each,layout/eco.odb): $(ECO_HOME)/%/layout/eco.odb: $(ECO_HOME)/%/patch/edits.txt flow/eco/apply.tcl flow/eco/chains.tcl
+	mkdir -p $(dir $@)
+	$(call eco_step,layout,PLATFORM_DIR=$(PLATFORM_DIR) START_ODB=$(ECO_BASE)/6_final.odb TSA_FLOW_SDC=$(FLOW_SDC) \
+	  EDITS=$< ECO_PREFIX=$* ECO_OUT=$(dir $@) ECO_ODB=$@ REPORTS_DIR=$(dir $@) FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  $(pnr_command) flow/eco/apply.tcl > $(dir $@)apply.log 2>&1 || (tail -20 $(dir $@)apply.log; exit 1))
+	grep "^eco" $(dir $@)apply.log
+
+# the base's final stage: report, DEF and the GDS merge with the memories
+$(call eco_each,$(DESIGN).def): $(ECO_HOME)/%/$(DESIGN).def: $(ECO_HOME)/%/layout/eco.odb
+	rm -rf $(ECO_HOME)/$*/orfs
+	mkdir -p $(ECO_HOME)/$*/orfs/$(ECO_RESULTS)
+	cp $< $(ECO_HOME)/$*/orfs/$(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_BASE)/6_final.sdc $(ECO_HOME)/$*/orfs/$(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE)/6_final.sdc $(ECO_HOME)/$*/orfs/$(ECO_RESULTS)/6_final.sdc
+	$(call eco_step,final,$(call eco_orfs,$*) do-6_report do-gds > $(ECO_HOME)/$*/final.log 2>&1 \
+	  || (tail -20 $(ECO_HOME)/$*/final.log; exit 1))
+	$(call to_def,$(ECO_HOME)/$*/orfs/$(ECO_RESULTS)/6_final.odb,$@)
+	cp $(ECO_HOME)/$*/orfs/$(ECO_RESULTS)/6_final.gds $(ECO_HOME)/$*/$(DESIGN).gds
+
+$(call eco_each,cells.txt): $(ECO_HOME)/%/cells.txt: $(ECO_HOME)/%/$(DESIGN).def scripts/eco_cells.py
+	$(call eco_step,count,python3 scripts/eco_cells.py --limit $(ECO_LIMIT) --list $(ECO_HOME)/$*/cells_list.txt \
+	  $(ECO_BASE)/6_final.def $< > $@.new || (cat $@.new; exit 1))
+	mv $@.new $@
+	cat $@
+
+# a database with one changed file must fail the start check, and a rewritten GDS date must not
+eco-start-case:
+	mkdir -p $(CASES_DIR)
+	python3 tests/cases/freeze_files.py $(CASES_DIR)/freeze 1
+	python3 scripts/freeze_sums.py write $(CASES_DIR)/freeze.sha256 $(CASES_DIR)/freeze
+	python3 tests/cases/freeze_files.py $(CASES_DIR)/freeze 2
+	python3 scripts/freeze_sums.py check $(CASES_DIR)/freeze.sha256 $(CASES_DIR)/freeze
+	python3 tests/cases/freeze_files.py $(CASES_DIR)/freeze 2 6_final.v
+	! python3 scripts/freeze_sums.py check $(CASES_DIR)/freeze.sha256 $(CASES_DIR)/freeze > $(CASES_DIR)/freeze.log
+	grep "FAIL  6_final.v" $(CASES_DIR)/freeze.log
+
+# 401 moved cells must fail the count and 400 must pass
+eco-count-case:
+	mkdir -p $(CASES_DIR)
+	python3 tests/cases/moved_cells.py $(ECO_BASE)/6_final.def 401 $(CASES_DIR)/moved_cells.def
+	! python3 scripts/eco_cells.py --limit $(ECO_LIMIT) $(ECO_BASE)/6_final.def $(CASES_DIR)/moved_cells.def \
+	  > $(CASES_DIR)/moved_cells.log
+	grep "FAIL  401 cells" $(CASES_DIR)/moved_cells.log
+	python3 tests/cases/moved_cells.py $(ECO_BASE)/6_final.def 400 $(CASES_DIR)/moved_cells.def
+	python3 scripts/eco_cells.py --limit $(ECO_LIMIT) $(ECO_BASE)/6_final.def $(CASES_DIR)/moved_cells.def
+
+FORCE:
+
+-include tools/eco.mk

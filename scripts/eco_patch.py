@@ -1,0 +1,714 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import random
+import re
+import sys
+from collections import defaultdict
+
+BLOCK = 64
+# pattern blocks by kind; bus-wide kinds give compares against constants of any size a fair chance
+KINDS = ["uniform"] * 12 + ["sparse"] * 6 + ["dense"] * 6 + ["magnitude"] * 12 + ["negative"] * 6 + ["small"] * 6
+WIDTH = BLOCK * len(KINDS)
+FULL = (1 << WIDTH) - 1
+# a net whose value is almost constant over the patterns is not taken as proof of a match
+LEAST_SPREAD = 24
+CANDIDATES = 8
+
+
+# liberty: pin directions and functions, and which cells hold state
+def read_liberty(path, cells):
+    text = re.sub(r"/\*.*?\*/", "", open(path).read(), flags=re.S)
+    text = text.replace("\\\n", " ")
+    token = re.compile(r'(\w+)\s*\(([^)]*)\)\s*\{|\}|(\w+)\s*\(([^)]*)\)\s*;|(\w+)\s*:\s*("[^"]*"|[^;\n]*)\s*;?')
+    stack = []
+    for match in token.finditer(text):
+        group, name, _, _, key, value = match.groups()
+        if group:
+            name = name.strip().strip('"')
+            stack.append((group, name))
+            if group == "cell":
+                cells[name] = {"pins": {}, "state": False}
+            elif group in ("pin", "bus") and len(stack) >= 2 and stack[-2][0] == "cell":
+                cells[stack[-2][1]]["pins"].setdefault(name, {})
+            elif group in ("ff", "latch", "statetable", "memory") and stack[-2][0] == "cell":
+                cells[stack[-2][1]]["state"] = True
+        elif match.group(0) == "}":
+            if stack:
+                stack.pop()
+        elif key and stack:
+            value = value.strip().strip('"')
+            if stack[-1][0] in ("pin", "bus") and len(stack) >= 2 and stack[-2][0] == "cell":
+                cells[stack[-2][1]]["pins"][stack[-1][1]][key] = value
+            elif stack[-1][0] == "cell" and key == "clock_gating_integrated_cell":
+                cells[stack[-1][1]]["state"] = True
+            elif stack[-1][0] == "cell" and key == "is_macro_cell":
+                cells[stack[-1][1]]["state"] = True
+    return cells
+
+
+def pin_direction(cell, pin):
+    pins = cell["pins"]
+    if pin in pins:
+        return pins[pin].get("direction", "input")
+    return pins.get(re.sub(r"\[\d+\]$", "", pin), {}).get("direction", "input")
+
+
+def compile_function(expression, full=FULL):
+    # liberty's ! ' * & + | ^ and juxtaposition, on integers that carry one bit per pattern
+    tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!'*&+|^()]", expression)
+    position = [0]
+
+    def peek():
+        return tokens[position[0]] if position[0] < len(tokens) else None
+
+    def take():
+        position[0] += 1
+        return tokens[position[0] - 1]
+
+    def either():
+        text = exclusive()
+        while peek() in ("+", "|"):
+            take()
+            text = f"({text} | {exclusive()})"
+        return text
+
+    def exclusive():
+        text = both()
+        while peek() == "^":
+            take()
+            text = f"({text} ^ {both()})"
+        return text
+
+    def both():
+        text = unary()
+        while peek() in ("*", "&") or (peek() is not None and peek() not in ("+", "|", "^", ")", "'")):
+            if peek() in ("*", "&"):
+                take()
+            text = f"({text} & {unary()})"
+        return text
+
+    def unary():
+        if peek() == "!":
+            take()
+            return f"(FULL ^ {unary()})"
+        text = atom()
+        while peek() == "'":
+            take()
+            text = f"(FULL ^ {text})"
+        return text
+
+    def atom():
+        token = take()
+        if token == "(":
+            text = either()
+            take()
+            return text
+        if token == "1":
+            return "FULL"
+        if token == "0":
+            return "0"
+        names.add(token)
+        return f"v['{token}']"
+
+    names = set()
+    body = either()
+    return eval(f"lambda v: {body}", {"FULL": full}), names
+
+
+# flat gate-level verilog
+def identifier(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].strip()
+    return text
+
+
+def split_nets(expression):
+    expression = expression.strip()
+    if not expression:
+        return []
+    if expression.startswith("{"):
+        return [identifier(part) for part in re.split(r",(?![^\[]*\])", expression[1:-1])]
+    return [identifier(expression)]
+
+
+def constant_net(name):
+    if re.fullmatch(r"\d*'[bB]0", name):
+        return "<0>"
+    if re.fullmatch(r"\d*'[bB]1", name):
+        return "<1>"
+    return name
+
+
+class Netlist:
+    def __init__(self, path, cells):
+        self.cells = cells
+        self.inputs = []
+        self.outputs = []
+        self.insts = {}
+        self.driver = {}
+        self.loads = defaultdict(list)
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", open(path).read(), flags=re.S)
+        body = text[text.index(";", text.index("module")) + 1:text.rindex("endmodule")]
+        for statement in body.split(";"):
+            statement = statement.strip()
+            if not statement:
+                continue
+            word = statement.split(None, 1)[0]
+            if word in ("input", "output", "inout"):
+                self.declare(word, statement)
+            elif word in ("wire", "tri", "supply0", "supply1"):
+                continue
+            elif word == "assign":
+                raise SystemExit(f"{path}: assign statements are not expected in a flat netlist: {statement[:80]}")
+            else:
+                self.instance(statement)
+        for port in self.inputs:
+            self.driver[port] = ("<port>", port)
+        for port in self.outputs:
+            self.loads[port].append(("<port>", port))
+
+    def declare(self, word, statement):
+        match = re.match(r"\w+\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)$", statement, re.S)
+        names = [identifier(name) for name in match.group(4).split(",")]
+        for name in names:
+            bits = [name]
+            if match.group(1):
+                high, low = int(match.group(2)), int(match.group(3))
+                bits = [f"{name}[{index}]" for index in range(min(high, low), max(high, low) + 1)]
+            (self.inputs if word == "input" else self.outputs).extend(bits)
+
+    def instance(self, statement):
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+        if not match:
+            raise SystemExit(f"can't read statement: {statement[:120]}")
+        master, name, connections = match.group(1), identifier(match.group(2)), match.group(3)
+        if master not in self.cells:
+            raise SystemExit(f"cell {master} of {name} is in no liberty file")
+        cell = self.cells[master]
+        pins = {}
+        for pin, expression in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", connections):
+            nets = [constant_net(net) for net in split_nets(expression)]
+            if len(nets) > 1 or (pin not in cell["pins"] or cell["pins"][pin].get("bus_type")):
+                for offset, net in enumerate(nets):
+                    pins[f"{pin}[{len(nets) - 1 - offset}]"] = net
+            elif nets:
+                pins[pin] = nets[0]
+        self.insts[name] = (master, pins)
+        for pin, net in pins.items():
+            if pin_direction(cell, pin) == "output":
+                self.driver[net] = (name, pin)
+            else:
+                self.loads[net].append((name, pin))
+
+    def kind(self, name):
+        master = self.insts[name][0]
+        cell = self.cells[master]
+        if cell["state"]:
+            if any("IQ" in pin.get("function", "") for pin in cell["pins"].values()):
+                return "register"
+            return "gate_cell" if "GCLK" in cell["pins"] else "macro"
+        outputs = [pin for pin, data in cell["pins"].items() if data.get("direction") == "output"]
+        if not outputs:
+            return "physical"
+        return "logic"
+
+
+# source values: one integer a source bit, drawn from its name alone so that both netlists agree
+class Patterns:
+    def __init__(self):
+        self.magnitudes = {}
+
+    def bus(self, key):
+        match = re.match(r"^(.*)\[(\d+)\]([^\[\]]*)$", key)
+        if match:
+            return match.group(1) + "[]" + match.group(3), int(match.group(2))
+        return key, 0
+
+    def masks(self, group):
+        if group not in self.magnitudes:
+            draw = random.Random("magnitude:" + group)
+            by_top = [0] * 64
+            for block, kind in enumerate(KINDS):
+                if kind in ("magnitude", "negative"):
+                    for pattern in range(BLOCK):
+                        by_top[draw.randrange(64)] |= 1 << (block * BLOCK + pattern)
+            above = [0] * 65
+            for top in range(63, -1, -1):
+                above[top] = above[top + 1] | by_top[top + 1] if top < 63 else 0
+            self.magnitudes[group] = (by_top, above)
+        return self.magnitudes[group]
+
+    def value(self, key):
+        group, index = self.bus(key)
+        draw = random.Random("bit:" + key)
+        words = [draw.getrandbits(WIDTH) for _ in range(3)]
+        by_top, above = self.masks(group)
+        result = 0
+        for block, kind in enumerate(KINDS):
+            mask = ((1 << BLOCK) - 1) << (block * BLOCK)
+            if kind == "uniform":
+                word = words[0]
+            elif kind == "sparse":
+                word = words[0] & words[1] & words[2]
+            elif kind == "dense":
+                word = words[0] | words[1] | words[2]
+            elif kind in ("magnitude", "negative"):
+                word = by_top[index] | (above[index] & words[0]) if index < 64 else 0
+                if kind == "negative":
+                    word = ~word
+            else:
+                word = words[0] if index < 4 else 0
+            result |= word & mask
+        return result & FULL
+
+
+def source_key(netlist, net):
+    # the source behind a net and whether it is inverted, or None where logic drives it
+    if net in ("<0>", "<1>"):
+        return net, False
+    driver = netlist.driver.get(net)
+    if driver is None:
+        return "<0>", False
+    if driver[0] == "<port>":
+        return "port:" + driver[1], False
+    name, pin = driver
+    kind = netlist.kind(name)
+    cell = netlist.cells[netlist.insts[name][0]]
+    if kind == "register":
+        return "reg:" + name, "IQN" in cell["pins"][pin].get("function", "")
+    if kind in ("macro", "gate_cell"):
+        return f"{kind}:{name}:{pin}", False
+    return None
+
+
+class Evaluator:
+    def __init__(self, netlist, source_value, full):
+        self.netlist = netlist
+        self.source_value = source_value
+        self.full = full
+        self.values = {}
+        self.functions = {}
+
+    def function_of(self, master, pin):
+        if (master, pin) not in self.functions:
+            self.functions[(master, pin)] = compile_function(self.netlist.cells[master]["pins"][pin]["function"], self.full)
+        return self.functions[(master, pin)]
+
+    def value(self, net):
+        values = self.values
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in values:
+                stack.pop()
+                continue
+            source = source_key(self.netlist, current)
+            if source is not None:
+                key, inverted = source
+                value = self.full if key == "<1>" else 0 if key == "<0>" else self.source_value(key)
+                values[current] = value ^ self.full if inverted else value
+                stack.pop()
+                continue
+            name, pin = self.netlist.driver[current]
+            master, pins = self.netlist.insts[name]
+            function, names = self.function_of(master, pin)
+            missing = [pins[input_pin] for input_pin in names if input_pin in pins and pins[input_pin] not in values]
+            if missing:
+                stack.extend(missing)
+                continue
+            values[current] = function({input_pin: values.get(pins.get(input_pin, "<0>"), 0) for input_pin in names})
+            stack.pop()
+        return values[net]
+
+
+def simulate(netlist, patterns):
+    evaluator = Evaluator(netlist, patterns.value, FULL)
+    for net in list(netlist.driver) + list(netlist.loads):
+        evaluator.value(net)
+    return evaluator.values
+
+
+def support(netlist, net, memo):
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        source = source_key(netlist, current)
+        if source is not None:
+            memo[current] = frozenset() if source[0] in ("<0>", "<1>") else frozenset([source[0]])
+            stack.pop()
+            continue
+        name, pin = netlist.driver[current]
+        master, pins = netlist.insts[name]
+        inputs = [other for input_pin, other in pins.items() if pin_direction(netlist.cells[master], input_pin) != "output"]
+        missing = [other for other in inputs if other not in memo]
+        if missing:
+            stack.extend(missing)
+            continue
+        memo[current] = frozenset().union(*[memo[other] for other in inputs])
+        stack.pop()
+    return memo[net]
+
+
+# every assignment of a small support, for a proof of two nets' equality
+EXHAUSTIVE = 16
+
+
+def equal_everywhere(new_netlist, new_net, old_netlist, old_net, keys):
+    keys = sorted(keys)
+    width = 1 << len(keys)
+    full = (1 << width) - 1
+    assignment = {}
+    for index, key in enumerate(keys):
+        period = 1 << (index + 1)
+        pattern = ((1 << (1 << index)) - 1) << (1 << index)
+        length = period
+        while length < width:
+            pattern |= pattern << length
+            length *= 2
+        assignment[key] = pattern & full
+    new_value = Evaluator(new_netlist, assignment.__getitem__, full).value(new_net)
+    old_value = Evaluator(old_netlist, assignment.__getitem__, full).value(old_net)
+    return new_value == old_value
+
+
+def spread(value):
+    ones = bin(value).count("1")
+    return min(ones, WIDTH - ones)
+
+
+def clock_source(netlist, net):
+    seen = 0
+    while seen < 64:
+        seen += 1
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return None
+        if driver[0] == "<port>":
+            return "@" + driver[1]
+        kind = netlist.kind(driver[0])
+        if kind == "gate_cell":
+            return "@" + driver[0]
+        master, pins = netlist.insts[driver[0]]
+        inputs = [pin for pin in pins if pin_direction(netlist.cells[master], pin) == "input"]
+        if kind != "logic" or len(inputs) != 1:
+            return None
+        net = pins[inputs[0]]
+    return None
+
+
+def main():
+    sys.setrecursionlimit(100000)
+    parser = argparse.ArgumentParser(description="edit list that carries a revision's netlist onto a routed one")
+    parser.add_argument("--liberty", action="append", required=True)
+    parser.add_argument("--start", required=True, help="flat netlist of the routed start database")
+    parser.add_argument("--revision", required=True, help="flat netlist of the revision's synthesis")
+    parser.add_argument("--prefix", required=True, help="start of the names of new cells and nets")
+    parser.add_argument("--ignore-port", action="append", default=[], help="output ports not compared (glob)")
+    parser.add_argument("--scan-pins", default="SCD,SCE", help="pins of the start's flops that only scan uses")
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--summary", required=True)
+    args = parser.parse_args()
+
+    cells = {}
+    for path in args.liberty:
+        read_liberty(path, cells)
+    start = Netlist(args.start, cells)
+    revision = Netlist(args.revision, cells)
+    patterns = Patterns()
+    old = simulate(start, patterns)
+    new = simulate(revision, patterns)
+    scan_pins = set(args.scan_pins.split(","))
+
+    # start nets by value, logic ahead of buffers and hold delays
+    by_value = defaultdict(list)
+    for net, value in old.items():
+        if net.startswith("<") or net not in start.driver or spread(value) < LEAST_SPREAD:
+            continue
+        driver = start.driver[net]
+        rank = 0
+        if driver[0] != "<port>":
+            kind = start.kind(driver[0])
+            if kind in ("gate_cell", "physical"):
+                continue
+            master = start.insts[driver[0]][0]
+            if kind == "logic":
+                rank = 2 if "dlygate" in master else 1 if "_buf_" in master else 0
+        by_value[value].append((rank, net))
+
+    # endpoints: register, clock gate and macro inputs, and output ports
+    def endpoints(netlist):
+        points = {}
+        for name, (master, pins) in netlist.insts.items():
+            kind = netlist.kind(name)
+            if kind in ("register", "gate_cell", "macro"):
+                for pin, net in pins.items():
+                    if pin_direction(cells[master], pin) == "input" and pin not in scan_pins:
+                        points[(name, pin)] = net
+        for port in netlist.outputs:
+            if not any(fnmatch.fnmatchcase(port, pattern) for pattern in args.ignore_port):
+                points[("<port>", port)] = port
+        return points
+
+    old_points = endpoints(start)
+    new_points = endpoints(revision)
+    problems = []
+
+    for name in sorted(set(start.insts) - set(revision.insts)):
+        if start.kind(name) in ("register", "gate_cell", "macro"):
+            problems.append(f"{name}: a {start.kind(name)} of the start is not in the revision")
+    new_flops = sorted(name for name in set(revision.insts) - set(start.insts) if revision.kind(name) == "register")
+    for name in sorted(set(revision.insts) - set(start.insts)):
+        if revision.kind(name) in ("gate_cell", "macro"):
+            problems.append(f"{name}: new {revision.kind(name)}s are not handled")
+    for port in set(revision.inputs) ^ set(start.inputs):
+        problems.append(f"input port {port} is in one netlist only")
+
+    # the cone of each changed endpoint, cut where a start net carries the same value
+    added = []
+    new_net_of = {}
+    counter = [0]
+
+    def fresh(kind):
+        counter[0] += 1
+        return f"{args.prefix}_{kind}{counter[0]}"
+
+    def resolve(net):
+        if net in new_net_of:
+            return new_net_of[net]
+        driver = revision.driver.get(net)
+        value = new.get(net, 0)
+        if driver is None:
+            result = tie(net == "<1>")
+        elif driver[0] == "<port>":
+            result = [net]
+        else:
+            name, pin = driver
+            kind = revision.kind(name)
+            master, pins = revision.insts[name]
+            function = cells[master]["pins"][pin].get("function", "")
+            if kind in ("register", "gate_cell", "macro") and name in start.insts:
+                old_pins = start.insts[name][1]
+                if pin in old_pins:
+                    result = [old_pins[pin]]
+                elif kind == "register" and "IQN" in function:
+                    q = next(p for p, n in old_pins.items() if "IQ" == cells[start.insts[name][0]]["pins"][p].get("function"))
+                    output = fresh("n")
+                    added.append(("cell", fresh("g"), "sg13g2_inv_1", {"A": [old_pins[q]], "Y": [output]}))
+                    result = [output]
+                else:
+                    raise SystemExit(f"{name}/{pin}: no such pin in the start netlist")
+            elif kind == "register":
+                result = [new_flop_output(name, pin)]
+            elif function in ("0", "1"):
+                result = tie(function == "1")
+            elif re.fullmatch(r"\(?\w+\)?", function):
+                # buffers of the revision are left to timing repair
+                result = resolve(pins[function.strip("()")])
+            elif value in by_value and spread(value) >= LEAST_SPREAD and proven(net, value):
+                result = proven(net, value)
+            else:
+                output = fresh("n")
+                new_net_of[net] = [output]
+                connections = {pin: [output]}
+                for input_pin, input_net in pins.items():
+                    if pin_direction(cells[master], input_pin) != "output":
+                        connections[input_pin] = resolve(input_net)
+                added.append(("cell", fresh("g"), master, connections))
+                result = [output]
+        new_net_of[net] = result
+        return result
+
+    # a start net stands in for a revision net only with the same sources, and where they are few, the same
+    # value under every assignment of them
+    new_supports = {}
+    old_supports = {}
+    matches = {}
+    unproven = set()
+
+    def proven(net, value):
+        if net not in matches:
+            wanted = support(revision, net, new_supports)
+            found = []
+            for _, candidate in sorted(by_value[value]):
+                if support(start, candidate, old_supports) != wanted:
+                    continue
+                if len(wanted) <= EXHAUSTIVE and not equal_everywhere(revision, net, start, candidate, wanted):
+                    continue
+                found.append(candidate)
+                if len(found) == CANDIDATES:
+                    break
+            if found and len(wanted) > EXHAUSTIVE:
+                unproven.add(net)
+            matches[net] = found
+        return matches[net]
+
+    def tie(high):
+        output = fresh("n")
+        master, pin = ("sg13g2_tiehi", "L_HI") if high else ("sg13g2_tielo", "L_LO")
+        added.append(("cell", fresh("g"), master, {pin: [output]}))
+        return [output]
+
+    flop_outputs = {}
+
+    def new_flop_output(name, pin):
+        if (name, pin) not in flop_outputs:
+            flop_outputs[(name, pin)] = fresh("n")
+        return flop_outputs[(name, pin)]
+
+    connects = []
+    changed = []
+    support_only = []
+    for point, net in sorted(new_points.items()):
+        if point[0] in new_flops:
+            continue
+        if point not in old_points:
+            problems.append(f"{point[0]}/{point[1]}: endpoint not in the start netlist")
+            continue
+        name, pin = point
+        if name != "<port>" and revision.kind(name) == "register" and cells[revision.insts[name][0]]["pins"][pin].get("clock") == "true":
+            old_source = clock_source(start, old_points[point])
+            new_source = clock_source(revision, net)
+            if old_source != new_source:
+                problems.append(f"{name}: clock moves from {old_source} to {new_source}")
+            continue
+        if new.get(net, 0) == old.get(old_points[point], 0):
+            if support(revision, net, new_supports) != support(start, old_points[point], old_supports):
+                support_only.append(point)
+            continue
+        if name == "<port>":
+            problems.append(f"output port {pin} changes, which is not handled")
+            continue
+        changed.append(point)
+        connects.append((name, pin, resolve(net)))
+
+    flops = []
+    for name in new_flops:
+        master, pins = revision.insts[name]
+        connections = {}
+        for pin, net in pins.items():
+            data = cells[master]["pins"].get(pin, {})
+            if pin_direction(cells[master], pin) == "output":
+                connections[pin] = [new_flop_output(name, pin)]
+            elif data.get("clock") == "true":
+                source = clock_source(revision, net)
+                if source is None:
+                    problems.append(f"{name}: clock {net} leads to no clock port or clock gate")
+                connections[pin] = [source or "?"]
+            else:
+                connections[pin] = resolve(net)
+        flops.append(("flop", name, master, connections))
+
+    # existing cells that a new flop feeds must have been seen as changed
+    for (name, pin), net in sorted(new_points.items()):
+        driver = revision.driver.get(net)
+        if driver and driver[0] in new_flops and (name, pin) not in changed and name not in new_flops:
+            problems.append(f"{name}/{pin}: fed by a new flop but not seen as changed")
+
+    # cells of the start whose outputs are left without loads
+    load_count = {net: len(loads) for net, loads in start.loads.items()}
+    used = set()
+    for record in added + flops:
+        for nets in record[3].values():
+            if len(nets) == 1:
+                used.add(nets[0])
+    for _, _, nets in connects:
+        if len(nets) == 1:
+            used.add(nets[0])
+
+    def sweep(pinned):
+        counts = dict(load_count)
+        removed = []
+        gone = set()
+        work = []
+        for name, pin, _ in connects:
+            net = start.insts[name][1].get(pin)
+            if net is not None:
+                counts[net] -= 1
+                work.append(net)
+        while work:
+            net = work.pop()
+            if counts.get(net, 0) > 0 or net in pinned:
+                continue
+            driver = start.driver.get(net)
+            if driver is None or driver[0] == "<port>" or driver[0] in gone or start.kind(driver[0]) != "logic":
+                continue
+            master, pins = start.insts[driver[0]]
+            if any(counts.get(other, 0) > 0 or other in pinned for pin, other in pins.items()
+                   if pin_direction(cells[master], pin) == "output"):
+                continue
+            removed.append(driver[0])
+            gone.add(driver[0])
+            for pin, other in pins.items():
+                if pin_direction(cells[master], pin) != "output":
+                    counts[other] -= 1
+                    work.append(other)
+        return removed
+
+    pinned = set(used)
+    while True:
+        removed = sweep(pinned)
+        dead = set()
+        for name in removed:
+            master, pins = start.insts[name]
+            dead.update(net for pin, net in pins.items() if pin_direction(cells[master], pin) == "output")
+        extra = set()
+        for record in added + flops:
+            for pin, nets in record[3].items():
+                alive = [net for net in nets if net not in dead]
+                if not alive:
+                    extra.add(nets[0])
+                record[3][pin] = alive or nets[:1]
+        for index, (name, pin, nets) in enumerate(connects):
+            alive = [net for net in nets if net not in dead]
+            if not alive:
+                extra.add(nets[0])
+            connects[index] = (name, pin, alive or nets[:1])
+        if not extra - pinned:
+            break
+        pinned |= extra
+
+    with open(args.summary, "w") as out:
+        out.write(f"changed endpoints: {len(changed)}\n")
+        for name, pin in changed:
+            out.write(f"  {name}/{pin}\n")
+        out.write(f"new flops: {len(flops)}\n")
+        for record in flops:
+            out.write(f"  {record[1]} {record[2]} clock {record[3].get('CLK', ['?'])[0]}\n")
+        masters = defaultdict(int)
+        for record in added:
+            masters[record[2]] += 1
+        out.write(f"cells added: {len(added)}\n")
+        for master in sorted(masters):
+            out.write(f"  {master} {masters[master]}\n")
+        out.write(f"cells removed: {len(removed)}\n")
+        out.write(f"pins reconnected: {len(connects)}\n")
+        out.write(f"matches resting on simulation alone (over {EXHAUSTIVE} sources): {len(unproven)}\n")
+        out.write(f"endpoints of equal value but other sources, left as they are: {len(support_only)}\n")
+        for name, pin in support_only[:50]:
+            out.write(f"  {name}/{pin}\n")
+        for problem in problems:
+            out.write(f"problem: {problem}\n")
+
+    with open(args.output, "w") as out:
+        out.write(f"# written by scripts/eco_patch.py: {args.revision} onto {args.start}\n")
+        for name in removed:
+            out.write(f"remove {name}\n")
+        for kind, name, master, connections in added + flops:
+            pins = " ".join(f"{pin}={'|'.join(nets)}" for pin, nets in sorted(connections.items()))
+            out.write(f"{kind} {name} {master} {pins}\n")
+        for name, pin, nets in connects:
+            out.write(f"connect {name} {pin} {'|'.join(nets)}\n")
+
+    print(open(args.summary).read(), end="")
+    if problems:
+        print(f"FAIL  {len(problems)} problems, see {args.summary}")
+        sys.exit(1)
+
+
+if __name__ == "__main__":
+    main()
