@@ -23,10 +23,9 @@ and each is made from the base alone, so neither contains the other.
      - ``tsa_pcr_update``, ``tsa_pcr``, ``tsa_apb_regs``, ``tsa``
      - ``CTRL.atsc_limit``; two flops
 
-Neither revision changes the block's ports, the record formats, the pipeline
-schedule. A PCR loop still reads, updates and writes back a
-program within P to P+16, so back-to-back PCR packets of one program stay
-legal.
+Neither revision changes the block's ports, the record formats or the
+pipeline schedule. A PCR loop still reads, updates and writes back a program
+within P to P+16, so back-to-back PCR packets of one program stay legal.
 
 Revision 1, discontinuity re-lock
 ---------------------------------
@@ -35,7 +34,7 @@ In the base, the discontinuity indicator only clears the 100 ms check, and a
 sample that carries it is measured against the old time base. A phase jump
 at a signalled discontinuity therefore reports ``accuracy_error`` or
 ``lock_lost``, and a lock loss throws the frequency estimate away. In this
-revision such a sample is not measured. The program's loop takes it as the
+revision such a sample is not judged. The program's loop takes it as the
 new phase reference and keeps the frequency it has learnt, which does not
 change at a time-base discontinuity.
 
@@ -60,7 +59,7 @@ set is a re-lock sample. It stores the following.
    * - last drift (word 3)
      - 0, since the frequency did not move
    * - sample count (word 3)
-     - plus 1, saturating, as for every measured sample
+     - plus 1, saturating, as for every sample
    * - histogram
      - unchanged
    * - absence flag
@@ -68,7 +67,7 @@ set is a re-lock sample. It stores the following.
 
 A re-lock sample sets no error flag and gives no type-6 record. Its
 ``accuracy_error``, ``repetition_error`` and ``discontinuity_error`` are
-suppressed, and so are ``lock_lost`` and ``frequency_error``: dT, dP and the
+suppressed, and so are ``lock_lost`` and ``frequency_error``. Its dT, dP and
 phase error are not judged, so a re-lock after a gap of 2^30 ns or more, or
 with a PCR step of any size, keeps the frequency. ``PCR_SAMPLES`` counts the
 sample and ``PCR_ERRORS`` does not. Bit 37 of a type-6 record
@@ -147,7 +146,7 @@ per-PID interval check of the checker uses ``PID_PERIOD`` and is not
 affected.
 
 A sample is compared with the select that the core copy holds at edge P+7,
-when the interval register is compared. An ``APPLY`` that falls between a
+when the interval is compared. An ``APPLY`` that falls between a
 PCR packet's header and P+7 can therefore check that sample with the new
 limit although its header was handled under the old configuration. Only
 ``repetition_error`` can differ, and never the loop state.
