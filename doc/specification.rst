@@ -226,9 +226,11 @@ A packet with a valid PCR field whose entry has no program takes the
 lowest-numbered free program of a 64-bit mask, and the entry is written back
 with it. With no program free, ``no_program`` is reported and the sample is
 not measured. ``PROGRAMS_USED`` counts the programs taken and not released.
-A released program is marked stale until its next measured sample: the
-lookup gives ``lk_prog_fresh`` with a stale program, and the PCR unit then
-starts the program from its reset state.
+The lowest free program is registered, since the mask changes at least
+four cycles before a packet's compare. A released program is marked stale
+until its next measured sample. In cycle 4 the lookup gives
+``lk_prog_fresh``, the stale mark of the program it gave in cycle 3, and the
+PCR unit then starts a stale program from its reset state.
 
 A type-2 record is sent for the first refusal after reset, and after that
 for a refusal at least 117,500 cycles (1 ms) after the previous type-2
@@ -363,11 +365,12 @@ entry and is not scanned.
 A scan step starts only while the record buffer is empty, the lookup holds
 a place with a valid entry, the sequencer has no operation in flight and no
 header came in the current or the eight previous cycles. It reads the
-slot's low word in cycle s and decides in cycle s+3. A step with a slot due
-for release asks the sequencer for it and waits until the release is done
-or refused. The sequencer then sends the record, with ``absent`` if the
-step found the slot absent and ``released`` if it released it, or no
-record when it found neither. Other steps send their absence record
+slot's low word in cycle s, decides in cycle s+3, when it writes the
+``absent reported`` bit, and acts on the decision in cycle s+4. A step
+with a slot due for release asks the sequencer for it and waits until the
+release is done or refused. The sequencer then sends the record, with
+``absent`` if the step found the slot absent and ``released`` if it
+released it, or no record when it found neither. Other steps send their absence record
 themselves. A full pass takes at most 32 cycles for each valid entry, 6 for
 each of the 2,048 places and 48 for each release, so 45,056 cycles
 (383 us) for a full table without releases.
@@ -511,7 +514,7 @@ are served while no loop is active or starting.
 A program that the lookup gives with ``lk_prog_fresh`` (released since its
 last measured sample) is read as unlocked, so its sample is a first sample,
 and the loop writes 0 to its four histogram words at P+13 to P+16, which a
-first sample leaves free. At P+1 the unit tells the lookup, which clears the
+first sample leaves free. At P+3 the unit tells the lookup, which clears the
 stale mark unless the program is free again by then. The absence scan asks
 the lookup for the stale mark of the program it checks and passes over a
 stale program.
@@ -739,7 +742,7 @@ copies of the applied registers, and change only when ``APPLY`` loads them.
      - the packet's PCR program
    * - ``lk_prog_fresh``
      - 1
-     - the program was released since its last measured sample
+     - in cycle 4, the program was released since its last measured sample
 
 .. list-table:: Record source, one per unit, to ``tsa_event_queue``
    :header-rows: 1

@@ -20,6 +20,14 @@ module tsa_apb_regs (
   output logic [23:0]       cfg_pid_period,
   output logic [15:0][31:0] cfg_filter_a,
   output logic [15:0][23:0] cfg_filter_b,
+  output logic [15:0]       cfg_streams,
+  output logic [23:0]       cfg_release_time,
+  output logic [7:0][17:0]  cfg_mandatory,
+  output logic              cfg_apply,
+  output logic              pid_release_valid,
+  output logic [16:0]       pid_release_key,
+  input  logic              pid_release_ack,
+  input  logic              pid_release_error,
   output logic              win_valid,
   output logic              win_write,
   output logic [3:0]        win_mem,
@@ -44,7 +52,8 @@ module tsa_apb_regs (
   input  logic [31:0]       cnt_crc_errors,
   input  logic [31:0]       cnt_sections,
   input  logic [31:0]       cnt_slots_used,
-  input  logic [31:0]       cnt_programs_used
+  input  logic [31:0]       cnt_programs_used,
+  input  logic [31:0]       cnt_section_dropped
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5453_4131;
@@ -56,9 +65,10 @@ module tsa_apb_regs (
   localparam logic [2:0] KIND_READ         = 3'd3;
   localparam logic [2:0] KIND_WINDOW_READ  = 3'd4;
   localparam logic [2:0] KIND_WINDOW_WRITE = 3'd5;
+  localparam logic [2:0] KIND_PID_RELEASE  = 3'd6;
 
   // register read index of CTX_HELD, after the counters
-  localparam logic [3:0] HELD_INDEX = 4'd14;
+  localparam logic [3:0] HELD_INDEX = 4'd15;
 
   typedef enum logic [1:0] {
     STATE_IDLE,
@@ -72,6 +82,9 @@ module tsa_apb_regs (
   logic [23:0]       pid_period_q;
   logic [15:0][19:0] filter_a;
   logic [15:0][23:0] filter_b;
+  logic [15:0]       streams_q;
+  logic [23:0]       release_time_q;
+  logic [7:0][17:0]  mandatory;
 
   // window registers
   logic [3:0]        window_memory_q;
@@ -87,6 +100,7 @@ module tsa_apb_regs (
   logic              synchronizers_filled;
   logic              ack_seen;
   logic              ready_seen;
+  logic              release_error_q;
 
   // request holding registers
   logic [2:0]        hold_kind_q;
@@ -120,6 +134,7 @@ module tsa_apb_regs (
   logic              armed_q;
   logic              ack_q;
   logic              core_start;
+  logic              hold_window;
   logic              window_done;
   logic [63:0]       response_q;
   logic [15:0][31:0] register_view;
@@ -127,10 +142,16 @@ module tsa_apb_regs (
   logic [23:0]       core_pid_period_q;
   logic [15:0][19:0] core_filter_a_q;
   logic [15:0][23:0] core_filter_b_q;
+  logic [15:0]       core_streams_q;
+  logic [23:0]       core_release_time_q;
+  logic [7:0][17:0]  core_mandatory_q;
 
   logic              gclk_hold;
   logic              gclk_prdata;
   logic              gclk_pid_period;
+  logic              gclk_streams;
+  logic              gclk_release_time;
+  logic              gclk_pid_release;
   logic              gclk_window_select;
   logic              gclk_window_low;
   logic              gclk_window_high;
@@ -190,7 +211,9 @@ module tsa_apb_regs (
       end else begin
         decode_data = {filter_a[filter_index][19:17], 9'd0, filter_a[filter_index][16:13], 3'd0, filter_a[filter_index][12:0]};
       end
-    end else if (word >= 10'h040 && word <= 10'h04D) begin
+    end else if (word >= 10'h030 && word <= 10'h037) begin
+      decode_data = {mandatory[word[2:0]][17], 11'd0, mandatory[word[2:0]][16:13], 3'd0, mandatory[word[2:0]][12:0]};
+    end else if (word >= 10'h040 && word <= 10'h04E) begin
       decode_core = ~apb_pwrite;
       decode_address = {9'd0, word[3:0]};
     end else begin
@@ -237,6 +260,17 @@ module tsa_apb_regs (
         10'h00A: begin
           decode_core = ~apb_pwrite;
           decode_address = {9'd0, HELD_INDEX};
+        end
+        10'h00B: begin
+          decode_data = {16'd0, streams_q};
+        end
+        10'h00C: begin
+          decode_core = apb_pwrite;
+          decode_kind = KIND_PID_RELEASE;
+          decode_hold_data = {47'd0, apb_pwdata[19:16], apb_pwdata[12:0]};
+        end
+        10'h00D: begin
+          decode_data = {8'd0, release_time_q};
         end
         10'h04F: begin
           decode_core = apb_pwrite & apb_pwdata[0];
@@ -298,6 +332,7 @@ module tsa_apb_regs (
           finish_error = 1'b1;
         end else if (check_count_q == 2'd2) begin
           finish = 1'b1;
+          finish_error = release_error_q;
         end
       end
     endcase
@@ -347,6 +382,15 @@ module tsa_apb_regs (
       end else if (state_q == STATE_CHECK) begin
         check_count_q <= check_count_q + 2'd1;
       end
+    end
+  end
+
+  // a refused key release ends with an error after the usual check
+  always_ff @(posedge pclk or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      release_error_q <= 1'b0;
+    end else if (response_capture) begin
+      release_error_q <= (hold_kind_q == KIND_PID_RELEASE) & response_q[0];
     end
   end
 
@@ -402,6 +446,36 @@ module tsa_apb_regs (
       pid_period_q <= '0;
     end else begin
       pid_period_q <= apb_pwdata[23:0];
+    end
+  end
+
+  tsa_clock_gate u_gate_streams (
+    .clk     (pclk),
+    .enable  (write_done && word == 10'h00B),
+    .test_en (scan_en),
+    .gclk    (gclk_streams)
+  );
+
+  always_ff @(posedge gclk_streams or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      streams_q <= '0;
+    end else begin
+      streams_q <= apb_pwdata[15:0];
+    end
+  end
+
+  tsa_clock_gate u_gate_release_time (
+    .clk     (pclk),
+    .enable  (write_done && word == 10'h00D),
+    .test_en (scan_en),
+    .gclk    (gclk_release_time)
+  );
+
+  always_ff @(posedge gclk_release_time or negedge p_rst_n) begin
+    if (!p_rst_n) begin
+      release_time_q <= '0;
+    end else begin
+      release_time_q <= apb_pwdata[23:0];
     end
   end
 
@@ -494,6 +568,28 @@ module tsa_apb_regs (
     assign filter_b[n] = b_q;
   end
 
+  for (genvar n = 0; n < 8; n++) begin : g_mandatory
+    logic        gclk_entry;
+    logic [17:0] entry_q;
+
+    tsa_clock_gate u_gate_entry (
+      .clk     (pclk),
+      .enable  (write_done && word == 10'h030 + 10'(n)),
+      .test_en (scan_en),
+      .gclk    (gclk_entry)
+    );
+
+    always_ff @(posedge gclk_entry or negedge p_rst_n) begin
+      if (!p_rst_n) begin
+        entry_q <= '0;
+      end else begin
+        entry_q <= {apb_pwdata[31], apb_pwdata[19:16], apb_pwdata[12:0]};
+      end
+    end
+
+    assign mandatory[n] = entry_q;
+  end
+
   // core side: act on a request only after seeing it low since reset and since presetn
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -503,7 +599,9 @@ module tsa_apb_regs (
     end
   end
 
-  assign core_start = request_seen & armed_q & presetn_seen & core_ready & ~ack_q & ~win_valid;
+  assign core_start = request_seen & armed_q & presetn_seen & core_ready & ~ack_q & ~win_valid & ~pid_release_valid;
+
+  assign hold_window = hold_kind_q[2] & ~hold_kind_q[1];
 
   assign window_done = win_valid & win_ack;
 
@@ -511,24 +609,33 @@ module tsa_apb_regs (
     if (!rst_n) begin
       ack_q             <= 1'b0;
       win_valid         <= 1'b0;
+      pid_release_valid <= 1'b0;
       cnt_clear         <= 1'b0;
       ctx_release_valid <= 1'b0;
+      cfg_apply         <= 1'b0;
     end else begin
       cnt_clear         <= core_start & (hold_kind_q == KIND_CLEAR);
       ctx_release_valid <= core_start & (hold_kind_q == KIND_RELEASE);
+      cfg_apply         <= core_start & (hold_kind_q == KIND_APPLY);
 
       if (core_start & ~hold_kind_q[2]) begin
         ack_q <= 1'b1;
-      end else if (window_done) begin
+      end else if (window_done | pid_release_ack) begin
         ack_q <= 1'b1;
       end else if (!request_seen) begin
         ack_q <= 1'b0;
       end
 
-      if (core_start & hold_kind_q[2]) begin
+      if (core_start & hold_window) begin
         win_valid <= 1'b1;
       end else if (window_done) begin
         win_valid <= 1'b0;
+      end
+
+      if (core_start & (hold_kind_q == KIND_PID_RELEASE)) begin
+        pid_release_valid <= 1'b1;
+      end else if (pid_release_ack) begin
+        pid_release_valid <= 1'b0;
       end
     end
   end
@@ -543,15 +650,21 @@ module tsa_apb_regs (
 
   always_ff @(posedge gclk_apply or negedge rst_n) begin
     if (!rst_n) begin
-      core_ctrl_q       <= 3'b111;
-      core_pid_period_q <= '0;
-      core_filter_a_q   <= '0;
-      core_filter_b_q   <= '0;
+      core_ctrl_q         <= 3'b111;
+      core_pid_period_q   <= '0;
+      core_filter_a_q     <= '0;
+      core_filter_b_q     <= '0;
+      core_streams_q      <= '0;
+      core_release_time_q <= '0;
+      core_mandatory_q    <= '0;
     end else begin
-      core_ctrl_q       <= ctrl_q;
-      core_pid_period_q <= pid_period_q;
-      core_filter_a_q   <= filter_a;
-      core_filter_b_q   <= filter_b;
+      core_ctrl_q         <= ctrl_q;
+      core_pid_period_q   <= pid_period_q;
+      core_filter_a_q     <= filter_a;
+      core_filter_b_q     <= filter_b;
+      core_streams_q      <= streams_q;
+      core_release_time_q <= release_time_q;
+      core_mandatory_q    <= mandatory;
     end
   end
 
@@ -562,6 +675,12 @@ module tsa_apb_regs (
   assign cfg_pcr_enable = core_ctrl_q[2];
 
   assign cfg_pid_period = core_pid_period_q;
+
+  assign cfg_streams = core_streams_q;
+
+  assign cfg_release_time = core_release_time_q;
+
+  assign cfg_mandatory = core_mandatory_q;
 
   for (genvar n = 0; n < 16; n++) begin : g_filter_copy
     assign cfg_filter_a[n] = {core_filter_a_q[n][19:17], 9'd0, core_filter_a_q[n][16:13], 3'd0, core_filter_a_q[n][12:0]};
@@ -598,14 +717,14 @@ module tsa_apb_regs (
 
   assign register_view[13] = cnt_programs_used;
 
-  assign register_view[14] = {16'd0, ctx_held};
+  assign register_view[14] = cnt_section_dropped;
 
-  assign register_view[15] = '0;
+  assign register_view[15] = {16'd0, ctx_held};
 
   // response, held while the acknowledge is high
   tsa_clock_gate u_gate_response (
     .clk     (clk),
-    .enable  ((core_start & (hold_kind_q == KIND_READ)) | (window_done & ~win_write)),
+    .enable  ((core_start & (hold_kind_q == KIND_READ)) | (window_done & ~win_write) | pid_release_ack),
     .test_en (scan_en),
     .gclk    (gclk_response)
   );
@@ -613,15 +732,19 @@ module tsa_apb_regs (
   always_ff @(posedge gclk_response or negedge rst_n) begin
     if (!rst_n) begin
       response_q <= '0;
+    end else if (win_valid) begin
+      response_q <= win_rdata;
+    end else if (pid_release_valid) begin
+      response_q <= {63'd0, pid_release_error};
     end else begin
-      response_q <= win_valid ? win_rdata : {32'd0, register_view[hold_address_q[3:0]]};
+      response_q <= {32'd0, register_view[hold_address_q[3:0]]};
     end
   end
 
   // window access
   tsa_clock_gate u_gate_window (
     .clk     (clk),
-    .enable  (core_start & hold_kind_q[2]),
+    .enable  (core_start & hold_window),
     .test_en (scan_en),
     .gclk    (gclk_window)
   );
@@ -653,6 +776,22 @@ module tsa_apb_regs (
       ctx_release <= '0;
     end else begin
       ctx_release <= hold_data_q[15:0];
+    end
+  end
+
+  // key release
+  tsa_clock_gate u_gate_pid_release (
+    .clk     (clk),
+    .enable  (core_start & (hold_kind_q == KIND_PID_RELEASE)),
+    .test_en (scan_en),
+    .gclk    (gclk_pid_release)
+  );
+
+  always_ff @(posedge gclk_pid_release or negedge rst_n) begin
+    if (!rst_n) begin
+      pid_release_key <= '0;
+    end else begin
+      pid_release_key <= hold_data_q[16:0];
     end
   end
 

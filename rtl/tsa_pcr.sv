@@ -10,6 +10,11 @@ module tsa_pcr (
   input  logic        lk_refused,
   input  logic        lk_prog_valid,
   input  logic [5:0]  lk_prog,
+  input  logic        lk_prog_fresh,
+  output logic        fresh_done,
+  output logic [5:0]  fresh_program,
+  output logic [5:0]  stale_program,
+  input  logic        stale,
   input  logic        pcr_valid,
   input  logic [41:0] pcr_value,
   input  logic [63:0] pcr_time,
@@ -88,6 +93,8 @@ module tsa_pcr (
   logic        lookup_done_q;
   logic        sample_done_q;
   logic [5:0]  program_q;
+  logic        fresh_q;
+  logic        fresh_load_q;
   logic [3:0]  header_tag_q;
   logic [12:0] header_pid_q;
   logic [41:0] sample_value_q;
@@ -135,6 +142,19 @@ module tsa_pcr (
       end
       if (sample_load) begin
         sample_done_q <= 1'b1;
+      end
+    end
+  end
+
+  // the lookup gives the stale mark a cycle after the program, well before the loop reads word 0 at P+3
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh_load_q <= 1'b0;
+      fresh_q      <= 1'b0;
+    end else begin
+      fresh_load_q <= ~hdr_valid & pending_q & lookup_ok;
+      if (fresh_load_q) begin
+        fresh_q <= lk_prog_fresh;
       end
     end
   end
@@ -236,7 +256,7 @@ module tsa_pcr (
       locked_q     <= 1'b0;
       last_value_q <= '0;
     end else begin
-      locked_q     <= state_rdata[63];
+      locked_q     <= state_rdata[63] & ~fresh_q;
       last_value_q <= state_rdata[41:0];
     end
   end
@@ -403,7 +423,7 @@ module tsa_pcr (
       end
 
       if (scan_word1_pipe_q[2]) begin
-        scan_absent_q <= scan_locked_q & (scan_time_q - state_rdata[47:0] > ABSENCE_LIMIT);
+        scan_absent_q <= scan_locked_q & ~stale & (scan_time_q - state_rdata[47:0] > ABSENCE_LIMIT);
       end
 
       case (scan_state_q)
@@ -446,6 +466,13 @@ module tsa_pcr (
       scan_time_q <= tod_time[63:16];
     end
   end
+
+  // a released program's old owner is not seen by its new one
+  assign stale_program = scan_program_q;
+
+  assign fresh_done = (loop_step_q == 5'd3) & fresh_q;
+
+  assign fresh_program = program_q;
 
   // per-program flags
   always_ff @(posedge clk or negedge rst_n) begin
@@ -522,6 +549,12 @@ module tsa_pcr (
       histogram_request = 1'b1;
       histogram_write   = 1'b1;
       histogram_address = clear_address_q;
+      histogram_wdata   = '0;
+      histogram_wmask   = '1;
+    end else if (loop_write & fresh_q) begin
+      histogram_request = 1'b1;
+      histogram_write   = 1'b1;
+      histogram_address = {program_q, loop_word};
       histogram_wdata   = '0;
       histogram_wmask   = '1;
     end else if (loop_result & histogram_count) begin

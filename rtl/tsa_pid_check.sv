@@ -18,6 +18,26 @@ module tsa_pid_check (
   input  logic [63:0] tod_time,
   input  logic        cfg_absence_scan,
   input  logic [23:0] cfg_pid_period,
+  input  logic [23:0] cfg_release_time,
+  input  logic        place_valid,
+  input  logic [9:0]  place_slot,
+  input  logic [3:0]  place_tag,
+  input  logic [12:0] place_pid,
+  output logic        place_done,
+  output logic        scan_release,
+  output logic        scan_release_absent,
+  input  logic        scan_release_done,
+  input  logic        seq_busy,
+  input  logic        create_valid,
+  input  logic [9:0]  create_slot,
+  input  logic        create_pid_zero,
+  input  logic        notice_valid,
+  input  logic [9:0]  notice_slot,
+  input  logic [3:0]  notice_tag,
+  input  logic [12:0] notice_pid,
+  input  logic        notice_absent,
+  input  logic        notice_released,
+  output logic        notice_taken,
   output logic        chk_rec_valid,
   output logic [63:0] chk_rec_data,
   input  logic        chk_rec_ready,
@@ -130,6 +150,7 @@ module tsa_pid_check (
   logic             duplicate_seen;
   logic [23:0]      last_arrival;
   logic             pid_zero;
+  logic             fresh;
 
   assign bank_lo = slot_q[9] ? macro_rdata[2] : macro_rdata[0];
 
@@ -148,6 +169,9 @@ module tsa_pid_check (
 
   assign pid_zero = held_pid == 13'd0;
 
+  // a created slot has no packet yet, and its first packet is checked as a new slot's; each bank is tested apart to keep the test off the bank select
+  assign fresh = new_q | (slot_q[9] ? (macro_rdata[2][31:0] == 32'd0) : (macro_rdata[0][31:0] == 32'd0));
+
   // continuity and scrambling, cycle 6
   logic       checking;
   logic       cc_check;
@@ -160,7 +184,7 @@ module tsa_pid_check (
 
   assign checking = has_slot & ~held_tei;
 
-  assign cc_check = checking & ~new_q & held_payload & ~held_disc;
+  assign cc_check = checking & ~fresh & held_payload & ~held_disc;
 
   assign cc_same = held_cc == last_cc;
 
@@ -170,12 +194,12 @@ module tsa_pid_check (
 
   assign duplicate = cc_check & cc_same & ~duplicate_seen;
 
-  assign update_cc = checking & (held_payload | new_q);
+  assign update_cc = checking & (held_payload | fresh);
 
   always_comb begin
     if (!has_slot) begin
       expected_cc = 4'd0;
-    end else if (new_q) begin
+    end else if (fresh) begin
       expected_cc = held_cc;
     end else if (held_payload) begin
       expected_cc = last_cc + 4'd1;
@@ -194,6 +218,7 @@ module tsa_pid_check (
   logic [3:0]  expected_cc_q;
   logic        interval_armed_q;
   logic [23:0] elapsed_q;
+  logic [31:0] packets_q;
 
   tsa_clock_gate u_gate_check (
     .clk     (clk),
@@ -213,6 +238,7 @@ module tsa_pid_check (
       expected_cc_q    <= '0;
       interval_armed_q <= 1'b0;
       elapsed_q        <= '0;
+      packets_q        <= '0;
     end else begin
       cc_error_q       <= cc_error;
       duplicate_q      <= duplicate;
@@ -221,8 +247,9 @@ module tsa_pid_check (
       next_cc_q        <= update_cc ? held_cc : last_cc;
       next_duplicate_q <= update_cc ? (cc_check & cc_same) : duplicate_seen;
       expected_cc_q    <= expected_cc;
-      interval_armed_q <= checking & ~new_q;
+      interval_armed_q <= checking & ~fresh;
       elapsed_q        <= held_arrival - last_arrival;
+      packets_q        <= (&state_lo[31:0]) ? state_lo[31:0] : state_lo[31:0] + 32'd1;
     end
   end
 
@@ -242,7 +269,6 @@ module tsa_pid_check (
 
   // write-back and verdict, cycle 8
   logic        write_back;
-  logic [31:0] packets;
   logic [63:0] write_lo;
   logic [63:0] write_hi;
   logic        verdict_send;
@@ -254,9 +280,7 @@ module tsa_pid_check (
 
   assign write_back = packet_q[8] & has_slot;
 
-  assign packets = (&state_lo[31:0]) ? state_lo[31:0] : state_lo[31:0] + 32'd1;
-
-  assign write_lo = held_tei ? {state_lo[63:32], packets} : {1'b1, next_cc_q, next_duplicate_q, 1'b0, held_arrival, pid_zero, packets};
+  assign write_lo = held_tei ? {state_lo[63:32], packets_q} : {1'b1, next_cc_q, next_duplicate_q, 1'b0, held_arrival, pid_zero, packets_q};
 
   assign write_hi = {bump(state_hi[63:48], cc_error_q), bump(state_hi[47:32], held_tei), bump(state_hi[31:16], scrambled_q), bump(state_hi[15:0], interval_error_q)};
 
@@ -309,33 +333,12 @@ module tsa_pid_check (
     end
   end
 
-  // slots taken since reset
-  logic        taken_clk;
-  logic [10:0] taken_q;
-
-  tsa_clock_gate u_gate_taken (
-    .clk     (clk),
-    .enable  (lk_valid & lk_new),
-    .test_en (scan_en),
-    .gclk    (taken_clk)
-  );
-
-  always_ff @(posedge taken_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      taken_q <= '0;
-    end else begin
-      taken_q <= taken_q + 11'd1;
-    end
-  end
-
   // absence scan
   logic [23:0] now_q;
   logic [4:0]  scan_timer_q;
   logic        scan_due_q;
   logic        scan_start;
-  logic [3:1]  scan_q;
-  logic        scan_clk;
-  logic [9:0]  scan_slot_q;
+  logic [4:1]  scan_q;
   logic        buffer_empty;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -349,7 +352,7 @@ module tsa_pid_check (
   end
 
   // a step uses the bank at k and k+3 and must miss each packet's read at h+3 and write-back at h+8, which holds when no header came from k-8 to k
-  assign scan_start = scan_due_q & cfg_absence_scan & buffer_empty & ~(|scan_q) & ~hdr_valid & ~(|header_q) & ~packet_busy;
+  assign scan_start = scan_due_q & cfg_absence_scan & place_valid & buffer_empty & ~(|scan_q) & ~scan_release & ~seq_busy & ~hdr_valid & ~(|header_q) & ~packet_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -363,22 +366,7 @@ module tsa_pid_check (
       end else if (scan_start) begin
         scan_due_q <= 1'b0;
       end
-      scan_q <= {scan_q[2:1], scan_start};
-    end
-  end
-
-  tsa_clock_gate u_gate_scan (
-    .clk     (clk),
-    .enable  (scan_q[3]),
-    .test_en (scan_en),
-    .gclk    (scan_clk)
-  );
-
-  always_ff @(posedge scan_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scan_slot_q <= '0;
-    end else begin
-      scan_slot_q <= scan_slot_q + 10'd1;
+      scan_q <= {scan_q[3:1], scan_start};
     end
   end
 
@@ -390,7 +378,9 @@ module tsa_pid_check (
   logic        pat_wrap_q;
   logic        period_wrap_q;
   logic        period_on_q;
-  logic        in_use_q;
+  logic [23:0] release_floor_q;
+  logic        release_wrap_q;
+  logic        release_on_q;
 
   tsa_clock_gate u_gate_floor (
     .clk     (clk),
@@ -401,21 +391,25 @@ module tsa_pid_check (
 
   always_ff @(posedge floor_clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_now_q     <= '0;
-      pat_floor_q    <= '0;
-      period_floor_q <= '0;
-      pat_wrap_q     <= 1'b0;
-      period_wrap_q  <= 1'b0;
-      period_on_q    <= 1'b0;
-      in_use_q       <= 1'b0;
+      scan_now_q      <= '0;
+      pat_floor_q     <= '0;
+      period_floor_q  <= '0;
+      pat_wrap_q      <= 1'b0;
+      period_wrap_q   <= 1'b0;
+      period_on_q     <= 1'b0;
+      release_floor_q <= '0;
+      release_wrap_q  <= 1'b0;
+      release_on_q    <= 1'b0;
     end else begin
-      scan_now_q     <= now_q;
-      pat_floor_q    <= now_q - PatLimit;
-      period_floor_q <= now_q - cfg_pid_period;
-      pat_wrap_q     <= now_q < PatLimit;
-      period_wrap_q  <= now_q < cfg_pid_period;
-      period_on_q    <= |cfg_pid_period;
-      in_use_q       <= {1'b0, scan_slot_q} < taken_q;
+      scan_now_q      <= now_q;
+      pat_floor_q     <= now_q - PatLimit;
+      period_floor_q  <= now_q - cfg_pid_period;
+      pat_wrap_q      <= now_q < PatLimit;
+      period_wrap_q   <= now_q < cfg_pid_period;
+      period_on_q     <= |cfg_pid_period;
+      release_floor_q <= now_q - cfg_release_time;
+      release_wrap_q  <= now_q < cfg_release_time;
+      release_on_q    <= |cfg_release_time;
     end
   end
 
@@ -424,13 +418,20 @@ module tsa_pid_check (
   logic [23:0] scan_arrival;
   logic        after_pat_floor;
   logic        after_period_floor;
+  logic        after_release_floor;
   logic        before_now;
   logic        within_pat;
   logic        within_period;
+  logic        within_release;
   logic        scan_found;
+  logic        release_due;
+  logic        found_q;
+  logic        due_q;
+  logic        scan_push;
   logic [42:0] absence;
+  logic [42:0] notice;
 
-  assign scan_lo = scan_slot_q[9] ? macro_rdata[2] : macro_rdata[0];
+  assign scan_lo = place_slot[9] ? macro_rdata[2] : macro_rdata[0];
 
   assign scan_arrival = scan_lo[56:33];
 
@@ -438,15 +439,51 @@ module tsa_pid_check (
 
   assign after_period_floor = scan_arrival >= period_floor_q;
 
+  assign after_release_floor = scan_arrival >= release_floor_q;
+
   assign before_now = scan_arrival <= scan_now_q;
 
   assign within_pat = pat_wrap_q ? (after_pat_floor | before_now) : (after_pat_floor & before_now);
 
   assign within_period = period_wrap_q ? (after_period_floor | before_now) : (after_period_floor & before_now);
 
-  assign scan_found = scan_q[3] & in_use_q & scan_lo[63] & ~scan_lo[57] & (scan_lo[32] ? ~within_pat : (period_on_q & ~within_period));
+  assign within_release = release_wrap_q ? (after_release_floor | before_now) : (after_release_floor & before_now);
 
-  assign absence = {1'b1, 4'd0, 13'd0, 1'b1, 6'd0, 4'd0, 4'd0, scan_slot_q};
+  assign scan_found = scan_q[3] & scan_lo[63] & ~scan_lo[57] & (scan_lo[32] ? ~within_pat : (period_on_q & ~within_period));
+
+  assign release_due = scan_q[3] & scan_lo[63] & release_on_q & ~within_release;
+
+  // the step's decision is acted on a cycle later, after the absent bit is written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      found_q <= 1'b0;
+      due_q   <= 1'b0;
+    end else begin
+      found_q <= scan_found;
+      due_q   <= release_due;
+    end
+  end
+
+  // a slot due for release gets its record from the lookup once the release is done or refused
+  assign scan_push = scan_q[4] & found_q & ~due_q;
+
+  assign place_done = scan_q[4] & ~due_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_release        <= 1'b0;
+      scan_release_absent <= 1'b0;
+    end else if (scan_q[4] & due_q) begin
+      scan_release        <= 1'b1;
+      scan_release_absent <= found_q;
+    end else if (scan_release_done) begin
+      scan_release        <= 1'b0;
+    end
+  end
+
+  assign absence = {1'b1, place_tag, place_pid, 1'b1, 1'b0, 13'd0, place_slot};
+
+  assign notice = {1'b1, notice_tag, notice_pid, notice_absent, notice_released, 13'd0, notice_slot};
 
   // record buffer, two entries
   logic        push;
@@ -460,9 +497,20 @@ module tsa_pid_check (
   logic [42:0] head_q;
   logic [42:0] tail_q;
 
-  assign push = verdict_send | scan_found;
+  // a notice, like an absence record, goes only into an empty buffer so that the next verdict finds room
+  assign notice_taken = notice_valid & buffer_empty & ~verdict_send & ~(|scan_q) & ~scan_start;
 
-  assign push_record = verdict_send ? verdict : absence;
+  assign push = verdict_send | scan_push | notice_taken;
+
+  always_comb begin
+    if (verdict_send) begin
+      push_record = verdict;
+    end else if (scan_push) begin
+      push_record = absence;
+    end else begin
+      push_record = notice;
+    end
+  end
 
   assign pop = chk_rec_valid & chk_rec_ready;
 
@@ -521,7 +569,7 @@ module tsa_pid_check (
   logic [1:0] window_sel_q;
   logic       window_clk;
 
-  assign window_go = win_valid & ~window_busy_q & ~packet_busy & ~scan_start & ~scan_q[3];
+  assign window_go = win_valid & ~window_busy_q & ~packet_busy & ~create_valid & ~scan_start & ~scan_q[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -580,13 +628,18 @@ module tsa_pid_check (
         macro_write[m] = 1'b1;
         macro_addr[m] = slot_q[8:0];
         macro_wdata[m] = m[0] ? write_hi : write_lo;
-      end else if (scan_start) begin
-        macro_req[m] = ~m[0] & (scan_slot_q[9] == m[1]);
-        macro_addr[m] = scan_slot_q[8:0];
-      end else if (scan_q[3]) begin
-        macro_req[m] = ~m[0] & (scan_slot_q[9] == m[1]);
+      end else if (create_valid) begin
+        macro_req[m] = create_slot[9] == m[1];
         macro_write[m] = 1'b1;
-        macro_addr[m] = scan_slot_q[8:0];
+        macro_addr[m] = create_slot[8:0];
+        macro_wdata[m] = m[0] ? 64'd0 : {1'b1, 6'd0, now_q, create_pid_zero, 32'd0};
+      end else if (scan_start) begin
+        macro_req[m] = ~m[0] & (place_slot[9] == m[1]);
+        macro_addr[m] = place_slot[8:0];
+      end else if (scan_q[3]) begin
+        macro_req[m] = ~m[0] & (place_slot[9] == m[1]);
+        macro_write[m] = 1'b1;
+        macro_addr[m] = place_slot[8:0];
         macro_wdata[m] = {6'd0, 1'b1, 57'd0};
         macro_wmask[m] = {6'd0, scan_found, 57'd0};
       end else if (window_go) begin

@@ -14,6 +14,12 @@ module tsa_reset_sync #(
     stage_q <= {stage_q[STAGES-2:0], rst_in_n};
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage_q[STAGES-1];
+  // test-mode bypass as a kit cell, so that synthesis keeps it
+  sg13g2_mux2_1 u_test_mux (
+    .A0 (stage_q[STAGES-1]),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule

@@ -35,7 +35,8 @@ module tsa_section (
   output logic [63:0]       win_rdata,
   input  logic              cnt_clear,
   output logic [31:0]       cnt_crc_errors,
-  output logic [31:0]       cnt_sections
+  output logic [31:0]       cnt_sections,
+  output logic [31:0]       cnt_section_dropped
 );
 
   logic [15:0]       context_enable;
@@ -557,7 +558,9 @@ module tsa_section (
     .second       (record[1]),
     .rec_valid    (sec_rec_valid),
     .rec_data     (sec_rec_data),
-    .rec_ready    (sec_rec_ready)
+    .rec_ready    (sec_rec_ready),
+    .cnt_clear    (cnt_clear),
+    .cnt_dropped  (cnt_section_dropped)
   );
 
   tsa_section_store u_store (

@@ -8,7 +8,9 @@ module tsa_section_records (
   input  logic [63:0] second,
   output logic        rec_valid,
   output logic [63:0] rec_data,
-  input  logic        rec_ready
+  input  logic        rec_ready,
+  input  logic        cnt_clear,
+  output logic [31:0] cnt_dropped
 );
 
   logic [7:0][63:0] entry;
@@ -87,5 +89,33 @@ module tsa_section_records (
   assign rec_valid = (count_q != 4'd0);
 
   assign rec_data = entry[head_q];
+
+  // records that found the buffer full
+  logic [1:0]  dropped;
+  logic [32:0] dropped_sum;
+  logic        gclk_dropped;
+
+  assign dropped = {1'b0, (first_valid | second_valid) & ~push_one} + {1'b0, first_valid & second_valid & ~push_two};
+
+  assign dropped_sum = {1'b0, cnt_dropped} + {31'd0, dropped};
+
+  tsa_clock_gate u_gate_dropped (
+    .clk     (clk),
+    .enable  (cnt_clear | (|dropped)),
+    .test_en (scan_en),
+    .gclk    (gclk_dropped)
+  );
+
+  always_ff @(posedge gclk_dropped or negedge rst_n) begin
+    if (!rst_n) begin
+      cnt_dropped <= '0;
+    end else if (cnt_clear) begin
+      cnt_dropped <= {30'd0, dropped};
+    end else if (dropped_sum[32]) begin
+      cnt_dropped <= '1;
+    end else begin
+      cnt_dropped <= dropped_sum[31:0];
+    end
+  end
 
 endmodule
