@@ -11,10 +11,13 @@ mkdir -p $out
 read_design() {
   python3 -c "import json, sys; design = json.load(open(sys.argv[1])); print($1)" $design
 }
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+# the testbench's own cell models come first and win over the kit's
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
+sram=$kit/sg13g2_sram/verilog
 verilator --binary --timing -DFUNCTIONAL --x-initial unique --x-assign unique -O1 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module tsa_tb --timescale 1ns/1ps -Mdir $out/obj -o tsa_tb -j 4 \
+  -Wno-MODDUP --top-module tsa_tb --timescale 1ns/1ps -Mdir $out/obj -o tsa_tb -j 4 \
   $(read_design "' '.join(design['files'])") build/$revision/tb/models/*.v \
+  $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(read_design "' '.join(design['bench']['files'])") \
   > $out/build.log 2>&1 || { tail -20 $out/build.log; exit 1; }

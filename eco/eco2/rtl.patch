@@ -27,7 +27,7 @@
      end
 --- a/rtl/tsa_pcr.sv
 +++ b/rtl/tsa_pcr.sv
-@@ -18,6 +18,7 @@
+@@ -23,6 +23,7 @@
    input  logic [63:0] tod_time,
    input  logic        cfg_pcr_enable,
    input  logic        cfg_absence_scan,
@@ -35,7 +35,7 @@
    output logic        pcr_rec_valid,
    output logic [63:0] pcr_rec_data,
    input  logic        pcr_rec_ready,
-@@ -296,6 +297,7 @@
+@@ -316,6 +317,7 @@
      .sample_value        (sample_value_q),
      .sample_time         (sample_time_q),
      .sample_disc         (sample_disc_q),
@@ -53,7 +53,7 @@
    output logic [23:0]       cfg_pid_period,
    output logic [15:0][31:0] cfg_filter_a,
    output logic [15:0][23:0] cfg_filter_b,
-@@ -67,8 +68,8 @@
+@@ -77,8 +78,8 @@
      STATE_CHECK
    } state_t;
  
@@ -64,7 +64,7 @@
    logic [23:0]       pid_period_q;
    logic [15:0][19:0] filter_a;
    logic [15:0][23:0] filter_b;
-@@ -123,7 +124,7 @@
+@@ -138,7 +139,7 @@
    logic              window_done;
    logic [63:0]       response_q;
    logic [15:0][31:0] register_view;
@@ -73,7 +73,7 @@
    logic [23:0]       core_pid_period_q;
    logic [15:0][19:0] core_filter_a_q;
    logic [15:0][23:0] core_filter_b_q;
-@@ -202,7 +203,7 @@
+@@ -225,7 +226,7 @@
            decode_data = {30'd0, request_q | ack_seen, ready_seen};
          end
          10'h002: begin
@@ -82,7 +82,7 @@
          end
          10'h003: begin
            decode_data = {8'd0, pid_period_q};
-@@ -384,9 +385,9 @@
+@@ -428,9 +429,9 @@
  
    always_ff @(posedge pclk or negedge p_rst_n) begin
      if (!p_rst_n) begin
@@ -94,16 +94,16 @@
      end
    end
  
-@@ -543,7 +544,7 @@
+@@ -650,7 +651,7 @@
  
    always_ff @(posedge gclk_apply or negedge rst_n) begin
      if (!rst_n) begin
--      core_ctrl_q       <= 3'b111;
-+      core_ctrl_q       <= 4'b0111;
-       core_pid_period_q <= '0;
-       core_filter_a_q   <= '0;
-       core_filter_b_q   <= '0;
-@@ -561,6 +562,8 @@
+-      core_ctrl_q         <= 3'b111;
++      core_ctrl_q         <= 4'b0111;
+       core_pid_period_q   <= '0;
+       core_filter_a_q     <= '0;
+       core_filter_b_q     <= '0;
+@@ -674,6 +675,8 @@
  
    assign cfg_pcr_enable = core_ctrl_q[2];
  
@@ -111,10 +111,10 @@
 +
    assign cfg_pid_period = core_pid_period_q;
  
-   for (genvar n = 0; n < 16; n++) begin : g_filter_copy
+   assign cfg_streams = core_streams_q;
 --- a/rtl/tsa.sv
 +++ b/rtl/tsa.sv
-@@ -122,6 +122,7 @@
+@@ -153,6 +153,7 @@
    logic             cfg_absence_scan;
    logic             cfg_section_enable;
    logic             cfg_pcr_enable;
@@ -122,7 +122,7 @@
    logic [23:0]      cfg_pid_period;
    logic [15:0][31:0] cfg_filter_a;
    logic [15:0][23:0] cfg_filter_b;
-@@ -344,6 +345,7 @@
+@@ -437,6 +438,7 @@
      .tod_time         (tod_time),
      .cfg_pcr_enable   (cfg_pcr_enable),
      .cfg_absence_scan (cfg_absence_scan),
@@ -130,11 +130,11 @@
      .pcr_rec_valid    (rec_valid[4]),
      .pcr_rec_data     (rec_data[4]),
      .pcr_rec_ready    (rec_ready[4]),
-@@ -412,6 +414,7 @@
-     .cfg_absence_scan   (cfg_absence_scan),
-     .cfg_section_enable (cfg_section_enable),
-     .cfg_pcr_enable     (cfg_pcr_enable),
-+    .cfg_atsc_limit     (cfg_atsc_limit),
-     .cfg_pid_period     (cfg_pid_period),
-     .cfg_filter_a       (cfg_filter_a),
-     .cfg_filter_b       (cfg_filter_b),
+@@ -505,6 +507,7 @@
+     .cfg_absence_scan    (cfg_absence_scan),
+     .cfg_section_enable  (cfg_section_enable),
+     .cfg_pcr_enable      (cfg_pcr_enable),
++    .cfg_atsc_limit      (cfg_atsc_limit),
+     .cfg_pid_period      (cfg_pid_period),
+     .cfg_filter_a        (cfg_filter_a),
+     .cfg_filter_b        (cfg_filter_b),
