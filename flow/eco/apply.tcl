@@ -326,11 +326,12 @@ proc nearest {nets point} {
 }
 
 # clock leaves of each root, for new flops
-proc clock_leaves {root} {
+proc clock_nets {root} {
   global block
   set leaves {}
+  set trunks {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
+    if {[$net getSigType] ne "CLOCK" || [leaf_root $net] ne $root} {
       continue
     }
     set sinks 0
@@ -339,11 +340,13 @@ proc clock_leaves {root} {
         incr sinks
       }
     }
-    if {$sinks > 0 && [leaf_root $net] eq $root} {
+    if {$sinks > 0} {
       lappend leaves $net
+    } else {
+      lappend trunks $net
     }
   }
-  return $leaves
+  return [list $leaves $trunks]
 }
 
 proc leaf_root {net} {
@@ -373,9 +376,18 @@ dict for {inst pins} $deferred {
   set point [expr {[dict exists $estimate [$inst getName]] ? [dict get $estimate [$inst getName]] : [center $inst]}]
   dict for {pin nets} $pins {
     if {[string index $nets 0] eq "@"} {
-      set leaves [clock_leaves [string range $nets 1 end]]
+      lassign [clock_nets [string range $nets 1 end]] leaves trunks
       if {[llength $leaves] == 0} {
         error "eco: no clock leaf under $nets for [$inst getName]"
+      }
+      # Liberty's fanout limit of 8 binds the tree too: where every leaf is full, the flop joins the nearest
+      # net of the tree above the leaves that has room
+      set open [lmap net [concat $leaves $trunks] {expr {[load_count $net] < 8 ? $net : [continue]}}]
+      set open_leaves [lmap net $open {expr {[lsearch -exact $leaves $net] >= 0 ? $net : [continue]}}]
+      if {[llength $open_leaves] > 0} {
+        set leaves $open_leaves
+      } elseif {[llength $open] > 0} {
+        set leaves $open
       }
       set net [nearest [lmap leaf $leaves {$leaf getName}] $point]
       # the flop sits with the other sinks of its leaf
@@ -390,7 +402,7 @@ dict for {inst pins} $deferred {
       dict set estimate [$inst getName] [list [expr {round($x)}] [expr {round($y)}]]
       set point [dict get $estimate [$inst getName]]
       attach $inst $pin $net
-      puts "eco: [$inst getName] clocked from leaf [$net getName] ([load_count $net] sinks)"
+      puts "eco: [$inst getName] clocked from [$net getName], [load_count $net] loads with it"
     } else {
       attach $inst $pin [nearest $nets $point]
     }
@@ -463,9 +475,15 @@ puts $pin_file [join $touched_pins "\n"]
 close $pin_file
 
 estimate_parasitics -global_routing
+foreach scene {slow fast} {
+  puts [format "eco global_route: %s whole design setup worst %.3f ns, hold worst %.3f ns" $scene \
+    [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+}
 set worst [touched_timing global_route [get_pins $touched_pins]]
-set setup_miss [expr {min([dict get $worst slow setup], [dict get $worst fast setup]) < 0}]
-set hold_miss [expr {min([dict get $worst slow hold], [dict get $worst fast hold]) < 0}]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_miss [expr {min([dict get $worst slow setup], [dict get $worst fast setup]) < $setup_margin}]
+set hold_miss [expr {min([dict get $worst slow hold], [dict get $worst fast hold]) < $hold_margin}]
 if {$setup_miss || $hold_miss} {
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -474,12 +492,32 @@ if {$setup_miss || $hold_miss} {
   set touched [dict create]
   global_route -start_incremental
 
-  # the start meets both checks at zero margin, so only the touched ends are repaired
+  # only the touched ends under the margins are repaired: every other end is out of timing from here on
+  set kept [dict create]
+  foreach scene {slow fast} {
+    foreach {delay margin} [list max $setup_margin min $hold_margin] {
+      foreach path [find_timing_paths -through [get_pins $touched_pins] -path_delay $delay -scene $scene \
+                      -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+        dict set kept [get_full_name [get_property $path endpoint]] 1
+      }
+    }
+  }
+  set ends [concat [all_registers -data_pins] [all_registers -async_pins] [all_outputs]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend ends {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      lappend ends [get_pins [$inst getName]/GATE]
+    }
+  }
+  set hidden [lmap end $ends {expr {[dict exists $kept [get_full_name $end]] ? [continue] : $end}}]
+  set_false_path -to $hidden
+  puts "eco: [dict size $kept] touched ends under the margins are repaired, [llength $hidden] others are left out"
   if {$setup_miss} {
-    repair_timing -setup -setup_margin 0 -few_cells -skip_cell_moves
+    repair_timing -setup -setup_margin $setup_margin -few_cells -skip_cell_moves
   }
   if {$hold_miss} {
-    repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
   }
   set repaired [dict create]
   foreach inst [$block getInsts] {
