@@ -1,8 +1,8 @@
 """Command stream of one testbench run, built beside the reference model."""
 
 from tsa_model import (Analyzer, Unspecified, MASK64, COUNTER_ADDRESS, REG_APPLY, REG_CTX_RELEASE,
-                       REG_COUNTER_CLEAR, REG_WIN_SEL, REG_WIN_CMD, REG_WIN_DATA_LO, REG_WIN_DATA_HI,
-                       CORE_REGISTERS, PCLK_REGISTERS, parse_header)
+                       REG_COUNTER_CLEAR, REG_PID_RELEASE, REG_WIN_SEL, REG_WIN_CMD, REG_WIN_DATA_LO,
+                       REG_WIN_DATA_HI, CORE_REGISTERS, PCLK_REGISTERS, parse_header)
 
 OP_END = 0x00
 OP_PACKET = 0x01
@@ -29,6 +29,7 @@ OP_CHECK_DROPS = 0x15
 OP_STEP = 0x16
 OP_WAIT_PCLK = 0x17
 OP_TEST_MODE = 0x18
+OP_CHECK_ORDERS = 0x19
 
 RESP_OKAY = 0
 RESP_ERROR = 1
@@ -40,6 +41,7 @@ CHECK_EXACT = 1
 CHECK_MASKED = 2
 CHECK_EITHER = 3
 CHECK_VARIABLE = 4
+CHECK_UNREPORTED = 5
 
 IMAGE_MAGIC = 0x54534143
 IMAGE_WORDS = 1 << 17
@@ -47,6 +49,7 @@ CLK_NS = 8.51
 PCLK_NS = 20.0
 FRACTION = 1 << 16
 QUIESCE_CYCLES = 64
+CREATION_CYCLES = 300
 IN_FLIGHT_PACKETS = 4
 
 
@@ -64,6 +67,7 @@ class Case:
         self.body_address = {}
         self.cycle = [0, 0]
         self.tod = ns(3_600_000_000_000)
+        self.tod_pin = self.tod
         self.tod_step_packet = ns(24 * CLK_NS)
         self.tod_step_beat = ns(CLK_NS)
         self.tod_step_idle = ns(CLK_NS)
@@ -114,6 +118,7 @@ class Case:
 
     def tod_set(self, value):
         self.tod = value & MASK64
+        self.tod_pin = self.tod
         self.emit(OP_TOD_SET << 56, self.tod)
         self.check_absence(self.tod)
 
@@ -168,6 +173,7 @@ class Case:
         self.recent.append(entries)
         self.recent = self.recent[-IN_FLIGHT_PACKETS:]
         self.check_absence(tod1)
+        self.tod_pin = tod1 if beats > 1 else tod0
         self.emit_packet(tag, data, beats, eop, sop, gap, gap01, tod0, tod1, abortable, explicit_tod)
         return records
 
@@ -272,12 +278,30 @@ class Case:
     def read_variable(self, address):
         self.apb(False, address, 0, RESP_OKAY, CHECK_VARIABLE)
 
+    def read_unreported(self, address):
+        """Reads a count that must equal the records lost but not reported in type-15 records, and not 0."""
+        self.apb(False, address, 0, RESP_OKAY, CHECK_UNREPORTED)
+
     def apb_sync(self):
         self.emit(OP_APB_SYNC << 56)
 
-    def apply(self):
-        self.write(REG_APPLY, 1, model=False)
-        self.model.apply()
+    def apply(self, background=False):
+        """With mandatory keys that have no slot, waits until their slots are created."""
+        due = [key for key in self.model.registers.config().mandatory_keys() if not self.model.lookup.find(*key)]
+        self.write(REG_APPLY, 1, model=False, background=background)
+        self.expect(self.model.apply((self.tod_pin >> 26) & 0xFFFFFF, tuple(self.cycle)))
+        if due and not background:
+            self.idle(CREATION_CYCLES)
+        return due
+
+    def release_key(self, tag, pid, background=False):
+        """PID_RELEASE of a key, with the response and record the model gives."""
+        if self.model.release_refused(tag, pid):
+            self.write(REG_PID_RELEASE, (tag << 16) | pid, response=RESP_ERROR, background=background, model=False)
+            return None
+        record = self.expect([self.model.release(tag, pid)])[0]
+        self.write(REG_PID_RELEASE, (tag << 16) | pid, background=background, model=False)
+        return record
 
     def configure(self, ctrl=0x7, pid_period=0, filters=()):
         self.write(0x008, ctrl)
@@ -413,6 +437,9 @@ class Case:
     def check_drops(self):
         self.emit(OP_CHECK_DROPS << 56)
 
+    def check_orders(self, first, second):
+        self.emit((OP_CHECK_ORDERS << 56) | (first << 8) | second)
+
     # output
 
     def image(self):
@@ -431,15 +458,15 @@ class Case:
                 continue
             block = []
             for record in item:
-                if record.mask == MASK64 and not record.optional and not record.group:
+                if record.mask == MASK64 and not record.optional and not record.group and not record.unordered:
                     block.append(record.value)
                     continue
                 if block:
                     program += [(OP_EXPECT_BLOCK << 56) | len(block)] + block
                     block = []
                 has_mask = record.mask != MASK64
-                program.append((OP_EXPECT << 56) | (int(record.optional) << 55) | (record.group << 48)
-                               | (int(has_mask) << 47))
+                program.append((OP_EXPECT << 56) | (int(record.optional) << 55) | (int(record.unordered) << 54)
+                               | (record.group << 48) | (int(has_mask) << 47))
                 program.append(record.value)
                 if has_mask:
                     program.append(record.mask)
@@ -483,12 +510,16 @@ def describe(record):
                                                                     value & 0xFFFFFFFF)
     elif kind == 1:
         text += " sync %d malformed %d beat %d" % (value >> 42 & 1, value >> 41 & 1, value & 31)
+    elif kind == 4:
+        text += " absent %d released %d slot %d" % (value >> 42 & 1, value >> 41 & 1, (value >> 16) & 0x3FF)
     else:
         text += " body %011x" % (value & ((1 << 43) - 1))
     if record.mask != MASK64:
         text += " mask %016x" % record.mask
     if record.optional:
         text += " optional"
+    if record.unordered:
+        text += " unordered"
     if record.group:
         text += " group %d" % record.group
     return text

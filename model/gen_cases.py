@@ -6,10 +6,11 @@ import copy
 import pathlib
 import random
 
-from case_writer import Case, dump, ns, CLK_NS, RESP_ANY, RESP_ANY_OR_CUT, RESP_ERROR
+from case_writer import Case, dump, ns, CLK_NS, CREATION_CYCLES, RESP_ANY, RESP_ANY_OR_CUT, RESP_ERROR
 from tsa_model import (COUNTER_ADDRESS, MASK64, NS_PER_TICK_NUMERATOR, PCR_MODULUS, REG_APPLY, REG_CTRL, REG_CTX_HELD, REG_ID,
-                       REG_PID_PERIOD, REG_STATUS, REG_WIN_CMD, REG_WIN_DATA_HI, REG_WIN_DATA_LO, REG_WIN_SEL,
-                       ID_VALUE, WRITABLE_MASK, Header, lookup_buckets, listed)
+                       REG_MANDATORY, REG_PID_PERIOD, REG_PID_RELEASE, REG_RELEASE_TIME, REG_STATUS, REG_STREAMS,
+                       REG_WIN_CMD, REG_WIN_DATA_HI, REG_WIN_DATA_LO, REG_WIN_SEL, ID_VALUE, WRITABLE_MASK, Header,
+                       lookup_buckets, listed)
 from ts_packets import Stream, filler_bytes, packetize, plain_section, psi_section, short_section, ts_packet
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -479,7 +480,7 @@ def case_pcr():
     stream = Stream(4, 0x210)
     time += 10 * MS
     case.packet(stream.tag, pcr_packet(stream, pcr_at(time, origin=origin)), tod0=ns(time - 9), tod1=ns(time))
-    program = case.model.lookup.next_program - 1
+    program = max(case.model.lookup.programs)
     targets = [value for pair in zip(range(-575, 0, 19), range(575, 0, -19)) for value in pair]
     targets += [-64, -65, -1, 0, 63, 64, 127, 128, -129, -128, 447, 448, -449, -448, 511, 512, -512, -513,
                 500, -500, 501, -501]
@@ -734,7 +735,117 @@ def case_lookup():
         assert not case.packet(key[0], streams[key].packet(data))
     case.drain()
     case.read_counters()
+    release_by_command(case, rng, used, keys, streams, data)
     return case
+
+
+def release_by_command(case, rng, used, keys, streams, data):
+    case.step("PID_RELEASE with the table full: no slot, mandatory, free list full")
+    stranger = placeable_keys(case, 1, rng, used)[0]
+    assert case.release_key(*stranger) is None
+    case.write(REG_STREAMS, (1 << 9) | (1 << 10))
+    assert case.apply() == [(10, 0)]
+    case.read_counters(["slots_used", "refused"])
+    assert case.release_key(9, 0x000) is None
+    released = keys[100:116]
+    for key in released:
+        case.release_key(*key)
+    assert case.release_key(*keys[116]) is None
+    case.drain()
+    case.read_counters(["slots_used", "refused"])
+    read_entry(case, *released[0])
+
+    case.step("refill in reverse order of release, mandatory PAT first")
+    assert case.apply() == [(10, 0)]
+    case.drain()
+    case.read_counters(["slots_used", "refused"])
+    read_entry(case, 10, 0)
+    refill = placeable_keys(case, 15, rng, used)
+    expected = list(reversed(case.model.lookup.free_slots))
+    for key, slot in zip(refill, expected):
+        streams[key] = Stream(*key)
+        records = case.packet(key[0], streams[key].packet(data))
+        assert (records[0].value >> 16) & 0x3FF == slot
+    for key in released[:3] + [stranger]:
+        streams.setdefault(key, Stream(*key))
+        assert not case.packet(key[0], streams[key].packet(data))
+    case.drain()
+    case.read_counters(["slots_used", "refused", "packets"])
+
+    case.step("PCR programs taken again lowest first, from the unlocked state")
+    for key in keys[120:126]:
+        case.release_key(*key)
+    case.drain()
+    programs = [Stream(11, 0x600 + index) for index in range(6)]
+    time = (case.tod >> 16) + 1 * MS
+
+    def sample(stream, offset=0):
+        nonlocal time
+        time += 200_000
+        value = (pcr_at(time) + offset) % PCR_MODULUS
+        return case.packet(stream.tag, pcr_packet(stream, value), tod0=ns(time - 9), tod1=ns(time))
+
+    for stream in programs[:3]:
+        sample(stream)
+        sample(stream)
+    case.drain()
+    case.read_counters(["programs_used", "slots_used", "pcr_samples"])
+    case.release_key(programs[2].tag, programs[2].pid)
+    case.release_key(programs[0].tag, programs[0].pid)
+    case.drain()
+    case.read_counters(["programs_used", "slots_used"])
+    for stream in programs[3:]:
+        assert [record.record_type for record in sample(stream, 1 << 33)] == [3]
+    case.drain()
+    assert [case.model.lookup.find(stream.tag, stream.pid)[3] >> 6 & 0x3F for stream in programs[3:]] == [0, 2, 3]
+    for word in range(4):
+        case.window_read(10, word)
+        case.window_read(11, word)
+    for stream in programs[3:]:
+        sample(stream, 1 << 33)
+    case.drain()
+    case.read_counters(["programs_used", "slots_used", "pcr_samples", "pcr_errors"])
+
+    racing_release(case, streams[keys[0]], sample, programs[1])
+
+
+def racing_release(case, stream, sample, pcr_stream):
+    """PID_RELEASE in the background with packets of the key started after a sweep of delays. Group 1 is the
+    outcome where the release removes the entry before the first packet's lookup, group 2 the one where it
+    comes after, and both must be seen over the sweep."""
+    for label, delays in (("a release racing two packets of its PID", range(0, 40, 2)),
+                          ("a release racing two PCR packets of its PID", range(0, 40, 3))):
+        case.step(label)
+        pcr = "PCR" in label
+        current = pcr_stream if pcr else stream
+        offset = 0
+        for delay in delays:
+            before = copy.deepcopy(case.model)
+            after = copy.deepcopy(case.model)
+            record = before.release(current.tag, current.pid)
+            case.expect([record])
+            case.write(REG_PID_RELEASE, (current.tag << 16) | current.pid, background=True, model=False)
+            case.idle(delay)
+            models = [(before, 1), (after, 2)]
+            if pcr:
+                time = (case.tod >> 16) + 100_000
+                value = (pcr_at(time) + offset) % PCR_MODULUS
+                case.packet(current.tag, pcr_packet(current, value), tod0=ns(time - 9), tod1=ns(time), models=models)
+                after.release(current.tag, current.pid)
+                time += 100_000
+                offset += 1 << 33
+                value = (pcr_at(time) + offset) % PCR_MODULUS
+                case.packet(current.tag, pcr_packet(current, value), tod0=ns(time - 9), tod1=ns(time), models=models)
+            else:
+                case.packet(current.tag, current.packet(payload(17)), models=models)
+                after.release(current.tag, current.pid)
+                case.packet(current.tag, current.packet(payload(17)), models=models)
+            case.apb_sync()
+            case.drain()
+            case.check_groups(1, 2)
+            case.model = before
+        case.check_orders(1, 2)
+    case.read_counters(["slots_used", "programs_used", "refused"])
 
 
 # resets
@@ -1079,10 +1190,13 @@ def case_apb():
     case.write(REG_PID_PERIOD | 2, 0x00123456)
     case.read(REG_PID_PERIOD | 1, 0x00123456)
     case.write(REG_PID_PERIOD, 0)
+    case.read(REG_PID_RELEASE, 0)
+    case.write(REG_PID_RELEASE, (3 << 16) | 0x123, response=RESP_ERROR, model=False)
+    case.write(COUNTER_ADDRESS["section_dropped"], 0x1234, response=RESP_ANY, model=False)
+    case.read(COUNTER_ADDRESS["section_dropped"], 0)
 
     case.step("unlisted addresses")
-    unlisted = [0x02C, 0x030, 0x034, 0x038, 0x03C, 0x0C0, 0x0C4, 0x0F8, 0x0FC, 0x138, 0x140, 0x144, 0x200,
-                0x400, 0x800, 0xFFC]
+    unlisted = [0x038, 0x03C, 0x0E0, 0x0E4, 0x0F8, 0x0FC, 0x140, 0x144, 0x200, 0x400, 0x800, 0xFFC]
     for address in unlisted:
         assert not listed(address)
         case.read(address, 0, response=RESP_ERROR)
@@ -1349,7 +1463,35 @@ def case_queue():
     case.read_variable(COUNTER_ADDRESS["dropped"])
     case.event_mode(0)
     case.read_counters(["packets", "refused", "slots_used"])
+    section_burst(case)
     return case
+
+
+def section_burst(case):
+    case.step("a burst of section records beyond the reassembler's buffer while evt_ready is low")
+    stream = Stream(6, 0x0A0)
+    case.configure(ctrl=0x6, pid_period=0, filters=[(filter_a(6, 0x0A0), filter_b())] + [(0, 0)] * 15)
+    case.packet(stream.tag, stream.packet(payload(6)))
+    case.drain()
+    shorts = [sized_section(0x73, 0x0100 + index, index % 32, 9, index) for index in range(32)]
+    case.event_mode(1, lossy=True)
+    records = send(case, stream, stream.section_packets(shorts[:20]))
+    # beat 14 ends the twelfth short section and holds the length of one too long, two records dropped in one cycle
+    too_long = sized_section(0x7E, 0x0200, 1, 1030)
+    records += send(case, stream, stream.section_packets(shorts[20:] + [too_long]))
+    assert kinds(records) == [0] * 32 + [3]
+    case.idle(200)
+    case.event_mode(0, lossy=True)
+    case.drain()
+    # the count is checked against the records that the testbench saw lost
+    case.model.counters.section_dropped = None
+    case.read_unreported(COUNTER_ADDRESS["section_dropped"])
+    case.read_counters(["crc_errors", "sections"])
+
+    case.step("COUNTER_CLEAR clears SECTION_DROPPED")
+    case.event_mode(0)
+    case.counter_clear()
+    case.read_counters(["section_dropped", "crc_errors", "slots_used"])
 
 
 # absence
@@ -1362,7 +1504,8 @@ def case_absence():
     pat_section = psi_section(0x00, 1, 0, [0x00, 0x01, 0xE1, 0x00])
     others = [Stream(tag, 0x400 + tag) for tag in range(1, 16)]
     data = payload(4)
-    scan_cycles = 36_000
+    # a pass over 2,048 places with about 20 entries, slowed by the filler traffic
+    scan_cycles = 20_000
     program_scan_cycles = 6_000
     state = {"other": 0}
 
@@ -1436,7 +1579,227 @@ def case_absence():
         send_pat(1 * MS)
         case.drain()
     case.read_counters(["pcr_samples", "slots_used", "packets"])
+    mandatory_keys(case, KEYED_SCAN_CYCLES)
     return case
+
+
+# a full scan pass over 2,048 places with at most 40 valid entries and one release
+KEYED_SCAN_CYCLES = 14_000
+RELEASE_LIMIT = 100_000
+WRAP_BEFORE = (1 << 24) - 640_000
+
+
+def mandatory_entry(tag, pid, enable=True):
+    return (int(enable) << 31) | (tag << 16) | pid
+
+
+def at_tick(base, ticks):
+    """Time of day ticks after the tick of base, 100 ns into that tick."""
+    return (((base >> 26) + ticks) << 26) + ns(100)
+
+
+def slot_of(case, tag, pid):
+    return (case.model.lookup.find(tag, pid)[3] >> 13) & 0x3FF
+
+
+def read_entry(case, tag, pid):
+    buckets, _ = lookup_buckets(tag, pid)
+    case.window_read(0, buckets[0])
+    case.window_read(1, buckets[1])
+
+
+def read_slot(case, slot):
+    case.window_read(2 + 2 * (slot >> 9), slot & 0x1FF)
+    case.window_read(3 + 2 * (slot >> 9), slot & 0x1FF)
+
+
+def scan_at(case, tod, cycles):
+    """Sets the time of day and lets the scan pass over every slot; returns its records."""
+    case.absence_allowed = True
+    case.tod_set(tod)
+    records = case.absence_wait(cycles)
+    case.absence_allowed = False
+    case.drain()
+    return records
+
+
+def scan_kinds(records):
+    return sorted((record.value >> 56 & 0xF, record.value >> 43 & 0x1FFF, record.value >> 41 & 3)
+                  for record in records if record.record_type == 4)
+
+
+def mandatory_keys(case, scan_cycles):
+    case.step("mandatory keys: core reset and six PIDs established")
+    case.reset_core(4)
+    case.wait_ready()
+    case.configure(ctrl=0x7, pid_period=0)
+    data = payload(41)
+    established = [Stream(1, 0x500 + index) for index in range(6)]
+    for stream in established:
+        case.packet(stream.tag, stream.packet(data))
+    case.drain()
+
+    case.step("STREAMS and MANDATORY take effect only at APPLY")
+    case.write(REG_STREAMS, (1 << 2) | (1 << 5))
+    case.write(REG_MANDATORY, mandatory_entry(5, 0x100))
+    case.write(REG_MANDATORY + 4, mandatory_entry(7, 0x101))
+    case.write(REG_MANDATORY + 8, mandatory_entry(5, 0x102, enable=False))
+    case.write(REG_MANDATORY + 12, mandatory_entry(5, 0x000))
+    case.idle(CREATION_CYCLES)
+    case.read_counters(["slots_used", "refused"])
+
+    case.step("mandatory keys created under full-rate traffic")
+    # the tick counter passes 2^24 between the release's arrival and its boundary further down
+    ticks = case.tod >> 26
+    case.tod_set(at_tick(0, ticks + ((WRAP_BEFORE - ticks) & 0xFFFFFF)))
+    created_tod = case.tod
+    case.tod_steps(packet_ns=0, beat_ns=0)
+    assert case.apply(background=True) == [(2, 0), (5, 0), (5, 0x100)]
+    for index in range(48):
+        stream = established[index % 6]
+        assert not case.packet(stream.tag, stream.packet(data))
+    case.apb_sync()
+    case.tod_steps(packet_ns=24 * CLK_NS, beat_ns=CLK_NS)
+    case.drain()
+    case.read_counters(["slots_used", "refused", "packets"])
+    for key in ((2, 0), (5, 0), (5, 0x100), (7, 0x101)):
+        read_entry(case, *key)
+    for key in ((2, 0), (5, 0), (5, 0x100)):
+        read_slot(case, slot_of(case, *key))
+
+    case.step("established PIDs released by command")
+    for stream in established:
+        case.release_key(stream.tag, stream.pid)
+    case.drain()
+    case.read_counters(["slots_used"])
+    read_entry(case, 1, 0x500)
+
+    case.step("PAT absent from the start on stream 2 and present on stream 5")
+    pat = Stream(5, 0x000)
+    pat.cc = 9
+    pat_data = [0] + psi_section(0x00, 5, 0, [0x00, 0x01, 0xE1, 0x00])
+    records = case.packet(pat.tag, pat.packet(pat_data, 1, tsc=2), tod0=created_tod + ns(90 * MS))
+    assert [(record.value >> 37) & 0x3F for record in records] == [0b000010]
+    for step in range(2, 6):
+        assert not case.packet(pat.tag, pat.packet(pat_data, 1), tod0=created_tod + ns(90 * MS * step))
+    case.drain()
+    records = scan_at(case, created_tod + ns(520 * MS), scan_cycles)
+    assert scan_kinds(records) == [(2, 0, 2)]
+    last_pat = created_tod + ns(560 * MS)
+    case.packet(pat.tag, pat.packet(pat_data, 1), tod0=last_pat)
+    case.drain()
+
+    case.step("MANDATORY PID that never arrives at PID_PERIOD and a stopped PID at RELEASE_TIME, reached and passed")
+    boundary = (last_pat + ns(150 * MS)) >> 26
+    period = boundary - (created_tod >> 26)
+    case.write(REG_RELEASE_TIME, RELEASE_LIMIT)
+    case.configure(ctrl=0x7, pid_period=period)
+    first = Stream(3, 0x300)
+    stopped = at_tick(0, boundary - RELEASE_LIMIT)
+    records = case.packet(first.tag, first.packet(data), tod0=stopped)
+    released_slot = (records[0].value >> 16) & 0x3FF
+    case.drain()
+    assert not scan_at(case, at_tick(0, boundary), scan_cycles)
+    records = scan_at(case, at_tick(0, boundary + 1), scan_cycles)
+    assert scan_kinds(records) == [(3, 0x300, 1), (5, 0x100, 2)]
+    assert (boundary & 0xFFFFFF) < RELEASE_LIMIT
+    case.read_counters(["slots_used"])
+    read_entry(case, first.tag, first.pid)
+
+    case.step("first packet of a created slot skips the interval check")
+    late = Stream(5, 0x100)
+    time = case.tod + ns(1 * MS)
+    assert not case.packet(late.tag, late.packet(data, cc=9), tod0=time)
+    case.packet(pat.tag, pat.packet(pat_data, 1), tod0=time + ns(300 * MS))
+    records = case.packet(late.tag, late.packet(data, cc=10), tod0=at_tick(time, period + 1))
+    assert [(record.value >> 37) & 0x3F for record in records] == [0b000001]
+    case.packet(pat.tag, pat.packet(pat_data, 1), tod0=case.tod + ns(1 * MS))
+    case.drain()
+    case.read_counters(["slots_used", "refused", "packets"])
+    case.configure(ctrl=0x7, pid_period=0)
+    automatic_release(case, scan_cycles, pat, pat_data, first, released_slot)
+
+
+def automatic_release(case, scan_cycles, pat, pat_data, first, released_slot):
+    limit = RELEASE_LIMIT
+    data = payload(43)
+
+    def keep_pat(time):
+        case.packet(pat.tag, pat.packet(pat_data, 1), tod0=time)
+
+    case.step("the next new PID takes the released slot")
+    second = Stream(3, 0x301)
+    time = case.tod + ns(1 * MS)
+    keep_pat(time)
+    records = case.packet(second.tag, second.packet(data), tod0=time + ns(1000))
+    assert (records[0].value >> 16) & 0x3FF == released_slot
+    records = case.packet(first.tag, first.packet(data), tod0=time + ns(2000))
+    assert (records[0].value >> 42) & 1 and (records[0].value >> 16) & 0x3FF != released_slot
+    case.drain()
+    case.read_counters(["slots_used", "packets"])
+
+    case.step("a PAT absent and released in one scan step once its stream is no longer mandatory")
+    # the release limit lies between the two jumps, so that only the PAT is due at either
+    pat_off = Stream(2, 0x000)
+    time = case.tod + ns(1 * MS)
+    keep_pat(time)
+    assert not case.packet(pat_off.tag, pat_off.packet(pat_data, 1, cc=4), tod0=time + ns(1000))
+    case.write(REG_STREAMS, 1 << 5)
+    case.write(REG_RELEASE_TIME, 300_000)
+    case.configure(ctrl=0x7, pid_period=0)
+    for offset, stream in enumerate((first, second)):
+        case.packet(stream.tag, stream.packet(data), tod0=time + ns(2000 + 1000 * offset))
+    keep_pat(time + ns(250 * MS))
+    for offset, stream in enumerate((first, second)):
+        case.packet(stream.tag, stream.packet(data), tod0=time + ns(250 * MS + 1000 * (offset + 1)))
+    case.drain()
+    records = scan_at(case, time + ns(520 * MS), scan_cycles)
+    assert scan_kinds(records) == [(2, 0, 3)]
+    case.write(REG_RELEASE_TIME, 0)
+    case.configure(ctrl=0x7, pid_period=0)
+    case.read_counters(["slots_used"])
+
+    case.step("PID_RELEASE refused for mandatory keys and a key without a slot, done for entries not in force")
+    time = case.tod + ns(1 * MS)
+    keep_pat(time)
+    not_in_force = [Stream(7, 0x101), Stream(5, 0x102)]
+    for index, stream in enumerate(not_in_force):
+        case.packet(stream.tag, stream.packet(data), tod0=time + ns(1000 * (index + 1)))
+    case.drain()
+    for key in ((5, 0x100), (5, 0x000), (2, 0x000), (3, 0x302)):
+        assert case.release_key(*key) is None
+    for stream in not_in_force + [second]:
+        case.release_key(stream.tag, stream.pid)
+    case.drain()
+    case.read_counters(["slots_used"])
+
+    case.step("a full free list holds back an automatic release")
+    fillers = [Stream(4, 0x400 + index) for index in range(16)]
+    for index, stream in enumerate(fillers):
+        case.packet(stream.tag, stream.packet(data), tod0=time + ns(1000 * (index + 2)))
+    case.drain()
+    for stream in fillers:
+        case.release_key(stream.tag, stream.pid)
+    assert len(case.model.lookup.free_slots) == 16
+    assert case.release_key(first.tag, first.pid) is None
+    case.write(REG_RELEASE_TIME, limit)
+    case.configure(ctrl=0x7, pid_period=0)
+    case.drain()
+    case.read_counters(["slots_used"])
+    stale = case.model.checker.slots[slot_of(case, first.tag, first.pid)].arrival
+    time = case.tod + ns(1 * MS)
+    keep_pat(time)
+    assert not scan_at(case, at_tick(time, limit + 1000), scan_cycles)
+    case.absence_allowed = True
+    newcomer = Stream(4, 0x410)
+    keep_pat(case.tod + ns(1 * MS))
+    case.packet(newcomer.tag, newcomer.packet(data), tod0=case.tod + ns(1000))
+    records = scan_at(case, case.tod + ns(1000), scan_cycles)
+    assert scan_kinds(records) == [(3, 0x300, 1)]
+    case.read_counters(["slots_used", "refused"])
+    case.write(REG_RELEASE_TIME, 0)
+    case.write(REG_STREAMS, 0)
+    case.configure(ctrl=0x7, pid_period=0)
 
 
 # latency

@@ -1,7 +1,7 @@
 import unittest
 
 from tsa_model import (Analyzer, Config, Counters, Pcr, Sections, crc32_mpeg2, lookup_buckets, parse_header,
-                       CTRL_SECTION_ENABLE)
+                       CTRL_SECTION_ENABLE, REG_MANDATORY, REG_STREAMS)
 from ts_packets import Stream, packetize, pcr_bytes, psi_section, short_section, ts_packet
 
 
@@ -160,6 +160,69 @@ class AnalyzerTest(unittest.TestCase):
         self.assertEqual((first[0].value >> 42) & 1, 1)
         self.assertEqual(second, [])
         self.assertEqual(analyzer.counters.slots_used, 1)
+
+
+def slot_of(record):
+    return (record.value >> 16) & 0x3FF
+
+
+class ReleaseTest(unittest.TestCase):
+    def setUp(self):
+        self.analyzer = Analyzer()
+        self.data = [0] * 184
+
+    def new_keys(self, count, tag=2):
+        return [slot_of(self.analyzer.packet(tag, Stream(tag, 0x100 + index).packet(self.data))[0])
+                for index in range(count)]
+
+    def test_free_list_is_last_in_first_out(self):
+        self.assertEqual(self.new_keys(4), [0, 1, 2, 3])
+        for pid in (0x101, 0x103, 0x100):
+            self.assertIsNone(self.analyzer.release_refused(2, pid))
+            self.analyzer.release(2, pid)
+        self.assertEqual(self.analyzer.counters.slots_used, 1)
+        self.assertEqual(self.new_keys(4, tag=3), [0, 3, 1, 4])
+
+    def test_refusals(self):
+        self.new_keys(17)
+        self.assertEqual(self.analyzer.release_refused(2, 0x1FF), "no slot")
+        for index in range(16):
+            self.analyzer.release(2, 0x100 + index)
+        self.assertEqual(self.analyzer.release_refused(2, 0x110), "free list full")
+        self.analyzer.registers.write(REG_STREAMS, 1 << 2)
+        self.analyzer.registers.write(REG_MANDATORY, (1 << 31) | (2 << 16) | 0x110)
+        self.analyzer.apply()
+        self.assertEqual(self.analyzer.release_refused(2, 0x110), "mandatory")
+
+    def test_lowest_free_program_starts_unlocked(self):
+        streams = [Stream(5, 0x200 + index) for index in range(3)]
+        for stream in streams:
+            for time in (10**12, 10**12 + 1_000_000):
+                self.analyzer.packet(5, stream.packet([0] * 176, pcr=time * 27 // 1000), tod1=time << 16)
+        self.analyzer.release(5, 0x202)
+        self.analyzer.release(5, 0x200)
+        self.assertEqual(self.analyzer.counters.programs_used, 1)
+        late = Stream(5, 0x210)
+        records = self.analyzer.packet(5, late.packet([0] * 176, pcr=12345), tod1=(10**12 + 9_000_000) << 16)
+        self.assertEqual([record.record_type for record in records], [3])
+        self.assertEqual(self.analyzer.lookup.find(5, 0x210)[3] >> 6 & 0x3F, 0)
+
+
+class MandatoryTest(unittest.TestCase):
+    def test_created_slot(self):
+        analyzer = Analyzer()
+        analyzer.registers.write(REG_STREAMS, (1 << 3) | (1 << 6))
+        analyzer.registers.write(REG_MANDATORY, (1 << 31) | (6 << 16) | 0x40)
+        analyzer.registers.write(REG_MANDATORY + 4, (1 << 31) | (7 << 16) | 0x41)
+        analyzer.registers.write(REG_MANDATORY + 8, (6 << 16) | 0x42)
+        self.assertEqual(analyzer.apply(ticks=77), [])
+        self.assertEqual(analyzer.config.mandatory_keys(), [(3, 0), (6, 0), (6, 0x40)])
+        self.assertEqual(analyzer.counters.slots_used, 3)
+        self.assertEqual(analyzer.counters.packets, 0)
+        self.assertEqual(analyzer.checker.slots[1].low_word(), (1 << 63) | (77 << 33) | (1 << 32))
+        records = analyzer.packet(6, Stream(6, 0).packet([0] * 184, cc=9, tsc=2))
+        self.assertEqual([(record.value >> 37) & 0x3F for record in records], [0b000010])
+        self.assertEqual((records[0].value >> 28) & 0xFF, 0x99)
 
 
 if __name__ == "__main__":

@@ -17,6 +17,9 @@ PCR_ABSENCE_NS = 100_000_000
 ACCURACY_NS = 500
 FREQUENCY_LIMIT = 128849
 HASH_CONSTANTS = (0x1A7, 0x0D3)
+FREE_SLOTS = 16
+MANDATORY_ENTRIES = 8
+STREAMS = 16
 
 CTRL_ABSENCE_SCAN = 1
 CTRL_SECTION_ENABLE = 2
@@ -75,6 +78,7 @@ class Expect:
     mask: int = MASK64
     optional: bool = False
     group: int = 0
+    unordered: bool = False
 
     @property
     def record_type(self):
@@ -142,7 +146,10 @@ class Lookup:
     def reset(self):
         self.ways = [[0] * 512, [0] * 512]
         self.next_slot = 0
-        self.next_program = 0
+        self.free_slots = []
+        self.programs = set()
+        self.reused_programs = set()
+        self.retaken = []
         self.refusals_pending = 0
         self.flags_pending = (0, 0)
         self.last_record_cycle = None
@@ -175,11 +182,40 @@ class Lookup:
         buckets, _ = lookup_buckets(tag, pid)
         return any(self.valid_count(way, buckets[way]) < 2 for way in (0, 1))
 
+    def slots_used(self):
+        return self.next_slot - len(self.free_slots)
+
+    def programs_used(self):
+        return len(self.programs)
+
+    def place(self, tag, pid, pcr_valid):
+        """Takes a slot, a place and, with pcr_valid, a program for a key that has none.
+        Returns (slot, program, refusal) where refusal is None or (no_slot, no_place)."""
+        buckets, left = lookup_buckets(tag, pid)
+        counts = [self.valid_count(way, buckets[way]) for way in (0, 1)]
+        no_slot = not self.free_slots and self.next_slot >= SLOTS
+        no_place = counts[0] == 2 and counts[1] == 2
+        if no_slot or no_place:
+            return None, None, (no_slot, no_place)
+        way = 0 if counts[0] <= counts[1] else 1
+        word = self.ways[way][buckets[way]]
+        half = 0 if not self.entry(word, 0) >> 31 else 1
+        if self.free_slots:
+            slot = self.free_slots.pop()
+        else:
+            slot = self.next_slot
+            self.next_slot += 1
+        program = self.take_program() if pcr_valid else None
+        entry = (1 << 31) | (left << 23) | (slot << 13)
+        if program is not None:
+            entry |= (1 << 12) | (program << 6)
+        self.write_entry(way, buckets[way], half, entry)
+        return slot, program, None
+
     def access(self, header):
         """Returns (slot, new, refusal, program) where refusal is None or a
         tuple of flags (no_slot, no_place)."""
         found = self.find(header.tag, header.pid)
-        buckets, left = lookup_buckets(header.tag, header.pid)
         if found:
             way, bucket, half, entry = found
             slot = (entry >> 13) & 0x3FF
@@ -191,29 +227,33 @@ class Lookup:
             return slot, False, None, program
         if header.tei:
             return None, False, None, None
-        counts = [self.valid_count(way, buckets[way]) for way in (0, 1)]
-        no_slot = self.next_slot >= SLOTS
-        no_place = counts[0] == 2 and counts[1] == 2
-        if no_slot or no_place:
-            return None, False, (no_slot, no_place), None
-        way = 0 if counts[0] <= counts[1] else 1
-        word = self.ways[way][buckets[way]]
-        half = 0 if not self.entry(word, 0) >> 31 else 1
-        slot = self.next_slot
-        self.next_slot += 1
-        program = self.take_program() if header.pcr_valid else None
-        entry = (1 << 31) | (left << 23) | (slot << 13)
-        if program is not None:
-            entry |= (1 << 12) | (program << 6)
-        self.write_entry(way, buckets[way], half, entry)
+        slot, program, refusal = self.place(header.tag, header.pid, header.pcr_valid)
+        if refusal:
+            return None, False, refusal, None
         return slot, True, None, program
 
     def take_program(self):
-        if self.next_program >= PROGRAMS:
+        free = [program for program in range(PROGRAMS) if program not in self.programs]
+        if not free:
             raise Unspecified("no_program reporting")
-        program = self.next_program
-        self.next_program += 1
-        return program
+        self.programs.add(free[0])
+        if free[0] in self.reused_programs:
+            self.reused_programs.discard(free[0])
+            self.retaken.append(free[0])
+        return free[0]
+
+    def remove(self, tag, pid):
+        """Removes a key's entry and frees its slot and program; returns (slot, program)."""
+        way, bucket, half, entry = self.find(tag, pid)
+        self.write_entry(way, bucket, half, 0)
+        slot = (entry >> 13) & 0x3FF
+        self.free_slots.append(slot)
+        program = None
+        if entry & (1 << 12):
+            program = (entry >> 6) & 0x3F
+            self.programs.discard(program)
+            self.reused_programs.add(program)
+        return slot, program
 
     def refusal(self, header, flags, cycle):
         """Rate limiter of type-2 records; cycle is (earliest, latest)."""
@@ -285,7 +325,8 @@ class Checker:
             body = (1 << 39) | (1 << 36) | (header.cc << 28)
             return Expect(record_value(3, header.tag, header.pid, body), MASK64 & ~field_mask(35, 32))
         state = SlotState(key=(header.tag, header.pid)) if new else self.slots[slot]
-        expected_cc = header.cc if new else (state.cc + 1) & 0xF
+        first = new or state.packets == 0
+        expected_cc = header.cc if first else (state.cc + 1) & 0xF
         flags = {"new_pid": new, "cc_error": 0, "duplicate": 0, "tei": 0, "scrambled_psi": 0, "interval_error": 0}
         state.packets = count32(state.packets)
         state.absent = 0
@@ -295,7 +336,7 @@ class Checker:
             counters.tei_packets = count32(counters.tei_packets)
         else:
             has_payload = header.payload_start < 188
-            if not new and has_payload:
+            if not first and has_payload:
                 if header.disc:
                     state.duplicate_seen = 0
                 elif header.cc == state.cc:
@@ -309,16 +350,14 @@ class Checker:
                 else:
                     flags["cc_error"] = 1
                     state.duplicate_seen = 0
-            if has_payload:
-                state.cc = header.cc
-            elif new:
+            if has_payload or first:
                 state.cc = header.cc
             if header.tsc:
                 state.scrambled = count16(state.scrambled)
                 if header.pid in (0, 1):
                     flags["scrambled_psi"] = 1
             limit = self.limit(header.pid, config)
-            if not new and limit:
+            if not first and limit:
                 if ((ticks - state.arrival) & 0xFFFFFF) > limit:
                     flags["interval_error"] = 1
                     state.interval_errors = count16(state.interval_errors)
@@ -337,22 +376,33 @@ class Checker:
                 | (expected_cc << 32) | (header.cc << 28) | (slot << 16))
         return Expect(record_value(3, header.tag, header.pid, body))
 
-    def absence_scan(self, ticks, config):
-        records = []
+    def create(self, slot, tag, pid, ticks):
+        self.slots[slot] = SlotState(valid=1, arrival=ticks, key=(tag, pid))
+
+    def release(self, slot):
+        del self.slots[slot]
+
+    def due(self, ticks, config, mandatory):
+        """Slots that a scan pass would report absent and slots that it would release."""
+        absent = []
+        release = []
         for slot in sorted(self.slots):
             state = self.slots[slot]
+            if not state.valid:
+                continue
+            elapsed = (ticks - state.arrival) & 0xFFFFFF
             limit = self.limit(state.key[1], config)
-            if state.valid and not state.absent and limit and ((ticks - state.arrival) & 0xFFFFFF) > limit:
-                state.absent = 1
-                records.append(Expect(record_value(4, 0, 0, (1 << 42) | (slot << 16))))
-        return records
+            if limit and elapsed > limit and not state.absent:
+                absent.append(slot)
+            if config.release_time and elapsed > config.release_time and state.key not in mandatory:
+                release.append(slot)
+        return absent, release
 
-    def pending_absence(self, ticks, config):
-        for state in self.slots.values():
-            limit = self.limit(state.key[1], config)
-            if state.valid and not state.absent and limit and ((ticks - state.arrival) & 0xFFFFFF) > limit:
-                return True
-        return False
+    def absent_record(self, slot):
+        state = self.slots[slot]
+        state.absent = 1
+        tag, pid = state.key
+        return Expect(record_value(4, tag, pid, (1 << 42) | (slot << 16)))
 
 
 # section reassembler
@@ -559,6 +609,7 @@ class ProgramState:
     drift: int = 0
     count: int = 0
     absent: int = 0
+    released: bool = False
     histogram: list = field(default_factory=lambda: [0] * 16)
 
     def words(self):
@@ -583,6 +634,12 @@ class Pcr:
 
     def reset(self):
         self.programs = [ProgramState() for _ in range(PROGRAMS)]
+
+    def release(self, program):
+        self.programs[program].released = True
+
+    def take_again(self, program):
+        self.programs[program] = ProgramState()
 
     def sample(self, header, program, pcr_value, time_ns, counters):
         state = self.programs[program]
@@ -632,22 +689,23 @@ class Pcr:
     def absence_scan(self, time_ns):
         records = []
         for index, state in enumerate(self.programs):
-            if state.locked and not state.absent and (time_ns - state.time) % (1 << 48) > PCR_ABSENCE_NS:
+            if state.locked and not state.absent and not state.released \
+                    and (time_ns - state.time) % (1 << 48) > PCR_ABSENCE_NS:
                 state.absent = 1
                 records.append(Expect(record_value(7, 0, 0, (1 << 42) | (index << 31)),
                                       MASK64 & ~field_mask(59, 43)))
         return records
 
     def pending_absence(self, time_ns):
-        return any(state.locked and not state.absent and (time_ns - state.time) % (1 << 48) > PCR_ABSENCE_NS
-                   for state in self.programs)
+        return any(state.locked and not state.absent and not state.released
+                   and (time_ns - state.time) % (1 << 48) > PCR_ABSENCE_NS for state in self.programs)
 
 
 # registers and counters
 
 COUNTER_NAMES = ["packets", "sync_errors", "malformed", "discarded", "refused", "dropped",
                  "cc_errors", "tei_packets", "pcr_samples", "pcr_errors", "crc_errors",
-                 "sections", "slots_used", "programs_used"]
+                 "sections", "slots_used", "programs_used", "section_dropped"]
 COUNTER_ADDRESS = {name: 0x100 + 4 * index for index, name in enumerate(COUNTER_NAMES)}
 
 
@@ -668,9 +726,22 @@ class Config:
     pid_period: int = 0
     filter_a: list = field(default_factory=lambda: [0] * CONTEXTS)
     filter_b: list = field(default_factory=lambda: [0] * CONTEXTS)
+    streams: int = 0
+    release_time: int = 0
+    mandatory: list = field(default_factory=lambda: [0] * MANDATORY_ENTRIES)
 
     def copy(self):
-        return Config(self.ctrl, self.pid_period, list(self.filter_a), list(self.filter_b))
+        return Config(self.ctrl, self.pid_period, list(self.filter_a), list(self.filter_b), self.streams,
+                      self.release_time, list(self.mandatory))
+
+    def mandatory_keys(self):
+        """Keys in force, PAT of each enabled stream first, then the table's entries in order."""
+        keys = [(tag, 0) for tag in range(STREAMS) if self.streams >> tag & 1]
+        for entry in self.mandatory:
+            key = ((entry >> 16) & 0xF, entry & 0x1FFF)
+            if entry >> 31 and self.streams >> key[0] & 1 and key not in keys:
+                keys.append(key)
+        return keys
 
 
 REG_ID = 0x000
@@ -684,16 +755,24 @@ REG_WIN_DATA_HI = 0x01C
 REG_WIN_CMD = 0x020
 REG_CTX_RELEASE = 0x024
 REG_CTX_HELD = 0x028
+REG_STREAMS = 0x02C
+REG_PID_RELEASE = 0x030
+REG_RELEASE_TIME = 0x034
+REG_MANDATORY = 0x0C0
 REG_COUNTER_CLEAR = 0x13C
 ID_VALUE = 0x54534131
 
 WRITABLE_MASK = {REG_CTRL: 0x7, REG_PID_PERIOD: 0x00FFFFFF, REG_WIN_SEL: 0x000F01FF,
-                 REG_WIN_DATA_LO: 0xFFFFFFFF, REG_WIN_DATA_HI: 0xFFFFFFFF}
+                 REG_WIN_DATA_LO: 0xFFFFFFFF, REG_WIN_DATA_HI: 0xFFFFFFFF, REG_STREAMS: 0x0000FFFF,
+                 REG_RELEASE_TIME: 0x00FFFFFF}
 for _index in range(CONTEXTS):
     WRITABLE_MASK[0x40 + 8 * _index] = 0xE00F1FFF
     WRITABLE_MASK[0x44 + 8 * _index] = 0x00FFFFFF
+for _index in range(MANDATORY_ENTRIES):
+    WRITABLE_MASK[REG_MANDATORY + 4 * _index] = 0x800F1FFF
 PCLK_REGISTERS = {REG_ID, REG_STATUS} | set(WRITABLE_MASK)
-CORE_REGISTERS = {REG_APPLY, REG_WIN_CMD, REG_CTX_RELEASE, REG_CTX_HELD, REG_COUNTER_CLEAR} | set(COUNTER_ADDRESS.values())
+CORE_REGISTERS = ({REG_APPLY, REG_WIN_CMD, REG_CTX_RELEASE, REG_CTX_HELD, REG_PID_RELEASE, REG_COUNTER_CLEAR}
+                  | set(COUNTER_ADDRESS.values()))
 
 
 def listed(address):
@@ -715,7 +794,9 @@ class ApbRegisters:
     def config(self):
         return Config(self.values[REG_CTRL], self.values[REG_PID_PERIOD],
                       [self.values[0x40 + 8 * index] for index in range(CONTEXTS)],
-                      [self.values[0x44 + 8 * index] for index in range(CONTEXTS)])
+                      [self.values[0x44 + 8 * index] for index in range(CONTEXTS)],
+                      self.values[REG_STREAMS], self.values[REG_RELEASE_TIME],
+                      [self.values[REG_MANDATORY + 4 * index] for index in range(MANDATORY_ENTRIES)])
 
 
 # top
@@ -752,12 +833,55 @@ class Analyzer:
     def apb_reset(self):
         self.registers.reset()
 
-    def apply(self):
+    def apply(self, ticks=0, cycle=(0, 0)):
+        """Loads the applied registers and creates the slots of mandatory keys that have none, at tick
+        ticks; returns the records of refused creations."""
         self.config = self.registers.config()
         self.sections.keys = [((value >> 16) & 0xF, value & 0x1FFF) for value in self.config.filter_a]
         for value, context in zip(self.config.filter_a, self.sections.contexts):
             if not value >> 31:
                 context.disable()
+        return self.create_mandatory(ticks, cycle)
+
+    def creations_due(self):
+        return [key for key in self.config.mandatory_keys() if not self.lookup.find(*key)]
+
+    def create_mandatory(self, ticks, cycle):
+        records = []
+        for tag, pid in self.creations_due():
+            slot, _, refusal = self.lookup.place(tag, pid, False)
+            if refusal:
+                self.counters.refused = count32(self.counters.refused)
+                record = self.lookup.refusal(Header(tag, pid, 0, 0, 0, 0, 0, 0, False, 0, 188), refusal, cycle)
+                if record:
+                    records.append(record)
+                continue
+            self.checker.create(slot, tag, pid, ticks & 0xFFFFFF)
+        self.update_use()
+        return records
+
+    def update_use(self):
+        self.counters.slots_used = self.lookup.slots_used()
+        self.counters.programs_used = self.lookup.programs_used()
+
+    def release_refused(self, tag, pid):
+        """Why a PID_RELEASE of the key ends with apb_pslverr, or None."""
+        if (tag, pid) in self.config.mandatory_keys():
+            return "mandatory"
+        if not self.lookup.find(tag, pid):
+            return "no slot"
+        if len(self.lookup.free_slots) >= FREE_SLOTS:
+            return "free list full"
+        return None
+
+    def release(self, tag, pid):
+        """Releases a key's slot and program; returns its type-4 record."""
+        slot, program = self.lookup.remove(tag, pid)
+        self.checker.release(slot)
+        if program is not None:
+            self.pcr.release(program)
+        self.update_use()
+        return Expect(record_value(4, tag, pid, (1 << 41) | (slot << 16)))
 
     # ingress: beats arrive as (data bytes of the packet, accepted beat count, sop, eop beat)
 
@@ -810,8 +934,10 @@ class Analyzer:
             record = self.lookup.refusal(header, refusal, packet["cycle"])
             if record:
                 records.append(record)
-        self.counters.slots_used = self.lookup.next_slot
-        self.counters.programs_used = self.lookup.next_program
+        self.update_use()
+        for taken in self.lookup.retaken:
+            self.pcr.take_again(taken)
+        self.lookup.retaken = []
         packet["slot"] = slot
         packet["program"] = program
         ticks = (packet["tod0"] >> 26) & 0xFFFFFF
@@ -845,15 +971,31 @@ class Analyzer:
     # absence scans, evaluated at a point where the testbench waits long enough
 
     def absence_scan(self, tod):
+        """Records of a full scan pass at time of day tod. Records of one pass come in the order of the
+        scan, which starts at a slot that the model does not know."""
         if not self.config.ctrl & CTRL_ABSENCE_SCAN:
             return []
-        return self.checker.absence_scan((tod >> 26) & 0xFFFFFF, self.config) + self.pcr.absence_scan(tod >> 16)
+        absent, release = self.checker.due((tod >> 26) & 0xFFFFFF, self.config, self.config.mandatory_keys())
+        room = FREE_SLOTS - len(self.lookup.free_slots)
+        if len(release) > 1 and room:
+            raise Unspecified("slots %s released in one pass, in the order of the scan" % release)
+        released = release[:room]
+        records = [self.checker.absent_record(slot) for slot in absent if slot not in released]
+        for slot in released:
+            record = self.release(*self.checker.slots[slot].key)
+            if slot in absent:
+                record.value |= 1 << 42
+            records.append(record)
+        for record in records:
+            record.unordered = len(records) > 1
+        return records + self.pcr.absence_scan(tod >> 16)
 
     def absence_pending(self, tod):
         if not self.config.ctrl & CTRL_ABSENCE_SCAN:
             return False
-        return (self.checker.pending_absence((tod >> 26) & 0xFFFFFF, self.config)
-                or self.pcr.pending_absence(tod >> 16))
+        absent, release = self.checker.due((tod >> 26) & 0xFFFFFF, self.config, self.config.mandatory_keys())
+        room = FREE_SLOTS - len(self.lookup.free_slots)
+        return bool(absent) or bool(release and room) or self.pcr.pending_absence(tod >> 16)
 
     # register reads as the core gives them
 

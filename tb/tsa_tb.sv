@@ -34,6 +34,7 @@ module tsa_tb;
   localparam logic [7:0] OP_STEP = 8'h16;
   localparam logic [7:0] OP_WAIT_PCLK = 8'h17;
   localparam logic [7:0] OP_TEST_MODE = 8'h18;
+  localparam logic [7:0] OP_CHECK_ORDERS = 8'h19;
 
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_ERROR = 2'd1;
@@ -45,6 +46,7 @@ module tsa_tb;
   localparam logic [2:0] CHECK_MASKED = 3'd2;
   localparam logic [2:0] CHECK_EITHER = 3'd3;
   localparam logic [2:0] CHECK_VARIABLE = 3'd4;
+  localparam logic [2:0] CHECK_UNREPORTED = 3'd5;
 
   // ports
   logic clk;
@@ -133,6 +135,7 @@ module tsa_tb;
     logic [63:0] value;
     logic [63:0] mask;
     bit optional;
+    bit unordered;
     int group;
     int step;
   } expect_t;
@@ -140,6 +143,7 @@ module tsa_tb;
   expect_t expected[$];
   int group_expected[16];
   int group_received[16];
+  int group_chosen[16];
   int records_matched;
   int records_skipped;
   int records_dropped;
@@ -249,11 +253,13 @@ module tsa_tb;
     return count;
   endfunction
 
-  function automatic void push_expect(logic [63:0] value, logic [63:0] mask, bit optional, int group);
+  function automatic void push_expect(logic [63:0] value, logic [63:0] mask, bit optional, bit unordered,
+                                      int group);
     expect_t entry;
     entry.value = value;
     entry.mask = mask;
     entry.optional = optional;
+    entry.unordered = unordered;
     entry.group = group;
     entry.step = step;
     expected.push_back(entry);
@@ -284,6 +290,8 @@ module tsa_tb;
         records_matched++;
         expected.delete(index);
         done = 1;
+      end else if (expected[index].unordered) begin
+        index++;
       end else if (expected[index].optional || lossy) begin
         if (lossy) records_dropped++;
         else records_skipped++;
@@ -517,6 +525,12 @@ module tsa_tb;
         if (read_data !== 32'(records_dropped)) begin
           fail($sformatf("%s returned %0d, the testbench counted %0d dropped records", name, read_data,
                          records_dropped));
+        end
+      end
+      CHECK_UNREPORTED: begin
+        if (read_data !== 32'(longint'(records_dropped) - lost_reported) || read_data == 0) begin
+          fail($sformatf("%s returned %0d, the testbench counted %0d records lost and not in type-15 records",
+                         name, read_data, longint'(records_dropped) - lost_reported));
         end
       end
       default: ;
@@ -804,13 +818,13 @@ module tsa_tb;
         end
         OP_EXPECT: begin
           push_expect(image[pc + 1], command[47] ? image[pc + 2] : 64'hFFFF_FFFF_FFFF_FFFF, command[55],
-                      int'(command[51:48]));
+                      command[54], int'(command[51:48]));
           pc += command[47] ? 3 : 2;
         end
         OP_EXPECT_BLOCK: begin
           count = int'(command[15:0]);
           for (int index = 0; index < count; index++) begin
-            push_expect(image[pc + 1 + index], 64'hFFFF_FFFF_FFFF_FFFF, 0, 0);
+            push_expect(image[pc + 1 + index], 64'hFFFF_FFFF_FFFF_FFFF, 0, 0, 0);
           end
           pc += count + 1;
         end
@@ -890,6 +904,10 @@ module tsa_tb;
           pc++;
           check_groups(int'(command[15:8]), int'(command[7:0]));
         end
+        OP_CHECK_ORDERS: begin
+          pc++;
+          check_orders(int'(command[15:8]), int'(command[7:0]));
+        end
         OP_CHECK_DROPS: begin
           pc++;
           $display("records dropped by the queue: %0d, reported in type-15 records: %0d", records_dropped,
@@ -929,11 +947,26 @@ module tsa_tb;
       fail($sformatf("records of groups %0d (%0d of %0d) and %0d (%0d of %0d) do not match one configuration",
                      first, group_received[first], group_expected[first], second, group_received[second],
                      group_expected[second]));
+    end else if (first_whole) begin
+      group_chosen[first]++;
+    end else begin
+      group_chosen[second]++;
     end
     group_expected[first] = 0;
     group_received[first] = 0;
     group_expected[second] = 0;
     group_received[second] = 0;
+  endtask
+
+  // a sweep over timings must have reached both outcomes
+  task automatic check_orders(int first, int second);
+    $display("step %0d: group %0d chosen %0d times, group %0d %0d times", step, first, group_chosen[first], second,
+             group_chosen[second]);
+    if (group_chosen[first] == 0 || group_chosen[second] == 0) begin
+      fail($sformatf("groups %0d and %0d were not both chosen over the sweep", first, second));
+    end
+    group_chosen[first] = 0;
+    group_chosen[second] = 0;
   endtask
 
   // start
@@ -1005,6 +1038,7 @@ module tsa_tb;
     for (int index = 0; index < 16; index++) begin
       group_expected[index] = 0;
       group_received[index] = 0;
+      group_chosen[index] = 0;
     end
     for (int index = 0; index < IMAGE_WORDS; index++) image[index] = 64'h0;
 
