@@ -122,8 +122,14 @@ that covers it. Runs are named as ``design.json`` lists them
        checked only on arrival.
      - serious
      - Absence scans of the checker slots and the PCR programs in free
-       memory cycles, one record each until the next arrival.
-     - ``test=absence``
+       memory cycles, one record each until the next arrival. The PAT of
+       each stream enabled in ``STREAMS`` and the ``MANDATORY`` entries get
+       a slot at every ``APPLY``, so a PID missing from the start is
+       scanned as well, and type-4 records carry the key.
+     - ``test=absence``: a PID and a PCR program that stop; a PAT absent
+       from the start on one of two enabled streams; a ``MANDATORY`` PID
+       that never arrives, at and one tick past ``PID_PERIOD``; creation
+       under full-rate traffic
    * - R2
      - One entry per word gave 1,024 places for 1,024 slots, and random
        placement refused about a quarter of a full table.
@@ -155,6 +161,12 @@ that covers it. Runs are named as ``design.json`` lists them
      - Slots are never released, so corrupted or retired PIDs fill the
        table.
      - serious
-     - A packet with ``transport_error_indicator`` takes no slot. Release
-       of retired slots is not built in this revision.
-     - ``test=lookup``: TEI miss takes no slot; release open
+     - A packet with ``transport_error_indicator`` takes no slot. The
+       absence scan releases a slot after ``RELEASE_TIME``, and software
+       through ``PID_RELEASE``, onto a free list of 16 taken last in, first
+       out; the slot's PCR program is freed with it.
+     - ``test=lookup``: TEI miss takes no slot; with the table full, the
+       ``PID_RELEASE`` refusals, 16 releases and a refill, programs taken
+       again lowest first, a release racing packets of its key in both
+       orders; ``test=absence``: automatic release at and one tick past
+       ``RELEASE_TIME``, a full free list holding a release back
