@@ -1667,8 +1667,12 @@ def mandatory_keys(case, scan_cycles):
     for key in ((2, 0), (5, 0), (5, 0x100)):
         read_slot(case, slot_of(case, *key))
 
-    case.step("established PIDs released by command")
-    for stream in established:
+    case.step("established PIDs released by command, one with a locked PCR program")
+    program = Stream(1, 0x510)
+    for offset in (2, 12):
+        time = (created_tod >> 16) + offset * MS
+        case.packet(program.tag, pcr_packet(program, pcr_at(time)), tod0=ns(time - 9), tod1=ns(time))
+    for stream in established + [program]:
         case.release_key(stream.tag, stream.pid)
     case.drain()
     case.read_counters(["slots_used"])
