@@ -240,7 +240,8 @@ runs from the repository root.
      - eight applies, each behind 0 to 7 pclk register writes so that it
        lands before, between and after the interval checks of the next two
        back-to-back samples; each sample's record must match exactly one of
-       the two limits
+       the two limits, and over the eight applies each of the two samples
+       must have met both
    * - ``+test=pcr``
      - core copy of the limit after a core reset
      - with ``CTRL`` still reading 0x16, 41 ms and 99 ms are flagged until

@@ -228,6 +228,8 @@ def atsc_pcr_steps(case):
         case.check_groups(1, 2)
         case.check_groups(3, 4)
         case.model = new
+    case.check_orders(1, 2)
+    case.check_orders(3, 4)
     read_program(case, program)
 
     # the core copy resets with the absence scan on, and no interval may reach the 100 ms absence limit

@@ -1,4 +1,4 @@
-5453414300000046
+545341430000008b
 0000b00d0001c100
 000001e100e8f95e
 7dffffffffffffff
@@ -68,6 +68,75 @@ bf90e2bac44d0066
 b6a9f03710e6ff21
 63b7db2de7e0ef08
 a885c8f7cc8c3b93
+52a30afa510e9b92
+9ddcfdb1d6271bed
+bfe434ba96169d73
+34b63c2ae961c030
+15bfa16386b7db3a
+95556a91ff768435
+8439992f42250bd1
+ce1aad8217f9fd49
+fb13221aa752a4e4
+af29ed56f13d8375
+29d003df54f2dcdc
+c666d12a0a552c85
+7db5c3f8a977ace6
+6273bfd7a314d004
+26c3a9a1c514caec
+93b3e0fab90c063c
+12bdbdd486bdac9a
+274919ec0d922339
+f228c54d8c248b5a
+ae1811ca1db841c6
+3345488636bd5d57
+76c4316e2850346e
+05188ebba2bad87c
+0000b00d0005c100
+000001e10082bf30
+e2ffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+84911261d6e7f87c
+36539d16c02ab119
+ee54044c9093e781
+8d93438157b776b8
+2f9ef1a11e7792ef
+af09c2806d814e03
+20fa0763c6cf18fa
+53a02a772825398b
+55b534568f955795
+f001498871fcf5a4
+27d828fd4085ef72
+bd99ae96ed230061
+ad30529b61193e04
+b192a94404749b95
+bd45e132388d647e
+83d848f5dc8ac4d3
+ee65c486ccdb40d5
+a9155acc5dbf3a6e
+989aaa1ae4bf70b9
+5cb46fad2e307c79
+d2ae013007b4549f
+92e0d53ab6b7c9c7
+722df9cc7df40ab9
 0f00000000000000
 0000000000cc3d71
 000000000008828f
@@ -117,17 +186,17 @@ a885c8f7cc8c3b93
 0700003000000fa0
 0e00000000000000
 0346665d89000000
-0400000000008ca0
+0400000000004e20
 0700003000000fa0
 0e00000000000000
 034672494b000000
 0600000000000001
 4000040000000000
-0400000000008ca0
+0400000000004e20
 0700003000000fa0
 0e00000000000000
 0346842aee000000
-0400000000008ca0
+0400000000004e20
 0700003000000fa0
 0e00000000000000
 034684c384800000
@@ -618,42 +687,106 @@ f00007ffffffffff
 01c040c14480002f
 01d040d14480002f
 01e040e14480002f
+0700003000000fa0
+0e00000000000000
+0346e84eac445c9a
+0600000000000001
+3000002110000000
+0304000110000001
+404718bc00000000
+0346e84eac445c9a
+0346e84eac4cdf29
+0e00000000000000
+0346ee448d445c9a
+0304000120000001
+404718bc00000000
+0346ee448d445c9a
+0346ee448d4cdf29
+0700003000000fa0
+1600000000000004
+0600000000000001
+31100c0000110000
+0310201300000018
+c04718bc00000000
+000009aa2747fe1e
+0346f00e50bb0000
+0346f00e50c40000
 01f040f14480002f
 011040115480002f
 012040215480002f
 013040315480002f
 014040415480002f
 015040515480002f
+0310201310000018
+c04718bc00000000
+000009aa2c8dfe3f
+0346f1d818fb0000
+0346f1d819040000
 016040615480002f
 017040715480002f
 018040815480002f
 019040915480002f
 01a040a15480002f
 01b040b15480002f
+0310201320000018
+c04718bc00000000
+000009aa31d3fe60
+0346f3a1e13b0000
+0346f3a1e1440000
+0e00000000000000
+0346f3b1237b0000
+0304000130000001
+404718bc00000000
+0346f3b1237b0000
+0346f3b12383828f
 01c040c15480002f
 01d040d15480002f
 01e040e15480002f
 01f040f15480002f
 011040116480002f
 012040216480002f
+0310201330000018
+c04718bc00000000
+000009aa3746fe80
+0346f57aebbb0000
+0346f57aebc40000
 013040316480002f
 014040416480002f
 015040516480002f
 016040616480002f
 017040716480002f
 018040816480002f
+0310201340000018
+c04718bc00000000
+000009aa3c8cfea1
+0346f744b3fb0000
+0346f744b4040000
 019040916480002f
 01a040a16480002f
 01b040b16480002f
 01c040c16480002f
 01d040d16480002f
 01e040e16480002f
+0310201350000018
+c04718bc00000000
+000009aa41d2fec2
+0346f90e7c3b0000
+0346f90e7c440000
+0e00000000000000
+0346f91dbe7b0000
+0304000140000001
+404718bc00000000
+0346f91dbe7b0000
+0346f91dbe83828f
 01f040f16480002f
 011040117480002f
 012040217480002f
 013040317480002f
 014040417480002f
 015040517480002f
+0700003000000fa0
+0e00000000000000
+0346fcb14a4470a6
 016040617480002f
 017040717480002f
 018040817480002f
@@ -717,6 +850,12 @@ f00007ffffffffff
 01604061b480002f
 01704071b480002f
 01804081b480002f
+0700003000000fa0
+0e00000000000000
+0347004503878f75
+0500800000000000
+7000040080000000
+f00007ffffffffff
 01904091b480002f
 01a040a1b480002f
 01b040b1b480002f
@@ -780,110 +919,72 @@ f00007ffffffffff
 01904091f480002f
 01a040a1f480002f
 01b040b1f480002f
+0700003000000fa0
+0e00000000000000
+03470054780aae44
+0304000150000001
+404718bc00000000
+03470054780aae44
+03470054781330d3
+0600000000000001
+61100b00ffffffee
+0310201360000018
+c04718bc00000000
+000009aa58277e16
+034700a0c3410000
+034700a0c34a0000
+0e00000000000000
+034700b005810000
+0304000160000001
+404718bc00000000
+034700b005810000
+034700b00589828f
+0700003000000fa0
+0e00000000000000
+034707d713810000
+0500800000000000
+7000040080000000
+f00007ffffffffff
 01c040c1f480002f
 01d040d1f480002f
 01e040e1f480002f
 01f040f1f480002f
-0700003000000fa0
-0e00000000000000
-0346e84f30b433e0
-0600000000000001
-3000002110000000
-0304000110000001
-404718bc00000000
-0346e84f30b433e0
-0346e84f30bcb66f
-0e00000000000000
-0346ee4511b433e0
-0304000120000001
-404718bc00000000
-0346ee4511b433e0
-0346ee4511bcb66f
-0700003000000fa0
-1600000000000004
-0600000000000001
-31100c0000110000
-0310201300000018
-c04718bc00000000
-000009aa27497e2d
-0346f00ed52b0000
-0346f00ed5340000
 011040110480002f
 012040210480002f
 013040310480002f
 014040410480002f
 015040510480002f
 016040610480002f
-0310201310000018
-c04718bc00000000
-000009aa2c8f7e4e
-0346f1d89d6b0000
-0346f1d89d740000
 017040710480002f
 018040810480002f
 019040910480002f
 01a040a10480002f
 01b040b10480002f
 01c040c10480002f
-0310201320000018
-c04718bc00000000
-000009aa31d57e6f
-0346f3a265ab0000
-0346f3a265b40000
-0e00000000000000
-0346f3b1a7eb0000
-0304000130000001
-404718bc00000000
-0346f3b1a7eb0000
-0346f3b1a7f3828f
 01d040d10480002f
 01e040e10480002f
 01f040f10480002f
 011040111480002f
 012040211480002f
 013040311480002f
-0310201330000018
-c04718bc00000000
-000009aa37487e90
-0346f57b702b0000
-0346f57b70340000
 014040411480002f
 015040511480002f
 016040611480002f
 017040711480002f
 018040811480002f
 019040911480002f
-0310201340000018
-c04718bc00000000
-000009aa3c8e7eb1
-0346f745386b0000
-0346f74538740000
 01a040a11480002f
 01b040b11480002f
 01c040c11480002f
 01d040d11480002f
 01e040e11480002f
 01f040f11480002f
-0310201350000018
-c04718bc00000000
-000009aa41d47ed1
-0346f90f00ab0000
-0346f90f00b40000
-0e00000000000000
-0346f91e42eb0000
-0304000140000001
-404718bc00000000
-0346f91e42eb0000
-0346f91e42f3828f
 011040112480002f
 012040212480002f
 013040312480002f
 014040412480002f
 015040512480002f
 016040612480002f
-0700003000000fa0
-0e00000000000000
-0346fcb1ceb470a6
 017040712480002f
 018040812480002f
 019040912480002f
@@ -907,213 +1008,611 @@ c04718bc00000000
 01c040c13480002f
 01d040d13480002f
 01e040e13480002f
-01f040f13480002f
-011040114480002f
-012040214480002f
-013040314480002f
-014040414480002f
-015040514480002f
-016040614480002f
-017040714480002f
-018040814480002f
-019040914480002f
-01a040a14480002f
-01b040b14480002f
-01c040c14480002f
-01d040d14480002f
-01e040e14480002f
-01f040f14480002f
-011040115480002f
-012040215480002f
-013040315480002f
-014040415480002f
-015040515480002f
-016040615480002f
-017040715480002f
-018040815480002f
-019040915480002f
-01a040a15480002f
-01b040b15480002f
-01c040c15480002f
-01d040d15480002f
-01e040e15480002f
-01f040f15480002f
-011040116480002f
-012040216480002f
-013040316480002f
-014040416480002f
-015040516480002f
-016040616480002f
-017040716480002f
-018040816480002f
-019040916480002f
-0700003000000fa0
 0e00000000000000
-0347004587f78f75
-0500800000000000
-7000040080000000
-f00007ffffffffff
-01a040a16480002f
-01b040b16480002f
-01c040c16480002f
-01d040d16480002f
-01e040e16480002f
-01f040f16480002f
-011040117480002f
-012040217480002f
-013040317480002f
-014040417480002f
-015040517480002f
-016040617480002f
-017040717480002f
-018040817480002f
-019040917480002f
-01a040a17480002f
-01b040b17480002f
-01c040c17480002f
-01d040d17480002f
-01e040e17480002f
-01f040f17480002f
-011040118480002f
-012040218480002f
-013040318480002f
-014040418480002f
-015040518480002f
-016040618480002f
-017040718480002f
-018040818480002f
-019040918480002f
-01a040a18480002f
-01b040b18480002f
-01c040c18480002f
-01d040d18480002f
-01e040e18480002f
-01f040f18480002f
-011040119480002f
-012040219480002f
-013040319480002f
-014040419480002f
-015040519480002f
-016040619480002f
-017040719480002f
-018040819480002f
-019040919480002f
-01a040a19480002f
-01b040b19480002f
-01c040c19480002f
-01d040d19480002f
-01e040e19480002f
-01f040f19480002f
-01104011a480002f
-01204021a480002f
-01304031a480002f
-01404041a480002f
-01504051a480002f
-01604061a480002f
-01704071a480002f
-01804081a480002f
-01904091a480002f
-01a040a1a480002f
-01b040b1a480002f
-01c040c1a480002f
-0700003000000fa0
-0e00000000000000
-03470054fc7aae44
-0304000150000001
-404718bc00000000
-03470054fc7aae44
-03470054fc8330d3
-0600000000000001
-61100b00fffffff2
-0310201360000018
-c04718bc00000000
-000009aa5828fe25
-034700a147b10000
-034700a147ba0000
-0e00000000000000
-034700b089f10000
-0304000160000001
-404718bc00000000
-034700b089f10000
-034700b089f9828f
-0700003000000fa0
-0e00000000000000
-034707d797f10000
-0500800000000000
-7000040080000000
-f00007ffffffffff
-01d040d1a480002f
-01e040e1a480002f
-01f040f1a480002f
-01104011b480002f
-01204021b480002f
-01304031b480002f
-01404041b480002f
-01504051b480002f
-01604061b480002f
-01704071b480002f
-01804081b480002f
-01904091b480002f
-01a040a1b480002f
-01b040b1b480002f
-01c040c1b480002f
-01d040d1b480002f
-01e040e1b480002f
-01f040f1b480002f
-01104011c480002f
-01204021c480002f
-01304031c480002f
-01404041c480002f
-01504051c480002f
-01604061c480002f
-01704071c480002f
-01804081c480002f
-01904091c480002f
-01a040a1c480002f
-01b040b1c480002f
-01c040c1c480002f
-01d040d1c480002f
-01e040e1c480002f
-01f040f1c480002f
-01104011d480002f
-01204021d480002f
-01304031d480002f
-01404041d480002f
-01504051d480002f
-01604061d480002f
-01704071d480002f
-01804081d480002f
-01904091d480002f
-01a040a1d480002f
-01b040b1d480002f
-01c040c1d480002f
-01d040d1d480002f
-01e040e1d480002f
-01f040f1d480002f
-01104011e480002f
-01204021e480002f
-01304031e480002f
-01404041e480002f
-01504051e480002f
-01604061e480002f
-01704071e480002f
-01804081e480002f
-01904091e480002f
-01a040a1e480002f
-01b040b1e480002f
-01c040c1e480002f
-01d040d1e480002f
-01e040e1e480002f
-01f040f1e480002f
-0e00000000000000
-034707e70c741ecf
+034707e688041ecf
 0304000170000001
 404718bc00000000
-034707e70c741ecf
-034707e70c7ca15e
+034707e688041ecf
+034707e6880ca15e
 0700003000000fa0
 0400000000000040
-08010020000002e7
+0801002000000241
 080120200000000e
 0801302000000012
+1600000000000005
+0a00000000040000
+0c00000000000000
+0880080100000007
+08800c0100000000
+0880100000000001
+0600000000000001
+3128040000000000
+0110500100000046
+0600000000000001
+31280c0000010000
+0110501100000046
+0600000000000001
+3128140000020000
+0110502100000046
+0600000000000001
+31281c0000030000
+0110503100000046
+0600000000000001
+3128240000040000
+0110504100000046
+0600000000000001
+31282c0000050000
+0110505100000046
+0700003000000fa0
+1600000000000006
+08802c0100000024
+0880c00180050100
+0880c40180070101
+0880c80100050102
+0880cc0180050000
+040000000000012c
+0400000000000040
+0801102000000000
+0801302000000006
+1600000000000007
+0e00000000000000
+0347d8f000640000
+0f00000000000000
+0000000000000000
+0000000000000000
+000000000008828f
+08c0100000000001
+0110500110000046
+0110501110000046
+0110502110000046
+0110503110000046
+0110504110000046
+0110505110000046
+0110500120000046
+0110501120000046
+0110502120000046
+0110503120000046
+0110504120000046
+0110505120000046
+0110500130000046
+0110501130000046
+0110502130000046
+0110503130000046
+0110504130000046
+0110505130000046
+0110500140000046
+0110501140000046
+0110502140000046
+0110503140000046
+0110504140000046
+0110505140000046
+0110500150000046
+0110501150000046
+0110502150000046
+0110503150000046
+0110504150000046
+0110505150000046
+0110500160000046
+0110501160000046
+0110502160000046
+0110503160000046
+0110504160000046
+0110505160000046
+0110500170000046
+0110501170000046
+0110502170000046
+0110503170000046
+0110504170000046
+0110505170000046
+0110500180000046
+0110501180000046
+0110502180000046
+0110503180000046
+0110504180000046
+0110505180000046
+0900000000000000
+0f00000000000000
+0000000000cc3d71
+000000000008828f
+000000000008828f
+0700003000000fa0
+0400000000000040
+0801002000000036
+0801102000000000
+0801302000000009
+08801401000000e0
+0880200000000001
+080018419000c000
+ffffffc000000000
+08001c4100000000
+ffffffc000000000
+0880140100010060
+0880200000000001
+0800184100000000
+ffffffc000000000
+08001c4100000000
+ffffffc000000000
+0880140100000030
+0880200000000001
+08001841a800e000
+ffffffc000000000
+08001c4100000000
+ffffffc000000000
+08801401000101f0
+0880200000000001
+0800184100000000
+ffffffc000000000
+08001c4100000000
+ffffffc000000000
+0880140100000130
+0880200000000001
+08001841a8010000
+ffffffc000000000
+08001c4100000000
+ffffffc000000000
+08801401000100f0
+0880200000000001
+0800184100000000
+ffffffc000000000
+08001c4100000000
+ffffffc000000000
+0880140100000011
+0880200000000001
+0800184100000000
+ffffffc000000000
+08001c4100000000
+ffffffc000000000
+0880140100010151
+0880200000000001
+0800184100000000
+ffffffc000000000
+08001c4100000000
+ffffffc000000000
+0880140100020006
+0880200000000001
+0800182100000000
+08001c2181ec7801
+0880140100030006
+0880200000000001
+0800182100000000
+08001c2100000000
+0880140100020007
+0880200000000001
+0800182100000000
+08001c2181ec7801
+0880140100030007
+0880200000000001
+0800182100000000
+08001c2100000000
+0880140100020008
+0880200000000001
+0800182100000000
+08001c2181ec7800
+0880140100030008
+0880200000000001
+0800182100000000
+08001c2100000000
+1600000000000008
+0600000000000001
+4128020000000000
+0880300000010500
+0600000000000001
+41280a0000010000
+0880300000010501
+0600000000000001
+4128120000020000
+0880300000010502
+0600000000000001
+41281a0000030000
+0880300000010503
+0600000000000001
+4128220000040000
+0880300000010504
+0600000000000001
+41282a0000050000
+0880300000010505
+0700003000000fa0
+0801302000000003
+08801401000000be
+0880200000000001
+0800184100000000
+ffffffc000000000
+08001c4100000000
+ffffffc000000000
+08801401000101d6
+0880200000000001
+0800184100000000
+ffffffc000000000
+08001c4100000000
+ffffffc000000000
+1600000000000009
+0600000000000001
+3500004990070000
+035400099000005d
+404718bc00000000
+0347de4d4ae40000
+0347de4d4aec828f
+03540001a000005d
+404718bc00000000
+0347e3aa95640000
+0347e3aa956c828f
+03540001b000005d
+404718bc00000000
+0347e907dfe40000
+0347e907dfec828f
+03540001c000005d
+404718bc00000000
+0347ee652a640000
+0347ee652a6c828f
+03540001d000005d
+404718bc00000000
+0347f3c274e40000
+0347f3c274ec828f
+0700003000000fa0
+0e00000000000000
+0347f7ee92640000
+0600000000000001
+4200040000060000
+04000000000036b0
+0700003000000fa0
+03540001e000005d
+404718bc00000000
+0347fa50ec640000
+0347fa50ec6c828f
+0700003000000fa0
+160000000000000a
+08803401000186a0
+0880080100000007
+08800c01000a946f
+0400000000000040
+0880100000000001
+0600000000000001
+3318040000050000
+0330300100000046
+404718bc00000000
+0347fd273c640000
+0347fd273c6c828f
+0700003000000fa0
+0e00000000000000
+03480341bc640000
+04000000000036b0
+0700003000000fa0
+0e00000000000000
+03480341c0640000
+0540000000000000
+4508040000080000
+0540000000000000
+4318020000050000
+04000000000036b0
+0700003000000fa0
+0400000000000040
+0801302000000003
+08801401000001f7
+0880200000000001
+0800184100000000
+ffffffc000000000
+08001c4100000000
+ffffffc000000000
+0880140100010163
+0880200000000001
+0800184100000000
+ffffffc000000000
+08001c4100000000
+ffffffc000000000
+160000000000000b
+0350100190000046
+404718bc00000000
+0348035102a40000
+0348035102ac828f
+03540001f000005d
+404718bc00000000
+03481532a5a40000
+03481532a5ac828f
+0600000000000001
+3508002aa0080000
+03501001a0000046
+404718bc00000000
+03482da2c0640000
+03482da2c06c828f
+035400010000005d
+404718bc00000000
+03482db202a40000
+03482db202ac828f
+0700003000000fa0
+0400000000000040
+0801002000000041
+0801102000000000
+0801302000000003
+0880080100000007
+08800c0100000000
+0880100000000001
+160000000000000c
+035400011000005d
+404718bc00000000
+03482dc144e40000
+03482dc144ec828f
+0600000000000001
+33180c0000050000
+0330301100000074
+404718bc00000000
+03482dc148cc0000
+03482dc148d4828f
+0600000000000001
+3318040110040000
+0330300110000074
+404718bc00000000
+03482dc14cb40000
+03482dc14cbc828f
+0700003000000fa0
+0400000000000040
+0801002000000044
+0801302000000005
+160000000000000d
+035400012000005d
+404718bc00000000
+03482dd08ef40000
+03482dd08efc828f
+032400014000005d
+404718bc00000000
+03482dd092dc0000
+03482dd092e4828f
+08802c0100000020
+08803401000493e0
+0880080100000007
+08800c0100000000
+0400000000000040
+0880100000000001
+0330300120000074
+404718bc00000000
+03482dd096c40000
+03482dd096cc828f
+0330301110000074
+404718bc00000000
+03482dd09aac0000
+03482dd09ab4828f
+035400013000005d
+404718bc00000000
+03483cb741740000
+03483cb7417c828f
+0330300130000074
+404718bc00000000
+03483cb7455c0000
+03483cb74564828f
+0330301120000074
+404718bc00000000
+03483cb749440000
+03483cb7494c828f
+0700003000000fa0
+0e00000000000000
+03484ccf20f40000
+0600000000000001
+4200060000060000
+04000000000036b0
+0700003000000fa0
+0880340100000000
+0880080100000007
+08800c0100000000
+0400000000000040
+0880100000000001
+0801302000000004
+160000000000000e
+035400014000005d
+404718bc00000000
+03484cde63340000
+03484cde633c828f
+0600000000000001
+37080c0000060000
+0370101100000074
+404718bc00000000
+03484cde671c0000
+03484cde6724828f
+0600000000000001
+3508140000030000
+0350102100000074
+404718bc00000000
+03484cde6b040000
+03484cde6b0c828f
+0700003000000fa0
+0400000000000040
+0890300000050100
+0890300000050000
+0890300000020000
+0890300000030302
+0600000000000001
+47080a0000060000
+0880300000070101
+0600000000000001
+4508120000030000
+0880300000050102
+0600000000000001
+43180a0000050000
+0880300000030301
+0700003000000fa0
+0801302000000003
+160000000000000f
+0600000000000001
+3420040000050000
+0340400100000074
+404718bc00000000
+03484cde6b040000
+03484cde6b0c828f
+0600000000000001
+34200c0000030000
+0340401100000074
+404718bc00000000
+03484cde6eec0000
+03484cde6ef4828f
+0600000000000001
+3420140000060000
+0340402100000074
+404718bc00000000
+03484cde72d40000
+03484cde72dc828f
+0600000000000001
+34201c0000020000
+0340403100000074
+404718bc00000000
+03484cde76bc0000
+03484cde76c4828f
+0600000000000001
+3420240000010000
+0340404100000074
+404718bc00000000
+03484cde7aa40000
+03484cde7aac828f
+0600000000000001
+34202c0000000000
+0340405100000074
+404718bc00000000
+03484cde7e8c0000
+03484cde7e94828f
+0600000000000001
+3420340000090000
+0340406100000074
+404718bc00000000
+03484cde82740000
+03484cde827c828f
+0600000000000001
+34203c00000a0000
+0340407100000074
+404718bc00000000
+03484cde865c0000
+03484cde8664828f
+0600000000000001
+34204400000b0000
+0340408100000074
+404718bc00000000
+03484cde8a440000
+03484cde8a4c828f
+0600000000000001
+34204c00000c0000
+0340409100000074
+404718bc00000000
+03484cde8e2c0000
+03484cde8e34828f
+0600000000000001
+34205400000d0000
+034040a100000074
+404718bc00000000
+03484cde92140000
+03484cde921c828f
+0600000000000001
+34205c00000e0000
+034040b100000074
+404718bc00000000
+03484cde95fc0000
+03484cde9604828f
+0600000000000001
+34206400000f0000
+034040c100000074
+404718bc00000000
+03484cde99e40000
+03484cde99ec828f
+0600000000000001
+34206c0000100000
+034040d100000074
+404718bc00000000
+03484cde9dcc0000
+03484cde9dd4828f
+0600000000000001
+3420740000110000
+034040e100000074
+404718bc00000000
+03484cdea1b40000
+03484cdea1bc828f
+0600000000000001
+34207c0000120000
+034040f100000074
+404718bc00000000
+03484cdea59c0000
+03484cdea5a4828f
+0700003000000fa0
+0600000000000001
+4420020000050000
+0400000000000040
+0880300000040400
+0600000000000001
+44200a0000030000
+0880300000040401
+0600000000000001
+4420120000060000
+0880300000040402
+0600000000000001
+44201a0000020000
+0880300000040403
+0600000000000001
+4420220000010000
+0880300000040404
+0600000000000001
+44202a0000000000
+0880300000040405
+0600000000000001
+4420320000090000
+0880300000040406
+0600000000000001
+44203a00000a0000
+0880300000040407
+0600000000000001
+44204200000b0000
+0880300000040408
+0600000000000001
+44204a00000c0000
+0880300000040409
+0600000000000001
+44205200000d0000
+088030000004040a
+0600000000000001
+44205a00000e0000
+088030000004040b
+0600000000000001
+44206200000f0000
+088030000004040c
+0600000000000001
+44206a0000100000
+088030000004040d
+0600000000000001
+4420720000110000
+088030000004040e
+0600000000000001
+44207a0000120000
+088030000004040f
+0890300000030300
+08803401000186a0
+0880080100000007
+08800c0100000000
+0880100000000001
+0700003000000fa0
+0801302000000003
+035400015000005d
+404718bc00000000
+03484cede7dc0000
+03484cede7e4828f
+0e00000000000000
+0348531804640000
+04000000000036b0
+0700003000000fa0
+035400016000005d
+404718bc00000000
+0348532746a40000
+0348532746ac828f
+0600000000000001
+3420840000120000
+0340410100000074
+404718bc00000000
+034853274a8c0000
+034853274a94828f
+0e00000000000000
+034853274e740000
+0600000000000001
+4318020000040000
+04000000000036b0
+0700003000000fa0
+0400000000000040
+0801102000000000
+0801302000000003
+0880340100000000
+08802c0100000000
+0880080100000007
+08800c0100000000
+0880100000000001
 0000000000000000

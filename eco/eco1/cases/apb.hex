@@ -339,6 +339,8 @@ ffffffffffffffff
 0800142100000000
 0800182100000000
 08001c2100000000
+08002c2100000000
+0800342100000000
 0800402100000000
 0800442100000000
 0800482100000000
@@ -371,6 +373,14 @@ ffffffffffffffff
 0800b42100000000
 0800b82100000000
 0800bc2100000000
+0800c02100000000
+0800c42100000000
+0800c82100000000
+0800cc2100000000
+0800d02100000000
+0800d42100000000
+0800d82100000000
+0800dc2100000000
 0800282000000000
 0801002000000000
 0801042000000000
@@ -386,6 +396,7 @@ ffffffffffffffff
 08012c2000000000
 0801302000000000
 0801342000000000
+0801382000000000
 1600000000000002
 08800801ffffffff
 0800082100000007
@@ -427,6 +438,22 @@ ffffffffffffffff
 08001c21a5a5a5a5
 08801c0100000000
 08001c2100000000
+08802c01ffffffff
+08002c210000ffff
+08802c015a5a5a5a
+08002c2100005a5a
+08802c01a5a5a5a5
+08002c210000a5a5
+08802c0100000000
+08002c2100000000
+08803401ffffffff
+0800342100ffffff
+088034015a5a5a5a
+08003421005a5a5a
+08803401a5a5a5a5
+0800342100a5a5a5
+0880340100000000
+0800342100000000
 08804001ffffffff
 08004021e00f1fff
 088040015a5a5a5a
@@ -683,6 +710,70 @@ ffffffffffffffff
 0800bc2100a5a5a5
 0880bc0100000000
 0800bc2100000000
+0880c001ffffffff
+0800c021800f1fff
+0880c0015a5a5a5a
+0800c021000a1a5a
+0880c001a5a5a5a5
+0800c021800505a5
+0880c00100000000
+0800c02100000000
+0880c401ffffffff
+0800c421800f1fff
+0880c4015a5a5a5a
+0800c421000a1a5a
+0880c401a5a5a5a5
+0800c421800505a5
+0880c40100000000
+0800c42100000000
+0880c801ffffffff
+0800c821800f1fff
+0880c8015a5a5a5a
+0800c821000a1a5a
+0880c801a5a5a5a5
+0800c821800505a5
+0880c80100000000
+0800c82100000000
+0880cc01ffffffff
+0800cc21800f1fff
+0880cc015a5a5a5a
+0800cc21000a1a5a
+0880cc01a5a5a5a5
+0800cc21800505a5
+0880cc0100000000
+0800cc2100000000
+0880d001ffffffff
+0800d021800f1fff
+0880d0015a5a5a5a
+0800d021000a1a5a
+0880d001a5a5a5a5
+0800d021800505a5
+0880d00100000000
+0800d02100000000
+0880d401ffffffff
+0800d421800f1fff
+0880d4015a5a5a5a
+0800d421000a1a5a
+0880d401a5a5a5a5
+0800d421800505a5
+0880d40100000000
+0800d42100000000
+0880d801ffffffff
+0800d821800f1fff
+0880d8015a5a5a5a
+0800d821000a1a5a
+0880d801a5a5a5a5
+0800d821800505a5
+0880d80100000000
+0800d82100000000
+0880dc01ffffffff
+0800dc21800f1fff
+0880dc015a5a5a5a
+0800dc21000a1a5a
+0880dc01a5a5a5a5
+0800dc21800505a5
+0880dc0100000000
+0800dc2100000000
 0880080100000010
 0800082100000000
 0880080100000017
@@ -699,27 +790,23 @@ ffffffffffffffff
 08800e0000123456
 08000d2000123456
 08800c0100000000
+0800302000000000
+0890300000030123
+08a1380000001234
+0801382000000000
 1600000000000003
-08102c2000000000
-08902c00ffffffff
-0810302000000000
-08903000ffffffff
-0810342000000000
-08903400ffffffff
 0810382000000000
 08903800ffffffff
 08103c2000000000
 08903c00ffffffff
-0810c02000000000
-0890c000ffffffff
-0810c42000000000
-0890c400ffffffff
+0810e02000000000
+0890e000ffffffff
+0810e42000000000
+0890e400ffffffff
 0810f82000000000
 0890f800ffffffff
 0810fc2000000000
 0890fc00ffffffff
-0811382000000000
-08913800ffffffff
 0811402000000000
 08914000ffffffff
 0811442000000000
@@ -737,6 +824,8 @@ ffffffffffffffff
 0800142100000000
 0800182100000000
 08001c2100000000
+08002c2100000000
+0800342100000000
 0800402100000000
 0800442100000000
 0800482100000000
@@ -769,6 +858,14 @@ ffffffffffffffff
 0800b42100000000
 0800b82100000000
 0800bc2100000000
+0800c02100000000
+0800c42100000000
+0800c82100000000
+0800cc2100000000
+0800d02100000000
+0800d42100000000
+0800d82100000000
+0800dc2100000000
 1600000000000004
 0880140100000000
 0880180180000001
@@ -1614,6 +1711,7 @@ c04718bc00000000
 08012c2000000009
 0801302000000004
 0801342000000001
+0801382000000000
 08813c0000000001
 0801002000000000
 0801042000000000
@@ -1629,6 +1727,7 @@ c04718bc00000000
 08012c2000000000
 0801302000000004
 0801342000000001
+0801382000000000
 01500701800000e7
 0700003000000fa0
 0400000000000040
@@ -1646,6 +1745,7 @@ c04718bc00000000
 08012c2000000000
 0801302000000004
 0801342000000001
+0801382000000000
 1600000000000007
 0880080100000007
 08800c0100000000

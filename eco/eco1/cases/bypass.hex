@@ -377,6 +377,7 @@ c04718bc00000000
 08012c2000000001
 080130200000002a
 0801342000000001
+0801382000000000
 1600000000000003
 0100f26120000001
 0131892120000001

@@ -199,4 +199,5 @@ c04718bc00000000
 08012c2000000000
 0801302000000002
 0801342000000001
+0801382000000000
 0000000000000000

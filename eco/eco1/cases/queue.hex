@@ -1,4 +1,4 @@
-54534143000001b6
+5453414300000229
 53a2e818db7f5765
 b2d7b0a82a77050d
 326a35956315d591
@@ -424,6 +424,121 @@ cb1e5739cd5b5922
 98fbbffb324bb4f1
 1fe7b84f8c90a681
 c36e64ffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+70d07de1af383617
+a5478c4adb69d6f3
+06bc70c5f08f8d89
+279bc1b967034ddf
+c70d2aaba69ed4d7
+5577dbbb82322baf
+67fb1624b60e2681
+43f3a5bf6f7ce8c3
+587b607fc2445ec7
+c4e6a9f33228c23a
+ce45f1c92d6718a6
+6be533488e3db2f2
+bbd077d31b60addf
+8b4a4e6b0682738b
+d2535a2c6dd439f0
+3629c5ccdc7f8164
+87c5c721c82b9818
+415b239b147a169b
+0ddda8c48e8b6356
+3e77b2c4717a2e0f
+5512a9e1e2ddf669
+7fd37ef975468461
+149b3309a7c66dd0
+0073b006010077ab
+637773b006010173
+6a7ec073b0060102
+7e29581973b00601
+037ae845ae73b006
+010464af15ab73b0
+060105606e081c73
+b00601066d2d2ec5
+73b006010769ec33
+7273b006010851a3
+8ecf73b006010955
+62937873b006010a
+5821b5a173b00601
+0b5ce0a81673b006
+010c42a7f81373b0
+06010d4666e5a473
+b006010e4b25c37d
+73b006010f4fe4de
+ca73b00601103bba
+b80773b00601113f
+7ba5b073b0060112
+3238836973b00601
+1336f99edeffffff
+0073b006011428be
+cedb73b00601152c
+7fd36c73b0060116
+213cf5b573b00601
+1725fde80273b006
+01181db255bf73b0
+0601191973480873
+b006011a14306ed1
+73b006011b10f173
+6673b006011c0eb6
+236373b006011d0a
+773ed473b006011e
+0734180d73b00601
+1f03f505ba7eb403
+0200c300005a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5a5a
+5a5a5a5a5a5a5aef
+59c0b7ffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
+ffffffffffffffff
 ffffffffffffffff
 ffffffffffffffff
 ffffffffffffffff
@@ -2528,4 +2643,165 @@ fffffffffffff003
 080100200000051c
 0801102000000000
 08013020000000e8
+1600000000000004
+0880080100000006
+08800c0100000000
+08804001800600a0
+0880440100000000
+0880480100000000
+08804c0100000000
+0880500100000000
+0880540100000000
+0880580100000000
+08805c0100000000
+0880600100000000
+0880640100000000
+0880680100000000
+08806c0100000000
+0880700100000000
+0880740100000000
+0880780100000000
+08807c0100000000
+0880800100000000
+0880840100000000
+0880880100000000
+08808c0100000000
+0880900100000000
+0880940100000000
+0880980100000000
+08809c0100000000
+0880a00100000000
+0880a40100000000
+0880a80100000000
+0880ac0100000000
+0880b00100000000
+0880b40100000000
+0880b80100000000
+0880bc0100000000
+0880100000000001
+0600000000000001
+3605040000e80000
+01600a01000001b6
+0700003000000fa0
+0d01ff8000000000
+0500800000000000
+5605000730100000
+fffffffffffff003
+0500800000000000
+5605000730101000
+fffffffffffff003
+0500800000000000
+5605000730102000
+fffffffffffff003
+0500800000000000
+5605000730103000
+fffffffffffff003
+0500800000000000
+5605000730104000
+fffffffffffff003
+0500800000000000
+5605000730105000
+fffffffffffff003
+0500800000000000
+5605000730106000
+fffffffffffff003
+0500800000000000
+5605000730107000
+fffffffffffff003
+0500800000000000
+5605000730108000
+fffffffffffff003
+0500800000000000
+5605000730109000
+fffffffffffff003
+0500800000000000
+560500073010a000
+fffffffffffff003
+0500800000000000
+560500073010b000
+fffffffffffff003
+0500800000000000
+560500073010c000
+fffffffffffff003
+0500800000000000
+560500073010d000
+fffffffffffff003
+0500800000000000
+560500073010e000
+fffffffffffff003
+0500800000000000
+560500073010f000
+fffffffffffff003
+0500800000000000
+5605000730110000
+fffffffffffff003
+0500800000000000
+5605000730111000
+fffffffffffff003
+0500800000000000
+5605000730112000
+fffffffffffff003
+0500800000000000
+5605000730113000
+fffffffffffff003
+01640a01100001cd
+0500800000000000
+5605000730114000
+fffffffffffff003
+0500800000000000
+5605000730115000
+fffffffffffff003
+0500800000000000
+5605000730116000
+fffffffffffff003
+0500800000000000
+5605000730117000
+fffffffffffff003
+0500800000000000
+5605000730118000
+fffffffffffff003
+0500800000000000
+5605000730119000
+fffffffffffff003
+0500800000000000
+560500073011a000
+fffffffffffff003
+0500800000000000
+560500073011b000
+fffffffffffff003
+0500800000000000
+560500073011c000
+fffffffffffff003
+0500800000000000
+560500073011d000
+fffffffffffff003
+0500800000000000
+560500073011e000
+fffffffffffff003
+0500800000000000
+560500073011f000
+fffffffffffff003
+0500800000000000
+56050307e0000000
+fffffffff0000000
+01640a01200001e4
+01600a01300001fb
+01600a01400001fb
+01600a01500001fb
+01600a01600001fb
+01600a01700001fb
+01600a0180000212
+04000000000000c8
+0d00ff8000000000
+0700003000000fa0
+0400000000000040
+080138a000000000
+0801282000000029
+08012c2000000079
+1600000000000005
+0d00ff0000000000
+08813c0000000001
+0801282000000000
+08013020000000e9
+0801382000000000
 0000000000000000

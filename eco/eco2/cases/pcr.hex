@@ -1959,6 +1959,8 @@ c04718bc00000000
 0700003000000fa0
 1400000000000102
 1400000000000304
+1900000000000102
+1900000000000304
 08801401000a0024
 0400000000000040
 0880200000000001
