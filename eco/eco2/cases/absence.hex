@@ -1194,7 +1194,20 @@ ffffffc000000000
 08001c2100000000
 1600000000000008
 0600000000000001
+3128840000090000
+0310510300000018
+c04718bc00000000
+000009acd66d7e9c
+0347d90e84db0000
+0347d90e84e40000
+0310510310000018
+c04718bc00000000
+000009acd82f7e9c
+0347d9a71b5b0000
+0347d9a71b640000
+0600000000000001
 4128020000000000
+0400000000000040
 0880300000010500
 0600000000000001
 41280a0000010000
@@ -1211,6 +1224,9 @@ ffffffc000000000
 0600000000000001
 41282a0000050000
 0880300000010505
+0600000000000001
+4128820000090000
+0880300000010510
 0700003000000fa0
 0801302000000003
 08801401000000be
@@ -1267,7 +1283,7 @@ ffffffc000000000
 0400000000000040
 0880100000000001
 0600000000000001
-3318040000050000
+3318040000090000
 0330300100000046
 404718bc00000000
 0347fd273c640000
@@ -1282,7 +1298,7 @@ ffffffc000000000
 0540000000000000
 4508040000080000
 0540000000000000
-4318020000050000
+4318020000090000
 04000000000036b0
 0700003000000fa0
 0400000000000040
@@ -1320,7 +1336,7 @@ ffffffc000000000
 03482db202ac828f
 0700003000000fa0
 0400000000000040
-0801002000000041
+0801002000000043
 0801102000000000
 0801302000000003
 0880080100000007
@@ -1332,20 +1348,20 @@ ffffffc000000000
 03482dc144e40000
 03482dc144ec828f
 0600000000000001
-33180c0000050000
+33180c0000090000
 0330301100000074
 404718bc00000000
 03482dc148cc0000
 03482dc148d4828f
 0600000000000001
-3318040110040000
+3318040110050000
 0330300110000074
 404718bc00000000
 03482dc14cb40000
 03482dc14cbc828f
 0700003000000fa0
 0400000000000040
-0801002000000044
+0801002000000046
 0801302000000005
 160000000000000d
 035400012000005d
@@ -1407,7 +1423,7 @@ ffffffc000000000
 03484cde671c0000
 03484cde6724828f
 0600000000000001
-3508140000030000
+3508140000040000
 0350102100000074
 404718bc00000000
 03484cde6b040000
@@ -1422,22 +1438,22 @@ ffffffc000000000
 47080a0000060000
 0880300000070101
 0600000000000001
-4508120000030000
+4508120000040000
 0880300000050102
 0600000000000001
-43180a0000050000
+43180a0000090000
 0880300000030301
 0700003000000fa0
 0801302000000003
 160000000000000f
 0600000000000001
-3420040000050000
+3420040000090000
 0340400100000074
 404718bc00000000
 03484cde6b040000
 03484cde6b0c828f
 0600000000000001
-34200c0000030000
+34200c0000040000
 0340401100000074
 404718bc00000000
 03484cde6eec0000
@@ -1449,25 +1465,25 @@ ffffffc000000000
 03484cde72d40000
 03484cde72dc828f
 0600000000000001
-34201c0000020000
+34201c0000030000
 0340403100000074
 404718bc00000000
 03484cde76bc0000
 03484cde76c4828f
 0600000000000001
-3420240000010000
+3420240000020000
 0340404100000074
 404718bc00000000
 03484cde7aa40000
 03484cde7aac828f
 0600000000000001
-34202c0000000000
+34202c0000010000
 0340405100000074
 404718bc00000000
 03484cde7e8c0000
 03484cde7e94828f
 0600000000000001
-3420340000090000
+3420340000000000
 0340406100000074
 404718bc00000000
 03484cde82740000
@@ -1528,26 +1544,26 @@ ffffffc000000000
 03484cdea5a4828f
 0700003000000fa0
 0600000000000001
-4420020000050000
+4420020000090000
 0400000000000040
 0880300000040400
 0600000000000001
-44200a0000030000
+44200a0000040000
 0880300000040401
 0600000000000001
 4420120000060000
 0880300000040402
 0600000000000001
-44201a0000020000
+44201a0000030000
 0880300000040403
 0600000000000001
-4420220000010000
+4420220000020000
 0880300000040404
 0600000000000001
-44202a0000000000
+44202a0000010000
 0880300000040405
 0600000000000001
-4420320000090000
+4420320000000000
 0880300000040406
 0600000000000001
 44203a00000a0000
@@ -1604,7 +1620,7 @@ ffffffc000000000
 0e00000000000000
 034853274e740000
 0600000000000001
-4318020000040000
+4318020000050000
 04000000000036b0
 0700003000000fa0
 0400000000000040
