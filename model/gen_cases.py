@@ -1504,8 +1504,6 @@ def case_absence():
     pat_section = psi_section(0x00, 1, 0, [0x00, 0x01, 0xE1, 0x00])
     others = [Stream(tag, 0x400 + tag) for tag in range(1, 16)]
     data = payload(4)
-    # a pass over 2,048 places with about 20 entries, slowed by the filler traffic
-    scan_cycles = 20_000
     program_scan_cycles = 6_000
     state = {"other": 0}
 
@@ -1521,6 +1519,8 @@ def case_absence():
             cycles -= 96
 
     for label, fill in (("without other traffic", None), ("with other traffic", filler)):
+        # a pass over 2,048 places with about 20 entries, slower under the filler traffic
+        scan_cycles = 20_000 if fill else 14_000
         case.step("PAT every 100 ms, then none, %s" % label)
         for _ in range(5):
             send_pat(100 * MS)
@@ -1583,10 +1583,10 @@ def case_absence():
     return case
 
 
-# a full scan pass over 2,048 places with at most 40 valid entries and one release
-KEYED_SCAN_CYCLES = 14_000
+# a full scan pass over 2,048 places with at most 20 valid entries and one release
+KEYED_SCAN_CYCLES = 13_500
 RELEASE_LIMIT = 100_000
-WRAP_BEFORE = (1 << 24) - 640_000
+WRAP_BEFORE = (1 << 24) - 460_000
 
 
 def mandatory_entry(tag, pid, enable=True):
@@ -1678,32 +1678,27 @@ def mandatory_keys(case, scan_cycles):
     case.read_counters(["slots_used"])
     read_entry(case, 1, 0x500)
 
-    case.step("PAT absent from the start on stream 2 and present on stream 5")
+    case.step("PAT absent from the start on stream 2 and present on stream 5, PID_PERIOD and RELEASE_TIME reached")
+    boundary = (created_tod + ns(520 * MS)) >> 26
+    period = boundary - (created_tod >> 26)
+    case.write(REG_RELEASE_TIME, RELEASE_LIMIT)
+    case.configure(ctrl=0x7, pid_period=period)
     pat = Stream(5, 0x000)
     pat.cc = 9
     pat_data = [0] + psi_section(0x00, 5, 0, [0x00, 0x01, 0xE1, 0x00])
     records = case.packet(pat.tag, pat.packet(pat_data, 1, tsc=2), tod0=created_tod + ns(90 * MS))
     assert [(record.value >> 37) & 0x3F for record in records] == [0b000010]
-    for step in range(2, 6):
+    for step in range(2, 5):
         assert not case.packet(pat.tag, pat.packet(pat_data, 1), tod0=created_tod + ns(90 * MS * step))
-    case.drain()
-    records = scan_at(case, created_tod + ns(520 * MS), scan_cycles)
-    assert scan_kinds(records) == [(2, 0, 2)]
-    last_pat = created_tod + ns(560 * MS)
-    case.packet(pat.tag, pat.packet(pat_data, 1), tod0=last_pat)
-    case.drain()
-
-    case.step("MANDATORY PID that never arrives at PID_PERIOD and a stopped PID at RELEASE_TIME, reached and passed")
-    boundary = (last_pat + ns(150 * MS)) >> 26
-    period = boundary - (created_tod >> 26)
-    case.write(REG_RELEASE_TIME, RELEASE_LIMIT)
-    case.configure(ctrl=0x7, pid_period=period)
     first = Stream(3, 0x300)
-    stopped = at_tick(0, boundary - RELEASE_LIMIT)
-    records = case.packet(first.tag, first.packet(data), tod0=stopped)
+    records = case.packet(first.tag, first.packet(data), tod0=at_tick(0, boundary - RELEASE_LIMIT))
     released_slot = (records[0].value >> 16) & 0x3FF
+    case.packet(pat.tag, pat.packet(pat_data, 1), tod0=created_tod + ns(450 * MS))
     case.drain()
-    assert not scan_at(case, at_tick(0, boundary), scan_cycles)
+    records = scan_at(case, at_tick(0, boundary), scan_cycles)
+    assert scan_kinds(records) == [(2, 0, 2)]
+
+    case.step("MANDATORY PID that never arrives and a stopped PID one tick past PID_PERIOD and RELEASE_TIME")
     records = scan_at(case, at_tick(0, boundary + 1), scan_cycles)
     assert scan_kinds(records) == [(3, 0x300, 1), (5, 0x100, 2)]
     assert (boundary & 0xFFFFFF) < RELEASE_LIMIT
