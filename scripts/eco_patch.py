@@ -358,19 +358,23 @@ def support(netlist, net, memo):
 EXHAUSTIVE = 16
 
 
-def equal_everywhere(new_netlist, new_net, old_netlist, old_net, keys):
+def every_assignment(keys):
     keys = sorted(keys)
     width = 1 << len(keys)
     full = (1 << width) - 1
     assignment = {}
     for index, key in enumerate(keys):
-        period = 1 << (index + 1)
         pattern = ((1 << (1 << index)) - 1) << (1 << index)
-        length = period
+        length = 1 << (index + 1)
         while length < width:
             pattern |= pattern << length
             length *= 2
         assignment[key] = pattern & full
+    return assignment, full
+
+
+def equal_everywhere(new_netlist, new_net, old_netlist, old_net, keys):
+    assignment, full = every_assignment(keys)
     new_value = Evaluator(new_netlist, assignment.__getitem__, full).value(new_net)
     old_value = Evaluator(old_netlist, assignment.__getitem__, full).value(old_net)
     return new_value == old_value
@@ -410,6 +414,8 @@ def main():
     parser.add_argument("--prefix", required=True, help="start of the names of new cells and nets")
     parser.add_argument("--ignore-port", action="append", default=[], help="output ports not compared (glob)")
     parser.add_argument("--scan-pins", default="SCD,SCE", help="pins of the start's flops that only scan uses")
+    parser.add_argument("--rectify", action="store_true",
+                        help="where cheaper, keep the start's cone and correct it with one gate")
     parser.add_argument("--output", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -424,20 +430,16 @@ def main():
     new = simulate(revision, patterns)
     scan_pins = set(args.scan_pins.split(","))
 
-    # start nets by value, logic ahead of buffers and hold delays
+    # start nets by value, logic ahead of buffers and hold delays; input ports only feed their buffers
     by_value = defaultdict(list)
     for net, value in old.items():
         if net.startswith("<") or net not in start.driver or spread(value) < LEAST_SPREAD:
             continue
         driver = start.driver[net]
-        rank = 0
-        if driver[0] != "<port>":
-            kind = start.kind(driver[0])
-            if kind in ("gate_cell", "physical"):
-                continue
-            master = start.insts[driver[0]][0]
-            if kind == "logic":
-                rank = 2 if "dlygate" in master else 1 if "_buf_" in master else 0
+        if driver[0] == "<port>" or start.kind(driver[0]) in ("gate_cell", "physical"):
+            continue
+        master = start.insts[driver[0]][0]
+        rank = 2 if "dlygate" in master else 1 if "_buf_" in master else 0
         by_value[value].append((rank, net))
 
     # endpoints: register, clock gate and macro inputs, and output ports
@@ -485,7 +487,9 @@ def main():
         if driver is None:
             result = tie(net == "<1>")
         elif driver[0] == "<port>":
-            result = [net]
+            # an input port's loads in the start hang on its buffer
+            buffered = [other for _, other in sorted(by_value.get(value, [])) if start.driver[other][0] != "<port>"]
+            result = buffered[:CANDIDATES] or [net]
         else:
             name, pin = driver
             kind = revision.kind(name)
@@ -547,6 +551,83 @@ def main():
             matches[net] = found
         return matches[net]
 
+    # the revision gates that resolve would copy for a net, without copying them
+    copies = {}
+
+    def needed(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in copies:
+                stack.pop()
+                continue
+            driver = revision.driver.get(current)
+            gates = frozenset()
+            inputs = []
+            if driver is not None and driver[0] != "<port>" and revision.kind(driver[0]) == "logic":
+                master, pins = revision.insts[driver[0]]
+                function = cells[master]["pins"][driver[1]].get("function", "")
+                value = new.get(current, 0)
+                if re.fullmatch(r"\(?\w+\)?", function):
+                    inputs = [pins[function.strip("()")]]
+                elif function not in ("0", "1") and not (value in by_value and spread(value) >= LEAST_SPREAD
+                                                       and proven(current, value)):
+                    gates = frozenset([driver[0]])
+                    inputs = [other for input_pin, other in pins.items()
+                              if pin_direction(cells[master], input_pin) != "output"]
+            missing = [other for other in inputs if other not in copies]
+            if missing:
+                stack.extend(missing)
+                continue
+            copies[current] = gates.union(*[copies[other] for other in inputs])
+            stack.pop()
+        return copies[net]
+
+    # a changed endpoint that differs from its start value by one gate's worth: the start net joined with
+    # another net of the revision's cone by one of these gates
+    corrections = [
+        ("sg13g2_or2_1", "A", "B", "X", lambda start, other, full: start | other),
+        ("sg13g2_nand2b_1", "A_N", "B", "Y", lambda start, other, full: start | (other ^ full)),
+        ("sg13g2_and2_1", "A", "B", "X", lambda start, other, full: start & other),
+        ("sg13g2_nor2b_1", "B_N", "A", "Y", lambda start, other, full: start & (other ^ full)),
+        ("sg13g2_xor2_1", "A", "B", "X", lambda start, other, full: start ^ other),
+        ("sg13g2_xnor2_1", "A", "B", "Y", lambda start, other, full: start ^ other ^ full),
+    ]
+    rectified = []
+
+    def rectify(point, net, old_net):
+        full_cost = len(needed(net))
+        wanted = new.get(net, 0)
+        start_value = old.get(old_net, 0)
+        best = None
+        for other in sorted(set().union(*[revision.insts[gate][1].values() for gate in needed(net)]) | {net}):
+            if other.startswith("<"):
+                continue
+            value = new.get(other, 0)
+            for master, start_pin, other_pin, output_pin, join in corrections:
+                if join(start_value, value, FULL) != wanted:
+                    continue
+                cost = len(needed(other)) + 1
+                if cost >= full_cost or (best is not None and cost >= best[0]):
+                    continue
+                keys = support(revision, net, new_supports) | support(revision, other, new_supports) \
+                    | support(start, old_net, old_supports)
+                if len(keys) <= EXHAUSTIVE:
+                    assignment, full = every_assignment(keys)
+                    revision_values = Evaluator(revision, assignment.__getitem__, full)
+                    start_values = Evaluator(start, assignment.__getitem__, full)
+                    if join(start_values.value(old_net), revision_values.value(other), full) != revision_values.value(net):
+                        continue
+                if cost < full_cost and (best is None or cost < best[0]):
+                    best = (cost, other, master, start_pin, other_pin, output_pin)
+        if best is None:
+            return None
+        _, other, master, start_pin, other_pin, output_pin = best
+        output = fresh("n")
+        added.append(("cell", fresh("g"), master, {start_pin: [old_net], other_pin: resolve(other), output_pin: [output]}))
+        rectified.append(point)
+        return [output]
+
     def tie(high):
         output = fresh("n")
         master, pin = ("sg13g2_tiehi", "L_HI") if high else ("sg13g2_tielo", "L_LO")
@@ -584,7 +665,8 @@ def main():
             problems.append(f"output port {pin} changes, which is not handled")
             continue
         changed.append(point)
-        connects.append((name, pin, resolve(net)))
+        patch = rectify(point, net, old_points[point]) if args.rectify else None
+        connects.append((name, pin, patch or resolve(net)))
 
     flops = []
     for name in new_flops:
@@ -687,6 +769,7 @@ def main():
             out.write(f"  {master} {masters[master]}\n")
         out.write(f"cells removed: {len(removed)}\n")
         out.write(f"pins reconnected: {len(connects)}\n")
+        out.write(f"endpoints corrected by one gate after their start cone: {len(rectified)}\n")
         out.write(f"matches resting on simulation alone (over {EXHAUSTIVE} sources): {len(unproven)}\n")
         out.write(f"endpoints of equal value but other sources, left as they are: {len(support_only)}\n")
         for name, pin in support_only[:50]:

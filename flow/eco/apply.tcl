@@ -27,6 +27,7 @@ set block [ord::get_db_block]
 set prefix $::env(ECO_PREFIX)
 set new_insts {}
 set touched [dict create]
+set attached {}
 
 proc touch {net} {
   global touched
@@ -57,6 +58,7 @@ proc inst_named {name} {
 }
 
 proc attach {inst pin net} {
+  global attached
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} {
     error "eco: [$inst getName] has no pin $pin"
@@ -65,6 +67,7 @@ proc attach {inst pin net} {
   $iterm disconnect
   $iterm connect $net
   touch $net
+  lappend attached $iterm
 }
 
 proc center {inst} {
@@ -72,7 +75,7 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# report of the touched paths, also read by the final timing report
+# worst paths through the touched pins, by corner
 proc touched_timing {label pins} {
   global out_dir
   set report [open $out_dir/timing_$label.txt w]
@@ -212,32 +215,6 @@ while {[gets $edits line] >= 0} {
 }
 close $edits
 
-# drop the nets that lost their driver; antenna diodes on them go too
-dict for {name net} $touched {
-  if {[catch {$net getName}]} {
-    dict unset touched $name
-    continue
-  }
-  set driven [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driven 1
-    }
-  }
-  if {$driven} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match *antenna* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
-    } else {
-      error "eco: [$inst getName]/[[$iterm getMTerm] getName] is left on the undriven net $name"
-    }
-  }
-  dict unset touched $name
-  odb::dbNet_destroy $net
-}
 puts "eco: $removed cells removed, [llength $new_insts] cells and [llength $flops] flops added"
 
 # new cells start at the mean of what they connect to; a few rounds settle cells that only meet each other
@@ -438,6 +415,156 @@ foreach flop $flops {
   lappend insertions "[$flop getName] ahead of [$best getName]"
 }
 
+# drop the nets that lost their driver; antenna diodes on them go too
+dict for {name net} $touched {
+  if {[catch {$net getName}]} {
+    dict unset touched $name
+    continue
+  }
+  set driven [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driven 1
+    }
+  }
+  if {$driven} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match *antenna* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+    } else {
+      error "eco: [$inst getName]/[[$iterm getMTerm] getName] is left on the undriven net $name"
+    }
+  }
+  dict unset touched $name
+  odb::dbNet_destroy $net
+}
+# a spare of the same cell near a new gate's place takes its connections, and the new gate goes; spares are
+# placed cells named spare_* whose inputs are all tied low
+set reach [expr {$::env(ECO_SPARE_REACH) * [$block getDbUnitsPerMicron]}]
+set spares {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [$inst findITerm SCD] ne "NULL"} {
+    continue
+  }
+  set free 1
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inputs
+      set driver [expr {[$iterm getNet] eq "NULL" ? "" : [driver_of [$iterm getNet]]}]
+      if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+        set free 0
+      }
+    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set free 0
+    }
+  }
+  if {$free && $inputs > 0} {
+    lappend spares $inst
+  }
+}
+set used_spares {}
+set kept {}
+foreach inst $new_insts {
+  if {[lsearch -exact $flops $inst] >= 0 || ![dict exists $estimate [$inst getName]]} {
+    lappend kept $inst
+    continue
+  }
+  set point [dict get $estimate [$inst getName]]
+  set master [[$inst getMaster] getName]
+  set best ""
+  foreach spare $spares {
+    if {[[$spare getMaster] getName] ne $master} {
+      continue
+    }
+    lassign [center $spare] x y
+    set cost [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$cost <= $reach && ($best eq "" || $cost < $best_cost)} {
+      set best $spare
+      set best_cost $cost
+    }
+  }
+  if {$best eq ""} {
+    lappend kept $inst
+    continue
+  }
+  set spares [lsearch -all -inline -not -exact $spares $best]
+  $best setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      attach $best [[$iterm getMTerm] getName] $net
+    }
+  }
+  lappend used_spares "[$best getName] for [$inst getName] ($master)"
+  dict unset estimate [$inst getName]
+  odb::dbInst_destroy $inst
+}
+set new_insts $kept
+puts "eco: [llength $used_spares] spares used, [llength $spares] left free"
+
+# Liberty's fanout limit of 8: where the edits took a net over it, the new loads go behind buffers if that
+# is enough, and otherwise all loads get a tree of buffers, eight to a buffer in order of x
+proc place_of {inst} {
+  global estimate
+  set name [$inst getName]
+  expr {[dict exists $estimate $name] ? [dict get $estimate $name] : [center $inst]}
+}
+
+proc buffer_loads {net loads} {
+  global block prefix new_insts estimate
+  set unit [$block getDbUnitsPerMicron]
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [place_of [$a getInst]] 0] - [lindex [place_of [$b getInst]] 0]}
+  }}} $loads]
+  set count 0
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    set part [lrange $loads $first [expr {$first + 7}]]
+    set pins [get_pins [lmap iterm $part {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]]
+    set points [lmap iterm $part {place_of [$iterm getInst]}]
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+      -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+      -buffer_name ${prefix}_fanout -net_name ${prefix}_fanout]
+    set inst [$block findInst [get_full_name $buffer]]
+    lappend new_insts $inst
+    dict set estimate [$inst getName] [list $x $y]
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+    incr count
+  }
+  return $count
+}
+
+set buffered 0
+dict for {name net} $touched {
+  if {[catch {$net getName}] || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set new_loads [lmap iterm $loads {expr {[lsearch -exact $attached $iterm] >= 0 ? $iterm : [continue]}}]
+  if {[llength $new_loads] == 0} {
+    continue
+  }
+  set left [expr {[llength $loads] - [llength $new_loads] + ([llength $new_loads] + 7) / 8}]
+  if {$left <= 8} {
+    incr buffered [buffer_loads $net $new_loads]
+    continue
+  }
+  while {[load_count $net] > 8} {
+    incr buffered [buffer_loads $net [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+  }
+}
+puts "eco: $buffered buffers for nets that the edits took over the fanout limit"
+
 # place, legalize and route the touched nets
 set moving [dict create]
 foreach inst $new_insts {
@@ -535,7 +662,7 @@ if {$setup_miss || $hold_miss} {
   place_changed $repaired
   reroute_touched
   estimate_parasitics -global_routing
-  touched_timing repaired [get_pins $touched_pins]
+  touched_timing repaired_ends [get_pins $touched_pins]
 }
 
 detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
@@ -547,6 +674,9 @@ set chains_after [scan_chains $block]
 write_chains $chains_after $out_dir/chains.txt
 set record [open $out_dir/scan_insertions.txt w]
 puts $record [join $insertions "\n"]
+close $record
+set record [open $out_dir/spares_used.txt w]
+puts $record [join $used_spares "\n"]
 close $record
 if {[llength $chains_after] != [llength $chains_before]} {
   error "eco: [llength $chains_before] scan chains before the change and [llength $chains_after] after"

@@ -4,10 +4,15 @@ ECO_SUMS ?= flow/eco/freeze.sha256
 ECO_HOME ?= build
 ECO_SRC_HOME ?= build
 ECO_LIMIT = 400
-# global-route slack read 0.18 ns above sign-off's on a patched read path; the start has 0.44 ns of setup and
-# 0.06 ns of hold at global route, so these margins leave its own ends alone
+# one-gate corrections of an endpoint rest on simulation where it has over 16 sources, and the equivalence
+# check proves them; left empty, whole cones are copied
+ECO_PATCH_OPTIONS = --rectify
+# touched ends are repaired up to these slacks at global route, which read 0.18 ns above sign-off's on a
+# patched read path
 ECO_SETUP_MARGIN = 0.2
 ECO_HOLD_MARGIN = 0.03
+# how far from its place a new gate takes a spare, in um
+ECO_SPARE_REACH = 60
 ECO_REVISIONS = eco1 eco2
 eco_each = $(foreach revision,$(ECO_REVISIONS),$(ECO_HOME)/$(revision)/$(1))
 ECO_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -54,14 +59,15 @@ $(call eco_each,synth/tsa_flat.v): $(ECO_HOME)/%/synth/tsa_flat.v: $(ECO_HOME)/%
 
 $(call eco_each,patch/edits.txt): $(ECO_HOME)/%/patch/edits.txt: $(ECO_HOME)/%/synth/tsa_flat.v scripts/eco_patch.py
 	mkdir -p $(dir $@)
-	$(call eco_step,patch,python3 scripts/eco_patch.py $(addprefix --liberty ,$(ECO_LIBS)) \
+	$(call eco_step,patch,python3 scripts/eco_patch.py $(ECO_PATCH_OPTIONS) $(addprefix --liberty ,$(ECO_LIBS)) \
 	  --start $(ECO_BASE)/6_final.v --revision $< --prefix $* --ignore-port 'scan_out*' \
 	  --output $@ --summary $(dir $@)summary.txt)
 
 $(call eco_each,layout/eco.odb): $(ECO_HOME)/%/layout/eco.odb: $(ECO_HOME)/%/patch/edits.txt flow/eco/apply.tcl flow/eco/chains.tcl
 	mkdir -p $(dir $@)
 	$(call eco_step,layout,PLATFORM_DIR=$(PLATFORM_DIR) START_ODB=$(ECO_BASE)/6_final.odb TSA_FLOW_SDC=$(FLOW_SDC) \
-	  EDITS=$< ECO_PREFIX=$* ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_OUT=$(dir $@) ECO_ODB=$@ REPORTS_DIR=$(dir $@) FILL_CELLS="$(ECO_FILL_CELLS)" \
+	  EDITS=$< ECO_PREFIX=$* ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SPARE_REACH=$(ECO_SPARE_REACH) ECO_OUT=$(dir $@) ECO_ODB=$@ REPORTS_DIR=$(dir $@) FILL_CELLS="$(ECO_FILL_CELLS)" \
 	  $(pnr_command) flow/eco/apply.tcl > $(dir $@)apply.log 2>&1 || (tail -20 $(dir $@)apply.log; exit 1))
 	grep "^eco" $(dir $@)apply.log
 
