@@ -20,7 +20,7 @@ to_def = ODB=$(1) DEF=$(2) $(pnr_command) flow/write_def.tcl
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-case early picture cts route final clean
 .PHONY: check-scan check-scan-case check-reset-x check-reset-x-case
-.PHONY: check-tm2 check-tm2-case check-cells check-cells-case own-checks signoff
+.PHONY: check-tm2 check-tm2-case check-cells check-cells-case own-checks signoff density
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
@@ -60,6 +60,10 @@ check-floorplan-case:
 	! DEF=$(CASES_DIR)/unrotated_macro.def $(pnr_command) scripts/check_floorplan.tcl \
 	  > $(CASES_DIR)/unrotated_macro.log 2>&1
 	grep "FAIL.*orientation" $(CASES_DIR)/unrotated_macro.log
+	python3 tests/cases/joined_chains.py $(PLACED_DEF) $(CASES_DIR)/joined_chains.def
+	! DEF=$(CASES_DIR)/joined_chains.def $(pnr_command) scripts/check_floorplan.tcl \
+	  > $(CASES_DIR)/joined_chains.log 2>&1
+	grep "FAIL  clk: .* over the mean" $(CASES_DIR)/joined_chains.log
 
 # scan shift through every chain
 $(PLACED_NETLIST): $(RESULTS)/3_place.odb
@@ -84,7 +88,8 @@ check-scan-case: $(SCAN_NETLIST)
 	grep "FAIL  chain" $(CASES_DIR)/cut_chain.log
 
 # no unknown control output after reset
-reset_x = $(call sim_run,reset_x_tb) scripts/reset_x_tb.sv $(1) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS)
+reset_x = $(call sim_run,reset_x_tb) scripts/reset_x_tb.sv $(1) tb/models/sg13g2_slgcp_1.v $(SRAM_MODELS) \
+  $(addprefix -v ,$(CELL_MODELS))
 
 check-reset-x: check-reset-x-case
 	$(call reset_x,$(RTL_FILES))
@@ -113,21 +118,24 @@ check-tm2-case:
 	! $(PYTHON_EXE) scripts/check_tm2.py $(CASES_DIR)/tm2_lines.gds > $(CASES_DIR)/tm2_lines.log 2>&1
 	grep "FAIL  TM2.bR: 2 spaces" $(CASES_DIR)/tm2_lines.log
 
-# synthesized cells against the plan
-PLANNED_CELLS = 31000
+# synthesized cells against the specification's planned size
+SPEC = doc/specification.rst
 
 check-cells: check-cells-case
-	python3 scripts/check_cells.py $(SYNTH_DIR)/cells_by_unit.txt $(PLANNED_CELLS)
+	python3 scripts/check_cells.py $(SYNTH_DIR)/cells_by_unit.txt $(SPEC)
 
-# 11% over the plan must fail and 3% over must pass
+# 6% over the plan in every unit must fail and 3% over must pass
 check-cells-case:
 	mkdir -p $(CASES_DIR)
-	python3 tests/cases/cell_count.py $(SYNTH_DIR)/cells_by_unit.txt $$(($(PLANNED_CELLS) * 111 / 100)) \
-	  $(CASES_DIR)/cells_over.txt
-	! python3 scripts/check_cells.py $(CASES_DIR)/cells_over.txt $(PLANNED_CELLS)
-	python3 tests/cases/cell_count.py $(SYNTH_DIR)/cells_by_unit.txt $$(($(PLANNED_CELLS) * 103 / 100)) \
-	  $(CASES_DIR)/cells_near.txt
-	python3 scripts/check_cells.py $(CASES_DIR)/cells_near.txt $(PLANNED_CELLS)
+	planned=$$(python3 scripts/check_cells.py --total $(SPEC)); \
+	python3 tests/cases/cell_count.py $(SYNTH_DIR)/cells_by_unit.txt $$((planned * 106 / 100)) $(CASES_DIR)/cells_over.txt && \
+	! python3 scripts/check_cells.py $(CASES_DIR)/cells_over.txt $(SPEC) && \
+	python3 tests/cases/cell_count.py $(SYNTH_DIR)/cells_by_unit.txt $$((planned * 103 / 100)) $(CASES_DIR)/cells_near.txt && \
+	python3 scripts/check_cells.py $(CASES_DIR)/cells_near.txt $(SPEC)
+
+# density per layer of the final layout, for the top's fill
+density: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/layer_density.py $(FINAL_GDS) | tee $(FINAL_DIR)/density.txt
 
 early: $(PLACED_DEF)
 	signoff run signoff/tsa.toml --early $(PLACED_DEF)
@@ -152,7 +160,7 @@ endef
 STAGE_INPUTS = flow/config.mk $(FLOW_SDC) constraints/tsa_func.sdc
 
 CTS_DIR = build/flow/cts
-CTS_SCRIPTS = flow/memory_clock_detach.tcl flow/cts_post.tcl flow/memory_clock.tcl flow/clock_arrival.tcl flow/scan_trace.tcl
+CTS_SCRIPTS = flow/memory_clock_detach.tcl flow/clock_gates.tcl flow/cts_post.tcl flow/memory_clock.tcl flow/clock_arrival.tcl flow/scan_trace.tcl
 
 cts: place
 	$(call stage,cts,$(RESULTS)/3_place.odb $(STAGE_INPUTS) $(CTS_SCRIPTS),$(RESULTS)/4_*,$(RESULTS)/4_cts.odb)
@@ -185,7 +193,7 @@ final: route
 	  openroad -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
 # the project's own checks; a failing one whose key is listed in signoff/pending is open, not failed
-OWN_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells:cell_count
+OWN_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells
 
 own-checks:
 	@status=0; \

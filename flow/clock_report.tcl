@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] clock_arrival.tcl]
+source [file join [file dirname [info script]] scan_trace.tcl]
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 define_corners slow fast
@@ -77,22 +78,61 @@ foreach inst [$block getInsts] {
   puts [format "%-36s %6.3f     %6.3f     %6.3f / %6.3f" $name {*}$leads {*}$holds]
 }
 
-# hold cells, and those that end at a memory pin
+# hold cells by the pins that they delay: memory inputs, scan data, clock gate enables and other data
+proc hold_cell {inst} {
+  regexp {(^|/)hold[0-9]+$} [$inst getName]
+}
+
+proc endpoints {inst} {
+  set pins {}
+  set nets [list [[$inst findITerm X] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set load [$iterm getInst]
+        if {[hold_cell $load] || [string match {sg13g2_buf_*} [[$load getMaster] getName]]} {
+          lappend next [[$load findITerm X] getNet]
+        } else {
+          lappend pins $iterm
+        }
+      }
+    }
+    set nets $next
+  }
+  return $pins
+}
+
+set causes [dict create memory 0 scan 0 gate 0 data 0]
 set hold_cells 0
-set at_memories 0
 foreach inst [$block getInsts] {
-  if {![regexp {(^|/)hold[0-9]+$} [$inst getName]]} {
+  if {![hold_cell $inst]} {
     continue
   }
   incr hold_cells
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      incr at_memories
-      break
+  set cause ""
+  foreach iterm [endpoints $inst] {
+    set load [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$load getMaster] isBlock]} {
+      set cause memory
+    } elseif {$cause ne "memory" && [string match *lgcp* [[$load getMaster] getName]]} {
+      set cause gate
+    } elseif {$cause eq "" && $pin eq "SCD"} {
+      set cause scan
+    } elseif {$pin ne "SCD" && $cause in {"" scan}} {
+      set cause data
     }
   }
+  if {$cause ne ""} {
+    dict incr causes $cause
+  }
 }
-puts "\nhold cells: $hold_cells, $at_memories of them at memory pins"
+puts "\nhold cells: $hold_cells; memory inputs [dict get $causes memory], scan data [dict get $causes scan],\
+  clock gate enables [dict get $causes gate], other data [dict get $causes data]"
 
 # fanout on the clock nets and the scan enable tree
 proc load_count {net} {
@@ -118,31 +158,88 @@ foreach inst [$block getInsts] {
 }
 puts "clock gates: $gates, largest clock net fanout $widest"
 
-set nets [list [[$block findBTerm scan_en] getNet]]
-set buffers 0
-set widest 0
-set levels 0
-while {[llength $nets] > 0} {
-  incr levels
-  set next {}
-  foreach net $nets {
-    set widest [expr {max($widest, [load_count $net])}]
-    foreach iterm [$net getITerms] {
-      set cell [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
-        incr buffers
-        lappend next [[$cell findITerm [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+# buffer trees of the scan enable and the synchronized resets; a level is a net, the port's own included
+proc buffer_tree {net} {
+  set nets [list $net]
+  set buffers 0
+  set widest 0
+  set levels 0
+  set loads 0
+  while {[llength $nets] > 0} {
+    incr levels
+    set next {}
+    foreach net $nets {
+      set widest [expr {max($widest, [load_count $net])}]
+      foreach iterm [$net getITerms] {
+        set cell [$iterm getInst]
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        if {[regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]]} {
+          incr buffers
+          lappend next [[$cell findITerm [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+        } else {
+          incr loads
+        }
       }
     }
+    set nets $next
   }
-  set nets $next
+  format "%5d loads, %4d buffers in %2d levels, largest fanout %d" $loads $buffers $levels $widest
 }
-puts "scan enable tree: $buffers buffers in $levels levels, largest fanout $widest"
+
+puts [format "%-24s %s" "scan enable tree:" [buffer_tree [[$block findBTerm scan_en] getNet]]]
+set reset_roots [dict create]
+foreach inst [$block getInsts] {
+  set pin [$inst findITerm RESET_B]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+    continue
+  }
+  set net [$pin getNet]
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  dict incr reset_roots $net
+}
+dict for {net count} $reset_roots {
+  if {$count > 64} {
+    puts [format "%-24s %s" "reset tree [$net getName]:" [buffer_tree $net]]
+  }
+}
 
 # slack
 foreach corner {slow fast} {
   puts [format "%s corner: setup worst %.3f ns, total %.3f ns; hold worst %.3f ns, total %.3f ns" $corner \
     [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
     [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+}
+
+# margin left for the ECOs at the registers whose next state they change: the PCR loop update's results,
+# its interval compare, and the register file
+set results {next_frequency next_phase next_drift phase_error histogram_bin histogram_count record_send
+  accuracy_error repetition_error discontinuity_error lock_lost frequency_error}
+foreach {name patterns} [list \
+    "PCR loop update results" [lmap result $results {string cat u_pcr/u_update/ $result *}] \
+    "PCR interval compare" {u_pcr/u_update/repetition_q*} \
+    "register file" {u_regs/*}] {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL"} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend pins [get_pins "[$inst getName]/D"]
+        break
+      }
+    }
+  }
+  set path [lindex [find_timing_paths -path_delay max -to $pins -scene slow -group_path_count 1] 0]
+  puts [format "ECO margin, %-24s %4d registers: setup worst %.3f ns at the slow corner" $name [llength $pins] \
+    [get_property $path slack]]
 }
 report_design_area

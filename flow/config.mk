@@ -22,7 +22,7 @@ export CORNERS = slow fast
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(TSA_ROOT)/flow/outline.tcl
-export POST_FLOORPLAN_TCL = $(TSA_ROOT)/flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(TSA_ROOT)/flow/floorplan_post.tcl
 export MAKE_TRACKS = $(TSA_ROOT)/flow/tracks.tcl
 export MACRO_PLACEMENT_TCL = $(TSA_ROOT)/flow/macro_place.tcl
 export TAPCELL_TCL = $(TSA_ROOT)/flow/keepout.tcl
@@ -40,6 +40,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TSA_ROOT)/flow/passthru.tcl
 export POST_GLOBAL_PLACE_TCL = $(TSA_ROOT)/flow/passthru_release.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TSA_ROOT)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(TSA_ROOT)/flow/pins.tcl
+export POST_RESIZE_TCL = $(TSA_ROOT)/flow/resize_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(TSA_ROOT)/flow/street.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
@@ -51,12 +52,18 @@ export MAX_ROUTING_LAYER = Metal5
 # timing repair
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.1
+# the last setup steps may skew the clock on purpose, which spread the registers' arrivals by 0.45 ns
+export SKIP_LAST_GASP = 1
 
 # clock tree
 export PRE_CTS_TCL = $(TSA_ROOT)/flow/memory_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TSA_ROOT)/flow/cts_post.tcl
-export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.15
+# the tree is built of the two largest buffers, with repeaters up to 800 um apart. Inverters and small cells in
+# the trunk, and repeaters every 151 um (the builder's floor for 100), had made ways of 13 to 32 cells and 2.5 to
+# 3.2 ns of insertion delay; with this and the gates beside their registers it was 1.9 ns at placement
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 800 -max_skew 0.15 \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16}
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TSA_ROOT)/flow/route_layers.tcl

@@ -58,6 +58,25 @@ set section_x [expr {$check_end + $spare}]
 place_pair u_section_ram0 u_section_ram1 $section_x $north_y $channel
 place_pair u_section_ram2 u_section_ram3 $section_x $south_y $channel
 
+# no cells in the mouth of a pair's channel, 40 um on either side of the memories' inner edge and across the
+# keep-outs, since the buffers that repair put there left a track of overflow on the vertical layers
+set mouth 40.0
+set keepout 10.0
+foreach {west east} {u_lookup_way0 u_lookup_way1 u_pcr_state u_pcr_hist u_check_bank0_lo u_check_bank0_hi
+                     u_check_bank1_lo u_check_bank1_hi u_section_ram0 u_section_ram1 u_section_ram2 u_section_ram3} {
+  set west_box [[find_macro $west] getBBox]
+  set east_box [[find_macro $east] getBBox]
+  if {[$west_box yMin] > [$core yMin]} {
+    set edge [$west_box yMin]
+  } else {
+    set edge [$west_box yMax]
+  }
+  set depth [expr {round($mouth * $dbu)}]
+  set side [expr {round($keepout * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$west_box xMax] - $side}] [expr {$edge - $depth}] \
+    [expr {[$east_box xMin] + $side}] [expr {$edge + $depth}]
+}
+
 # pass-through street, a region of its own from edge to edge
 set region [odb::dbRegion_create $block street]
 set street_x [expr {max($lookup_end, $pcr_end)}]

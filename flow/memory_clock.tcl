@@ -7,8 +7,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # a memory is clocked this much ahead of its interface registers at the slow corner, which covers most of the
 # hold that its inputs need and adds the same to the read margin
-set lead 0.8
-set buffer_cell sg13g2_buf_4
+set lead 1.0
+set buffer_cell sg13g2_buf_8
+set trim_cells {sg13g2_buf_8 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set fanout_limit 8
 
 # clock nets from a register's clock pin up to the port, each with its polarity against the register's
@@ -36,6 +37,59 @@ proc tree_path {iterm} {
     set net [$input getNet]
   }
   return $path
+}
+
+# the pin of a net nearest a point: one of its cells, or its port
+proc nearest_pin {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $px $py]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set distance [expr {abs([$box xMax] - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance [$box xMax] [$box yMin]]
+    }
+  }
+  lrange $best 1 2
+}
+
+# the branch leaves the tree's net through a tap buffer at the net's pin nearest the memory, so that the tree
+# carries one pin and a short wire more, and runs to the trim cell through a repeater every 1,000 um
+proc hang_branch {wrapper net trim} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {[string match $wrapper/memory_clock_tap* [$inst getName]]} {
+      set output [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+  }
+  lassign [$trim getLocation] x y
+  lassign [nearest_pin $net $x $y] tap_x tap_y
+  set length [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu)}]
+  set stages [expr {1 + int($length / 1000.0)}]
+  set input $net
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] $wrapper/memory_clock_tap_$stage]
+    $buffer setLocation [expr {round($tap_x + ($x - $tap_x) * $stage / double($stages))}] \
+      [expr {round($tap_y + ($y - $tap_y) * $stage / double($stages))}]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $wrapper/memory_clock_tap_$stage]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    set input $output
+  }
+  [$trim findITerm A] disconnect
+  [$trim findITerm A] connect $input
 }
 
 proc load_count {net} {
@@ -86,31 +140,48 @@ foreach name $::memory_clocks {
   [$buffer findITerm X] connect $net
   [$macro findITerm A_CLK] connect $net
 
-  # walk up the men_q branch to the latest net of the right polarity and free fanout that is early enough
+  # and a trim cell ahead of it, a buffer or a delay cell, whose output keeps a sharp edge through the buffer
+  set trim [odb::dbInst_create $block [$db findMaster [lindex $trim_cells 0]] $wrapper/memory_clock_trim]
+  $trim setLocation $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $trim setPlacementStatus PLACED
+  set trim_net [odb::dbNet_create $block $wrapper/memory_clock_trim]
+  $trim_net setSigType CLOCK
+  [$trim findITerm X] connect $trim_net
+  [$buffer findITerm A] connect $trim_net
+
+  # walk up the men_q branch, over nets of the right polarity and free fanout, and take the net and trim cell
+  # that come nearest the lead; the delay cells fill the gaps of up to 0.5 ns between branch points
   set best ""
   foreach {candidate inverted} [tree_path $reference] {
     if {$inverted || [load_count $candidate] >= $fanout_limit} {
       continue
     }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $candidate
-    estimate_parasitics -placement
-    set arrival [clock_arrival [get_pins $name/A_CLK] slow]
-    if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
-      set best $candidate
-      set best_arrival $arrival
+    hang_branch $wrapper $candidate $trim
+    set earliest ""
+    foreach cell $trim_cells {
+      $trim swapMaster [$db findMaster $cell]
+      estimate_parasitics -placement
+      set arrival [clock_arrival [get_pins $name/A_CLK] slow]
+      if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+        set best $candidate
+        set best_cell $cell
+        set best_arrival $arrival
+      }
+      if {$earliest eq "" || $arrival < $earliest} {
+        set earliest $arrival
+      }
     }
-    if {$arrival <= $target} {
+    if {$earliest <= $target - 1.0} {
       break
     }
   }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $best
-  lappend table [format "%-36s %6.3f %6.3f %6.3f %s" $name $registers $best_arrival \
-    [expr {$registers - $best_arrival}] [$best getName]]
+  hang_branch $wrapper $best $trim
+  $trim swapMaster [$db findMaster $best_cell]
+  lappend table [format "%-36s %6.3f %6.3f %6.3f %s %s" $name $registers $best_arrival \
+    [expr {$registers - $best_arrival}] [$best getName] $best_cell]
 }
 estimate_parasitics -placement
 
 puts "memory clocks: slow corner arrivals in ns"
-puts [format "%-36s %6s %6s %6s %s" memory flops pin lead branch]
+puts [format "%-36s %6s %6s %6s %s" memory flops pin lead "branch, trim cell"]
 puts [join $table "\n"]

@@ -9,3 +9,4 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "memory clocks: [llength $::memory_clocks] pins taken off the tree"
+source [file join [file dirname [info script]] clock_gates.tcl]

@@ -42,8 +42,15 @@ if {$unmatched > 0} {
 estimate_parasitics -placement
 with_output_to_variable setup_report {check_setup -verbose -unconstrained_endpoints -no_clock}
 puts $setup_report
-if {[regexp {[1-9][0-9]* (unconstrained endpoints|unclocked)} $setup_report]} {
-  fail "unconstrained endpoints or unclocked registers"
+# the spare flops' clock pins are tied low until an ECO uses them
+set listed {}
+foreach line [split $setup_report "\n"] {
+  if {[regexp {^  (\S+)$} $line -> pin] && ![string match spare_* $pin]} {
+    lappend listed $pin
+  }
+}
+if {[regexp {[1-9][0-9]* unconstrained endpoints} $setup_report] || [llength $listed] > 0} {
+  fail "unconstrained endpoints or unclocked registers: [lrange $listed 0 9]"
 }
 
 # memories: placed, on the grid, inside the core, apart

@@ -1,10 +1,20 @@
 # detailed routing starts only from a global route without overflow and with setup near closure, since repair
 # after it is slow
-# the repair after global routing reroutes its own nets incrementally, which can leave an overflow of a track
-# or two at a channel mouth; the detailed router clears that much, so only more than 8 such edges or more than 2
-# tracks over stops the run
+# the channel mouths are kept free of cells, so that the repair after global routing leaves no overflow there.
+# The last incremental route writes its report even when it stored no congestion marker, and then with the
+# markers of an earlier route, which its log says (GRT-1279); only a report of its own counts
 set congestion $::env(REPORTS_DIR)/congestion_post_recover_power.rpt
-if {[file exists $congestion]} {
+set log [open $::env(LOG_DIR)/5_1_grt.log]
+set text [read $log]
+close $log
+set last [string last "global_route -end_incremental -congestion_report_file $congestion" $text]
+if {$last < 0} {
+  error "route gate: the global route log has no final incremental route"
+}
+set stale [regexp {GRT-1279} [string range $text $last [expr {$last + 2000}]]]
+if {$stale || ![file exists $congestion]} {
+  puts "route gate: no overflow after repair"
+} else {
   set report [open $congestion]
   set edges 0
   set worst 0
@@ -16,7 +26,7 @@ if {[file exists $congestion]} {
   }
   close $report
   puts "route gate: $edges gcell edges over capacity after repair, at most $worst tracks over"
-  if {$edges > 8 || $worst > 2} {
+  if {$edges > 0} {
     error "global route overflows, see $congestion"
   }
 }

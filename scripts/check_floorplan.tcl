@@ -310,10 +310,13 @@ if {$unplaced == 0} {
 check {[dict keys [dict get $pin_layers POWER]] eq {TopMetal1} && [dict keys [dict get $pin_layers GROUND]] eq {TopMetal1}} \
   "supply pins on TopMetal1"
 
-# scan chains, once stitched
+# scan chains, once stitched; spare flops join a chain only when an ECO uses them
 set flops 0
 set plain 0
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[$inst findITerm SCD] ne "NULL"} {
     incr flops
   } elseif {[$inst findITerm CLK] ne "NULL" && [$inst findITerm D] ne "NULL"} {
@@ -372,15 +375,21 @@ for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index
   set domains [lsort -unique [lmap inst $chain { clock_root [[$inst findITerm CLK] getNet] }]]
   check {[llength $domains] == 1 && [lindex $chain end] eq $last && ![first_stage $last]} \
     "chain $index: [llength $chain] flops on $domains, ends on [$last getName]"
-  lappend lengths [llength $chain]
+  dict lappend lengths $domains [llength $chain]
   incr chained [llength $chain]
 }
 if {$stitched == 0} {
   puts "note  scan chains not stitched yet"
 } else {
   check {$stitched == 16 && $chained == $flops} "16 chains hold all $flops scan flops ($chained chained)"
-  set longest [tcl::mathfunc::max {*}$lengths]
-  check_open scan_chain_length {$longest <= 420} "longest scan chain $longest flops, at most 420"
+  # chains are balanced within each clock domain; a pattern shifts in as many cycles as the longest has flops
+  dict for {domain counts} $lengths {
+    set longest [tcl::mathfunc::max {*}$counts]
+    set mean [expr {double([tcl::mathop::+ {*}$counts]) / [llength $counts]}]
+    check_open scan_chain_length {$longest <= 1.02 * $mean} [format \
+      "%s: %d chains, longest %d flops, %.1f%% over the mean of %.1f (at most 2%%), %.1f us a pattern at 25 MHz" \
+      $domain [llength $counts] $longest [expr {100 * ($longest / $mean - 1)}] $mean [expr {$longest / 25.0}]]
+  }
   set fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
   check {$fanout <= 8} "scan_en drives a buffer tree ($fanout loads at the port)"
 }

@@ -52,7 +52,8 @@ reason = "request kind, address and data are held while the request is high and 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.ctrl_q", "u_regs.pid_period_q", "u_regs.g_filter[*].a_q", "u_regs.g_filter[*].b_q"]
+from = ["u_regs.ctrl_q", "u_regs.pid_period_q", "u_regs.g_filter[*].a_q", "u_regs.g_filter[*].b_q",
+        "u_regs.streams_q", "u_regs.release_time_q", "u_regs.g_mandatory[*].entry_q"]
 reason = "applied registers are held during an apply request and loaded at one clk edge after the synchronized request"
 
 [[crossing]]
