@@ -1,13 +1,16 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it and who were given only the requirements and the plan. Each worked
-concrete cases through it and reported only faults that they could show.
-A second review of the plan, by reading alone, added cases R1 to R6. The
-table keeps each finding with its severity, the fix now in the
-specification (or the reason for none) and the testbench run or flow run
-that covers it. Runs are named as ``design.json`` lists them
+The plan was reviewed before design work in independent readings against
+the requirements, each looking for one kind of failure: area and pin counts
+against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards (resets, framing, and
+requests that meet on one resource). Each reading worked concrete cases
+through the plan and kept only faults that it could show with a failing
+case. A second reading of the revised plan added cases R1 to R6. The table
+keeps each finding with its severity, the fix now in the specification (or
+the reason for none) and the testbench run or flow run that covers it.
+Every case is fixed. Runs are named as ``design.json`` lists them
 (``test=NAME``).
 
 .. list-table::

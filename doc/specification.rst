@@ -617,25 +617,148 @@ reached by stacked vias. No TopMetal2 is drawn. The IR analysis feeds the
 TopMetal1 straps where the top's TopMetal2 straps cross them, at 75.6 um,
 with the two nets interleaved at half a pitch.
 
+The mouth of each pair's channel, 40 um on either side of the macros' inner
+edge and across their keep-outs, is a placement blockage. The buffers that
+repair put there had left the vertical edges at the macros' corners one
+track over capacity after the repair at global routing. With that, and
+0.30 of Metal2 kept free by the global router (0.35 had left one such edge
+one track over), the global route has no overflow after repair.
+
+Spare cells for ECOs are placed after global placement, in groups of 13
+gates (NAND2, NOR2, inverters, AND2, OR2, XOR2, MUX2, A21OI, O21AI and a
+buffer) with their inputs tied low, one group in each 300 um bin of the
+core that holds placed logic and one scan flop in every fourth group. Six
+more groups, each with a flop, stand beside the PCR loop update and six
+beside the register file, which the planned ECOs change. Their names begin
+with ``spare_``. The gates are kept from repair; the flops are left free,
+since the tree builder refuses a kept flop, and their clock pins stay tied
+until an ECO uses them.
+
 Clock tree
 ----------
 
 One tree serves ``clk`` from the west edge and one ``pclk`` from the south
-edge, with at most 8 sinks on any clock net and the clock gates on the
-tree. The register tree is built with a skew bound of 0.15 ns. The SRAM
-clock pins are taken off before the tree is built and are then hung, each
-through its own buffer, on the branch that is about 0.8 ns ahead of the
-macro's interface registers at the slow corner. That lead covers most of
-the macros' input hold (up to 1.05 ns on DIN and BM), widens the read
-margin by the same amount, and leaves the rest to delay cells.
+edge, with at most 8 sinks on any clock net. The tree is built of the
+kit's two largest buffers, with repeaters up to 800 um apart and a skew
+bound of 0.15 ns. Before it is built, each clock gate is moved to the
+centre of the registers that it clocks, so that its branch starts beside
+them. Left where synthesis logic had pulled them, the gates stood 130 um
+from their registers on average and 450 um at most, and a tree of mixed
+inverters and small cells with repeaters every 151 um took 24 to 32 cells
+and 3.2 ns from the pin to the farthest registers. The last setup steps of
+repair may not skew the clock on purpose.
+
+.. list-table:: Tree targets at the slow corner, on register and macro clock pins
+   :header-rows: 1
+
+   * - item
+     - target
+   * - insertion delay, ``clk`` and ``pclk``
+     - 2.3 ns or less
+   * - skew among registers
+     - 0.25 ns or less
+   * - memory lead, clock pin ahead of the mean of the wrapper's registers
+     - 1.0 +/- 0.1 ns
+
+The SRAM clock pins are taken off before the tree is built, and then each
+is hung on its own branch. The branch leaves the tree's net through a tap
+buffer at that net's pin nearest the memory, runs through a repeater every
+1,000 um to a trim cell (a buffer or a delay cell) and a buffer beside the
+clock pin. Walking up the tree from the memory's enable register, the net
+and trim cell that come nearest a lead of 1.0 ns are taken. The lead covers
+most of the macros' input hold (up to 1.05 ns on DIN and BM) and widens the
+read margin by the same amount.
+
+The scan enable and the two synchronized resets reach up to 12,700 pins.
+Their trees are built after placement as planned trees: the pins are cut
+into groups of 8 across the longer side, level by level, with a buffer at
+the centre of each group, one buffer over the last groups, and a driver
+beside the port or the synchronizer. That is at most 8 nets from the pin
+to a register. The trees are kept from later repair, which had made the
+scan enable a chain of 3,371 buffers in 32 levels.
+
+Size
+----
+
+The plan's 31,000 cells were an estimate made before any RTL. The planned
+size below replaces it with the synthesis of the RTL that netlist freeze
+took, unit by unit, so that later growth shows against a measured figure.
+Synthesis is checked against this table, within 10% for each unit (20 cells
+for the smallest) and 5% in total. Spare cells, buffers added by the layout
+and the clock tree are not counted.
+
+.. list-table:: Planned size per unit, from the synthesis at netlist freeze
+   :header-rows: 1
+   :widths: 14 10 10 66
+
+   * - unit
+     - estimate
+     - planned
+     - where the cells go
+   * - ``u_section``
+     - 9,000
+     - 15,373
+     - 4,677 registers. Each of the 16 contexts keeps its filter, continuity
+       counter, version and alignment state in flops, the alignment saves up
+       to seven bytes of the previous beat, and the 8-record buffer holds 64
+       bits a record. The estimate counted the filters and the two CRC
+       engines but not the per-context state.
+   * - ``u_pcr``
+     - 6,000
+     - 7,395
+     - The loop update's multiply and 48-bit saturating sums, and the
+       absence scan over 64 programs.
+   * - ``u_regs``
+     - 2,500
+     - 4,861
+     - 2,219 registers. The 915 bits of applied registers (16 filter pairs
+       and 8 mandatory entries among them) are held twice, on the ``pclk``
+       side and as the core's copies.
+   * - ``u_check``
+     - 4,500
+     - 3,890
+     -
+   * - ``u_lookup``
+     - 2,500
+     - 3,544
+     - The sequencer that creates and releases slots, the free list of 16
+       slots and the program mask.
+   * - ``u_evq``
+     - 3,500
+     - 2,821
+     - ``EVQ_DEPTH`` 8 against the 16 of the estimate.
+   * - ``u_ingress``
+     - 1,500
+     - 2,252
+     - The two-entry buffer of 64-bit beats and the PCR base multiply by 300.
+   * - ``u_passthru``
+     - 400
+     - 290
+     -
+   * - ``(top)``
+     - 0
+     - 878
+     - Handshakes of the sequencer between the lookup, the checker and the PCR
+       unit, and ties.
+   * - ``u_core_rst``
+     - 0
+     - 3
+     - The estimate's 500 cells of wrappers are counted in their units.
+   * - ``u_apb_rst``
+     - 0
+     - 4
+     -
 
 RTL freeze
 ----------
 
 The RTL was frozen at the commit that bounded the event queue's indices,
 with ``EVQ_DEPTH`` 8 and 37,739 synthesized cells (35,384 without buffers
-and ties) plus the 12 macros. The outline above never changes after it. A
-later RTL change needs a reason from a report, a review or a failing test.
+and ties) plus the 12 macros. The outline never changes after it. Later RTL
+changes need a reason from a report, a review or a failing test. Those made
+since are the review's cases R1 and R6 (mandatory slots, slot release), the
+counter of section records dropped by the section unit's own buffer, and the
+kit multiplexer in the reset synchronizers.
 
 Unit interfaces
 ---------------

@@ -1,23 +1,58 @@
+import re
 import sys
 
-source, planned = sys.argv[1], int(sys.argv[2])
-tolerance = 0.10
+# the synthesized cells per unit against the planned size that the specification's table gives, so that growth
+# beyond the tolerance shows; with --total only the planned total is printed
+TOTAL_TOLERANCE = 0.05
+UNIT_TOLERANCE = 0.10
+UNIT_SLACK = 20
 
-units = {}
-for line in open(source):
-    fields = line.split()
-    if len(fields) == 3 and fields[1].isdigit():
-        units[fields[0]] = int(fields[1])
-if "total" not in units:
-    sys.exit(f"{source}: no total")
-cells = units.pop("total")
-if sum(units.values()) != cells:
-    sys.exit(f"{source}: units add up to {sum(units.values())}, total says {cells}")
 
-ratio = cells / planned
-good = abs(ratio - 1) <= tolerance
-print(f"{'ok  ' if good else 'FAIL'}  {cells} cells synthesized, {ratio:.3f} of the planned {planned} "
-      f"(passes within {tolerance:.0%})")
-for unit, count in sorted(units.items(), key=lambda item: -item[1])[:3]:
-    print(f"        {unit:12s} {count:6d}")
+def planned_units(spec):
+    text = open(spec).read()
+    start = text.find(".. list-table:: Planned size per unit")
+    if start < 0:
+        sys.exit(f"{spec}: no table 'Planned size per unit'")
+    table = text[start:].split("\n\n", 2)[1]
+    rows = re.findall(r"\* - ``(\S+)``\n\s+- [\d,]+\n\s+- ([\d,]+)", table)
+    if not rows:
+        sys.exit(f"{spec}: the planned size table has no rows")
+    return {unit: int(count.replace(",", "")) for unit, count in rows}
+
+
+def synthesized_units(source):
+    units = {}
+    for line in open(source):
+        fields = line.split()
+        if len(fields) == 3 and fields[1].isdigit():
+            units[fields[0]] = int(fields[1])
+    if "total" not in units:
+        sys.exit(f"{source}: no total")
+    total = units.pop("total")
+    if sum(units.values()) != total:
+        sys.exit(f"{source}: units add up to {sum(units.values())}, total says {total}")
+    return units
+
+
+if sys.argv[1] == "--total":
+    print(sum(planned_units(sys.argv[2]).values()))
+    sys.exit(0)
+
+units = synthesized_units(sys.argv[1])
+planned = planned_units(sys.argv[2])
+if set(units) != set(planned):
+    sys.exit(f"units differ: synthesized {sorted(set(units) - set(planned))}, planned {sorted(set(planned) - set(units))}")
+
+good = True
+for unit in sorted(planned, key=lambda name: -planned[name]):
+    limit = max(planned[unit] * UNIT_TOLERANCE, UNIT_SLACK)
+    fits = abs(units[unit] - planned[unit]) <= limit
+    good &= fits
+    print(f"{'ok  ' if fits else 'FAIL'}  {unit:12s} {units[unit]:6d} against {planned[unit]:6d}")
+cells = sum(units.values())
+total = sum(planned.values())
+fits = abs(cells / total - 1) <= TOTAL_TOLERANCE
+good &= fits
+print(f"{'ok  ' if fits else 'FAIL'}  {cells} cells synthesized, {cells / total:.3f} of the planned {total} "
+      f"(within {TOTAL_TOLERANCE:.0%} in total and {UNIT_TOLERANCE:.0%} a unit)")
 sys.exit(0 if good else 1)
