@@ -528,13 +528,14 @@ but the section reassembler makes at most one record in 24 cycles; the
 section reassembler has its own buffer of 8 records. The queue holds
 ``EVQ_DEPTH`` records in flops.
 
-``EVQ_DEPTH`` is 8, the allowed depth that brings the block nearest the
-planned 31,000 cells. While ``evt_ready`` is low the queue keeps 8 records
-and its stage register one more, and the sources hold their own (up to 8
-section records, 2 each in the checker and the PCR unit, 1 each in the
-ingress and the lookup), so about 22 records are kept before any is
-dropped. That covers the largest burst of one packet slot, about 21
-records of which 15 are section records.
+``EVQ_DEPTH`` is 8, the smallest allowed depth, which brings the block
+nearest the planned size. The arbiter grants a waiting source in every
+cycle, whether the queue has room or not, so while ``evt_ready`` is low the
+queue keeps 8 records and a record granted after that is dropped and
+counted. With ``evt_ready`` high, records leave at one a cycle, as fast as
+the arbiter grants them, so the queue fills only while ``evt_ready`` is
+low. The largest burst of one packet slot is about 21 records in 24
+cycles, of which 15 are section records.
 
 ``EVQ_DEPTH`` counts the output register that drives ``evt_data``; one
 stage register between the arbiter and the queue is not counted. A record
