@@ -38,6 +38,7 @@ def main():
 
     if args.action == "write":
         with open(args.sums, "w") as out:
+            out.write(f"# written by scripts/freeze_sums.py from {args.folder}; GDS sums skip the dates\n")
             for name in FILES:
                 out.write(f"{digest(os.path.join(args.folder, name))}  {name}\n")
         print(f"wrote {args.sums}")
@@ -49,7 +50,7 @@ def main():
     failures = 0
     listed = 0
     for line in open(args.sums):
-        if not line.strip():
+        if not line.strip() or line.startswith("#"):
             continue
         expected, name = line.split()
         listed += 1

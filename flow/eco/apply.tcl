@@ -678,8 +678,12 @@ close $record
 set record [open $out_dir/spares_used.txt w]
 puts $record [join $used_spares "\n"]
 close $record
-if {[llength $chains_after] != [llength $chains_before]} {
-  error "eco: [llength $chains_before] scan chains before the change and [llength $chains_after] after"
+set flops_before [llength [concat {*}$chains_before]]
+set flops_after [llength [concat {*}$chains_after]]
+if {[llength $chains_after] != [llength $chains_before] || $flops_after != $flops_before + [llength $flops]} {
+  error "eco: [llength $chains_before] scan chains of $flops_before flops before the change,\
+    [llength $chains_after] of $flops_after after, with [llength $flops] new flops"
 }
+puts "eco: [llength $chains_after] scan chains of $flops_after flops"
 
 write_db $::env(ECO_ODB)
