@@ -186,17 +186,17 @@ d2ae013007b4549f
 0700003000000fa0
 0e00000000000000
 0346665d89000000
-0400000000004e20
+04000000000036b0
 0700003000000fa0
 0e00000000000000
 034672494b000000
 0600000000000001
 4000040000000000
-0400000000004e20
+04000000000036b0
 0700003000000fa0
 0e00000000000000
 0346842aee000000
-0400000000004e20
+04000000000036b0
 0700003000000fa0
 0e00000000000000
 034684c384800000
@@ -1056,7 +1056,7 @@ f00007ffffffffff
 0801302000000006
 1600000000000007
 0e00000000000000
-0347d8f000640000
+0347e3ec80640000
 0f00000000000000
 0000000000000000
 0000000000000000
@@ -1171,7 +1171,7 @@ ffffffc000000000
 0880140100020006
 0880200000000001
 0800182100000000
-08001c2181ec7801
+08001c2181f1f641
 0880140100030006
 0880200000000001
 0800182100000000
@@ -1179,7 +1179,7 @@ ffffffc000000000
 0880140100020007
 0880200000000001
 0800182100000000
-08001c2181ec7801
+08001c2181f1f641
 0880140100030007
 0880200000000001
 0800182100000000
@@ -1187,7 +1187,7 @@ ffffffc000000000
 0880140100020008
 0880200000000001
 0800182100000000
-08001c2181ec7800
+08001c2181f1f640
 0880140100030008
 0880200000000001
 0800182100000000
@@ -1197,14 +1197,14 @@ ffffffc000000000
 3128840000090000
 0310510300000018
 c04718bc00000000
-000009acd66d7e9c
-0347d90e84db0000
-0347d90e84e40000
+000009acf6d3fe60
+0347e40b04db0000
+0347e40b04e40000
 0310510310000018
 c04718bc00000000
-000009acd82f7e9c
-0347d9a71b5b0000
-0347d9a71b640000
+000009acf895fe60
+0347e4a39b5b0000
+0347e4a39b640000
 0600000000000001
 4128020000000000
 0400000000000040
@@ -1242,64 +1242,53 @@ ffffffc000000000
 08001c4100000000
 ffffffc000000000
 1600000000000009
+08803401000186a0
+0880080100000007
+08800c010007bfa4
+0880100000000001
 0600000000000001
 3500004990070000
 035400099000005d
 404718bc00000000
-0347de4d4ae40000
-0347de4d4aec828f
+0347e949cae40000
+0347e949caec828f
 03540001a000005d
 404718bc00000000
-0347e3aa95640000
-0347e3aa956c828f
+0347eea715640000
+0347eea7156c828f
 03540001b000005d
 404718bc00000000
-0347e907dfe40000
-0347e907dfec828f
+0347f4045fe40000
+0347f4045fec828f
 03540001c000005d
 404718bc00000000
-0347ee652a640000
-0347ee652a6c828f
-03540001d000005d
-404718bc00000000
-0347f3c274e40000
-0347f3c274ec828f
-0700003000000fa0
-0e00000000000000
-0347f7ee92640000
-0600000000000001
-4200040000060000
-04000000000036b0
-0700003000000fa0
-03540001e000005d
-404718bc00000000
-0347fa50ec640000
-0347fa50ec6c828f
-0700003000000fa0
-160000000000000a
-08803401000186a0
-0880080100000007
-08800c01000a946f
-0400000000000040
-0880100000000001
+0347f961aa640000
+0347f961aa6c828f
 0600000000000001
 3318040000090000
 0330300100000046
 404718bc00000000
-0347fd273c640000
-0347fd273c6c828f
+0347fcd090640000
+0347fcd0906c828f
+03540001d000005d
+404718bc00000000
+0347febef4e40000
+0347febef4ec828f
 0700003000000fa0
 0e00000000000000
-03480341bc640000
-04000000000036b0
+034802eb10640000
+0600000000000001
+4200040000060000
+04000000000034bc
 0700003000000fa0
+160000000000000a
 0e00000000000000
-03480341c0640000
+034802eb14640000
 0540000000000000
 4508040000080000
 0540000000000000
 4318020000090000
-04000000000036b0
+04000000000034bc
 0700003000000fa0
 0400000000000040
 0801302000000003
@@ -1318,60 +1307,60 @@ ffffffc000000000
 160000000000000b
 0350100190000046
 404718bc00000000
-0348035102a40000
-0348035102ac828f
-03540001f000005d
+034802fa56a40000
+034802fa56ac828f
+03540001e000005d
 404718bc00000000
-03481532a5a40000
-03481532a5ac828f
+034814dbf9a40000
+034814dbf9ac828f
 0600000000000001
 3508002aa0080000
 03501001a0000046
 404718bc00000000
-03482da2c0640000
-03482da2c06c828f
-035400010000005d
+034821f8e8640000
+034821f8e86c828f
+03540001f000005d
 404718bc00000000
-03482db202a40000
-03482db202ac828f
+034822082aa40000
+034822082aac828f
 0700003000000fa0
 0400000000000040
-0801002000000043
+0801002000000042
 0801102000000000
 0801302000000003
 0880080100000007
 08800c0100000000
 0880100000000001
 160000000000000c
-035400011000005d
+035400010000005d
 404718bc00000000
-03482dc144e40000
-03482dc144ec828f
+034822176ce40000
+034822176cec828f
 0600000000000001
 33180c0000090000
 0330301100000074
 404718bc00000000
-03482dc148cc0000
-03482dc148d4828f
+0348221770cc0000
+0348221770d4828f
 0600000000000001
 3318040110050000
 0330300110000074
 404718bc00000000
-03482dc14cb40000
-03482dc14cbc828f
+0348221774b40000
+0348221774bc828f
 0700003000000fa0
 0400000000000040
-0801002000000046
+0801002000000045
 0801302000000005
 160000000000000d
-035400012000005d
+035400011000005d
 404718bc00000000
-03482dd08ef40000
-03482dd08efc828f
+03482226b6f40000
+03482226b6fc828f
 032400014000005d
 404718bc00000000
-03482dd092dc0000
-03482dd092e4828f
+03482226badc0000
+03482226bae4828f
 08802c0100000020
 08803401000493e0
 0880080100000007
@@ -1380,30 +1369,30 @@ ffffffc000000000
 0880100000000001
 0330300120000074
 404718bc00000000
-03482dd096c40000
-03482dd096cc828f
+03482226bec40000
+03482226becc828f
 0330301110000074
 404718bc00000000
-03482dd09aac0000
-03482dd09ab4828f
-035400013000005d
+03482226c2ac0000
+03482226c2b4828f
+035400012000005d
 404718bc00000000
-03483cb741740000
-03483cb7417c828f
+0348310d69740000
+0348310d697c828f
 0330300130000074
 404718bc00000000
-03483cb7455c0000
-03483cb74564828f
+0348310d6d5c0000
+0348310d6d64828f
 0330301120000074
 404718bc00000000
-03483cb749440000
-03483cb7494c828f
+0348310d71440000
+0348310d714c828f
 0700003000000fa0
 0e00000000000000
-03484ccf20f40000
+0348412548f40000
 0600000000000001
 4200060000060000
-04000000000036b0
+04000000000034bc
 0700003000000fa0
 0880340100000000
 0880080100000007
@@ -1412,22 +1401,22 @@ ffffffc000000000
 0880100000000001
 0801302000000004
 160000000000000e
-035400014000005d
+035400013000005d
 404718bc00000000
-03484cde63340000
-03484cde633c828f
+034841348b340000
+034841348b3c828f
 0600000000000001
 37080c0000060000
 0370101100000074
 404718bc00000000
-03484cde671c0000
-03484cde6724828f
+034841348f1c0000
+034841348f24828f
 0600000000000001
 3508140000040000
 0350102100000074
 404718bc00000000
-03484cde6b040000
-03484cde6b0c828f
+0348413493040000
+03484134930c828f
 0700003000000fa0
 0400000000000040
 0890300000050100
@@ -1450,98 +1439,98 @@ ffffffc000000000
 3420040000090000
 0340400100000074
 404718bc00000000
-03484cde6b040000
-03484cde6b0c828f
+0348413493040000
+03484134930c828f
 0600000000000001
 34200c0000040000
 0340401100000074
 404718bc00000000
-03484cde6eec0000
-03484cde6ef4828f
+0348413496ec0000
+0348413496f4828f
 0600000000000001
 3420140000060000
 0340402100000074
 404718bc00000000
-03484cde72d40000
-03484cde72dc828f
+034841349ad40000
+034841349adc828f
 0600000000000001
 34201c0000030000
 0340403100000074
 404718bc00000000
-03484cde76bc0000
-03484cde76c4828f
+034841349ebc0000
+034841349ec4828f
 0600000000000001
 3420240000020000
 0340404100000074
 404718bc00000000
-03484cde7aa40000
-03484cde7aac828f
+03484134a2a40000
+03484134a2ac828f
 0600000000000001
 34202c0000010000
 0340405100000074
 404718bc00000000
-03484cde7e8c0000
-03484cde7e94828f
+03484134a68c0000
+03484134a694828f
 0600000000000001
 3420340000000000
 0340406100000074
 404718bc00000000
-03484cde82740000
-03484cde827c828f
+03484134aa740000
+03484134aa7c828f
 0600000000000001
 34203c00000a0000
 0340407100000074
 404718bc00000000
-03484cde865c0000
-03484cde8664828f
+03484134ae5c0000
+03484134ae64828f
 0600000000000001
 34204400000b0000
 0340408100000074
 404718bc00000000
-03484cde8a440000
-03484cde8a4c828f
+03484134b2440000
+03484134b24c828f
 0600000000000001
 34204c00000c0000
 0340409100000074
 404718bc00000000
-03484cde8e2c0000
-03484cde8e34828f
+03484134b62c0000
+03484134b634828f
 0600000000000001
 34205400000d0000
 034040a100000074
 404718bc00000000
-03484cde92140000
-03484cde921c828f
+03484134ba140000
+03484134ba1c828f
 0600000000000001
 34205c00000e0000
 034040b100000074
 404718bc00000000
-03484cde95fc0000
-03484cde9604828f
+03484134bdfc0000
+03484134be04828f
 0600000000000001
 34206400000f0000
 034040c100000074
 404718bc00000000
-03484cde99e40000
-03484cde99ec828f
+03484134c1e40000
+03484134c1ec828f
 0600000000000001
 34206c0000100000
 034040d100000074
 404718bc00000000
-03484cde9dcc0000
-03484cde9dd4828f
+03484134c5cc0000
+03484134c5d4828f
 0600000000000001
 3420740000110000
 034040e100000074
 404718bc00000000
-03484cdea1b40000
-03484cdea1bc828f
+03484134c9b40000
+03484134c9bc828f
 0600000000000001
 34207c0000120000
 034040f100000074
 404718bc00000000
-03484cdea59c0000
-03484cdea5a4828f
+03484134cd9c0000
+03484134cda4828f
 0700003000000fa0
 0600000000000001
 4420020000090000
@@ -1599,29 +1588,29 @@ ffffffc000000000
 0880100000000001
 0700003000000fa0
 0801302000000003
+035400014000005d
+404718bc00000000
+034841440fdc0000
+034841440fe4828f
+0e00000000000000
+0348476e2c640000
+04000000000034bc
+0700003000000fa0
 035400015000005d
 404718bc00000000
-03484cede7dc0000
-03484cede7e4828f
-0e00000000000000
-0348531804640000
-04000000000036b0
-0700003000000fa0
-035400016000005d
-404718bc00000000
-0348532746a40000
-0348532746ac828f
+0348477d6ea40000
+0348477d6eac828f
 0600000000000001
 3420840000120000
 0340410100000074
 404718bc00000000
-034853274a8c0000
-034853274a94828f
+0348477d728c0000
+0348477d7294828f
 0e00000000000000
-034853274e740000
+0348477d76740000
 0600000000000001
 4318020000050000
-04000000000036b0
+04000000000034bc
 0700003000000fa0
 0400000000000040
 0801102000000000
