@@ -38,7 +38,7 @@ def main():
 
     if args.action == "write":
         with open(args.sums, "w") as out:
-            out.write(f"# written by scripts/freeze_sums.py from {args.folder}; GDS sums skip the dates\n")
+            out.write(f"# written by scripts/freeze_sums.py from {os.path.relpath(args.folder)}; GDS sums skip the dates\n")
             for name in FILES:
                 out.write(f"{digest(os.path.join(args.folder, name))}  {name}\n")
         print(f"wrote {args.sums}")
