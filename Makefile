@@ -74,8 +74,9 @@ KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_MODELS = $(addprefix $(KIT_MODELS)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 SRAM_MODELS = $(addprefix $(KIT_MODELS)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
   RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+# the spare flops join no chain until an ECO uses them
 scan_shift = $(call sim_run,scan_shift_tb) scripts/scan_shift_tb.sv $(1) $(CELL_MODELS) $(SRAM_MODELS) \
-  +flops=$$(grep -cE '^\s*sg13g2_sdf\w+\s' $(1))
+  +flops=$$(grep -E '^\s*sg13g2_sdf\w+\s' $(1) | grep -vc ' spare_')
 
 check-scan: check-scan-case
 	$(call scan_shift,$(SCAN_NETLIST))

@@ -122,7 +122,7 @@ proc build_tree {root prefix} {
     foreach group [groups_of $points] {
       set name ${prefix}_${level}_$index
       set buffer [odb::dbInst_create $block [$db findMaster $cell] $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_out]
       [$buffer findITerm X] connect $net
       lappend kept $buffer $net
       $buffer setLocation {*}[lrange [centre_of $group] 0 1]
@@ -146,7 +146,7 @@ proc build_tree {root prefix} {
     set top ""
     foreach {name x y} [list ${prefix}_top {*}[lrange [centre_of $points] 0 1] ${prefix}_driver {*}[driver_point $root]] {
       set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_out]
       [$buffer findITerm X] connect $net
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED

@@ -82,7 +82,7 @@ proc hang_branch {wrapper net trim} {
     $buffer setLocation [expr {round($tap_x + ($x - $tap_x) * $stage / double($stages))}] \
       [expr {round($tap_y + ($y - $tap_y) * $stage / double($stages))}]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block $wrapper/memory_clock_tap_$stage]
+    set output [odb::dbNet_create $block $wrapper/memory_clock_tap_${stage}_out]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $input
     [$buffer findITerm X] connect $output
@@ -144,7 +144,7 @@ foreach name $::memory_clocks {
   set trim [odb::dbInst_create $block [$db findMaster [lindex $trim_cells 0]] $wrapper/memory_clock_trim]
   $trim setLocation $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   $trim setPlacementStatus PLACED
-  set trim_net [odb::dbNet_create $block $wrapper/memory_clock_trim]
+  set trim_net [odb::dbNet_create $block $wrapper/memory_clock_trim_out]
   $trim_net setSigType CLOCK
   [$trim findITerm X] connect $trim_net
   [$buffer findITerm A] connect $trim_net
