@@ -142,8 +142,9 @@ def constant_net(name):
 
 
 class Netlist:
-    def __init__(self, path, cells):
+    def __init__(self, path, cells, ignore=()):
         self.cells = cells
+        self.ignore = ignore
         self.inputs = []
         self.outputs = []
         self.insts = {}
@@ -184,6 +185,8 @@ class Netlist:
         if not match:
             raise SystemExit(f"can't read statement: {statement[:120]}")
         master, name, connections = match.group(1), identifier(match.group(2)), match.group(3)
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in self.ignore):
+            return
         if master not in self.cells:
             raise SystemExit(f"cell {master} of {name} is in no liberty file")
         cell = self.cells[master]
@@ -413,6 +416,8 @@ def main():
     parser.add_argument("--revision", required=True, help="flat netlist of the revision's synthesis")
     parser.add_argument("--prefix", required=True, help="start of the names of new cells and nets")
     parser.add_argument("--ignore-port", action="append", default=[], help="output ports not compared (glob)")
+    parser.add_argument("--ignore-instance", action="append", default=["spare_*"],
+                        help="start instances that are no logic of the design, the spare cells (glob)")
     parser.add_argument("--scan-pins", default="SCD,SCE", help="pins of the start's flops that only scan uses")
     parser.add_argument("--rectify", action="store_true",
                         help="where cheaper, keep the start's cone and correct it with one gate")
@@ -423,7 +428,7 @@ def main():
     cells = {}
     for path in args.liberty:
         read_liberty(path, cells)
-    start = Netlist(args.start, cells)
+    start = Netlist(args.start, cells, args.ignore_instance)
     revision = Netlist(args.revision, cells)
     patterns = Patterns()
     old = simulate(start, patterns)
