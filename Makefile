@@ -20,7 +20,7 @@ to_def = ODB=$(1) DEF=$(2) $(pnr_command) flow/write_def.tcl
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-case early picture cts route final clean
 .PHONY: check-scan check-scan-case check-reset-x check-reset-x-case
-.PHONY: check-tm2 check-tm2-case check-cells check-cells-case own-checks signoff density
+.PHONY: check-tm2 check-tm2-case check-cells check-cells-case own-checks signoff density $(addprefix signoff-,eco1 eco2)
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
@@ -206,10 +206,22 @@ own-checks:
 	done; \
 	exit $$status
 
-# a clean checkout to GDS, then the sign-off command and the own checks
+# a clean checkout to GDS, then the sign-off command and the own checks on the base and on each ECO revision,
+# which is carried onto the base's routed database
+ECO_SIGNOFF = signoff-eco1 signoff-eco2
+
 signoff: final
 	$(MAKE) --no-print-directory own-checks
 	signoff run signoff/tsa.toml --out build/signoff/tsa
+	$(MAKE) --no-print-directory $(ECO_SIGNOFF)
+
+$(ECO_SIGNOFF): signoff-%:
+	$(MAKE) --no-print-directory $* $*-eqcheck
+	ODB=$(ECO_HOME)/$*/orfs/$(ECO_RESULTS)/6_final.odb VERILOG=$(ECO_HOME)/$*/scan_netlist.v $(pnr_command) \
+	  scripts/write_netlist.tcl > $(ECO_HOME)/$*/scan_netlist.log 2>&1
+	$(call scan_shift,$(ECO_HOME)/$*/scan_netlist.v) > $(ECO_HOME)/$*/scan_shift.log 2>&1 || \
+	  (tail -5 $(ECO_HOME)/$*/scan_shift.log; exit 1)
+	signoff run signoff/tsa_$*.toml --out build/signoff/tsa_$*
 
 clean:
 	rm -rf build/flow

@@ -65,7 +65,12 @@ proc attach {inst pin net} {
   }
   touch [$iterm getNet]
   $iterm disconnect
+
+  # the planned scan enable and reset trees are kept from repair, and take the new pin all the same
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   $iterm connect $net
+  $net setDoNotTouch $kept
   touch $net
   lappend attached $iterm
 }
@@ -517,6 +522,10 @@ proc place_of {inst} {
 proc buffer_loads {net loads} {
   global block prefix new_insts estimate
   set unit [$block getDbUnitsPerMicron]
+
+  # a full leaf of the planned scan enable or reset trees gets the buffer too, and stays kept
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   set loads [lsort -command {apply {{a b} {
     expr {[lindex [place_of [$a getInst]] 0] - [lindex [place_of [$b getInst]] 0]}
   }}} $loads]
@@ -538,6 +547,7 @@ proc buffer_loads {net loads} {
     }
     incr count
   }
+  $net setDoNotTouch $kept
   return $count
 }
 
