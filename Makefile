@@ -230,5 +230,7 @@ include flow/eco/eco.mk
 
 include eco/eco.mk
 
+include flow/handoff.mk
+
 # tool commands and the equivalence check, after the paths that they use
 include tools/tools.mk
