@@ -39,8 +39,8 @@ handoff-text:
 	$(foreach file,$(HANDOFF_TEXT),$(call handoff_compare,$(file),$(HANDOFF_HOME)/text/$(notdir $(file))) &&) true
 	@echo "PASS  $(HANDOFF_TEXT) as generated"
 
-# a pin order with two pins swapped must fail the comparison, and an abstract without a pin or without the
-# TopMetal1 power pin must fail its check
+# a pin order with two pins swapped must fail the comparison, an abstract without a pin or without the
+# TopMetal1 power pin must fail its check, and a SPEF without its capacitance unit can't be scaled
 handoff-case: handoff-text handoff-base
 	mkdir -p $(HANDOFF_HOME)/cases
 	sed '6{h;d};7G' handoff/pin_order.txt > $(HANDOFF_HOME)/cases/pin_order.txt
@@ -52,6 +52,10 @@ handoff-case: handoff-text handoff-base
 	  > $(HANDOFF_HOME)/cases/broken_lef.log
 	grep "FAIL  .*pin scan_in\[0\] missing" $(HANDOFF_HOME)/cases/broken_lef.log
 	grep "FAIL  .*no power pin on TopMetal1" $(HANDOFF_HOME)/cases/broken_lef.log
+	head -30 $(HANDOFF_HOME)/base/$(DESIGN)_typ_1p20V_25C.spef | grep -v '^\*C_UNIT' > $(HANDOFF_HOME)/cases/no_unit.spef
+	! python3 scripts/spef_corner.py $(HANDOFF_HOME)/cases/no_unit.spef 1.12 $(HANDOFF_HOME)/cases/scaled.spef \
+	  > $(HANDOFF_HOME)/cases/no_unit.log 2>&1
+	grep "FAIL  .*no unit line" $(HANDOFF_HOME)/cases/no_unit.log
 
 # every view of one revision; logs and run-time copies stay beside the views, in their own folder
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
