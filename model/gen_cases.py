@@ -744,10 +744,16 @@ def release_by_command(case, rng, used, keys, streams, data):
     stranger = placeable_keys(case, 1, rng, used)[0]
     assert case.release_key(*stranger) is None
     case.write(REG_STREAMS, (1 << 9) | (1 << 10))
+    kept = next(key for key in keys[6:100] if key[0] in (9, 10) and key[1] & 0x100)
+    case.write(REG_MANDATORY + 12, mandatory_entry(*kept))
     assert case.apply() == [(10, 0)]
     case.read_counters(["slots_used", "refused"])
     assert case.release_key(9, 0x000) is None
-    released = keys[100:116]
+    assert case.release_key(*kept) is None
+    # the last slot released is in bank 1, so the PAT created at the next apply lands there
+    high = next(key for key in streams if key not in keys and slot_of(case, *key) >= 512)
+    high_slot = slot_of(case, *high)
+    released = keys[100:115] + [high]
     for key in released:
         case.release_key(*key)
     assert case.release_key(*keys[116]) is None
@@ -760,6 +766,7 @@ def release_by_command(case, rng, used, keys, streams, data):
     case.drain()
     case.read_counters(["slots_used", "refused"])
     read_entry(case, 10, 0)
+    assert slot_of(case, 10, 0) == high_slot
     refill = placeable_keys(case, 15, rng, used)
     expected = list(reversed(case.model.lookup.free_slots))
     for key, slot in zip(refill, expected):
@@ -771,6 +778,17 @@ def release_by_command(case, rng, used, keys, streams, data):
         assert not case.packet(key[0], streams[key].packet(data))
     case.drain()
     case.read_counters(["slots_used", "refused", "packets"])
+    read_slot(case, high_slot)
+
+    case.step("PAT created in bank 1: first packet unchecked, then a duplicate and a continuity error")
+    pat = Stream(10, 0x000)
+    pat_data = [0] + psi_section(0x00, 10, 0, [0x00, 0x01, 0xE1, 0x00])
+    for _ in range(2):
+        assert not case.packet(pat.tag, pat.packet(pat_data, 1, cc=7))
+    records = case.packet(pat.tag, pat.packet(pat_data, 1, cc=7))
+    assert [(record.value >> 37) & 0x3F for record in records] == [0b010000]
+    case.drain()
+    read_slot(case, high_slot)
 
     case.step("PCR programs taken again lowest first, from the unlocked state")
     for key in keys[120:126]:
@@ -813,7 +831,7 @@ def racing_release(case, stream, sample, pcr_stream):
     """PID_RELEASE in the background with packets of the key started after a sweep of delays. Group 1 is the
     outcome where the release removes the entry before the first packet's lookup, group 2 the one where it
     comes after, and both must be seen over the sweep."""
-    for label, delays in (("a release racing two packets of its PID", range(0, 40, 2)),
+    for label, delays in (("a release racing two packets of its PID", range(0, 24)),
                           ("a release racing two PCR packets of its PID", range(0, 40, 3))):
         case.step(label)
         pcr = "PCR" in label
@@ -1014,6 +1032,21 @@ def case_resets():
     case.step("window accesses cut by presetn")
     case.window_write(0, 0, 0x7FFF_FFFF_7FFF_FFFF)
     window_reset_sweep(case, 8, 0x40, 16, "presetn", "presetn")
+
+    case.step("STATUS at once after presetn cuts a window read held back by the PCR loop")
+    # the core ends the cut read during the APB reset, and its acknowledge must not show in STATUS after it
+    program = Stream(4, 0x1F0)
+    time = (case.tod >> 16) + 1 * MS
+    for delay in list(range(4, 14)) * 2:
+        time += 20 * MS
+        case.write(REG_WIN_SEL, 10 << 16)
+        case.write(REG_WIN_CMD, 1, response=RESP_ANY_OR_CUT, background=True, model=False)
+        case.read(REG_STATUS, 0, mask=0x2, background=True, max_cycles=0)
+        case.reset_apb(4, background=True, delay=delay)
+        case.packet(program.tag, pcr_packet(program, pcr_at(time)), tod0=ns(time - 9), tod1=ns(time))
+        case.apb_sync()
+        case.wait_pclk(4)
+        case.drain()
 
     case.step("core accesses around rst_n")
     case.configure(ctrl=0x7, filters=filters)
