@@ -90,3 +90,76 @@ clock stopped. Software brings the block up as follows: release both
 resets, wait for ``STATUS.core_ready``, write the applied registers and
 then ``APPLY``. After a core reset alone, ``APPLY`` is written again,
 because the core's copies return to their reset values.
+
+The clock pins feed the registers after an insertion delay that the top
+balances against its own tree. The figures per corner, with the memories'
+clock pins about 1.0 ns ahead of their registers at the slow corner, come
+with the hand-off views (the reference on hand-off views gives them and
+how they are measured).
+
+Metal fill and density
+----------------------
+
+The block carries no metal or active fill of its own. The chip's fill
+brings every layer to the kit's density rules over the block as over the
+rest of the die. The block's own density, measured on its final GDS with
+the memories merged (``make density``, run on the netlist-freeze layout),
+shows where the fill has most to add.
+
+.. list-table:: Density of the block, in percent, against the kit's rules
+   :header-rows: 1
+
+   * - layer
+     - global
+     - rule
+     - 800 um windows, lowest to highest
+     - rule
+   * - Activ
+     - 31.4
+     - 35 to 55
+     - 27.6 to 34.5
+     - 25 to 65
+   * - GatPoly
+     - 24.6
+     - 15 or more
+     -
+     -
+   * - Metal1
+     - 24.9
+     - 35 to 60
+     - 16.2 to 30.1
+     - 25 to 75
+   * - Metal2
+     - 15.3
+     - 35 to 60
+     - 8.1 to 27.1
+     - 25 to 75
+   * - Metal3
+     - 16.8
+     - 35 to 60
+     - 8.6 to 27.4
+     - 25 to 75
+   * - Metal4
+     - 20.2
+     - 35 to 60
+     - 10.0 to 35.7
+     - 25 to 75
+   * - Metal5
+     - 6.8
+     - 35 to 60
+     - 1.4 to 16.2
+     - 25 to 75
+   * - TopMetal1
+     - 8.5
+     - 25 to 70
+     -
+     -
+   * - TopMetal2
+     - 0.0
+     - 25 to 70
+     -
+     -
+
+Every metal layer and Activ lie below their minimum, Metal2 to Metal5 and
+the two top metals furthest. GatPoly meets its rule. The sign-off run checks no density
+rule on the block.
