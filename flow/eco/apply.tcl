@@ -677,6 +677,58 @@ if {$setup_miss || $hold_miss} {
 
 detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 
+# the router reroutes neighbours of the touched nets too, and a detour can break a slew limit (a memory data pin
+# went from 0.4 to 1.7 ns): a buffer or inverter that drives such a pin is made larger and its nets are routed
+# again, and a limit still broken after that stops the ECO
+define_process_corner -ext_model_index 0 X
+proc slew_violators {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  regexp -all -inline -line {^\S+(?=\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\))} $text
+}
+
+set violators [lsort -unique [slew_violators $out_dir/route.spef]]
+if {[llength $violators] > 0} {
+  set touched [dict create]
+  set resized [dict create]
+  global_route -start_incremental
+  foreach name $violators {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(sg13g2_(?:buf|inv)_)(\d+)$} [[$driver getMaster] getName] -> family size]} {
+      error "eco: slew over the limit at $name, whose driver is no buffer or inverter"
+    }
+    $driver swapMaster [$db findMaster ${family}[expr {$size < 4 ? 4 : 8}]]
+    dict set resized [$driver getName] [list {*}[$driver getLocation]]
+    foreach iterm [$driver getITerms] {
+      touch [$iterm getNet]
+    }
+    lappend new_insts $driver
+  }
+  puts "eco: [llength $violators] pins over the slew limit after routing, [dict size $resized] drivers made larger"
+  global_connect
+  place_changed $resized
+  reroute_touched
+  detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+  set violators [slew_violators $out_dir/route.spef]
+  if {[llength $violators] > 0} {
+    error "eco: slew still over the limit at $violators"
+  }
+}
+puts "eco: no pin over its slew limit after routing"
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 
