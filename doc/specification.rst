@@ -761,6 +761,31 @@ since are the review's cases R1 and R6 (mandatory slots, slot release), the
 counter of section records dropped by the section unit's own buffer, and the
 kit multiplexer in the reset synchronizers.
 
+Netlist freeze
+--------------
+
+The netlist was frozen on the layout of run route-3, built from commit
+9c3058e: 41,311 synthesized cells (12,485 registers) and, after the trees,
+repair and spare cells, 54,544 standard cells (977 of them spare) besides
+fill, antenna diodes and the 12 macros. ECOs start from that routed
+database, and their start check holds it to the sha256 sums that the ECO
+flow keeps (the GDS's creation dates left out). A build from a clean checkout at 4 threads gave the same
+database, DEF and netlist byte for byte.
+
+.. list-table:: Netlist-freeze database
+   :header-rows: 1
+
+   * - file
+     - sha256
+   * - ``6_final.odb``
+     - ``945a2dae159672d7dfe08b265ca9784a23ab2199618f2c6312c3fc0057455784``
+   * - ``6_final.def``
+     - ``0ca24e68ff8f841785bd0f696bd17668d9770c0bb88bc908512274eedb5145b6``
+   * - ``6_final.v``
+     - ``e3afc99dcc774040d2d81c3ee79e70f45388015ac32f9792e725c2a9cdccb824``
+   * - ``6_final.gds``, dates left out
+     - ``4e8d041ef7e260a10997f2f96c522f1a850d636538f5914f9455ad0ffb2dd96e``
+
 Unit interfaces
 ---------------
 
