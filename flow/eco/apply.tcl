@@ -52,6 +52,9 @@ proc inst_named {name} {
   global block
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]]
+  }
+  if {$inst eq "NULL"} {
     error "eco: instance $name is not in the start database"
   }
   return $inst
@@ -186,6 +189,8 @@ while {[gets $edits line] >= 0} {
       if {$library_cell eq "NULL"} {
         error "eco: no cell $master"
       }
+      # the layout's names of registers hold their bit index in escaped brackets, as the new flops must
+      set name [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
       set inst [odb::dbInst_create $block $library_cell $name]
       lappend new_insts $inst
       if {$kind eq "flop"} {
