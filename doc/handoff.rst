@@ -231,9 +231,11 @@ with the other tool commands in ``tools/``.
 Checksums
 ---------
 
-These sums come from ``make handoff`` at commit ``1a99b8b``. A second build
-of the base gave the same sums. The SDC copies and the abstract are the same
-in every revision.
+These sums come from ``make handoff`` at commit 5314646 of the flow, on the
+netlist-freeze base and the revisions of run eco-1. The SDC copies and the
+abstract are the same in every revision. The GDS sums include the files'
+creation dates, so a rebuilt GDS differs in them alone; the ECO flow's
+start check leaves the dates out.
 
 Base:
 
@@ -259,36 +261,36 @@ Revision 1:
 
 .. code-block:: text
 
-   2b006975d08015013e91a4e5c32f68ed75c784ddb7c19d0b5c6e682bebefb03d  tsa.def
-   66784a70f4b7238b80feaabcbdca59bb09c6e7a0e7ef8555bbb3f44f12de40be  tsa.gds
+   4754816c1348f322cce1ae682b16361ba11b1aa626ae7ade25c5fd59bada2405  tsa.def
+   5a989732cd93af65b91a259266057857aaec876f33cd115de2b9e4a56b9399c6  tsa.gds
    10e90255bc13028e6e93b9c1c771ede58d1bd470e58373b976b660950c9c92c3  tsa.lef
-   fd3eb11a70ec3179b5670baa32fd80d8a3be9a9fa0e1c082095ccf573b9a8839  tsa.odb
-   7d3b94b0077055878a79c5d487a538f1fbe858f81bf90f25813e855f3566f17c  tsa.v
-   e766b275c19ec25324ec268b6e0a3f2601e7b870fe3574749215b4c1aae93da6  tsa_clock_latency.txt
-   f9066a9e0050aeabb637ed75cb55f7ea6dae543cf1ab5b1885d0b59a96bb77c0  tsa_fast_1p32V_m40C.lib
-   030c92b720de0d8cfcb6f48f40fc6617ed1956799c929b1d2a6ef7773dd7ae53  tsa_fast_1p32V_m40C.spef
+   5642d080f9623d91cb88aa0c7bb90c9c3a70011cd7b1c91995d807337541b891  tsa.odb
+   f561c1ba46c91e1a4a0c969bb0f9fd3ca2253f3aee17b13bae07eb9d0cb87d72  tsa.v
+   0d0e73636d1f84319304384c45944c1c01f8000a601a4b7a13e7db2c7226b699  tsa_clock_latency.txt
+   79363e5be7f904ac1df674bc05b00067911df9934f0a89da9961f2632fb68476  tsa_fast_1p32V_m40C.lib
+   2fec72fde0a5060b3fe7567390fd095c10c0f29dd3d0eb1f400c0df20d797d4a  tsa_fast_1p32V_m40C.spef
    a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
-   4736d782ea13469773f5e3953abcc8c714d49160f995c6133c1cf71d1f2a736e  tsa_physical.v
+   6a4fa80e34350c1a37b741fbb327bb3bfbff84ab8191cf368d074bc499d7004c  tsa_physical.v
    401246eccb1a9cac570461652c7795965cc0ea538849f307a89cde7b12a683e6  tsa_shift.sdc
-   46b6e94848fb3991ac73f2c940f9c509852051946c6e25c6f3759da664bea94b  tsa_slow_1p08V_125C.lib
-   234f327aa911e917b439ead424cd2a837b81a8bb3ce51824ab4068536989e8ef  tsa_slow_1p08V_125C.spef
-   759361f1933162cbd0dd9105783cdb486ea1cf21842b5c62a9ddbb115b66b02a  tsa_typ_1p20V_25C.lib
-   7d9d46f1a7fc545e20e001a9ea65a226be6a3fc8b6783362120e098ea7d78e09  tsa_typ_1p20V_25C.spef
+   cecba9651f07a3e5ab986e0d81a609249d52579339624e591e9a12ca050d8b6e  tsa_slow_1p08V_125C.lib
+   a14a52a21de54671184660af6004266d9f4b7f6a14c6cfbf4063598bb66f738b  tsa_slow_1p08V_125C.spef
+   5391a753c3e55da3efe046b2527a875fd1fb99a266ca80e0b4bd9d0c31e40d42  tsa_typ_1p20V_25C.lib
+   3f05f398833d7417caa88cab26ef087bab809222233371d011eaadeac279817b  tsa_typ_1p20V_25C.spef
 
 Revision 2:
 
 .. code-block:: text
 
-   d1b6261a422594ad65626ab353133dfa4dad875c9eda15fea8a585c8ff89bfaa  tsa.def
-   a560017a41bd3378bd2567175dabbe2e2a159bf2f517d9a2be53f073d8a4b4a4  tsa.gds
+   e132311883bc6b35969d9f009c44707fe794da7568fff10bc2f7b9b60cfc1f5c  tsa.def
+   87317aa1e86528f9dd593efb0880638a8faf8c9a2b1642b33953f73f4c461830  tsa.gds
    10e90255bc13028e6e93b9c1c771ede58d1bd470e58373b976b660950c9c92c3  tsa.lef
-   f8a12577cddb618f77b2ee74b2db57071a7d7c1a64601e5c8a1c5e4876063903  tsa.odb
-   c19df23433d6e4cf415eebe43c2cbbdcfc5ce7b24a8061986208998fc67324dc  tsa.v
+   10e3689124b7cfe381f0a268212b24218f5c6c88f0087eb0e1d14bfacd5e77a6  tsa.odb
+   26e04d3811bded3883c39acb8e27444c7d94d3f7f877d7a9b47e57347b914a55  tsa.v
    649d89c9e5dab55e4eb4e87b4f13f7950e0d0e447e180e9396f80f85b43f8008  tsa_clock_latency.txt
    b882c0650df56e27c9e20cbf97c0a7a22eb7177a54a2fe58c510d22e2ce2bd99  tsa_fast_1p32V_m40C.lib
    78df19aca9e0e40e17f416a1900450fe6708587820e535caaf5ab54155917009  tsa_fast_1p32V_m40C.spef
    a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
-   95c1eddbb02295fa783a387edb12a9a0071708906255a827bb02c748386bc430  tsa_physical.v
+   a0a9741d0e1031fa2cc29083fd643d664769ba442a4555b3c6e01c7f2a42f143  tsa_physical.v
    401246eccb1a9cac570461652c7795965cc0ea538849f307a89cde7b12a683e6  tsa_shift.sdc
    055522f388e908bdc830f1ce46ae1d36a26e612878885ba84c585e4869d1b2a1  tsa_slow_1p08V_125C.lib
    da6df21987fc9e9e5332557bf0942a5a97d29a70145f7ea7d3b682653581aa84  tsa_slow_1p08V_125C.spef

@@ -70,3 +70,43 @@ this folder, under the run's name.
      - 0
      - 1,168,336
      - ``signoff-2.rst``
+   * - route-3
+     - 9c3058e
+     - GDS, netlist freeze
+     - +0.864
+     - 0
+     - +0.033
+     - 0 after repair
+     - 0
+     - 1,225,635
+     - ``route-3.rst``
+   * - signoff-3
+     - 9c3058e (bench 75ba761)
+     - whole sign-off on route-3: fails on mutants (24 of 30)
+     - +0.747
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 1,225,635
+     - ``signoff-4.rst``
+   * - signoff-4
+     - 9c3058e (bench d32b853)
+     - whole sign-off on route-3: SIGNOFF PASS
+     - +0.747
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 1,225,635
+     - ``signoff-4.rst``, ``signoff-4-timing.txt``
+   * - eco-1
+     - 5314646
+     - both ECO layouts, GDS
+     - +0.629 / +0.767 (global route)
+     - 0
+     - +0.025 (global route)
+     - 0
+     - 0
+     - 200 and 54 cells added or moved
+     - ``eco-1.rst``

@@ -28,12 +28,17 @@ lookup and resets runs, each seen to fail on its mutant by hand.
             setup_slack_ns=0.74747 hold_slack_ns=0.024276
    SIGNOFF PASS tsa: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The worst path of each mode and corner is in ``signoff-4-timing.txt``. The
-mutants that still survive are a step-counter bit that only a count of 29
-would show (the counter runs 0 to 16), an inverted bit that leaves a window
-compare unchanged for every value, and registers that are always loaded
-before they are read, with the acknowledge synchronizer's reset drawn
-again; none can be seen at the ports. The sign-off synthesis counts 41,299
+The worst path of each mode and corner is in ``signoff-4-timing.txt``.
+Five mutants survive. Three cannot be seen at the ports: a step-counter bit
+that only a count of 29 would show (the counter runs 0 to 16), an inverted
+bit that leaves a window compare unchanged for every value, and a record
+register that is always loaded before it is read; a fourth, ``win_write``
+without reset, is likewise loaded at the start of every window access. The
+fifth, the acknowledge synchronizer without reset (survivor 11), made the
+resets run fail in 2 of 20 tries when it was planted by hand, but not in the
+sign-off command's run of it: the new step reaches it only by chance of
+timing, and it stays a listed weakness that needs a better test.
+The sign-off synthesis counts 41,299
 cells where the flow's counts 41,311 (its own synthesis run).
 
 .. list-table::
