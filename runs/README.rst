@@ -110,3 +110,13 @@ this folder, under the run's name.
      - 0
      - 200 and 54 cells added or moved
      - ``eco-1.rst``
+   * - signoff-eco-1
+     - 5314646
+     - whole sign-off of both revisions: SIGNOFF PASS each
+     - +0.685 / +0.747 (sign-off)
+     - 0
+     - +0.025 / +0.024
+     - 0
+     - 0
+     - 1,227,100 / 1,226,100
+     - ``signoff-eco-1.rst``

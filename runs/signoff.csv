@@ -14,3 +14,33 @@ tsa,setup_slack_ns,0.74747
 tsa,synth_cells,41299
 tsa,timed_endpoints,78274
 tsa,wire_length_um,5.96115e+06
+tsa_eco1,bench_cycles_per_packet,24
+tsa_eco1,bench_verdict_latency,11
+tsa_eco1,cell_area_um2,1.22711e+06
+tsa_eco1,core_area_um2,5.81692e+06
+tsa_eco1,die_area_um2,5.9232e+06
+tsa_eco1,excepted_endpoints,28916
+tsa_eco1,exceptions,16
+tsa_eco1,hold_slack_ns,0.025216
+tsa_eco1,max_delays_ns,8.51
+tsa_eco1,period_ns,8.51
+tsa_eco1,power_mw,28.6583
+tsa_eco1,setup_slack_ns,0.685455
+tsa_eco1,synth_cells,41399
+tsa_eco1,timed_endpoints,78274
+tsa_eco1,wire_length_um,6.00827e+06
+tsa_eco2,bench_cycles_per_packet,24
+tsa_eco2,bench_verdict_latency,11
+tsa_eco2,cell_area_um2,1.22614e+06
+tsa_eco2,core_area_um2,5.81692e+06
+tsa_eco2,die_area_um2,5.9232e+06
+tsa_eco2,excepted_endpoints,28924
+tsa_eco2,exceptions,16
+tsa_eco2,hold_slack_ns,0.024378
+tsa_eco2,max_delays_ns,8.51
+tsa_eco2,period_ns,8.51
+tsa_eco2,power_mw,28.6398
+tsa_eco2,setup_slack_ns,0.747356
+tsa_eco2,synth_cells,41384
+tsa_eco2,timed_endpoints,78286
+tsa_eco2,wire_length_um,5.97045e+06

@@ -1,0 +1,86 @@
+Release notes, 1.0
+==================
+
+Release 1.0 of ``tsa`` holds three revisions of the block, each a routed
+layout with its hand-off views. The base is the netlist-freeze layout. The
+two ECO revisions are each made from the base alone, by the scripts of the
+ECO flow on the base's routed database, with the macro placement, pins,
+clock tree and power grid unchanged.
+
+.. list-table:: Revisions
+   :header-rows: 1
+
+   * - revision
+     - change
+     - made by
+     - whole sign-off run
+     - release run
+   * - base
+     - the specification and interface of this release
+     - the flow from RTL, route-3
+     - signoff-4, ``SIGNOFF PASS``
+     - BASE_RELEASE
+   * - 1
+     - a PCR sample with the discontinuity indicator re-locks the
+       program's phase and keeps its frequency, with no accuracy or
+       interval error for that sample
+     - ``make eco1``: 200 cells added or moved
+     - ECO1_SIGNOFF
+     - ECO1_RELEASE
+   * - 2
+     - ``CTRL`` bit 4 selects a PCR interval limit of 100 ms (ATSC)
+       instead of 40 ms (DVB)
+     - ``make eco2``: 54 cells added, two new flops
+     - ECO2_SIGNOFF
+     - ECO2_RELEASE
+
+The revisions' rules and tests are given in the reference on revisions,
+and the views and their sums in the reference on hand-off views.
+
+Checksums
+---------
+
+The netlist-freeze database, from which both ECOs start:
+
+.. code-block:: text
+
+   945a2dae159672d7dfe08b265ca9784a23ab2199618f2c6312c3fc0057455784  6_final.odb
+   0ca24e68ff8f841785bd0f696bd17668d9770c0bb88bc908512274eedb5145b6  6_final.def
+   e3afc99dcc774040d2d81c3ee79e70f45388015ac32f9792e725c2a9cdccb824  6_final.v
+   4e8d041ef7e260a10997f2f96c522f1a850d636538f5914f9455ad0ffb2dd96e  6_final.gds (dates left out)
+
+The routed databases of the revisions, as ``make handoff`` copied them:
+
+.. code-block:: text
+
+   081a485d13de00b08a5adf3a5c73d95ee13b6ccbe4e763d511b38d2d7d87dc86  base/tsa.def
+   945a2dae159672d7dfe08b265ca9784a23ab2199618f2c6312c3fc0057455784  base/tsa.odb
+   f7a9a81caaa8dedc160a150b352ad5de965c82f94f15f676206b9292aecf4cda  base/tsa.v
+   4754816c1348f322cce1ae682b16361ba11b1aa626ae7ade25c5fd59bada2405  eco1/tsa.def
+   5642d080f9623d91cb88aa0c7bb90c9c3a70011cd7b1c91995d807337541b891  eco1/tsa.odb
+   f561c1ba46c91e1a4a0c969bb0f9fd3ca2253f3aee17b13bae07eb9d0cb87d72  eco1/tsa.v
+   e132311883bc6b35969d9f009c44707fe794da7568fff10bc2f7b9b60cfc1f5c  eco2/tsa.def
+   10e3689124b7cfe381f0a268212b24218f5c6c88f0087eb0e1d14bfacd5e77a6  eco2/tsa.odb
+   26e04d3811bded3883c39acb8e27444c7d94d3f7f877d7a9b47e57347b914a55  eco2/tsa.v
+
+Known limits
+------------
+
+- The block has no metal or active fill; every metal layer and Activ lie
+  under the kit's density minimum until the chip's fill adds to them.
+- The memories' fast timing view is the kit's -55 C one, read at the
+  -40 C corner, since the kit has none at -40 C.
+- The kit's extraction rules are nominal only; the slow and fast corners
+  scale their capacitance by 1.12 and 0.88.
+- In revision 2 the discontinuity check and the PCR absence scan stay at
+  100 ms under either interval limit, so the absence limit is never below
+  the interval limit.
+- A release of a slot that the absence scan decides goes ahead even when a
+  packet of its key arrives in the few cycles before the entry is removed,
+  as the interface's order rule allows; a creation refused for want of a
+  slot is tried again only at the next ``APPLY``.
+- The bench's twelve runs take about 40 s together, the most that the
+  sign-off command asks.
+- Five mutants of the base RTL survive in signoff-4. Four cannot be seen
+  at the ports; the acknowledge synchronizer without reset can, and its
+  test reaches it only by chance of timing.
