@@ -19,20 +19,20 @@ clock tree and power grid unchanged.
      - the specification and interface of this release
      - the flow from RTL, route-3
      - signoff-4, ``SIGNOFF PASS``
-     - BASE_RELEASE
+     - release-1-base, ``SIGNOFF PASS``
    * - 1
      - a PCR sample with the discontinuity indicator re-locks the
        program's phase and keeps its frequency, with no accuracy or
        interval error for that sample
      - ``make eco1``: 200 cells added or moved
-     - ECO1_SIGNOFF
-     - ECO1_RELEASE
+     - signoff-eco-1, ``SIGNOFF PASS``
+     - not finished at this commit
    * - 2
      - ``CTRL`` bit 4 selects a PCR interval limit of 100 ms (ATSC)
        instead of 40 ms (DVB)
      - ``make eco2``: 54 cells added, two new flops
-     - ECO2_SIGNOFF
-     - ECO2_RELEASE
+     - signoff-eco-1, ``SIGNOFF PASS``
+     - not finished at this commit
 
 The revisions' rules and tests are given in the reference on revisions,
 and the views and their sums in the reference on hand-off views.

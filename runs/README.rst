@@ -120,3 +120,13 @@ this folder, under the run's name.
      - 0
      - 1,227,100 / 1,226,100
      - ``signoff-eco-1.rst``
+   * - release-1-base
+     - c16564e
+     - ``signoff run --release`` of the base: SIGNOFF PASS
+     - +0.747
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 1,225,600
+     - ``release-1.rst``

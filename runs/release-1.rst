@@ -1,0 +1,13 @@
+release-1: the release runs of the three revisions
+==================================================
+
+``signoff run CONFIG --release`` on the base (``signoff/tsa.toml``) and on
+each ECO revision, after their recorded runs. A release run checks
+everything the whole run does, compares the figures with
+``runs/signoff.csv`` and allows nothing open. For a block of over 10,000
+cells it leaves the kit's extra DRC rules out, which the recorded runs had
+run and passed.
+
+.. code-block:: text
+
+   release-1-base: SIGNOFF PASS tsa: 30 passed; not applicable: frozen, rebuilt, levels, faults
