@@ -121,7 +121,7 @@ this folder, under the run's name.
      - 1,227,100 / 1,226,100
      - ``signoff-eco-1.rst``
    * - release-1-base
-     - c16564e
+     - 7d78da9
      - ``signoff run --release`` of the base: SIGNOFF PASS
      - +0.747
      - 0
