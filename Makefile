@@ -20,7 +20,8 @@ to_def = ODB=$(1) DEF=$(2) $(pnr_command) flow/write_def.tcl
 
 .PHONY: synth floorplan place check-floorplan check-floorplan-case early picture cts route final clean
 .PHONY: check-scan check-scan-case check-reset-x check-reset-x-case
-.PHONY: check-tm2 check-tm2-case check-cells check-cells-case own-checks signoff density $(addprefix signoff-,eco1 eco2)
+.PHONY: check-tm2 check-tm2-case check-cells check-cells-case own-checks signoff density
+.PHONY: check-trees check-trees-case check-spares check-spares-case $(addprefix signoff-,eco1 eco2)
 
 synth: $(SYNTH_DIR)/$(DESIGN).v
 
@@ -134,6 +135,28 @@ check-cells-case:
 	python3 tests/cases/cell_count.py $(SYNTH_DIR)/cells_by_unit.txt $$((planned * 103 / 100)) $(CASES_DIR)/cells_near.txt && \
 	python3 scripts/check_cells.py $(CASES_DIR)/cells_near.txt $(SPEC)
 
+# the clock, memory, scan enable and reset trees of the final layout against the specification's targets
+check-trees: check-trees-case
+	python3 scripts/check_trees.py $(FINAL_DIR)/clock.log
+
+# a report with the clk skew at 0.30 ns and a memory lead of 0.80 ns must fail on both
+check-trees-case:
+	mkdir -p $(CASES_DIR)
+	python3 tests/cases/tree_report.py $(FINAL_DIR)/clock.log $(CASES_DIR)/clock.log
+	! python3 scripts/check_trees.py $(CASES_DIR)/clock.log > $(CASES_DIR)/trees.log
+	grep -c "^FAIL  clk: skew\|^FAIL  .*u_mem: lead" $(CASES_DIR)/trees.log | grep -qx 2
+
+# the spare cells of the final layout: groups complete, inputs tied, outputs free
+check-spares: check-spares-case
+	python3 scripts/check_spares.py $(FINAL_DIR)/$(DESIGN).def
+
+# a spare gate's input moved onto a logic net must fail
+check-spares-case:
+	mkdir -p $(CASES_DIR)
+	python3 tests/cases/spare_untied.py $(FINAL_DIR)/$(DESIGN).def $(CASES_DIR)/spare_untied.def
+	! python3 scripts/check_spares.py $(CASES_DIR)/spare_untied.def > $(CASES_DIR)/spares.log
+	grep -q "^FAIL  spare_grid_.* is on _" $(CASES_DIR)/spares.log
+
 # density per layer of the final layout, for the top's fill
 density: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/layer_density.py $(FINAL_GDS) | tee $(FINAL_DIR)/density.txt
@@ -194,7 +217,7 @@ final: route
 	  openroad -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
 # the project's own checks; a failing one whose key is listed in signoff/pending is open, not failed
-OWN_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells
+OWN_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells check-trees check-spares
 
 own-checks:
 	@status=0; \

@@ -766,11 +766,12 @@ Netlist freeze
 
 The netlist was frozen on the layout of run route-3, built from commit
 9c3058e: 41,311 synthesized cells (12,485 registers) and, after the trees,
-repair and spare cells, 54,544 standard cells (977 of them spare) besides
-fill, antenna diodes and the 12 macros. ECOs start from that routed
-database, and their start check holds it to the sha256 sums that the ECO
-flow keeps (the GDS's creation dates left out). A build from a clean checkout at 4 threads gave the same
-database, DEF and netlist byte for byte.
+repair and spare cells, 54,544 standard cells (1,064 of them spare cells
+and their ties) besides fill, antenna diodes and the 12 macros. ECOs start
+from that routed database, and their start check holds it to the sha256
+sums that the ECO flow keeps (the GDS's creation dates left out). A build
+from a clean checkout at 4 threads gave the same database, DEF and netlist
+byte for byte.
 
 .. list-table:: Netlist-freeze database
    :header-rows: 1

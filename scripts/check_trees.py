@@ -1,0 +1,39 @@
+import re
+import sys
+
+# the tree targets of the specification against the flow's clock report of the final layout
+INSERTION_NS = 2.3
+SKEW_NS = 0.25
+LEAD_NS = (0.9, 1.1)
+LEVELS = 8
+FANOUT = 8
+
+text = open(sys.argv[1]).read()
+failures = 0
+
+
+def check(good, line):
+    global failures
+    print(f"{'ok  ' if good else 'FAIL'}  {line}")
+    failures += 0 if good else 1
+
+
+clocks = re.findall(r"^(clk|pclk)\s+slow\s+(\d+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)$", text, re.M)
+leads = re.findall(r"^(\S+/u_mem)\s+([\d.]+)\s+([\d.]+)\s+", text, re.M)
+trees = re.findall(r"^(scan enable tree|reset tree \S+):\s+(\d+) loads,\s+(\d+) buffers in\s+(\d+) levels, largest fanout (\d+)$",
+                   text, re.M)
+fanout = re.search(r"largest clock net fanout (\d+)", text)
+if len(clocks) != 2 or len(leads) != 12 or len(trees) < 3 or not fanout:
+    sys.exit(f"FAIL  {sys.argv[1]}: the report lacks clocks, memory leads, trees or the clock fanout")
+
+for clock, sinks, low, mean, high, skew in clocks:
+    check(float(high) <= INSERTION_NS, f"{clock}: insertion delay {high} ns at most, {sinks} registers (at most {INSERTION_NS})")
+    check(float(skew) <= SKEW_NS, f"{clock}: skew {skew} ns among registers (at most {SKEW_NS})")
+for memory, lead, _ in leads:
+    check(LEAD_NS[0] <= float(lead) <= LEAD_NS[1], f"{memory}: lead {lead} ns ({LEAD_NS[0]} to {LEAD_NS[1]})")
+for name, loads, buffers, levels, widest in trees:
+    check(int(levels) <= LEVELS and int(widest) <= FANOUT,
+          f"{name}: {loads} loads, {buffers} buffers, {levels} levels, fanout {widest} (at most {LEVELS} and {FANOUT})")
+check(int(fanout.group(1)) <= FANOUT, f"clock nets: largest fanout {fanout.group(1)} (at most {FANOUT})")
+print(f"check_trees: {failures} faults")
+sys.exit(1 if failures else 0)
