@@ -26,7 +26,7 @@ clock tree and power grid unchanged.
        interval error for that sample
      - ``make eco1``: 200 cells added or moved
      - signoff-eco-1, ``SIGNOFF PASS``
-     - not finished at this commit
+     - release-1-eco1, ``SIGNOFF PASS``
    * - 2
      - ``CTRL`` bit 4 selects a PCR interval limit of 100 ms (ATSC)
        instead of 40 ms (DVB)

@@ -130,3 +130,13 @@ this folder, under the run's name.
      - 0
      - 1,225,600
      - ``release-1.rst``
+   * - release-1-eco1
+     - 5e9aa58
+     - ``signoff run --release`` of revision 1: SIGNOFF PASS
+     - +0.685
+     - 0
+     - +0.025
+     - 0
+     - 0
+     - 1,227,100
+     - ``release-1.rst``

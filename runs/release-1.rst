@@ -11,3 +11,4 @@ run and passed.
 .. code-block:: text
 
    release-1-base: SIGNOFF PASS tsa: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   release-1-eco1: SIGNOFF PASS tsa_eco1: 31 passed; not applicable: rebuilt, levels, faults
