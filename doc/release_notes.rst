@@ -32,7 +32,7 @@ clock tree and power grid unchanged.
        instead of 40 ms (DVB)
      - ``make eco2``: 54 cells added, two new flops
      - signoff-eco-1, ``SIGNOFF PASS``
-     - not finished at this commit
+     - release-1-eco2, ``SIGNOFF PASS``
 
 The revisions' rules and tests are given in the reference on revisions,
 and the views and their sums in the reference on hand-off views.

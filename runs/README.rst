@@ -140,3 +140,13 @@ this folder, under the run's name.
      - 0
      - 1,227,100
      - ``release-1.rst``
+   * - release-1-eco2
+     - 5e9aa58
+     - ``signoff run --release`` of revision 2: SIGNOFF PASS
+     - +0.747
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 1,226,100
+     - ``release-1.rst``

@@ -12,3 +12,7 @@ run and passed.
 
    release-1-base: SIGNOFF PASS tsa: 30 passed; not applicable: frozen, rebuilt, levels, faults
    release-1-eco1: SIGNOFF PASS tsa_eco1: 31 passed; not applicable: rebuilt, levels, faults
+   release-1-eco2: SIGNOFF PASS tsa_eco2: 31 passed; not applicable: rebuilt, levels, faults
+
+All three release runs pass, and release 1.0 is recorded in the README and
+the release notes.
