@@ -1,7 +1,7 @@
 Release notes, 1.0
 ==================
 
-Release 1.0 of ``tsa`` holds three revisions of the block, each a routed
+Release 1.0 of ``tsa`` is commit 10153f3. It holds three revisions of the block, each a routed
 layout with its hand-off views. The base is the netlist-freeze layout. The
 two ECO revisions are each made from the base alone, by the scripts of the
 ECO flow on the base's routed database, with the macro placement, pins,
