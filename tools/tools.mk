@@ -22,12 +22,13 @@ EQ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real folder with its
 # inputs one below.
 .PHONY: eqcheck
-eqcheck: $(RESULTS)/3_place.odb $(SYNTH_DIR)/$(DESIGN).v
+EQ_ODB = $(RESULTS)/3_place.odb
+eqcheck: $(EQ_ODB) $(SYNTH_DIR)/$(DESIGN).v
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
-	ODB=$(RESULTS)/3_place.odb NETLIST=$(EQ_DIR)/in/$(DESIGN).v $(pnr_command) flow/scan_free_netlist.tcl \
+	ODB=$(EQ_ODB) NETLIST=$(EQ_DIR)/in/$(DESIGN).v $(pnr_command) flow/scan_free_netlist.tcl \
 	  > $(EQ_DIR)/netlist.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	printf '%s\n' \
