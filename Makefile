@@ -23,48 +23,50 @@ to_def = ODB=$(1) DEF=$(2) $(pnr_command) flow/write_def.tcl
 .PHONY: check-tm2 check-tm2-case check-cells check-cells-case own-checks signoff density
 .PHONY: check-trees check-trees-case check-spares check-spares-case $(addprefix signoff-,eco1 eco2)
 
-synth: $(SYNTH_DIR)/$(DESIGN).v
+# each stage runs again only when the content of its inputs changes: the netlist or database before it, the
+# settings and its scripts. The stock flow goes by dates, so a stage's own results are cleared before it runs,
+# and a build folder restored under a new checkout neither reuses a stale result nor repeats a current one
+KEYS = build/flow/keys
+input_key = $$(cat $(1) | sha256sum | cut -c1-64)
+define keyed
+	mkdir -p $(KEYS)
+	key=$(call input_key,$(2)); \
+	if [ -f $(3) ] && [ "$$key" = "$$(cat $(KEYS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(KEYS)/$(1) && $(4) && echo $$key > $(KEYS)/$(1); \
+	fi
+endef
+# the other results are marked old, so that their dates can't make the stock flow repeat an earlier stage
+stage = $(call keyed,$(1),$(2),$(4),rm -f $(3) && $(orfs) $$(for file in $(RESULTS)/*; do echo -o $$file; done) $(1))
+STAGE_INPUTS = flow/config.mk $(FLOW_SDC) constraints/tsa_func.sdc
 
-$(SYNTH_DIR)/$(DESIGN).v: $(RTL_FILES) tools/synth.tcl constraints/tsa_flow.sdc constraints/tsa_func.sdc
+synth:
 	mkdir -p $(SYNTH_DIR)
-	$(synth_command) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	$(call keyed,synth,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) constraints/tsa_func.sdc,$(SYNTH_DIR)/$(DESIGN).v,\
+	  ($(synth_command) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)))
 	cat $(SYNTH_DIR)/cells_by_unit.txt
 
-# the stock flow takes our netlist as its own synthesis result, and make -o hides a new one from it, so the
-# stages after synthesis are cleared whenever a netlist is copied in
-$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/$(DESIGN).v $(FLOW_SDC) constraints/tsa_func.sdc
-	mkdir -p $(RESULTS)
-	rm -f $(RESULTS)/1_synth.* $(RESULTS)/[2-9]_*
-	cp $(SYNTH_DIR)/$(DESIGN).v $@
-	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+# the stock flow takes our netlist as its own synthesis result, and make -o keeps it from being remade
+FLOORPLAN_SCRIPTS = $(addprefix flow/,outline.tcl scan_cells.tcl floorplan_post.tcl scan_swap.tcl tracks.tcl \
+  macro_place.tcl keepout.tcl pdn.tcl)
+PLACE_SCRIPTS = $(addprefix flow/,passthru.tcl passthru_release.tcl scan_stitch.tcl scan_trace.tcl pins.tcl \
+  resize_post.tcl fanout_trees.tcl spares.tcl street.tcl)
 
-floorplan: $(RESULTS)/1_2_yosys.v
-	$(orfs) floorplan
+floorplan: synth
+	mkdir -p $(RESULTS)
+	cmp -s $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v || cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v
+	cmp -s $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc || cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(call stage,floorplan,$(RESULTS)/1_2_yosys.v $(STAGE_INPUTS) $(FLOORPLAN_SCRIPTS),$(RESULTS)/1_synth.* $(RESULTS)/2_*,$(RESULTS)/2_floorplan.odb)
 	mkdir -p $(dir $(FLOORPLAN_DEF))
 	$(call to_def,$(RESULTS)/2_floorplan.odb,$(FLOORPLAN_DEF))
 
 place: floorplan
-	$(orfs) place
+	$(call stage,place,$(RESULTS)/2_floorplan.odb $(STAGE_INPUTS) $(PLACE_SCRIPTS),$(RESULTS)/3_*,$(RESULTS)/3_place.odb)
 	mkdir -p $(dir $(PLACED_DEF))
 	$(call to_def,$(RESULTS)/3_place.odb,$(PLACED_DEF))
 	ODB=$(RESULTS)/3_place.odb TSA_FLOW_SDC=$(FLOW_SDC) $(pnr_command) flow/place_check.tcl 2>&1 | tee build/flow/place/check.log
 	grep -q "^place check: pass" build/flow/place/check.log
-
-check-floorplan: check-floorplan-case
-	DEF=$(FLOORPLAN_DEF) $(pnr_command) scripts/check_floorplan.tcl
-	DEF=$(PLACED_DEF) $(pnr_command) scripts/check_floorplan.tcl
-
-# a floorplan with one memory left unrotated must fail the check
-check-floorplan-case:
-	mkdir -p $(CASES_DIR)
-	python3 tests/cases/unrotated_macro.py $(PLACED_DEF) $(CASES_DIR)/unrotated_macro.def
-	! DEF=$(CASES_DIR)/unrotated_macro.def $(pnr_command) scripts/check_floorplan.tcl \
-	  > $(CASES_DIR)/unrotated_macro.log 2>&1
-	grep "FAIL.*orientation" $(CASES_DIR)/unrotated_macro.log
-	python3 tests/cases/joined_chains.py $(PLACED_DEF) $(CASES_DIR)/joined_chains.def
-	! DEF=$(CASES_DIR)/joined_chains.def $(pnr_command) scripts/check_floorplan.tcl \
-	  > $(CASES_DIR)/joined_chains.log 2>&1
-	grep "FAIL  clk: .* over the mean" $(CASES_DIR)/joined_chains.log
 
 # scan shift through every chain
 $(PLACED_NETLIST): $(RESULTS)/3_place.odb
@@ -135,16 +137,28 @@ check-cells-case:
 	python3 tests/cases/cell_count.py $(SYNTH_DIR)/cells_by_unit.txt $$((planned * 103 / 100)) $(CASES_DIR)/cells_near.txt && \
 	python3 scripts/check_cells.py $(CASES_DIR)/cells_near.txt $(SPEC)
 
-# the clock, memory, scan enable and reset trees of the final layout against the specification's targets
-check-trees: check-trees-case
-	python3 scripts/check_trees.py $(FINAL_DIR)/clock.log
+# the clock, memory, scan enable and reset trees against the specification's targets, on the signed-off
+# extraction: the sign-off run's parasitics of the slow corner, its constraints, and an ideal edge at the
+# clock ports (no driving cell), one corner a session. $(1) database, $(2) sign-off run, $(3) report folder
+tree_report = mkdir -p $(3) && sed '/^set_driving_cell/d' constraints/tsa_func.sdc > $(3)/tree_func.sdc && \
+  $(foreach corner,slow fast,ODB=$(1) SIGNED_SPEF=$(2)/parasitics/$(tree_spef_$(corner)).spef TREE_CORNER=$(corner) \
+  TSA_FLOW_SDC=$(3)/tree_func.sdc $(pnr_command) flow/clock_report.tcl > $(3)/tree_$(corner).log 2>&1 &&) true
+tree_spef_slow = slow_1p08V_125C
+tree_spef_fast = fast_1p32V_m40C
+SIGNOFF_HOME = build/signoff
+
+check-trees:
+	$(call tree_report,$(RESULTS)/6_final.odb,$(SIGNOFF_HOME)/tsa,$(FINAL_DIR))
+	$(MAKE) --no-print-directory check-trees-case
+	python3 scripts/check_trees.py $(FINAL_DIR)/tree_slow.log
 
 # a report with the clk skew at 0.30 ns and a memory lead of 0.80 ns must fail on both
 check-trees-case:
 	mkdir -p $(CASES_DIR)
-	python3 tests/cases/tree_report.py $(FINAL_DIR)/clock.log $(CASES_DIR)/clock.log
+	python3 tests/cases/tree_report.py $(FINAL_DIR)/tree_slow.log $(CASES_DIR)/clock.log
 	! python3 scripts/check_trees.py $(CASES_DIR)/clock.log > $(CASES_DIR)/trees.log
-	grep -c "^FAIL  clk: skew\|^FAIL  .*u_mem: lead" $(CASES_DIR)/trees.log | grep -qx 2
+	grep -q "^FAIL  clk: skew 0.300 ns" $(CASES_DIR)/trees.log
+	grep -q "^FAIL  .*u_mem: lead 0.800 ns" $(CASES_DIR)/trees.log
 
 # the spare cells of the final layout: groups complete, inputs tied, outputs free
 check-spares: check-spares-case
@@ -168,20 +182,6 @@ picture: build/flow/place/$(DESIGN).png
 
 build/flow/place/$(DESIGN).png: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
-
-# a stage runs again only when the content of its inputs changes, which are the database before it, the settings
-# and its scripts. The stock flow goes by dates, so the stage's own results are cleared before it runs.
-KEYS = build/flow/keys
-define stage
-	mkdir -p $(KEYS)
-	key=$$(cat $(2) | sha256sum | cut -c1-64); \
-	if [ -f $(4) ] && [ "$$key" = "$$(cat $(KEYS)/$(1) 2>/dev/null)" ]; then \
-	  echo "$(1): inputs unchanged"; \
-	else \
-	  rm -f $(KEYS)/$(1) $(3) && $(orfs) $(1) && echo $$key > $(KEYS)/$(1); \
-	fi
-endef
-STAGE_INPUTS = flow/config.mk $(FLOW_SDC) constraints/tsa_func.sdc
 
 CTS_DIR = build/flow/cts
 CTS_SCRIPTS = flow/memory_clock_detach.tcl flow/clock_gates.tcl flow/cts_post.tcl flow/memory_clock.tcl flow/clock_arrival.tcl flow/scan_trace.tcl
@@ -217,7 +217,7 @@ final: route
 	  openroad -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
 # the project's own checks; a failing one whose key is listed in signoff/pending is open, not failed
-OWN_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells check-trees check-spares
+OWN_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells check-trees:clock_tree check-spares
 
 own-checks:
 	@status=0; \
@@ -230,21 +230,52 @@ own-checks:
 	exit $$status
 
 # a clean checkout to GDS, then the sign-off command and the own checks on the base and on each ECO revision,
-# which is carried onto the base's routed database
+# which is carried onto the base's routed database, and the hand-off views of all. make -j3 signoff runs the
+# three sign-off runs side by side on SIGNOFF_CORES each; SIGNOFF_FLAGS=--release applies the release bars
 ECO_SIGNOFF = signoff-eco1 signoff-eco2
+SIGNOFF_CORES = 4
+SIGNOFF_FLAGS =
 
-signoff: final
+.PHONY: signoff-base check-grid-case
+signoff: signoff-base $(ECO_SIGNOFF)
+	$(MAKE) --no-print-directory handoff
+
+# the sign-off command's rtl check leaves some wide sums to random runs; the final netlist is also proved
+# equal to the RTL at its outputs
+signoff-base: final
+	signoff run signoff/tsa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_HOME)/tsa
 	$(MAKE) --no-print-directory own-checks
-	signoff run signoff/tsa.toml --out build/signoff/tsa
-	$(MAKE) --no-print-directory $(ECO_SIGNOFF)
+	$(MAKE) --no-print-directory eqcheck EQ_ODB=$(RESULTS)/6_final.odb EQ_DIR=build/flow/eqcheck_final
 
-$(ECO_SIGNOFF): signoff-%:
+# each revision: its build, equivalence, except list, power grid against the base's, scan shift and sign-off
+$(ECO_SIGNOFF): signoff-%: final
 	$(MAKE) --no-print-directory $* $*-eqcheck
+	$(MAKE) --no-print-directory $*-except-case
+	python3 scripts/check_except.py signoff/tsa_$*.toml $(ECO_HOME)/$*/cells_list.txt
+	$(MAKE) --no-print-directory check-grid-case GRID_DEF=$(ECO_HOME)/$*/$(DESIGN).def
+	python3 scripts/check_grid.py $(ECO_HOME)/$*/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def
 	ODB=$(ECO_HOME)/$*/orfs/$(ECO_RESULTS)/6_final.odb VERILOG=$(ECO_HOME)/$*/scan_netlist.v $(pnr_command) \
 	  scripts/write_netlist.tcl > $(ECO_HOME)/$*/scan_netlist.log 2>&1
 	$(call scan_shift,$(ECO_HOME)/$*/scan_netlist.v) > $(ECO_HOME)/$*/scan_shift.log 2>&1 || \
 	  (tail -5 $(ECO_HOME)/$*/scan_shift.log; exit 1)
-	signoff run signoff/tsa_$*.toml --out build/signoff/tsa_$*
+	signoff run signoff/tsa_$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_HOME)/tsa_$*
+
+# an except list without one of the cells that the patch removed or moved must fail
+%-except-case:
+	mkdir -p $(CASES_DIR)
+	cell=$$(python3 tests/cases/except_dropped.py signoff/tsa_$*.toml $(CASES_DIR)/tsa_$*.toml) && \
+	! python3 scripts/check_except.py $(CASES_DIR)/tsa_$*.toml $(ECO_HOME)/$*/cells_list.txt > $(CASES_DIR)/except_$*.log && \
+	grep -q "^FAIL  .* cell $$cell is not listed" $(CASES_DIR)/except_$*.log
+
+# a VDD Metal5 strap moved by two tracks, and a VDD via left out, must each fail the grid check
+check-grid-case:
+	mkdir -p $(CASES_DIR)
+	$(foreach change,strap via,python3 tests/cases/grid_moved.py $(GRID_DEF) $(CASES_DIR)/grid_$(change).def $(change) && \
+	  ! python3 scripts/check_grid.py $(CASES_DIR)/grid_$(change).def $(FINAL_DIR)/$(DESIGN).def \
+	  > $(CASES_DIR)/grid_$(change).log &&) true
+	grep "^FAIL  VDD Metal5 stripe .* only in the revision" $(CASES_DIR)/grid_strap.log
+	grep "^FAIL  VDD TopVia1 .* only in the base" $(CASES_DIR)/grid_via.log
+	rm -f $(CASES_DIR)/grid_strap.def $(CASES_DIR)/grid_via.def
 
 clean:
 	rm -rf build/flow

@@ -1,9 +1,18 @@
 source [file join [file dirname [info script]] clock_arrival.tcl]
 source [file join [file dirname [info script]] scan_trace.tcl]
 
+# the flow's report takes both corners in one session on its own extraction; the signed-off measurement takes
+# one corner a session on the sign-off run's parasitics, since several corners in one session mix their delays
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-define_corners slow fast
+set corners {slow fast}
+if {[info exists ::env(SIGNED_SPEF)]} {
+  set corners [list $::env(TREE_CORNER)]
+}
+define_corners {*}$corners
 foreach {corner suffix memory_suffix} {slow slow_1p08V_125C slow_1p08V_125C fast fast_1p32V_m40C fast_1p32V_m55C} {
+  if {$corner ni $corners} {
+    continue
+  }
   read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$suffix.lib
   foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
     read_liberty -corner $corner $platform/lib/${macro}_$memory_suffix.lib
@@ -14,7 +23,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TSA_FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-if {[info exists ::env(SPEF)]} {
+if {[info exists ::env(SIGNED_SPEF)]} {
+  read_spef $::env(SIGNED_SPEF)
+} elseif {[info exists ::env(SPEF)]} {
   # the extraction is written out and read back for each corner, because in a session of two corners it
   # reached only part of the timing and gave about half the clock latency that sign-off finds
   define_process_corner -ext_model_index 0 X
@@ -38,7 +49,7 @@ foreach clock {clk pclk} {
       lappend pins $pin
     }
   }
-  foreach corner {slow fast} {
+  foreach corner $corners {
     set arrivals [lmap pin $pins {clock_arrival $pin $corner}]
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
@@ -49,7 +60,7 @@ foreach clock {clk pclk} {
 report_clock_skew
 
 # each memory against the flops of its wrapper
-puts "\nmemory                               slow lead  fast lead  worst input hold slow / fast (ns)"
+puts "\nmemory                               [join [lmap corner $corners {format "%-9s" "$corner lead"}] {  }]  worst input hold [join $corners { / }] (ns)"
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -57,7 +68,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set wrapper [string range $name 0 end-[string length /u_mem]]
   set leads {}
-  foreach corner {slow fast} {
+  foreach corner $corners {
     set arrivals {}
     foreach flop [$block getInsts] {
       if {[string first "$wrapper/" [$flop getName]] == 0 && [$flop findITerm SCD] ne "NULL"} {
@@ -68,14 +79,15 @@ foreach inst [$block getInsts] {
     lappend leads [expr {$mean - [clock_arrival [get_pins $name/A_CLK] $corner]}]
   }
   set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-  set holds [lmap corner {slow fast} {
+  set holds [lmap corner $corners {
     set worst 1e9
     foreach path [find_timing_paths -path_delay min -to $inputs -scene $corner -group_path_count 1] {
       set worst [expr {min($worst, [get_property $path slack])}]
     }
     set worst
   }]
-  puts [format "%-36s %6.3f     %6.3f     %6.3f / %6.3f" $name {*}$leads {*}$holds]
+  puts [format "%-36s [join [lrepeat [llength $corners] %6.3f] {     }]     [join [lrepeat [llength $corners] %6.3f] { / }]" \
+    $name {*}$leads {*}$holds]
 }
 
 # hold cells by the pins that they delay: memory inputs, scan data, clock gate enables and other data
@@ -212,7 +224,7 @@ dict for {net count} $reset_roots {
 }
 
 # slack
-foreach corner {slow fast} {
+foreach corner $corners {
   puts [format "%s corner: setup worst %.3f ns, total %.3f ns; hold worst %.3f ns, total %.3f ns" $corner \
     [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
     [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
@@ -222,10 +234,14 @@ foreach corner {slow fast} {
 # its interval compare, and the register file
 set results {next_frequency next_phase next_drift phase_error histogram_bin histogram_count record_send
   accuracy_error repetition_error discontinuity_error lock_lost frequency_error}
-foreach {name patterns} [list \
-    "PCR loop update results" [lmap result $results {string cat u_pcr/u_update/ $result *}] \
-    "PCR interval compare" {u_pcr/u_update/repetition_q*} \
-    "register file" {u_regs/*}] {
+set margins [list \
+  "PCR loop update results" [lmap result $results {string cat u_pcr/u_update/ $result *}] \
+  "PCR interval compare" {u_pcr/u_update/repetition_q*} \
+  "register file" {u_regs/*}]
+if {"slow" ni $corners} {
+  set margins {}
+}
+foreach {name patterns} $margins {
   set pins {}
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} {

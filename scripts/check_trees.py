@@ -1,7 +1,7 @@
 import re
 import sys
 
-# the tree targets of the specification against the flow's clock report of the final layout
+# the tree targets of the specification against the clock report on the signed-off extraction
 INSERTION_NS = 2.3
 SKEW_NS = 0.25
 LEAD_NS = (0.9, 1.1)

@@ -8,12 +8,24 @@ synth = "build/eco2/synth/tsa.v"
 def = "build/eco2/tsa.def"
 gds = "build/eco2/tsa.gds"
 
-# the start is the netlist-freeze layout. Pins, their order, the outline and the clock tree stay as they are;
-# the top layers hold the grid's TopMetal1 straps and nothing of the signals. Placement is not kept, since the
-# patch removes cells of the changed cones, and the base layers not, since new cells and their fill go there
+# the start is the netlist-freeze layout. Pins, their order, the outline, the clock tree and the place of every
+# cell that the patch leaves stay as they are; the top layers hold the grid's TopMetal1 straps and nothing of the
+# signals. The base layers are not kept, since new cells and their fill go there. The list below holds the two
+# new flops and the ECO count's removed cells (make signoff-eco2 compares the latter)
 [frozen]
 start = "build/flow/final/tsa.def"
-keep = ["pins", "pin_order", "outline", "clock_tree"]
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-except = ["u_regs/ctrl_q[3]*", "u_regs/core_ctrl_q[3]*"]
-reason = "the two flops of CTRL bit 4, its pclk register and the core's copy, are new sinks on existing clock leaf nets"
+except = [
+  "u_regs/ctrl_q[3]*",
+  "u_regs/core_ctrl_q[3]*",
+  "u_pcr/u_update/_6049_",
+  "u_pcr/u_update/_6050_",
+  "u_pcr/u_update/_6051_",
+  "u_pcr/u_update/_6053_",
+  "u_pcr/u_update/_6054_",
+  "u_pcr/u_update/_6055_",
+  "u_pcr/u_update/_7918_",
+  "u_pcr/u_update/_7919_"
+]
+reason = "the two flops of CTRL bit 4, its pclk register and the core's copy, are new sinks on existing clock leaf nets, and the other cells are those of the changed cones that the patch removed"
