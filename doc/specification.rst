@@ -661,6 +661,44 @@ repair may not skew the clock on purpose.
    * - memory lead, clock pin ahead of the mean of the wrapper's registers
      - 1.0 +/- 0.1 ns
 
+The targets are judged on the signed-off extraction: the parasitics that
+the sign-off run extracts from the final layout at the slow corner, with
+the signed-off constraints and their 5% derates, one corner in a session,
+and an ideal clock edge at the clock port. Each arrival is taken midway
+between its early and late value. The sign-off command's own arrival
+figures add 0.42 ns at the slow corner for the port's ``sg13g2_buf_2``
+driving cell, which drives the clock net in 0.28 ns and gives the first
+tree buffer a slower edge. That is the same for every register, so its
+skew is the same (0.260 ns). The flow's report on its own nominal extraction reads
+up to 11 ps less skew and 0.06 to 0.1 ns less memory lead, and it was the
+one that the tree was built and judged on before netlist freeze. The base
+gives the following on the judging measurement (``make check-trees``).
+
+.. list-table:: Tree of the base at the slow corner, signed-off extraction
+   :header-rows: 1
+
+   * - item
+     - ``clk``
+     - ``pclk``
+   * - registers
+     - 11,364
+     - 1,121
+   * - arrival, min to max
+     - 1.719 to 1.979 ns
+     - 1.450 to 1.590 ns
+   * - skew among registers
+     - 0.260 ns
+     - 0.140 ns
+   * - memory leads
+     - 1.009 to 1.118 ns
+     -
+
+The ``clk`` skew misses its target by 10 ps, and three memory leads
+(checker bank 0 low word, both lookup ways) exceed 1.1 ns by 12 to 18 ps.
+Both misses come from wire delay that the signed-off extraction finds and
+the flow's did not. The tree is frozen with the netlist, so they stand as
+listed misses. Setup and hold pass at every corner with them.
+
 The SRAM clock pins are taken off before the tree is built, and then each
 is hung on its own branch. The branch leaves the tree's net through a tap
 buffer at that net's pin nearest the memory, runs through a repeater every
