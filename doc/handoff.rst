@@ -50,6 +50,10 @@ Every revision folder holds the same files.
        ``tsa_fast_1p32V_m40C.lib``
      - timing model at each corner, functional mode
      - final database, that corner's SPEF, functional constraints
+   * - ``tsa_shift_slow_1p08V_125C.lib``, ``tsa_shift_typ_1p20V_25C.lib``,
+       ``tsa_shift_fast_1p32V_m40C.lib``
+     - timing model at each corner, scan shift mode
+     - final database, that corner's SPEF, shift constraints
    * - ``tsa_clock_latency.txt``
      - clock insertion delay at each corner
      - same session as the timing model
@@ -87,8 +91,12 @@ shape, a missing obstruction or another size fails it.
 Parasitics
 ----------
 
-The kit's extraction rules are nominal only. Sign-off forms its corners from
-them by scaling the capacitance, and the hand-off SPEF follows it exactly:
+Each corner's SPEF is the one that the revision's whole sign-off run
+extracted from its final layout, copied unchanged from the run's
+``parasitics`` folder. The top therefore times the block on the parasitics
+that were signed off, and the clock figures below are those that judge the
+specification's tree targets. The extraction is nominal, and the corners
+differ only in the capacitance unit of the header:
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +106,7 @@ them by scaling the capacitance, and the hand-off SPEF follows it exactly:
      - capacitance
    * - ``slow_1p08V_125C``
      - max
-     - nominal x 1.12
+     - nominal x 1.12 (``*C_UNIT 1.12 PF``)
    * - ``typ_1p20V_25C``
      - nominal
      - nominal
@@ -106,36 +114,48 @@ them by scaling the capacitance, and the hand-off SPEF follows it exactly:
      - min
      - nominal x 0.88
 
-The final database is extracted once with the platform's
-``rcx_patterns.rules``. ``scripts/spef_corner.py`` then writes each corner's
-file with the scale in the capacitance unit of its header
-(``*C_UNIT 1.12 PF`` at the slow corner), so every number in the body is
-the nominal one and resistance is not scaled. The layout is flat and its
-instance names hold slashes (``u_regs/...``), so the header's divider is
-changed to ``|``. A reader would otherwise take each slash for a level of
-hierarchy. The three files differ only in the capacitance unit.
+Resistance is not scaled. The layout is flat and its instance names hold
+slashes (``u_regs/...``), so the header's divider is ``|``. The header
+carries the date of the run, so a rebuilt SPEF differs from the listed sums
+in that line even where the layout is the same.
 
 Timing models
 -------------
 
-Each corner's model is written in a session of its own, with only that
-corner's Liberty loaded. With several corners in one session, the fast model
-takes the slow corner's clock-to-output and hides hold misses at the top.
-The memories' fast view is the kit's -55 C one, because the kit has no -40 C
+Each corner has a model of the functional mode and one of scan shift, and
+each model is written in a session of its own, with only that corner's
+Liberty loaded. With several corners in one session, the fast model takes
+the slow corner's clock-to-output and hides hold misses at the top. The
+memories' fast view is the kit's -55 C one, because the kit has no -40 C
 view. The session reads the routed database, the corner's SPEF and a
-run-time copy of ``tsa_func.sdc`` from which the ``set_driving_cell`` line
-is removed, and propagates the clocks. A driving cell on the clock port
+run-time copy of the mode's constraints from which the ``set_driving_cell``
+line is removed, and propagates the clocks. A driving cell on the clock port
 would be counted into every arc of the model.
 
-The setup and hold checks of the model keep the functional mode's 5% early
-and late derates. Written without them, the slow model's setup checks came
-out 0.08 to 0.45 ns lower and its hold checks 0.08 to 0.21 ns lower, while
-the clock-to-output arcs and the clock tree delays stayed the same. A top
-that derates the block's checks again counts that margin twice. The model
-writer leaves out exceptions with ``-to``. In these
-constraints those are only the crossings between ``clk`` and ``pclk``, which
-lie inside the block and have no arc in the model. Scan shift has no model,
-and ``scan_en`` and ``test_mode`` are held at 0 in the functional one.
+The shift model is written from ``tsa_shift.sdc``, with ``scan_en`` and
+``test_mode`` held at 1 and both clocks at 40 ns (25 MHz). Its library is
+named ``tsa_shift_CORNER`` and its cell ``tsa``, as in the functional model,
+so the top's netlist links to either. The functional model holds
+``scan_en`` and ``test_mode`` at 0. The two models have the same arcs, since
+the flops' scan inputs are timed in both modes. Their tables differ by
+rounding only, except for the arcs from ``rst_n`` and ``presetn``, which
+reach the flops directly in shift, past the bypassed synchronizers.
+
+The setup and hold checks of the model keep the mode's 5% early and late
+derates. Written without them, the slow model's setup checks came out 0.08
+to 0.45 ns lower and its hold checks 0.08 to 0.21 ns lower, while the
+clock-to-output arcs and the clock tree delays stayed the same. The
+clock-to-output arcs carry no derate at all, so the top's own cell delay
+derates must reach the block's instance, as the model check below shows. A
+top that derates the block's checks again counts that margin twice. Each
+model file begins with a comment that says what the top must and must not
+derate, and the integration notes give the same rules.
+
+The model writer leaves out exceptions with ``-to``. In these constraints
+those are only the crossings between ``clk`` and ``pclk``, which lie inside
+the block and have no arc in the model. Like every other check, the checks
+from ``rst_n`` and ``presetn`` count from the clock at the block's clock
+pin, although their budget is a max delay that ignores clock latency.
 
 Clock latency
 -------------
@@ -155,22 +175,231 @@ derates. The base gives the following.
      - ``clk``, 12 memories
      - ``pclk``, 1,121 registers
    * - ``slow_1p08V_125C``
-     - 1.628, 1.718, 1.886
-     - 0.661, 0.709, 0.773
-     - 1.401, 1.486, 1.551
+     - 1.719, 1.801, 1.979
+     - 0.673, 0.745, 0.804
+     - 1.450, 1.524, 1.590
    * - ``typ_1p20V_25C``
-     - 1.048, 1.104, 1.201
-     - 0.421, 0.462, 0.501
-     - 0.874, 0.924, 0.967
+     - 1.148, 1.198, 1.306
+     - 0.433, 0.502, 0.547
+     - 0.935, 0.972, 1.015
    * - ``fast_1p32V_m40C``
-     - 0.720, 0.759, 0.812
-     - 0.289, 0.325, 0.349
-     - 0.581, 0.609, 0.641
+     - 0.815, 0.854, 0.924
+     - 0.301, 0.364, 0.409
+     - 0.638, 0.659, 0.691
 
-The memories are clocked about 1.0 ns (slow) to 0.43 ns (fast) ahead of the
-registers. The top balances its own registers against
-the registers' mean. The ECO revisions are within 5 ps of these figures at
-every corner. Revision 2 has one more register on each clock.
+The memories are clocked about 1.06 ns (slow) to 0.49 ns (fast) ahead of
+the registers. The top balances its own registers against the registers'
+mean. The slow row is the measurement that judges the specification's tree
+targets (``make check-trees`` reads the same parasitics in the same way), so
+the skew among ``clk`` registers is 0.260 ns there. The ECO revisions are
+within 5 ps of these figures at every corner. Revision 2 has one more
+register on each clock.
+
+Model check
+-----------
+
+``make handoff-models-base``, ``make handoff-models-eco1`` and
+``make handoff-models-eco2`` time each revision twice for every mode and
+corner, in sessions of their own, and compare the two port by port. The flat
+session reads the routed database, the corner's SPEF and the revision's copy
+of the mode's constraints as signed off, driving cells included. The other
+session puts the model alone into a wrapper with the same ports, under the
+committed port budgets. There each budget counts from the block's mean
+register arrival as measured in the flat session, every port has the
+budgets' driving cell or load, and cell and net delays are derated by 0.95
+and 1.05 as in the block. ``flow/handoff_models.tcl`` runs both sessions and
+``scripts/compare_models.py`` compares the following figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ports
+     - taken as
+   * - setup requirement
+     - each input, for each clock that it reaches
+     - longest path from the input pin, less the clock delay to the
+       capturing pin, plus its setup time
+   * - hold requirement
+     - each input, for each clock that it reaches
+     - clock delay to the capturing pin plus its hold time, less the
+       shortest path from the input pin
+   * - latest and earliest clock-to-output
+     - each output
+     - arrival at the output from the clock edge at the clock port
+   * - least and greatest clock tree delay
+     - ``clk`` and ``pclk``
+     - register and memory clock pins, midway between early and late,
+       against the model's clock tree arcs at the port's transition
+
+Both sides count the delay of the clock port's driving cell, as the top
+will. A figure agrees when model and flat timing differ by at most 10 ps or
+1% of the delay behind the figure, whichever is larger. Behind a requirement
+lie the path from the input pin and the clock delay to the capturing pin,
+and behind an output or a clock tree figure the figure itself. The model
+keeps every check and arc as a table between whose points the wrapper
+interpolates, so its error grows with the delay that a table holds. The
+path reports round to four digits, so the times that a figure subtracts are
+read again in full.
+
+A figure outside the tolerance fails the check unless its port is listed
+with a cause in ``flow/handoff.mk``. The check also fails on a line that it
+can't read, on a port or figure that only one side has, and when it finds no
+figure at all. Each comparison has 1,181 figures. Twenty ports have no path
+on either side: ``apb_paddr[1:0]`` and ``tod_time[15:0]``, which the logic
+doesn't read, and ``scan_en`` and ``test_mode``, which case analysis holds.
+
+The run of ``make handoff`` on the sign-off runs' parasitics (523 s on
+four threads) gave the following worst differences, model minus flat
+timing in ps, over both modes and every figure of a group. The listed reset
+arcs are left out.
+
+.. list-table:: Worst difference of the models from flat timing, in ps
+   :header-rows: 1
+
+   * - revision
+     - corner
+     - TS ingress
+     - time of day
+     - events
+     - pass-through
+     - APB
+     - scan
+     - clocks
+   * - base
+     - ``slow_1p08V_125C``
+     - +5.3
+     - +4.5
+     - +5.8
+     - +5.1
+     - +11.4
+     - +9.6
+     - +0.8
+   * - base
+     - ``typ_1p20V_25C``
+     - +4.8
+     - +4.0
+     - +4.7
+     - +4.8
+     - +8.3
+     - -9.4
+     - +0.8
+   * - base
+     - ``fast_1p32V_m40C``
+     - +4.2
+     - +3.4
+     - +4.2
+     - -4.7
+     - +7.0
+     - +8.9
+     - +0.5
+   * - revision 1
+     - ``slow_1p08V_125C``
+     - +5.3
+     - +4.5
+     - +5.8
+     - +5.1
+     - +11.4
+     - +9.9
+     - +0.8
+   * - revision 1
+     - ``typ_1p20V_25C``
+     - +4.8
+     - +4.0
+     - +4.7
+     - +4.8
+     - +8.3
+     - -9.5
+     - +0.8
+   * - revision 1
+     - ``fast_1p32V_m40C``
+     - +4.2
+     - +3.4
+     - +4.2
+     - -4.7
+     - +7.0
+     - +9.0
+     - +0.5
+   * - revision 2
+     - ``slow_1p08V_125C``
+     - +5.3
+     - +4.6
+     - +5.8
+     - +5.1
+     - +11.4
+     - +9.5
+     - +0.8
+   * - revision 2
+     - ``typ_1p20V_25C``
+     - +4.8
+     - +4.1
+     - +4.7
+     - +4.8
+     - +8.4
+     - -9.5
+     - +0.8
+   * - revision 2
+     - ``fast_1p32V_m40C``
+     - +4.2
+     - +3.4
+     - +4.2
+     - -4.7
+     - +6.9
+     - +9.0
+     - +0.5
+
+The largest, +11.4 ps, is the setup requirement of ``apb_pwdata[25]`` at
+the slow corner, where the tolerance is 27 ps. Every other figure lies
+within 9.6 ps. The clock-to-output figures agree because the wrapper's derates
+reach the model's arcs. Without them every output would arrive 5% of its
+arc too early for setup and too late for hold (0.14 ns on ``evt_data[0]``
+at the slow corner). The clock tree arcs agree with flat timing within
+0.3 ps, and at zero transition they give the least and greatest figures of
+the clock latency table above.
+
+Only the setup requirements of ``rst_n`` and ``presetn`` lie outside the
+tolerance, at every corner and in both modes. The model writer takes the
+capturing clock's insertion delay off every check, as it must for a check
+against the clock. These two inputs are bounded by a max delay that ignores
+clock latency, so against that bound the model is optimistic by the delay
+to their synchronizers (to the flops themselves in shift). Both are listed
+with this cause, and the integration notes tell the top to take the
+insertion delay off the bound. The base gives the following, and the ECO
+revisions are within 1 ps of it.
+
+.. list-table:: Setup requirement of the reset inputs in the base, model minus flat timing, in ns
+   :header-rows: 1
+
+   * - input, clock
+     - mode
+     - ``slow_1p08V_125C``
+     - ``typ_1p20V_25C``
+     - ``fast_1p32V_m40C``
+   * - ``rst_n``, ``clk``
+     - functional
+     - -1.886
+     - -1.248
+     - -0.885
+   * - ``rst_n``, ``clk``
+     - shift
+     - -1.833
+     - -1.209
+     - -0.850
+   * - ``presetn``, ``clk``
+     - both
+     - -1.867
+     - -1.214
+     - -0.848
+   * - ``presetn``, ``pclk``
+     - functional
+     - -1.414
+     - -0.909
+     - -0.624
+   * - ``presetn``, ``pclk``
+     - shift
+     - -1.473
+     - -0.937
+     - -0.632
 
 Pin order and port budgets
 --------------------------
@@ -202,8 +431,8 @@ with the change.
 Checks
 ------
 
-Every check has a case that must fail, which ``make handoff-case`` runs
-after the views are built.
+Every check has a case that must fail, which ``make handoff-case`` and
+``make handoff-models-case`` run after the views are built.
 
 .. list-table::
    :header-rows: 1
@@ -217,25 +446,34 @@ after the views are built.
        Metal5, which fails on both
    * - SPEF scaling
      - a SPEF header without its capacitance unit
+   * - timing models against flat timing
+     - the base's typical functional model with both tables of the setup
+       arc from ``ts_data[0]`` 0.3 ns higher
 
 Build
 -----
 
-``make handoff`` runs the text files, the three revisions in turn and the
-cases, in about 3 minutes on 4 threads. ``make handoff-base``,
-``make handoff-eco1`` and ``make handoff-eco2`` build one revision.
-Each revision's logs, the nominal SPEF and the run-time SDC copy are kept in
-``build/handoff/run``. The commands that run the layout scripts are defined
-with the other tool commands in ``tools/``.
+``make handoff`` runs the text files, the views of the three revisions in
+turn, the model check of each and the cases, in 9 to 10 minutes on four
+threads. Each revision's views take about 1.7 minutes and its model check
+about 1.5 minutes. ``make handoff-base``, ``make handoff-eco1`` and
+``make handoff-eco2`` build one revision, and ``make handoff-models-base``
+and the like build it and check its models. Each revision's logs, the
+nominal SPEF and the run-time SDC copies are kept in ``build/handoff/run``,
+and the figures, wrappers and reports of the model check in
+``build/handoff/models``. The commands that run the layout scripts are
+defined with the other tool commands in ``tools/``.
 
 Checksums
 ---------
 
-These sums come from ``make handoff`` at commit 5314646 of the flow, on the
-netlist-freeze base and the revisions of run eco-1. The SDC copies and the
-abstract are the same in every revision. The GDS sums include the files'
-creation dates, so a rebuilt GDS differs in them alone; the ECO flow's
-start check leaves the dates out.
+These sums come from one ``make handoff`` on the netlist-freeze base and
+the revisions of run eco-1, with the parasitics of their sign-off runs
+signoff-4 and signoff-eco-1. The SDC copies and the abstract are the same
+in every revision. The GDS sums include the files' creation dates, and the
+SPEF sums the date of the sign-off run in its header, so a rebuilt GDS or
+a later run's SPEF differs in them alone; the ECO flow's start check leaves
+the GDS dates out.
 
 Base:
 
@@ -246,53 +484,62 @@ Base:
    10e90255bc13028e6e93b9c1c771ede58d1bd470e58373b976b660950c9c92c3  tsa.lef
    945a2dae159672d7dfe08b265ca9784a23ab2199618f2c6312c3fc0057455784  tsa.odb
    f7a9a81caaa8dedc160a150b352ad5de965c82f94f15f676206b9292aecf4cda  tsa.v
-   d04776308c962f7c1192c520f0794e65acc316725198052aaf03b7474db44347  tsa_clock_latency.txt
-   55d4acf286e92fcc42d6320b9b4382eaa8e4953e796ecedd3a7f114731cf7989  tsa_fast_1p32V_m40C.lib
-   d21c424159a37cac1671f9d4ec73dd7a111815a52cc42b84b2d95dc6d5537f71  tsa_fast_1p32V_m40C.spef
+   4286f40146796834e83a512b01c11f25f2555977bb3b53955b51fb4db15c21d1  tsa_clock_latency.txt
+   60a30d024625b2f61b72e95a789ceb8cf786999e8d43a36293b46fa754a81d99  tsa_fast_1p32V_m40C.lib
+   388b3cace94abaf436f1e20473da028f47a8df09f552efe500beb9619d1691c9  tsa_fast_1p32V_m40C.spef
    a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
    ccb598fd4b90c1f265d5d6e021d41304622a21000fd6a5266eed89fd114328dd  tsa_physical.v
    401246eccb1a9cac570461652c7795965cc0ea538849f307a89cde7b12a683e6  tsa_shift.sdc
-   22353f7f199f482cf44c72bbb6a94051115c889c2d41b1d110bfdfef8d05b62d  tsa_slow_1p08V_125C.lib
-   6c6bb94e08d0f72a88641ef6ab90a43b55e15c3e4a627697caee9adc52f417af  tsa_slow_1p08V_125C.spef
-   3ed4ddc78d71df0827176e70ae26d64f273b1beb9c58679d9c6e7d13d00cd05e  tsa_typ_1p20V_25C.lib
-   e2b1f16ae080f71bd5b3d9c5bbdb208e69acbada4bf6d7c15c36985587e50629  tsa_typ_1p20V_25C.spef
+   3199ec836b1abe6c01713be055145e0730340d7335f2207d75f867704d1d1531  tsa_shift_fast_1p32V_m40C.lib
+   3787f325e4e03ad36cf27b9c3d71fb822a74e11dbec90960ee77b8e7eb83c5e8  tsa_shift_slow_1p08V_125C.lib
+   b8b13021aaf9fd710f2a8220c4957a319a5e14d4c3d5f993caa8e78ed179e077  tsa_shift_typ_1p20V_25C.lib
+   5cfa2dcc123558ecb087d7cea385935ba227266519c04b83d5dcf7c816d159d9  tsa_slow_1p08V_125C.lib
+   0b2f091f8b30d72b662abdf7619d0bea385c2fd069fd54f4dbc3c85f3278771a  tsa_slow_1p08V_125C.spef
+   aba16e83f33fc7df766dd79a7f0442c8892cc2bfb990933edceb2d13439aacfb  tsa_typ_1p20V_25C.lib
+   4d9270350202ddbae0c561031dd0afa47b4e607d6ac84f8e26afe10c9776be43  tsa_typ_1p20V_25C.spef
 
 Revision 1:
 
 .. code-block:: text
 
    4754816c1348f322cce1ae682b16361ba11b1aa626ae7ade25c5fd59bada2405  tsa.def
-   5a989732cd93af65b91a259266057857aaec876f33cd115de2b9e4a56b9399c6  tsa.gds
+   85af4442f2a93744e6907da8cb554ab7ebae38190b314912bf9e9e1b2347e531  tsa.gds
    10e90255bc13028e6e93b9c1c771ede58d1bd470e58373b976b660950c9c92c3  tsa.lef
    5642d080f9623d91cb88aa0c7bb90c9c3a70011cd7b1c91995d807337541b891  tsa.odb
    f561c1ba46c91e1a4a0c969bb0f9fd3ca2253f3aee17b13bae07eb9d0cb87d72  tsa.v
-   0d0e73636d1f84319304384c45944c1c01f8000a601a4b7a13e7db2c7226b699  tsa_clock_latency.txt
-   79363e5be7f904ac1df674bc05b00067911df9934f0a89da9961f2632fb68476  tsa_fast_1p32V_m40C.lib
-   2fec72fde0a5060b3fe7567390fd095c10c0f29dd3d0eb1f400c0df20d797d4a  tsa_fast_1p32V_m40C.spef
+   a3e6b29336629ebcb83b6075b6c03c7727688dc25c84476fc1cea59e99d499f3  tsa_clock_latency.txt
+   02b404de0735c391c1d6cb91e78cc4d5b64a5f7263ce592ab32914de230302d2  tsa_fast_1p32V_m40C.lib
+   00f1f734f8bee8238e2928b708faf98b54bda91140d5f9e6865223c7a4f5646d  tsa_fast_1p32V_m40C.spef
    a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
    6a4fa80e34350c1a37b741fbb327bb3bfbff84ab8191cf368d074bc499d7004c  tsa_physical.v
    401246eccb1a9cac570461652c7795965cc0ea538849f307a89cde7b12a683e6  tsa_shift.sdc
-   cecba9651f07a3e5ab986e0d81a609249d52579339624e591e9a12ca050d8b6e  tsa_slow_1p08V_125C.lib
-   a14a52a21de54671184660af6004266d9f4b7f6a14c6cfbf4063598bb66f738b  tsa_slow_1p08V_125C.spef
-   5391a753c3e55da3efe046b2527a875fd1fb99a266ca80e0b4bd9d0c31e40d42  tsa_typ_1p20V_25C.lib
-   3f05f398833d7417caa88cab26ef087bab809222233371d011eaadeac279817b  tsa_typ_1p20V_25C.spef
+   f0ff8eda2c949f68b3818e38e85c6b089041b9b0bee110da72e432cf9b1e9eeb  tsa_shift_fast_1p32V_m40C.lib
+   2785ce3e554d4066852acd7ff51ef1a5f7068d00c797f61172ee15aa835fbc7d  tsa_shift_slow_1p08V_125C.lib
+   872e41d87feccec7a88bd5f6c7e9625950a2307afd6ff0b10af7787aace064be  tsa_shift_typ_1p20V_25C.lib
+   c733006347a5b6a83ee5f8a46610e87556f9c2c741ce59babf0b123988fefa36  tsa_slow_1p08V_125C.lib
+   4aea05c13e5b7d0d58e14dc6d64e054dbe00019687322bf5ef271f9583278367  tsa_slow_1p08V_125C.spef
+   a0dab8c9aa9cd391e1979c008795a5fa565546e2a4ef527c86de16400c240bec  tsa_typ_1p20V_25C.lib
+   168c5c4998d972ad687a9de31554f4f24c727c73e9acd98e63ca735d7ca2e54c  tsa_typ_1p20V_25C.spef
 
 Revision 2:
 
 .. code-block:: text
 
    e132311883bc6b35969d9f009c44707fe794da7568fff10bc2f7b9b60cfc1f5c  tsa.def
-   87317aa1e86528f9dd593efb0880638a8faf8c9a2b1642b33953f73f4c461830  tsa.gds
+   f777979031d744278ab58018a966c3b0da7b323fe50d87557d386e2e4bcbe42b  tsa.gds
    10e90255bc13028e6e93b9c1c771ede58d1bd470e58373b976b660950c9c92c3  tsa.lef
    10e3689124b7cfe381f0a268212b24218f5c6c88f0087eb0e1d14bfacd5e77a6  tsa.odb
    26e04d3811bded3883c39acb8e27444c7d94d3f7f877d7a9b47e57347b914a55  tsa.v
-   649d89c9e5dab55e4eb4e87b4f13f7950e0d0e447e180e9396f80f85b43f8008  tsa_clock_latency.txt
-   b882c0650df56e27c9e20cbf97c0a7a22eb7177a54a2fe58c510d22e2ce2bd99  tsa_fast_1p32V_m40C.lib
-   78df19aca9e0e40e17f416a1900450fe6708587820e535caaf5ab54155917009  tsa_fast_1p32V_m40C.spef
+   b87c3ddcaf81ee1c26e5de80619d2bd218ee616d9c315b1589ac0ae9e836f530  tsa_clock_latency.txt
+   fdfce2dbd1304aee55b81f60846d6e032cc69816a731347fe6d2f6f499867522  tsa_fast_1p32V_m40C.lib
+   aaa1a14e242aa8b9f1f1193edb19ce1de1f56ba0acb4a175fb068447eb35a4a9  tsa_fast_1p32V_m40C.spef
    a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
    a0a9741d0e1031fa2cc29083fd643d664769ba442a4555b3c6e01c7f2a42f143  tsa_physical.v
    401246eccb1a9cac570461652c7795965cc0ea538849f307a89cde7b12a683e6  tsa_shift.sdc
-   055522f388e908bdc830f1ce46ae1d36a26e612878885ba84c585e4869d1b2a1  tsa_slow_1p08V_125C.lib
-   da6df21987fc9e9e5332557bf0942a5a97d29a70145f7ea7d3b682653581aa84  tsa_slow_1p08V_125C.spef
-   a6acae1eb8f25fc7fcd3d5234345c165aa12f9d3c962bf30f73cac1dc0211746  tsa_typ_1p20V_25C.lib
-   4286a22932f119845ff12866ccbe40243f60cba8e4b08f95ba1378c6379e5aa6  tsa_typ_1p20V_25C.spef
+   26732ded4b675a9e968eb69ae2d8b1eb8d083a397cbf01efd34030ff8785c1dd  tsa_shift_fast_1p32V_m40C.lib
+   00ce1bd4108d8dd9d00e6b40c3e95cac3fe5e8054da6ebfeeb6a4844007a5b06  tsa_shift_slow_1p08V_125C.lib
+   ea9a28156a059543d3110f8e6e14a2fec1e58779d9b0dac36f778d771958b759  tsa_shift_typ_1p20V_25C.lib
+   3b14035d1abcfb8ff42288e5e7296cc8ea44bf6d23bbcf49506ca063310b2014  tsa_slow_1p08V_125C.lib
+   914405b1a85dee53b5057c0442ae8b02e02d4084b4fcc4b465d3373676ce62b2  tsa_slow_1p08V_125C.spef
+   ceefe11f4921d188e196b1c1a8c925e2b08393173464e33642e75b239de6e548  tsa_typ_1p20V_25C.lib
+   2af4c7b368b15776a05e7573e603b45d38357d6e4c5f0499841283d8e3f82450  tsa_typ_1p20V_25C.spef

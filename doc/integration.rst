@@ -97,6 +97,28 @@ clock pins about 1.0 ns ahead of their registers at the slow corner, come
 with the hand-off views (the reference on hand-off views gives them and
 how they are measured).
 
+Timing models
+-------------
+
+Each corner has a Liberty model of the functional mode and one of scan
+shift. The shift model holds ``scan_en`` and ``test_mode`` at 1 with both
+clocks at 40 ns, and is the one that times the scan ports. Both are written
+from the routed block under its own 5% early and late derates.
+
+The setup and hold tables already contain the block's derates, so the top
+sets no ``-cell_check`` derate on the block's instance. The clock-to-output
+arcs contain none. The top's cell delay derates of 0.95 early and 1.05 late
+must reach the instance as they reach any other cell, and a top that leaves
+the instance out sees every output 5% of its arc too early for setup and
+too late for hold. The clock tree arcs give the block's insertion delay
+midway between early and late, for balancing, and add no delay to any path.
+
+The checks from ``rst_n`` and ``presetn`` count from the clock at the
+block's pin, while their 8.51 ns budget is a max delay that ignores clock
+latency. Under that budget the model is optimistic by the block's clock
+insertion delay, up to 1.89 ns at the slow corner, so the top takes the max
+clock tree delay of ``clk`` in the model off the bound for these two inputs.
+
 Metal fill and density
 ----------------------
 

@@ -14,7 +14,35 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -scene $corner -library_name tsa_$corner -cell_name tsa $::env(LIBERTY)
+set mode $::env(MODE)
+set library [expr {$mode eq "func" ? "tsa_$corner" : "tsa_${mode}_$corner"}]
+write_timing_model -scene $corner -library_name $library -cell_name tsa $::env(LIBERTY)
+
+# the top reads how the model stands to the block's derates from its first lines
+set file [open $::env(LIBERTY)]
+set written [read $file]
+close $file
+set file [open $::env(LIBERTY) w]
+puts $file "/*
+ * tsa, timing model of the [dict get {func functional shift "scan shift"} $mode] mode (tsa_$mode.sdc) at $corner,
+ * written from the routed block and this corner's parasitics with the clocks propagated.
+ *
+ * The setup and hold tables hold the block's own 5% derates (0.95 early, 1.05 late, on cell and net
+ * delays). The top must not derate them again: it sets no -cell_check derate on this cell.
+ *
+ * The clock-to-output arcs carry no derate. The top's -cell_delay derates of 0.95 early and 1.05 late
+ * must reach this cell as they reach any other, and the outputs then match the block's flat timing.
+ * The clock tree arcs give the insertion delay midway between early and late, for the top's own
+ * balancing. The timer takes no delay from them.
+ *
+ * The checks from rst_n and presetn count from the clock at this cell's pin, like every other check,
+ * while their budget is a max delay that ignores clock latency. The top takes the block's insertion
+ * delay off that bound, and the max clock tree arc of clk serves for it.
+ *
+ * make handoff compares this model with the block's flat timing, port by port.
+ */"
+puts -nonewline $file $written
+close $file
 
 # insertion delay to the flops and to each memory clock pin, clock gates aside
 set out [open $::env(LATENCY) w]

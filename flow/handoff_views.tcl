@@ -16,8 +16,3 @@ write_verilog $views/tsa_physical.v
 write_verilog -remove_cells $physical $views/tsa.v
 
 write_abstract_lef -bloat_occupied_layers $views/tsa.lef
-
-# the extraction changes the database, so it comes after every view written from it
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(SPEF)
