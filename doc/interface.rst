@@ -167,6 +167,12 @@ at any time, in any state of the other side.
        running on its last loaded configuration. ``apb_pready`` is low while
        the APB side is in reset.
 
+With ``test_mode`` high the synchronizers are bypassed, and each reset
+clears its registers directly, without a clock edge. It may then be applied
+with its clock stopped, and the registers hold their reset values until the
+clock runs again, so the first access after the clock restarts sees the
+state that the reset table gives.
+
 ``pt_o_*`` follows ``pt_i_*`` by exactly two ``clk`` cycles in every state,
 through either reset. The pass-through registers have no reset, so
 ``pt_o_*`` is unknown for the first two cycles after power-up.

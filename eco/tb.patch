@@ -1,6 +1,6 @@
 --- a/tb/tsa_tb.sv
 +++ b/tb/tsa_tb.sv
-@@ -124,6 +124,7 @@
+@@ -129,6 +129,7 @@
    // case image and program state
    logic [63:0] image [0:IMAGE_WORDS-1];
    string test_name;
@@ -8,7 +8,7 @@
    int pc;
    int step;
    int errors;
-@@ -1051,7 +1052,8 @@
+@@ -1116,7 +1117,8 @@
      clk_sample = clk_half - 0.05;
      pclk_sample = pclk_half - 0.05;
  

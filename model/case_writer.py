@@ -30,6 +30,10 @@ OP_STEP = 0x16
 OP_WAIT_PCLK = 0x17
 OP_TEST_MODE = 0x18
 OP_CHECK_ORDERS = 0x19
+OP_ALIGN_CLOCKS = 0x1A
+OP_APB_PCLK_STOP = 0x1B
+OP_MARK = 0x1C
+OP_IDLE_PAST_MARK = 0x1D
 
 RESP_OKAY = 0
 RESP_ERROR = 1
@@ -66,6 +70,7 @@ class Case:
         self.bodies = []
         self.body_address = {}
         self.cycle = [0, 0]
+        self.mark_cycle = 0
         self.tod = ns(3_600_000_000_000)
         self.tod_pin = self.tod
         self.tod_step_packet = ns(24 * CLK_NS)
@@ -217,6 +222,23 @@ class Case:
             self.advance(chunk)
             cycles -= chunk
 
+    def mark(self):
+        """Marks this cycle in the testbench. The cycle count is taken as exact here, so the earlier stamp of the
+        type-2 rate limit widens by the spread given up."""
+        self.emit(OP_MARK << 56)
+        spread = self.cycle[1] - self.cycle[0]
+        self.cycle[1] = self.cycle[0]
+        self.mark_cycle = self.cycle[0]
+        stamp = self.model.lookup.last_record_cycle
+        if stamp is not None:
+            self.model.lookup.last_record_cycle = (stamp[0] - spread, stamp[1])
+
+    def idle_past_mark(self, cycles):
+        """Idles until the given number of cycles has passed since the mark."""
+        self.emit((OP_IDLE_PAST_MARK << 56) | cycles)
+        target = self.mark_cycle + cycles
+        self.cycle = [max(self.cycle[0], target), max(self.cycle[1], target)]
+
     def quiesce(self):
         if self.after_packet:
             self.idle(QUIESCE_CYCLES)
@@ -240,15 +262,17 @@ class Case:
     # apb
 
     def apb(self, write, address, data=0, response=RESP_OKAY, check=CHECK_NONE, mask=0xFFFFFFFF, alternative=0,
-            background=False, max_cycles=0):
+            background=False, max_cycles=0, stop=None):
         if address in CORE_REGISTERS and not background:
             self.quiesce()
-        word = ((OP_APB << 56) | (int(write) << 55) | (int(background) << 54) | (response << 52)
-                | (address << 40) | (check << 37) | (max_cycles << 32) | (data & 0xFFFFFFFF))
+        opcode = OP_APB if stop is None else OP_APB_PCLK_STOP
+        words = [(opcode << 56) | (int(write) << 55) | (int(background) << 54) | (response << 52)
+                 | (address << 40) | (check << 37) | (max_cycles << 32) | (data & 0xFFFFFFFF)]
         if check in (CHECK_MASKED, CHECK_EITHER):
-            self.emit(word, (mask << 32) | (alternative & 0xFFFFFFFF))
-        else:
-            self.emit(word)
+            words.append((mask << 32) | (alternative & 0xFFFFFFFF))
+        if stop is not None:
+            words.append((stop[0] << 16) | stop[1])
+        self.emit(*words)
         core = address in CORE_REGISTERS
         self.advance(int(2 * PCLK_NS / CLK_NS), int((45 if core else 3) * PCLK_NS / CLK_NS))
 
@@ -281,6 +305,14 @@ class Case:
     def read_unreported(self, address):
         """Reads a count that must equal the records lost but not reported in type-15 records, and not 0."""
         self.apb(False, address, 0, RESP_OKAY, CHECK_UNREPORTED)
+
+    def read_cut_by_stopped_reset(self, address, access_cycles, low_cycles=4):
+        """A background read that presetn cuts after access_cycles with pclk held low, in test mode only. The
+        next queued transfer meets the first pclk edge after the reset."""
+        self.apb(False, address, response=RESP_ANY_OR_CUT, background=True, stop=(access_cycles, low_cycles))
+        self.advance(int((access_cycles + low_cycles + 2) * PCLK_NS / CLK_NS))
+        self.model.apb_reset()
+        self.after_packet = False
 
     def apb_sync(self):
         self.emit(OP_APB_SYNC << 56)
@@ -439,6 +471,11 @@ class Case:
 
     def check_orders(self, first, second):
         self.emit((OP_CHECK_ORDERS << 56) | (first << 8) | second)
+
+    def align_clocks(self, lag_ps):
+        """Waits for a clk falling edge that follows a pclk falling edge by lag_ps to lag_ps + 3 ns."""
+        self.emit((OP_ALIGN_CLOCKS << 56) | lag_ps)
+        self.advance(0, int(4 * PCLK_NS / CLK_NS) + 1)
 
     # output
 

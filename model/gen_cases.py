@@ -7,10 +7,10 @@ import pathlib
 import random
 
 from case_writer import Case, dump, ns, CLK_NS, CREATION_CYCLES, RESP_ANY, RESP_ANY_OR_CUT, RESP_ERROR
-from tsa_model import (COUNTER_ADDRESS, MASK64, NS_PER_TICK_NUMERATOR, PCR_MODULUS, REG_APPLY, REG_CTRL, REG_CTX_HELD, REG_ID,
-                       REG_MANDATORY, REG_PID_PERIOD, REG_PID_RELEASE, REG_RELEASE_TIME, REG_STATUS, REG_STREAMS,
-                       REG_WIN_CMD, REG_WIN_DATA_HI, REG_WIN_DATA_LO, REG_WIN_SEL, ID_VALUE, WRITABLE_MASK, Header,
-                       lookup_buckets, listed)
+from tsa_model import (COUNTER_ADDRESS, MASK64, NS_PER_TICK_NUMERATOR, PCR_MODULUS, RATE_LIMIT_CYCLES, REG_APPLY,
+                       REG_CTRL, REG_CTX_HELD, REG_ID, REG_MANDATORY, REG_PID_PERIOD, REG_PID_RELEASE,
+                       REG_RELEASE_TIME, REG_STATUS, REG_STREAMS, REG_WIN_CMD, REG_WIN_DATA_HI, REG_WIN_DATA_LO,
+                       REG_WIN_SEL, ID_VALUE, WRITABLE_MASK, Header, lookup_buckets, listed)
 from ts_packets import Stream, filler_bytes, packetize, plain_section, psi_section, short_section, ts_packet
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -694,6 +694,7 @@ def case_lookup():
         records = case.packet(key[0], streams[key].packet(data))
         assert len(records) == 1
     target_stream = Stream(*target)
+    case.mark()
     records = case.packet(target[0], target_stream.packet(data))
     assert [record.record_type for record in records] == [2]
     for _ in range(2):
@@ -703,7 +704,6 @@ def case_lookup():
     buckets, _ = lookup_buckets(*target)
     case.window_read(0, buckets[0])
     case.window_read(1, buckets[1])
-    first_record = tuple(case.cycle)
 
     case.step("table filled to 1,024 slots")
     while case.model.lookup.next_slot < 1024:
@@ -720,8 +720,8 @@ def case_lookup():
     full_stream = Stream(*full_key)
     assert not case.packet(full_key[0], full_stream.packet(data))
     case.drain()
-    wait = first_record[1] + 117_500 + 3_000 - case.cycle[0]
-    case.idle(wait)
+    # ten packet slots past the limit, counted from the packet that sent the type-2 record
+    case.idle_past_mark(RATE_LIMIT_CYCLES + 240)
 
     case.step("no slot after 1 ms")
     records = case.packet(full_key[0], full_stream.packet(data))
@@ -1183,6 +1183,17 @@ def case_bypass():
     case.drain()
     case.read_counters(["packets", "slots_used", "cc_errors"])
     case.read(REG_STATUS, 1)
+
+    case.step("presetn with pclk stopped while a counter read's acknowledge is in its synchronizer")
+    # Only test mode lets presetn act while pclk is stopped, and the STATUS read meets the first pclk edge after the
+    # reset. At this clk phase the acknowledge is in the synchronizer's last stage after 4 to 6 access cycles.
+    for cycles in (4, 5):
+        case.align_clocks(500)
+        case.read_cut_by_stopped_reset(COUNTER_ADDRESS["packets"], cycles)
+        case.read(REG_STATUS, 0, mask=0x2, background=True)
+        case.apb_sync()
+        case.read(REG_STATUS, 1)
+        case.window_read(0, 0)
     return case
 
 
@@ -1529,6 +1540,17 @@ def section_burst(case):
 
 # absence
 
+# Full passes of the absence scans, from the bounds in the specification. The lookup's scan takes 6 cycles for each
+# of the 2,048 places, 32 for each valid entry and 48 for each release, the PCR unit's 32 cycles for each of the 64
+# programs. One step more covers the place or program in hand when the time of day changes, and 64 cycles the
+# records of the pass.
+PROGRAM_SCAN_CYCLES = 65 * 32 + 64
+
+
+def keyed_scan_cycles(case, releases=1):
+    return 6 * 2048 + 32 * (case.model.lookup.slots_used() + 1) + 48 * releases + 64
+
+
 def case_absence():
     case = Case("absence")
     case.power_up()
@@ -1537,7 +1559,6 @@ def case_absence():
     pat_section = psi_section(0x00, 1, 0, [0x00, 0x01, 0xE1, 0x00])
     others = [Stream(tag, 0x400 + tag) for tag in range(1, 16)]
     data = payload(4)
-    program_scan_cycles = 6_000
     state = {"other": 0}
 
     def send_pat(step_ns):
@@ -1552,14 +1573,14 @@ def case_absence():
             cycles -= 96
 
     for label, fill in (("without other traffic", None), ("with other traffic", filler)):
-        # a pass over 2,048 places with about 20 entries, slower under the filler traffic
-        scan_cycles = 20_000 if fill else 14_000
         case.step("PAT every 100 ms, then none, %s" % label)
         for _ in range(5):
             send_pat(100 * MS)
             if fill:
                 fill(2000)
         case.drain()
+        # a quarter more under the filler, whose headers hold off scan steps
+        scan_cycles = keyed_scan_cycles(case) * (5 if fill else 4) // 4
         if not fill:
             case.tod_advance(400 * MS)
             assert not case.absence_wait(scan_cycles, fill)
@@ -1588,17 +1609,17 @@ def case_absence():
                 fill(500)
         case.drain()
         case.tod_advance(60 * MS)
-        assert not case.absence_wait(program_scan_cycles, fill)
+        assert not case.absence_wait(PROGRAM_SCAN_CYCLES, fill)
         case.drain()
         case.absence_allowed = True
         case.tod_advance(60 * MS)
-        assert [record.record_type for record in case.absence_wait(program_scan_cycles, fill)] == [7]
+        assert [record.record_type for record in case.absence_wait(PROGRAM_SCAN_CYCLES, fill)] == [7]
         case.absence_allowed = False
         case.drain()
         send_pat(1 * MS)
         if not fill:
             case.tod_advance(30 * MS)
-            assert not case.absence_wait(program_scan_cycles, fill)
+            assert not case.absence_wait(PROGRAM_SCAN_CYCLES, fill)
             case.drain()
         time = (case.tod >> 16) + 5 * MS
         records = case.packet(stream.tag, pcr_packet(stream, pcr_at(time)), tod0=ns(time - 9), tod1=ns(time))
@@ -1607,17 +1628,15 @@ def case_absence():
         case.drain()
         case.absence_allowed = True
         case.tod_advance(120 * MS)
-        assert [record.record_type for record in case.absence_wait(program_scan_cycles, fill)] == [7]
+        assert [record.record_type for record in case.absence_wait(PROGRAM_SCAN_CYCLES, fill)] == [7]
         case.absence_allowed = False
         send_pat(1 * MS)
         case.drain()
     case.read_counters(["pcr_samples", "slots_used", "packets"])
-    mandatory_keys(case, KEYED_SCAN_CYCLES)
+    mandatory_keys(case)
     return case
 
 
-# a full scan pass over 2,048 places with at most 20 valid entries and one release
-KEYED_SCAN_CYCLES = 13_500
 RELEASE_LIMIT = 100_000
 WRAP_BEFORE = (1 << 24) - 460_000
 
@@ -1646,11 +1665,11 @@ def read_slot(case, slot):
     case.window_read(3 + 2 * (slot >> 9), slot & 0x1FF)
 
 
-def scan_at(case, tod, cycles):
+def scan_at(case, tod):
     """Sets the time of day and lets the scan pass over every slot; returns its records."""
     case.absence_allowed = True
     case.tod_set(tod)
-    records = case.absence_wait(cycles)
+    records = case.absence_wait(keyed_scan_cycles(case))
     case.absence_allowed = False
     case.drain()
     return records
@@ -1661,7 +1680,7 @@ def scan_kinds(records):
                   for record in records if record.record_type == 4)
 
 
-def mandatory_keys(case, scan_cycles):
+def mandatory_keys(case):
     case.step("mandatory keys: core reset and six PIDs established")
     case.reset_core(4)
     case.wait_ready()
@@ -1728,11 +1747,11 @@ def mandatory_keys(case, scan_cycles):
     released_slot = (records[0].value >> 16) & 0x3FF
     case.packet(pat.tag, pat.packet(pat_data, 1), tod0=created_tod + ns(450 * MS))
     case.drain()
-    records = scan_at(case, at_tick(0, boundary), scan_cycles)
+    records = scan_at(case, at_tick(0, boundary))
     assert scan_kinds(records) == [(2, 0, 2)]
 
     case.step("MANDATORY PID that never arrives and a stopped PID one tick past PID_PERIOD and RELEASE_TIME")
-    records = scan_at(case, at_tick(0, boundary + 1), scan_cycles)
+    records = scan_at(case, at_tick(0, boundary + 1))
     assert scan_kinds(records) == [(3, 0x300, 1), (5, 0x100, 2)]
     assert (boundary & 0xFFFFFF) < RELEASE_LIMIT
     case.read_counters(["slots_used"])
@@ -1749,10 +1768,10 @@ def mandatory_keys(case, scan_cycles):
     case.drain()
     case.read_counters(["slots_used", "refused", "packets"])
     case.configure(ctrl=0x7, pid_period=0)
-    automatic_release(case, scan_cycles, pat, pat_data, first, released_slot)
+    automatic_release(case, pat, pat_data, first, released_slot)
 
 
-def automatic_release(case, scan_cycles, pat, pat_data, first, released_slot):
+def automatic_release(case, pat, pat_data, first, released_slot):
     limit = RELEASE_LIMIT
     data = payload(43)
 
@@ -1785,7 +1804,7 @@ def automatic_release(case, scan_cycles, pat, pat_data, first, released_slot):
     for offset, stream in enumerate((first, second)):
         case.packet(stream.tag, stream.packet(data), tod0=time + ns(250 * MS + 1000 * (offset + 1)))
     case.drain()
-    records = scan_at(case, time + ns(520 * MS), scan_cycles)
+    records = scan_at(case, time + ns(520 * MS))
     assert scan_kinds(records) == [(2, 0, 3)]
     case.write(REG_RELEASE_TIME, 0)
     case.configure(ctrl=0x7, pid_period=0)
@@ -1821,12 +1840,12 @@ def automatic_release(case, scan_cycles, pat, pat_data, first, released_slot):
     stale = case.model.checker.slots[slot_of(case, first.tag, first.pid)].arrival
     time = case.tod + ns(1 * MS)
     keep_pat(time)
-    assert not scan_at(case, at_tick(time, limit + 1000), scan_cycles)
+    assert not scan_at(case, at_tick(time, limit + 1000))
     case.absence_allowed = True
     newcomer = Stream(4, 0x410)
     keep_pat(case.tod + ns(1 * MS))
     case.packet(newcomer.tag, newcomer.packet(data), tod0=case.tod + ns(1000))
-    records = scan_at(case, case.tod + ns(1000), scan_cycles)
+    records = scan_at(case, case.tod + ns(1000))
     assert scan_kinds(records) == [(3, 0x300, 1)]
     case.read_counters(["slots_used", "refused"])
     case.write(REG_RELEASE_TIME, 0)

@@ -1,7 +1,8 @@
 import unittest
 
-from tsa_model import (Analyzer, Config, Counters, Pcr, Sections, crc32_mpeg2, lookup_buckets, parse_header,
-                       CTRL_SECTION_ENABLE, REG_MANDATORY, REG_STREAMS)
+from case_writer import Case
+from tsa_model import (Analyzer, Config, Counters, Header, Pcr, Sections, crc32_mpeg2, lookup_buckets, parse_header,
+                       CTRL_SECTION_ENABLE, RATE_LIMIT_CYCLES, REG_MANDATORY, REG_STREAMS)
 from ts_packets import Stream, packetize, pcr_bytes, psi_section, short_section, ts_packet
 
 
@@ -223,6 +224,28 @@ class MandatoryTest(unittest.TestCase):
         records = analyzer.packet(6, Stream(6, 0).packet([0] * 184, cc=9, tsc=2))
         self.assertEqual([(record.value >> 37) & 0x3F for record in records], [0b000010])
         self.assertEqual((records[0].value >> 28) & 0xFF, 0x99)
+
+
+class MarkTest(unittest.TestCase):
+    def test_rate_limit_after_the_mark(self):
+        case = Case("mark")
+        case.cycle = [1000, 1500]
+        case.model.lookup.last_record_cycle = (200, 600)
+        case.mark()
+        self.assertEqual(case.cycle, [1000, 1000])
+        self.assertEqual(case.model.lookup.last_record_cycle, (-300, 600))
+        header = Header(2, 0x100, 0, 0, 0, 0, 0, 0, False, 0, 188)
+        self.assertIsNone(case.model.lookup.refusal(header, (1, 0), tuple(case.cycle)))
+        case.idle_past_mark(RATE_LIMIT_CYCLES + 300)
+        self.assertEqual(case.cycle, [1300 + RATE_LIMIT_CYCLES] * 2)
+        self.assertEqual(case.model.lookup.refusal(header, (1, 0), tuple(case.cycle)).record_type, 2)
+
+    def test_idle_past_mark_keeps_a_later_start(self):
+        case = Case("mark")
+        case.mark()
+        case.advance(500, 900)
+        case.idle_past_mark(600)
+        self.assertEqual(case.cycle, [600, 900])
 
 
 if __name__ == "__main__":

@@ -35,6 +35,10 @@ module tsa_tb;
   localparam logic [7:0] OP_WAIT_PCLK = 8'h17;
   localparam logic [7:0] OP_TEST_MODE = 8'h18;
   localparam logic [7:0] OP_CHECK_ORDERS = 8'h19;
+  localparam logic [7:0] OP_ALIGN_CLOCKS = 8'h1A;
+  localparam logic [7:0] OP_APB_PCLK_STOP = 8'h1B;
+  localparam logic [7:0] OP_MARK = 8'h1C;
+  localparam logic [7:0] OP_IDLE_PAST_MARK = 8'h1D;
 
   localparam logic [1:0] RESP_OKAY = 2'd0;
   localparam logic [1:0] RESP_ERROR = 2'd1;
@@ -120,6 +124,7 @@ module tsa_tb;
   real pclk_half;
   real clk_sample;
   real pclk_sample;
+  bit pclk_stopped;
 
   // case image and program state
   logic [63:0] image [0:IMAGE_WORDS-1];
@@ -129,6 +134,7 @@ module tsa_tb;
   int errors;
   bit finishing;
   longint edge_count;
+  longint mark_edge;
 
   // expected records
   typedef struct {
@@ -164,6 +170,8 @@ module tsa_tb;
     logic [31:0] alternative;
     logic [31:0] mask;
     int max_cycles;
+    int stop_cycles;
+    int stop_low_cycles;
     int step;
   } apb_request_t;
 
@@ -481,6 +489,11 @@ module tsa_tb;
       end
       if (apb_pready !== 1'b0 && presetn) fail($sformatf("%s: apb_pready is unknown", name));
       @(negedge pclk);
+      if (cycles == request.stop_cycles) begin
+        stopped_apb_reset(request.stop_low_cycles);
+        cut = 1;
+        break;
+      end
       if (cycles > APB_TIMEOUT) begin
         fail($sformatf("%s: no apb_pready within %0d cycles", name, APB_TIMEOUT));
         apb_psel = 1'b0;
@@ -496,6 +509,7 @@ module tsa_tb;
       if (request.response != RESP_ANY_OR_CUT) fail($sformatf("%s was cut by presetn", name));
       return;
     end
+    if (request.stop_cycles > 0) fail($sformatf("%s ended before pclk was to stop", name));
     if (request.max_cycles > 0 && cycles > request.max_cycles) begin
       fail($sformatf("%s took %0d access cycles, at most %0d expected", name, cycles, request.max_cycles));
     end
@@ -535,6 +549,20 @@ module tsa_tb;
       end
       default: ;
     endcase
+  endtask
+
+  // Only test mode passes presetn to the flops while pclk is held low. pclk starts again a cycle after the release,
+  // so that the setup phase of the next transfer meets its first edge.
+  task automatic stopped_apb_reset(int low_cycles);
+    if (!test_mode) fail("pclk stopped for presetn outside test mode");
+    pclk_stopped = 1;
+    #(pclk_half / 2.0);
+    presetn = 1'b0;
+    #(pclk_period * low_cycles);
+    presetn = 1'b1;
+    fork
+      #(pclk_period) pclk_stopped = 0;
+    join_none
   endtask
 
   task automatic apb_master();
@@ -603,6 +631,22 @@ module tsa_tb;
         background_resets--;
       end
     join_none
+  endtask
+
+  // clk phase to pclk
+  // The window of 3 ns is wider than the 2.98 ns that the phase moves in one pclk cycle at the 8.51 ns clk period,
+  // so a few pclk cycles always find it.
+  task automatic align_clocks(int lag_ps);
+    realtime pclk_fall;
+    realtime lag;
+    for (int tries = 0; tries < 32; tries++) begin
+      @(negedge pclk);
+      pclk_fall = $realtime;
+      @(negedge clk);
+      lag = $realtime - pclk_fall;
+      if (lag >= lag_ps / 1000.0 && lag < lag_ps / 1000.0 + 3.0) return;
+    end
+    fail($sformatf("no clk falling edge %0d ps after a pclk falling edge", lag_ps));
   endtask
 
   task automatic wait_ready();
@@ -784,11 +828,18 @@ module tsa_tb;
     request.data = command[31:0];
     request.alternative = 0;
     request.mask = 32'hFFFF_FFFF;
+    request.stop_cycles = 0;
+    request.stop_low_cycles = 0;
     request.step = step;
     pc++;
     if (request.check == CHECK_MASKED || request.check == CHECK_EITHER) begin
       request.alternative = image[pc][31:0];
       request.mask = image[pc][63:32];
+      pc++;
+    end
+    if (command[63:56] == OP_APB_PCLK_STOP) begin
+      request.stop_cycles = int'(image[pc][31:16]);
+      request.stop_low_cycles = int'(image[pc][15:0]);
       pc++;
     end
     apb_queue.push_back(request);
@@ -816,6 +867,14 @@ module tsa_tb;
           pc++;
           repeat (int'(command[31:0])) clk_cycle();
         end
+        OP_MARK: begin
+          pc++;
+          mark_edge = edge_count;
+        end
+        OP_IDLE_PAST_MARK: begin
+          pc++;
+          while (edge_count < mark_edge + longint'(command[31:0])) clk_cycle();
+        end
         OP_EXPECT: begin
           push_expect(image[pc + 1], command[47] ? image[pc + 2] : 64'hFFFF_FFFF_FFFF_FFFF, command[55],
                       command[54], int'(command[51:48]));
@@ -832,7 +891,7 @@ module tsa_tb;
           pc++;
           drain(int'(command[31:0]), int'(command[47:32]));
         end
-        OP_APB: queue_apb(command);
+        OP_APB, OP_APB_PCLK_STOP: queue_apb(command);
         OP_APB_SYNC: begin
           pc++;
           apb_sync();
@@ -930,6 +989,10 @@ module tsa_tb;
           if (rst_n || presetn) fail("test_mode changed outside reset");
           test_mode = command[0];
         end
+        OP_ALIGN_CLOCKS: begin
+          pc++;
+          align_clocks(int'(command[15:0]));
+        end
         default: begin
           fail($sformatf("unknown command %016h at word %0d", command, pc));
           finish_run();
@@ -999,6 +1062,7 @@ module tsa_tb;
     errors = 0;
     finishing = 0;
     edge_count = 0;
+    mark_edge = 0;
     records_matched = 0;
     records_skipped = 0;
     records_dropped = 0;
@@ -1044,6 +1108,7 @@ module tsa_tb;
 
     clk_period = 8.51;
     pclk_period = 20.0;
+    pclk_stopped = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     void'($value$plusargs("period_ns=%f", clk_period));
     clk_half = clk_period / 2.0;
@@ -1068,7 +1133,7 @@ module tsa_tb;
         #(1.3);
         forever begin
           #(pclk_half);
-          pclk = ~pclk;
+          if (pclk || !pclk_stopped) pclk = ~pclk;
         end
       end
     join_none

@@ -186,17 +186,17 @@ d2ae013007b4549f
 0700003000000fa0
 0e00000000000000
 0346665d89000000
-04000000000036b0
+04000000000030b0
 0700003000000fa0
 0e00000000000000
 034672494b000000
 0600000000000001
 4000040000000000
-04000000000036b0
+04000000000030b0
 0700003000000fa0
 0e00000000000000
 0346842aee000000
-04000000000036b0
+04000000000030b0
 0700003000000fa0
 0e00000000000000
 034684c384800000
@@ -261,14 +261,14 @@ c04718bc00000000
 0700003000000fa0
 0e00000000000000
 0346992605ca0000
-0400000000001770
+0400000000000860
 0700003000000fa0
 0e00000000000000
 03469cb98cca0000
 0500800000000000
 7000040000000000
 f00007ffffffffff
-0400000000001770
+0400000000000860
 0700003000000fa0
 0e00000000000000
 03469cc8cf0a0000
@@ -278,7 +278,7 @@ f00007ffffffffff
 03469cc8cf12828f
 0e00000000000000
 03469e92928a0000
-0400000000001770
+0400000000000860
 0700003000000fa0
 0600000000000001
 611003007ffffffb
@@ -299,7 +299,7 @@ c04718bc00000000
 0500800000000000
 7000040000000000
 f00007ffffffffff
-0400000000001770
+0400000000000860
 0e00000000000000
 0346a62470410000
 03040001b0000001
@@ -647,152 +647,184 @@ f00007ffffffffff
 012040212480002f
 013040312480002f
 014040412480002f
-015040512480002f
-016040612480002f
-017040712480002f
-018040812480002f
-019040912480002f
-01a040a12480002f
-01b040b12480002f
-01c040c12480002f
-01d040d12480002f
-01e040e12480002f
-01f040f12480002f
-011040113480002f
-012040213480002f
-013040313480002f
-014040413480002f
-015040513480002f
-016040613480002f
-017040713480002f
-018040813480002f
-019040913480002f
-01a040a13480002f
-01b040b13480002f
-01c040c13480002f
-01d040d13480002f
-01e040e13480002f
-01f040f13480002f
-011040114480002f
-012040214480002f
-013040314480002f
-014040414480002f
-015040514480002f
-016040614480002f
-017040714480002f
-018040814480002f
-019040914480002f
-01a040a14480002f
-01b040b14480002f
-01c040c14480002f
-01d040d14480002f
-01e040e14480002f
 0700003000000fa0
 0e00000000000000
-0346e84eac445c9a
+0346e84e8c5ac2f2
 0600000000000001
 3000002110000000
 0304000110000001
 404718bc00000000
-0346e84eac445c9a
-0346e84eac4cdf29
+0346e84e8c5ac2f2
+0346e84e8c634581
 0e00000000000000
-0346ee448d445c9a
+0346ee446d5ac2f2
 0304000120000001
 404718bc00000000
-0346ee448d445c9a
-0346ee448d4cdf29
+0346ee446d5ac2f2
+0346ee446d634581
 0700003000000fa0
 1600000000000004
 0600000000000001
 31100c0000110000
 0310201300000018
 c04718bc00000000
-000009aa2747fe1e
-0346f00e50bb0000
-0346f00e50c40000
+000009aa27477e6d
+0346f00e30d10000
+0346f00e30da0000
+015040512480002f
+016040612480002f
+017040712480002f
+018040812480002f
+019040912480002f
+01a040a12480002f
+0310201310000018
+c04718bc00000000
+000009aa2c8d7e8e
+0346f1d7f9110000
+0346f1d7f91a0000
+01b040b12480002f
+01c040c12480002f
+01d040d12480002f
+01e040e12480002f
+01f040f12480002f
+011040113480002f
+0310201320000018
+c04718bc00000000
+000009aa31d37eaf
+0346f3a1c1510000
+0346f3a1c15a0000
+0e00000000000000
+0346f3b103910000
+0304000130000001
+404718bc00000000
+0346f3b103910000
+0346f3b10399828f
+012040213480002f
+013040313480002f
+014040413480002f
+015040513480002f
+016040613480002f
+017040713480002f
+0310201330000018
+c04718bc00000000
+000009aa37467ed0
+0346f57acbd10000
+0346f57acbda0000
+018040813480002f
+019040913480002f
+01a040a13480002f
+01b040b13480002f
+01c040c13480002f
+01d040d13480002f
+0310201340000018
+c04718bc00000000
+000009aa3c8c7ef1
+0346f74494110000
+0346f744941a0000
+01e040e13480002f
+01f040f13480002f
+011040114480002f
+012040214480002f
+013040314480002f
+014040414480002f
+0310201350000018
+c04718bc00000000
+000009aa41d27f11
+0346f90e5c510000
+0346f90e5c5a0000
+0e00000000000000
+0346f91d9e910000
+0304000140000001
+404718bc00000000
+0346f91d9e910000
+0346f91d9e99828f
+015040514480002f
+016040614480002f
+017040714480002f
+018040814480002f
+019040914480002f
+01a040a14480002f
+0700003000000fa0
+0e00000000000000
+0346fcb12a5a70a6
+01b040b14480002f
+01c040c14480002f
+01d040d14480002f
+01e040e14480002f
 01f040f14480002f
 011040115480002f
 012040215480002f
 013040315480002f
 014040415480002f
 015040515480002f
-0310201310000018
-c04718bc00000000
-000009aa2c8dfe3f
-0346f1d818fb0000
-0346f1d819040000
 016040615480002f
 017040715480002f
 018040815480002f
 019040915480002f
 01a040a15480002f
 01b040b15480002f
-0310201320000018
-c04718bc00000000
-000009aa31d3fe60
-0346f3a1e13b0000
-0346f3a1e1440000
-0e00000000000000
-0346f3b1237b0000
-0304000130000001
-404718bc00000000
-0346f3b1237b0000
-0346f3b12383828f
 01c040c15480002f
 01d040d15480002f
 01e040e15480002f
 01f040f15480002f
 011040116480002f
 012040216480002f
-0310201330000018
-c04718bc00000000
-000009aa3746fe80
-0346f57aebbb0000
-0346f57aebc40000
 013040316480002f
+0700003000000fa0
+0e00000000000000
+03470044c3b3f5cd
+0500800000000000
+7000040080000000
+f00007ffffffffff
 014040416480002f
 015040516480002f
 016040616480002f
 017040716480002f
 018040816480002f
-0310201340000018
-c04718bc00000000
-000009aa3c8cfea1
-0346f744b3fb0000
-0346f744b4040000
 019040916480002f
 01a040a16480002f
 01b040b16480002f
 01c040c16480002f
 01d040d16480002f
 01e040e16480002f
-0310201350000018
-c04718bc00000000
-000009aa41d2fec2
-0346f90e7c3b0000
-0346f90e7c440000
-0e00000000000000
-0346f91dbe7b0000
-0304000140000001
-404718bc00000000
-0346f91dbe7b0000
-0346f91dbe83828f
 01f040f16480002f
 011040117480002f
 012040217480002f
 013040317480002f
 014040417480002f
 015040517480002f
-0700003000000fa0
-0e00000000000000
-0346fcb14a4470a6
 016040617480002f
 017040717480002f
 018040817480002f
 019040917480002f
 01a040a17480002f
 01b040b17480002f
+0700003000000fa0
+0e00000000000000
+03470054184d7af4
+0304000150000001
+404718bc00000000
+03470054184d7af4
+034700541855fd83
+0600000000000001
+61100b00ffffffec
+0310201360000018
+c04718bc00000000
+000009aa5825ff04
+034700a063840000
+034700a0638d0000
+0e00000000000000
+034700afa5c40000
+0304000160000001
+404718bc00000000
+034700afa5c40000
+034700afa5cc828f
+0700003000000fa0
+0e00000000000000
+034707d6b3c40000
+0500800000000000
+7000040080000000
+f00007ffffffffff
 01c040c17480002f
 01d040d17480002f
 01e040e17480002f
@@ -816,207 +848,15 @@ c04718bc00000000
 012040219480002f
 013040319480002f
 014040419480002f
-015040519480002f
-016040619480002f
-017040719480002f
-018040819480002f
-019040919480002f
-01a040a19480002f
-01b040b19480002f
-01c040c19480002f
-01d040d19480002f
-01e040e19480002f
-01f040f19480002f
-01104011a480002f
-01204021a480002f
-01304031a480002f
-01404041a480002f
-01504051a480002f
-01604061a480002f
-01704071a480002f
-01804081a480002f
-01904091a480002f
-01a040a1a480002f
-01b040b1a480002f
-01c040c1a480002f
-01d040d1a480002f
-01e040e1a480002f
-01f040f1a480002f
-01104011b480002f
-01204021b480002f
-01304031b480002f
-01404041b480002f
-01504051b480002f
-01604061b480002f
-01704071b480002f
-01804081b480002f
-0700003000000fa0
 0e00000000000000
-0347004503878f75
-0500800000000000
-7000040080000000
-f00007ffffffffff
-01904091b480002f
-01a040a1b480002f
-01b040b1b480002f
-01c040c1b480002f
-01d040d1b480002f
-01e040e1b480002f
-01f040f1b480002f
-01104011c480002f
-01204021c480002f
-01304031c480002f
-01404041c480002f
-01504051c480002f
-01604061c480002f
-01704071c480002f
-01804081c480002f
-01904091c480002f
-01a040a1c480002f
-01b040b1c480002f
-01c040c1c480002f
-01d040d1c480002f
-01e040e1c480002f
-01f040f1c480002f
-01104011d480002f
-01204021d480002f
-01304031d480002f
-01404041d480002f
-01504051d480002f
-01604061d480002f
-01704071d480002f
-01804081d480002f
-01904091d480002f
-01a040a1d480002f
-01b040b1d480002f
-01c040c1d480002f
-01d040d1d480002f
-01e040e1d480002f
-01f040f1d480002f
-01104011e480002f
-01204021e480002f
-01304031e480002f
-01404041e480002f
-01504051e480002f
-01604061e480002f
-01704071e480002f
-01804081e480002f
-01904091e480002f
-01a040a1e480002f
-01b040b1e480002f
-01c040c1e480002f
-01d040d1e480002f
-01e040e1e480002f
-01f040f1e480002f
-01104011f480002f
-01204021f480002f
-01304031f480002f
-01404041f480002f
-01504051f480002f
-01604061f480002f
-01704071f480002f
-01804081f480002f
-01904091f480002f
-01a040a1f480002f
-01b040b1f480002f
-0700003000000fa0
-0e00000000000000
-03470054780aae44
-0304000150000001
-404718bc00000000
-03470054780aae44
-03470054781330d3
-0600000000000001
-61100b00ffffffee
-0310201360000018
-c04718bc00000000
-000009aa58277e16
-034700a0c3410000
-034700a0c34a0000
-0e00000000000000
-034700b005810000
-0304000160000001
-404718bc00000000
-034700b005810000
-034700b00589828f
-0700003000000fa0
-0e00000000000000
-034707d713810000
-0500800000000000
-7000040080000000
-f00007ffffffffff
-01c040c1f480002f
-01d040d1f480002f
-01e040e1f480002f
-01f040f1f480002f
-011040110480002f
-012040210480002f
-013040310480002f
-014040410480002f
-015040510480002f
-016040610480002f
-017040710480002f
-018040810480002f
-019040910480002f
-01a040a10480002f
-01b040b10480002f
-01c040c10480002f
-01d040d10480002f
-01e040e10480002f
-01f040f10480002f
-011040111480002f
-012040211480002f
-013040311480002f
-014040411480002f
-015040511480002f
-016040611480002f
-017040711480002f
-018040811480002f
-019040911480002f
-01a040a11480002f
-01b040b11480002f
-01c040c11480002f
-01d040d11480002f
-01e040e11480002f
-01f040f11480002f
-011040112480002f
-012040212480002f
-013040312480002f
-014040412480002f
-015040512480002f
-016040612480002f
-017040712480002f
-018040812480002f
-019040912480002f
-01a040a12480002f
-01b040b12480002f
-01c040c12480002f
-01d040d12480002f
-01e040e12480002f
-01f040f12480002f
-011040113480002f
-012040213480002f
-013040313480002f
-014040413480002f
-015040513480002f
-016040613480002f
-017040713480002f
-018040813480002f
-019040913480002f
-01a040a13480002f
-01b040b13480002f
-01c040c13480002f
-01d040d13480002f
-01e040e13480002f
-0e00000000000000
-034707e688041ecf
+034707e6085d8527
 0304000170000001
 404718bc00000000
-034707e688041ecf
-034707e6880ca15e
+034707e6085d8527
+034707e6086607b6
 0700003000000fa0
 0400000000000040
-0801002000000241
+08010020000001a1
 080120200000000e
 0801302000000012
 1600000000000005
@@ -1279,7 +1119,7 @@ ffffffc000000000
 034802eb10640000
 0600000000000001
 4200040000060000
-04000000000034bc
+0400000000003110
 0700003000000fa0
 160000000000000a
 0e00000000000000
@@ -1288,7 +1128,7 @@ ffffffc000000000
 4508040000080000
 0540000000000000
 4318020000090000
-04000000000034bc
+0400000000003110
 0700003000000fa0
 0400000000000040
 0801302000000003
@@ -1392,7 +1232,7 @@ ffffffc000000000
 0348412548f40000
 0600000000000001
 4200060000060000
-04000000000034bc
+0400000000003130
 0700003000000fa0
 0880340100000000
 0880080100000007
@@ -1594,7 +1434,7 @@ ffffffc000000000
 034841440fe4828f
 0e00000000000000
 0348476e2c640000
-04000000000034bc
+04000000000030f0
 0700003000000fa0
 035400015000005d
 404718bc00000000
@@ -1610,7 +1450,7 @@ ffffffc000000000
 0348477d76740000
 0600000000000001
 4318020000050000
-04000000000034bc
+0400000000003110
 0700003000000fa0
 0400000000000040
 0801102000000000

@@ -616,4 +616,31 @@ c04718bc00000000
 0801182000000000
 080130200000000a
 0800042100000001
+1600000000000006
+1a000000000001f4
+1b71000000000000
+0000000000040004
+0840044100000000
+0000000200000000
+0900000000000000
+0800042100000001
+0880140100000000
+0880200000000001
+0800184100000000
+ffffffc000000000
+08001c4100000000
+ffffffc000000000
+1a000000000001f4
+1b71000000000000
+0000000000050004
+0840044100000000
+0000000200000000
+0900000000000000
+0800042100000001
+0880140100000000
+0880200000000001
+0800184100000000
+ffffffc000000000
+08001c4100000000
+ffffffc000000000
 0000000000000000
