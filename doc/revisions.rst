@@ -1,9 +1,10 @@
 Revisions
 =========
 
-Two functional revisions of ``tsa`` follow the netlist freeze. Each is a
-change to the base design of the specification and the interface document,
-and each is made from the base alone, so neither contains the other.
+Three functional revisions of ``tsa`` follow the netlist freeze. Each is a
+change to the base design of the specification and the interface document.
+Revisions 1 and 2 are each made from the base alone, so neither contains the
+other. Revision 3 is made on revision 2 and contains it, but not revision 1.
 
 .. list-table::
    :header-rows: 1
@@ -22,8 +23,13 @@ and each is made from the base alone, so neither contains the other.
        instead of 40 ms (DVB)
      - ``tsa_pcr_update``, ``tsa_pcr``, ``tsa_apb_regs``, ``tsa``
      - ``CTRL.atsc_limit``; two flops
+   * - 3
+     - revision 2, and ``CTRL`` bit 5 keeps out a type-3 record whose only
+       reason is ``new_pid``
+     - ``tsa_pid_check``, ``tsa_apb_regs``, ``tsa``
+     - ``CTRL.quiet_new_pid``; two flops; fewer type-3 records when set
 
-Neither revision changes the block's ports, the record formats or the
+No revision changes the block's ports, the record formats or the
 pipeline schedule. A PCR loop still reads, updates and writes back a program
 within P to P+16, so back-to-back PCR packets of one program stay legal.
 
@@ -171,6 +177,100 @@ The APB side keeps the bit in ``ctrl_q[3]`` and the core copy in
 ``core_ctrl_q[3]``, so both flops are part of the registers that the apply
 crossing already covers.
 
+Revision 3, quiet new PIDs
+--------------------------
+
+Revision 3 is revision 2 with one more ``CTRL`` bit. At a stream start or a
+channel change every new PID gives a type-3 record with only ``new_pid``
+set, up to 1,024 in a burst. The event queue holds 8 records, so the error
+records behind such a burst are dropped and counted in a type-15 record.
+``CTRL`` bit 5 becomes ``quiet_new_pid``, which keeps these records out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - side
+     - access
+     - reset
+     - fields
+   * - 0x008
+     - ``CTRL``
+     - pclk, applied
+     - RW
+     - 0x7
+     - 0 ``absence_scan``, 1 ``section_enable``, 2 ``pcr_enable``,
+       4 ``atsc_limit``, 5 ``quiet_new_pid``
+
+The bit is handled like ``atsc_limit``. It reads back as written, is cleared by
+``presetn`` and reaches the core only through ``APPLY``. Its core copy is
+cleared by ``rst_n``, so after a core reset every new PID is reported until
+software writes ``APPLY`` again. Bit 3 and bits 31:6 stay reserved.
+
+With ``quiet_new_pid`` clear, a type-3 record is sent by the rule of the
+interface document (Event records), and revision 3 sends the same records
+as revision 2. With it set, a record is not sent when ``new_pid`` is its
+only reason. A record with any of ``cc_error``, ``tei``, ``scrambled_psi``,
+``interval_error`` or ``no_slot`` is sent under either setting, and it
+keeps ``new_pid`` set when the packet created its slot. ``duplicate`` alone
+is still no reason to send.
+
+.. list-table:: Type-3 records of a packet that creates its slot
+   :header-rows: 1
+
+   * - flags of the packet
+     - ``quiet_new_pid`` 0
+     - ``quiet_new_pid`` 1
+   * - ``new_pid``
+     - sent
+     - not sent
+   * - ``new_pid``, ``scrambled_psi``
+     - sent
+     - sent, ``new_pid`` set
+
+A packet with ``tei`` creates no slot, so its record carries ``tei`` and
+``no_slot`` without ``new_pid`` and is sent under either setting, and the
+PID's next good packet creates the slot. A new slot skips the continuity
+and interval checks, so ``cc_error``, ``duplicate`` and ``interval_error``
+never come with ``new_pid``. Only the
+record is left out. The lookup still creates the slot, and the checker
+writes its state and counts the packet as in revision 2, so the PID's next
+packet is checked against that state and a later error on the slot is
+reported as usual. A record that is left out never reaches the event queue
+and is not counted in a type-15 record.
+
+The checker decides on the record in cycle 8 of the packet (specification,
+Core pipeline) with the core copy as it stands in that cycle. An ``APPLY``
+whose load lands at or before the packet's edge 8 therefore acts on its
+record, and a later one does not. Either way the slot state is the same.
+
+In the cycle of a record that is left out, the checker still takes no
+type-4 record from the sequencer into its buffer, as in a cycle whose record
+is sent. A type-4 record that waits in that cycle is taken in a later one.
+
+.. list-table:: Signals added
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``cfg_quiet_new_pid``
+     - ``tsa_apb_regs``
+     - ``tsa_pid_check``
+     - core copy of ``CTRL.quiet_new_pid``
+   * - ``verdict_push``
+     - ``tsa_pid_check``
+     - its record buffer
+     - the verdict without the records that are left out
+
+The APB side keeps the bit in ``ctrl_q[4]`` and the core copy in
+``core_ctrl_q[4]``, beside the bit of revision 2. In the checker only the
+record buffer's push takes ``verdict_push``. The record select and the
+buffer's data still follow the verdict of revision 2, which keeps the
+change at the push and off the 43 bits of the buffer's data path.
+
 Testbench
 ---------
 
@@ -179,17 +279,20 @@ runs are built by the base case generator with the revision's model, and the
 revision's directed steps are added to its ``pcr`` and ``apb`` runs, so the
 bench keeps twelve runs. ``eco/model_eco.py`` gives each revision's model as
 a subclass of the base model, and ``eco/gen_eco_cases.py`` writes the cases
-to ``eco/eco1/cases`` and ``eco/eco2/cases``. These files are generated and
-are written again after any change of the model, the base case generator or
-the testbench commands::
+to ``eco/eco1/cases``, ``eco/eco2/cases`` and ``eco/eco3/cases``. These files
+are generated and are written again after any change of the model, the base
+case generator or the testbench commands::
 
     python3 eco/gen_eco_cases.py eco1
+    python3 eco/gen_eco_cases.py eco2
+    python3 eco/gen_eco_cases.py eco3
     python3 eco/gen_eco_cases.py eco2 pcr --steps
 
-``make eco1-src`` and ``make eco2-src`` place a revision in ``build/eco1``
-and ``build/eco2``: the RTL with ``eco/REV/rtl.patch`` applied, the
-testbench, the cases in ``tests/cases`` and a ``design.json`` whose paths
-point there. The testbench takes its case folder from ``+cases=`` (default
+``make eco1-src``, ``make eco2-src`` and ``make eco3-src`` place a revision
+in ``build/eco1``, ``build/eco2`` and ``build/eco3``: the RTL with
+``eco/REV/rtl.patch`` applied, the testbench, the cases in ``tests/cases``
+and a ``design.json`` whose paths point there. For revision 3 the patch of
+revision 2 is applied first. The testbench takes its case folder from ``+cases=`` (default
 ``tests/cases``), which every run of the revision's ``design.json`` names.
 ``make eco-bench REV=eco1`` builds the revision's testbench and runs its
 runs from the repository root.
@@ -254,6 +357,44 @@ runs from the repository root.
 The base cases of the ``apb`` run write 0x10 and 0x17 to ``CTRL``. In
 revision 2 these read back as written.
 
+.. list-table:: Directed steps, revision 3 (all in ``+test=apb``)
+   :header-rows: 1
+
+   * - step
+     - checks
+   * - ``CTRL`` bit 5 read back and reset
+     - writes of 0x20, 0xFFFFFFFF, 0x27, 0x10, 0x7 and 0x37 read back with
+       bits 3 and 31:6 at 0, and ``presetn`` returns ``CTRL`` to 0x7
+   * - new PIDs with the bit clear, then written but not applied
+     - 48 new PIDs give ``new_pid`` records, and 16 more still do after
+       ``CTRL`` is written to 0x26 without ``APPLY``
+   * - new PIDs with the bit set
+     - 64 new PIDs give no record while their second packets and
+       ``SLOTS_USED`` show the slots; a ``tei`` first packet gives ``tei``
+       and ``no_slot``; scrambled new PIDs 0 and 1 give ``new_pid`` with
+       ``scrambled_psi``; checker words read through the memory window
+   * - errors on quietly created slots
+     - ``cc_error``, a first and a second duplicate, ``tei`` and
+       ``interval_error`` (``PID_PERIOD`` 4) reported as usual, with the
+       counters and checker words read
+   * - errors behind a burst while ``evt_ready`` is low
+     - 40 new PIDs then 6 ``cc_error`` packets: all 6 records arrive, no
+       type-15 record, ``DROPPED`` reads 0
+   * - bit applied while new PIDs arrive
+     - six ``APPLY`` writes alternate the bit behind 0 to 10 queued writes;
+       the three packets before each follow the old setting and the three
+       after it the new one
+   * - core copy after a core reset
+     - ``CTRL`` still reads 0x26, new PIDs are reported until ``APPLY`` and
+       not after it
+   * - ``presetn`` alone
+     - ``CTRL`` reads 0x7 while the core copy stays set until ``APPLY``
+
+Step "bit applied while new PIDs arrive" lets the five packets around each
+``APPLY`` follow either setting, so it does not show that the switch takes
+effect once for all later packets. The RTL decides at one fixed cycle of each
+packet, so that can change only with the pipeline.
+
 The directed steps were seen to fail on the base RTL and on these faults,
 each planted in a copy of the revision.
 
@@ -287,3 +428,30 @@ each planted in a copy of the revision.
    * - 2
      - 101 ms used as the ATSC limit
      - ``pcr``
+   * - 3
+     - write of bit 5 ignored
+     - ``apb``
+   * - 3
+     - bit 5 not shown on read-back
+     - ``apb``
+   * - 3
+     - APB flop of bit 5 resets to 1
+     - ``apb``, ``resets``, ``bypass``
+   * - 3
+     - core copy resets to 1
+     - ``pcr``, ``resets``, ``apb``
+   * - 3
+     - ``APPLY`` does not load bit 5
+     - ``apb``
+   * - 3
+     - the checker reads the APB register instead of the core copy
+     - ``apb``
+   * - 3
+     - the record decision inverted
+     - all twelve runs
+   * - 3
+     - the bit ignored in the decision
+     - ``apb``
+   * - 3
+     - ``scrambled_psi`` left out of the reasons to keep a record
+     - ``apb``

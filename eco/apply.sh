@@ -1,15 +1,23 @@
 #!/bin/bash
-# usage: eco/apply.sh eco1|eco2
+# usage: eco/apply.sh eco1|eco2|eco3
 set -euo pipefail
-revision=${1:?name the revision, eco1 or eco2}
+revision=${1:?name the revision, eco1, eco2 or eco3}
 cd "$(dirname "$0")/.."
 test -f eco/$revision/rtl.patch
 out=build/$revision
 
+# revisions 1 and 2 are patches on the base, revision 3 a patch on revision 2
+case $revision in
+  eco3) patches="eco/eco2/rtl.patch eco/eco3/rtl.patch" ;;
+  *) patches=eco/$revision/rtl.patch ;;
+esac
+
 rm -rf $out/rtl $out/tb $out/tests $out/design.json
 mkdir -p $out/tests
 cp -r rtl tb $out/
-patch -s -p1 -d $out < eco/$revision/rtl.patch
+for patch_file in $patches; do
+  patch -s -p1 -d $out < $patch_file
+done
 patch -s -p1 -d $out < eco/tb.patch
 cp -r eco/$revision/cases $out/tests/cases
 

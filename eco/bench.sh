@@ -1,8 +1,8 @@
 #!/bin/bash
-# usage: eco/bench.sh eco1|eco2, after eco/apply.sh; builds the revision's testbench and runs each of its runs
+# usage: eco/bench.sh eco1|eco2|eco3, after eco/apply.sh; builds the revision's testbench and runs each of its runs
 # from the repository root, four at a time
 set -euo pipefail
-revision=${1:?name the revision, eco1 or eco2}
+revision=${1:?name the revision, eco1, eco2 or eco3}
 cd "$(dirname "$0")/.."
 design=build/$revision/design.json
 out=build/$revision/bench

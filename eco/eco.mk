@@ -1,7 +1,7 @@
-# functional revisions, each a patch on the base: sources in build/eco1 and build/eco2, and their testbench
-.PHONY: eco1-src eco2-src eco-bench
+# functional revisions: sources in build/eco1, build/eco2 and build/eco3, and their testbench
+.PHONY: eco1-src eco2-src eco3-src eco-bench
 
-eco1-src eco2-src:
+eco1-src eco2-src eco3-src:
 	bash eco/apply.sh $(@:-src=)
 
 REV ?= eco1

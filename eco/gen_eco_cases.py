@@ -4,6 +4,7 @@ with the revision's directed steps added to its pcr and apb runs."""
 
 import argparse
 import copy
+import itertools
 import pathlib
 import sys
 
@@ -13,8 +14,8 @@ sys.path.insert(0, str(ECO.parent / "model"))
 import case_writer
 import gen_cases
 from case_writer import dump, ns
-from gen_cases import CASE_BUILDERS, MS, PCR_PER_NS, pcr_at, pcr_packet
-from model_eco import CTRL_ATSC_LIMIT, AtscAnalyzer, RelockAnalyzer
+from gen_cases import CASE_BUILDERS, MS, PCR_PER_NS, payload, pcr_at, pcr_packet
+from model_eco import CTRL_ATSC_LIMIT, CTRL_QUIET_NEW_PID, AtscAnalyzer, QuietAnalyzer, RelockAnalyzer
 from ts_packets import Stream
 from tsa_model import PCR_MODULUS, REG_APPLY, REG_CTRL, REG_WIN_SEL
 
@@ -261,9 +262,167 @@ def atsc_apb_steps(case):
     case.read(REG_CTRL)
 
 
+# revision 3
+
+NEW_PID = 0x40
+CC_ERROR = 0x20
+TEI = 0x08
+SCRAMBLED_PSI = 0x04
+INTERVAL = 0x02
+NO_SLOT = 0x01
+QUIET_CTRL = 0x6 | CTRL_QUIET_NEW_PID
+
+
+class QuietCase(AtscCase):
+    def __init__(self, name):
+        super().__init__(name)
+        self.model = QuietAnalyzer()
+
+
+def checker_flags(records):
+    return [(record.value >> 36) & 0x7F for record in records if record.record_type == 3]
+
+
+def fresh_streams(case, pid):
+    """Keys without a slot that the lookup can place, taken afresh from the model at each call."""
+    while True:
+        for tag in range(16):
+            if not case.model.lookup.find(tag, pid) and case.model.lookup.would_place(tag, pid):
+                yield Stream(tag, pid)
+        pid += 1
+
+
+def first_packets(case, keys, count, data, expected):
+    streams = list(itertools.islice(keys, count))
+    for stream in streams:
+        assert checker_flags(case.packet(stream.tag, stream.packet(data))) == expected
+    return streams
+
+
+def read_slot_words(case, stream):
+    slot = (case.model.lookup.find(stream.tag, stream.pid)[3] >> 13) & 0x3FF
+    case.window_read(2 + 2 * (slot >> 9), slot & 0x1FF)
+    case.window_read(3 + 2 * (slot >> 9), slot & 0x1FF)
+
+
+def quiet_apb_steps(case):
+    atsc_apb_steps(case)
+    data = payload(31)
+    keys = fresh_streams(case, 0x400)
+
+    case.step("CTRL bit 5 read back and reset by presetn")
+    case.read(REG_CTRL)
+    for value in (CTRL_QUIET_NEW_PID, 0xFFFFFFFF, 0x27, 0x10, 0x7, 0x37):
+        case.write(REG_CTRL, value)
+        case.read(REG_CTRL)
+    case.reset_apb(4)
+    assert case.model.read(REG_CTRL) == 0x7
+    case.read(REG_CTRL)
+
+    # the absence scan stays off, so that PID 0 and PID_PERIOD give no type-4 record
+    case.step("new PIDs with quiet_new_pid clear, then written but not applied")
+    case.configure(ctrl=0x6)
+    first_packets(case, keys, 48, data, [NEW_PID])
+    case.write(REG_CTRL, QUIET_CTRL)
+    case.read(REG_CTRL)
+    first_packets(case, keys, 16, data, [NEW_PID])
+    case.drain()
+
+    case.step("new PIDs with quiet_new_pid set")
+    case.apply()
+    quiet = first_packets(case, keys, 64, data, [])
+    stream = next(keys)
+    assert checker_flags(case.packet(stream.tag, stream.packet(data, tei=1))) == [TEI | NO_SLOT]
+    assert checker_flags(case.packet(stream.tag, stream.packet(data))) == []
+    quiet.append(stream)
+    for pid in (0x0000, 0x0001):
+        stream = Stream(9, pid)
+        assert checker_flags(case.packet(stream.tag, stream.packet(data, tsc=2))) == [NEW_PID | SCRAMBLED_PSI]
+    for stream in quiet[::8]:
+        assert not case.packet(stream.tag, stream.packet(data))
+    case.drain()
+    case.read_counters(["packets", "tei_packets", "slots_used"])
+    for stream in (quiet[0], quiet[-1]):
+        read_slot_words(case, stream)
+
+    case.step("errors on quietly created slots")
+    stream = quiet[1]
+    stream.cc = (stream.cc + 3) & 0xF
+    assert checker_flags(case.packet(stream.tag, stream.packet(data))) == [CC_ERROR]
+    stream = quiet[2]
+    repeat = (stream.cc - 1) & 0xF
+    assert checker_flags(case.packet(stream.tag, stream.packet(data, cc=repeat))) == []
+    assert checker_flags(case.packet(stream.tag, stream.packet(data, cc=repeat))) == [CC_ERROR]
+    stream = quiet[3]
+    assert checker_flags(case.packet(stream.tag, stream.packet(data, tei=1))) == [TEI]
+    case.configure(ctrl=QUIET_CTRL, pid_period=4)
+    stream = quiet[4]
+    assert checker_flags(case.packet(stream.tag, stream.packet(data))) == [INTERVAL]
+    assert checker_flags(case.packet(stream.tag, stream.packet(data))) == []
+    first_packets(case, keys, 4, data, [])
+    case.tod_advance(10_000)
+    assert checker_flags(case.packet(stream.tag, stream.packet(data))) == [INTERVAL]
+    case.drain()
+    case.configure(ctrl=QUIET_CTRL)
+    case.read_counters(["cc_errors", "tei_packets"])
+    for stream in quiet[1:5]:
+        read_slot_words(case, stream)
+
+    case.step("errors after a burst of new PIDs while evt_ready is low")
+    case.event_mode(1)
+    first_packets(case, keys, 40, data, [])
+    for stream in quiet[5:11]:
+        stream.cc = (stream.cc + 5) & 0xF
+        assert checker_flags(case.packet(stream.tag, stream.packet(data))) == [CC_ERROR]
+    case.idle(200)
+    case.event_mode(0)
+    case.drain()
+    case.read_counters(["dropped", "cc_errors"])
+
+    case.step("quiet_new_pid applied while new PIDs arrive")
+    # window selects queued ahead of the apply move its load through the packets that follow it
+    for index, delay in enumerate(range(0, 12, 2)):
+        case.write(REG_CTRL, QUIET_CTRL if index % 2 else 0x6)
+        first_packets(case, keys, 3, data, [NEW_PID] if index % 2 else [])
+        for _ in range(delay):
+            case.write(REG_WIN_SEL, 0, background=True)
+        old = case.model
+        new = copy.deepcopy(old)
+        new.apply()
+        case.write(REG_APPLY, 1, background=True, model=False)
+        for stream in itertools.islice(keys, 5):
+            assert not case.packet(stream.tag, stream.packet(data), models=[(old, 0), (new, 0)])
+        case.apb_sync()
+        case.model = new
+        first_packets(case, keys, 3, data, [] if index % 2 else [NEW_PID])
+        case.drain()
+
+    # the core copy resets to 0 although CTRL still reads 0x26
+    case.step("core copy of quiet_new_pid after a core reset")
+    case.reset_core(4)
+    case.wait_ready()
+    case.read(REG_CTRL)
+    first_packets(case, keys, 8, data, [NEW_PID])
+    case.drain()
+    case.apply()
+    first_packets(case, keys, 8, data, [])
+    case.drain()
+
+    case.step("presetn clears CTRL bit 5 and leaves the core copy")
+    case.reset_apb(4)
+    case.read(REG_CTRL)
+    first_packets(case, keys, 8, data, [])
+    case.drain()
+    case.apply()
+    first_packets(case, keys, 8, data, [NEW_PID])
+    case.drain()
+    case.read_counters(["packets", "dropped", "slots_used"])
+
+
 REVISIONS = {
     "eco1": (RelockCase, {"pcr": relock_steps}),
     "eco2": (AtscCase, {"pcr": atsc_pcr_steps, "apb": atsc_apb_steps}),
+    "eco3": (QuietCase, {"pcr": atsc_pcr_steps, "apb": quiet_apb_steps}),
 }
 
 

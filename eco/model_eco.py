@@ -1,4 +1,4 @@
-"""Reference model of the two functional revisions, as changes to the base model."""
+"""Reference model of the functional revisions, as changes to the base model."""
 
 import pathlib
 import sys
@@ -71,4 +71,33 @@ class AtscAnalyzer(tsa_model.Analyzer):
         return super().beat_one()
 
 
-REVISIONS = {"eco1": RelockAnalyzer, "eco2": AtscAnalyzer}
+# revision 3, revision 2 with new_pid-only records held back
+
+CTRL_QUIET_NEW_PID = 0x20
+# type-3 flags that send a record, new_pid aside
+SENDING_FLAGS = field_mask(41, 36) & ~(1 << 40)
+
+
+class QuietChecker(tsa_model.Checker):
+    def check(self, header, slot, new, ticks, config, counters):
+        record = super().check(header, slot, new, ticks, config, counters)
+        if record and config.ctrl & CTRL_QUIET_NEW_PID and not record.value & SENDING_FLAGS:
+            return None
+        return record
+
+
+class QuietRegisters(AtscRegisters):
+    def write(self, address, data):
+        super().write(address, data)
+        if address == REG_CTRL:
+            self.values[REG_CTRL] = data & (WRITABLE_MASK[REG_CTRL] | CTRL_ATSC_LIMIT | CTRL_QUIET_NEW_PID)
+
+
+class QuietAnalyzer(AtscAnalyzer):
+    def __init__(self):
+        super().__init__()
+        self.checker = QuietChecker()
+        self.registers = QuietRegisters()
+
+
+REVISIONS = {"eco1": RelockAnalyzer, "eco2": AtscAnalyzer, "eco3": QuietAnalyzer}
