@@ -252,7 +252,7 @@ $(ECO_SIGNOFF): signoff-%: final
 	$(MAKE) --no-print-directory $* $*-eqcheck
 	$(MAKE) --no-print-directory $*-except-case
 	python3 scripts/check_except.py signoff/tsa_$*.toml $(ECO_HOME)/$*/cells_list.txt
-	$(MAKE) --no-print-directory check-grid-case GRID_DEF=$(ECO_HOME)/$*/$(DESIGN).def
+	$(MAKE) --no-print-directory check-grid-case GRID_DEF=$(ECO_HOME)/$*/$(DESIGN).def CASES_DIR=$(CASES_DIR)/$*
 	python3 scripts/check_grid.py $(ECO_HOME)/$*/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def
 	ODB=$(ECO_HOME)/$*/orfs/$(ECO_RESULTS)/6_final.odb VERILOG=$(ECO_HOME)/$*/scan_netlist.v $(pnr_command) \
 	  scripts/write_netlist.tcl > $(ECO_HOME)/$*/scan_netlist.log 2>&1
