@@ -14,7 +14,8 @@ PLACED_GDS = build/flow/place/$(DESIGN).gds
 FINAL_GDS = build/flow/final/$(DESIGN).gds
 PYTHON_EXE ?= python3
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# the stock flow writes some results as side files of others, so it runs one job at a time under make -j
+orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(ORFS_HOME) $(orfs_tools) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 to_def = ODB=$(1) DEF=$(2) $(pnr_command) flow/write_def.tcl
 
@@ -249,7 +250,8 @@ signoff-base: final
 
 # each revision: its build, equivalence, except list, power grid against the base's, scan shift and sign-off
 $(ECO_SIGNOFF): signoff-%: final
-	$(MAKE) --no-print-directory $* $*-eqcheck
+	$(MAKE) --no-print-directory $*
+	$(MAKE) --no-print-directory $*-eqcheck
 	$(MAKE) --no-print-directory $*-except-case
 	python3 scripts/check_except.py signoff/tsa_$*.toml $(ECO_HOME)/$*/cells_list.txt
 	$(MAKE) --no-print-directory check-grid-case GRID_DEF=$(ECO_HOME)/$*/$(DESIGN).def CASES_DIR=$(CASES_DIR)/$*

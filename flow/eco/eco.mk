@@ -20,7 +20,7 @@ ECO_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
 ECO_RESULTS = results/ihp-sg13g2/$(DESIGN)/base
-eco_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+eco_orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(abspath $(ECO_HOME)/$(1)/orfs) $(orfs_tools)
 eco_files = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
