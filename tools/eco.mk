@@ -6,8 +6,10 @@ eco_synth = DESIGN_NAME=$(DESIGN) RTL_FILES="$(2)" SYNTH_SDC=$(FLOW_SDC) SYNTH_D
 
 # the ECO netlist, scan flops swapped and chains stitched, against the revision's RTL; the revision's
 # synthesis stages guide the proof of the copied cones
-.PHONY: eco1-eqcheck eco2-eqcheck
-eco1-eqcheck eco2-eqcheck: %-eqcheck:
+.PHONY: eco1-eqcheck eco2-eqcheck eco3-eqcheck
+ECO_EQ_THREADS = 8
+eco3-eqcheck: ECO_EQ_THREADS = 4
+eco1-eqcheck eco2-eqcheck eco3-eqcheck: %-eqcheck:
 	rm -rf $(ECO_HOME)/$*/eqcheck
 	mkdir -p $(ECO_HOME)/$*/eqcheck/in
 	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out \
@@ -29,7 +31,7 @@ eco1-eqcheck eco2-eqcheck: %-eqcheck:
 	  "control_rule: off" \
 	  "constants: {scan_en: 0, test_mode: 0}" \
 	  "hints: ['in/stages']" \
-	  "threads: 8" \
+	  "threads: $(ECO_EQ_THREADS)" \
 	  "budget_wall_s: 600" \
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > $(ECO_HOME)/$*/eqcheck/job.yaml
