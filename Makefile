@@ -80,7 +80,7 @@ SRAM_MODELS = $(addprefix $(KIT_MODELS)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x6
   RM_IHPSG13_1P_256x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 # the spare flops join no chain until an ECO uses them
 scan_shift = $(call sim_run,scan_shift_tb) scripts/scan_shift_tb.sv $(1) $(CELL_MODELS) $(SRAM_MODELS) \
-  +flops=$$(grep -E '^\s*sg13g2_sdf\w+\s' $(1) | grep -vc ' spare_')
+  +flops=$$(python3 scripts/scan_flops.py $(1))
 
 check-scan: check-scan-case
 	$(call scan_shift,$(SCAN_NETLIST))
@@ -231,9 +231,10 @@ own-checks:
 	exit $$status
 
 # a clean checkout to GDS, then the sign-off command and the own checks on the base and on each ECO revision,
-# which is carried onto the base's routed database, and the hand-off views of all. make -j3 signoff runs the
-# three sign-off runs side by side on SIGNOFF_CORES each; SIGNOFF_FLAGS=--release applies the release bars
-ECO_SIGNOFF = signoff-eco1 signoff-eco2
+# carried onto the base's routed database (revision 3 onto revision 2's), and the hand-off views of all.
+# make -j4 signoff runs the four sign-off runs side by side on SIGNOFF_CORES each; SIGNOFF_FLAGS=--record
+# writes their figures to runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars
+ECO_SIGNOFF = signoff-eco1 signoff-eco2 signoff-eco3
 SIGNOFF_CORES = 4
 SIGNOFF_FLAGS =
 
@@ -248,12 +249,17 @@ signoff-base: final
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory eqcheck EQ_ODB=$(RESULTS)/6_final.odb EQ_DIR=build/flow/eqcheck_final
 
-# each revision: its build, equivalence, except list, power grid against the base's, scan shift and sign-off
-$(ECO_SIGNOFF): signoff-%: final
-	$(MAKE) --no-print-directory $*
+# each revision: its build, equivalence, except list, power grid against the base's, scan shift and sign-off.
+# Revisions 1 and 2 keep placement and list the cells that they removed or moved; revision 3 changes no cell,
+# which its own count holds. Under make -j a revision's build waits for the base's layout, and revision 3's
+# for revision 2's
+ECO_LISTED = eco1 eco2
+eco1 eco2: final
+eco3: eco2
+$(ECO_SIGNOFF): signoff-%: %
 	$(MAKE) --no-print-directory $*-eqcheck
-	$(MAKE) --no-print-directory $*-except-case
-	python3 scripts/check_except.py signoff/tsa_$*.toml $(ECO_HOME)/$*/cells_list.txt
+	$(if $(filter $*,$(ECO_LISTED)),$(MAKE) --no-print-directory $*-except-case)
+	$(if $(filter $*,$(ECO_LISTED)),python3 scripts/check_except.py signoff/tsa_$*.toml $(ECO_HOME)/$*/cells_list.txt)
 	$(MAKE) --no-print-directory check-grid-case GRID_DEF=$(ECO_HOME)/$*/$(DESIGN).def CASES_DIR=$(CASES_DIR)/$*
 	python3 scripts/check_grid.py $(ECO_HOME)/$*/$(DESIGN).def $(FINAL_DIR)/$(DESIGN).def
 	ODB=$(ECO_HOME)/$*/orfs/$(ECO_RESULTS)/6_final.odb VERILOG=$(ECO_HOME)/$*/scan_netlist.v $(pnr_command) \

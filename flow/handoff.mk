@@ -1,6 +1,6 @@
 # hand-off views of the base and of each ECO revision, built from their final databases without changing them
 HANDOFF_HOME = build/handoff
-HANDOFF_REVISIONS = base eco1 eco2
+HANDOFF_REVISIONS = base eco1 eco2 eco3
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_THREADS = 4
 HANDOFF_TEXT = handoff/pin_order.txt handoff/port_budgets.txt

@@ -220,8 +220,12 @@ class Netlist:
 
 # source values: one integer a source bit, drawn from its name alone so that both netlists agree
 class Patterns:
-    def __init__(self):
+    def __init__(self, block=BLOCK, tag=""):
         self.magnitudes = {}
+        self.block = block
+        self.tag = tag
+        self.width = block * len(KINDS)
+        self.full = (1 << self.width) - 1
 
     def bus(self, key):
         match = re.match(r"^(.*)\[(\d+)\]([^\[\]]*)$", key)
@@ -231,12 +235,13 @@ class Patterns:
 
     def masks(self, group):
         if group not in self.magnitudes:
-            draw = random.Random("magnitude:" + group)
-            by_top = [0] * 64
+            draw = random.Random(self.tag + "magnitude:" + group)
+            positions = [[] for _ in range(64)]
             for block, kind in enumerate(KINDS):
                 if kind in ("magnitude", "negative"):
-                    for pattern in range(BLOCK):
-                        by_top[draw.randrange(64)] |= 1 << (block * BLOCK + pattern)
+                    for pattern in range(self.block):
+                        positions[draw.randrange(64)].append(block * self.block + pattern)
+            by_top = [sum(1 << position for position in bits) for bits in positions]
             above = [0] * 65
             for top in range(63, -1, -1):
                 above[top] = above[top + 1] | by_top[top + 1] if top < 63 else 0
@@ -245,12 +250,12 @@ class Patterns:
 
     def value(self, key):
         group, index = self.bus(key)
-        draw = random.Random("bit:" + key)
-        words = [draw.getrandbits(WIDTH) for _ in range(3)]
+        draw = random.Random(self.tag + "bit:" + key)
+        words = [draw.getrandbits(self.width) for _ in range(3)]
         by_top, above = self.masks(group)
         result = 0
         for block, kind in enumerate(KINDS):
-            mask = ((1 << BLOCK) - 1) << (block * BLOCK)
+            mask = ((1 << self.block) - 1) << (block * self.block)
             if kind == "uniform":
                 word = words[0]
             elif kind == "sparse":
@@ -264,7 +269,7 @@ class Patterns:
             else:
                 word = words[0] if index < 4 else 0
             result |= word & mask
-        return result & FULL
+        return result & self.full
 
 
 def source_key(netlist, net):
@@ -359,6 +364,15 @@ def support(netlist, net, memo):
 
 # every assignment of a small support, for a proof of two nets' equality
 EXHAUSTIVE = 16
+# how deep into the changed cones, and how wide behind a net, a correction inside them is looked for
+INNER_DEPTH = 12
+INNER_CONE = 4000
+INNER_BLOCK = 1024
+INNER_LOADS = 6
+INNER_PAIRS = 80
+INNER_PAIR_COST = 12
+# a correction must change a net in at least this many of the wide patterns
+INNER_SPREAD = 8
 
 
 def every_assignment(keys):
@@ -421,6 +435,10 @@ def main():
     parser.add_argument("--scan-pins", default="SCD,SCE", help="pins of the start's flops that only scan uses")
     parser.add_argument("--rectify", action="store_true",
                         help="where cheaper, keep the start's cone and correct it with one gate")
+    parser.add_argument("--reference", help="flat netlist of the synthesis that the start was proved equal to; "
+                        "an endpoint of the same value there and in the revision is left as it is")
+    parser.add_argument("--rectify-inside", action="store_true",
+                        help="where cheaper, correct a net inside the start's cones with one gate, for all its loads")
     parser.add_argument("--output", required=True)
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
@@ -464,6 +482,15 @@ def main():
     old_points = endpoints(start)
     new_points = endpoints(revision)
     problems = []
+
+    # the previous revision's synthesis: its endpoints that the revision leaves as they were need no change on a
+    # layout proved equal to it, whatever the start's cones do in states that it never reaches
+    reference_points = {}
+    if args.reference:
+        reference = Netlist(args.reference, cells)
+        reference_values = simulate(reference, patterns)
+        reference_points = endpoints(reference)
+        reference_supports = {}
 
     for name in sorted(set(start.insts) - set(revision.insts)):
         if start.kind(name) in ("register", "gate_cell", "macro"):
@@ -633,6 +660,389 @@ def main():
         rectified.append(point)
         return [output]
 
+    # corrections inside the changed cones: loads of a start net move to the net joined by one gate with a
+    # revision net, so that every endpoint behind them takes its revision value and the others stay as they are.
+    # A change that only a rare state shows is seen in few of the patterns above, so this search draws many more
+    # patterns of its own, on the cones that it reads
+    wide = Patterns(INNER_BLOCK, "inner:")
+    start_wide = Evaluator(start, wide.value, wide.full)
+    revision_wide = Evaluator(revision, wide.value, wide.full)
+    reference_wide = Evaluator(reference, wide.value, wide.full) if args.reference else None
+
+    def fanout_cone(net, moved):
+        # the gates behind the moved loads of a net, in order, and the endpoints that they reach
+        ends = set()
+        children = {}
+        roots = []
+        for name, pin in sorted(moved):
+            if start.kind(name) != "logic":
+                ends.add((name, pin))
+                continue
+            master, pins = start.insts[name]
+            roots.extend(output for output_pin, output in sorted(pins.items())
+                         if pin_direction(cells[master], output_pin) == "output")
+        work = list(roots)
+        while work:
+            current = work.pop()
+            if current in children:
+                continue
+            following = []
+            for name, pin in start.loads.get(current, []):
+                if name == "<port>":
+                    ends.add(("<port>", pin))
+                    continue
+                master, pins = start.insts[name]
+                kind = start.kind(name)
+                if kind == "physical":
+                    continue
+                if pin in scan_pins:
+                    return None
+                if kind != "logic":
+                    ends.add((name, pin))
+                    continue
+                following.extend(output for output_pin, output in sorted(pins.items())
+                                 if pin_direction(cells[master], output_pin) == "output")
+            children[current] = following
+            work.extend(following)
+            if len(children) > INNER_CONE:
+                return None
+
+        # depth first, each net after all that drive it
+        order = []
+        state = set()
+        for root in sorted(children):
+            if root in state:
+                continue
+            state.add(root)
+            stack = [(root, iter(children[root]))]
+            while stack:
+                current, rest = stack[-1]
+                for child in rest:
+                    if child not in state:
+                        state.add(child)
+                        stack.append((child, iter(children[child])))
+                        break
+                else:
+                    stack.pop()
+                    order.append(current)
+        order.reverse()
+        return order, ends
+
+    def forced_pins(held_pins, order):
+        values = {}
+        for current in order:
+            name, pin = start.driver[current]
+            master, pins = start.insts[name]
+            function, names = start_wide.function_of(master, pin)
+            inputs = {}
+            for input_pin in names:
+                other = pins.get(input_pin, "<0>")
+                if (name, input_pin) in held_pins:
+                    inputs[input_pin] = held_pins[(name, input_pin)]
+                elif other in values:
+                    inputs[input_pin] = values[other]
+                else:
+                    inputs[input_pin] = start_wide.value(other)
+            values[current] = function(inputs)
+        return values
+
+    def start_leaves(net):
+        # start nets that resolve would take for a revision net, without copying anything
+        found = set()
+        stack = [net]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            driver = revision.driver.get(current)
+            if driver is None:
+                continue
+            if driver[0] == "<port>":
+                found.update(other for _, other in by_value.get(new.get(current, 0), []))
+                continue
+            master, pins = revision.insts[driver[0]]
+            kind = revision.kind(driver[0])
+            if kind != "logic":
+                if driver[0] in start.insts:
+                    old_master, old_pins = start.insts[driver[0]]
+                    found.update(other for pin, other in old_pins.items()
+                                 if pin_direction(cells[old_master], pin) == "output")
+                continue
+            if not needed(current):
+                function = cells[master]["pins"][driver[1]].get("function", "")
+                if not re.fullmatch(r"\(?\w+\)?", function) and function not in ("0", "1"):
+                    found.update(proven(current, new.get(current, 0)))
+                    continue
+            stack.extend(other for input_pin, other in pins.items() if pin_direction(cells[master], input_pin) != "output")
+        return found
+
+    def inner_corrections(points):
+        full = wide.full
+        targets = {}
+        for point, net in old_points.items():
+            if point not in points:
+                continue
+            targets[point] = revision_wide.value(new_points[point])
+            if args.reference and point in reference_points:
+                # the change from the reference, carried onto the start's own value
+                targets[point] ^= start_wide.value(net) ^ reference_wide.value(reference_points[point])
+        wanted = set(points)
+
+        def unreached(ends):
+            mask = 0
+            if args.reference:
+                for end in ends:
+                    if end in reference_points:
+                        mask |= start_wide.value(old_points[end]) ^ reference_wide.value(reference_points[end])
+            return mask
+
+        # start nets in the changed cones, nearest first
+        candidates = []
+        seen = set()
+        frontier = [old_points[point] for point in points]
+        for depth in range(INNER_DEPTH):
+            following = []
+            for net in frontier:
+                if net in seen:
+                    continue
+                seen.add(net)
+                driver = start.driver.get(net)
+                if driver is None or driver[0] == "<port>" or start.kind(driver[0]) != "logic":
+                    continue
+                candidates.append(net)
+                master, pins = start.insts[driver[0]]
+                following.extend(other for pin, other in pins.items() if pin_direction(cells[master], pin) != "output")
+            frontier = following
+
+        others = set()
+        for point in points:
+            stack = [new_points[point]]
+            while stack:
+                current = stack.pop()
+                if current in others or current.startswith("<"):
+                    continue
+                others.add(current)
+                driver = revision.driver.get(current)
+                if driver is None or driver[0] == "<port>" or revision.kind(driver[0]) != "logic":
+                    continue
+                master, pins = revision.insts[driver[0]]
+                stack.extend(other for pin, other in pins.items() if pin_direction(cells[master], pin) != "output")
+        costs = sorted((len(needed(other)) + 1, other) for other in others)
+        # start nets of the changed cones, and those that stand for nets of the revision's cones, join the search
+        # as the second input of a gate; the farthest from the endpoints come first, since they arrive earliest
+        side_nets = list(reversed(candidates))
+        for other in sorted(others):
+            value = new.get(other, 0)
+            if value in by_value and spread(value) >= LEAST_SPREAD:
+                side_nets.extend(match for match in proven(other, value)[:1] if match not in side_nets)
+        fresh_state = {"reg:" + name for name in new_flops}
+        new_state = sorted((len(needed(other)), other) for other in others
+                           if support(revision, other, new_supports) & fresh_state and len(needed(other)) <= 4)
+
+        found = []
+        relevant_loads = {}
+        for net in candidates:
+            loads = sorted((name, pin) for name, pin in start.loads[net]
+                           if name == "<port>" or (pin not in scan_pins and start.kind(name) != "physical"))
+            if any(name == "<port>" for name, _ in loads):
+                continue
+            # only loads with a changed endpoint behind them are worth moving
+            relevant = []
+            for load in loads:
+                cone = fanout_cone(net, {load})
+                if cone is None or cone[1] & wanted:
+                    relevant.append(load)
+            loads = relevant
+            relevant_loads[net] = loads
+            if not loads:
+                continue
+            if len(loads) <= INNER_LOADS:
+                choices = [[load for bit, load in enumerate(loads) if mask >> bit & 1]
+                           for mask in range(1, 1 << len(loads))]
+            else:
+                choices = [loads]
+            start_value = start_wide.value(net)
+            for moved in choices:
+                moved = set(moved)
+                cone = fanout_cone(net, moved)
+                if cone is None:
+                    continue
+                order, ends = cone
+                covered = ends & wanted
+                if not covered or any(end[0] == "<port>" for end in ends):
+                    continue
+                low = forced_pins({load: 0 for load in moved}, order)
+                high = forced_pins({load: full for load in moved}, order)
+                allowed_low = allowed_high = full
+                for end in ends:
+                    end_net = old_points[end]
+                    target = targets[end] if end in targets else start_wide.value(end_net)
+                    if end in moved:
+                        end_low, end_high = 0, full
+                    else:
+                        end_low = low.get(end_net, start_wide.value(end_net))
+                        end_high = high.get(end_net, start_wide.value(end_net))
+                    allowed_low &= ~(end_low ^ target) & full
+                    allowed_high &= ~(end_high ^ target) & full
+                # where the start and the reference differ, the state is one that the start never reaches
+                unreachable = unreached(ends)
+                allowed_low |= unreachable
+                allowed_high |= unreachable
+                if allowed_low | allowed_high != full:
+                    continue
+                care = allowed_low ^ allowed_high
+                required = allowed_high & care
+                flips = bin((start_value ^ required) & care).count("1")
+                if flips < INNER_SPREAD:
+                    continue
+                cone_nets = set(order) | {net}
+                best = None
+                for cost, other in costs:
+                    value = revision_wide.value(other)
+                    gate = next((entry for entry in corrections
+                                 if entry[4](start_value, value, full) & care == required), None)
+                    if gate is None or start_leaves(other) & cone_nets:
+                        continue
+                    best = (cost, gate, other)
+                    break
+
+                # or a revision net of the new state joined with a start net of the cones by one more gate
+                for cost, other in new_state:
+                    if best is not None and cost + 2 >= best[0]:
+                        break
+                    if start_leaves(other) & cone_nets:
+                        continue
+                    value = revision_wide.value(other)
+                    for side in side_nets:
+                        if side in cone_nets:
+                            continue
+                        side_value = start_wide.value(side)
+                        pair = None
+                        for inner_gate in corrections:
+                            joined = inner_gate[4](side_value, value, full)
+                            gate = next((entry for entry in corrections
+                                         if entry[4](start_value, joined, full) & care == required), None)
+                            if gate is not None:
+                                pair = (inner_gate, gate)
+                                break
+                        if pair is not None:
+                            best = (cost + 2, pair[1], (pair[0], side, other))
+                            break
+                if best is not None:
+                    cost, gate, other = best
+                    found.append((cost, len(moved), net, frozenset(covered), cone_nets, (gate[0], gate[1], gate[3]),
+                                  gate[2], other, sorted(moved)))
+
+        # two nets of the cones, each held at a constant while one condition is set: the condition is a revision net,
+        # or one of the new state joined with a start net
+        def condition(must, may, cone_nets, limit):
+            for cost, other in costs:
+                if cost - 1 >= limit:
+                    break
+                value = revision_wide.value(other)
+                if value & ~may & full == 0 and must & ~value == 0 and not start_leaves(other) & cone_nets:
+                    return cost - 1, other
+            sides = [(side, start_wide.value(side)) for side in side_nets if side not in cone_nets]
+            # the second start net on the first pin, the net that it joins on the second
+            narrowing = [corrections[2], ("sg13g2_nor2b_1", "A", "B_N", "Y", lambda side, other, full: other & (side ^ full))]
+            widening = [corrections[0], ("sg13g2_nand2b_1", "B", "A_N", "Y", lambda side, other, full: other | (side ^ full))]
+            for levels in (1, 2):
+                for cost, other in new_state:
+                    if cost + levels >= limit or start_leaves(other) & cone_nets:
+                        continue
+                    value = revision_wide.value(other)
+                    for side, side_value in sides:
+                        for entry in corrections:
+                            joined = entry[4](side_value, value, full)
+                            if levels == 1:
+                                if joined & ~may & full == 0 and must & ~joined == 0:
+                                    return cost + 1, (entry, side, other)
+                                continue
+                            # a second start net narrows a net that holds the condition, or widens one inside it
+                            wider = must & ~joined == 0
+                            if not wider and joined & ~may & full != 0:
+                                continue
+                            for outer in narrowing if wider else widening:
+                                for second, second_value in sides:
+                                    condition_value = outer[4](second_value, joined, full)
+                                    if condition_value & ~may & full == 0 and must & ~condition_value == 0:
+                                        return cost + 2, (outer, second, (entry, side, other))
+            return None
+
+        remaining = wanted
+        held = set()
+        taken = set()
+        pool = [net for net in candidates[:INNER_PAIRS] if relevant_loads.get(net)]
+        best = {}
+        for first_index, first in enumerate(pool):
+            if not remaining:
+                break
+            for second in pool[first_index + 1:]:
+                moved = set(relevant_loads[first]) | set(relevant_loads[second])
+                cone = fanout_cone(first, moved)
+                if cone is None:
+                    continue
+                order, ends = cone
+                if first in order or second in order or not ends & remaining or ends & taken \
+                        or any(end[0] == "<port>" for end in ends):
+                    continue
+                cone_nets = set(order) | {first, second}
+                if cone_nets & held:
+                    continue
+                unreachable = unreached(ends)
+                keep = full
+                for end in ends:
+                    end_net = old_points[end]
+                    target = targets[end] if end in targets else start_wide.value(end_net)
+                    keep &= ~(start_wide.value(end_net) ^ target)
+                keep |= unreachable
+                for first_value in (0, full):
+                    for second_value in (0, full):
+                        held_pins = {load: first_value for load in relevant_loads[first]}
+                        held_pins.update({load: second_value for load in relevant_loads[second]})
+                        values = forced_pins(held_pins, order)
+                        kill = full
+                        for end in ends:
+                            end_net = old_points[end]
+                            target = targets[end] if end in targets else start_wide.value(end_net)
+                            end_value = held_pins[end] if end in held_pins else values.get(end_net, start_wide.value(end_net))
+                            kill &= ~(end_value ^ target)
+                        kill |= unreachable
+                        must = full & ~keep
+                        if kill | keep != full or bin(must).count("1") < INNER_SPREAD:
+                            continue
+                        covered = frozenset(ends & wanted)
+                        limit = best[covered][0] if covered in best else INNER_PAIR_COST
+                        found_condition = condition(must, kill, cone_nets, limit)
+                        if found_condition is None:
+                            continue
+                        cost, other = found_condition
+                        best[covered] = (cost, first, first_value, second, second_value, other, covered, cone_nets)
+        for entry in best.values():
+            found.append((entry[0] + 2, 0, "", entry[6], entry[7], None, None, entry, None))
+
+        # the cheapest first, each over endpoints and cones that no earlier choice holds
+        chosen = {}
+        taken = set()
+        held = set()
+        for cost, size, net, covered, cone_nets, gate, other_pin, other, loads in sorted(found, key=lambda entry: (
+                entry[0] / len(entry[3]), len(entry[4]), entry[1], entry[2])):
+            if covered & taken or cone_nets & held or net in chosen:
+                continue
+            if not net:
+                _, first, first_value, second, second_value, other, _, _ = other
+                for net, value in ((first, first_value), (second, second_value)):
+                    gate = corrections[0] if value else corrections[3]
+                    chosen[net] = ((gate[0], gate[1], gate[3]), gate[2], other, sorted(relevant_loads[net]))
+            else:
+                chosen[net] = (gate, other_pin, other, loads)
+            taken |= covered
+            held |= cone_nets
+
+        return taken, chosen
+
     def tie(high):
         output = fresh("n")
         master, pin = ("sg13g2_tiehi", "L_HI") if high else ("sg13g2_tielo", "L_LO")
@@ -649,6 +1059,7 @@ def main():
     connects = []
     changed = []
     support_only = []
+    as_reference = []
     for point, net in sorted(new_points.items()):
         if point[0] in new_flops:
             continue
@@ -666,12 +1077,46 @@ def main():
             if support(revision, net, new_supports) != support(start, old_points[point], old_supports):
                 support_only.append(point)
             continue
+        if point in reference_points and reference_values.get(reference_points[point], 0) == new.get(net, 0):
+            keys = support(revision, net, new_supports)
+            if keys == support(reference, reference_points[point], reference_supports) and (
+                    len(keys) > EXHAUSTIVE or equal_everywhere(revision, net, reference, reference_points[point], keys)):
+                as_reference.append(point)
+                continue
         if name == "<port>":
             problems.append(f"output port {pin} changes, which is not handled")
             continue
         changed.append(point)
+
+    inner_points, inner = inner_corrections(changed) if args.rectify_inside else (set(), {})
+    for point in changed:
+        if point in inner_points:
+            continue
+        name, pin = point
+        net = new_points[point]
         patch = rectify(point, net, old_points[point]) if args.rectify else None
         connects.append((name, pin, patch or resolve(net)))
+    joined_nets = {}
+
+    def joined(other):
+        # a revision net, or a start net joined by one gate with such a construction
+        if not isinstance(other, tuple):
+            return resolve(other)
+        if other not in joined_nets:
+            (side_master, side_pin, state_pin, side_output, _), side, state = other
+            state_nets = joined(state)
+            joined_nets[other] = [fresh("n")]
+            added.append(("cell", fresh("g"), side_master, {side_pin: [side], state_pin: state_nets,
+                                                           side_output: joined_nets[other]}))
+        return joined_nets[other]
+
+    for old_net, (gate, other_pin, other, loads) in sorted(inner.items()):
+        master, start_pin, output_pin = gate
+        other_nets = joined(other)
+        output = fresh("n")
+        added.append(("cell", fresh("g"), master, {start_pin: [old_net], other_pin: other_nets, output_pin: [output]}))
+        for name, pin in loads:
+            connects.append((name, pin, [output]))
 
     flops = []
     for name in new_flops:
@@ -775,6 +1220,20 @@ def main():
         out.write(f"cells removed: {len(removed)}\n")
         out.write(f"pins reconnected: {len(connects)}\n")
         out.write(f"endpoints corrected by one gate after their start cone: {len(rectified)}\n")
+        if args.rectify_inside:
+            out.write(f"start nets corrected by one gate for all their loads: {len(inner)}\n")
+            for net, (gate, other_pin, other, loads) in sorted(inner.items()):
+                def describe(other):
+                    if not isinstance(other, tuple):
+                        return other
+                    return f"({describe(other[2])} {other[0][0]} {other[1]})"
+                other = describe(other)
+                out.write(f"  {net} {gate[0]} with {other}, {len(loads)} loads\n")
+            out.write(f"endpoints behind them: {len(inner_points)}\n")
+        if args.reference:
+            out.write(f"endpoints equal in the reference and the revision, left as they are: {len(as_reference)}\n")
+            for name, pin in as_reference:
+                out.write(f"  {name}/{pin}\n")
         out.write(f"matches resting on simulation alone (over {EXHAUSTIVE} sources): {len(unproven)}\n")
         out.write(f"endpoints of equal value but other sources, left as they are: {len(support_only)}\n")
         for name, pin in support_only[:50]:

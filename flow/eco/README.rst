@@ -135,3 +135,55 @@ margin. Detailed routing, fill and the global connections follow.
 
 ``make eco-start-case`` and ``make eco-count-case`` show that the start check
 fails on a changed file, and the count on 401 moved cells.
+
+Metal-only revision
+-------------------
+
+Revision 3 is carried onto revision 2's routed database by spare cells and
+wires alone. ``make eco3`` runs the same steps into ``build/eco3``, with the
+differences below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - differs in
+   * - start
+     - revision 2's hand-off files, checked against ``flow/eco/eco2.sha256``
+       (``make eco3-sums``)
+   * - patch
+     - revision 2's synthesis is the reference (``--reference``): an
+       endpoint of the same function there and in revision 3 is left as it
+       is, since revision 2's layout was proved equal to its RTL. Patterns
+       in which the start and the reference differ at an endpoint are states
+       that the start never reaches, and count for nothing. Besides the
+       endpoints, a net inside their cones may be corrected
+       (``--rectify-inside``): some of its loads move to the net joined by
+       one gate with a revision net, or with such a net joined to one or two
+       start nets, or two nets are held at constants while one such
+       condition is set. This search draws 49,152 patterns of its own,
+       because the change shows only in rare states, and the equivalence
+       check proves what it finds.
+   * - spares
+     - ``scripts/eco_spare_map.py`` puts every patch gate onto free spares
+       (inputs on the tie net, output unused), as the same cell or as a
+       build of the spare cell types, each build checked against the gate's
+       truth table, the nearest spares first. New registers take the scan
+       flops of the ``spare_regs`` groups. ``spare_map.txt`` lists each
+       gate, its spares, their distance from the gate's estimated place and
+       the reason.
+   * - layout
+     - ``flow/eco/apply_metal.tcl`` reconnects the spares' pins, puts each
+       spare flop on the nearest clock leaf of its domain with room, on the
+       nearest reset net of its domain and into a scan chain ahead of a flop
+       of its leaf, then routes only the touched nets. No cell is placed,
+       moved or resized, fillers stay, and no diode is added.
+       ``nets_rerouted.txt`` lists each net's wire before and after, and
+       touched paths are timed at global route and on the extracted wires.
+   * - count
+     - fails on any cell added, moved, removed or resized, and on any change
+       of fill or taps
+
+An unused input of a spare stays on the tie net, and the build accounts
+for it (a ``mux2`` with ``A1`` low gives ``nor2b``). A patch gate with no
+build, or no free spares for one, stops the step with its name and place.
