@@ -44,3 +44,18 @@ tsa_eco2,setup_slack_ns,0.747356
 tsa_eco2,synth_cells,41384
 tsa_eco2,timed_endpoints,78286
 tsa_eco2,wire_length_um,5.97045e+06
+tsa_eco3,bench_cycles_per_packet,24
+tsa_eco3,bench_verdict_latency,11
+tsa_eco3,cell_area_um2,1.22614e+06
+tsa_eco3,core_area_um2,5.81692e+06
+tsa_eco3,die_area_um2,5.9232e+06
+tsa_eco3,excepted_endpoints,28932
+tsa_eco3,exceptions,16
+tsa_eco3,hold_slack_ns,0.024403
+tsa_eco3,max_delays_ns,8.51
+tsa_eco3,period_ns,8.51
+tsa_eco3,power_mw,28.6446
+tsa_eco3,setup_slack_ns,0.730324
+tsa_eco3,synth_cells,41279
+tsa_eco3,timed_endpoints,78298
+tsa_eco3,wire_length_um,5.97521e+06
