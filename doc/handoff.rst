@@ -2,10 +2,10 @@ Hand-off views
 ==============
 
 ``tsa`` is handed to the chip top as one set of views for each layout
-revision: the base and the two ECO revisions. ``make handoff`` builds every
-set from the revision's final routed database into ``build/handoff/base``,
-``build/handoff/eco1`` and ``build/handoff/eco2``, and the databases
-themselves are only read. The GDS, database, DEF, netlists and SPEF run to
+revision: the base and the three ECO revisions. ``make handoff`` builds
+every set from the revision's final routed database into
+``build/handoff/base``, ``build/handoff/eco1``, ``build/handoff/eco2`` and
+``build/handoff/eco3``, and the databases themselves are only read. The GDS, database, DEF, netlists and SPEF run to
 10 to 155 MB each, so they are rebuilt from the committed sources and
 scripts and never committed. Only the pin order and the port budgets, which
 are small text files that the top reads, are committed in ``handoff/``.
@@ -42,7 +42,7 @@ Every revision folder holds the same files.
    * - ``tsa_slow_1p08V_125C.spef``, ``tsa_typ_1p20V_25C.spef``,
        ``tsa_fast_1p32V_m40C.spef``
      - parasitics at each corner
-     - one nominal extraction of the final database, scaled
+     - copy of the revision's sign-off run's extraction
    * - ``tsa_func.sdc``, ``tsa_shift.sdc``
      - constraints of the functional and the scan shift mode
      - copies of the committed constraints, as signed off
@@ -193,13 +193,12 @@ mean. The slow row is the measurement that judges the specification's tree
 targets (``make check-trees`` reads the same parasitics in the same way), so
 the skew among ``clk`` registers is 0.260 ns there. The ECO revisions are
 within 5 ps of these figures at every corner. Revision 2 has one more
-register on each clock.
+register on each clock, and revision 3 two more.
 
 Model check
 -----------
 
-``make handoff-models-base``, ``make handoff-models-eco1`` and
-``make handoff-models-eco2`` time each revision twice for every mode and
+``make handoff-models-base`` and the like time each revision twice for every mode and
 corner, in sessions of their own, and compare the two port by port. The flat
 session reads the routed database, the corner's SPEF and the revision's copy
 of the mode's constraints as signed off, driving cells included. The other
@@ -250,7 +249,8 @@ on either side: ``apb_paddr[1:0]`` and ``tod_time[15:0]``, which the logic
 doesn't read, and ``scan_en`` and ``test_mode``, which case analysis holds.
 
 The run of ``make handoff`` on the sign-off runs' parasitics (523 s on
-four threads) gave the following worst differences, model minus flat
+four threads, and ``make handoff-models-eco3`` for revision 3) gave the
+following worst differences, model minus flat
 timing in ps, over both modes and every figure of a group. The listed reset
 arcs are left out.
 
@@ -345,6 +345,33 @@ arcs are left out.
      - +4.2
      - -4.7
      - +6.9
+     - +9.0
+     - +0.5
+   * - revision 3
+     - ``slow_1p08V_125C``
+     - +5.3
+     - +4.4
+     - +5.8
+     - +5.1
+     - +11.4
+     - +9.5
+     - +0.9
+   * - revision 3
+     - ``typ_1p20V_25C``
+     - +4.8
+     - +4.0
+     - +4.7
+     - +4.9
+     - +8.4
+     - -9.5
+     - +0.8
+   * - revision 3
+     - ``fast_1p32V_m40C``
+     - +4.2
+     - +3.4
+     - +4.2
+     - -4.7
+     - +7.0
      - +9.0
      - +0.5
 
@@ -453,13 +480,14 @@ Every check has a case that must fail, which ``make handoff-case`` and
 Build
 -----
 
-``make handoff`` runs the text files, the views of the three revisions in
-turn, the model check of each and the cases, in 9 to 10 minutes on four
-threads. Each revision's views take about 1.7 minutes and its model check
-about 1.5 minutes. ``make handoff-base``, ``make handoff-eco1`` and
-``make handoff-eco2`` build one revision, and ``make handoff-models-base``
-and the like build it and check its models. Each revision's logs, the
-nominal SPEF and the run-time SDC copies are kept in ``build/handoff/run``,
+``make handoff`` runs the text files, the views of the four revisions,
+the model check of each and the cases. Each revision's views take about
+1.7 minutes and its model check about 1.5 minutes on four threads. It needs
+each revision's whole sign-off run in ``build/signoff``, whose parasitics it
+copies, so ``make signoff`` runs it last. ``make handoff-base`` and the like
+build one revision, and ``make handoff-models-base`` and the like build it
+and check its models. Each revision's logs and the run-time SDC copies are
+kept in ``build/handoff/run``,
 and the figures, wrappers and reports of the model check in
 ``build/handoff/models``. The commands that run the layout scripts are
 defined with the other tool commands in ``tools/``.
@@ -469,7 +497,8 @@ Checksums
 
 These sums come from one ``make handoff`` on the netlist-freeze base and
 the revisions of run eco-1, with the parasitics of their sign-off runs
-signoff-4 and signoff-eco-1. The SDC copies and the abstract are the same
+signoff-4 and signoff-eco-1, and from ``make handoff-eco3`` on revision 3
+(run eco-3). The SDC copies and the abstract are the same
 in every revision. The GDS sums include the files' creation dates, and the
 SPEF sums the date of the sign-off run in its header, so a rebuilt GDS or
 a later run's SPEF differs in them alone; the ECO flow's start check leaves
@@ -543,3 +572,26 @@ Revision 2:
    914405b1a85dee53b5057c0442ae8b02e02d4084b4fcc4b465d3373676ce62b2  tsa_slow_1p08V_125C.spef
    ceefe11f4921d188e196b1c1a8c925e2b08393173464e33642e75b239de6e548  tsa_typ_1p20V_25C.lib
    2af4c7b368b15776a05e7573e603b45d38357d6e4c5f0499841283d8e3f82450  tsa_typ_1p20V_25C.spef
+
+Revision 3 (its sign-off run signoff-eco-3):
+
+.. code-block:: text
+
+   791fdca50854b6969fcd573cd3286329386bb607394fcf9a28c6fc8f17dfc1f1  tsa.def
+   16b93e938f2331e40ece67f7cd08e80a0057ec866606911ef93cbcc0ea5fe2f3  tsa.gds
+   10e90255bc13028e6e93b9c1c771ede58d1bd470e58373b976b660950c9c92c3  tsa.lef
+   23ff3572eab104b94461152a9f835e27203ded6e6219d13df4e4ba7ed1ca4d04  tsa.odb
+   4b4df1ae75d147c6ba0efd5f58eb0b7c3fb12917245f7c72a2f530fd02976016  tsa.v
+   9fb989f645caeaa284ad202a8b63a7fdd067a1ec7bad8c94bff40c9a466ee463  tsa_clock_latency.txt
+   a6184cb0f6f97add0d19d2cc70337d4e6ba7e032f0d6c657a3b48672350db4a5  tsa_fast_1p32V_m40C.lib
+   5b6e54bed34057e45593e32352a94f834d74e481a87b345c360fab0903097749  tsa_fast_1p32V_m40C.spef
+   a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
+   b3cb2559acd7414165e481f7e7c215df0145ae27cec17f433321671e4ee4388b  tsa_physical.v
+   401246eccb1a9cac570461652c7795965cc0ea538849f307a89cde7b12a683e6  tsa_shift.sdc
+   62fb351bf9d860cc9b7863330d5b1a84f36fa9617cc9edfd8b2eae56c6620cc5  tsa_shift_fast_1p32V_m40C.lib
+   52d2d1f8ed7b8a8f257e69acba2e31ba8d0e8bc1574551cd2b6492fb71c43d87  tsa_shift_slow_1p08V_125C.lib
+   66134e3296354c7e7faf23d74b665b754ab3dcdbe3ffa60466c2e86ff77238bb  tsa_shift_typ_1p20V_25C.lib
+   8071fa5c613ebe327b783fa674307aa29df8c142f00be8cc75d2c6ced48f20a4  tsa_slow_1p08V_125C.lib
+   97595e05f2840cd817850ec56a6d683cae1c07a85c82f117da6ec7d4e891a3fb  tsa_slow_1p08V_125C.spef
+   b747483434c310e35505c485946736a881dc9017c3b941a1813cf90ec7091241  tsa_typ_1p20V_25C.lib
+   aa26bda83b1c9d5023292a088150f880a5c5405d53f83f527f29b8698ee1108c  tsa_typ_1p20V_25C.spef
