@@ -1,5 +1,73 @@
-Release notes, 1.0
-==================
+Release notes
+=============
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with revision 3, recorded in the commit that the
+README names. Revision 3
+adds ``CTRL`` bit 5, ``quiet_new_pid``, to revision 2: with it
+set, a type-3 record whose only reason is ``new_pid`` is not sent. It is a
+metal-only change on revision 2's layout, built from 19 spare gates and two
+spare flops, with every cell, filler and tap in its place (``make eco3``,
+run eco-3). Its recorded whole sign-off run (signoff-eco-3) and its release
+run (release-2) end in ``SIGNOFF PASS``: setup +0.730 ns, hold +0.024 ns.
+Its frozen check keeps the base layers of revision 2, so the change can be
+made by the metal masks alone. Its hand-off views and their model check are
+built like the others.
+
+Known limits of release 1.2, besides those of 1.1 and 1.0:
+
+- On the signed-off extraction the ``clk`` skew is 0.260 ns and three
+  memory leads are up to 1.118 ns, against targets of 0.25 ns and 1.1 ns.
+- The core copy of ``quiet_new_pid`` sits on a clock leaf that is now at
+  the fanout limit of 8, and on the reset tree's top net.
+- The timing models' reset inputs are optimistic against their max-delay
+  budget by the clock insertion delay (integration notes).
+
+Release 1.1
+-----------
+
+Release 1.1 of ``tsa`` is recorded in the same commit as release 1.2. It holds the same three layouts
+as release 1.0 (the netlist-freeze base and ECO revisions 1 and 2, with the
+same database sums) and adds what the chip top and the block's next owner
+need to trust them.
+
+- Timing models of both modes at every corner, each compared with the
+  block's flat timing port by port (``make handoff``), with a header that
+  says which derates the top applies again. The hand-off SPEF is now the
+  sign-off run's own extraction.
+- One measurement of the clock tree, on the signed-off extraction at the
+  slow corner, in the specification, the README and the hand-off reference
+  alike. On it the ``clk`` skew is 0.260 ns and three memory leads exceed
+  1.1 ns by up to 18 ps, against targets of 0.25 ns and 1.0 +/- 0.1 ns; both
+  misses are listed, and the tree stays frozen.
+- The ECO revisions' frozen check keeps placement, with the removed and
+  moved cells listed by name, and an own check holds each revision's power
+  grid equal to the base's.
+- The bench catches the acknowledge synchronizer without reset at a fixed
+  clock alignment, and its twelve runs take about 24 s in sign-off.
+- Synthesis, floorplan and placement are keyed on content like the later
+  stages.
+
+.. list-table:: Runs of release 1.1
+   :header-rows: 1
+
+   * - revision
+     - whole ``make signoff`` run
+     - release run
+   * - base
+     - signoff-5, ``SIGNOFF PASS``
+     - release-2, ``SIGNOFF PASS``
+   * - 1
+     - signoff-5, ``SIGNOFF PASS``
+     - release-2, ``SIGNOFF PASS``
+   * - 2
+     - signoff-5 (run again after an out-of-memory kill), ``SIGNOFF PASS``
+     - release-2, ``SIGNOFF PASS``
+
+Release 1.0
+-----------
 
 Release 1.0 of ``tsa`` is commit 10153f3. It holds three revisions of the block, each a routed
 layout with its hand-off views. The base is the netlist-freeze layout. The
@@ -37,9 +105,6 @@ clock tree and power grid unchanged.
 The revisions' rules and tests are given in the reference on revisions,
 and the views and their sums in the reference on hand-off views.
 
-Checksums
----------
-
 The netlist-freeze database, from which both ECOs start:
 
 .. code-block:: text
@@ -63,8 +128,7 @@ The routed databases of the revisions, as ``make handoff`` copied them:
    10e3689124b7cfe381f0a268212b24218f5c6c88f0087eb0e1d14bfacd5e77a6  eco2/tsa.odb
    26e04d3811bded3883c39acb8e27444c7d94d3f7f877d7a9b47e57347b914a55  eco2/tsa.v
 
-Known limits
-------------
+Known limits of release 1.0:
 
 - The block has no metal or active fill; every metal layer and Activ lie
   under the kit's density minimum until the chip's fill adds to them.

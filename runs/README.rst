@@ -150,3 +150,46 @@ this folder, under the run's name.
      - 0
      - 1,226,100
      - ``release-1.rst``
+   * - tree-1
+     - bfdd105
+     - clock tree of route-3 on the signed-off extraction
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``tree-1.rst``
+   * - signoff-5
+     - 26a77dd
+     - ``make -j3 signoff`` from a clean checkout: base and revision 1
+       SIGNOFF PASS; revision 2 killed by the out-of-memory killer, run again
+       in the same checkout: SIGNOFF PASS
+     - +0.747 / +0.685 (sign-off)
+     - 0
+     - +0.024 / +0.025
+     - 0
+     - 0
+     - 1,225,600 / 1,227,100
+     - ``signoff-5.rst``
+   * - eco-3, signoff-eco-3
+     - d69ea1d
+     - revision 3, metal only on revision 2; whole sign-off: SIGNOFF PASS
+     - +0.730 (sign-off)
+     - 0
+     - +0.024
+     - 0
+     - 0
+     - 1,226,100
+     - ``eco-3.rst``
+   * - release-2
+     - d69ea1d, 452277a
+     - ``signoff run --release`` of the base and revisions 1 and 2:
+       SIGNOFF PASS each; revision 3: SIGNOFF PASS
+     - +0.747 / +0.685 / +0.747 / +0.730
+     - 0
+     - +0.024 / +0.025 / +0.024 / +0.024
+     - 0
+     - 0
+     - 
+     - ``release-2.rst``
