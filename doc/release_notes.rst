@@ -4,8 +4,7 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is release 1.1 with revision 3, recorded in the commit that the
-README names. Revision 3
+Release 1.2 is commit e3aea48, release 1.1 with revision 3. Revision 3
 adds ``CTRL`` bit 5, ``quiet_new_pid``, to revision 2: with it
 set, a type-3 record whose only reason is ``new_pid`` is not sent. It is a
 metal-only change on revision 2's layout, built from 19 spare gates and two
@@ -28,7 +27,8 @@ Known limits of release 1.2, besides those of 1.1 and 1.0:
 Release 1.1
 -----------
 
-Release 1.1 of ``tsa`` is recorded in the same commit as release 1.2. It holds the same three layouts
+Release 1.1 of ``tsa`` is commit e3aea48 too, for the base and revisions 1
+and 2. It holds the same three layouts
 as release 1.0 (the netlist-freeze base and ECO revisions 1 and 2, with the
 same database sums) and adds what the chip top and the block's next owner
 need to trust them.
