@@ -1,21 +1,28 @@
 DESIGN = tsa
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+# the base's flow; the speed grade runs the same rules with its own build folder, settings, constraints and RTL
+FLOW_BUILD = build/flow
+FLOW_CONFIG = flow/config.mk
 FLOW_SDC = constraints/tsa_flow.sdc
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC = constraints/tsa_func.sdc
+DESIGN_JSON = design.json
+# hook scripts that the variant's settings add to every stage's inputs
+FLOW_SCRIPTS =
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
-SYNTH_DIR = build/flow/synth
-ORFS_HOME = $(CURDIR)/build/flow/orfs
+SYNTH_DIR = $(FLOW_BUILD)/synth
+ORFS_HOME = $(CURDIR)/$(FLOW_BUILD)/orfs
 RESULTS = $(ORFS_HOME)/results/ihp-sg13g2/$(DESIGN)/base
-FLOORPLAN_DEF = build/flow/floorplan/$(DESIGN).def
-PLACED_DEF = build/flow/place/$(DESIGN).def
-CASES_DIR = build/flow/cases
-PLACED_NETLIST = build/flow/place/$(DESIGN).v
-PLACED_GDS = build/flow/place/$(DESIGN).gds
-FINAL_GDS = build/flow/final/$(DESIGN).gds
+FLOORPLAN_DEF = $(FLOW_BUILD)/floorplan/$(DESIGN).def
+PLACED_DEF = $(FLOW_BUILD)/place/$(DESIGN).def
+CASES_DIR = $(FLOW_BUILD)/cases
+PLACED_NETLIST = $(FLOW_BUILD)/place/$(DESIGN).v
+PLACED_GDS = $(FLOW_BUILD)/place/$(DESIGN).gds
+FINAL_GDS = $(FLOW_BUILD)/final/$(DESIGN).gds
 PYTHON_EXE ?= python3
 
 # the stock flow writes some results as side files of others, so it runs one job at a time under make -j
-orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(ORFS_HOME) $(orfs_tools) -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 to_def = ODB=$(1) DEF=$(2) $(pnr_command) flow/write_def.tcl
 
@@ -27,7 +34,7 @@ to_def = ODB=$(1) DEF=$(2) $(pnr_command) flow/write_def.tcl
 # each stage runs again only when the content of its inputs changes: the netlist or database before it, the
 # settings and its scripts. The stock flow goes by dates, so a stage's own results are cleared before it runs,
 # and a build folder restored under a new checkout neither reuses a stale result nor repeats a current one
-KEYS = build/flow/keys
+KEYS = $(FLOW_BUILD)/keys
 input_key = $$(cat $(1) | sha256sum | cut -c1-64)
 define keyed
 	mkdir -p $(KEYS)
@@ -40,11 +47,11 @@ define keyed
 endef
 # the other results are marked old, so that their dates can't make the stock flow repeat an earlier stage
 stage = $(call keyed,$(1),$(2),$(4),rm -f $(3) && $(orfs) $$(for file in $(RESULTS)/*; do echo -o $$file; done) $(1))
-STAGE_INPUTS = flow/config.mk $(FLOW_SDC) constraints/tsa_func.sdc
+STAGE_INPUTS = $(FLOW_CONFIG) $(FLOW_SDC) $(FUNC_SDC) $(FLOW_SCRIPTS)
 
 synth:
 	mkdir -p $(SYNTH_DIR)
-	$(call keyed,synth,$(RTL_FILES) tools/synth.tcl $(FLOW_SDC) constraints/tsa_func.sdc,$(SYNTH_DIR)/$(DESIGN).v,\
+	$(call keyed,synth,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(FLOW_SDC) $(FUNC_SDC),$(SYNTH_DIR)/$(DESIGN).v,\
 	  ($(synth_command) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)))
 	cat $(SYNTH_DIR)/cells_by_unit.txt
 
@@ -66,8 +73,25 @@ place: floorplan
 	$(call stage,place,$(RESULTS)/2_floorplan.odb $(STAGE_INPUTS) $(PLACE_SCRIPTS),$(RESULTS)/3_*,$(RESULTS)/3_place.odb)
 	mkdir -p $(dir $(PLACED_DEF))
 	$(call to_def,$(RESULTS)/3_place.odb,$(PLACED_DEF))
-	ODB=$(RESULTS)/3_place.odb TSA_FLOW_SDC=$(FLOW_SDC) $(pnr_command) flow/place_check.tcl 2>&1 | tee build/flow/place/check.log
-	grep -q "^place check: pass" build/flow/place/check.log
+	ODB=$(RESULTS)/3_place.odb TSA_FLOW_SDC=$(FLOW_SDC) $(pnr_command) flow/place_check.tcl 2>&1 | tee $(FLOW_BUILD)/place/check.log
+	grep -q "^place check: pass" $(FLOW_BUILD)/place/check.log
+
+# floorplan and scan targets of the settings, the floorplan and the placed design
+check-floorplan: check-floorplan-case
+	DEF=$(FLOORPLAN_DEF) $(pnr_command) scripts/check_floorplan.tcl
+	DEF=$(PLACED_DEF) $(pnr_command) scripts/check_floorplan.tcl
+
+# a floorplan with one memory left unrotated, and one with two chains joined, must fail the check
+check-floorplan-case:
+	mkdir -p $(CASES_DIR)
+	python3 tests/cases/unrotated_macro.py $(PLACED_DEF) $(CASES_DIR)/unrotated_macro.def
+	! DEF=$(CASES_DIR)/unrotated_macro.def $(pnr_command) scripts/check_floorplan.tcl \
+	  > $(CASES_DIR)/unrotated_macro.log 2>&1
+	grep "FAIL.*orientation" $(CASES_DIR)/unrotated_macro.log
+	python3 tests/cases/joined_chains.py $(PLACED_DEF) $(CASES_DIR)/joined_chains.def
+	! DEF=$(CASES_DIR)/joined_chains.def $(pnr_command) scripts/check_floorplan.tcl \
+	  > $(CASES_DIR)/joined_chains.log 2>&1
+	grep "FAIL  clk: .* over the mean" $(CASES_DIR)/joined_chains.log
 
 # scan shift through every chain
 $(PLACED_NETLIST): $(RESULTS)/3_place.odb
@@ -141,7 +165,7 @@ check-cells-case:
 # the clock, memory, scan enable and reset trees against the specification's targets, on the signed-off
 # extraction: the sign-off run's parasitics of the slow corner, its constraints, and an ideal edge at the
 # clock ports (no driving cell), one corner a session. $(1) database, $(2) sign-off run, $(3) report folder
-tree_report = mkdir -p $(3) && sed '/^set_driving_cell/d' constraints/tsa_func.sdc > $(3)/tree_func.sdc && \
+tree_report = mkdir -p $(3) && sed '/^set_driving_cell/d' $(FUNC_SDC) > $(3)/tree_func.sdc && \
   $(foreach corner,slow fast,ODB=$(1) SIGNED_SPEF=$(2)/parasitics/$(tree_spef_$(corner)).spef TREE_CORNER=$(corner) \
   TSA_FLOW_SDC=$(3)/tree_func.sdc $(pnr_command) flow/clock_report.tcl > $(3)/tree_$(corner).log 2>&1 &&) true
 tree_spef_slow = slow_1p08V_125C
@@ -179,12 +203,12 @@ density: $(FINAL_GDS)
 early: $(PLACED_DEF)
 	signoff run signoff/tsa.toml --early $(PLACED_DEF)
 
-picture: build/flow/place/$(DESIGN).png
+picture: $(FLOW_BUILD)/place/$(DESIGN).png
 
-build/flow/place/$(DESIGN).png: $(PLACED_DEF)
+$(FLOW_BUILD)/place/$(DESIGN).png: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
-CTS_DIR = build/flow/cts
+CTS_DIR = $(FLOW_BUILD)/cts
 CTS_SCRIPTS = flow/memory_clock_detach.tcl flow/clock_gates.tcl flow/cts_post.tcl flow/memory_clock.tcl flow/clock_arrival.tcl flow/scan_trace.tcl
 
 cts: place
@@ -196,7 +220,7 @@ cts: place
 	DEF=$(CTS_DIR)/$(DESIGN).def PNG=$(CTS_DIR)/congestion.png CONGESTION=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(CTS_DIR)/picture.log 2>&1
 
-ROUTE_DIR = build/flow/route
+ROUTE_DIR = $(FLOW_BUILD)/route
 
 route: cts
 	$(call stage,grt,$(RESULTS)/4_cts.odb $(STAGE_INPUTS) flow/route_layers.tcl,$(RESULTS)/5_*,$(RESULTS)/5_1_grt.odb)
@@ -204,7 +228,7 @@ route: cts
 	mkdir -p $(ROUTE_DIR)
 	$(call to_def,$(RESULTS)/5_route.odb,$(ROUTE_DIR)/$(DESIGN).def)
 
-FINAL_DIR = build/flow/final
+FINAL_DIR = $(FLOW_BUILD)/final
 
 final: route
 	$(call stage,finish,$(RESULTS)/5_route.odb $(STAGE_INPUTS),$(RESULTS)/6_*,$(RESULTS)/6_final.gds)
@@ -247,7 +271,7 @@ signoff: signoff-base $(ECO_SIGNOFF)
 signoff-base: final
 	signoff run signoff/tsa.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_HOME)/tsa
 	$(MAKE) --no-print-directory own-checks
-	$(MAKE) --no-print-directory eqcheck EQ_ODB=$(RESULTS)/6_final.odb EQ_DIR=build/flow/eqcheck_final
+	$(MAKE) --no-print-directory eqcheck EQ_ODB=$(RESULTS)/6_final.odb EQ_DIR=$(FLOW_BUILD)/eqcheck_final
 
 # each revision: its build, equivalence, except list, power grid against the base's, scan shift and sign-off.
 # Revisions 1 and 2 keep placement and list the cells that they removed or moved; revision 3 changes no cell,
@@ -286,13 +310,15 @@ check-grid-case:
 	rm -f $(CASES_DIR)/grid_strap.def $(CASES_DIR)/grid_via.def
 
 clean:
-	rm -rf build/flow
+	rm -rf $(FLOW_BUILD)
 
 include flow/eco/eco.mk
 
 include eco/eco.mk
 
 include flow/handoff.mk
+
+include g143/g143.mk
 
 # tool commands and the equivalence check, after the paths that they use
 include tools/tools.mk
