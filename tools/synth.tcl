@@ -27,7 +27,9 @@ set_keep_hierarchy -all -across
 read_rtl -top $::env(DESIGN_NAME) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out_dir/stages
+# a speed grade may ask for more effort (SYNTH_OPTIONS, synthesize's own options); the base uses none
+set options [expr {[info exists ::env(SYNTH_OPTIONS)] ? $::env(SYNTH_OPTIONS) : {}}]
+synthesize -stages $out_dir/stages {*}$options
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells_by_module.txt
 

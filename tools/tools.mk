@@ -1,8 +1,11 @@
 SYNTH_TOOL = gatesyn
 PNR_TOOL = /usr/local/bin/laypnr
 
-# synthesis: the script reads its inputs from the environment
-synth_command = DESIGN_NAME=$(DESIGN) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) \
+# synthesis: the script reads its inputs from the environment. The 143 MHz grade builds at high effort, which
+# met its clock by the synthesis estimate where the default effort missed it by 0.03 ns
+SYNTH_OPTIONS =
+SYNTH_OPTIONS_g143 = -effort high
+synth_command = DESIGN_NAME=$(DESIGN) RTL_FILES="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC) SYNTH_OPTIONS="$(SYNTH_OPTIONS)" \
   SYNTH_DIR=$(SYNTH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) $(SYNTH_TOOL) tools/synth.tcl
 
 # layout: the stock flow and our own scripts run on the place-and-route tool
@@ -14,7 +17,7 @@ SIM_TOOL = poppy
 sim_run = $(SIM_TOOL) sim --threads 4 -nospecify --top $(1)
 
 # equivalence: the placed netlist, with scan flops swapped and chains stitched, against the RTL
-EQ_DIR = build/flow/eqcheck
+EQ_DIR = $(FLOW_BUILD)/eqcheck
 EQ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
