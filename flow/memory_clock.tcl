@@ -120,6 +120,10 @@ foreach name $::memory_clocks {
     }
   }
   set registers [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  # a speed grade plans a lead for each memory
+  if {[info exists ::memory_lead_plan]} {
+    set lead [dict get $::memory_lead_plan $wrapper]
+  }
   set target [expr {$registers - $lead}]
 
   # own buffer beside the clock pin, outside the keep-out

@@ -1,12 +1,4 @@
-# modes, memories, scan and crossings, the same for the base and its ECO revisions
-
-[[mode]]
-name = "func"
-sdc = ["constraints/tsa_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/tsa_shift.sdc"]
+# memories, scan and crossings, the same for the base, its ECO revisions and the 143 MHz grade
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -1,4 +1,4 @@
-include = ["signoff/tsa.limits.toml", "signoff/tsa.power.toml", "signoff/tsa_common.toml"]
+include = ["signoff/tsa.limits.toml", "signoff/tsa.power.toml", "signoff/tsa_modes.toml", "signoff/tsa_common.toml"]
 design = "build/eco1/design.json"
 patience = 3
 

@@ -1,0 +1,11 @@
+# the 143 MHz speed grade: the base's settings, with the grade's netlist, constraints and hooks
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))../config.mk
+
+export SYNTH_NETLIST_FILES = $(TSA_ROOT)/build/g143/synth/tsa.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(TSA_ROOT)/constraints/tsa_143_flow.sdc
+export TSA_FLOW_SDC = $(SDC_FILE)
+
+# clock tree: the memory leads of the grade's plan
+export TSA_ROOT
+export PRE_CTS_TCL = $(TSA_ROOT)/flow/g143/cts_pre.tcl
