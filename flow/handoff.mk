@@ -1,16 +1,31 @@
 # hand-off views of the base and of each ECO revision, built from their final databases without changing them
 HANDOFF_HOME = build/handoff
 HANDOFF_REVISIONS = base eco1 eco2 eco3
+# g143 joins HANDOFF_REVISIONS once its layout exists; until then make handoff-text-g143 handoff-models-g143
+HANDOFF_GRADES = g143
+handoff_all = $(sort $(HANDOFF_REVISIONS) $(HANDOFF_GRADES))
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_THREADS = 4
-HANDOFF_TEXT = handoff/pin_order.txt handoff/port_budgets.txt
 HANDOFF_MODES = func shift
 
 # a revision's final database, the DEF and GDS that sign-off reads, and the parasitics that its sign-off run
 # extracted for each corner, which the views take as they are
-handoff_results = $(if $(filter base,$(1)),$(RESULTS),$(ECO_HOME)/$(1)/orfs/$(ECO_RESULTS))
-handoff_layout = $(if $(filter base,$(1)),$(FINAL_DIR),$(ECO_HOME)/$(1))
-handoff_signoff = $(SIGNOFF_HOME)/$(if $(filter base,$(1)),$(DESIGN),$(DESIGN)_$(1))
+handoff_results = $(or $(handoff_results_$(1)),\
+  $(if $(filter base,$(1)),$(RESULTS),$(ECO_HOME)/$(1)/orfs/$(ECO_RESULTS)))
+handoff_layout = $(or $(handoff_layout_$(1)),$(if $(filter base,$(1)),$(FINAL_DIR),$(ECO_HOME)/$(1)))
+handoff_signoff = $(or $(handoff_signoff_$(1)),$(SIGNOFF_HOME)/$(if $(filter base,$(1)),$(DESIGN),$(DESIGN)_$(1)))
+
+# a mode's constraints, and the committed pin order and port budgets; the ECO revisions share the base's
+handoff_sdc = constraints/$(or $(handoff_constraints_$(1)),tsa_)$(2).sdc
+handoff_text_home = $(or $(handoff_text_home_$(1)),handoff)
+handoff_text = $(addprefix $(call handoff_text_home,$(1))/,pin_order.txt port_budgets.txt)
+
+# the 143 MHz speed grade, built in its own folder
+handoff_results_g143 = build/g143/orfs/results/ihp-sg13g2/$(DESIGN)/base
+handoff_layout_g143 = build/g143/final
+handoff_signoff_g143 = $(SIGNOFF_HOME)/$(DESIGN)_143
+handoff_constraints_g143 = tsa_143_
+handoff_text_home_g143 = handoff/g143
 
 # a timing model of each mode and corner; the functional one keeps the plain name
 handoff_mode_func =
@@ -20,27 +35,36 @@ handoff_model = $(HANDOFF_HOME)/$(1)/$(DESIGN)_$(handoff_mode_$(2))$(3).lib
 handoff_compare = (cmp -s $(1) $(2) || \
   (diff -u $(1) $(2) | head -20; echo "FAIL  $(1) differs from what flow/handoff_text.tcl writes"; exit 1))
 
-.PHONY: handoff handoff-text handoff-case handoff-models-case $(addprefix handoff-,$(HANDOFF_REVISIONS))
-.PHONY: $(addprefix handoff-models-,$(HANDOFF_REVISIONS))
+.PHONY: handoff handoff-text handoff-case handoff-models-case $(addprefix handoff-,$(handoff_all))
+.PHONY: $(addprefix handoff-text-,$(HANDOFF_GRADES)) $(addprefix handoff-models-,$(handoff_all))
+.PHONY: handoff-models-line-case handoff-models-port-case handoff-models-empty-case handoff-models-derate-case
 
-handoff: handoff-text $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(addprefix handoff-models-,$(HANDOFF_REVISIONS)) \
-  handoff-case handoff-models-case
+handoff: handoff-text $(addprefix handoff-text-,$(filter $(HANDOFF_GRADES),$(HANDOFF_REVISIONS))) \
+  $(addprefix handoff-,$(HANDOFF_REVISIONS)) $(addprefix handoff-models-,$(HANDOFF_REVISIONS)) \
+  handoff-case handoff-models-case handoff-models-line-case handoff-models-port-case handoff-models-empty-case \
+  handoff-models-derate-case
 
-# pin order and port budgets from the base layout and the constraints, against their committed copies
-handoff-text:
+# pin order and port budgets from the layout of the base or of a grade and its constraints, against their
+# committed copies
+handoff_text_revision = $(if $(filter handoff-text,$@),base,$(@:handoff-text-%=%))
+handoff_text_dir = $(HANDOFF_HOME)/text$(if $(filter base,$(handoff_text_revision)),,_$(handoff_text_revision))
+
+handoff-text $(addprefix handoff-text-,$(HANDOFF_GRADES)):
 	$(if $(handoff_command),,$(error the hand-off command handoff_command is not defined))
-	rm -rf $(HANDOFF_HOME)/text
-	mkdir -p $(HANDOFF_HOME)/text
-	$(foreach mode,$(HANDOFF_MODES),(PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(RESULTS)/6_final.odb \
-	  SDC=constraints/tsa_$(mode).sdc WRITTEN_SDC=$(HANDOFF_HOME)/text/tsa_$(mode).sdc \
-	  $(handoff_command) flow/handoff_sdc.tcl > $(HANDOFF_HOME)/text/sdc_$(mode).log 2>&1 || \
-	  (tail -20 $(HANDOFF_HOME)/text/sdc_$(mode).log; exit 1)) &&) true
-	ODB=$(RESULTS)/6_final.odb TEXT_DIR=$(HANDOFF_HOME)/text \
-	  WRITTEN_SDC="$(foreach mode,$(HANDOFF_MODES),$(mode) $(HANDOFF_HOME)/text/tsa_$(mode).sdc)" \
-	  $(handoff_command) flow/handoff_text.tcl > $(HANDOFF_HOME)/text/text.log 2>&1 || \
-	  (tail -20 $(HANDOFF_HOME)/text/text.log; exit 1)
-	$(foreach file,$(HANDOFF_TEXT),$(call handoff_compare,$(file),$(HANDOFF_HOME)/text/$(notdir $(file))) &&) true
-	@echo "PASS  $(HANDOFF_TEXT) as generated"
+	rm -rf $(handoff_text_dir)
+	mkdir -p $(handoff_text_dir)
+	$(foreach mode,$(HANDOFF_MODES),(PLATFORM_DIR=$(PLATFORM_DIR) \
+	  ODB=$(call handoff_results,$(handoff_text_revision))/6_final.odb \
+	  SDC=$(call handoff_sdc,$(handoff_text_revision),$(mode)) WRITTEN_SDC=$(handoff_text_dir)/tsa_$(mode).sdc \
+	  $(handoff_command) flow/handoff_sdc.tcl > $(handoff_text_dir)/sdc_$(mode).log 2>&1 || \
+	  (tail -20 $(handoff_text_dir)/sdc_$(mode).log; exit 1)) &&) true
+	ODB=$(call handoff_results,$(handoff_text_revision))/6_final.odb TEXT_DIR=$(handoff_text_dir) \
+	  WRITTEN_SDC="$(foreach mode,$(HANDOFF_MODES),$(mode) $(handoff_text_dir)/tsa_$(mode).sdc)" \
+	  $(handoff_command) flow/handoff_text.tcl > $(handoff_text_dir)/text.log 2>&1 || \
+	  (tail -20 $(handoff_text_dir)/text.log; exit 1)
+	$(foreach file,$(call handoff_text,$(handoff_text_revision)),\
+	  $(call handoff_compare,$(file),$(handoff_text_dir)/$(notdir $(file))) &&) true
+	@echo "PASS  $(call handoff_text,$(handoff_text_revision)) as generated"
 
 # a pin order with two pins swapped must fail the comparison, an abstract without a pin or without the
 # TopMetal1 power pin must fail its check
@@ -57,20 +81,20 @@ handoff-case: handoff-text handoff-base
 	grep "FAIL  .*no power pin on TopMetal1" $(HANDOFF_HOME)/cases/broken_lef.log
 
 # every view of one revision; logs and run-time copies stay beside the views, in their own folder
-$(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
+$(addprefix handoff-,$(handoff_all)): handoff-%:
 	$(if $(handoff_command),,$(error the hand-off command handoff_command is not defined))
 	rm -rf $(HANDOFF_HOME)/$* $(HANDOFF_HOME)/run/$*
 	mkdir -p $(HANDOFF_HOME)/$* $(HANDOFF_HOME)/run/$*
 	cp $(call handoff_layout,$*)/$(DESIGN).gds $(call handoff_layout,$*)/$(DESIGN).def $(HANDOFF_HOME)/$*/
 	cp $(call handoff_results,$*)/6_final.odb $(HANDOFF_HOME)/$*/$(DESIGN).odb
-	cp $(addprefix constraints/tsa_,$(addsuffix .sdc,$(HANDOFF_MODES))) $(HANDOFF_HOME)/$*/
+	cp $(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$*,$(mode))) $(HANDOFF_HOME)/$*/
 	ODB=$(HANDOFF_HOME)/$*/$(DESIGN).odb VIEWS=$(HANDOFF_HOME)/$* $(handoff_command) flow/handoff_views.tcl \
 	  > $(HANDOFF_HOME)/run/$*/views.log 2>&1 || (tail -20 $(HANDOFF_HOME)/run/$*/views.log; exit 1)
 	python3 scripts/check_lef.py $(HANDOFF_HOME)/$*/$(DESIGN).lef $(HANDOFF_HOME)/$*/$(DESIGN).def
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_signoff,$*)/parasitics/$(corner).spef \
 	  $(HANDOFF_HOME)/$*/$(DESIGN)_$(corner).spef &&) true
-	$(foreach mode,$(HANDOFF_MODES),grep -q '^set_driving_cell' constraints/tsa_$(mode).sdc && \
-	  sed '/^set_driving_cell/d' constraints/tsa_$(mode).sdc > $(HANDOFF_HOME)/run/$*/tsa_$(mode)_model.sdc &&) true
+	$(foreach mode,$(HANDOFF_MODES),grep -q '^set_driving_cell' $(call handoff_sdc,$*,$(mode)) && \
+	  sed '/^set_driving_cell/d' $(call handoff_sdc,$*,$(mode)) > $(HANDOFF_HOME)/run/$*/tsa_$(mode)_model.sdc &&) true
 	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),(PLATFORM_DIR=$(PLATFORM_DIR) \
 	  MODE=$(mode) CORNER=$(corner) ODB=$(HANDOFF_HOME)/$*/$(DESIGN).odb \
 	  SPEF=$(HANDOFF_HOME)/$*/$(DESIGN)_$(corner).spef SDC=$(HANDOFF_HOME)/run/$*/tsa_$(mode)_model.sdc \
@@ -84,26 +108,29 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
 	cat $(HANDOFF_HOME)/$*/SHA256SUMS
 
 # each timing model against the block's flat timing at the same corner, port by port. The flat session reads
-# the constraints as signed off; the model sits alone in a wrapper under the committed port budgets. A figure
-# outside the tolerance fails unless it is listed here with its cause.
+# the constraints as signed off; the model sits alone in a wrapper under the committed port budgets of its
+# revision, with the derates of the same constraints. A figure outside the tolerance fails unless it is listed
+# here with its cause.
 handoff_models_listed = \
   --listed "rst_n setup: the arc counts from the clock at the block pin, the budget ignores clock latency" \
   --listed "presetn setup: the arc counts from the clock at the block pin, the budget ignores clock latency"
 
+handoff_view_sdc = $(HANDOFF_HOME)/$(1)/$(notdir $(call handoff_sdc,$(1),$(2)))
 handoff_flat = (PLATFORM_DIR=$(PLATFORM_DIR) SIDE=flat MODE=$(2) CORNER=$(3) \
   ODB=$(HANDOFF_HOME)/$(1)/$(DESIGN).odb SPEF=$(HANDOFF_HOME)/$(1)/$(DESIGN)_$(3).spef \
-  SDC=$(HANDOFF_HOME)/$(1)/tsa_$(2).sdc FIGURES=$(HANDOFF_HOME)/models/$(1)/flat_$(2)_$(3).txt \
+  SDC=$(call handoff_view_sdc,$(1),$(2)) FIGURES=$(HANDOFF_HOME)/models/$(1)/flat_$(2)_$(3).txt \
   $(handoff_command) flow/handoff_models.tcl > $(HANDOFF_HOME)/models/$(1)/flat_$(2)_$(3).log 2>&1 || \
   (tail -20 $(HANDOFF_HOME)/models/$(1)/flat_$(2)_$(3).log; exit 1))
 handoff_wrapped = (PLATFORM_DIR=$(PLATFORM_DIR) SIDE=model MODE=$(2) CORNER=$(3) MODEL=$(strip $(4)) \
-  BUDGETS=handoff/port_budgets.txt FLAT_FIGURES=$(HANDOFF_HOME)/models/$(1)/flat_$(2)_$(3).txt \
+  BUDGETS=$(call handoff_text_home,$(1))/port_budgets.txt SDC=$(or $(strip $(6)),$(call handoff_view_sdc,$(1),$(2))) \
+  FLAT_FIGURES=$(HANDOFF_HOME)/models/$(1)/flat_$(2)_$(3).txt \
   WRAPPER=$(strip $(5)).v FIGURES=$(strip $(5)).txt $(handoff_command) flow/handoff_models.tcl \
   > $(strip $(5)).log 2>&1 || (tail -20 $(strip $(5)).log; exit 1))
 handoff_check_model = python3 scripts/compare_models.py $(HANDOFF_HOME)/models/$(1)/flat_$(2)_$(3).txt \
   $(strip $(4)).txt $(5) $(strip $(4)).report $(handoff_models_listed)
 handoff_model_run = $(HANDOFF_HOME)/models/$(1)/model_$(2)_$(3)
 
-$(addprefix handoff-models-,$(HANDOFF_REVISIONS)): handoff-models-%: handoff-%
+$(addprefix handoff-models-,$(handoff_all)): handoff-models-%: handoff-%
 	$(if $(handoff_command),,$(error the hand-off command handoff_command is not defined))
 	rm -rf $(HANDOFF_HOME)/models/$*
 	mkdir -p $(HANDOFF_HOME)/models/$*
@@ -124,5 +151,44 @@ handoff-models-case: handoff-models-base
 	! $(call handoff_check_model,base,func,typ_1p20V_25C,$(HANDOFF_HOME)/cases/moved_arc,\
 	  $(HANDOFF_HOME)/cases/moved_arc.lib) > $(HANDOFF_HOME)/cases/moved_arc.log
 	grep "FAIL  func typ_1p20V_25C ts_data\[0\] setup clk" $(HANDOFF_HOME)/cases/moved_arc.log
+
+# the comparison must also fail on a figure file with a line cut short, on a model without the pin evt_ready,
+# and on a model side that times nothing: an empty figure file or a model without timing arcs. The wrapper must
+# refuse constraints without derates.
+handoff_case_run = $(call handoff_model_run,base,func,typ_1p20V_25C)
+handoff_case_model = $(call handoff_model,base,func,typ_1p20V_25C)
+handoff_case_check = $(call handoff_check_model,base,func,typ_1p20V_25C,$(HANDOFF_HOME)/cases/$(1),$(2))
+
+handoff-models-line-case: handoff-models-base
+	mkdir -p $(HANDOFF_HOME)/cases
+	sed '0,/^end /{/^end /s/ [^ ]*$$//}' $(handoff_case_run).txt > $(HANDOFF_HOME)/cases/cut_line.txt
+	! $(call handoff_case_check,cut_line,$(handoff_case_model)) > $(HANDOFF_HOME)/cases/compare_cut_line.log
+	grep "FAIL  .*cut_line.txt:[0-9]*: unreadable line: end " $(HANDOFF_HOME)/cases/compare_cut_line.log
+
+handoff-models-port-case: handoff-models-base
+	mkdir -p $(HANDOFF_HOME)/cases
+	python3 tests/cases/model_cut.py $(handoff_case_model) 'pin("evt_ready")' $(HANDOFF_HOME)/cases/no_port.lib
+	$(call handoff_wrapped,base,func,typ_1p20V_25C,$(HANDOFF_HOME)/cases/no_port.lib,$(HANDOFF_HOME)/cases/no_port)
+	! $(call handoff_case_check,no_port,$(HANDOFF_HOME)/cases/no_port.lib) > $(HANDOFF_HOME)/cases/compare_no_port.log
+	grep "FAIL  func typ_1p20V_25C port evt_ready: input in the flat timing, missing in the model" \
+	  $(HANDOFF_HOME)/cases/compare_no_port.log
+
+handoff-models-empty-case: handoff-models-base
+	mkdir -p $(HANDOFF_HOME)/cases
+	: > $(HANDOFF_HOME)/cases/empty.txt
+	! $(call handoff_case_check,empty,$(handoff_case_model)) > $(HANDOFF_HOME)/cases/compare_empty.log
+	grep "FAIL  .*empty.txt against .*: .*empty.txt: no header line" $(HANDOFF_HOME)/cases/compare_empty.log
+	python3 tests/cases/model_cut.py $(handoff_case_model) 'timing()' $(HANDOFF_HOME)/cases/no_arcs.lib
+	$(call handoff_wrapped,base,func,typ_1p20V_25C,$(HANDOFF_HOME)/cases/no_arcs.lib,$(HANDOFF_HOME)/cases/no_arcs)
+	! $(call handoff_case_check,no_arcs,$(HANDOFF_HOME)/cases/no_arcs.lib) > $(HANDOFF_HOME)/cases/compare_no_arcs.log
+	grep "FAIL  .*no_arcs.txt against .*: the model times no path and no output" $(HANDOFF_HOME)/cases/compare_no_arcs.log
+
+handoff-models-derate-case: handoff-models-base
+	mkdir -p $(HANDOFF_HOME)/cases
+	grep -q '^set_timing_derate' $(call handoff_view_sdc,base,func)
+	sed '/^set_timing_derate/d' $(call handoff_view_sdc,base,func) > $(HANDOFF_HOME)/cases/no_derate.sdc
+	! $(call handoff_wrapped,base,func,typ_1p20V_25C,$(handoff_case_model),$(HANDOFF_HOME)/cases/no_derate,\
+	  $(HANDOFF_HOME)/cases/no_derate.sdc) > /dev/null
+	grep "no set_timing_derate line in $(HANDOFF_HOME)/cases/no_derate.sdc" $(HANDOFF_HOME)/cases/no_derate.log
 
 -include tools/handoff.mk

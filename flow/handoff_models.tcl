@@ -120,11 +120,26 @@ if {$side eq "model"} {
   }
   set_propagated_clock [all_clocks]
 
-  # the top's own derates; they reach the model's delay arcs and leave its checks alone
-  set_timing_derate -early 0.95 -cell_delay
-  set_timing_derate -early 0.95 -net_delay
-  set_timing_derate -late 1.05 -cell_delay
-  set_timing_derate -late 1.05 -net_delay
+  # the top applies the derates of the mode's constraints; they reach the model's delay arcs and leave its
+  # checks alone. Only top-level lines are taken, since a derate under a condition can't be applied here.
+  set constraints [open $::env(SDC)]
+  set derates {}
+  foreach line [split [read $constraints] \n] {
+    if {[regexp {^\s+set_timing_derate\M} $line]} {
+      error "derate under a condition in $::env(SDC): [string trim $line]"
+    }
+    if {[regexp {^set_timing_derate\M} $line]} {
+      lappend derates $line
+    }
+  }
+  close $constraints
+  if {![llength $derates]} {
+    error "no set_timing_derate line in $::env(SDC)"
+  }
+  foreach derate $derates {
+    puts "derate from $::env(SDC): $derate"
+    eval $derate
+  }
 
   foreach row $rows {
     lassign $row ports direction clock max min driver load notes

@@ -64,7 +64,7 @@ def read_figures(path):
                 raise Unreadable(f"{path}:{number + 1}: path report of {words[1]} unreadable ({error})")
             number += text.count("\n", position, stop)
             position = stop
-            if not isinstance(document.get("checks"), list):
+            if not isinstance(document, dict) or not isinstance(document.get("checks"), list):
                 raise Unreadable(f"{path}:{number}: path report without checks")
             found["paths"][tuple(words[1:])] = document["checks"]
         elif words[0] == "end" and len(words) == 9:
@@ -73,12 +73,12 @@ def read_figures(path):
         elif words[0] == "arrival":
             match = re.fullmatch(r"arrival (\S+) \((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)", line)
             if not match:
-                raise Unreadable(f"{path}:{number}: {line}")
+                raise Unreadable(f"{path}:{number}: unreadable line: {line}")
             port, clock, edge = match.group(1, 2, 3)
             values = [None if value == "---" else float(value) for value in match.group(4, 5, 6, 7)]
             found["arrivals"].setdefault(port, {})[clock if edge == "^" else f"{clock}(fall)"] = values
         else:
-            raise Unreadable(f"{path}:{number}: {line}")
+            raise Unreadable(f"{path}:{number}: unreadable line: {line}")
     if found["header"] is None:
         raise Unreadable(f"{path}: no header line")
     if not found["ports"]:
@@ -248,9 +248,12 @@ def main():
         if "clock_slews" not in flat:
             raise Unreadable("the flat timing gives no clock latency")
         model_figures = figures_of(model, arguments.liberty, flat)
+        for side, figures in (("flat timing", flat_figures), ("model", model_figures)):
+            if all(key[2].startswith("latency_") for key in figures):
+                raise Unreadable(f"the {side} times no path and no output")
         for port in flat["ports"]:
             group_of(port)
-    except (Unreadable, KeyError, ValueError, IndexError) as error:
+    except (Unreadable, OSError, KeyError, ValueError, IndexError, TypeError, AttributeError) as error:
         print(f"FAIL  {arguments.model} against {arguments.flat}: {error}")
         return 1
 
