@@ -124,10 +124,12 @@ check-reset-x: check-reset-x-case
 	$(call reset_x,$(RTL_FILES))
 
 # the event queue's valid flops without their reset must fail
+EVENT_QUEUE = $(filter %/tsa_event_queue.sv,$(RTL_FILES))
+
 check-reset-x-case:
 	mkdir -p $(CASES_DIR)
-	python3 tests/cases/lost_reset.py rtl/tsa_event_queue.sv 'entry_valid_q[i]' $(CASES_DIR)/tsa_event_queue.sv
-	! $(call reset_x,$(patsubst rtl/tsa_event_queue.sv,$(CASES_DIR)/tsa_event_queue.sv,$(RTL_FILES))) \
+	python3 tests/cases/lost_reset.py $(EVENT_QUEUE) 'entry_valid_q[i]' $(CASES_DIR)/tsa_event_queue.sv
+	! $(call reset_x,$(patsubst $(EVENT_QUEUE),$(CASES_DIR)/tsa_event_queue.sv,$(RTL_FILES))) \
 	  > $(CASES_DIR)/lost_reset.log 2>&1
 	grep "FAIL  evt_valid" $(CASES_DIR)/lost_reset.log
 
@@ -172,16 +174,19 @@ tree_spef_slow = slow_1p08V_125C
 tree_spef_fast = fast_1p32V_m40C
 SIGNOFF_HOME = build/signoff
 
+SIGNOFF_RUN = $(SIGNOFF_HOME)/tsa
+TREE_TARGETS =
+
 check-trees:
-	$(call tree_report,$(RESULTS)/6_final.odb,$(SIGNOFF_HOME)/tsa,$(FINAL_DIR))
+	$(call tree_report,$(RESULTS)/6_final.odb,$(SIGNOFF_RUN),$(FINAL_DIR))
 	$(MAKE) --no-print-directory check-trees-case
-	python3 scripts/check_trees.py $(FINAL_DIR)/tree_slow.log
+	python3 scripts/check_trees.py $(TREE_TARGETS) $(FINAL_DIR)/tree_slow.log
 
 # a report with the clk skew at 0.30 ns and a memory lead of 0.80 ns must fail on both
 check-trees-case:
 	mkdir -p $(CASES_DIR)
 	python3 tests/cases/tree_report.py $(FINAL_DIR)/tree_slow.log $(CASES_DIR)/clock.log
-	! python3 scripts/check_trees.py $(CASES_DIR)/clock.log > $(CASES_DIR)/trees.log
+	! python3 scripts/check_trees.py $(TREE_TARGETS) $(CASES_DIR)/clock.log > $(CASES_DIR)/trees.log
 	grep -q "^FAIL  clk: skew 0.300 ns" $(CASES_DIR)/trees.log
 	grep -q "^FAIL  .*u_mem: lead 0.800 ns" $(CASES_DIR)/trees.log
 
@@ -243,27 +248,29 @@ final: route
 
 # the project's own checks; a failing one whose key is listed in signoff/pending is open, not failed
 OWN_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells check-trees:clock_tree check-spares
+CHECK_LOGS = build
 
 own-checks:
 	@status=0; \
 	for item in $(OWN_CHECKS); do \
 	  target=$${item%%:*}; key=$$(echo $$item | sed -n 's/^[^:]*://p'); \
-	  if $(MAKE) --no-print-directory $$target > build/$$target.log 2>&1; then echo "PASS  $$target"; \
+	  if $(MAKE) --no-print-directory $$target > $(CHECK_LOGS)/$$target.log 2>&1; then echo "PASS  $$target"; \
 	  elif [ -n "$$key" ] && grep -q "^$$key " signoff/pending; then echo "OPEN  $$target ($$key, listed in signoff/pending)"; \
-	  else echo "FAIL  $$target (build/$$target.log)"; status=1; fi; \
+	  else echo "FAIL  $$target ($(CHECK_LOGS)/$$target.log)"; status=1; fi; \
 	done; \
 	exit $$status
 
-# a clean checkout to GDS, then the sign-off command and the own checks on the base and on each ECO revision,
-# carried onto the base's routed database (revision 3 onto revision 2's), and the hand-off views of all.
-# make -j4 signoff runs the four sign-off runs side by side on SIGNOFF_CORES each; SIGNOFF_FLAGS=--record
-# writes their figures to runs/signoff.csv, and SIGNOFF_FLAGS=--release applies the release bars
+# a clean checkout to GDS, then the sign-off command and the own checks on the base, on each ECO revision,
+# carried onto the base's routed database (revision 3 onto revision 2's), and on the 143 MHz grade, and the
+# hand-off views of all. make -j3 signoff runs three of the five sign-off runs side by side on SIGNOFF_CORES
+# each (four ran out of memory on 47 GB); SIGNOFF_FLAGS=--record writes their figures to runs/signoff.csv,
+# and SIGNOFF_FLAGS=--release applies the release bars
 ECO_SIGNOFF = signoff-eco1 signoff-eco2 signoff-eco3
 SIGNOFF_CORES = 4
 SIGNOFF_FLAGS =
 
 .PHONY: signoff-base check-grid-case
-signoff: signoff-base $(ECO_SIGNOFF)
+signoff: signoff-base $(ECO_SIGNOFF) signoff-g143
 	$(MAKE) --no-print-directory handoff
 
 # the sign-off command's rtl check leaves some wide sums to random runs; the final netlist is also proved

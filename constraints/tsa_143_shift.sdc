@@ -41,7 +41,7 @@ proc chain_clock {port direction} {
       if {[get_full_name $cell] in $apb_registers} {
         return pclk
       }
-      if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+      if {[regexp {^sg13g2_(buf|inv|dlygate4sd[123])_} [get_property $cell ref_name]]} {
         set through [expr {$side eq "input" ? "output" : "input"}]
         lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == $through"]]
       }

@@ -75,7 +75,8 @@ proc hang_branch {wrapper net trim} {
   lassign [$trim getLocation] x y
   lassign [nearest_pin $net $x $y] tap_x tap_y
   set length [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / double($dbu)}]
-  set stages [expr {1 + int($length / 1000.0)}]
+  set spacing [expr {[info exists ::memory_repeater_spacing] ? $::memory_repeater_spacing : 1000.0}]
+  set stages [expr {1 + int($length / $spacing)}]
   set input $net
   for {set stage 0} {$stage < $stages} {incr stage} {
     set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] $wrapper/memory_clock_tap_$stage]
@@ -156,7 +157,13 @@ foreach name $::memory_clocks {
   # walk up the men_q branch, over nets of the right polarity and free fanout, and take the net and trim cell
   # that come nearest the lead; the delay cells fill the gaps of up to 0.5 ns between branch points
   set best ""
-  foreach {candidate inverted} [tree_path $reference] {
+  set candidates [tree_path $reference]
+  if {[info exists ::memory_trunk_nets]} {
+    foreach trunk $::memory_trunk_nets {
+      lappend candidates $trunk 0
+    }
+  }
+  foreach {candidate inverted} $candidates {
     if {$inverted || [load_count $candidate] >= $fanout_limit} {
       continue
     }

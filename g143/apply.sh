@@ -8,9 +8,13 @@ out=build/g143
 rm -rf $out/rtl $out/tb $out/tests $out/design.json
 mkdir -p $out/tests
 cp -r rtl tb $out/
-for patch_file in eco/eco2/rtl.patch eco/eco3/rtl.patch g143/rtl.patch; do
+for patch_file in eco/eco2/rtl.patch eco/eco3/rtl.patch; do
   patch -s -p1 -d $out < $patch_file
 done
+rm -rf $out/rev3
+mkdir -p $out/rev3
+cp -r $out/rtl $out/rev3/
+patch -s -p1 -d $out < g143/rtl.patch
 patch -s -p1 -d $out < eco/tb.patch
 cp -r eco/eco3/cases $out/tests/cases
 
@@ -29,4 +33,8 @@ for clock in design["clocks"]:
         clock["period_ns"] = clock["target_ns"] = 7.0
 design["flow"] = {"config": "flow/g143/config.mk", "sdc": ["constraints/tsa_143_func.sdc"]}
 json.dump(design, open("%s/design.json" % out, "w"), indent=2)
+
+# revision 3's RTL alone, the reference of the grade's equivalence with the released function
+design["files"] = [path.replace(out + "/rtl/", out + "/rev3/rtl/") for path in design["files"]]
+json.dump(design, open("%s/rev3/design.json" % out, "w"), indent=2)
 PYTHON

@@ -5,12 +5,37 @@ G143_VARS = FLOW_BUILD=$(G143_HOME) FLOW_CONFIG=flow/g143/config.mk FLOW_SDC=con
   FUNC_SDC="constraints/tsa_143_func.sdc constraints/tsa_143_leads.tcl" DESIGN_JSON=$(G143_HOME)/design.json \
   FLOW_SCRIPTS="flow/config.mk $(sort $(wildcard flow/g143/*.tcl))" SYNTH_OPTIONS="$(SYNTH_OPTIONS_g143)"
 
-.PHONY: g143 g143-src $(addprefix g143-,synth floorplan place cts route final eqcheck)
+.PHONY: g143 g143-src g143-early g143-own-checks g143-rev3-eqcheck signoff-g143
+.PHONY: $(addprefix g143-,synth floorplan place cts route final eqcheck picture check-floorplan)
 
 g143-src:
 	bash g143/apply.sh
 
-$(addprefix g143-,synth floorplan place cts route final eqcheck): g143-src
+$(addprefix g143-,synth floorplan place cts route final eqcheck picture check-floorplan): g143-src
 	$(MAKE) --no-print-directory $(@:g143-%=%) $(G143_VARS)
 
 g143: g143-final
+
+g143-early: g143-place
+	signoff run signoff/tsa_143.toml --early $(G143_HOME)/place/$(DESIGN).def --out $(SIGNOFF_HOME)/tsa_143.early
+
+# the grade's own checks, with the tree targets of its clock plan
+G143_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells check-trees:clock_tree_143 check-spares
+G143_TREE_TARGETS = --insertion 3.4 --skew 0.25 --lead 1.35 1.65
+
+g143-own-checks: g143-src
+	$(MAKE) --no-print-directory own-checks $(G143_VARS) OWN_CHECKS="$(G143_CHECKS)" CHECK_LOGS=$(G143_HOME) \
+	  SIGNOFF_RUN=$(SIGNOFF_HOME)/tsa_143 TREE_TARGETS="$(G143_TREE_TARGETS)"
+
+# the grade's final netlist against revision 3's RTL: its RTL changes keep every register, so the grade
+# proves equal to the released function as well as to its own RTL
+g143-rev3-eqcheck: g143-src
+	$(MAKE) --no-print-directory eqcheck $(G143_VARS) EQ_ODB=$(CURDIR)/$(G143_HOME)/orfs/$(ECO_RESULTS)/6_final.odb \
+	  EQ_DIR=$(G143_HOME)/eqcheck_rev3 RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(G143_HOME)/rev3/design.json"))["files"]))')"
+
+signoff-g143: g143-final
+	signoff run signoff/tsa_143.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_HOME)/tsa_143
+	$(MAKE) --no-print-directory g143-own-checks
+	$(MAKE) --no-print-directory g143-eqcheck EQ_ODB=$(CURDIR)/$(G143_HOME)/orfs/$(ECO_RESULTS)/6_final.odb \
+	  EQ_DIR=$(G143_HOME)/eqcheck_final
+	$(MAKE) --no-print-directory g143-rev3-eqcheck

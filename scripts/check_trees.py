@@ -1,14 +1,22 @@
+import argparse
 import re
 import sys
 
-# the tree targets of the specification against the clock report on the signed-off extraction
-INSERTION_NS = 2.3
-SKEW_NS = 0.25
-LEAD_NS = (0.9, 1.1)
+# the tree targets of the specification against the clock report on the signed-off extraction; the
+# defaults are the base's, a speed grade gives its own
+parser = argparse.ArgumentParser()
+parser.add_argument("report")
+parser.add_argument("--insertion", type=float, default=2.3)
+parser.add_argument("--skew", type=float, default=0.25)
+parser.add_argument("--lead", type=float, nargs=2, default=(0.9, 1.1))
+arguments = parser.parse_args()
+INSERTION_NS = arguments.insertion
+SKEW_NS = arguments.skew
+LEAD_NS = tuple(arguments.lead)
 LEVELS = 8
 FANOUT = 8
 
-text = open(sys.argv[1]).read()
+text = open(arguments.report).read()
 failures = 0
 
 
@@ -24,7 +32,7 @@ trees = re.findall(r"^(scan enable tree|reset tree \S+):\s+(\d+) loads,\s+(\d+) 
                    text, re.M)
 fanout = re.search(r"largest clock net fanout (\d+)", text)
 if len(clocks) != 2 or len(leads) != 12 or len(trees) < 3 or not fanout:
-    sys.exit(f"FAIL  {sys.argv[1]}: the report lacks clocks, memory leads, trees or the clock fanout")
+    sys.exit(f"FAIL  {arguments.report}: the report lacks clocks, memory leads, trees or the clock fanout")
 
 for clock, sinks, low, mean, high, skew in clocks:
     check(float(high) <= INSERTION_NS, f"{clock}: insertion delay {high} ns at most, {sinks} registers (at most {INSERTION_NS})")

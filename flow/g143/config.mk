@@ -9,3 +9,10 @@ export TSA_FLOW_SDC = $(SDC_FILE)
 # clock tree: the memory leads of the grade's plan
 export TSA_ROOT
 export PRE_CTS_TCL = $(TSA_ROOT)/flow/g143/cts_pre.tcl
+export POST_CTS_TCL = $(TSA_ROOT)/flow/g143/cts_post.tcl
+
+# placement: read data registers beside their memory pins
+export POST_GLOBAL_PLACE_TCL = $(TSA_ROOT)/flow/g143/place_post.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(TSA_ROOT)/flow/g143/route_layers.tcl
