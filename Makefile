@@ -6,8 +6,12 @@ FLOW_CONFIG = flow/config.mk
 FLOW_SDC = constraints/tsa_flow.sdc
 FUNC_SDC = constraints/tsa_func.sdc
 DESIGN_JSON = design.json
-# hook scripts that the variant's settings add to every stage's inputs
+# hook scripts that the variant's settings add to a stage's inputs
 FLOW_SCRIPTS =
+FLOW_SCRIPTS_floorplan =
+FLOW_SCRIPTS_place =
+FLOW_SCRIPTS_cts =
+FLOW_SCRIPTS_grt =
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 SYNTH_DIR = $(FLOW_BUILD)/synth
@@ -65,12 +69,12 @@ floorplan: synth
 	mkdir -p $(RESULTS)
 	cmp -s $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v || cp $(SYNTH_DIR)/$(DESIGN).v $(RESULTS)/1_2_yosys.v
 	cmp -s $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc || cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
-	$(call stage,floorplan,$(RESULTS)/1_2_yosys.v $(STAGE_INPUTS) $(FLOORPLAN_SCRIPTS),$(RESULTS)/1_synth.* $(RESULTS)/2_*,$(RESULTS)/2_floorplan.odb)
+	$(call stage,floorplan,$(RESULTS)/1_2_yosys.v $(STAGE_INPUTS) $(FLOORPLAN_SCRIPTS) $(FLOW_SCRIPTS_floorplan),$(RESULTS)/1_synth.* $(RESULTS)/2_*,$(RESULTS)/2_floorplan.odb)
 	mkdir -p $(dir $(FLOORPLAN_DEF))
 	$(call to_def,$(RESULTS)/2_floorplan.odb,$(FLOORPLAN_DEF))
 
 place: floorplan
-	$(call stage,place,$(RESULTS)/2_floorplan.odb $(STAGE_INPUTS) $(PLACE_SCRIPTS),$(RESULTS)/3_*,$(RESULTS)/3_place.odb)
+	$(call stage,place,$(RESULTS)/2_floorplan.odb $(STAGE_INPUTS) $(PLACE_SCRIPTS) $(FLOW_SCRIPTS_place),$(RESULTS)/3_*,$(RESULTS)/3_place.odb)
 	mkdir -p $(dir $(PLACED_DEF))
 	$(call to_def,$(RESULTS)/3_place.odb,$(PLACED_DEF))
 	ODB=$(RESULTS)/3_place.odb TSA_FLOW_SDC=$(FLOW_SDC) $(pnr_command) flow/place_check.tcl 2>&1 | tee $(FLOW_BUILD)/place/check.log
@@ -217,7 +221,7 @@ CTS_DIR = $(FLOW_BUILD)/cts
 CTS_SCRIPTS = flow/memory_clock_detach.tcl flow/clock_gates.tcl flow/cts_post.tcl flow/memory_clock.tcl flow/clock_arrival.tcl flow/scan_trace.tcl
 
 cts: place
-	$(call stage,cts,$(RESULTS)/3_place.odb $(STAGE_INPUTS) $(CTS_SCRIPTS),$(RESULTS)/4_*,$(RESULTS)/4_cts.odb)
+	$(call stage,cts,$(RESULTS)/3_place.odb $(STAGE_INPUTS) $(CTS_SCRIPTS) $(FLOW_SCRIPTS_cts),$(RESULTS)/4_*,$(RESULTS)/4_cts.odb)
 	mkdir -p $(CTS_DIR)
 	$(call to_def,$(RESULTS)/4_cts.odb,$(CTS_DIR)/$(DESIGN).def)
 	ODB=$(RESULTS)/4_cts.odb TSA_FLOW_SDC=$(FLOW_SDC) $(pnr_command) flow/clock_report.tcl > $(CTS_DIR)/clock.log 2>&1
@@ -228,7 +232,7 @@ cts: place
 ROUTE_DIR = $(FLOW_BUILD)/route
 
 route: cts
-	$(call stage,grt,$(RESULTS)/4_cts.odb $(STAGE_INPUTS) flow/route_layers.tcl,$(RESULTS)/5_*,$(RESULTS)/5_1_grt.odb)
+	$(call stage,grt,$(RESULTS)/4_cts.odb $(STAGE_INPUTS) flow/route_layers.tcl $(FLOW_SCRIPTS_grt),$(RESULTS)/5_*,$(RESULTS)/5_1_grt.odb)
 	$(call stage,route,$(RESULTS)/5_1_grt.odb $(STAGE_INPUTS) flow/route_gate.tcl,$(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*,$(RESULTS)/5_route.odb)
 	mkdir -p $(ROUTE_DIR)
 	$(call to_def,$(RESULTS)/5_route.odb,$(ROUTE_DIR)/$(DESIGN).def)

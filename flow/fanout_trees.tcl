@@ -112,6 +112,10 @@ proc build_tree {root prefix} {
   # level by level from the loads up, larger cells as the groups spread
   set points [lmap load $loads {point_of $load}]
   set cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  # a speed grade may start with larger cells
+  if {[info exists ::fanout_tree_cells]} {
+    set cells $::fanout_tree_cells
+  }
   set level 0
   set made 0
   set kept {}

@@ -3,7 +3,9 @@
 G143_HOME = build/g143
 G143_VARS = FLOW_BUILD=$(G143_HOME) FLOW_CONFIG=flow/g143/config.mk FLOW_SDC=constraints/tsa_143_flow.sdc \
   FUNC_SDC="constraints/tsa_143_func.sdc constraints/tsa_143_leads.tcl" DESIGN_JSON=$(G143_HOME)/design.json \
-  FLOW_SCRIPTS="flow/config.mk $(sort $(wildcard flow/g143/*.tcl))" SYNTH_OPTIONS="$(SYNTH_OPTIONS_g143)"
+  FLOW_SCRIPTS=flow/config.mk FLOW_SCRIPTS_place="flow/g143/place_post.tcl flow/g143/resize_post.tcl" \
+  FLOW_SCRIPTS_cts="flow/g143/cts_pre.tcl flow/g143/cts_post.tcl" FLOW_SCRIPTS_grt=flow/g143/route_layers.tcl \
+  SYNTH_OPTIONS="$(SYNTH_OPTIONS_g143)"
 
 .PHONY: g143 g143-src g143-early g143-own-checks g143-rev3-eqcheck signoff-g143
 .PHONY: $(addprefix g143-,synth floorplan place cts route final eqcheck picture check-floorplan)
@@ -21,7 +23,7 @@ g143-early: g143-place
 
 # the grade's own checks, with the tree targets of its clock plan
 G143_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells check-trees:clock_tree_143 check-spares
-G143_TREE_TARGETS = --insertion 3.4 --skew 0.25 --lead 1.35 1.65
+G143_TREE_TARGETS = --insertion 3.2 --skew 0.25 --plan constraints/tsa_143_leads.tcl --tolerance 0.15
 
 g143-own-checks: g143-src
 	$(MAKE) --no-print-directory own-checks $(G143_VARS) OWN_CHECKS="$(G143_CHECKS)" CHECK_LOGS=$(G143_HOME) \

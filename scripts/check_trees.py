@@ -9,7 +9,15 @@ parser.add_argument("report")
 parser.add_argument("--insertion", type=float, default=2.3)
 parser.add_argument("--skew", type=float, default=0.25)
 parser.add_argument("--lead", type=float, nargs=2, default=(0.9, 1.1))
+parser.add_argument("--plan", help="Tcl file of planned leads, one 'wrapper lead' pair a line")
+parser.add_argument("--tolerance", type=float, default=0.15)
 arguments = parser.parse_args()
+planned = {}
+if arguments.plan:
+    planned = {wrapper: float(lead) for wrapper, lead in
+               re.findall(r"^\s*(u_\S+)\s+([\d.]+)\s*$", open(arguments.plan).read(), re.M)}
+    if not planned:
+        sys.exit(f"FAIL  {arguments.plan}: no planned leads")
 INSERTION_NS = arguments.insertion
 SKEW_NS = arguments.skew
 LEAD_NS = tuple(arguments.lead)
@@ -38,7 +46,13 @@ for clock, sinks, low, mean, high, skew in clocks:
     check(float(high) <= INSERTION_NS, f"{clock}: insertion delay {high} ns at most, {sinks} registers (at most {INSERTION_NS})")
     check(float(skew) <= SKEW_NS, f"{clock}: skew {skew} ns among registers (at most {SKEW_NS})")
 for memory, lead, _ in leads:
-    check(LEAD_NS[0] <= float(lead) <= LEAD_NS[1], f"{memory}: lead {lead} ns ({LEAD_NS[0]} to {LEAD_NS[1]})")
+    low, high = LEAD_NS
+    if planned:
+        wrapper = memory[:-len("/u_mem")]
+        if wrapper not in planned:
+            sys.exit(f"FAIL  {memory}: no planned lead in {arguments.plan}")
+        low, high = planned[wrapper] - arguments.tolerance, planned[wrapper] + arguments.tolerance
+    check(low <= float(lead) <= high, f"{memory}: lead {lead} ns ({low:.2f} to {high:.2f})")
 for name, loads, buffers, levels, widest in trees:
     check(int(levels) <= LEVELS and int(widest) <= FANOUT,
           f"{name}: {loads} loads, {buffers} buffers, {levels} levels, fanout {widest} (at most {LEVELS} and {FANOUT})")

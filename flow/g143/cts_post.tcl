@@ -4,6 +4,14 @@
 # limit
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# the ports' own nets are kept, so that repair keeps every port buffer: it had removed those of ts_valid and
+# evt_ready for their paths into the ingress, and a port that switches needs one
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk pclk}} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
 set port_net [$block findNet clk]
 set root ""
 foreach iterm [$port_net getITerms] {

@@ -2,8 +2,6 @@
 # leads of the constraints are taken off first, since a pin's latency would hide its built branch
 source $::env(TSA_ROOT)/constraints/tsa_143_leads.tcl
 set ::memory_lead_plan $memory_leads
-# repeaters every 400 um, which the branches to the farthest memories need for their lead
-set ::memory_repeater_spacing 400.0
 foreach {wrapper lead} $memory_leads {
   unset_clock_latency [get_pins $wrapper/u_mem/A_CLK]
 }
