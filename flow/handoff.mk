@@ -59,6 +59,8 @@ handoff-text $(addprefix handoff-text-,$(HANDOFF_GRADES)):
 	  $(handoff_command) flow/handoff_sdc.tcl > $(handoff_text_dir)/sdc_$(mode).log 2>&1 || \
 	  (tail -20 $(handoff_text_dir)/sdc_$(mode).log; exit 1)) &&) true
 	ODB=$(call handoff_results,$(handoff_text_revision))/6_final.odb TEXT_DIR=$(handoff_text_dir) \
+	  $(if $(filter base,$(handoff_text_revision)),,TEXT_SOURCE="the $(handoff_text_revision) layout and \
+	  $(call handoff_sdc,$(handoff_text_revision),func), $(call handoff_sdc,$(handoff_text_revision),shift)") \
 	  WRITTEN_SDC="$(foreach mode,$(HANDOFF_MODES),$(mode) $(handoff_text_dir)/tsa_$(mode).sdc)" \
 	  $(handoff_command) flow/handoff_text.tcl > $(handoff_text_dir)/text.log 2>&1 || \
 	  (tail -20 $(handoff_text_dir)/text.log; exit 1)

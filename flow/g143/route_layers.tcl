@@ -1,6 +1,7 @@
-# as the base's, with a twentieth more of Metal2 for the global router: at 0.30 the vertical edge beside the
-# south-east corner of the checker's bank 0 low memory stayed one track over after repair
-set_global_routing_layer_adjustment Metal2 0.25
+# as the base's, with a tenth more of Metal2 for the global router: at 0.30 and at 0.25 two to four vertical
+# edges at the lower pins of the checker's bank 0 low memory, where its write data and mask registers and
+# the pair's read data registers meet in the channel, stayed one track over after repair
+set_global_routing_layer_adjustment Metal2 0.20
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 set_routing_layers -signal Metal2-Metal5
