@@ -11,7 +11,8 @@ export TSA_ROOT
 export PRE_CTS_TCL = $(TSA_ROOT)/flow/g143/cts_pre.tcl
 export POST_CTS_TCL = $(TSA_ROOT)/flow/g143/cts_post.tcl
 
-# placement: read data registers beside their memory pins
+# placement: the base's pins, read data registers beside their memory pins
+export PRE_IO_PLACEMENT_TCL = $(TSA_ROOT)/flow/g143/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(TSA_ROOT)/flow/g143/place_post.tcl
 
 # routing

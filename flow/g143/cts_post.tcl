@@ -5,13 +5,22 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# the ports' own nets are kept, so that repair keeps every port buffer: it had removed those of ts_valid and
-# evt_ready for their paths into the ingress, and a port that switches needs one
+# the port buffers are kept from repair, which had removed those of ts_valid and evt_ready for their paths
+# into the ingress: a port that switches needs one. Their nets stay free, so that antenna repair can reach
+# the long input wires
+set kept 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk pclk}} {
-    [$bterm getNet] setDoNotTouch 1
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk pclk}} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr kept
+    }
   }
 }
+puts "port buffers: $kept kept from repair"
 set port_net [$block findNet clk]
 set root ""
 foreach iterm [$port_net getITerms] {
