@@ -1023,3 +1023,172 @@ Counters leave each unit as 32-bit buses (``cnt_*``), cleared by a one-cycle
 ``cnt_clear``. The lookup and PCR units raise ``init_done`` when their
 table clear ends; ``core_ready`` is the registered AND of both, and gates
 ``ts_ready``.
+
+143 MHz speed grade
+-------------------
+
+The grade carries revision 3's function (``CTRL`` bits 4 and 5 included)
+with ``clk`` at 7.00 ns (142.9 MHz), which at 24 cycles a packet carries
+5.95 million packets a second. It keeps the base's outline, pins, pin order
+and twelve memories, so the top's floorplan serves it unchanged, and is a
+netlist and layout of its own. Its RTL is revision 3's with the timing patch
+below, applied by ``make g143`` into ``build/g143``, and it is judged by
+revision 3's bench as it stands. ``pclk`` stays at 20 ns and scan shift at
+40 ns.
+
+.. list-table:: Functional port budgets of the grade
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - budget, in and out
+   * - ``ts_*``
+     - west
+     - 2.80 ns
+   * - ``tod_time``
+     - west
+     - 3.79 ns
+   * - ``evt_*``
+     - east
+     - 3.13 ns
+   * - ``pt_i_*``, ``pt_o_*``
+     - north, south
+     - 3.54 ns
+   * - APB
+     - south
+     - 9.0 ns on ``pclk``
+   * - other ports
+     -
+     - 2.80 ns
+
+The budgets are the 117.5 MHz ones scaled by 7.00/8.51 and rounded up to
+10 ps, since the neighbours keep their share of the faster cycle. Every
+``set_max_delay`` bound (resets, test mode, the crossings) is one core
+period, 7.00 ns, in both modes.
+
+Memory clock plan
+~~~~~~~~~~~~~~~~~
+
+A read costs the macro's clock-to-output in one cycle. The kit's Liberty
+gives the following at the slow corner (1.08 V, 125 C) and the fast corner.
+
+.. list-table:: Memory timing from the kit's Liberty
+   :header-rows: 1
+
+   * - macro
+     - clock to output, slow
+     - clock to output, fast
+     - input setup, slow
+     - input hold, slow
+   * - 512x64
+     - 6.42 to 6.73 ns
+     - 2.35 ns
+     - -0.20 to -1.27 ns
+     - up to 1.05 ns
+   * - 256x64
+     - 5.15 to 5.29 ns
+     - 
+     - 
+     - 
+
+A memory clocked with its registers cannot be read into a register within
+7.00 ns, so each memory's clock pin leads the mean of its wrapper's
+registers. The lead L moves time from the input side (address, data,
+enables into the macro, due at T - L) to the output side (the macro's data
+into its read register, due at T + L). On the output side the late derate
+takes the clock-to-output to 7.07 ns, and the scan flop's setup (0.37 to
+0.55 ns) and the 0.26 ns uncertainty come on top, so a 512x64 needs a lead
+of about 1.0 ns when its read register stands beside its data pin, and a
+256x64 none. On the input side, placed with ideal leads of 1.5 ns, the
+worst memory input had 3.4 ns of slack (the PCR state memory's write
+enable) and the 512x64 inputs 4.0 ns or more. The lead is therefore set
+well above the output side's need, where the tree can give it:
+
+.. list-table:: Planned memory leads of the grade
+   :header-rows: 1
+
+   * - memories
+     - lead
+   * - lookup ways, checker banks, PCR state and histogram
+     - 1.5 ns
+   * - section memories 0 to 3
+     - 1.2 ns
+
+The section memories stand at the east end, farthest from the tree's root,
+and their branches are the longest, so their lead is planned lower. The
+lead costs no hold: at the fast corner it shrinks to 0.42 to 0.68 ns, while
+the read path still has the macro's 2.35 ns, and on the input side it
+covers the macros' input hold, so no hold buffer is needed at a memory
+input, as in the base.
+
+The tree gives the leads as follows. The register tree starts behind a
+delay of about 0.45 ns at the slow corner (``sg13g2_dlygate4sd2_1`` and a
+``sg13g2_buf_16`` beside the root), and two memory trunks (``sg13g2_buf_16``)
+hang on the ``clk`` port's net ahead of it. Each memory's branch leaves the
+net that comes nearest its planned lead, among the trunks, the port's net
+and the register tree's nets, through a tap buffer, a repeater every 1,000
+um, a trim cell and a buffer beside the clock pin. Repeaters every 400 um
+were 0.3 ns slower. The constraints set the planned leads as ideal latencies
+on the memories' clock pins until the tree is built, so placement sees them.
+
+.. list-table:: Tree targets of the grade, slow corner, signed-off extraction
+   :header-rows: 1
+
+   * - item
+     - target
+   * - insertion delay, ``clk`` and ``pclk``
+     - 3.2 ns or less
+   * - skew among registers
+     - 0.25 ns or less
+   * - memory lead
+     - the planned lead +/- 0.15 ns
+
+Floorplan and placement
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros stand as in the base: the leads come from the tree, and each
+pair already faces its pins to its wrapper registers in the channel. Every
+signal pin is placed where the base's pin order puts it, on its layer.
+After global placement each memory's read data registers are moved beside
+their data pins, since the placer had put some up to 850 um away, where a
+repair buffer then drove the wire in 0.71 ns. The reset and scan enable
+trees start from ``sg13g2_buf_4`` leaves: in shift mode the reset runs from
+the ``rst_n`` pin in the north-west corner to every flop within one core
+period counted from the mean clock arrival, and the base's ``buf_2`` leaves
+left it 0.45 ns past recovery. The port buffers are kept from repair, which
+had removed those of ``ts_valid`` and ``evt_ready``. The global router keeps
+0.20 of Metal2 free, against 0.30 in the base, since the channel of checker
+bank 0 holds the read registers of both memories beside their write data
+and mask registers.
+
+RTL changes for timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each change answers a path of a placed or routed run at 7.00 ns (run
+g143-1), and each keeps every register, so no cycle budget moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - path
+     - slack before
+   * - ingress buffer entries load on an enable, not a clock gate
+     - ``ts_data[60]`` through the push logic to
+       ``u_ingress/g_entry[0].u_gate`` (a gate's clock pin is about 1 ns
+       ahead of its registers)
+     - -0.28 ns at global route
+   * - ingress counters count on an enable, not a clock gate
+     - ``ts_data[62]`` through ``count_event`` to
+       ``u_ingress/g_counter[1].u_gate``
+     - -0.75 ns after the tree
+   * - the PCR update multiplies both 16-bit digits and then selects
+     - ``u_pcr/u_update/multiply_step_q[0]`` through the digit select and
+       the constant multiplier to ``step_sum_q[28]``
+     - -0.20 ns after the tree
+
+With the three, placed slack went from -0.31 to +0.12 ns. The grade's
+final netlist is proved equal to its own RTL and to revision 3's RTL by the
+equivalence check (``make g143-eqcheck``, ``make g143-rev3-eqcheck``), so
+the patch changes no function.

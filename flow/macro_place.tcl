@@ -61,6 +61,9 @@ place_pair u_section_ram2 u_section_ram3 $section_x $south_y $channel
 # no cells in the mouth of a pair's channel, 40 um on either side of the memories' inner edge and across the
 # keep-outs, since the buffers that repair put there left a track of overflow on the vertical layers
 set mouth 40.0
+if {[info exists ::env(TSA_CHANNEL_MOUTH)]} {
+  set mouth $::env(TSA_CHANNEL_MOUTH)
+}
 set keepout 10.0
 foreach {west east} {u_lookup_way0 u_lookup_way1 u_pcr_state u_pcr_hist u_check_bank0_lo u_check_bank0_hi
                      u_check_bank1_lo u_check_bank1_hi u_section_ram0 u_section_ram1 u_section_ram2 u_section_ram3} {

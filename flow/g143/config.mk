@@ -11,6 +11,10 @@ export TSA_ROOT
 export PRE_CTS_TCL = $(TSA_ROOT)/flow/g143/cts_pre.tcl
 export POST_CTS_TCL = $(TSA_ROOT)/flow/g143/cts_post.tcl
 
+# floorplan: the channel mouths kept free of cells 70 um deep, not 40: in four runs one to four vertical
+# edges 5 to 30 um above the 40 um band at checker bank 0 stayed a track over after repair
+export TSA_CHANNEL_MOUTH = 70
+
 # placement: the base's pins, read data registers beside their memory pins
 export PRE_IO_PLACEMENT_TCL = $(TSA_ROOT)/flow/g143/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(TSA_ROOT)/flow/g143/place_post.tcl
