@@ -156,17 +156,19 @@ check-tm2-case:
 # synthesized cells against the specification's planned size
 SPEC = doc/specification.rst
 
+CELLS_TABLE = Planned size per unit
+
 check-cells: check-cells-case
-	python3 scripts/check_cells.py $(SYNTH_DIR)/cells_by_unit.txt $(SPEC)
+	python3 scripts/check_cells.py $(SYNTH_DIR)/cells_by_unit.txt $(SPEC) "$(CELLS_TABLE)"
 
 # 6% over the plan in every unit must fail and 3% over must pass
 check-cells-case:
 	mkdir -p $(CASES_DIR)
-	planned=$$(python3 scripts/check_cells.py --total $(SPEC)); \
+	planned=$$(python3 scripts/check_cells.py --total $(SPEC) "$(CELLS_TABLE)"); \
 	python3 tests/cases/cell_count.py $(SYNTH_DIR)/cells_by_unit.txt $$((planned * 106 / 100)) $(CASES_DIR)/cells_over.txt && \
-	! python3 scripts/check_cells.py $(CASES_DIR)/cells_over.txt $(SPEC) && \
+	! python3 scripts/check_cells.py $(CASES_DIR)/cells_over.txt $(SPEC) "$(CELLS_TABLE)" && \
 	python3 tests/cases/cell_count.py $(SYNTH_DIR)/cells_by_unit.txt $$((planned * 103 / 100)) $(CASES_DIR)/cells_near.txt && \
-	python3 scripts/check_cells.py $(CASES_DIR)/cells_near.txt $(SPEC)
+	python3 scripts/check_cells.py $(CASES_DIR)/cells_near.txt $(SPEC) "$(CELLS_TABLE)"
 
 # the clock, memory, scan enable and reset trees against the specification's targets, on the signed-off
 # extraction: the sign-off run's parasitics of the slow corner, its constraints, and an ideal edge at the
@@ -274,7 +276,7 @@ SIGNOFF_CORES = 4
 SIGNOFF_FLAGS =
 
 .PHONY: signoff-base check-grid-case
-signoff: signoff-base $(ECO_SIGNOFF) signoff-g143
+signoff: signoff-g143 signoff-base $(ECO_SIGNOFF)
 	$(MAKE) --no-print-directory handoff
 
 # the sign-off command's rtl check leaves some wide sums to random runs; the final netlist is also proved

@@ -1192,3 +1192,66 @@ With the three, placed slack went from -0.31 to +0.12 ns. The grade's
 final netlist is proved equal to its own RTL and to revision 3's RTL by the
 equivalence check (``make g143-eqcheck``, ``make g143-rev3-eqcheck``), so
 the patch changes no function.
+
+Size of the grade
+~~~~~~~~~~~~~~~~~
+
+The grade's synthesis at high effort, with its RTL patch, is its planned
+size, and the grade's cell check holds it to this table as the base's is
+held to its own (within 10% for each unit and 5% in total).
+
+.. list-table:: Planned size per unit of the 143 MHz grade
+   :header-rows: 1
+   :widths: 14 10 10 66
+
+   * - unit
+     - base
+     - planned
+     - change
+   * - ``u_section``
+     - 15,373
+     - 15,288
+     - 
+   * - ``u_pcr``
+     - 7,395
+     - 7,962
+     - the second constant multiplier of the step sum
+   * - ``u_regs``
+     - 4,861
+     - 4,850
+     - 
+   * - ``u_check``
+     - 3,890
+     - 3,888
+     - 
+   * - ``u_lookup``
+     - 3,544
+     - 3,502
+     - 
+   * - ``u_ingress``
+     - 2,252
+     - 2,866
+     - the load enables of the two buffer entries (268 flops) and four counters
+   * - ``u_evq``
+     - 2,821
+     - 2,803
+     - 
+   * - ``(top)``
+     - 878
+     - 938
+     - 
+   * - ``u_passthru``
+     - 290
+     - 290
+     - 
+   * - ``u_apb_rst``
+     - 4
+     - 4
+     - 
+   * - ``u_core_rst``
+     - 3
+     - 3
+     - 
+
+The total is 42,394 cells with 12,489 registers, 2.6% over the base's
+41,311.

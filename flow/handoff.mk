@@ -1,7 +1,7 @@
 # hand-off views of the base and of each ECO revision, built from their final databases without changing them
 HANDOFF_HOME = build/handoff
-HANDOFF_REVISIONS = base eco1 eco2 eco3
-# g143 joins HANDOFF_REVISIONS once its layout exists; until then make handoff-text-g143 handoff-models-g143
+HANDOFF_REVISIONS = base eco1 eco2 eco3 g143
+# speed grades, with a layout, constraints and pin order of their own
 HANDOFF_GRADES = g143
 handoff_all = $(sort $(HANDOFF_REVISIONS) $(HANDOFF_GRADES))
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C

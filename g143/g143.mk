@@ -27,7 +27,8 @@ G143_TREE_TARGETS = --insertion 3.2 --skew 0.25 --plan constraints/tsa_143_leads
 
 g143-own-checks: g143-src
 	$(MAKE) --no-print-directory own-checks $(G143_VARS) OWN_CHECKS="$(G143_CHECKS)" CHECK_LOGS=$(G143_HOME) \
-	  SIGNOFF_RUN=$(SIGNOFF_HOME)/tsa_143 TREE_TARGETS="$(G143_TREE_TARGETS)"
+	  SIGNOFF_RUN=$(SIGNOFF_HOME)/tsa_143 TREE_TARGETS="$(G143_TREE_TARGETS)" \
+	  CELLS_TABLE="Planned size per unit of the 143 MHz grade"
 
 # the grade's final netlist against revision 3's RTL: its RTL changes keep every register, so the grade
 # proves equal to the released function as well as to its own RTL
@@ -35,7 +36,8 @@ g143-rev3-eqcheck: g143-src
 	$(MAKE) --no-print-directory eqcheck $(G143_VARS) EQ_ODB=$(CURDIR)/$(G143_HOME)/orfs/$(ECO_RESULTS)/6_final.odb \
 	  EQ_DIR=$(G143_HOME)/eqcheck_rev3 RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(G143_HOME)/rev3/design.json"))["files"]))')"
 
-signoff-g143: g143-final
+# the frozen check compares the grade's pins with the base's final layout
+signoff-g143: g143-final final
 	signoff run signoff/tsa_143.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_HOME)/tsa_143
 	$(MAKE) --no-print-directory g143-own-checks
 	$(MAKE) --no-print-directory g143-eqcheck EQ_ODB=$(CURDIR)/$(G143_HOME)/orfs/$(ECO_RESULTS)/6_final.odb \

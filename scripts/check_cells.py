@@ -8,11 +8,11 @@ UNIT_TOLERANCE = 0.10
 UNIT_SLACK = 20
 
 
-def planned_units(spec):
+def planned_units(spec, title):
     text = open(spec).read()
-    start = text.find(".. list-table:: Planned size per unit")
+    start = text.find(f".. list-table:: {title}")
     if start < 0:
-        sys.exit(f"{spec}: no table 'Planned size per unit'")
+        sys.exit(f"{spec}: no table '{title}'")
     table = text[start:].split("\n\n", 2)[1]
     rows = re.findall(r"\* - ``(\S+)``\n\s+- [\d,]+\n\s+- ([\d,]+)", table)
     if not rows:
@@ -34,12 +34,15 @@ def synthesized_units(source):
     return units
 
 
+# the base's table comes first; a speed grade names its own
+TITLE = "Planned size per unit"
+
 if sys.argv[1] == "--total":
-    print(sum(planned_units(sys.argv[2]).values()))
+    print(sum(planned_units(sys.argv[2], sys.argv[3] if len(sys.argv) > 3 else TITLE).values()))
     sys.exit(0)
 
 units = synthesized_units(sys.argv[1])
-planned = planned_units(sys.argv[2])
+planned = planned_units(sys.argv[2], sys.argv[3] if len(sys.argv) > 3 else TITLE)
 if set(units) != set(planned):
     sys.exit(f"units differ: synthesized {sorted(set(units) - set(planned))}, planned {sorted(set(planned) - set(units))}")
 
