@@ -119,6 +119,53 @@ latency. Under that budget the model is optimistic by the block's clock
 insertion delay, up to 1.89 ns at the slow corner, so the top takes the max
 clock tree delay of ``clk`` in the model off the bound for these two inputs.
 
+143 MHz grade
+-------------
+
+The 143 MHz grade is a block of its own with revision 3's function and
+registers. For the top it changes the following, and nothing else: the
+outline, every pin and its place, the supply straps and the memories are
+the base's, so the grade drops into the same floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 117.5 MHz (base and revisions)
+     - 143 MHz grade
+   * - ``clk`` period
+     - 8.51 ns
+     - 7.00 ns
+   * - ``ts_*`` in and out
+     - 3.4 ns
+     - 2.80 ns
+   * - ``tod_time``
+     - 4.6 ns
+     - 3.79 ns
+   * - ``evt_*`` in and out
+     - 3.8 ns
+     - 3.13 ns
+   * - ``pt_i_*``, ``pt_o_*``
+     - 4.3 ns
+     - 3.54 ns
+   * - ``apb_*``, scan ports in ``shift``
+     - 9.0 ns, 10 ns
+     - unchanged
+   * - ``rst_n``, ``presetn``, crossings, ``test_mode``
+     - max delay 8.51 ns
+     - max delay 7.00 ns
+   * - hand-off views
+     - ``build/handoff/base``, ``eco1`` to ``eco3``
+     - ``build/handoff/g143``, with ``tsa_143_func.sdc`` and
+       ``tsa_143_shift.sdc``
+
+The grade's register tree starts behind a delay of about 0.45 ns, so its
+``clk`` insertion delay is larger than the base's, and its memories lead
+their registers by 1.2 to 1.5 ns. The top balances against the grade's own
+latency file; its figures per corner are in the reference on hand-off views.
+The note on the reset inputs' timing model above holds for the grade with
+its own insertion delay.
+
 Metal fill and density
 ----------------------
 

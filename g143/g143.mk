@@ -7,7 +7,7 @@ G143_VARS = FLOW_BUILD=$(G143_HOME) FLOW_CONFIG=flow/g143/config.mk FLOW_SDC=con
   FLOW_SCRIPTS_cts="flow/g143/cts_pre.tcl flow/g143/cts_post.tcl" FLOW_SCRIPTS_grt=flow/g143/route_layers.tcl \
   SYNTH_OPTIONS="$(SYNTH_OPTIONS_g143)"
 
-.PHONY: g143 g143-src g143-early g143-own-checks g143-rev3-eqcheck signoff-g143
+.PHONY: g143 g143-src g143-early g143-own-checks g143-rev3-eqcheck g143-sums signoff-g143
 .PHONY: $(addprefix g143-,synth floorplan place cts route final eqcheck picture check-floorplan)
 
 g143-src:
@@ -36,8 +36,15 @@ g143-rev3-eqcheck: g143-src
 	$(MAKE) --no-print-directory eqcheck $(G143_VARS) EQ_ODB=$(CURDIR)/$(G143_HOME)/orfs/$(ECO_RESULTS)/6_final.odb \
 	  EQ_DIR=$(G143_HOME)/eqcheck_rev3 RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(G143_HOME)/rev3/design.json"))["files"]))')"
 
+# the grade's netlist freeze: its final database, DEF, netlist and GDS hold the sums written from the build
+# that the committed files make
+G143_SUMS = flow/g143/freeze.sha256
+
+g143-sums: g143-final
+	python3 scripts/freeze_sums.py check $(G143_SUMS) $(G143_HOME)/orfs/$(ECO_RESULTS)
+
 # the frozen check compares the grade's pins with the base's final layout
-signoff-g143: g143-final final
+signoff-g143: g143-sums final
 	signoff run signoff/tsa_143.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_HOME)/tsa_143
 	$(MAKE) --no-print-directory g143-own-checks
 	$(MAKE) --no-print-directory g143-eqcheck EQ_ODB=$(CURDIR)/$(G143_HOME)/orfs/$(ECO_RESULTS)/6_final.odb \
