@@ -1,11 +1,11 @@
 g143-1: closing the 143 MHz grade to a routed block
 ===================================================
 
-Nine flow runs took the grade from revision 3's RTL at 7.00 ns to a routed
-block without overflow. Each changed a cause that the previous run's paths,
+Eleven flow runs took the grade from revision 3's RTL at 7.00 ns to the
+routed block that was signed off. Each changed a cause that the previous run's paths,
 congestion report or clock table showed. Slack is the flow's own, at the
 slow corner, in ns. The runs were made in the working tree between commits
-6030d4a and d7d9690; the rows name the commit whose files match the run.
+6030d4a and 40a03a6; the rows name the commit whose files match the run.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,21 @@ slow corner, in ns. The runs were made in the working tree between commits
      - -0.743
      - +0.032
      - +0.542
-     - GDS (+0.422, hold +0.068)
+     - GDS (+0.422, hold +0.068); sign-off frozen failed on the pins
+       and order, antenna on 31 input nets
+   * - 10 (10b76a4)
+     - the base's pins, port buffer cells kept instead of their nets
+     - -0.743
+     - not read
+     - 1 edge at capacity
+     - route gate
+   * - 11 (40a03a6)
+     - channel mouths kept free 70 um deep
+     - -0.367
+     - +0.135
+     - +0.264
+     - GDS (+0.366, hold +0.083); rebuilt byte for byte from a clean
+       clone of a3e199e and signed off there
 
 Run 1 showed three causes. Paths from ``ts_data`` through the ingress's
 push and event logic ended on the enables of the entry and counter clock
@@ -112,11 +126,19 @@ took the last level from 0.58 to about 0.3 ns. Run 5's sign-off slack check
 found that repair had removed the port buffers of ``ts_valid`` and
 ``evt_ready``; the grade keeps the ports' nets from repair since run 8.
 
-Global routing overflowed by one track on two to four vertical edges at the
-lower pins of the checker's bank 0 low memory in four runs, at Metal2
-adjustments of 0.30 and 0.25. The read data registers of the pair, its
-write data and mask registers all meet in that channel. At 0.20 the global
-route of run 9 has no overflow.
+Global routing overflowed by one track on one to four vertical edges at the
+lower pins of the checker's bank 0 low memory in five runs, at Metal2
+adjustments of 0.30, 0.25 and 0.20. The read data registers of the pair, its
+write data and mask registers all meet in that channel, and every edge over
+capacity lay 5 to 30 um above the 40 um band at the channel's mouth that is
+kept free of cells. Run 11 keeps the band 70 um deep and has no overflow.
+
+Run 9's sign-off run failed its frozen check on 205 pins and 195 changes
+of order, since the pin placer orders each edge by the cells, and its
+antenna check on 31 input nets from the south edge, which repair could not
+give diodes while their nets were kept. Run 10 places every pin from the
+base's pin order (all 613 pin shapes equal the base's) and keeps the port
+buffer cells instead of their nets.
 
 Not done: the placement of the checker's read data registers was not
 weighed against the absence compare's wires beyond what repair gave, and no
