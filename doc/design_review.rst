@@ -173,3 +173,63 @@ Every case is fixed. Runs are named as ``design.json`` lists them
        again lowest first, a release racing packets of its key in both
        orders; ``test=absence``: automatic release at and one tick past
        ``RELEASE_TIME``, a full free list holding a release back
+
+143 MHz grade
+-------------
+
+The grade's plan and its first signed-off layout were read the same way, by
+a reading that had no part in them: the lead arithmetic, hold at the fast
+corner with the leads, the RTL patch in functional and scan use, the shift
+mode's reset bound, the layout-only ``scan_en`` bound, the scaled port
+budgets, the crossings' bounds and the clock trunk's delay. It found no
+fault that breaks timing or function. Its four findings follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - On the signed-off extraction lookup way 1 leads by 1.655 ns and
+       section memory 1 by 1.356 ns, 5 and 6 ps over their plan, so the
+       grade's tree check fails.
+     - medium
+     - None in the frozen layout: the branches were built to the flow's
+       extraction, which reads 0.06 to 0.10 ns less. Listed as
+       ``clock_tree_143`` in ``signoff/pending`` and in the specification.
+     - ``make g143-own-checks`` (``check-trees``), OPEN
+   * - G2
+     - The plan gave the least lead (1.2 ns) to the section memories, which
+       are 512x64 and need the most, and 1.5 ns to the 256x64 PCR memories,
+       which need none. The section read paths keep 0.41 ns of slack
+       against 0.86 ns and more for the others.
+     - medium
+     - The specification now gives the reason (the tree's reach from the
+       root) and the read slack of each kind; the layout keeps the plan.
+     - sign-off ``slack``, setup at slow on the section read paths
+   * - G3
+     - The specification's Liberty figures were narrower than the tables:
+       512x64 clock to output 6.31 to 6.73 ns, fast 2.32 to 2.48 ns, 256x64
+       5.04 to 5.46 ns, input hold up to 1.38 ns on ``A_ADDR``, more than
+       the section leads, against the claim that the leads cover it.
+     - low
+     - Table and text corrected; the text gives the measured memory input
+       hold slack (0.30 ns slow, 0.13 ns fast).
+     - sign-off ``slack``, hold at both corners
+   * - G4
+     - The specification and the reset tree script gave different figures
+       for the base's reset recovery miss.
+     - low
+     - Both now say the buf_2 leaves' last level took 0.58 ns and the reset
+       missed recovery by 0.45 ns in one run.
+     - sign-off ``slack``, recovery in shift mode (+0.71 ns)
+
+The reading confirmed by calculation that the port budgets are the
+117.5 MHz ones scaled by 7.00/8.51 and rounded up to 10 ps, that the PCR
+change is exact (a 16-bit digit times the 22-bit constant stays below
+2^38), and that the flops with load enables still shift (``check-scan``,
+0 wrong bits on 16 chains).

@@ -1081,18 +1081,18 @@ gives the following at the slow corner (1.08 V, 125 C) and the fast corner.
      - input setup, slow
      - input hold, slow
    * - 512x64
-     - 6.42 to 6.73 ns
-     - 2.35 ns
+     - 6.31 to 6.73 ns
+     - 2.32 to 2.48 ns
      - -0.20 to -1.27 ns
-     - up to 1.05 ns
+     - up to 1.22 ns (``A_DIN``, ``A_BM``), 1.38 ns (``A_ADDR``)
    * - 256x64
-     - 5.15 to 5.29 ns
+     - 5.04 to 5.46 ns
      - 
      - 
      - 
 
-A memory clocked with its registers cannot be read into a register within
-7.00 ns, so each memory's clock pin leads the mean of its wrapper's
+The ranges span the tables' slews and loads. A memory clocked with its
+registers cannot be read into a register within 7.00 ns, so each memory's clock pin leads the mean of its wrapper's
 registers. The lead L moves time from the input side (address, data,
 enables into the macro, due at T - L) to the output side (the macro's data
 into its read register, due at T + L). On the output side the late derate
@@ -1114,15 +1114,23 @@ well above the output side's need, where the tree can give it:
    * - section memories 0 to 3
      - 1.2 ns
 
-The section memories stand at the east end, farthest from the tree's root,
-and their branches are the longest, so their lead is planned lower. The
-lead costs no hold: at the fast corner it shrinks to 0.42 to 0.68 ns, while
-the read path still has the macro's 2.35 ns, and on the input side it
-covers the macros' input hold, so no hold buffer is needed at a memory
-input, as in the base.
+The section memories are 512x64 like the lookup and checker memories, so
+they need the lead as much. They stand at the east end, farthest from the
+tree's root, and the tree reached no more than about 1.25 ns there with
+repeaters every 1,000 um, so their lead is planned lower. With their read
+registers beside the data pins their read paths keep 0.41 ns of setup slack
+on the signed-off extraction, against 0.86 to 0.95 ns for the other 512x64
+memories at 1.5 ns, and 1.97 to 2.24 ns for the 256x64 PCR memories, which
+would need none. The lead costs no hold: at the fast corner it shrinks to
+0.42 to 0.68 ns, while the read path still has the macro's 2.32 ns or more,
+and the worst read path hold slack is 1.05 ns. On the input side the lead
+covers most of the macros' input hold, so no hold buffer is needed at a
+memory input, as in the base; the worst memory input hold slack is 0.30 ns
+at the slow corner and 0.13 ns at the fast one, on section memory mask
+pins.
 
 The tree gives the leads as follows. The register tree starts behind a
-delay of about 0.45 ns at the slow corner (``sg13g2_dlygate4sd2_1`` and a
+delay of about 0.5 ns at the slow corner (``sg13g2_dlygate4sd2_1`` and a
 ``sg13g2_buf_16`` beside the root), and two memory trunks (``sg13g2_buf_16``)
 hang on the ``clk`` port's net ahead of it. Each memory's branch leaves the
 net that comes nearest its planned lead, among the trunks, the port's net
@@ -1154,8 +1162,9 @@ their data pins, since the placer had put some up to 850 um away, where a
 repair buffer then drove the wire in 0.71 ns. The reset and scan enable
 trees start from ``sg13g2_buf_4`` leaves: in shift mode the reset runs from
 the ``rst_n`` pin in the north-west corner to every flop within one core
-period counted from the mean clock arrival, and the base's ``buf_2`` leaves
-left it 0.45 ns past recovery. The port buffers are kept from repair, which
+period counted from the mean clock arrival. With the base's ``buf_2`` leaves,
+whose last level took 0.58 ns, it missed recovery by 0.45 ns after the tree
+in one run; the signed-off shift-mode recovery slack is now 0.71 ns. The port buffers are kept from repair, which
 had removed those of ``ts_valid`` and ``evt_ready``. The global router keeps
 0.20 of Metal2 free, against 0.30 in the base, since the channel of checker
 bank 0 holds the read registers of both memories beside their write data
@@ -1192,6 +1201,39 @@ With the three, placed slack went from -0.31 to +0.12 ns. The grade's
 final netlist is proved equal to its own RTL and to revision 3's RTL by the
 equivalence check (``make g143-eqcheck``, ``make g143-rev3-eqcheck``), so
 the patch changes no function.
+
+Results of the grade
+~~~~~~~~~~~~~~~~~~~~
+
+The grade's whole sign-off run ends in ``SIGNOFF PASS`` with +0.267 ns of
+setup slack at the slow corner and +0.066 ns of hold slack at the fast one.
+Its worst setup path runs from ``ts_data[61]`` into the ingress payload's
+clock gate, a gate of the kind that the patch replaced elsewhere.
+
+.. list-table:: Tree of the grade at the slow corner, signed-off extraction
+   :header-rows: 1
+
+   * - item
+     - ``clk``
+     - ``pclk``
+   * - registers
+     - 11,366
+     - 1,123
+   * - insertion delay, at most
+     - 2.382 ns
+     - 1.352 ns
+   * - skew among registers
+     - 0.171 ns
+     - 0.083 ns
+   * - memory leads
+     - 1.529 to 1.655 ns (planned 1.5), 1.205 to 1.356 ns (planned 1.2)
+     -
+
+Two leads miss their plan by 5 and 6 ps: lookup way 1 at 1.655 ns and
+section memory 1 at 1.356 ns. The branches were built to the flow's own
+extraction, which reads them at 1.554 and 1.290 ns, and the signed-off one
+reads the leads 0.06 to 0.10 ns longer, as in the base. Both stand as listed
+misses, and timing passes with them.
 
 Size of the grade
 ~~~~~~~~~~~~~~~~~
