@@ -193,3 +193,27 @@ this folder, under the run's name.
      - 0
      - 
      - ``release-2.rst``
+   * - g143-1
+     - 6030d4a to 40a03a6
+     - the 143 MHz grade, eleven flow runs to GDS: placed, after the tree,
+       global route
+     - -0.522 to +0.366
+     - 0 at GDS
+     - +0.083 (run 11)
+     - 1 to 4 edges, 1 track, in five runs; 0 in run 11
+     - 0
+     - 
+     - ``g143-1.rst``
+   * - signoff-6
+     - a3e199e
+     - ``make -j3 signoff`` from a clean checkout with the grade: grade and
+       base SIGNOFF PASS; revision 1 killed by the out-of-memory killer
+       beside a CI run, the rest not started
+     - +0.267 (grade) / +0.747 (sign-off)
+     - 0
+     - +0.066 / +0.024
+     - 0
+     - 0
+     - 
+     - ``signoff-6.rst``
+
