@@ -268,9 +268,10 @@ own-checks:
 
 # a clean checkout to GDS, then the sign-off command and the own checks on the base, on each ECO revision,
 # carried onto the base's routed database (revision 3 onto revision 2's), and on the 143 MHz grade, and the
-# hand-off views of all. make -j3 signoff runs three of the five sign-off runs side by side on SIGNOFF_CORES
-# each (four ran out of memory on 47 GB); SIGNOFF_FLAGS=--record writes their figures to runs/signoff.csv,
-# and SIGNOFF_FLAGS=--release applies the release bars
+# hand-off views of all. make -j2 signoff runs two of the five sign-off runs side by side on SIGNOFF_CORES
+# each: on 47 GB three ran out of memory during the kit's extra DRC rules, with the grade's run among them
+# (signoff-7); SIGNOFF_FLAGS=--record writes their figures to runs/signoff.csv, and SIGNOFF_FLAGS=--release
+# applies the release bars
 ECO_SIGNOFF = signoff-eco1 signoff-eco2 signoff-eco3
 SIGNOFF_CORES = 4
 SIGNOFF_FLAGS =

@@ -216,4 +216,16 @@ this folder, under the run's name.
      - 0
      - 
      - ``signoff-6.rst``
+   * - signoff-7
+     - 26467bc
+     - ``make -j3 signoff`` from a clean checkout: build and freeze sums of
+       base and grade pass; the grade's sign-off run killed by the
+       out-of-memory killer at three runs side by side; stopped
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - ``signoff-7.rst``
 
