@@ -195,6 +195,31 @@ the skew among ``clk`` registers is 0.260 ns there. The ECO revisions are
 within 5 ps of these figures at every corner. Revision 2 has one more
 register on each clock, and revision 3 two more.
 
+The 143 MHz grade gives the following on its own extraction. Its register
+tree starts behind a delay of about 0.5 ns, and its memories lead their
+registers by about 1.5 ns (1.2 ns at the section memories) at the slow
+corner.
+
+.. list-table:: Clock insertion delay of the 143 MHz grade, in ns (min, mean, max)
+   :header-rows: 1
+
+   * - corner
+     - ``clk``, 11,366 registers
+     - ``clk``, 12 memories
+     - ``pclk``, 1,123 registers
+   * - ``slow_1p08V_125C``
+     - 2.212, 2.285, 2.382
+     - 0.606, 0.788, 1.055
+     - 1.269, 1.301, 1.352
+   * - ``typ_1p20V_25C``
+     - 1.432, 1.478, 1.535
+     - 0.392, 0.521, 0.702
+     - 0.821, 0.840, 0.869
+   * - ``fast_1p32V_m40C``
+     - 0.976, 1.014, 1.055
+     - 0.274, 0.369, 0.497
+     - 0.558, 0.578, 0.594
+
 Model check
 -----------
 
@@ -477,10 +502,21 @@ Every check has a case that must fail, which ``make handoff-case`` and
      - the base's typical functional model with both tables of the setup
        arc from ``ts_data[0]`` 0.3 ns higher
 
+The grade's models agree with its flat timing within 11.5 ps (``ts_ready``)
+but for ``scan_in[1]``, whose setup and hold requirements differ by 15.1
+and 17.7 ps at the fast corner, 1.2% of the delay behind them. That port's
+buffer stands 1,450 um from its pin, on the way to its chain's first flop in
+the PCR state memory's wrapper, so the port's own net carries 0.148 pF,
+which the model's input tables interpolate; the figure is listed with that
+cause for the grade alone. The grade's reset inputs are optimistic under
+their 7.00 ns budget by up to 2.30 ns at the slow corner, for the reason
+given above. These figures come from ``make handoff-text-g143
+handoff-models-g143`` on the clean build of signoff-6 with its parasitics.
+
 Build
 -----
 
-``make handoff`` runs the text files, the views of the four revisions,
+``make handoff`` runs the text files, the views of the five revisions,
 the model check of each and the cases. Each revision's views take about
 1.7 minutes and its model check about 1.5 minutes on four threads. It needs
 each revision's whole sign-off run in ``build/signoff``, whose parasitics it
@@ -595,3 +631,27 @@ Revision 3 (its sign-off run signoff-eco-3):
    97595e05f2840cd817850ec56a6d683cae1c07a85c82f117da6ec7d4e891a3fb  tsa_slow_1p08V_125C.spef
    b747483434c310e35505c485946736a881dc9017c3b941a1813cf90ec7091241  tsa_typ_1p20V_25C.lib
    aa26bda83b1c9d5023292a088150f880a5c5405d53f83f527f29b8698ee1108c  tsa_typ_1p20V_25C.spef
+
+143 MHz grade (its sign-off run signoff-6, views made on that clean build):
+
+.. code-block:: text
+
+   247eaa8044c13a060c263a713b9e4f77d8da2bf2e359b958bb65ff50f9c53e5f  tsa.def
+   3a6d02427328478c81a927576bd65146ff76651e7df3110ff69b4d9000e7823a  tsa.gds
+   ac139fee28a72ca2f503cb5b9004d04db14cdf41b02b3257a1d0c0f6ce46c0cc  tsa.lef
+   cd61074df5c6fbcf8239a1e79d72f624580c618d45064950e9a708d2e068952a  tsa.odb
+   7adc66246585114269aad8252c42d29651c793a5b834a1acb89644494f50a674  tsa.v
+   85a3fa3e1991d9ce7b04fcc9814ff07f768ca8a72e74a070b09c7aadecc86116  tsa_143_func.sdc
+   7d11171a57b800d637f97525b6cd0937a099f4d757c765677b3e711078691837  tsa_143_shift.sdc
+   f9504b58d47ba6edfbe921e093d77fbc9664704c8c7719cbbe3a4819b34b7998  tsa_clock_latency.txt
+   a0bcb589e2eeab8388cd4184cbf3a539c14244bd4bb39de8eb775cae9727000c  tsa_fast_1p32V_m40C.lib
+   00b6449a5f2bbb14c256f40dfb9557b6821476b9fc610875b40728622c55ab55  tsa_fast_1p32V_m40C.spef
+   625368a16e975200c1ba56d92e6f0b548365c189288bdb245a50eef26d22cbca  tsa_physical.v
+   7d9a2e12a7b7650cd25d59da84d0688a3bb33f1624d528d24077087772d016be  tsa_shift_fast_1p32V_m40C.lib
+   9c726e386c092f4ed85ce772ec3d99ecb2f6a474237c188166192a1445cd5b9d  tsa_shift_slow_1p08V_125C.lib
+   36792067a3b20854728030872aa10cd04fec1bb7dc5c943390e3dbea13107b2e  tsa_shift_typ_1p20V_25C.lib
+   05d67b45fef72a1752a79c31a95b828e1b4d314fe0bdc1be82c6a21ff0120330  tsa_slow_1p08V_125C.lib
+   15a4004161fae7f2d8dd47de87401d728a1861ce4493c164550a294d63d67e6a  tsa_slow_1p08V_125C.spef
+   db3a7c5d6fcbfd33b64570513cccbf82ccc46b2dc1ec4f0ffbcd23edb98d3ccb  tsa_typ_1p20V_25C.lib
+   d089e01d1e47b80c511d00fb7ecd99128822e6421705ee1b9c15a48da0290631  tsa_typ_1p20V_25C.spef
+

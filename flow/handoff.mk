@@ -116,6 +116,11 @@ $(addprefix handoff-,$(handoff_all)): handoff-%:
 handoff_models_listed = \
   --listed "rst_n setup: the arc counts from the clock at the block pin, the budget ignores clock latency" \
   --listed "presetn setup: the arc counts from the clock at the block pin, the budget ignores clock latency"
+# the grade's scan_in[1] buffer stands 1,450 um from its pin, on the way to the chain's first flop, so the port
+# net carries 0.148 pF, whose input tables the fast model interpolates 1.2% off
+handoff_models_listed_g143 = \
+  --listed "scan_in[[]1] setup: a 0.148 pF port net ahead of its buffer, interpolated in the model's input tables" \
+  --listed "scan_in[[]1] hold: a 0.148 pF port net ahead of its buffer, interpolated in the model's input tables"
 
 handoff_view_sdc = $(HANDOFF_HOME)/$(1)/$(notdir $(call handoff_sdc,$(1),$(2)))
 handoff_flat = (PLATFORM_DIR=$(PLATFORM_DIR) SIDE=flat MODE=$(2) CORNER=$(3) \
@@ -129,7 +134,7 @@ handoff_wrapped = (PLATFORM_DIR=$(PLATFORM_DIR) SIDE=model MODE=$(2) CORNER=$(3)
   WRAPPER=$(strip $(5)).v FIGURES=$(strip $(5)).txt $(handoff_command) flow/handoff_models.tcl \
   > $(strip $(5)).log 2>&1 || (tail -20 $(strip $(5)).log; exit 1))
 handoff_check_model = python3 scripts/compare_models.py $(HANDOFF_HOME)/models/$(1)/flat_$(2)_$(3).txt \
-  $(strip $(4)).txt $(5) $(strip $(4)).report $(handoff_models_listed)
+  $(strip $(4)).txt $(5) $(strip $(4)).report $(handoff_models_listed) $(handoff_models_listed_$(1))
 handoff_model_run = $(HANDOFF_HOME)/models/$(1)/model_$(2)_$(3)
 
 $(addprefix handoff-models-,$(handoff_all)): handoff-models-%: handoff-%
