@@ -1,6 +1,74 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release 2.0 adds the 143 MHz speed grade of ``tsa`` to release 1.2, whose
+base and three revisions it holds unchanged (their layouts rebuild with
+the same sums). The grade carries revision 3's function, ``CTRL`` bits 4
+and 5 included, with ``clk`` at 7.00 ns: one packet every 24 cycles is 5.95
+million packets a second, about 9.0 Gb/s. It keeps the base's outline,
+pins, pin order and twelve memories, so the top's floorplan serves it, and
+is a netlist and layout of its own (``make g143``).
+
+- Clock plan: each memory leads its registers, by 1.5 ns (lookup, checker,
+  PCR) or 1.2 ns (section memories), so that a read of up to 6.73 ns fits
+  the cycle. The register tree starts behind a 0.5 ns delay and the memory
+  branches start ahead of it; the read data registers stand beside their
+  memories' pins.
+- RTL: the ingress buffer entries and counters load on enables instead of
+  clock gates, and the PCR update multiplies both digits before its select.
+  Every register is kept, and the grade's final netlist is proved equal to
+  revision 3's RTL as well as to its own.
+- Sign-off: ``SIGNOFF PASS`` at every corner of both modes, setup +0.267 ns
+  at 7.00 ns, hold +0.066 ns, static IR drop 0.56%, 38.6 mW on the bench's
+  workload (signoff-6). Its frozen check keeps the base's pins, pin order
+  and outline.
+- Hand-off views like the other revisions', with their own constraints
+  (``tsa_143_func.sdc``, ``tsa_143_shift.sdc``), port budgets and latency;
+  the integration notes say what changes for the top.
+- The model check fails on an unreadable line, a missing port and a model
+  with no figures, each a case in ``make handoff``, and its wrapper reads
+  the derates from the constraints.
+
+.. list-table:: Runs of release 2.0
+   :header-rows: 1
+
+   * - configuration
+     - whole sign-off run
+     - release run
+   * - 143 MHz grade
+     - signoff-6, ``SIGNOFF PASS``
+     - release-3, ``SIGNOFF PASS``
+   * - base
+     - signoff-5 and signoff-6, ``SIGNOFF PASS``
+     - release-3, ``SIGNOFF PASS``
+   * - revision 1
+     - signoff-5, ``SIGNOFF PASS``
+     - release-3, ``SIGNOFF PASS``
+   * - revision 2
+     - signoff-5 (run again after the out-of-memory kill), ``SIGNOFF PASS``
+     - release-3, ``SIGNOFF PASS``
+   * - revision 3
+     - signoff-eco-3, ``SIGNOFF PASS``
+     - release-3, ``SIGNOFF PASS``
+
+No ``make signoff`` of all five ran whole in one invocation: two attempts
+from clean checkouts lost a run to the out-of-memory killer (signoff-6,
+signoff-7).
+
+Known limits of release 2.0, besides those of 1.2:
+
+- Two of the grade's memory leads exceed their plan by 5 and 6 ps on the
+  signed-off extraction (lookup way 1, section memory 1).
+- The section memories have the grade's least lead, 1.2 ns, though they
+  are 512x64; their read paths keep 0.41 ns of setup slack.
+- The grade's worst setup path ends on the ingress payload's clock gate
+  (+0.267 ns).
+- The grade's ``scan_in[1]`` buffer stands 1,450 um from its pin; its model
+  differs from flat timing by 17.7 ps at the fast corner and is listed.
+
 Release 1.2
 -----------
 

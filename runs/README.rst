@@ -228,4 +228,15 @@ this folder, under the run's name.
      - 
      - 
      - ``signoff-7.rst``
+   * - release-3
+     - 1ee043a, b0e033c
+     - ``signoff run --release`` of the grade, the base and revisions 1 to
+       3: SIGNOFF PASS each
+     - +0.267 / +0.747 / +0.685 / +0.747 / +0.730
+     - 0
+     - +0.066 / +0.024 / +0.025 / +0.024 / +0.024
+     - 0
+     - 0
+     - 
+     - ``release-3.rst``
 

@@ -1,5 +1,5 @@
 signoff-7: make signoff with the 143 MHz grade, out of memory at three runs
-==========================================================================
+===========================================================================
 
 A clean clone of commit 26467bc ran ``make -j3 signoff SIGNOFF_FLAGS=--record``
 with an empty build folder from 16:18, with nothing else on the machine. The
