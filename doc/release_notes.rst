@@ -4,7 +4,7 @@ Release notes
 Release 2.0
 -----------
 
-Release 2.0 adds the 143 MHz speed grade of ``tsa`` to release 1.2, whose
+Release 2.0 is commit 8a5ae41. It adds the 143 MHz speed grade of ``tsa`` to release 1.2, whose
 base and three revisions it holds unchanged (their layouts rebuild with
 the same sums). The grade carries revision 3's function, ``CTRL`` bits 4
 and 5 included, with ``clk`` at 7.00 ns: one packet every 24 cycles is 5.95
