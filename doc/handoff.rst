@@ -538,7 +538,11 @@ signoff-4 and signoff-eco-1, and from ``make handoff-eco3`` on revision 3
 in every revision. The GDS sums include the files' creation dates, and the
 SPEF sums the date of the sign-off run in its header, so a rebuilt GDS or
 a later run's SPEF differs in them alone; the ECO flow's start check leaves
-the GDS dates out.
+the GDS dates out. The whole sign-off run signoff-8 rebuilt the views of
+all five configurations from a clean checkout of cfdb685: in each, the 14
+other files equalled the sums below byte for byte, the GDS equalled them
+with its dates left out, and the SPEF files differed in their ``*DATE``
+line alone.
 
 Base:
 

@@ -39,24 +39,29 @@ is a netlist and layout of its own (``make g143``).
      - whole sign-off run
      - release run
    * - 143 MHz grade
-     - signoff-6, ``SIGNOFF PASS``
+     - signoff-6 and signoff-8, ``SIGNOFF PASS``
      - release-3, ``SIGNOFF PASS``
    * - base
-     - signoff-5 and signoff-6, ``SIGNOFF PASS``
+     - signoff-5, signoff-6 and signoff-8, ``SIGNOFF PASS``
      - release-3, ``SIGNOFF PASS``
    * - revision 1
-     - signoff-5, ``SIGNOFF PASS``
+     - signoff-5 and signoff-8, ``SIGNOFF PASS``
      - release-3, ``SIGNOFF PASS``
    * - revision 2
-     - signoff-5 (run again after the out-of-memory kill), ``SIGNOFF PASS``
+     - signoff-5 (run again after the out-of-memory kill) and signoff-8,
+       ``SIGNOFF PASS``
      - release-3, ``SIGNOFF PASS``
    * - revision 3
-     - signoff-eco-3, ``SIGNOFF PASS``
+     - signoff-eco-3 and signoff-8, ``SIGNOFF PASS``
      - release-3, ``SIGNOFF PASS``
 
-No ``make signoff`` of all five ran whole in one invocation: two attempts
-from clean checkouts lost a run to the out-of-memory killer (signoff-6,
-signoff-7).
+Two attempts at ``make signoff`` of all five from clean checkouts lost a
+run to the out-of-memory killer with three sign-off runs side by side
+(signoff-6, signoff-7). ``make -j2 signoff`` then ran whole from a clean
+checkout of cfdb685, which differs from 8a5ae41 in the README and these
+notes alone: ``SIGNOFF PASS`` for all five in one invocation of 4 hours 10
+minutes, with the freeze sums, the recorded figures and the hand-off sums
+as listed (signoff-8).
 
 Known limits of release 2.0, besides those of 1.2:
 

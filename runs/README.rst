@@ -239,4 +239,16 @@ this folder, under the run's name.
      - 0
      - 
      - ``release-3.rst``
-
+   * - signoff-8
+     - cfdb685
+     - ``make -j2 signoff`` from a clean checkout, all five configurations
+       in one invocation (4 h 10 min): SIGNOFF PASS each, freeze sums and
+       hand-off sums as listed, model checks pass
+     - +0.267 / +0.747 / +0.685 / +0.747 / +0.730 (grade, base,
+       revisions 1 to 3; sign-off)
+     - 0
+     - +0.066 / +0.024 / +0.025 / +0.024 / +0.024
+     - 0
+     - 0
+     - 
+     - ``signoff-8.rst``
