@@ -53,3 +53,35 @@ eqcheck: $(EQ_ODB) $(SYNTH_DIR)/$(DESIGN).v
 	  "log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -3 eqcheck.out; exit 1)
 	grep -o "Verdict: .*" $(EQ_DIR)/eqcheck.out
+
+# equivalence of a synthesized netlist, before scan, with an RTL (EQ_REF_FILES, by default its own): a quick
+# proof of an RTL change that keeps every register, before the layout
+.PHONY: eqcheck-synth
+EQ_REF_FILES ?= $(RTL_FILES)
+EQ_SYNTH_DIR = $(FLOW_BUILD)/eqcheck_synth
+eqcheck-synth: $(SYNTH_DIR)/$(DESIGN).v
+	rm -rf $(EQ_SYNTH_DIR)
+	mkdir -p $(EQ_SYNTH_DIR)/in
+	gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) \
+	  --findings $(EQ_SYNTH_DIR)/in/findings.txt -o $(EQ_SYNTH_DIR)/in/ref.v $(EQ_REF_FILES) > $(EQ_SYNTH_DIR)/ref.log 2>&1
+	cp $(SYNTH_DIR)/$(DESIGN).v $(EQ_SYNTH_DIR)/in/$(DESIGN).v
+	cp -r $(SYNTH_DIR)/stages $(EQ_SYNTH_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/$(DESIGN).v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(DESIGN)'" \
+	  "verilog_design2_top: '$(DESIGN)'" \
+	  "liberty_files:" $(foreach lib,$(EQ_LIBS),"  - '$(lib)'") \
+	  "mode: replace" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'pclk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0, test_mode: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: 4" \
+	  "budget_wall_s: 600" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(EQ_SYNTH_DIR)/job.yaml
+	cd $$(realpath $(EQ_SYNTH_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -3 eqcheck.out; exit 1)
+	grep -o "Verdict: .*" $(EQ_SYNTH_DIR)/eqcheck.out
