@@ -1297,3 +1297,58 @@ held to its own (within 10% for each unit and 5% in total).
 
 The total is 42,394 cells with 12,489 registers, 2.6% over the base's
 41,311.
+
+Low-power build
+---------------
+
+The low-power build, ``tsa_lp``, carries revision 3's function (``CTRL``
+bits 4 and 5 included) at the base's 8.51 ns in the base's outline, pins,
+pin order and twelve memories, so the top's floorplan serves it unchanged.
+Its power on the bench's sustained workload, by the sign-off command's
+power check in the functional mode at the typical corner over the whole
+run, must be 24.3 mW or less, 15% below the base's 28.63 mW. Every other
+target is the base's, and setup slack at the slow corner must stay at
++0.10 ns or more. Its RTL is revision 3's with the power patch below,
+applied by ``make lp`` into ``build/lp``, and it is judged by revision 3's
+bench as it stands.
+
+Power of the base
+~~~~~~~~~~~~~~~~~
+
+The tables below come from the base's sign-off run in release 2.0's
+release runs (release-3), whose 28.63 mW is the figure of signoff-5 and
+signoff-8. The power check runs the final netlist with its typical-corner
+parasitics on the activity of the workload, simulated on that netlist:
+3,001 packets in 73,412 cycles of ``clk``. Each unit's figure adds its own
+instances, the branches of the tree behind its gates, its share of the tree
+ahead of the gates (by the clock pins that each trunk buffer drives) and the
+top-level buffers on its nets. Memory accesses count the cycles in which a
+memory's read or write enable is high, and each access's energy is the
+clock pin's internal power of the kit's typical Liberty under that access.
+
+.. include:: power_base.rst
+
+Nearly half of the power is the registers' own (13.17 mW). Registers behind
+a gate are held off for 80 to 99% of their clocks, but two groups are
+clocked on every cycle. The 290 pass-through registers load new data on
+every cycle (3.04 mW, with 1.45 mW more in the buffers of their 1.9 mm
+wires), and ``pt_o_*`` must follow ``pt_i_*`` in every cycle, so they are
+not a lever. The other group is 912 registers that are clocked on nine
+cycles of ten or more but change on fewer than one in twenty (4.50 mW):
+flags of the 64 programs and 16 contexts, counters and control words that a
+multiplexer holds. A scan flop costs about 5 uW from its clock pin alone at
+117.5 MHz.
+
+The clock tree takes 7.92 mW. The tree ahead of the gates, which runs on
+every cycle, takes 5.53 mW, of which 3.88 mW is in its 189 leaf buffers of
+the kit's 8x size, each driving seven register or gate clock pins on
+average. The branches behind the gates take 2.02 mW.
+
+The memories take 0.48 mW in all. The checker banks and lookup ways are
+read about once a packet and written once or less, the section memories
+seldom, so no access goes unused at a rate that matters (one needless
+512x64 access a cycle would cost about 8 mW). The section reassembler's
+per-beat stages are clocked on nearly every payload beat of every packet
+(its prepare, track and own registers take 3.9 mW and its alignment logic
+1.8 mW), although few packets of the workload carry sections.
+
