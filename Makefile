@@ -33,7 +33,7 @@ to_def = ODB=$(1) DEF=$(2) $(pnr_command) flow/write_def.tcl
 .PHONY: synth floorplan place check-floorplan check-floorplan-case early picture cts route final clean
 .PHONY: check-scan check-scan-case check-reset-x check-reset-x-case
 .PHONY: check-tm2 check-tm2-case check-cells check-cells-case own-checks signoff density
-.PHONY: check-trees check-trees-case check-spares check-spares-case $(addprefix signoff-,eco1 eco2)
+.PHONY: check-trees check-trees-case check-spares check-spares-case check-port-buffers check-port-buffers-case $(addprefix signoff-,eco1 eco2)
 
 # each stage runs again only when the content of its inputs changes: the netlist or database before it, the
 # settings and its scripts. The stock flow goes by dates, so a stage's own results are cleared before it runs,
@@ -207,6 +207,22 @@ check-spares-case:
 	! python3 scripts/check_spares.py $(CASES_DIR)/spare_untied.def > $(CASES_DIR)/spares.log
 	grep -q "^FAIL  spare_grid_.* is on _" $(CASES_DIR)/spares.log
 
+# every port's first or last cell within 100 um of its pin, on the final layout; inputs that reach no cell are
+# the configuration's listed unread inputs
+PORT_BUFFER_DEF = $(FINAL_DIR)/$(DESIGN).def
+port_buffers = python3 scripts/check_port_buffers.py --unread signoff/tsa_common.toml $(1)
+
+check-port-buffers: check-port-buffers-case
+	$(call port_buffers,$(PORT_BUFFER_DEF))
+
+# the input buffer of ts_valid moved to the far corner of the die must fail
+check-port-buffers-case:
+	mkdir -p $(CASES_DIR)
+	python3 tests/cases/moved_port_buffer.py $(PORT_BUFFER_DEF) $(CASES_DIR)/moved_port_buffer.def
+	! $(call port_buffers,$(CASES_DIR)/moved_port_buffer.def) > $(CASES_DIR)/port_buffers.log
+	grep "^FAIL  ts_valid: .* um from its pin, limit 100" $(CASES_DIR)/port_buffers.log
+	rm -f $(CASES_DIR)/moved_port_buffer.def
+
 # density per layer of the final layout, for the top's fill
 density: $(FINAL_GDS)
 	$(PYTHON_EXE) scripts/layer_density.py $(FINAL_GDS) | tee $(FINAL_DIR)/density.txt
@@ -333,6 +349,8 @@ include eco/eco.mk
 include flow/handoff.mk
 
 include g143/g143.mk
+
+include lp/lp.mk
 
 # tool commands and the equivalence check, after the paths that they use
 include tools/tools.mk
