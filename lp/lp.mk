@@ -33,11 +33,12 @@ lp-own-checks: lp-src
 	  SIGNOFF_RUN=$(SIGNOFF_HOME)/tsa_lp TREE_TARGETS="$(LP_TREE_TARGETS)" \
 	  CELLS_TABLE="Planned size per unit of the low-power build"
 
-# the build's final netlist against revision 3's RTL: its RTL changes keep every register, so the build proves
-# equal to the released function as well as to its own RTL
+# revision 3's function: the gated RTL (every register kept, each behind a gate with its own load condition) is
+# proved equal to revision 3's RTL on its synthesized netlist; the patch that holds the section stages still
+# changes what registers hold, which the bench judges, and the final netlist is proved equal to the build's RTL
 lp-rev3-eqcheck: lp-src
-	$(MAKE) --no-print-directory eqcheck $(LP_VARS) EQ_ODB=$(CURDIR)/$(LP_HOME)/orfs/$(ECO_RESULTS)/6_final.odb \
-	  EQ_DIR=$(LP_HOME)/eqcheck_rev3 RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(LP_HOME)/rev3/design.json"))["files"]))')"
+	$(MAKE) --no-print-directory synth eqcheck-synth FLOW_BUILD=$(LP_HOME)/gated DESIGN_JSON=$(LP_HOME)/gated/design.json \
+	  EQ_REF_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(LP_HOME)/rev3/design.json"))["files"]))')"
 
 # the build's netlist freeze: its final database, DEF, netlist and GDS hold the sums written from the build that
 # the committed files make

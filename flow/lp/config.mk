@@ -15,11 +15,11 @@ export PRE_DETAIL_PLACE_TCL = $(TSA_ROOT)/flow/lp/detail_place_pre.tcl
 # clock tree: the clock ports' root buffers beside their pins too
 export POST_CTS_TCL = $(TSA_ROOT)/flow/lp/cts_post.tcl
 
-# clock tree: leaf buffers of the kit's 4x size under the base's trunk of 8x and 16x buffers. A leaf drives at
-# most 8 register clock pins, the kit's fanout limit; the base's 8x leaves and their nets were a fifth of its
-# power
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 800 \
-  -max_skew 0.15 -buf_list {sg13g2_buf_8 sg13g2_buf_16}
+# clock tree: the base's buffers and leaves of at most 8 pins, with the leaves' slew aim raised by half (125 ps
+# at the slow corner, against 84) so that each leaf reaches its eight pins over a wider area. Leaves of the
+# kit's 4x buffer under the same aim had taken twice as many leaves and 1.3 mW more (lp3, lp4)
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 800 -max_skew 0.15 \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -load_ratio 0.9
 
 # routing: the grade's share of Metal2 for the global router (0.20) and more of Metal3; at the base's layers the
 # first layouts of the gated netlist left four edges a track over near the checker channels
