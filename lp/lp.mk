@@ -9,7 +9,7 @@ LP_VARS = FLOW_BUILD=$(LP_HOME) LP_HOME=$(LP_HOME) FLOW_CONFIG=$(LP_CONFIG) DESI
 LP_SCRIPTS_place = flow/lp/detail_place_pre.tcl flow/lp/port_buffers.tcl
 LP_SCRIPTS_cts = flow/lp/cts_post.tcl flow/lp/port_buffers.tcl
 
-.PHONY: lp lp-src lp-early lp-own-checks lp-rev3-eqcheck lp-sums base-power-tables lp-power-tables signoff-lp
+.PHONY: lp lp-src lp-early lp-own-checks lp-rev3-eqcheck lp-sums lp-gate-enables base-power-tables lp-power-tables signoff-lp
 .PHONY: $(addprefix lp-,synth floorplan place cts route final eqcheck eqcheck-synth picture check-floorplan)
 
 lp-src:
@@ -39,6 +39,20 @@ lp-own-checks: lp-src
 lp-rev3-eqcheck: lp-src
 	$(MAKE) --no-print-directory synth eqcheck-synth FLOW_BUILD=$(LP_HOME)/gated DESIGN_JSON=$(LP_HOME)/gated/design.json \
 	  EQ_REF_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(LP_HOME)/rev3/design.json"))["files"]))')"
+
+# the gates whose enables come from a port within the cycle or from deep logic, timed at placement; a bound
+# above the checker's 0.8 ns must fail
+LP_LATE_GATES = u_check/u_gate_now/u_cell/GATE u_evq/u_gate_valid/u_cell/GATE \
+  u_section/u_store/u_gate_queue/u_cell/GATE u_section/u_records/u_gate_queue/u_cell/GATE \
+  u_lookup/u_gate_lowest/u_cell/GATE u_ingress/u_gate_payload/u_cell/GATE
+gate_enables = PLATFORM_DIR=$(PLATFORM_DIR) ODB=$(CURDIR)/$(LP_HOME)/orfs/$(ECO_RESULTS)/3_place.odb FUNC_SDC=constraints/tsa_func.sdc \
+  GATE_PINS="$(LP_LATE_GATES)" GATE_MIN_SLACK=$(1) $(pnr_command) scripts/gate_enable_slack.tcl
+
+lp-gate-enables:
+	mkdir -p $(LP_HOME)/cases
+	! $(call gate_enables,2.0) > $(LP_HOME)/cases/gate_enables.log 2>&1
+	grep "^FAIL  u_check/u_gate_now" $(LP_HOME)/cases/gate_enables.log
+	$(call gate_enables,0.0)
 
 # the build's netlist freeze: its final database, DEF, netlist and GDS hold the sums written from the build that
 # the committed files make
