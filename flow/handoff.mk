@@ -1,8 +1,8 @@
 # hand-off views of the base and of each ECO revision, built from their final databases without changing them
 HANDOFF_HOME = build/handoff
-HANDOFF_REVISIONS = base eco1 eco2 eco3 g143
-# speed grades, with a layout, constraints and pin order of their own
-HANDOFF_GRADES = g143
+HANDOFF_REVISIONS = base eco1 eco2 eco3 g143 lp
+# speed grades and the low-power build, with a layout, constraints and pin order of their own
+HANDOFF_GRADES = g143 lp
 handoff_all = $(sort $(HANDOFF_REVISIONS) $(HANDOFF_GRADES))
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_THREADS = 4
@@ -26,6 +26,12 @@ handoff_layout_g143 = build/g143/final
 handoff_signoff_g143 = $(SIGNOFF_HOME)/$(DESIGN)_143
 handoff_constraints_g143 = tsa_143_
 handoff_text_home_g143 = handoff/g143
+
+# the low-power build, in its own folder, under the base's constraints
+handoff_results_lp = build/lp/orfs/results/ihp-sg13g2/$(DESIGN)/base
+handoff_layout_lp = build/lp/final
+handoff_signoff_lp = $(SIGNOFF_HOME)/$(DESIGN)_lp
+handoff_text_home_lp = handoff/lp
 
 # a timing model of each mode and corner; the functional one keeps the plain name
 handoff_mode_func =
