@@ -1352,3 +1352,189 @@ per-beat stages are clocked on nearly every payload beat of every packet
 (its prepare, track and own registers take 3.9 mW and its alignment logic
 1.8 mW), although few packets of the workload carry sections.
 
+Plan and measured savings
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only levers that the breakdown puts power behind were taken. Each was
+judged on a routed layout by the sign-off command's power check
+(``signoff run signoff/tsa_lp.toml --only power``), on the same workload.
+The runs are recorded in runs/lp-1.
+
+.. list-table:: Levers of the low-power build
+   :header-rows: 1
+   :widths: 34 18 16 32
+
+   * - lever
+     - power behind it in the base
+     - planned saving
+     - measured saving, runs
+   * - gates for the registers of the lookup, PCR, checker, ingress and
+       event queue that are clocked every cycle and seldom change (367 bits)
+     - 2.16 mW in the registers, and their trunk pins
+     - 2.5 mW
+     - 2.93 mW (lp3 to lp2)
+   * - the same in the section reassembler (361 bits)
+     - 2.27 mW in the registers, and their trunk pins
+     - 2.5 mW
+     - 2.46 mW (lp2 to lp5)
+   * - the section path's per-beat stages held still on beats that it
+       will not use
+     - 3.9 mW in the stages' registers, 1.8 mW in the alignment logic,
+       1.5 mW in their branches
+     - 4 mW
+     - 6.40 mW (lp5 to lp4)
+   * - the tree's leaves: 4x buffers in place of 8x
+     - 3.88 mW in the trunk's leaves
+     - 1.5 mW
+     - none: 1.40 mW more (lp6 to lp4), dropped
+   * - the tree's leaves: the slew aim raised from 84 to 125 ps
+     - 3.88 mW in the trunk's leaves
+     - 1 mW
+     - 1.27 mW (lp6 to lp7)
+   * - memory accesses
+     - 0.48 mW
+     - none
+     - not taken, no access goes unused at a rate that matters
+   * - the pass-through stages
+     - 4.49 mW
+     - none
+     - not taken, the bus must follow its input in every cycle
+
+The 4x leaves could drive fewer pins each at the same slew aim, so the tree
+took twice as many leaves and its trunk drew more. The first two gates add no
+register and change no register's next state, so the gated RTL is proved
+equal to revision 3's RTL. The held stages change what some registers hold
+between packets, so they are judged by the locked bench.
+
+Gates on registers that seldom change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each group of registers that shares a load condition is clocked through a
+``tsa_clock_gate`` with that condition as its enable and ``scan_en`` as its
+test enable, so scan shift still clocks every register. Where the exact
+condition is deep, the enable is a wider condition from registers that
+covers it. Vectors that are set and cleared bit by bit (the programs'
+absent, stale and free flags, the contexts' continuity and version fields)
+share one gate per vector with the OR of the bit conditions. The largest
+groups are listed here.
+
+.. list-table:: Largest gated register groups
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - bits
+     - enable
+   * - lookup
+     - free program mask, programs in use
+     - 71
+     - a PCR result in stage 3, or a program release
+   * - lookup
+     - stale marks
+     - 64
+     - a program release, or a fresh sample from the PCR unit
+   * - PCR
+     - absent flags
+     - 64
+     - an absence decision or a loop result
+   * - section verdict
+     - versions
+     - 80
+     - a completed section
+   * - section verdict
+     - section and CRC error counters
+     - 64
+     - a counter clear or a completed section
+   * - section
+     - continuity counters and their known flags
+     - 80
+     - an eligible header, or a context being disabled
+   * - checker
+     - time of day
+     - 24
+     - the sampled ``tod_time`` differs from the register
+
+Three enables are later in the cycle than the rest: the checker's time of
+day compares ``tod_time`` within the cycle (input budget 4.6 ns), the event
+queue's entry valid flags read ``evt_ready``, and the section store's and
+records' counters follow the verdict's write logic. Their gates' setup is
+checked at placement and at sign-off with the rest.
+
+Held section stages
+~~~~~~~~~~~~~~~~~~~
+
+The section path's per-beat stages were clocked on nearly every payload
+beat of every packet. In the build, the beat register takes beat 0 of every
+packet (in the cycle of ``hdr_valid``) and later beats only when the
+packet's header was eligible for a section context. The prepare stage's
+lanes and its finish register load only for eligible packets, and the
+tracker's output registers load only at a slot start or on beats of an
+active slot. Between such beats these registers hold their last value where
+revision 3 loaded data that no later stage reads: beat data after beat 0 of
+an ineligible packet, the prepare lanes, and the tracker's byte counts,
+shifts and offsets while no slot is active. No cycle budget changes: the
+verdict still comes 11 cycles after the header beat and a packet every 24
+cycles.
+
+
+Size of the low-power build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build's synthesis with both patches is its planned size, and its cell
+check holds it to this table as the base's is held to its own.
+
+.. list-table:: Planned size per unit of the low-power build
+   :header-rows: 1
+   :widths: 14 10 10 66
+
+   * - unit
+     - base
+     - planned
+     - change
+   * - ``u_section``
+     - 15,373
+     - 15,497
+     - gates and enables of 361 register bits; the held stages
+   * - ``u_pcr``
+     - 7,395
+     - 7,437
+     - gates and enables of 109 register bits
+   * - ``u_regs``
+     - 4,861
+     - 4,927
+     - 
+   * - ``u_check``
+     - 3,890
+     - 3,922
+     - gates and enables of 48 register bits
+   * - ``u_lookup``
+     - 3,544
+     - 3,565
+     - gates and enables of 196 register bits
+   * - ``u_ingress``
+     - 2,252
+     - 2,218
+     - gate of 3 register bits
+   * - ``u_evq``
+     - 2,821
+     - 2,852
+     - gates of 11 register bits
+   * - ``(top)``
+     - 878
+     - 968
+     - 
+   * - ``u_passthru``
+     - 290
+     - 290
+     - 
+   * - ``u_apb_rst``
+     - 4
+     - 4
+     - 
+   * - ``u_core_rst``
+     - 3
+     - 3
+     - 
+
+The total is 41,683 cells with 12,489 registers, 0.9% over the base's
+41,311.
