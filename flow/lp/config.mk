@@ -9,6 +9,10 @@ export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 # layout of revision 3's netlist left four global route overflows at checker bank 0's channel mouth
 export TSA_CHANNEL_MOUTH = 70
 
+# placement: the base's pins, each on its layer at the centre that the base's pin order gives, as in the grade
+export TSA_ROOT
+export PRE_IO_PLACEMENT_TCL = $(TSA_ROOT)/flow/g143/pins.tcl
+
 # placement: each port's buffer beside its pin, before the pass-through street is legalized
 export PRE_DETAIL_PLACE_TCL = $(TSA_ROOT)/flow/lp/detail_place_pre.tcl
 
