@@ -26,7 +26,7 @@ lp-early: lp-place
 # the build's own checks, with its tree targets and port buffers
 LP_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells check-trees:clock_tree_lp check-spares \
   check-port-buffers
-LP_TREE_TARGETS = --insertion 2.6 --skew 0.25 --lead 0.9 1.1
+LP_TREE_TARGETS = --insertion 2.3 --skew 0.25 --lead 0.9 1.1
 
 lp-own-checks: lp-src
 	$(MAKE) --no-print-directory own-checks $(LP_VARS) OWN_CHECKS="$(LP_CHECKS)" CHECK_LOGS=$(LP_HOME) \
