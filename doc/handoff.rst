@@ -513,6 +513,15 @@ their 7.00 ns budget by up to 2.30 ns at the slow corner, for the reason
 given above. These figures come from ``make handoff-text-g143
 handoff-models-g143`` on the clean build of signoff-6 with its parasitics.
 
+The low-power build's models agree with its flat timing within 5.0 ps
+(``ts_ready``); only the reset inputs are listed, for the reason given
+above. Every port's first or last cell stands within 30 um of its pin, so
+no port net needs a listing. Its pin order and port budgets equal the
+base's, line for line, but for the line that names their source. These
+figures come from ``make handoff-text-lp handoff-models-lp`` on the layout
+of 0edc930 with the parasitics of signoff-lp-3, which signoff-lp-5 extracted
+again identically but for the SPEF's date line.
+
 Build
 -----
 
@@ -658,4 +667,28 @@ Revision 3 (its sign-off run signoff-eco-3):
    15a4004161fae7f2d8dd47de87401d728a1861ce4493c164550a294d63d67e6a  tsa_slow_1p08V_125C.spef
    db3a7c5d6fcbfd33b64570513cccbf82ccc46b2dc1ec4f0ffbcd23edb98d3ccb  tsa_typ_1p20V_25C.lib
    d089e01d1e47b80c511d00fb7ecd99128822e6421705ee1b9c15a48da0290631  tsa_typ_1p20V_25C.spef
+
+Low-power build (views made on the layout of 0edc930 with the parasitics of
+signoff-lp-3):
+
+.. code-block:: text
+
+   67a82d87ef9cd358102771100770e06c5a4d491141925c57851028bda2f28f56  tsa.def
+   8b2704b527527994f97547d9ca746ccdd4d410d2290ceb57f069b5380efe0048  tsa.gds
+   ca6cbdf1b4e25a8568232b82db4a9ee36f56af3eaf2c39ad5ac0d374d910d996  tsa.lef
+   3a43aa47d0dafea364d02cd4d170dd4a6d95415ed048a62d550ed48fc69ed4c0  tsa.odb
+   b3397ab85ccab230c22c621677ee559551624648679a66483f9d67942e4de3a4  tsa.v
+   86e33bdc1e99555c8ff8bd65773709e07e57c29e26bc42afe8bb857ef7c3ce66  tsa_clock_latency.txt
+   995aa5637ff08094361a1bed4c89a0903034ce22527bf1e6394073afa27744ad  tsa_fast_1p32V_m40C.lib
+   7840b89a5ca914e7be583fb06a9da77f6090a5f347762128913dbcddefc423e1  tsa_fast_1p32V_m40C.spef
+   a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
+   55977da98f1fca036c944f66bec26c3970c328d20026a69519b5defb33d6a1b1  tsa_physical.v
+   401246eccb1a9cac570461652c7795965cc0ea538849f307a89cde7b12a683e6  tsa_shift.sdc
+   2b49d7d3d5d0b4e009e095c3fd26bab7d17552ea4dcb10cb558981dd606025b5  tsa_shift_fast_1p32V_m40C.lib
+   5798adc1f6c7bb8965fee9a10a7d575461ed602c0ff05f3cd368cefefd813159  tsa_shift_slow_1p08V_125C.lib
+   12699f40704645258165e1b811624df3b3cc851d29d6e3b305d4bfde9cd6366f  tsa_shift_typ_1p20V_25C.lib
+   c53d0391afa69272c1651ac0ef1bfcc80d8205aad079163203e39242376c2193  tsa_slow_1p08V_125C.lib
+   79f7ddcfd1025da4be8209903150e701eb5b65bfbbe1dbfd31d8b0b58842fad3  tsa_slow_1p08V_125C.spef
+   952e35d271ee80ea8adfbac15133b196b73d54939b8e3598b104cf62b951bf77  tsa_typ_1p20V_25C.lib
+   4ec8a4e065cd75f232d682c229f2a444be48f5423c96492f2378f83855e09ee9  tsa_typ_1p20V_25C.spef
 

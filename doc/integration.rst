@@ -166,6 +166,36 @@ latency file; its figures per corner are in the reference on hand-off views.
 The note on the reset inputs' timing model above holds for the grade with
 its own insertion delay.
 
+Low-power build
+---------------
+
+The low-power build is a block of its own with revision 3's function at the
+base's 117.5 MHz. For the top it changes the power and the static IR drop,
+and nothing else: the outline, every pin and its place, the supply straps,
+the memories, the constraints and the port budgets are the base's, so it
+drops into the same floorplan under the same budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base
+     - low-power build
+   * - power on the bench's workload, typical corner
+     - 28.63 mW
+     - 16.59 mW
+   * - static IR drop, worst rail
+     - 0.22%
+     - 0.23%
+   * - hand-off views
+     - ``build/handoff/base``
+     - ``build/handoff/lp``, with the base's ``tsa_func.sdc`` and
+       ``tsa_shift.sdc``
+
+Every port's first or last cell stands within 100 um of its pin, so the
+port nets are short at the top's pins. The build's clock latency differs
+from the base's, so the top balances against the build's own latency file.
+
 Metal fill and density
 ----------------------
 

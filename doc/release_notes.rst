@@ -1,6 +1,46 @@
 Release notes
 =============
 
+Release 2.1
+-----------
+
+Release 2.1 adds the low-power build of ``tsa``, ``tsa_lp``, to release
+2.0, whose base, three revisions and 143 MHz grade it holds unchanged
+(their layouts rebuild with the same sums). The build carries revision 3's
+function at the base's 117.5 MHz in the base's outline, pins, pin order and
+twelve memories, so the top's floorplan and budgets serve it, and is a
+netlist and layout of its own (``make lp``). It draws 16.59 mW on the
+bench's sustained workload against the base's 28.63 mW.
+
+- Power: measured first, by class, unit, clock tree, register and memory
+  (specification, "Low-power build"); then 728 register bits that were
+  clocked every cycle put behind 35 gates with their own load conditions,
+  the section path's per-beat stages held still on beats that it will not
+  use, and the tree's leaves given a wider slew aim.
+- Equivalence: the gated RTL is proved equal to revision 3's RTL, every
+  register kept; the held stages change what some registers hold between
+  packets, so the locked bench judges them; the final netlist is proved
+  equal to the build's RTL.
+- Every port's first or last cell stands within 100 um of its pin
+  (``make check-port-buffers``, which fails on a moved buffer).
+- Sign-off: ``SIGNOFF PASS`` at every corner of both modes, setup +0.831 ns, hold
+  +0.071 ns, static IR drop 0.23%, 16.59 mW (signoff-lp-5).
+- Hand-off views like the other configurations', under the base's
+  constraints, with the model check and latency; the integration notes say
+  what changes for the top (power and IR drop).
+
+Release 2.1 is not yet recorded: its whole ``make signoff`` of all six
+configurations, from a clean checkout with ``--release`` passed to each
+run, has not been run.
+
+Known limits of release 2.1, besides those of 2.0:
+
+- Section memory 3 of the low-power build leads its registers by 0.833 ns
+  against its plan of 1.0 +/- 0.1 ns on the signed-off extraction.
+- The build's held section stages cannot be proved equal to revision 3's
+  RTL, since some registers hold other values between packets; the locked
+  bench, its coverage and mutants judge them.
+
 Release 2.0
 -----------
 

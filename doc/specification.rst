@@ -1358,7 +1358,7 @@ Plan and measured savings
 Only levers that the breakdown puts power behind were taken. Each was
 judged on a routed layout by the sign-off command's power check
 (``signoff run signoff/tsa_lp.toml --only power``), on the same workload.
-The runs are recorded in runs/lp-1.
+Run lp-1 in the runs table records them.
 
 .. list-table:: Levers of the low-power build
    :header-rows: 1
@@ -1538,3 +1538,55 @@ check holds it to this table as the base's is held to its own.
 
 The total is 41,683 cells with 12,489 registers, 0.9% over the base's
 41,311.
+
+Clock tree of the low-power build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build keeps the base's tree plan and targets: the kit's two largest
+buffers, at most 8 sinks on any clock net, repeaters up to 800 um apart, a
+skew bound of 0.15 ns, memory branches that lead their registers by
+1.0 +/- 0.1 ns, insertion delay of 2.3 ns or less and skew of 0.25 ns or
+less at the slow corner. Its leaves aim at a slew of 125 ps at the slow
+corner instead of 84 ps, so each leaf buffer gathers its eight pins over a
+wider area and the trunk ahead of the gates needs fewer of them. The clock
+ports' root buffers are moved beside their pins once the tree is built.
+
+.. list-table:: Tree of the low-power build at the slow corner, signed-off extraction
+   :header-rows: 1
+
+   * - item
+     - ``clk``
+     - ``pclk``
+   * - registers
+     - 11,366
+     - 1,123
+   * - insertion delay, at most
+     - 1.882 ns
+     - 1.449 ns
+   * - skew among registers
+     - 0.224 ns
+     - 0.087 ns
+   * - memory leads
+     - 0.833 to 1.090 ns
+     -
+
+Section memory 3 leads by 0.833 ns, under its plan of 0.9 ns at least; the
+flow's own extraction read 0.801 ns, so the trim that the branch builder
+chose was short on both. It stands as a listed miss, and setup and hold
+pass at every corner with it. Every other target is met.
+
+Results of the low-power build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build's whole sign-off run ends in ``SIGNOFF PASS`` with +0.831 ns of
+setup slack at the slow corner and +0.071 ns of hold slack at the fast one,
+a static IR drop of 0.23% and 16.59 mW on the workload, 42% below the
+base's 28.63 mW. The recovered power cost no slack: the base signed off
+with +0.747 ns. The tables below come from that run.
+
+.. include:: power_lp.rst
+
+The pass-through bus is now the largest consumer (4.43 mW with its
+buffers), and the trunk of the ``clk`` tree ahead of the gates the second
+(3.70 mW). The registers' own power fell from 13.17 to 6.57 mW, and the
+section reassembler's from 10.79 to 2.73 mW.

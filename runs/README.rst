@@ -252,3 +252,26 @@ this folder, under the run's name.
      - 0
      - 
      - ``signoff-8.rst``
+   * - lp-1
+     - b4b2b21
+     - eight layouts of the low-power build, each with the sign-off
+       command's power check alone: 29.32 mW (revision 3) down to 16.64 mW
+     - +0.885 (lp7, flow)
+     - 0
+     - +0.065
+     - 0 (lp1: 4, not routed)
+     - 
+     - 
+     - ``lp-1.rst``
+   * - signoff-lp
+     - 914759f to 0edc930
+     - five whole sign-off runs of the low-power build: two stopped, one
+       failed on ``mutants`` (its RTL rewritten under it) and ``record``;
+       signoff-lp-5 ``SIGNOFF PASS`` (30 passed)
+     - +0.831 ns (sign-off)
+     - 0
+     - +0.071 ns
+     - 0
+     - 0
+     - 
+     - ``signoff-lp.rst``

@@ -74,3 +74,18 @@ tsa_eco3,setup_slack_ns,0.730324
 tsa_eco3,synth_cells,41279
 tsa_eco3,timed_endpoints,78298
 tsa_eco3,wire_length_um,5.97521e+06
+tsa_lp,bench_cycles_per_packet,24
+tsa_lp,bench_verdict_latency,11
+tsa_lp,cell_area_um2,1.23901e+06
+tsa_lp,core_area_um2,5.81692e+06
+tsa_lp,die_area_um2,5.9232e+06
+tsa_lp,excepted_endpoints,28932
+tsa_lp,exceptions,16
+tsa_lp,hold_slack_ns,0.0706
+tsa_lp,max_delays_ns,8.51
+tsa_lp,period_ns,8.51
+tsa_lp,power_mw,16.5911
+tsa_lp,setup_slack_ns,0.831389
+tsa_lp,synth_cells,41662
+tsa_lp,timed_endpoints,78366
+tsa_lp,wire_length_um,5.90446e+06
