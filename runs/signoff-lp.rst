@@ -69,3 +69,26 @@ TopMetal2, cells, spare cells and port buffers pass; the tree check fails
 on section memory 3's lead of 0.833 ns, which stands in ``signoff/pending``.
 The final netlist and the gated RTL's netlist were proved EQUIVALENT to the
 build's RTL and to revision 3's RTL by the equivalence checker.
+
+lp-mut-1: the extra case against the continuity gate's survivor
+---------------------------------------------------------------
+
+``signoff run signoff/tsa_lp.toml --only coverage,mutants -j 4`` in the
+working checkout on 2026-12-27, with the extra bench ``continuity``
+(``tests/cases/eco3/continuity.hex`` from ``eco/gen_extra_cases.py``) named
+in ``signoff/tsa_lp.toml`` and the build's RTL of 0edc930 (``make lp``):
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 79 s
+   PASS  mutants      2 of 2 items passed, 474 s
+
+Mutant 14 (``u_section.cc_known_q[3]`` inverted in ``cc_known_q &
+~context_enable``, the continuity gate's enable), a survivor in
+signoff-lp-5, is caught by the run ``test=continuity``: 2 errors, the two
+records of context 3's step. The three survivors of the base remain (27 of
+30 drawn, 20 of 20 control). With no mutant the case passes (48 records
+matched). The case file then gained its first line, a comment naming its
+generator; the mutant's run repeated on it fails with the same 2 errors.
+At a release the extra bench does not count, and the locked runs alone
+give 26 of 30.

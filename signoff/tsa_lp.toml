@@ -15,3 +15,11 @@ gds = "$lp/final/tsa.gds"
 start = "build/flow/final/tsa.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "the top keeps its floorplan for the low-power build, so the block keeps the base's outline, pins and pin order"
+
+# the project's extra case of revision 3's function (eco/gen_extra_cases.py): each section context alone
+# disabled and enabled again while its continuity counter is known, which the locked cases never do; it answers
+# the survivor in the continuity gate's enable. An extra bench counts for coverage and mutants, not at a release
+[[extra_bench]]
+top = "tsa_tb"
+files = ["$lp/tb/tsa_tb.sv"]
+plusargs = ["+test=continuity +cases=tests/cases/eco3"]
