@@ -85,8 +85,8 @@ in ``signoff/tsa_lp.toml`` and the build's RTL of 0edc930 (``make lp``):
 
 Mutant 14 (``u_section.cc_known_q[3]`` inverted in ``cc_known_q &
 ~context_enable``, the continuity gate's enable), a survivor in
-signoff-lp-5, is caught by the run ``test=continuity``: 2 errors, the two
-records of context 3's step. The three survivors of the base remain (27 of
+signoff-lp-5, is caught by the run ``test=continuity``: 2 errors in step 4 (context 3),
+its type-5 section record missing and ``CTX_HELD`` reading 0 for 0x8. The three survivors of the base remain (27 of
 30 drawn, 20 of 20 control). With no mutant the case passes (48 records
 matched). The case file then gained its first line, a comment naming its
 generator; the mutant's run repeated on it fails with the same 2 errors.
