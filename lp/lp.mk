@@ -35,9 +35,13 @@ lp-own-checks: lp-src
 
 # revision 3's function: the gated RTL (every register kept, each behind a gate with its own load condition) is
 # proved equal to revision 3's RTL on its synthesized netlist; the patch that holds the section stages still
-# changes what registers hold, which the bench judges, and the final netlist is proved equal to the build's RTL
+# changes what registers hold, which the bench judges, and the final netlist is proved equal to the build's RTL.
+# Synthesis and the proof run in two sub-makes, one after the other: in one, under make -j, the proof's target
+# started before synthesis had written the netlist that it needs and stopped (release run signoff-9)
+LP_GATED_VARS = FLOW_BUILD=$(LP_HOME)/gated DESIGN_JSON=$(LP_HOME)/gated/design.json
 lp-rev3-eqcheck: lp-src
-	$(MAKE) --no-print-directory synth eqcheck-synth FLOW_BUILD=$(LP_HOME)/gated DESIGN_JSON=$(LP_HOME)/gated/design.json \
+	$(MAKE) --no-print-directory synth $(LP_GATED_VARS)
+	$(MAKE) --no-print-directory eqcheck-synth $(LP_GATED_VARS) \
 	  EQ_REF_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(LP_HOME)/rev3/design.json"))["files"]))')"
 
 # the gates whose enables come from a port within the cycle or from deep logic, timed at placement; a bound
