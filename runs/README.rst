@@ -275,3 +275,26 @@ this folder, under the run's name.
      - 0
      - 
      - ``signoff-lp.rst``
+   * - lp-mut-1
+     - f2ffb78
+     - the low-power build's coverage and mutants with the extra case
+       ``continuity``: the continuity gate's survivor caught, 27 of 30
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``signoff-lp.rst``
+   * - signoff-9
+     - 6db53f0
+     - ``make -j2 signoff`` with ``--release`` from a clean clone: low-power
+       build and grade ``SIGNOFF PASS`` (31 passed each); stopped at the
+       low-power build's proof against revision 3 by a make race
+     - +0.831 / +0.267 (sign-off)
+     - 0
+     - +0.071 / +0.066 (sign-off)
+     - 0
+     - 0
+     -
+     - ``signoff-9.rst``
