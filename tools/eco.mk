@@ -32,7 +32,7 @@ eco1-eqcheck eco2-eqcheck eco3-eqcheck: %-eqcheck:
 	  "constants: {scan_en: 0, test_mode: 0}" \
 	  "hints: ['in/stages']" \
 	  "threads: $(ECO_EQ_THREADS)" \
-	  "budget_wall_s: 600" \
+	  "budget_wall_s: $(EQ_BUDGET_S)" \
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > $(ECO_HOME)/$*/eqcheck/job.yaml
 	cd $$(realpath $(ECO_HOME)/$*/eqcheck) && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -3 eqcheck.out; exit 1)

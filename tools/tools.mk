@@ -23,7 +23,11 @@ EQ_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 
 # eqcheck refuses paths through a link and inputs in its own folder, so it runs in the real folder with its
-# inputs one below.
+# inputs one below. Its budget is wall time: 300 s left 35 points of the grade's proof against revision 3
+# undecided (exit 2) while two sign-off runs of 7 cores shared the machine (signoff-10), where signoff-8 and
+# signoff-9 had proved it within 300 s. A final netlist against its own RTL takes about 20 s, so the budget
+# only bounds a proof that would not end
+EQ_BUDGET_S = 1800
 .PHONY: eqcheck
 EQ_ODB = $(RESULTS)/3_place.odb
 eqcheck: $(EQ_ODB) $(SYNTH_DIR)/$(DESIGN).v
@@ -48,7 +52,7 @@ eqcheck: $(EQ_ODB) $(SYNTH_DIR)/$(DESIGN).v
 	  "constants: {scan_en: 0, test_mode: 0}" \
 	  "hints: ['in/stages']" \
 	  "threads: 4" \
-	  "budget_wall_s: 300" \
+	  "budget_wall_s: $(EQ_BUDGET_S)" \
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -3 eqcheck.out; exit 1)
@@ -80,7 +84,7 @@ eqcheck-synth: $(SYNTH_DIR)/$(DESIGN).v
 	  "constants: {scan_en: 0, test_mode: 0}" \
 	  "hints: ['in/stages']" \
 	  "threads: 4" \
-	  "budget_wall_s: 600" \
+	  "budget_wall_s: $(EQ_BUDGET_S)" \
 	  "report_json: report.json" \
 	  "log_file: eqcheck.log" > $(EQ_SYNTH_DIR)/job.yaml
 	cd $$(realpath $(EQ_SYNTH_DIR)) && eqcheck --config job.yaml > eqcheck.out 2>&1 || (tail -3 eqcheck.out; exit 1)
