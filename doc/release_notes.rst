@@ -31,7 +31,10 @@ bench's sustained workload against the base's 28.63 mW.
 
 Release 2.1 is not yet recorded: its whole ``make signoff`` of all six
 configurations, from a clean checkout with ``--release`` passed to each
-run, has not been run.
+run, has not run in one invocation. signoff-10 ran every step of it from
+one clean clone, and all six ended in ``SIGNOFF PASS`` with the recorded
+figures, but in two invocations (the first stopped on the equivalence
+checker's wall budget; signoff-9 before it on a make race).
 
 Known limits of release 2.1, besides those of 2.0:
 

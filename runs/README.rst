@@ -298,3 +298,15 @@ this folder, under the run's name.
      - 0
      -
      - ``signoff-9.rst``
+   * - signoff-10
+     - 380cf21, b8c9b73
+     - ``make -j2 signoff`` with ``--release`` from a clean clone, in two
+       invocations: all six configurations ``SIGNOFF PASS`` (30 or 31
+       passed), every recorded figure repeated
+     - +0.747 / +0.685 / +0.747 / +0.730 / +0.267 / +0.831 (sign-off)
+     - 0
+     - +0.024 / +0.025 / +0.024 / +0.024 / +0.066 / +0.071 (sign-off)
+     - 0
+     - 0
+     -
+     - ``signoff-10.rst``
