@@ -17,7 +17,7 @@ stopped before the revisions. Commit b8c9b73 gives every proof a budget of
 rest in the same checkout, from 09:58:36 to 11:21:18 for
 ``make -j2 g143-rev3-eqcheck signoff-eco1 signoff-eco2 signoff-eco3
 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release`` (exit status 0), then
-``make handoff`` (exit status 0) until 11:53. The new budget changed ``tools/tools.mk``, which
+``make handoff`` (exit status 0) until 11:50. The new budget changed ``tools/tools.mk``, which
 synthesis is keyed on, so the second invocation synthesized the base again:
 the netlist came out the same, and every later stage's inputs were
 unchanged.
@@ -66,7 +66,7 @@ one invocation, remains to be run.
      - ``SIGNOFF PASS tsa_eco3: 31 passed``; EQUIVALENT; grid and scan
        shift pass
    * - hand-off views and model checks of all six
-     - 11:21 to 11:53 (serial: the second invocation ran it without
+     - 11:21 to 11:50 (serial: the second invocation ran it without
        ``-j``)
      - each LEF with its 613 pins and TopMetal1 supplies; 36 models (six
        configurations, two modes, three corners) within tolerance of flat
