@@ -24,17 +24,21 @@ bench's sustained workload against the base's 28.63 mW.
 - Every port's first or last cell stands within 100 um of its pin
   (``make check-port-buffers``, which fails on a moved buffer).
 - Sign-off: ``SIGNOFF PASS`` at every corner of both modes, setup +0.831 ns, hold
-  +0.071 ns, static IR drop 0.23%, 16.59 mW (signoff-lp-5).
+  +0.071 ns, static IR drop 0.23%, 16.59 mW (signoff-lp-5; the same with
+  ``--release`` in signoff-10 and signoff-11).
 - Hand-off views like the other configurations', under the base's
   constraints, with the model check and latency; the integration notes say
   what changes for the top (power and IR drop).
 
-Release 2.1 is not yet recorded: its whole ``make signoff`` of all six
-configurations, from a clean checkout with ``--release`` passed to each
-run, has not run in one invocation. signoff-10 ran every step of it from
-one clean clone, and all six ended in ``SIGNOFF PASS`` with the recorded
-figures, but in two invocations (the first stopped on the equivalence
-checker's wall budget; signoff-9 before it on a make race).
+Release 2.1 is the commit that records signoff-11: ``make -j2 signoff``
+with ``--release`` passed to each run ran whole from a clean checkout of
+0348413, which differs from it in records and documents alone, all six
+configurations in one invocation of 2 hours 27 minutes. Each ended in
+``SIGNOFF PASS``, all 90 recorded figures repeated, the freeze sums and
+the hand-off sums came out as listed, and the 36 model checks passed.
+Two earlier starts had stopped on flow faults, both mended: a make race
+(signoff-9) and the equivalence checker's 300 s wall budget (signoff-10),
+now 1800 s.
 
 Known limits of release 2.1, besides those of 2.0:
 
@@ -43,6 +47,9 @@ Known limits of release 2.1, besides those of 2.0:
 - The build's held section stages cannot be proved equal to revision 3's
   RTL, since some registers hold other values between packets; the locked
   bench, its coverage and mutants judge them.
+- At a release the locked runs alone catch 26 of the build's 30 mutants;
+  the project's extra case ``continuity`` catches a fourth (27 of 30,
+  run lp-mut-1), but an extra bench does not count at a release.
 
 Release 2.0
 -----------

@@ -310,3 +310,16 @@ this folder, under the run's name.
      - 0
      -
      - ``signoff-10.rst``
+   * - signoff-11
+     - 0348413
+     - ``make -j2 signoff`` with ``--release`` from a clean clone, all six
+       configurations in one invocation (2 h 27 min): SIGNOFF PASS each,
+       all 90 recorded figures repeated, freeze sums and hand-off sums as
+       listed, 36 model checks pass
+     - +0.747 / +0.685 / +0.747 / +0.730 / +0.267 / +0.831 (sign-off)
+     - 0
+     - +0.024 / +0.025 / +0.024 / +0.024 / +0.066 / +0.071 (sign-off)
+     - 0
+     - 0
+     -
+     - ``signoff-11.rst``
