@@ -30,7 +30,7 @@ bench's sustained workload against the base's 28.63 mW.
   constraints, with the model check and latency; the integration notes say
   what changes for the top (power and IR drop).
 
-Release 2.1 is the commit that records signoff-11: ``make -j2 signoff``
+Release 2.1 is commit dec612e, which records signoff-11: ``make -j2 signoff``
 with ``--release`` passed to each run ran whole from a clean checkout of
 0348413, which differs from it in records and documents alone, all six
 configurations in one invocation of 2 hours 27 minutes. Each ended in
