@@ -10,7 +10,14 @@ Release 2.1 adds the low-power build of ``tsa``, ``tsa_lp``, to release
 function at the base's 117.5 MHz in the base's outline, pins, pin order and
 twelve memories, so the top's floorplan and budgets serve it, and is a
 netlist and layout of its own (``make lp``). It draws 16.59 mW on the
-bench's sustained workload against the base's 28.63 mW.
+bench's sustained workload against the base's 28.63 mW, 42% less.
+
+.. image:: layout_lp.png
+   :width: 720
+
+The routed low-power build (commit 0edc930, signed off in signoff-lp-5), in
+the same outline, pins and memory places as the base, as ``make lp`` writes
+it, reduced to 720 pixels wide.
 
 - Power: measured first, by class, unit, clock tree, register and memory
   (specification, "Low-power build"); then 728 register bits that were
@@ -21,11 +28,13 @@ bench's sustained workload against the base's 28.63 mW.
   register kept; the held stages change what some registers hold between
   packets, so the locked bench judges them; the final netlist is proved
   equal to the build's RTL.
-- Every port's first or last cell stands within 100 um of its pin
-  (``make check-port-buffers``, which fails on a moved buffer).
-- Sign-off: ``SIGNOFF PASS`` at every corner of both modes, setup +0.831 ns, hold
-  +0.071 ns, static IR drop 0.23%, 16.59 mW (signoff-lp-5; the same with
-  ``--release`` in signoff-10 and signoff-11).
+- Own checks: those of the base, every port's first or last cell within
+  100 um of its pin (``make check-port-buffers``, which fails on a moved
+  buffer), and the late gate enables timed at placement.
+- Sign-off: ``SIGNOFF PASS`` at every corner of both modes, setup +0.831 ns
+  (more than the base's), hold +0.071 ns, static IR drop 0.23%, 16.59 mW
+  (signoff-lp-5, on the layout of 0edc930; the same with ``--release`` in
+  signoff-10 and signoff-11). Its freeze sums rebuild in a clean clone.
 - Hand-off views like the other configurations', under the base's
   constraints, with the model check and latency; the integration notes say
   what changes for the top (power and IR drop).
@@ -37,30 +46,53 @@ configurations in one invocation of 2 hours 27 minutes. Each ended in
 ``SIGNOFF PASS``, all 90 recorded figures repeated, the freeze sums and
 the hand-off sums came out as listed, and the 36 model checks passed.
 Two earlier starts had stopped on flow faults, both mended: a make race
-(signoff-9) and the equivalence checker's 300 s wall budget (signoff-10),
-now 1800 s.
+(signoff-9) and the equivalence checker's 300 s wall budget under load
+(signoff-10, which finished in a second invocation), now 1800 s.
 
-Known limits of release 2.1, besides those of 2.0:
+Known limits of release 2.1, besides those of 2.0 and the open items
+that the README lists:
 
 - Section memory 3 of the low-power build leads its registers by 0.833 ns
   against its plan of 1.0 +/- 0.1 ns on the signed-off extraction.
 - The build's held section stages cannot be proved equal to revision 3's
   RTL, since some registers hold other values between packets; the locked
   bench, its coverage and mutants judge them.
-- At a release the locked runs alone catch 26 of the build's 30 mutants;
-  the project's extra case ``continuity`` catches a fourth (27 of 30,
-  run lp-mut-1), but an extra bench does not count at a release.
+- At a release the locked runs alone catch 26 of the build's 30 mutants,
+  the three survivors of the base (a step-counter bit, a never-reset
+  record register, a window compare bit) and a fourth in the section continuity
+  gate's enable (its term for a context disabled while its counter is
+  known), which survived signoff-lp-5 since the locked cases clear eight
+  contexts at once. The project's extra case ``continuity`` (each context
+  alone disabled and enabled again, then its last counter repeated)
+  catches it in the run lp-mut-1 (27 of 30, 20 of 20, coverage 99.1% and
+  97.6%), but an extra bench does not count at a release.
+- The sign-off command's ``rtl`` check leaves 96 to 100 compare points of
+  ``u_pcr.u_update`` (``advance_sum_q``, and ``step_sum_q`` in the base) to
+  20,000 random cycles. The equivalence check of the final netlist against
+  the RTL (``make signoff`` runs it for the base and each revision) proves
+  the outputs equal with registers free, which covers those sums as far as
+  they reach an output. They are not proved register by register.
+- Flat timing across a hierarchy does not apply, since the block is flat.
 
 Release 2.0
 -----------
 
-Release 2.0 is commit 8a5ae41. It adds the 143 MHz speed grade of ``tsa`` to release 1.2, whose
-base and three revisions it holds unchanged (their layouts rebuild with
-the same sums). The grade carries revision 3's function, ``CTRL`` bits 4
+Release 2.0 is commit 8a5ae41, which records the release runs of all five
+configurations (release-3). It adds the 143 MHz speed grade of ``tsa`` to
+release 1.2, whose base and three revisions it holds unchanged (their
+layouts rebuild with the same sums). The grade carries revision 3's function, ``CTRL`` bits 4
 and 5 included, with ``clk`` at 7.00 ns: one packet every 24 cycles is 5.95
 million packets a second, about 9.0 Gb/s. It keeps the base's outline,
 pins, pin order and twelve memories, so the top's floorplan serves it, and
 is a netlist and layout of its own (``make g143``).
+
+.. image:: layout_143.png
+   :width: 720
+
+The routed 143 MHz grade (run g143-1, run 11, signed off in signoff-6), in
+the same outline, pins and memory places as the base. The picture is the
+one that ``make g143`` writes with ``flow/picture.tcl`` from the final DEF,
+reduced to 720 pixels wide.
 
 - Clock plan: each memory leads its registers, by 1.5 ns (lookup, checker,
   PCR) or 1.2 ns (section memories), so that a read of up to 6.73 ns fits
@@ -73,14 +105,20 @@ is a netlist and layout of its own (``make g143``).
   revision 3's RTL as well as to its own.
 - Sign-off: ``SIGNOFF PASS`` at every corner of both modes, setup +0.267 ns
   at 7.00 ns, hold +0.066 ns, static IR drop 0.56%, 38.6 mW on the bench's
-  workload (signoff-6). Its frozen check keeps the base's pins, pin order
-  and outline.
+  workload (signoff-6, a clean checkout of a3e199e). Its frozen check
+  keeps the base's pins, pin order and outline, its freeze sums rebuild
+  (``make g143-sums``), and its own checks pass but for two memory leads 5
+  and 6 ps over plan.
 - Hand-off views like the other revisions', with their own constraints
   (``tsa_143_func.sdc``, ``tsa_143_shift.sdc``), port budgets and latency;
   the integration notes say what changes for the top.
 - The model check fails on an unreadable line, a missing port and a model
   with no figures, each a case in ``make handoff``, and its wrapper reads
   the derates from the constraints.
+- ``check-floorplan`` had lost its rule with commit bfdd105, so from then
+  until 4554d82 ``make check-floorplan``, CI and the own checks ran nothing
+  for it and reported it passed, signoff-5 included. It runs again and
+  passes on the base and the grade.
 
 .. list-table:: Runs of release 2.0
    :header-rows: 1
@@ -111,18 +149,21 @@ run to the out-of-memory killer with three sign-off runs side by side
 checkout of cfdb685, which differs from 8a5ae41 in the README and these
 notes alone: ``SIGNOFF PASS`` for all five in one invocation of 4 hours 10
 minutes, with the freeze sums, the recorded figures and the hand-off sums
-as listed (signoff-8).
+as listed and the model checks of all five passing (signoff-8).
 
 Known limits of release 2.0, besides those of 1.2:
 
 - Two of the grade's memory leads exceed their plan by 5 and 6 ps on the
   signed-off extraction (lookup way 1, section memory 1).
 - The section memories have the grade's least lead, 1.2 ns, though they
-  are 512x64; their read paths keep 0.41 ns of setup slack.
-- The grade's worst setup path ends on the ingress payload's clock gate
-  (+0.267 ns).
-- The grade's ``scan_in[1]`` buffer stands 1,450 um from its pin; its model
-  differs from flat timing by 17.7 ps at the fast corner and is listed.
+  are 512x64, because the tree reaches no more there; their read paths
+  keep 0.41 ns of setup slack.
+- The grade's worst setup path (+0.267 ns) runs from ``ts_data[61]`` into
+  the ingress payload's clock gate, a gate of the kind that the RTL patch
+  replaced by load enables elsewhere.
+- The grade's ``scan_in[1]`` buffer stands 1,450 um from its pin, so the
+  port's net carries 0.148 pF; its model differs from flat timing by
+  17.7 ps at the fast corner (1.2%) and is listed with that cause.
 
 Release 1.2
 -----------
@@ -143,9 +184,11 @@ Known limits of release 1.2, besides those of 1.1 and 1.0:
 - On the signed-off extraction the ``clk`` skew is 0.260 ns and three
   memory leads are up to 1.118 ns, against targets of 0.25 ns and 1.1 ns.
 - The core copy of ``quiet_new_pid`` sits on a clock leaf that is now at
-  the fanout limit of 8, and on the reset tree's top net.
+  the fanout limit of 8, and on the reset tree's top net. A bench step lets
+  the packets around an ``APPLY`` follow either setting.
 - The timing models' reset inputs are optimistic against their max-delay
-  budget by the clock insertion delay (integration notes).
+  budget by the clock insertion delay (up to 1.89 ns at slow in the base),
+  which the integration notes tell the top to take off the bound.
 
 Release 1.1
 -----------
