@@ -22,7 +22,12 @@ read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc $::env(TSA_FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+# a build with its own parasitics file reads it in place of the platform's
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $platform/setRC.tcl
+}
 if {[info exists ::env(SIGNED_SPEF)]} {
   read_spef $::env(SIGNED_SPEF)
 } elseif {[info exists ::env(SPEF)]} {

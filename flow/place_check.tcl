@@ -7,7 +7,12 @@ foreach {corner suffix memory_suffix} {slow slow_1p08V_125C slow_1p08V_125C fast
   }
 }
 read_db $::env(ODB)
-source $platform/setRC.tcl
+# a build with its own parasitics file reads it in place of the platform's
+if {[info exists ::env(LAYER_PARASITICS_FILE)]} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $platform/setRC.tcl
+}
 
 set failures {}
 proc fail {text} {
