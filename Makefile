@@ -283,9 +283,9 @@ own-checks:
 	exit $$status
 
 # a clean checkout to GDS, then the sign-off command and the own checks on the base, on each ECO revision,
-# carried onto the base's routed database (revision 3 onto revision 2's), on the 143 MHz grade and on the
-# low-power build, and the hand-off views of all. make -j2 signoff runs two of the six sign-off runs side by
-# side on SIGNOFF_CORES
+# carried onto the base's routed database (revision 3 onto revision 2's), on the 143 MHz grade, on the
+# low-power build and on the compact derivative, and the hand-off views of all. make -j2 signoff runs two of the
+# seven sign-off runs side by side on SIGNOFF_CORES
 # each: on 47 GB three ran out of memory during the kit's extra DRC rules, with the grade's run among them
 # (signoff-7); SIGNOFF_FLAGS=--record writes their figures to runs/signoff.csv, and SIGNOFF_FLAGS=--release
 # applies the release bars
@@ -294,7 +294,7 @@ SIGNOFF_CORES = 4
 SIGNOFF_FLAGS =
 
 .PHONY: signoff-base check-grid-case
-signoff: signoff-lp signoff-g143 signoff-base $(ECO_SIGNOFF)
+signoff: signoff-compact signoff-lp signoff-g143 signoff-base $(ECO_SIGNOFF)
 	$(MAKE) --no-print-directory handoff
 
 # the sign-off command's rtl check leaves some wide sums to random runs; the final netlist is also proved
@@ -355,3 +355,4 @@ include lp/lp.mk
 
 # tool commands and the equivalence check, after the paths that they use
 include tools/tools.mk
+include compact/compact.mk

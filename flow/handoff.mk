@@ -1,8 +1,9 @@
 # hand-off views of the base and of each ECO revision, built from their final databases without changing them
 HANDOFF_HOME = build/handoff
-HANDOFF_REVISIONS = base eco1 eco2 eco3 g143 lp
-# speed grades and the low-power build, with a layout, constraints and pin order of their own
-HANDOFF_GRADES = g143 lp
+HANDOFF_REVISIONS = base eco1 eco2 eco3 g143 lp compact
+# speed grades, the low-power build and the compact derivative, with a layout, constraints and pin order of
+# their own
+HANDOFF_GRADES = g143 lp compact
 handoff_all = $(sort $(HANDOFF_REVISIONS) $(HANDOFF_GRADES))
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_THREADS = 4
@@ -32,6 +33,12 @@ handoff_results_lp = build/lp/orfs/results/ihp-sg13g2/$(DESIGN)/base
 handoff_layout_lp = build/lp/final
 handoff_signoff_lp = $(SIGNOFF_HOME)/$(DESIGN)_lp
 handoff_text_home_lp = handoff/lp
+
+# the compact derivative, in its own folder, under the base's constraints, with its own pins
+handoff_results_compact = build/compact/orfs/results/ihp-sg13g2/$(DESIGN)/base
+handoff_layout_compact = build/compact/final
+handoff_signoff_compact = $(SIGNOFF_HOME)/$(DESIGN)_compact
+handoff_text_home_compact = handoff/compact
 
 # a timing model of each mode and corner; the functional one keeps the plain name
 handoff_mode_func =

@@ -47,17 +47,23 @@ proc check_open {key condition text} {
   }
 }
 
-# flow settings
+# flow settings; the compact derivative reads the low-power build's and its own on top of the base's
+set plan [expr {[info exists ::env(FLOORPLAN_PLAN)] ? $::env(FLOORPLAN_PLAN) : "base"}]
+set configs [dict get {base {flow/config.mk} compact {flow/config.mk flow/lp/config.mk flow/compact/config.mk}} $plan]
 set settings [dict create]
-set config [open flow/config.mk]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> name value]} {
-    dict set settings $name [string trim $value]
+foreach path $configs {
+  set config [open $path]
+  foreach line [split [read $config] "\n"] {
+    if {[regexp {^export\s+(\w+)\s*=\s*(.*)$} $line -> name value]} {
+      dict set settings $name [string trim $value]
+    }
   }
+  close $config
 }
-close $config
-check {[dict get $settings TARGET_UTILIZATION] == 0.46} "utilization target 0.46"
-check {[dict get $settings TARGET_ASPECT_RATIO] == 1.4} "aspect ratio target 1.4"
+if {$plan eq "base"} {
+  check {[dict get $settings TARGET_UTILIZATION] == 0.46} "utilization target 0.46"
+  check {[dict get $settings TARGET_ASPECT_RATIO] == 1.4} "aspect ratio target 1.4"
+}
 check {[dict get $settings MIN_ROUTING_LAYER] eq "Metal2" && [dict get $settings MAX_ROUTING_LAYER] eq "Metal5"} \
   "signals routed on Metal2 to Metal5"
 check {[dict get $settings SCAN_CHAINS] == 16} "16 scan chains"
@@ -70,8 +76,22 @@ set core_height [expr {[$core dy] / $dbu}]
 puts [format "die %.2f x %.2f um, core %.2f x %.2f um" [expr {[[$block getDieArea] dx] / $dbu}] \
   [expr {[[$block getDieArea] dy] / $dbu}] $core_width $core_height]
 
-# outline
-check {abs($core_width / $core_height - 1.4) <= 0.03} [format "core aspect ratio %.3f" [expr {$core_width / $core_height}]]
+# outline: the base's at 1.4:1; the compact derivative's the rectangle that its specification fixes, within
+# three quarters of the base's die, on the grid, from 1:1 to 1.4:1
+if {$plan eq "base"} {
+  check {abs($core_width / $core_height - 1.4) <= 0.03} [format "core aspect ratio %.3f" [expr {$core_width / $core_height}]]
+} else {
+  set die_width [expr {[[$block getDieArea] dx] / $dbu}]
+  set die_height [expr {[[$block getDieArea] dy] / $dbu}]
+  check {$die_width * $die_height <= 4442400.0} [format "die area %.0f um2, at most 4,442,400" [expr {$die_width * $die_height}]]
+  check {$die_width == 2433.12 && $die_height == 1825.74} [format "die %.2f x %.2f um, as specified 2,433.12 x 1,825.74" $die_width $die_height]
+  foreach {name width height} [list die $die_width $die_height core $core_width $core_height] {
+    check {$width >= $height && $width <= 1.4 * $height} [format "%s aspect ratio %.3f, from 1 to 1.4" $name [expr {$width / $height}]]
+  }
+  check {[$core xMin] == round(10.08 * $dbu) && [$core yMin] == round(11.34 * $dbu)
+         && abs($core_width / 0.48 - round($core_width / 0.48)) < 1e-6 && abs($core_height / 3.78 - round($core_height / 3.78)) < 1e-6} \
+    "core on the site and row grid"
+}
 set cell_area 0.0
 set macro_area 0.0
 set placed 0
@@ -89,16 +109,13 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {($cell_area + $macro_area) / $core_width / $core_height}]
 if {$placed == 0} {
-  check {abs($utilization - 0.46) <= 0.015} [format "utilization at the floorplan %.1f%%" [expr {$utilization * 100}]]
+  set planned [dict get {base 0.46 compact 0.632} $plan]
+  check {abs($utilization - $planned) <= 0.015} [format "utilization at the floorplan %.1f%%, planned %.1f%%" \
+    [expr {$utilization * 100}] [expr {$planned * 100}]]
 } else {
   puts [format "note  utilization after placement %.1f%%" [expr {$utilization * 100}]]
 }
 
-# memories: rotated, in pairs facing each other, flush with the north and south core edges
-set rows {
-  north {u_lookup_way0 u_lookup_way1 u_check_bank0_lo u_check_bank0_hi u_section_ram0 u_section_ram1}
-  south {u_pcr_state u_pcr_hist u_check_bank1_lo u_check_bank1_hi u_section_ram2 u_section_ram3}
-}
 proc find_macro {wrapper} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])${wrapper}\[./\]u_mem\$" [$inst getName]]} {
@@ -107,45 +124,133 @@ proc find_macro {wrapper} {
   }
   return ""
 }
-proc pin_side {inst} {
+# the side of its box that a memory's signal pins lie on, across x or y
+proc pin_side {inst {axis x}} {
   set sum 0.0
   set count 0
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND}} {
-      set sum [expr {$sum + [[$iterm getBBox] xCenter]}]
+      set box [$iterm getBBox]
+      set sum [expr {$sum + ($axis eq "x" ? [$box xCenter] : [$box yCenter])}]
       incr count
     }
   }
-  expr {$sum / $count > [[$inst getBBox] xCenter] ? "east" : "west"}
-}
-set halo 10.0
-dict for {row wrappers} $rows {
-  set previous ""
-  foreach {west east} $wrappers {
-    set west_macro [find_macro $west]
-    set east_macro [find_macro $east]
-    if {$west_macro eq "" || $east_macro eq ""} {
-      check 0 "memories $west and $east found"
-      continue
-    }
-    foreach inst [list $west_macro $east_macro] facing {east west} {
-      set box [$inst getBBox]
-      set name [$inst getName]
-      check {[$box dx] == [[$inst getMaster] getHeight] && [pin_side $inst] eq $facing} \
-        "$name rotated, orientation [$inst getOrient], pins face $facing"
-      set edge [expr {$row eq "north" ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
-      check $edge "$name against the $row core edge"
-    }
-    set channel [expr {([[$east_macro getBBox] xMin] - [[$west_macro getBBox] xMax]) / $dbu}]
-    check {abs($channel - 160) <= 1} [format "$west and $east around a %.1f um channel" $channel]
-    if {$previous ne ""} {
-      check {[[$west_macro getBBox] xMin] > $previous} "$west east of the pair before it"
-    }
-    set previous [[$east_macro getBBox] xMax]
+  set box [$inst getBBox]
+  if {$axis eq "x"} {
+    expr {$sum / $count > [$box xCenter] ? "east" : "west"}
+  } else {
+    expr {$sum / $count > [$box yCenter] ? "north" : "south"}
   }
 }
-set band [expr {([[[find_macro u_lookup_way0] getBBox] yMin] - [[[find_macro u_pcr_state] getBBox] yMax]) / $dbu}]
-puts [format "note  center band %.1f um" $band]
+set halo 10.0
+if {$plan eq "base"} {
+  # memories: rotated, in pairs facing each other, flush with the north and south core edges
+  set rows {
+    north {u_lookup_way0 u_lookup_way1 u_check_bank0_lo u_check_bank0_hi u_section_ram0 u_section_ram1}
+    south {u_pcr_state u_pcr_hist u_check_bank1_lo u_check_bank1_hi u_section_ram2 u_section_ram3}
+  }
+  dict for {row wrappers} $rows {
+    set previous ""
+    foreach {west east} $wrappers {
+      set west_macro [find_macro $west]
+      set east_macro [find_macro $east]
+      if {$west_macro eq "" || $east_macro eq ""} {
+        check 0 "memories $west and $east found"
+        continue
+      }
+      foreach inst [list $west_macro $east_macro] facing {east west} {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        check {[$box dx] == [[$inst getMaster] getHeight] && [pin_side $inst] eq $facing} \
+          "$name rotated, orientation [$inst getOrient], pins face $facing"
+        set edge [expr {$row eq "north" ? [$box yMax] == [$core yMax] : [$box yMin] == [$core yMin]}]
+        check $edge "$name against the $row core edge"
+      }
+      set channel [expr {([[$east_macro getBBox] xMin] - [[$west_macro getBBox] xMax]) / $dbu}]
+      check {abs($channel - 160) <= 1} [format "$west and $east around a %.1f um channel" $channel]
+      if {$previous ne ""} {
+        check {[[$west_macro getBBox] xMin] > $previous} "$west east of the pair before it"
+      }
+      set previous [[$east_macro getBBox] xMax]
+    }
+  }
+  set band [expr {([[[find_macro u_lookup_way0] getBBox] yMin] - [[[find_macro u_pcr_state] getBBox] yMax]) / $dbu}]
+  puts [format "note  center band %.1f um" $band]
+} else {
+  # memories: flat, in two columns against the west and east core edges, pairs facing across their channels
+  set columns {
+    west {u_lookup_way0 u_lookup_way1 u_section_ram2 u_section_ram3 u_check_bank0_lo u_check_bank0_hi}
+    east {u_section_ram0 u_section_ram1 u_pcr_state u_pcr_hist u_check_bank1_lo u_check_bank1_hi}
+  }
+  set planned_channels {west 211.67 east 260.04}
+  dict for {column wrappers} $columns {
+    set previous ""
+    foreach {upper lower} $wrappers {
+      set upper_macro [find_macro $upper]
+      set lower_macro [find_macro $lower]
+      if {$upper_macro eq "" || $lower_macro eq ""} {
+        check 0 "memories $upper and $lower found"
+        continue
+      }
+      foreach inst [list $upper_macro $lower_macro] facing {south north} {
+        set box [$inst getBBox]
+        set name [$inst getName]
+        check {[$box dx] == [[$inst getMaster] getWidth] && [pin_side $inst y] eq $facing} \
+          "$name flat, orientation [$inst getOrient], pins face $facing"
+        set edge [expr {$column eq "west" ? abs([$box xMin] - [$core xMin]) < $dbu : abs([$box xMax] - [$core xMax]) < $dbu}]
+        check $edge "$name against the $column core edge"
+      }
+      set channel [expr {([[$upper_macro getBBox] yMin] - [[$lower_macro getBBox] yMax]) / $dbu}]
+      check {abs($channel - [dict get $planned_channels $column]) <= 1} \
+        [format "$upper and $lower around a %.2f um channel, planned %.2f" $channel [dict get $planned_channels $column]]
+      if {$previous ne ""} {
+        check {[[$upper_macro getBBox] yMax] < $previous} "$upper south of the pair before it"
+      }
+      set previous [[$lower_macro getBBox] yMin]
+    }
+    set top [find_macro [lindex $wrappers 0]]
+    set bottom [find_macro [lindex $wrappers end]]
+    check {[[$top getBBox] yMax] == [$core yMax] && [[$bottom getBBox] yMin] == [$core yMin]} \
+      "$column column from the north to the south core edge"
+  }
+  set band [expr {([[[find_macro u_section_ram0] getBBox] xMin] - [[[find_macro u_lookup_way0] getBBox] xMax]) / $dbu}]
+  puts [format "note  band between the columns %.1f um" $band]
+
+  # a VDD strap on Metal5 over each memory's periphery bars, within 38.8 um of its pin edge
+  set straps {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "Metal5"} {
+        lappend straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  set fed 0
+  set memories 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    incr memories
+    set box [$inst getBBox]
+    set reach [expr {round(38.8 * $dbu)}]
+    if {[pin_side $inst y] eq "south"} {
+      set low [$box yMin]
+      set high [expr {[$box yMin] + $reach}]
+    } else {
+      set low [expr {[$box yMax] - $reach}]
+      set high [$box yMax]
+    }
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      if {$y0 >= $low && $y1 <= $high && min($x1, [$box xMax]) - max($x0, [$box xMin]) >= 0.9 * [$box dx]} {
+        incr fed
+        break
+      }
+    }
+  }
+  check {$fed == $memories && $memories == 12} "a VDD strap over the periphery bars of $fed of $memories memories"
+}
 
 # keep-outs: no row and no cell within the halo of a memory
 set intruders 0
@@ -250,7 +355,16 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {[string match apb_* $name] || $name in {pclk presetn}} {
-    if {[[$bterm getBBox] xMin] < [[[find_macro u_section_ram3] getBBox] xMax]} {
+    if {$plan eq "base" && [[$bterm getBBox] xMin] < [[[find_macro u_section_ram3] getBBox] xMax]} {
+      lappend misplaced $name
+    }
+    if {$plan eq "compact" && ([[$bterm getBBox] xMin] < $street_high
+                               || [[$bterm getBBox] xMax] > [[[find_macro u_check_bank1_hi] getBBox] xMin])} {
+      lappend misplaced $name
+    }
+  }
+  if {$plan eq "compact" && ([string match scan_* $name] || $name eq "test_mode")} {
+    if {[[$bterm getBBox] xMax] > $street_low || [[$bterm getBBox] xMin] < [[[find_macro u_check_bank0_hi] getBBox] xMax]} {
       lappend misplaced $name
     }
   }

@@ -1,0 +1,40 @@
+# the compact derivative: the low-power build's netlist and settings in an outline of its own
+include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))../lp/config.mk
+
+COMPACT_HOME ?= build/compact
+export SYNTH_NETLIST_FILES = $(TSA_ROOT)/$(COMPACT_HOME)/synth/tsa.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+
+# floorplan: the largest rectangle on the grid within three quarters of the base's die, two columns of flat
+# memory pairs against the west and east edges and the street in the band between them
+export DIE_AREA = 0 0 2433.12 1825.74
+export CORE_AREA = 10.08 11.34 2423.04 1814.40
+export MACRO_PLACEMENT_TCL = $(TSA_ROOT)/flow/compact/macro_place.tcl
+export PDN_TCL = $(TSA_ROOT)/flow/compact/pdn.tcl
+# channel mouths free of cells 40 um on both sides of the column's edge, as in the base, and on the band's
+# side 40 um past the memories' corners too, where the wires turn along the column. Without the corners one
+# to three vertical edges beside them stayed over after repair; deeper mouths (70 um into the band, or
+# inside) and shallower ones (20 um inside) left 35 to 54 edges over
+export TSA_CHANNEL_MOUTH = 40
+export TSA_CHANNEL_MOUTH_INSIDE = 40
+export TSA_CHANNEL_CORNER = 40
+# the middle 70 um of every channel left to the wires that leave it, and the street 60 um west of the band's
+# middle, where the east part, with the PCR and checker logic that leaves those channels, is no denser than the
+# west. With the street in the middle the east part held 64% and its mouths stayed a track over
+export TSA_CHANNEL_SOFT = 70
+export TSA_STREET_OFFSET = 300
+
+# placement: pins by interface at the channels' mouths and in the band
+export PRE_IO_PLACEMENT_TCL = $(TSA_ROOT)/flow/compact/pins.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TSA_ROOT)/flow/compact/place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(TSA_ROOT)/flow/compact/place_post.tcl
+
+# clock tree: the low-power build's with a skew bound of 0.10 ns, since at 0.15 the first routed tree's
+# signed-off skew was 0.271 ns against the plan's 0.25; the memory branches aim at leads that put the
+# signed-off ones at the plan's 1.0 ns
+export PRE_CTS_TCL = $(TSA_ROOT)/flow/compact/cts_pre.tcl
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 800 -max_skew 0.10 \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_16} -load_ratio 0.9
+
+# estimates and the flow's extraction with the LEF's cut resistances and each corner's capacitance scale
+export LAYER_PARASITICS_FILE = $(TSA_ROOT)/flow/parasitics.tcl
