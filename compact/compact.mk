@@ -59,7 +59,7 @@ check-density:
 
 # the derivative's own checks, with the low-power build's tree plan, cells and port buffers
 COMPACT_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells check-trees:clock_tree_compact \
-  check-spares check-port-buffers check-density
+  check-spares check-port-buffers check-density:density_compact
 COMPACT_TREE_TARGETS = --insertion 2.3 --skew 0.25 --lead 0.9 1.1
 
 compact-own-checks: compact-src

@@ -53,7 +53,7 @@ def main():
     lefs = arguments.lef or sorted(glob.glob(os.path.join(os.environ["PLATFORM_DIR"], "lef", "*.lef")))
     sizes = masters(lefs)
     units, rows, cells, street = read_def(arguments.def_path)
-    row_height = sizes["sg13g2_inv_1"][1] * units
+    row_height = round(sizes["sg13g2_inv_1"][1] * units)
 
     # memories by wrapper, and the regions between them
     boxes = {}

@@ -23,6 +23,9 @@ export TSA_CHANNEL_CORNER = 40
 # west. With the street in the middle the east part held 64% and its mouths stayed a track over
 export TSA_CHANNEL_SOFT = 70
 export TSA_STREET_OFFSET = 300
+# the east column 30 um off the core's east edge, a strip without cells for the wires that pass between its
+# channels' outer mouths; flush, and at 20 um, one to five vertical edges there stayed a track over
+export TSA_EAST_STRIP = 30
 
 # placement: pins by interface at the channels' mouths and in the band
 export PRE_IO_PLACEMENT_TCL = $(TSA_ROOT)/flow/compact/pins.tcl
