@@ -233,3 +233,90 @@ The reading confirmed by calculation that the port budgets are the
 change is exact (a 16-bit digit times the 22-bit constant stays below
 2^38), and that the flops with load enables still shift (``check-scan``,
 0 wrong bits on 16 chains).
+
+Compact derivative
+------------------
+
+The compact derivative's plan (the specification's chapter "Compact
+derivative") was read before its first layout by a reading that had no part
+in it and got only the derivative's targets and that chapter. It worked the
+regions' densities, the pins on each edge, the street's tracks, the channel
+mouths, the tree's reach, the memories' grid and the outline through the
+plan. It found no fault in timing, IR drop or the outline's arithmetic, and
+seven findings that the table keeps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The pass-through stages fill 6 columns of 25 rows at each end of the
+       street, 105.8 um deep, so if a stage flop were a ``pt_*`` port's
+       first or last cell, 6 to 16 ports of each edge would stand over
+       100 um from their pins.
+     - serious
+     - None needed in the layout: the flow buffers every port, and the
+       port-buffer step places each port's first or last cell beside its
+       pin, so a stage flop is never that cell. The chapter now says so.
+     - ``check-port-buffers`` on the final layout
+   * - C2
+     - The regions' planned densities did not follow the connectivity: the
+       west channels would hold their units' logic at up to 85% while the
+       checker channels held their registers alone.
+     - medium
+     - Measured at the first placement: the east channels held 1% and the
+       section memories' registers had followed their logic into the band,
+       up to 800 um from their pins. The wrapper registers are now placed
+       along their pin edges by script, the plan's densities follow the
+       placements of run compact-1, and a density check holds each region
+       and every 100 um bin.
+     - ``check-density`` on the final layout
+   * - C3
+     - The event pins' 66 nets and the section logic would cross the mouth
+       of the east column's middle channel, taking 89% of its horizontal
+       tracks once the power grid's via stacks are counted.
+     - medium
+     - The layouts put it differently (run compact-1): the section logic
+       stays in the band, and the channels that overflow are those that
+       hold the lookup, PCR and checker logic. Those pairs are split
+       between the columns, the middle 70 um of every channel is kept for
+       its wires, the band's side of each mouth is kept free of cells past
+       the memories' corners, and the event pins stand at the mouth of the
+       east column's north channel.
+     - the route gate: no gcell edge over capacity after repair
+   * - C4
+     - The scan pins stand west of the street and the ``pclk`` chains'
+       flops east of it, at least 160 um apart.
+     - medium
+     - As C1: the ports are buffered beside their pins.
+     - ``check-port-buffers``
+   * - C5
+     - The chapter called its rectangle the largest on the grid, but
+       2,200.80 x 2,018.52 and 2,345.76 x 1,893.78 um are larger, and
+       2,492.16 x 1,780.38 um is wider at 1.4:1 for the die alone.
+     - low
+     - The chapter now gives the range of rectangles and the reason for the
+       choice from the first placements.
+     - ``check-floorplan`` (die, area, both ratios)
+   * - C6
+     - The pin table's pitches did not fit its ranges (``ts_*`` 72 pins at
+       2.94 um span 208.7 of 240 um) and some range ends fell inside a
+       memory's halo.
+     - low
+     - The table gives each group's first pin and pitch as the pin script
+       places them, inside the rows.
+     - ``check-floorplan`` (pins on their sides), the pin order file
+   * - C7
+     - The memories' Metal5 straps had no stated offset; with one of 30.3 to
+       37.8 um from the lower edge a mirrored 512x64 gets no VDD strap over
+       its periphery bars.
+     - low
+     - The first VDD strap lies 18 um above the lower edge, which serves
+       both sizes in both orientations, and the floorplan check finds a VDD
+       strap within 38.8 um of each memory's pin edge.
+     - ``check-floorplan``, seen to fail on ``tests/cases/unfed_periphery.py``

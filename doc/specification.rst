@@ -1590,3 +1590,332 @@ The pass-through bus is now the largest consumer (4.43 mW with its
 buffers), and the trunk of the ``clk`` tree ahead of the gates the second
 (3.70 mW). The registers' own power fell from 13.17 to 6.57 mW, and the
 section reassembler's from 10.79 to 2.73 mW.
+
+Compact derivative
+------------------
+
+The compact derivative, ``tsa_compact``, is the low-power build's netlist
+function and power in a new outline of at most three quarters of the base's
+area, for a smaller chip. It keeps the twelve memories, ``clk`` at 8.51 ns,
+the base's port budgets and every other target of the low-power build. Its
+pins stay on the base's edges, by interface, at new positions and in a new
+order. Its RTL is the low-power build's as it stands, applied by ``make
+compact`` into ``build/compact``, and it is judged by the same bench.
+
+.. list-table:: Targets of the compact derivative
+   :header-rows: 1
+
+   * - item
+     - target
+   * - die area
+     - 4,442,400 um2 or less (75% of the base's 5,923,200 um2)
+   * - outline
+     - a rectangle on the site and row grid, from 1:1 to 1.4:1 wide
+   * - power on the workload, functional mode, typical corner, whole run
+     - 17.4 mW or less (the low-power build's 16.59 mW plus 5%)
+   * - setup slack at the slow corner
+     - +0.10 ns or more
+   * - port cells
+     - every port's first or last cell within 100 um of its pin
+   * - static IR drop
+     - 3% of the supply or less on each rail
+   * - everything else
+     - as the base and the low-power build
+
+Outline
+~~~~~~~
+
+The outline follows from the measured area of the low-power build. Its
+synthesized netlist, with every flop counted as its scan version, has
+1,060,816 um2 of cells. Its layout added the clock tree, the repair buffers,
+the spare cells and the buffer trees of ``scan_en`` and the resets, for
+1,233,585 um2 after the tree (16% more). The memories cover 1,687,385 um2,
+and each keeps a halo of 10 um free of rows. The street for the
+pass-through bus takes 130 um across the whole height and holds few cells.
+
+The die adds 10.08 um at each side and 11.34 um at the top and bottom, as
+the base's, and the core lies on the site and row grid. Rectangles within
+4,442,400 um2 run from nearly square (2,200.80 x 2,018.52 um) to 1.4:1
+(2,480.64 x 1,780.38 um, with the core also within 1.4:1). Two memory
+columns of 784.48 um leave the band between them the core's width less
+1,568.96 um and the strips beside them, and each column's three channels
+share its height less its memories. The derivative takes 2,433.12 x 1,825.74 um, within 156 um2
+of the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - die
+     - 2,433.12 x 1,825.74 um, 4,442,244 um2, 1.333:1
+   * - core
+     - (10.08, 11.34) to (2,423.04, 1,814.40) um, 2,412.96 x 1,803.06 um
+   * - cells and memories over the core at the floorplan
+     - 63.2%
+   * - cells and memories over the core after the tree, planned
+     - 67.2%
+
+Against the 1.4:1 rectangle it gives each channel 15 um more height and the
+band 47.5 um less width, and against the taller 2,345.76 x 1,893.78 um one
+23 um less channel and 87.4 um more band. The
+first placements put the logic in the band and in the west channels, and
+the few overflows of their global routes stood at the channels' mouths,
+so neither the band's width nor the channels' height was given up further.
+
+Arrangement of the memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The memories lie flat (784.48 um wide, 191.34 um or 118.78 um tall), as
+drawn, in two columns, one against the west core edge and one 30 um off
+the east edge. Their pins are all on one long edge, so each column is made
+of pairs whose pin edges face each other across a horizontal channel, and
+pairs meet back to back, 10 um apart. The upper memory of a pair stands as
+drawn (R0, pins south), the lower one mirrored (MX, pins north), so that
+each data bit of one faces the same bit of the other. The pin edges are
+reached on Metal2 from the channel, in the memories' own direction, and the
+channels carry the wires to the band on Metal3 and Metal5.
+
+.. list-table:: Memory columns, north to south
+   :header-rows: 1
+
+   * - column
+     - pair
+     - memories
+     - channel
+   * - west
+     - PID lookup
+     - ``u_lookup_way0`` (R0), ``u_lookup_way1`` (MX)
+     - 211.67 um
+   * - west
+     - section contexts 8 to 15
+     - ``u_section_ram2`` (R0), ``u_section_ram3`` (MX)
+     - 211.67 um
+   * - west
+     - checker bank 0
+     - ``u_check_bank0_lo`` (R0), ``u_check_bank0_hi`` (MX)
+     - 211.67 um
+   * - east
+     - section contexts 0 to 7
+     - ``u_section_ram0`` (R0), ``u_section_ram1`` (MX)
+     - 260.04 um
+   * - east
+     - PCR unit
+     - ``u_pcr_state`` (R0), ``u_pcr_hist`` (MX)
+     - 260.04 um
+   * - east
+     - checker bank 1
+     - ``u_check_bank1_lo`` (R0), ``u_check_bank1_hi`` (MX)
+     - 260.04 um
+
+Each memory has 204 wrapper registers at its pin edge (64 read data, 64
+write data, 64 mask bits, the address and the enables). They are placed by
+script before global placement, in the rows along their memory's pin edge
+under their own pins, the registers of one data bit above each other, seven
+rows or 26.5 um deep, and held there until global placement ends. Left to
+the placer, the section memories' registers had followed their logic into
+the band, up to 800 um from their pins, on a read path that has about
+1.2 ns for wire, setup and skew. A pair leaves about 410 nets toward its
+logic, which take 45% of the horizontal tracks across a 211.67 um channel's
+mouth (456 on Metal3 and 456 on Metal5). Along the pin edge each data bit
+has about 12 um, or 25 Metal2 tracks, for its pin's wire.
+
+The logic of the lookup, PCR and checker units follows their memories into
+the channels, and the section unit's logic stays in the band with the
+ingress and the event queue (run compact-1). With the three logic-carrying
+pairs in one column, the first plan's, that column's channels filled to the
+placer's density and overflowed at their mouths while the other column's
+held their registers alone. The pairs are therefore split: the lookup and
+checker bank 0 in the west column with the section memories for contexts 8
+to 15, the PCR pair with checker bank 1 and the section memories for
+contexts 0 to 7 in the east, whose small PCR memories give that column's
+channels 48 um more height. The middle 70 um of every channel is a soft
+blockage that the placer keeps clear for the wires that leave the channel,
+and that legalization may still use.
+
+The inner mouth of each channel is a placement blockage 40 um deep on both
+sides of the column's edge, across the halos, and on the band's side it
+reaches 40 um past the memories' corners, where the wires that leave the
+channel turn along the column, so that buffers do not crowd them there.
+The outer mouths keep their rows for the port cells. The wires between the
+east channels' outer mouths run beside the column on Metal2 and Metal4,
+which the memories block, so the east column stands 30 um off the core's
+edge and that strip holds no cells. Flush with the edge, and 20 um off it,
+one to five vertical edges there stayed a track over after the repair at
+global routing.
+
+Packet flow and regions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The band between the columns is 813.9 um wide. The packet flow enters at
+the west edge into the lookup channel's mouth, crosses the band to the
+checker and PCR logic in the east channels and the section logic in the
+band, and leaves from the event queue, which settles in the mouth of the
+section memories' east channel beside the event pins. The street stands
+300 um east of the west column, from x = 1,094.88 to 1,224.96 um, so that
+the band's east part, which takes the logic that leaves the PCR and checker
+bank 1 channels, has 374 um. With the street in the band's middle that part
+held 64% and the mouths beside it stayed a track over.
+
+.. list-table:: Regions and density on the final layout
+   :header-rows: 1
+
+   * - region
+     - rows
+     - cells
+     - planned density
+   * - west channels (lookup, sections 8 to 15, checker bank 0)
+     - 145,301 um2 each
+     - their wrapper registers and port cells, 19.5 to 20.0%
+     - 12 to 35%
+   * - east channels (sections 0 to 7, PCR, checker bank 1)
+     - 183,851 to 186,816 um2
+     - PCR and checker logic, the event queue, 39.5 to 42.2%
+     - 30 to 55%
+   * - band, west part (290 um)
+     - 527,690 um2
+     - lookup, ingress, section, register file, 60.1%
+     - 45 to 70%
+   * - band, east part (374 um)
+     - 681,283 um2
+     - section, checker, register file, 66.7%
+     - 45 to 70%
+   * - street (130 um)
+     - 234,542 um2
+     - pass-through stages and their buffers, 7.9%
+     - 5 to 15%
+
+The planned densities follow the first placements, which showed where the
+connectivity puts each unit's logic (run compact-1). Density is measured on
+the final layout, fill cells left out, over each region's rows and in bins
+of 100 um, and no bin outside the street should exceed 80%.
+
+Pass-through street
+~~~~~~~~~~~~~~~~~~~
+
+The street is an exclusive placement region 130.08 um wide from the north
+to the south core edge. Stage 1 sits at the north end and stage 2 at the
+south end, each in six columns of 25 rows, and the ``pt_*`` pins stand one
+Metal2 track apart inside it, ``pt_i_*`` over ``pt_o_*``. The street has
+271 Metal2 and 271 Metal4 tracks for the 145 bits between the stages, and
+their 1,803 um wire has a full cycle, as the base's 2,037 um had. The flow
+buffers every port, and the port-buffer step places each port's first or
+last cell beside its pin, so a stage flop is never a port's own cell.
+
+Pins
+~~~~
+
+Each group is spread on whole tracks over the rows of its span, the first
+pin at the north or west end.
+
+.. list-table:: Pins of the compact derivative
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - where
+     - layer, first pin, pitch
+   * - west
+     - ``ts_valid``, ``ts_ready``, ``ts_sop``, ``ts_eop``, ``ts_tag``,
+       ``ts_data`` (72)
+     - the lookup channel's mouth
+     - Metal3, y = 1,606.50 um, 2.52 um
+   * - west
+     - ``clk``, ``rst_n``
+     - the middle of the west column's middle channel
+     - Metal3, y = 917.70 um, 9.66 um
+   * - west
+     - ``tod_time`` (64)
+     - checker bank 0's channel mouth
+     - Metal3, y = 401.10 um, 2.94 um
+   * - east
+     - ``evt_valid``, ``evt_ready``, ``evt_data`` (66)
+     - the mouth of the east column's north channel
+     - Metal3, y = 1,601.88 um, 3.36 um
+   * - north
+     - ``pt_i_*`` (145)
+     - inside the street
+     - Metal2, 0.48 um
+   * - south
+     - ``pt_o_*`` (145)
+     - inside the street, under ``pt_i_*``
+     - Metal2, 0.48 um
+   * - south
+     - ``test_mode``, ``scan_en``, then ``scan_in`` and ``scan_out`` by
+       chain (34)
+     - the band west of the street
+     - Metal2, x = 818.40 um, 7.68 um
+   * - south
+     - ``pclk``, ``presetn``, the APB handshake, ``apb_paddr``,
+       ``apb_pwdata``, ``apb_prdata`` (83)
+     - the band east of the street
+     - Metal2, x = 1,259.52 um, 3.84 um
+
+No pin stands against a memory, so each port's cell can sit within 100 um
+of its pin. The pin order is written from the layout into
+``handoff/compact/pin_order.txt``, and the port budgets are the base's.
+
+Power grid
+~~~~~~~~~~
+
+The core grid is the base's: Metal1 rails and TopMetal1 straps of 2.2 um
+at a 75.6 um pitch, the block's supply pins. Flat memories have their
+Metal4 supply bars upright, parallel to the TopMetal1 straps, so each
+memory gets its own grid of Metal5 straps, 2.0 um wide, VDD and VSS in
+turn 40 um apart. The first VDD strap lies 18 um above the memory's
+lower edge, so that VDD straps at 19, 99 and 179 um (centres) cross the
+periphery bars, which lie within 38.8 um of the pin edge, and the array
+bars beyond 45.5 um, for both sizes drawn or mirrored. VSS bars span the
+whole height. The floorplan check finds a VDD strap within 38.8 um of each
+memory's pin edge. Vias join the bars to the straps and the
+straps to every TopMetal1 strap above them. The top feeds the TopMetal1
+straps from TopMetal2 at 75.6 um, and those crossings are the IR
+analysis's sources. The block draws the low-power build's current over a
+core a quarter smaller, with sources on the same 75.6 um grid, so the drop
+is expected near the low-power build's 0.23%, well inside 3%.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the middle of the west edge, in the mouth of the west
+column's middle channel, and ``pclk`` on the south edge beside the APB
+pins. The farthest ``clk`` sinks are the east column's corner registers,
+about 2,400 um east and 900 um north or south of the pin. The tree keeps
+the low-power build's plan: the kit's two largest buffers, repeaters up to
+800 um apart, leaves of at most 8 pins aimed at 125 ps, memory branches
+that lead their wrapper registers, and the clock ports' root buffers beside
+their pins. Its skew bound is 0.10 ns, since at the low-power build's
+0.15 ns the first routed tree's signed-off skew was 0.271 ns.
+
+The flow's estimates and extraction take the technology LEF's cut
+resistances and scale each corner's capacitance as sign-off does
+(``flow/parasitics.tcl``), from the comparison of the two extractions on
+the low-power build's clock nets (run tree-2). The branch builder still
+trims each memory's branch on the placement estimate, from which the
+routed tree departs: the registers' side gains less than a branch of wire
+and buffers, and more than a branch of delay cells. Each branch therefore
+aims at the plan's lead less what its signed-off lead gained over the
+builder's on the first routed layout of this floorplan
+(``flow/compact/memory_leads.tcl``, written by ``scripts/lead_aims.py``
+from the tables of run compact-1), 0.82 to 1.09 ns.
+
+.. list-table:: Tree targets, slow corner, signed-off extraction
+   :header-rows: 1
+
+   * - item
+     - target
+   * - insertion delay, ``clk`` and ``pclk``
+     - 2.3 ns or less
+   * - skew among registers
+     - 0.25 ns or less
+   * - memory lead
+     - 1.0 +/- 0.1 ns
+
+Test and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+Scan, spare cells and the trees of ``scan_en`` and the resets follow the
+base's plan on the new placement: 16 chains, each in one clock domain and
+within 2% of its domain's mean length, stitched by location after global
+placement, and spare groups in every 300 um bin that holds logic, with six
+more each beside the PCR loop update and the register file.

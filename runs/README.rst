@@ -323,3 +323,25 @@ this folder, under the run's name.
      - 0
      -
      - ``signoff-11.rst``
+   * - tree-2
+     - 2675c26
+     - the low-power build's clock nets on the flow's extraction against
+       the signed-off one
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``tree-2.rst``
+   * - compact-1 (c1 to c13, ct1 to ct9)
+     - 69f29a3, 5bc54b9
+     - compact derivative, floorplans judged at placement and global route;
+       c1 126 edges over capacity after repair, ct3, ct7, ct8, ct9 none
+     - -0.62 to +0.25 at global route; ct8 +0.13
+     - 0 (ct8)
+     -
+     - 1 to 126; 0 (ct3, ct7 to ct9)
+     - 0 (ct3, ct7 to ct9)
+     - 1,266,300 (ct8, final)
+     - ``compact-1.rst``
