@@ -196,6 +196,63 @@ Every port's first or last cell stands within 100 um of its pin, so the
 port nets are short at the top's pins. The build's clock latency differs
 from the base's, so the top balances against the build's own latency file.
 
+Compact derivative
+------------------
+
+The compact derivative is a block of its own with the low-power build's
+function, power and memories in an outline three quarters of the base's.
+For the top it changes the outline, the pin positions and order, the
+supply straps and the power; the edges that each interface's pins stand
+on, the constraints, the port budgets and the clocks are the base's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - base and low-power build
+     - compact derivative
+   * - die
+     - 2,875.20 x 2,060.10 um
+     - 2,433.12 x 1,825.74 um (4,442,244 um2)
+   * - core
+     - (10.08, 11.34) to (2,865.12, 2,048.76) um
+     - (10.08, 11.34) to (2,423.04, 1,814.40) um
+   * - pins and their order
+     - ``handoff/pin_order.txt``
+     - ``handoff/compact/pin_order.txt``
+   * - port budgets
+     - ``handoff/port_budgets.txt``
+     - ``handoff/compact/port_budgets.txt``, the same budgets
+   * - supply straps, TopMetal1, 2.2 um
+     - each net at 75.6 um, with more straps over each memory
+     - 32 of ``VDD`` from x = 61.48 um and 32 of ``VSS`` from x = 23.68 um,
+       at 75.6 um, and one more ``VSS`` strap in four pieces at
+       x = 2,415.98 um; the memories have Metal5 straps of their own
+   * - power on the bench's workload, typical corner
+     - 28.63 mW (base), 16.59 mW (low-power build)
+     - 17.11 mW
+   * - static IR drop, worst rail
+     - 0.22% (base), 0.23% (low-power build)
+     - 0.10%
+   * - hand-off views
+     - ``build/handoff/base``, ``build/handoff/lp``
+     - ``build/handoff/compact``, with the base's ``tsa_func.sdc`` and
+       ``tsa_shift.sdc``
+
+The pins stand by interface on the base's edges. ``ts_*`` enter at the
+north end of the west edge (y = 1,427.58 to 1,606.50 um), ``clk`` and
+``rst_n`` at its middle (917.70 and 908.04 um) and ``tod_time`` at its
+south end (215.88 to 401.10 um). ``evt_*`` leave at the north end of the
+east edge (1,383.48 to 1,601.88 um). ``pt_i_*`` and ``pt_o_*`` stand one
+Metal2 track apart inside the pass-through street (x = 1,094.88 to
+1,224.96 um), the test pins on the south edge west of the street and the
+APB pins with ``pclk`` and ``presetn`` east of it. No pin stands against a
+memory, and every port's first or last cell is within 100 um of its pin.
+The top feeds the TopMetal1 straps from TopMetal2 straps at a 75.6 um
+pitch, as for the base, and the IR figure above assumes those crossings as
+sources. The derivative's clock latency differs from the low-power
+build's, so the top balances against its own latency file.
+
 Metal fill and density
 ----------------------
 
