@@ -47,8 +47,9 @@ compact-check-floorplan: compact-place
 
 # cell density of the plan's regions and of 100 um bins on the final layout, against the specification; a plan
 # that the layout misses must fail
-DENSITY_PLAN = channel_lookup=0.45:0.70,channel_pcr=0.45:0.70,channel_check0=0.45:0.70,channel_section01=0.12:0.35,\
-channel_section23=0.12:0.35,channel_check1=0.12:0.35,band_west=0.45:0.70,band_east=0.45:0.70,street=0.05:0.15
+DENSITY_WEST = channel_lookup=0.12:0.35,channel_section23=0.12:0.35,channel_check0=0.12:0.35
+DENSITY_EAST = channel_section01=0.30:0.55,channel_pcr=0.30:0.55,channel_check1=0.30:0.55
+DENSITY_PLAN = $(DENSITY_WEST),$(DENSITY_EAST),band_west=0.45:0.70,band_east=0.45:0.70,street=0.05:0.15
 density_check = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_density.py $(1) --plan $(2)
 
 check-density:

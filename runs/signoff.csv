@@ -29,6 +29,21 @@ tsa_143,setup_slack_ns,0.266809
 tsa_143,synth_cells,42382
 tsa_143,timed_endpoints,78286
 tsa_143,wire_length_um,6.1362e+06
+tsa_compact,bench_cycles_per_packet,24
+tsa_compact,bench_verdict_latency,11
+tsa_compact,cell_area_um2,1.26634e+06
+tsa_compact,core_area_um2,4.35071e+06
+tsa_compact,die_area_um2,4.44224e+06
+tsa_compact,excepted_endpoints,28932
+tsa_compact,exceptions,16
+tsa_compact,hold_slack_ns,0.072353
+tsa_compact,max_delays_ns,8.51
+tsa_compact,period_ns,8.51
+tsa_compact,power_mw,17.1055
+tsa_compact,setup_slack_ns,0.17755
+tsa_compact,synth_cells,41662
+tsa_compact,timed_endpoints,78366
+tsa_compact,wire_length_um,6.03595e+06
 tsa_eco1,bench_cycles_per_packet,24
 tsa_eco1,bench_verdict_latency,11
 tsa_eco1,cell_area_um2,1.22711e+06
