@@ -12,7 +12,7 @@ COMPACT_SCRIPTS_floorplan = flow/compact/macro_place.tcl flow/compact/pdn.tcl fl
 COMPACT_SCRIPTS_place = flow/compact/place_pre.tcl flow/compact/wrapper_registers.tcl flow/compact/reset_ports.tcl flow/compact/place_post.tcl flow/compact/pins.tcl flow/lp/detail_place_pre.tcl flow/lp/port_buffers.tcl
 
 .PHONY: compact compact-src compact-early compact-check-floorplan compact-own-checks compact-sums compact-power-sources
-.PHONY: check-density signoff-compact $(addprefix compact-,synth floorplan place cts route final eqcheck picture)
+.PHONY: check-density signoff-compact compact-power-tables $(addprefix compact-,synth floorplan place cts route final eqcheck picture)
 
 # the low-power build's sources, with the derivative's flow settings named in its design file
 compact-src:
@@ -87,3 +87,8 @@ signoff-compact: compact-sums compact-power-sources
 	$(MAKE) --no-print-directory compact-own-checks
 	$(MAKE) --no-print-directory compact-eqcheck EQ_ODB=$(CURDIR)/$(COMPACT_HOME)/orfs/$(ECO_RESULTS)/6_final.odb \
 	  EQ_DIR=$(COMPACT_HOME)/eqcheck_final
+
+# where the derivative's power goes, from its sign-off run, for the specification's chapter
+compact-power-tables:
+	python3 scripts/power_breakdown.py $(SIGNOFF_HOME)/tsa_compact $(COMPACT_HOME)/final/$(DESIGN).def \
+	  --liberty $(PLATFORM_DIR)/lib --label "$(POWER_LABEL)" --out doc/power_compact.rst

@@ -522,6 +522,15 @@ figures come from ``make handoff-text-lp handoff-models-lp`` on the layout
 of 0edc930 with the parasitics of signoff-lp-3, which signoff-lp-5 extracted
 again identically but for the SPEF's date line.
 
+The compact derivative's models agree with its flat timing within 6.4 ps
+(``apb_paddr[10]`` setup); only the reset inputs are listed, for the reason
+given above. Its abstract has the derivative's outline, 2,433.12 x
+1,825.74 um, and the same 613 pins at their new places, and every port's
+first or last cell stands within 42 um of its pin. Its port budgets equal
+the base's, and its pin order is its own (``handoff/compact``). These
+figures come from ``make handoff-text-compact handoff-models-compact`` on
+the layout of 5bc54b9 with the parasitics of signoff-compact-2.
+
 Build
 -----
 
@@ -539,6 +548,14 @@ defined with the other tool commands in ``tools/``.
 
 Checksums
 ---------
+
+The base's shift constraints changed after release 2.1, since a scan port
+now takes its chain's clock through hold delay cells too, as the grade's
+had. The views of release 2.1's configurations below hold the older copy
+of ``tsa_shift.sdc`` (401246...), the compact derivative's the newer one
+(ea32d29...). The next ``make handoff`` gives every configuration the
+newer copy; whether any of their shift models then changes has not been
+checked.
 
 These sums come from one ``make handoff`` on the netlist-freeze base and
 the revisions of run eco-1, with the parasitics of their sign-off runs
@@ -692,3 +709,26 @@ signoff-lp-3):
    952e35d271ee80ea8adfbac15133b196b73d54939b8e3598b104cf62b951bf77  tsa_typ_1p20V_25C.lib
    4ec8a4e065cd75f232d682c229f2a444be48f5423c96492f2378f83855e09ee9  tsa_typ_1p20V_25C.spef
 
+Compact derivative (views made on the layout of 5bc54b9 with the parasitics
+of signoff-compact-2):
+
+.. code-block:: text
+
+   4e11814cd9b06eea0d895ff923d5bd64c2fb9fd0b99aa5f93f06c5a5722f27e6  tsa.def
+   b9cf691b0adbba38d3485762f90f9ab5d18a8f15a7638e702739c624dba382cc  tsa.gds
+   183c5a3265a6e72d8150a40fd671247577c50df21480e8974cbb194e70137cfb  tsa.lef
+   bc0a241a5f224138d15de7ab0f75a5aa11ce3293a1e26ebaa38b857f815976c2  tsa.odb
+   00359349ebd0a1c3d6384793b6a10d3b92aa4ee1674ea9286362db43972202c8  tsa.v
+   51c3dc6262252bef42876e6359a9d2aae5a126d08d9957d50f39b764fc23cee5  tsa_clock_latency.txt
+   f9a229484366b0420241504272b54aee126e584443264e8d101fd1c5547099e0  tsa_fast_1p32V_m40C.lib
+   7646a8a1215d5e188f2dace1e1e09f592678ce14fec8f89ccd5c3aec447d41be  tsa_fast_1p32V_m40C.spef
+   a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
+   12686bf52d445b9bfead02e8c65320b9174cc821ab58eb5e15e4b3ee0e292860  tsa_physical.v
+   ea32d29c3c66726cecca0f9bdfb6d91eb80f54262ecf9ff1bf8e52a49f0846a7  tsa_shift.sdc
+   4b6fe73e78a1c984eed9a9d708ee38fab34e5131614747155293fe42a3528d3b  tsa_shift_fast_1p32V_m40C.lib
+   a14fa9b01f166f8a3b9c029fd4aff8640850f2f453dfe6624f070c216bc753be  tsa_shift_slow_1p08V_125C.lib
+   6af8298b19a741f92723e14c11acee51355cc209b35855a0d9535087db9de1ca  tsa_shift_typ_1p20V_25C.lib
+   d3658f84984b3bcf6731d48d08d34d670840647069b7771b4e9817bb13b8e780  tsa_slow_1p08V_125C.lib
+   df4c65e3e33076fd429264d71feaadd6b10422b93639ecd53fe31b6219116ad3  tsa_slow_1p08V_125C.spef
+   ea945e4f84b6b438a80034e5b289a380f8f6f84918e9da804a218ac3fa9d544f  tsa_typ_1p20V_25C.lib
+   904ba9c3b0dd3309c4d200d15648f854c151a9b4151207efdb20edd51184fc18  tsa_typ_1p20V_25C.spef

@@ -1,6 +1,43 @@
 Release notes
 =============
 
+Release 3.0, in preparation
+---------------------------
+
+Release 3.0 adds the compact derivative of ``tsa``, ``tsa_compact``, to
+release 2.1, whose six configurations it holds unchanged. The derivative
+carries the low-power build's function, netlist and power with the same
+twelve memories at 117.5 MHz in an outline of 2,433.12 x 1,825.74 um
+(4,442,244 um2), 75.0% of the base's, with its pins on the base's edges at
+new places and in a new order (``make compact``). The release is recorded
+once ``make signoff`` has run whole over all seven configurations with
+``--release``, which it has not yet.
+
+- Floorplan: derived from the measured area and the data flow
+  (specification, "Compact derivative"), reviewed before the layout
+  (design review, C1 to C7): two columns of flat memory pairs with the
+  wrapper registers placed along their pin edges, the logic-carrying pairs
+  split between the columns, soft blockages in the channels' middles, the
+  street in the band, and a strip beside the east column for the wires
+  between its channels' outer mouths (runs compact-1).
+- Clock tree: the flow's RC settings now take the LEF's cut resistances and
+  scale each corner's capacitance as sign-off does (run tree-2), and each
+  memory branch aims at the lead that its signed-off lead meets the plan
+  with. Three leads stay 1 to 14 ps over the plan, listed.
+- Sign-off: ``SIGNOFF PASS`` at every corner of both modes, setup
+  +0.178 ns, hold +0.072 ns, static IR drop 0.10%, 17.11 mW against at
+  most 17.4 (signoff-compact-2); the final netlist ``EQUIVALENT`` to its
+  RTL; the own checks pass but for the listed tree and density bins.
+- Hand-off views with the new outline, pins, pin order and port budgets,
+  models checked against flat timing within 6.4 ps, and integration notes
+  that give the top what changes.
+- Constraints: in the shift mode a scan port now takes its chain's clock
+  through hold delay cells too, as the grade's constraints already did, so
+  the hand-off copies of ``tsa_shift.sdc`` change for every configuration
+  that uses it.
+- README: back to a block owner's hand-over; the release history moved
+  here and the commands to ``doc/building.rst``.
+
 Release 2.1
 -----------
 

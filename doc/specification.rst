@@ -590,6 +590,12 @@ the top and bottom, for 2,875.20 x 2,060.10 um.
    * - centre band between the macro rows
      - about 480 um
 
+.. image:: layout.png
+   :width: 720
+
+The routed base at netlist freeze (run route-3), as ``make final`` draws
+it, reduced to 720 pixels wide.
+
 The macros stand rotated, 191.34 um (118.78 um for the 256x64) wide and
 784.48 um tall, in two rows against the north and south core edges. Each
 row is made of facing pairs whose pins point into the channel between them,
@@ -1919,3 +1925,26 @@ base's plan on the new placement: 16 chains, each in one clock domain and
 within 2% of its domain's mean length, stitched by location after global
 placement, and spare groups in every 300 um bin that holds logic, with six
 more each beside the PCR loop update and the register file.
+
+Results of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's sign-off run ends in ``SIGNOFF PASS`` in its outline of
+4,442,244 um2 with +0.178 ns of setup slack at the slow corner, +0.072 ns
+of hold slack at the fast one, a static IR drop of 0.10% and 17.11 mW on
+the workload, 3.1% over the low-power build's 16.59 mW (signoff-compact-2).
+The combinational part draws 0.63 mW more than the low-power build's, in
+the longer wires from the wrapper registers at the far ends of the
+channels to the logic in the band. The tables below come from that run.
+
+.. include:: power_compact.rst
+
+On the signed-off extraction the tree's insertion delay is 2.115 ns and
+its skew 0.249 ns, within the plan, and nine of the twelve memory leads lie
+within 1.0 +/- 0.1 ns. Checker bank 0's memories lead by 1.114 and
+1.106 ns and lookup way 0 by 1.101 ns, 1 to 14 ps over, a listed miss.
+In the low-power build one lead fell 67 ps short of that window; here the
+aims of ``flow/compact/memory_leads.tcl`` brought every lead within 14 ps
+of it. Every region holds the density planned
+for it, and 14 bins of 100 um in the band's east part exceed 80%, the
+densest 85.2%, a listed miss; the layout routes with no violation.
