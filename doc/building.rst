@@ -25,7 +25,7 @@ Commands
        revision with its equivalence check, frozen-list and grid checks,
        scan shift and sign-off run; the 143 MHz grade with its freeze sums,
        sign-off run, own checks and both equivalence proofs; the low-power
-       build likewise; then the hand-off views. ``-j2`` runs two sign-off
+       build and the compact derivative likewise; then the hand-off views. ``-j2`` runs two sign-off
        runs side by side (three ran out of 47 GB of memory during the
        kit's extra DRC rules). ``SIGNOFF_FLAGS=--record`` or ``--release``
        is passed to each run
@@ -47,11 +47,22 @@ Commands
        checks with port buffers, its final netlist against its RTL, its
        gated RTL against revision 3's, its freeze sums, and the late gate
        enables' setup at placement
-   * - ``make base-power-tables``, ``make lp-power-tables``
-     - the power breakdown of the specification from the base's or the
-       build's sign-off run
+   * - ``make compact``, ``make compact-check-floorplan``,
+       ``make compact-early``, ``make compact-own-checks``,
+       ``make compact-eqcheck``, ``make compact-sums``,
+       ``make compact-power-sources``, ``make signoff-compact``
+     - the compact derivative from the low-power build's sources to GDS in
+       ``build/compact``, its floorplan targets with the failure cases of a
+       wrong outline and an unfed memory, its early sign-off, its own checks
+       with the density of its regions, its final netlist against its RTL,
+       its freeze sums, its IR sources against the committed copy, and its
+       sign-off run with all of these
+   * - ``make base-power-tables``, ``make lp-power-tables``,
+       ``make compact-power-tables``
+     - the power breakdown of the specification from the base's, the
+       low-power build's or the compact derivative's sign-off run
    * - ``make handoff``
-     - the hand-off views of the six configurations into ``build/handoff``,
+     - the hand-off views of the seven configurations into ``build/handoff``,
        with the timing models checked against flat timing; needs the
        revisions' sign-off runs, whose parasitics it takes
    * - ``make own-checks``
@@ -105,8 +116,9 @@ Continuous integration
 ``.ci/run`` is what CI runs: the bench, coverage and mutants under the
 sign-off command, the three revisions' benches, the flow through placement
 with its checks, equivalence and the early sign-off, the grade's
-synthesis, placement, floorplan check and early sign-off, and the
-low-power build's bench, coverage and mutants with its extra case,
-synthesis, placement, floorplan check, gate enable timing and early
-sign-off. It passed in 21 minutes on a clean clone of 22b2300 with an
-empty home (``CI PASS``); the commits after it change documents alone.
+synthesis, placement, floorplan check and early sign-off, the low-power
+build's bench, coverage and mutants with its extra case, synthesis,
+placement, floorplan check, gate enable timing and early sign-off, and the
+compact derivative's synthesis, placement, floorplan check with its failure
+cases and early sign-off. It passed in 24 minutes on a clean clone of
+625cb9d with an empty home (``CI PASS``).
