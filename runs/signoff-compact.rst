@@ -72,9 +72,19 @@ break in ``compact/compact.mk`` had split into two arguments, and the own
 checks reported it as open because its key was listed. The plan was put on
 one argument and the check run again, with the result above.
 
-A tree built to aims that also took off the three leads' excess (1 to
-14 ps) was tried in a scratch checkout: its global route left one edge full
-beside the PCR memories' corner, so it was not taken.
+Three trees aimed to take off the three leads' excess were built in
+scratch checkouts and none was taken. With the whole excess off those
+three aims, the global route left one edge full beside the PCR memories'
+corner; with half of it off, one edge a track over. With the whole excess
+off and the east strip 40 um, the layout routed, but on the flow's
+extraction its skew read 0.300 ns and checker bank 1's low memory led by
+1.110 ns, where this layout reads 0.261 ns and at most 1.063 ns, so it
+would have missed more. The aims move the branches' trim cells, whose
+repair and routing then shift the registers' arrivals as well.
+
+In a clean clone of 625cb9d, ``make compact-sums`` built the derivative
+from its sources and matched all four freeze sums (database, DEF, netlist,
+GDS without its dates).
 
 The hand-off views (``make handoff-models-compact``) were built from the
 parasitics of signoff-compact-2: a LEF of 613 pins in the new outline, and
