@@ -1761,7 +1761,7 @@ section memories' east channel beside the event pins. The street stands
 300 um east of the west column, from x = 1,094.88 to 1,224.96 um, so that
 the band's east part, which takes the logic that leaves the PCR and checker
 bank 1 channels, has 374 um. With the street in the band's middle that part
-held 64% and the mouths beside it stayed a track over.
+held 64%, and one edge beside a mouth's corner stayed full after repair.
 
 .. list-table:: Regions and density on the final layout
    :header-rows: 1

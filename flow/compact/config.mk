@@ -5,8 +5,8 @@ COMPACT_HOME ?= build/compact
 export SYNTH_NETLIST_FILES = $(TSA_ROOT)/$(COMPACT_HOME)/synth/tsa.v
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 
-# floorplan: the largest rectangle on the grid within three quarters of the base's die, two columns of flat
-# memory pairs against the west and east edges and the street in the band between them
+# floorplan: a rectangle on the grid 156 um2 under three quarters of the base's die, two columns of flat
+# memory pairs beside the west and east edges and the street in the band between them
 export DIE_AREA = 0 0 2433.12 1825.74
 export CORE_AREA = 10.08 11.34 2423.04 1814.40
 export MACRO_PLACEMENT_TCL = $(TSA_ROOT)/flow/compact/macro_place.tcl
@@ -19,8 +19,8 @@ export TSA_CHANNEL_MOUTH = 40
 export TSA_CHANNEL_MOUTH_INSIDE = 40
 export TSA_CHANNEL_CORNER = 40
 # the middle 70 um of every channel left to the wires that leave it, and the street 60 um west of the band's
-# middle, where the east part, with the PCR and checker logic that leaves those channels, is no denser than the
-# west. With the street in the middle the east part held 64% and its mouths stayed a track over
+# middle, so that the east part has room for the PCR and checker logic that leaves those channels. With the
+# street in the middle that part held 64% and one edge beside a mouth stayed full
 export TSA_CHANNEL_SOFT = 70
 export TSA_STREET_OFFSET = 300
 # the east column 30 um off the core's east edge, a strip without cells for the wires that pass between its

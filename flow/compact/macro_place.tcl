@@ -119,8 +119,7 @@ dict for {column wrappers} $columns {
   }
 }
 
-# pass-through street, a region of its own from edge to edge, where the band is split so that both parts are
-# equally dense
+# pass-through street, a region of its own from edge to edge
 set street_offset $::env(TSA_STREET_OFFSET)
 set street_width 130.08
 set west_edge [expr {double([[[find_macro u_lookup_way0] getBBox] xMax]) / $dbu}]

@@ -84,7 +84,7 @@ spread {clk rst_n} west Metal3 [expr {$middle - 5}] [expr {$middle + 5}] 0.42
 lassign [channel_span u_check_bank0_lo u_check_bank0_hi] low high
 spread [bus tod_time 63 0] west Metal3 $low $high 0.42
 
-# east edge: events from the mouth of the north channel, which holds the section memories' registers alone
+# east edge: events from the mouth of the north channel, where the event queue settles
 lassign [channel_span u_section_ram0 u_section_ram1] low high
 spread [concat evt_valid evt_ready [bus evt_data 63 0]] east Metal3 $low $high 0.42
 
