@@ -268,17 +268,21 @@ final: route
 	DEF=$(FINAL_DIR)/$(DESIGN).def PNG=$(FINAL_DIR)/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
-# the project's own checks; a failing one whose key is listed in signoff/pending is open, not failed
+# the project's own checks; a failing one whose key is listed in signoff/pending is open, not failed, but only
+# where it ran and reported its faults: a check that stopped without its FAIL lines, or with a Python traceback
+# or a usage message, fails
 OWN_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells check-trees:clock_tree check-spares
 CHECK_LOGS = build
+reported = grep -q "^FAIL  " $(1) && ! grep -q "^Traceback\|^usage: " $(1)
 
 own-checks:
 	@status=0; \
 	for item in $(OWN_CHECKS); do \
-	  target=$${item%%:*}; key=$$(echo $$item | sed -n 's/^[^:]*://p'); \
-	  if $(MAKE) --no-print-directory $$target > $(CHECK_LOGS)/$$target.log 2>&1; then echo "PASS  $$target"; \
-	  elif [ -n "$$key" ] && grep -q "^$$key " signoff/pending; then echo "OPEN  $$target ($$key, listed in signoff/pending)"; \
-	  else echo "FAIL  $$target ($(CHECK_LOGS)/$$target.log)"; status=1; fi; \
+	  target=$${item%%:*}; key=$$(echo $$item | sed -n 's/^[^:]*://p'); log=$(CHECK_LOGS)/$$target.log; \
+	  if $(MAKE) --no-print-directory $$target > $$log 2>&1; then echo "PASS  $$target"; \
+	  elif [ -n "$$key" ] && grep -q "^$$key " signoff/pending && $(call reported,$$log); then \
+	    echo "OPEN  $$target ($$key, listed in signoff/pending)"; \
+	  else echo "FAIL  $$target ($$log)"; status=1; fi; \
 	done; \
 	exit $$status
 
