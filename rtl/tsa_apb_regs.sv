@@ -132,6 +132,7 @@ module tsa_apb_regs (
   logic              presetn_seen;
   logic              request_seen;
   logic              armed_q;
+  logic              cut_q;
   logic              ack_q;
   logic              core_start;
   logic              hold_window;
@@ -605,6 +606,17 @@ module tsa_apb_regs (
 
   assign window_done = win_valid & win_ack;
 
+  // an access whose request fell before its end was cut by presetn, and its end must not answer the next request
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut_q <= 1'b0;
+    end else if (window_done | pid_release_ack) begin
+      cut_q <= 1'b0;
+    end else if ((win_valid | pid_release_valid) & ~request_seen) begin
+      cut_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_q             <= 1'b0;
@@ -620,7 +632,7 @@ module tsa_apb_regs (
 
       if (core_start & ~hold_kind_q[2]) begin
         ack_q <= 1'b1;
-      end else if (window_done | pid_release_ack) begin
+      end else if ((window_done | pid_release_ack) & request_seen & ~cut_q) begin
         ack_q <= 1'b1;
       end else if (!request_seen) begin
         ack_q <= 1'b0;

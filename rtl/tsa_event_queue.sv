@@ -78,8 +78,8 @@ module tsa_event_queue #(
     end
   end
 
-  // a stage record waits behind a pending lost-records record
-  assign stage_free = ~stage_valid_q | ~lost_pending_q;
+  // a stage record waits behind a pending lost-records record, unless it is dropped in this cycle
+  assign stage_free = ~stage_valid_q | ~lost_pending_q | ~room;
 
   assign take = any_valid & stage_free;
 

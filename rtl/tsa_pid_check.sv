@@ -169,8 +169,8 @@ module tsa_pid_check (
 
   assign pid_zero = held_pid == 13'd0;
 
-  // a created slot has no packet yet, and its first packet is checked as a new slot's; each bank is tested apart to keep the test off the bank select
-  assign fresh = new_q | (slot_q[9] ? (macro_rdata[2][31:0] == 32'd0) : (macro_rdata[0][31:0] == 32'd0));
+  // a slot whose every packet so far carried TEI (a created slot has none) takes its next packet as a new slot's first; each bank is tested apart to keep the test off the bank select
+  assign fresh = new_q | (slot_q[9] ? (macro_rdata[2][31:0] == {16'd0, macro_rdata[3][47:32]}) : (macro_rdata[0][31:0] == {16'd0, macro_rdata[1][47:32]}));
 
   // continuity and scrambling, cycle 6
   logic       checking;

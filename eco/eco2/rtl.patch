@@ -64,7 +64,7 @@
    logic [23:0]       pid_period_q;
    logic [15:0][19:0] filter_a;
    logic [15:0][23:0] filter_b;
-@@ -138,7 +139,7 @@
+@@ -139,7 +140,7 @@
    logic              window_done;
    logic [63:0]       response_q;
    logic [15:0][31:0] register_view;
@@ -73,7 +73,7 @@
    logic [23:0]       core_pid_period_q;
    logic [15:0][19:0] core_filter_a_q;
    logic [15:0][23:0] core_filter_b_q;
-@@ -225,7 +226,7 @@
+@@ -226,7 +227,7 @@
            decode_data = {30'd0, request_q | ack_seen, ready_seen};
          end
          10'h002: begin
@@ -82,7 +82,7 @@
          end
          10'h003: begin
            decode_data = {8'd0, pid_period_q};
-@@ -428,9 +429,9 @@
+@@ -429,9 +430,9 @@
  
    always_ff @(posedge pclk or negedge p_rst_n) begin
      if (!p_rst_n) begin
@@ -94,7 +94,7 @@
      end
    end
  
-@@ -650,7 +651,7 @@
+@@ -662,7 +663,7 @@
  
    always_ff @(posedge gclk_apply or negedge rst_n) begin
      if (!rst_n) begin
@@ -103,7 +103,7 @@
        core_pid_period_q   <= '0;
        core_filter_a_q     <= '0;
        core_filter_b_q     <= '0;
-@@ -674,6 +675,8 @@
+@@ -686,6 +687,8 @@
  
    assign cfg_pcr_enable = core_ctrl_q[2];
  

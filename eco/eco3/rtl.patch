@@ -56,7 +56,7 @@
    logic [23:0]       pid_period_q;
    logic [15:0][19:0] filter_a;
    logic [15:0][23:0] filter_b;
-@@ -139,7 +140,7 @@
+@@ -140,7 +141,7 @@
    logic              window_done;
    logic [63:0]       response_q;
    logic [15:0][31:0] register_view;
@@ -65,7 +65,7 @@
    logic [23:0]       core_pid_period_q;
    logic [15:0][19:0] core_filter_a_q;
    logic [15:0][23:0] core_filter_b_q;
-@@ -226,7 +227,7 @@
+@@ -227,7 +228,7 @@
            decode_data = {30'd0, request_q | ack_seen, ready_seen};
          end
          10'h002: begin
@@ -74,7 +74,7 @@
          end
          10'h003: begin
            decode_data = {8'd0, pid_period_q};
-@@ -429,9 +430,9 @@
+@@ -430,9 +431,9 @@
  
    always_ff @(posedge pclk or negedge p_rst_n) begin
      if (!p_rst_n) begin
@@ -86,7 +86,7 @@
      end
    end
  
-@@ -651,7 +652,7 @@
+@@ -663,7 +664,7 @@
  
    always_ff @(posedge gclk_apply or negedge rst_n) begin
      if (!rst_n) begin
@@ -95,7 +95,7 @@
        core_pid_period_q   <= '0;
        core_filter_a_q     <= '0;
        core_filter_b_q     <= '0;
-@@ -677,6 +678,8 @@
+@@ -689,6 +690,8 @@
  
    assign cfg_atsc_limit = core_ctrl_q[3];
  
