@@ -157,15 +157,17 @@ at any time, in any state of the other side.
        return to their reset values, so software writes ``APPLY`` again
        after a core reset. After release the core clears both lookup ways,
        the PCR loop state and the PCR histograms, in 512 cycles. ``ts_ready``
-       and ``evt_valid`` stay low from the first ``clk`` edge of the reset
-       until the table clear ends. ``ts_ready`` rises no later than 520
-       ``clk`` cycles after ``rst_n`` rises.
+       and ``evt_valid`` stay low from the second ``clk`` edge of the reset
+       until the table clear ends. A beat or record transferred at the
+       first two edges is taken before the core enters reset. ``ts_ready``
+       rises no later than 520 ``clk`` cycles after ``rst_n`` rises.
    * - ``presetn``
      - 4 ``pclk`` cycles (80 ns)
      - Returns the APB registers to their reset values, ends any APB
        transfer in progress without completing it and leaves the core
        running on its last loaded configuration. ``apb_pready`` is low while
-       the APB side is in reset.
+       the APB side is in reset. An access in the three ``pclk`` cycles
+       after ``presetn`` rises waits until the APB side leaves reset.
 
 With ``test_mode`` high the synchronizers are bypassed, and each reset
 clears its registers directly, without a clock edge. It may then be applied
@@ -179,7 +181,10 @@ through either reset. The pass-through registers have no reset, so
 
 A core-side APB access (a counter read, a memory window access, a context
 release or an apply) that is cut by ``rst_n`` ends with ``apb_pslverr``. An
-access that is cut by ``presetn`` is either performed by the core exactly as
+access counts as cut when the APB side sees the core not ready before it
+captures the acknowledge or in the three ``pclk`` cycles after, and
+otherwise ends normally with the data from before the reset. An access
+that is cut by ``presetn`` is either performed by the core exactly as
 issued or not performed at all, and its response is dropped. No access is
 ever performed with data or an address that software did not write.
 
@@ -392,7 +397,8 @@ core has served the request, with wait states.
      - core
      - WO
      -
-     - 1 reads the word into ``WIN_DATA``, 2 writes ``WIN_DATA`` to it
+     - 1:0 command: 1 reads the word into ``WIN_DATA``, 2 writes
+       ``WIN_DATA`` to it, 0 and 3 end with ``apb_pslverr``; 31:2 ignored
    * - 0x024
      - ``CTX_RELEASE``
      - core
@@ -565,10 +571,12 @@ place is a refusal. It is counted in ``REFUSED`` and reported by type-2
 records as a packet's refusal is, with the tag and PID of the key, and it
 is not tried again before the next ``APPLY``.
 
-The absence scan treats a created slot like any other. The first packet of
-a created slot (packet count 0) is checked as the first packet of a new
-slot, without continuity and interval checks, but does not set
-``new_pid``.
+The absence scan treats a created slot like any other. A packet is checked
+as the first packet of its slot, without continuity and interval checks,
+while the slot's packet count equals its TEI count, that is while every
+earlier packet of the slot carried ``transport_error_indicator``. A created
+slot starts with both counts 0, as a new slot does. Only a packet for which
+the lookup took the slot sets ``new_pid``.
 
 A slot is released in two ways:
 
@@ -629,7 +637,8 @@ read and write-back. The word formats are:
      - format
    * - lookup way
      - two entries, bits 31:0 and 63:32; each entry: 31 valid, 30:23 key
-       tag, 22:13 slot, 12 program valid, 11:6 program
+       tag, 22:13 slot, 12 program valid, 11:6 program (no meaning while 12
+       is clear), 5:0 are 0
    * - checker bank low word
      - 63 valid, 62:59 last continuity counter, 58 duplicate seen, 57
        absent reported, 56:33 last arrival in ticks, 32 PID 0, 31:0
@@ -638,8 +647,9 @@ read and write-back. The word formats are:
      - 63:48 continuity errors, 47:32 TEI packets, 31:16 scrambled
        packets, 15:0 interval errors, each saturating
    * - section memory
-     - bytes of the held or open section, first byte in bits 63:56 of the
-       context's first word
+     - bytes of the held or open section of context c, in memory
+       6 + floor(c / 4) from word 128 x (c mod 4) on, first byte in bits
+       63:56 of its first word
    * - PCR state
      - word 0: 63 locked, 41:0 last PCR; word 1: 47:0 last sample time in
        ns; word 2: 63:32 frequency offset, 31:0 phase; word 3: 63:32 last

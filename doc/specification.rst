@@ -215,9 +215,10 @@ On a miss the entry goes to the way whose bucket has fewer valid entries,
 way 0 on a tie, and within the word to the low entry if it is free. It
 takes the slot on top of the free list if the list holds one, and otherwise
 the next slot of a counter that starts at 0 after reset. A packet with
-``transport_error_indicator`` set never takes a slot or a place. A miss is
-refused when the list is empty and the counter has passed slot 1,023
-(``no_slot``), or when both buckets are full (``no_place``).
+``transport_error_indicator`` set never takes a slot, a place or a program,
+and gives no PCR sample. A miss is refused when the list is empty and the
+counter has passed slot 1,023 (``no_slot``), or when both buckets are full
+(``no_place``).
 
 The free list is a stack of 16 released slots in flops, last in, first out.
 ``SLOTS_USED`` is the counter less the slots on the list.
@@ -284,15 +285,15 @@ creation refused for ``no_slot`` or ``no_place`` counts and reports the
 refusal in cycle k+4 as a header's refusal is in cycle 3.
 
 A release needs a hit, a key that is not mandatory and a free list with
-room, and for a scan release an entry that still holds the scanned slot.
-It writes the entry's half of the word to 0, pushes the slot on the free
-list, and frees and marks stale the entry's program. The key is mandatory
-when its stream's ``STREAMS`` bit is set and it is the PAT or matches an
-enabled ``MANDATORY`` entry. The sequencer then hands the type-4 record
-(slot, key, ``absent`` from the scan, ``released``) to the checker, and
-starts no further release until the checker has taken it. A command ends
-with its result in cycle k+4, an error for a miss, a mandatory key or a
-full list.
+room, and for a scan release an entry that still holds the scanned slot. It
+writes the entry's half of the word to 0, pushes the slot on the free list,
+and frees and marks stale the entry's program. The key is mandatory when its
+stream's ``STREAMS`` bit is set and it is the PAT or matches an enabled
+``MANDATORY`` entry. The sequencer then hands the type-4 record (slot, key,
+``absent`` if the scan step itself reported the slot absent, ``released``)
+to the checker, and starts no further release until the checker has taken
+it. A command ends with its result in cycle k+4, an error for a miss, a
+mandatory key or a full list.
 
 Packets whose headers came at or before cycle k-5 have written their entry
 by cycle k-1 and their checker state by cycle k+3. Their PCR loop can still
@@ -321,7 +322,10 @@ state, all zero, whatever the macro holds. Time is counted in ticks of
        discontinuity indicator accepts any counter; the counter equal to
        the last one is a first duplicate (``duplicate``) or, if a duplicate
        was already seen, ``cc_error``; the last plus one (mod 16) is in
-       order; any other value is ``cc_error``
+       order; any other value is ``cc_error``. Each repeat after the first
+       is ``cc_error`` and keeps the duplicate mark set. A packet with
+       payload that is no repeat, or that has the discontinuity indicator,
+       clears it.
    * - scrambling
      - ``transport_scrambling_control`` not 0 is counted, and flagged as
        ``scrambled_psi`` on PID 0 and PID 1
@@ -343,24 +347,33 @@ state, all zero, whatever the macro holds. Time is counted in ticks of
 A scan step never overlaps a packet's read and write-back of the same bank,
 and writes only the ``absent reported`` bit.
 
-A slot that a creation has taken and that has had no packet yet has a
-packet count of 0. Its first packet is checked as the first packet of a new
-slot (no continuity or interval check, the received counter as the expected
-one) but without ``new_pid``. Its state is read from the bank, so a TEI
-packet keeps the creation's arrival time.
+A packet is checked as the first packet of a new slot (no continuity or
+interval check, the received counter as the expected one) while its slot's
+packet count equals its TEI count, that is while every earlier packet of
+the slot carried ``transport_error_indicator``. Such a packet stores its
+received counter, with or without payload. A new slot and a slot that a
+creation has taken both have counts of 0, and ``new_pid`` is set only when
+the lookup took the slot for that packet. A created slot's state is read
+from the bank, so a TEI packet keeps the creation's arrival time.
+
+The checker's payload flag, for continuity, duplicates and the expected
+counter, is ``adaptation_field_control`` bit 0, as in ISO/IEC 13818-1. A
+packet with control 3 whose adaptation field leaves no payload byte, which
+the standard does not allow, is therefore checked and advances the counter,
+while the section reassembler sees no payload in it.
 
 A TEI packet updates only the packet and TEI counts of its slot, so it does
-not end an absence. A packet without payload leaves the last continuity
-counter and duplicate bit unchanged. The expected counter in a type-3
-record is the last counter plus one for a packet with payload, the last
-counter for one without, the received counter for a new slot and 0 without
-a slot. The interval check applies to every packet of a slot that is not
-new and not TEI, and a ``PID_PERIOD`` of 0 leaves the 0.5 s limit of PID 0
-in force. Bit 32 of the low word marks a PID 0 slot for the scan. The
+not end an absence. Any other packet without payload leaves the last
+continuity counter and duplicate bit unchanged. The expected counter in a
+type-3 record is the last counter plus one for a packet with payload, the
+last counter for one without, the received counter for a slot's first
+packet and 0 without a slot. The interval check applies to every packet of a
+slot that is not its first and not TEI, and a ``PID_PERIOD`` of 0 leaves the 0.5 s limit of PID
+0 in force. Bit 32 of the low word marks a PID 0 slot for the scan. The
 checker banks are not cleared at reset. The scan visits only slots that a
-lookup entry points at, and the ways are cleared at reset, so it never
-reads a slot not taken since the last core reset. A released slot has no
-entry and is not scanned.
+lookup entry points at, and the ways are cleared at reset, so it never reads
+a slot not taken since the last core reset. A released slot has no entry and
+is not scanned.
 
 A scan step starts only while the record buffer is empty, the lookup holds
 a place with a valid entry, the sequencer has no operation in flight and no
@@ -428,27 +441,30 @@ section that starts in it. A section that lies wholly inside one beat and
 ends before the beat's last byte makes the rest of that packet's payload be
 skipped without a record, which only sections shorter than 8 bytes can
 cause. A duplicate is dropped even when its discontinuity indicator is set;
-a context with no packet since reset or since its filter was enabled
-accepts any counter. A pointer field past the end of the payload lets the
-open section go on into the next packet, and no section starts in that
-packet. When the bytes a pointer field counts end before the open section
-is complete, that section is abandoned (reason 0). A section with the
-syntax indicator and a ``section_length`` below 9 is a CRC error. The
-kind-3 record is sent when the length bytes arrive, and the section is then
-followed to its end without a check. A good tracked section with a new
+a context with no packet since reset or since its filter was enabled accepts
+any counter. A pointer field that reaches the end of the payload or beyond
+lets the open section go on into the next packet, and no section starts in
+that packet. When the bytes a pointer field counts end earlier, before the
+open section is complete, that section is abandoned (reason 0). A section
+with the syntax indicator and a ``section_length`` below 9 is a CRC error.
+The kind-3 record is sent when the length bytes arrive, and the section is
+then followed to its end without a check. A good tracked section with a new
 version that was not written whole (the buffer was held when it began, or
 one of its writes was dropped) gives a kind-2 record with reason 2 instead
 of kind 1, and its version is not stored, so a later copy is reported and
-held once software releases the buffer. A section that is not held may
-miss its last partial word when the memory port is busy. Up to two
-records come per beat, the open section's first, and header fields not yet
-received read as 0. Clearing a filter's enable clears that context's
-counter, open section and stored version, but not its held flag. When the
-8-record buffer is full, a further section record is dropped and counted in
-``SECTION_DROPPED`` (up to two in a cycle), while counters, versions and
-held flags are still updated. A window access to a section memory waits for a cycle with no traffic write
-to that macro, and after 16 cycles of waiting the window takes one cycle
-from the write queue.
+held once software releases the buffer. A section that is not held may miss
+its last partial word when the memory port is busy. Up to two records come
+per beat, the open section's first, and header fields not yet received read
+as 0. Clearing a filter's enable clears that context's counter, open section
+and stored version, but not its held flag, and the records of the rest of a
+packet in flight at the ``APPLY`` that clears it are free. Changing an
+enabled filter keeps its counter, open section and version. The tracking
+reads ``FILTER_A`` bits 30 and 29 and ``FILTER_B`` when the section ends.
+When the 8-record buffer is full, a further section record is dropped and
+counted in ``SECTION_DROPPED`` (up to two in a cycle), while counters,
+versions and held flags are still updated. A window access to a section
+memory waits for a cycle with no traffic write to that macro, and after 16
+cycles of waiting the window takes one cycle from the write queue.
 
 PCR unit
 --------
@@ -550,14 +566,16 @@ APB register file
 A core-side access ends once the APB side has captured the acknowledge and
 seen the core ready for the three following ``pclk`` cycles, so a core reset
 that clears the response before it is read always gives ``apb_pslverr``. An
-apply takes 7 wait states, and a window access adds its unit's service
-time. Writes of ``APPLY`` or ``COUNTER_CLEAR`` with bit 0 clear end at once
-with no effect. A ``PID_RELEASE`` write is held until the lookup's sequencer
-has done or refused the release, and its result comes back in bit 0 of the
-response word, so a refusal ends the access with ``apb_pslverr``. Reads of the write-only registers return 0, and writes to
-the read-only ones are ignored, without an error. ``WIN_CMD`` values other
-than 1 and 2 end with ``apb_pslverr``. The core starts a request only while
-it is ready, sees ``presetn`` high, and has seen the request low since its
+apply takes 7 or 8 wait states, as do counter and ``CTX_HELD`` reads and
+``CTX_RELEASE`` and ``COUNTER_CLEAR`` writes, and a window access adds its
+unit's service time. Writes of ``APPLY`` or ``COUNTER_CLEAR`` with bit 0
+clear end at once with no effect. A ``PID_RELEASE`` write is held until the
+lookup's sequencer has done or refused the release, and its result comes
+back in bit 0 of the response word, so a refusal ends the access with
+``apb_pslverr``. Reads of the write-only registers return 0, and writes to
+the read-only ones are ignored, without an error. ``WIN_CMD`` decodes bits
+1:0 alone, so a command of 0 or 3 ends with ``apb_pslverr``. The core
+starts a request only while it is ready, sees ``presetn`` high, and has seen the request low since its
 own reset and since ``presetn`` was last low. For two ``pclk`` cycles after
 the APB reset ends, a core-side access waits instead of failing. The core
 copies reset to the APB registers' reset values.
