@@ -189,12 +189,33 @@ check-trees:
 	python3 scripts/check_trees.py $(TREE_TARGETS) $(FINAL_DIR)/tree_slow.log
 
 # a report with the clk skew at 0.30 ns and a memory lead of 0.80 ns must fail on both
-check-trees-case:
+check-trees-case: check-trees-listed-case
 	mkdir -p $(CASES_DIR)
 	python3 tests/cases/tree_report.py $(FINAL_DIR)/tree_slow.log $(CASES_DIR)/clock.log
 	! python3 scripts/check_trees.py $(TREE_TARGETS) $(CASES_DIR)/clock.log > $(CASES_DIR)/trees.log
-	grep -q "^FAIL  clk: skew 0.300 ns" $(CASES_DIR)/trees.log
-	grep -q "^FAIL  .*u_mem: lead 0.800 ns" $(CASES_DIR)/trees.log
+	grep -q "^FAIL  clk skew: 0.300 ns" $(CASES_DIR)/trees.log
+	grep -q "^FAIL  .*u_mem lead: 0.800 ns" $(CASES_DIR)/trees.log
+
+.PHONY: check-trees-report check-trees-listed-case
+TREE_REPORT =
+
+check-trees-report:
+	python3 scripts/check_trees.py $(TREE_TARGETS) $(TREE_REPORT)
+
+# under the own checks, on the base's targets, a generated report whose misses are the open items of clock_tree
+# must stay open, and the same report with one more memory lead over its plan must fail
+trees_verdict = $(MAKE) --no-print-directory own-checks OWN_CHECKS=check-trees-report:clock_tree CHECK_LOGS=$(CASES_DIR) \
+  TREE_TARGETS= TREE_REPORT=$(CASES_DIR)/$(1).log > $(CASES_DIR)/$(1)_verdict.log 2>&1
+
+check-trees-listed-case:
+	mkdir -p $(CASES_DIR)
+	memory=$$(python3 tests/cases/unlisted_lead.py signoff/pending clock_tree $(CASES_DIR)/trees_listed.log \
+	  $(CASES_DIR)/trees_unlisted.log) && \
+	$(call trees_verdict,trees_listed) && \
+	grep -q "^OPEN  check-trees-report (clock_tree" $(CASES_DIR)/trees_listed_verdict.log && \
+	! $(call trees_verdict,trees_unlisted) && \
+	grep -q "^FAIL  check-trees-report" $(CASES_DIR)/trees_unlisted_verdict.log && \
+	grep -q "^FAIL  $$memory lead: 1.130 ns" $(CASES_DIR)/check-trees-report.log
 
 # the spare cells of the final layout: groups complete, inputs tied, outputs free
 check-spares: check-spares-case
@@ -268,19 +289,23 @@ final: route
 	DEF=$(FINAL_DIR)/$(DESIGN).def PNG=$(FINAL_DIR)/$(DESIGN).png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1
 
-# the project's own checks; a failing one whose key is listed in signoff/pending is open, not failed, but only
-# where it ran and reported its faults: a check that stopped without its FAIL lines, or with a Python traceback
-# or a usage message, fails
+# the project's own checks. A failing one is open, not failed, only where its key has a row in signoff/pending,
+# it ran and printed FAIL lines, and every FAIL line names its item (the words before the first colon) among the
+# row's open items, which follow "open items:" and are separated by commas. Any other FAIL line, a Python
+# traceback or a usage message fails the check
 OWN_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells check-trees:clock_tree check-spares
 CHECK_LOGS = build
 reported = grep -q "^FAIL  " $(1) && ! grep -q "^Traceback\|^usage: " $(1)
+open_items = sed -n "s/^$(1) .*open items: //p" signoff/pending | sed 's/ *$$//; s/, /\n/g'
+unlisted = sed -n 's/^FAIL  //p' $(1) | sed 's/: .*//' | grep -vxF "$$($(call open_items,$(2)))"
 
 own-checks:
 	@status=0; \
 	for item in $(OWN_CHECKS); do \
 	  target=$${item%%:*}; key=$$(echo $$item | sed -n 's/^[^:]*://p'); log=$(CHECK_LOGS)/$$target.log; \
 	  if $(MAKE) --no-print-directory $$target > $$log 2>&1; then echo "PASS  $$target"; \
-	  elif [ -n "$$key" ] && grep -q "^$$key " signoff/pending && $(call reported,$$log); then \
+	  elif [ -n "$$key" ] && grep -q "^$$key " signoff/pending && $(call reported,$$log) && \
+	    ! $(call unlisted,$$log,$$key) > /dev/null; then \
 	    echo "OPEN  $$target ($$key, listed in signoff/pending)"; \
 	  else echo "FAIL  $$target ($$log)"; status=1; fi; \
 	done; \

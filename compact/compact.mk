@@ -52,11 +52,31 @@ DENSITY_EAST = channel_section01=0.30:0.55,channel_pcr=0.30:0.55,channel_check1=
 DENSITY_PLAN = $(DENSITY_WEST),$(DENSITY_EAST),band_west=0.45:0.70,band_east=0.45:0.70,street=0.05:0.15
 density_check = PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_density.py $(1) --plan $(2)
 
-check-density:
+check-density: check-density-listed-case
 	mkdir -p $(CASES_DIR)
 	! $(call density_check,$(FINAL_DIR)/$(DESIGN).def,street=0.5:0.6) > $(CASES_DIR)/density.log
 	grep "^street .*FAIL" $(CASES_DIR)/density.log
 	$(call density_check,$(FINAL_DIR)/$(DESIGN).def,$(DENSITY_PLAN))
+
+.PHONY: check-density-layout check-density-listed-case
+DENSITY_CASE = $(CASES_DIR)/density_listed
+
+check-density-layout:
+	python3 scripts/check_density.py $(DENSITY_CASE)/$(DENSITY_LAYOUT).def --lef $(DENSITY_CASE)/cells.lef
+
+# under the own checks, a generated layout whose bins over 80% are the open items of density_compact must stay
+# open, and the same layout with one more bin over 80% must fail
+density_verdict = $(MAKE) --no-print-directory own-checks OWN_CHECKS=check-density-layout:density_compact \
+  CHECK_LOGS=$(CASES_DIR) DENSITY_LAYOUT=$(1) > $(CASES_DIR)/density_$(1)_verdict.log 2>&1
+
+check-density-listed-case:
+	mkdir -p $(CASES_DIR)
+	bin=$$(python3 tests/cases/unlisted_bin.py signoff/pending density_compact $(DENSITY_CASE)) && \
+	$(call density_verdict,listed) && \
+	grep -q "^OPEN  check-density-layout (density_compact" $(CASES_DIR)/density_listed_verdict.log && \
+	! $(call density_verdict,unlisted) && \
+	grep -q "^FAIL  check-density-layout" $(CASES_DIR)/density_unlisted_verdict.log && \
+	grep -q "^FAIL  $$bin: " $(CASES_DIR)/check-density-layout.log
 
 # the derivative's own checks, with the low-power build's tree plan, cells and port buffers
 COMPACT_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells check-trees:clock_tree_compact \

@@ -70,8 +70,9 @@ Commands
        four-state reset, TopMetal2 and TM2.bR, cell count, tree targets on
        the signed-off extraction, spare cells; each is seen to fail on a
        generated bad input. A failing check whose key ``signoff/pending``
-       lists is open only where it ran and printed its faults; one that
-       stopped with a traceback or a usage message fails
+       lists is open only where it ran and printed FAIL lines, each naming
+       an item that the row lists after ``open items:``; one with any other
+       FAIL line, or that stopped with a traceback or a usage message, fails
    * - ``make check-floorplan``, ``make check-trees`` and the other checks
        of ``make own-checks``; ``make check-port-buffers``
      - one own check alone; ``check-trees`` judges the tree on the sign-off

@@ -102,7 +102,8 @@ def main():
         low, high = (float(value) for value in bounds.split(":"))
         plan[region.replace("_", " ")] = (low, high)
 
-    failures = 0
+    # a FAIL line names its region or bin before the first colon, as the open items of a row in signoff/pending do
+    misses = []
     print(f"{'region':<18} {'rows um2':>10} {'cells um2':>10} {'density':>8}  plan")
     for region, box in regions.items():
         rows_um2 = row_area(*box) / units / units
@@ -114,7 +115,7 @@ def main():
             verdict = f"{low:.0%} to {high:.0%}"
             if not low <= density <= high:
                 verdict += "  FAIL"
-                failures += 1
+                misses.append(f"{region} density: {density:.1%} (plan {low:.0%} to {high:.0%})")
         print(f"{region:<18} {rows_um2:>10.0f} {cells_um2:>10.0f} {density:>8.1%}  {verdict}")
     missing = set(plan) - set(regions)
     if missing:
@@ -139,14 +140,12 @@ def main():
                 worst = (density, box)
             if density > arguments.limit:
                 over += 1
+                misses.append(f"bin {bin_x / units:.0f} {bin_y / units:.0f}: {density:.1%} (at most {arguments.limit:.0%})")
     x0, y0 = worst[1][0] / units, worst[1][1] / units
-    line = f"bins of {arguments.bin:g} um: densest {worst[0]:.1%} at ({x0:.0f}, {y0:.0f}) um, {over} over {arguments.limit:.0%}"
-    if over:
-        print("FAIL  " + line)
-        failures += 1
-    else:
-        print("ok    " + line)
-    sys.exit(1 if failures else 0)
+    print(f"bins of {arguments.bin:g} um: densest {worst[0]:.1%} at ({x0:.0f}, {y0:.0f}) um, {over} over {arguments.limit:.0%}")
+    for miss in misses:
+        print("FAIL  " + miss)
+    sys.exit(1 if misses else 0)
 
 
 if __name__ == "__main__":

@@ -28,6 +28,7 @@ text = open(arguments.report).read()
 failures = 0
 
 
+# a FAIL line names its item before the first colon, as the open items of a row in signoff/pending do
 def check(good, line):
     global failures
     print(f"{'ok  ' if good else 'FAIL'}  {line}")
@@ -43,8 +44,8 @@ if len(clocks) != 2 or len(leads) != 12 or len(trees) < 3 or not fanout:
     sys.exit(f"FAIL  {arguments.report}: the report lacks clocks, memory leads, trees or the clock fanout")
 
 for clock, sinks, low, mean, high, skew in clocks:
-    check(float(high) <= INSERTION_NS, f"{clock}: insertion delay {high} ns at most, {sinks} registers (at most {INSERTION_NS})")
-    check(float(skew) <= SKEW_NS, f"{clock}: skew {skew} ns among registers (at most {SKEW_NS})")
+    check(float(high) <= INSERTION_NS, f"{clock} insertion delay: {high} ns at most, {sinks} registers (at most {INSERTION_NS})")
+    check(float(skew) <= SKEW_NS, f"{clock} skew: {skew} ns among registers (at most {SKEW_NS})")
 for memory, lead, _ in leads:
     low, high = LEAD_NS
     if planned:
@@ -52,7 +53,7 @@ for memory, lead, _ in leads:
         if wrapper not in planned:
             sys.exit(f"FAIL  {memory}: no planned lead in {arguments.plan}")
         low, high = planned[wrapper] - arguments.tolerance, planned[wrapper] + arguments.tolerance
-    check(low <= float(lead) <= high, f"{memory}: lead {lead} ns ({low:.2f} to {high:.2f})")
+    check(low <= float(lead) <= high, f"{memory} lead: {lead} ns ({low:.2f} to {high:.2f})")
 for name, loads, buffers, levels, widest in trees:
     check(int(levels) <= LEVELS and int(widest) <= FANOUT,
           f"{name}: {loads} loads, {buffers} buffers, {levels} levels, fanout {widest} (at most {LEVELS} and {FANOUT})")
