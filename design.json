@@ -72,7 +72,8 @@
       "+test=queue",
       "+test=latency",
       "+test=absence",
-      "+test=bypass"
+      "+test=bypass",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

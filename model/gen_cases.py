@@ -1512,18 +1512,27 @@ def case_queue():
 
 
 def section_burst(case):
-    case.step("a burst of section records beyond the reassembler's buffer while evt_ready is low")
+    case.step("a burst of section records beyond the reassembler's buffer under random evt_ready")
     stream = Stream(6, 0x0A0)
     case.configure(ctrl=0x6, pid_period=0, filters=[(filter_a(6, 0x0A0), filter_b())] + [(0, 0)] * 15)
     case.packet(stream.tag, stream.packet(payload(6)))
     case.drain()
+
+    # while evt_ready is low the arbiter grants in every cycle and keeps up with the 24 records of a packet, so it
+    # is random here. The beat that ends the last 8-byte section also holds the length of one too long, and both
+    # records are dropped when a type-15 record held back the grant in the cycle before.
+    eights = [[0x73, 0xB0, 0x05, 0x03, index, 0xC1, 0x00, 0x00] for index in range(22)]
+    body = [0] + sum(eights, []) + [0x7E, 0xB3, 0xFF, 0x03, 0xFF, 0xC1, 0x00]
+    case.event_mode(2, probability=128, lossy=True)
+    records = []
+    for _ in range(24):
+        records += case.packet(stream.tag, stream.packet(body, 1))
     shorts = [sized_section(0x73, 0x0100 + index, index % 32, 9, index) for index in range(32)]
-    case.event_mode(1, lossy=True)
-    records = send(case, stream, stream.section_packets(shorts[:20]))
-    # beat 14 ends the twelfth short section and holds the length of one too long, two records dropped in one cycle
+    records += send(case, stream, stream.section_packets(shorts[:20]))
+    # beat 14 ends the twelfth short section and holds the length of one too long
     too_long = sized_section(0x7E, 0x0200, 1, 1030)
     records += send(case, stream, stream.section_packets(shorts[20:] + [too_long]))
-    assert kinds(records) == [0] * 32 + [3]
+    assert kinds(records) == ([0] * 22 + [3, 2]) * 24 + [0] * 32 + [3]
     case.idle(200)
     case.event_mode(0, lossy=True)
     case.drain()
@@ -1882,6 +1891,209 @@ def case_latency():
     return case
 
 
+# corners
+
+def section_kinds(records):
+    return [((record.value >> 40) & 7, record.value & 3) for record in records if record.record_type == 5]
+
+
+class SectionProbe:
+    """Context 1 on the probed key, context 0 on a neighbour, and a key of no context, all established."""
+
+    def __init__(self, case):
+        self.case = case
+        self.stream = Stream(7, 0x077)
+        self.neighbour = Stream(7, 0x078)
+        self.other = Stream(7, 0x079)
+        case.configure(ctrl=0x6, filters=[(filter_a(7, 0x078), filter_b()), (filter_a(7, 0x077), filter_b())])
+        self.marks = iter(range(1, 1000))
+        for stream in (self.stream, self.neighbour, self.other):
+            case.packet(stream.tag, stream.packet(payload(stream.pid)))
+        case.drain()
+
+    # a follower with a CRC error shows where the next section was found
+    def follower(self):
+        mark = next(self.marks)
+        return psi_section(0x73, mark, mark % 32, filler_bytes(mark, 20), corrupt=True)
+
+    def filler(self, gap=0):
+        return self.case.packet(self.other.tag, self.other.packet(payload(self.other.pid)), gap=gap)
+
+    def open_section(self, total=600):
+        """Sends the first packet of a section and returns the packets that continue it."""
+        section = psi_section(0x72, next(self.marks), 1, filler_bytes(total, total - 12), current=0)
+        packets = self.stream.section_packets([section])
+        assert not section_kinds(self.case.packet(self.stream.tag, packets[0]))
+        return packets[1:]
+
+    def close(self):
+        records = send(self.case, self.stream, self.stream.section_packets([self.follower()]))
+        assert section_kinds(records) == [(0, 0)]
+        self.case.drain()
+
+
+def malformed_ends(last_beat):
+    if last_beat == 23:
+        return [("beat 23 without ts_eop", dict(beats=24, eop=None))]
+    return [("ts_eop on beat %d" % last_beat, dict(beats=last_beat + 1, eop=last_beat)),
+            ("ts_sop after beat %d" % last_beat, dict(beats=last_beat + 1, eop=None))]
+
+
+def corner_cut_packets(case, probe):
+    for gap, next_key in ((0, "another key"), (1, "another key"), (6, "another key"), (1, "another context"),
+                          (4, "another context"), (1, "the same key"), (5, "the same key")):
+        case.step("packet cut after beat 3 and %d idle cycles by a ts_sop of %s" % (gap, next_key))
+        rest = probe.open_section()
+        records = case.packet(probe.stream.tag, rest[0], beats=4, eop=None)
+        if next_key == "another key":
+            records += probe.filler(gap=gap)
+        elif next_key == "another context":
+            packet = probe.neighbour.section_packets([probe.follower()])[0]
+            records += case.packet(probe.neighbour.tag, packet, gap=gap)
+        else:
+            records += case.packet(probe.stream.tag, rest[1], gap=gap)
+            rest = rest[1:]
+        for packet in rest[1:]:
+            records += case.packet(probe.stream.tag, packet)
+        assert section_kinds(records)[:1] == [(2, 1)], section_kinds(records)
+        probe.close()
+
+
+def corner_too_long(case, probe):
+    stream = probe.stream
+    case.step("too long section whose length bytes are a pointer field's bytes")
+    for adaptation, after in ((0, "stuffing"), (0, "section"), (4, "section"), (9, "stuffing")):
+        lead = psi_section(0x73, next(probe.marks), 0, filler_bytes(adaptation, 170), corrupt=True)
+        records = case.packet(stream.tag, stream.packet([0] + lead + [0x72], 1))
+        options = {"adaptation_length": adaptation} if adaptation else {}
+        tail = [0xFF] * 20 if after == "stuffing" else probe.follower()
+        records += case.packet(stream.tag, stream.packet([2, 0xB3, 0xFE] + tail, 1, **options))
+        expected = [(0, 0), (3, 0), (2, 0)] + ([(0, 0)] if after == "section" else [])
+        assert section_kinds(records) == expected, section_kinds(records)
+    case.drain()
+
+    # the table_id at byte start, so the second length byte is byte start + 2
+    for last_beat, start in ((0, 5), (1, 13), (7, 54), (12, 95), (22, 181), (23, 185)):
+        for label, framing in malformed_ends(last_beat):
+            case.step("too long section whose length bytes end in beat %d, then %s" % (last_beat, label))
+            body = [start - 5] + [0xFF] * (start - 5) + [0x72, 0xB3, 0xFF, 0x00, 0x01, 0xC1, 0x00, 0x00]
+            body += filler_bytes(start, 184 - len(body))
+            assert (start + 2) // 8 == last_beat
+            records = case.packet(stream.tag, stream.packet(body, 1), **framing)
+            records += probe.filler()
+            assert section_kinds(records) == [(3, 0), (2, 1)], section_kinds(records)
+            probe.close()
+
+
+def corner_pointer_end(case, probe):
+    stream = probe.stream
+    for last_beat in (1, 3, 12, 22):
+        for label, framing in malformed_ends(last_beat):
+            case.step("pointer field ending at the last byte of beat %d, then %s" % (last_beat, label))
+            rest = probe.open_section()
+            stream.cc = rest[0][3] & 15
+            pointer = 8 * last_beat + 3
+            body = [pointer] + rest[0][4:4 + pointer] + probe.follower()
+            records = case.packet(stream.tag, stream.packet(body, 1), **framing)
+            records += probe.filler()
+            assert section_kinds(records) == [(2, 0)], section_kinds(records)
+            probe.close()
+
+
+def corner_first_packets(case):
+    case.step("created PAT whose first packets carry TEI")
+    case.write(REG_STREAMS, 0x0030)
+    case.configure(ctrl=0x6)
+    data = payload(4)
+    for tag, tei_packets, later in ((4, 1, 0), (5, 2, 600)):
+        stream = Stream(tag, 0x000)
+        for cc in range(3, 3 + tei_packets):
+            records = case.packet(tag, stream.packet(data, cc=cc, tei=1))
+            assert [record.value >> 39 & 1 for record in records] == [1]
+        case.tod_advance(later * MS)
+        stream.cc = 9
+        for _ in range(3):
+            assert not case.packet(tag, stream.packet(data))
+        stream.cc = 13
+        assert [record.value >> 41 & 1 for record in case.packet(tag, stream.packet(data))] == [1]
+        case.drain()
+        read_slot(case, slot_of(case, tag, 0))
+    case.read_counters(["cc_errors", "tei_packets"])
+
+
+def corner_queue(case):
+    case.step("section records at one a cycle while evt_ready is low")
+    stream = Stream(6, 0x0A6)
+    case.configure(ctrl=0x6, filters=[(0, 0), (0, 0), (filter_a(6, 0x0A6), filter_b())])
+    shorts = [[0x73, 0xB0, 0x05, 0x01, index, 0xC1, 0x00, 0x00] for index in range(22)]
+    body = [3, 0xFF, 0xFF, 0xFF] + sum(shorts, []) + [0xFF] * 4
+    assert section_kinds(case.packet(stream.tag, stream.packet(body, 1))) == [(0, 0)] * 22
+    case.drain()
+    case.counter_clear()
+    case.event_mode(1, lossy=True)
+    records = []
+    for _ in range(10):
+        records += case.packet(stream.tag, stream.packet(body, 1))
+    assert len(records) == 220
+    case.idle(100)
+    case.event_mode(0, lossy=True)
+    case.drain()
+    case.check_drops()
+    case.read(COUNTER_ADDRESS["dropped"], 212)
+    case.read(COUNTER_ADDRESS["section_dropped"], 0)
+    case.read_counters(["crc_errors"])
+    case.event_mode(0)
+
+
+def corner_cut_accesses(case):
+    key = Stream(3, 0x123)
+    for label, offset in (("window read", 3), ("window write", 3)):
+        case.step("%s after a PID_RELEASE cut by presetn %d pclk cycles into it" % (label, offset))
+        # the creations that hold the release back need a table without PATs
+        case.reset_core(4)
+        case.wait_ready()
+        case.configure(ctrl=0x6)
+        case.packet(key.tag, key.packet(payload(3)))
+        case.drain()
+        word = 0x1F0 + offset
+        old = 0x1234_5678_90AB_CDEF
+        case.window_write(9, word, old)
+        case.write(REG_STREAMS, 0xFFFF)
+        case.write(REG_APPLY, 1, model=False)
+        case.expect(case.model.apply((case.tod_pin >> 26) & 0xFFFFFF, tuple(case.cycle)))
+        # the release waits behind the 16 creations, so the next access comes while the core still serves it
+        case.expect([case.model.release(key.tag, key.pid)], optional=True)
+        case.write(REG_PID_RELEASE, (key.tag << 16) | key.pid, response=RESP_ANY_OR_CUT, background=True,
+                   model=False)
+        case.wait_pclk(offset)
+        case.reset_apb(4)
+        if label == "window read":
+            case.window_read(9, word, expected=(old, MASK64))
+        else:
+            new = old ^ 0x0F0F_F0F0_5A5A_A5A5
+            case.window_write(9, word, new)
+            case.window_read(9, word, expected=(new, MASK64))
+        case.apb_sync()
+        case.drain()
+
+
+def corner_sections(case):
+    probe = SectionProbe(case)
+    for group in (corner_cut_packets, corner_too_long, corner_pointer_end):
+        group(case, probe)
+    case.read_counters(["crc_errors", "sections", "malformed"])
+
+
+def case_corners():
+    case = Case("corners")
+    case.power_up()
+    corner_sections(case)
+    corner_first_packets(case)
+    corner_queue(case)
+    corner_cut_accesses(case)
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "queue": case_queue,
@@ -1894,6 +2106,7 @@ CASE_BUILDERS = {
     "framing": case_framing,
     "pcr": case_pcr,
     "latency": case_latency,
+    "corners": case_corners,
 }
 
 

@@ -99,6 +99,15 @@ class SectionTest(unittest.TestCase):
         self.assertEqual(self.counters.crc_errors, 3)
         self.assertEqual(self.counters.sections, 0)
 
+    def test_pointer_ending_before_the_open_section_abandons(self):
+        packets = self.stream.section_packets([psi_section(0x02, 1, 4, [7] * 388)])
+        ending = self.stream.packet([11] + packets[1][4:15] + [0xFF] * 20, 1)
+        records = []
+        for data in (packets[0], ending):
+            records += self.sections.packet(parse_header(1, data), data, 188, False, self.config, self.counters)
+        self.assertEqual([((record.value >> 40) & 7, record.value & 3) for record in records], [(2, 0)])
+        self.assertIsNone(self.sections.contexts[0].section)
+
     def test_packetize_skip(self):
         payloads = packetize([[1] * 20], skip=30)
         self.assertEqual(payloads[0][1][:32], [30] + [0xFF] * 30 + [1])
@@ -224,6 +233,18 @@ class MandatoryTest(unittest.TestCase):
         records = analyzer.packet(6, Stream(6, 0).packet([0] * 184, cc=9, tsc=2))
         self.assertEqual([(record.value >> 37) & 0x3F for record in records], [0b000010])
         self.assertEqual((records[0].value >> 28) & 0xFF, 0x99)
+
+    def test_first_packet_after_tei_packets(self):
+        analyzer = Analyzer()
+        analyzer.registers.write(REG_STREAMS, 1 << 4)
+        analyzer.apply()
+        stream = Stream(4, 0)
+        for cc in (3, 4):
+            records = analyzer.packet(4, stream.packet([0] * 184, cc=cc, tei=1))
+            self.assertEqual([(record.value >> 39 & 0xF, record.value >> 32 & 0xF, record.value >> 28 & 0xF)
+                              for record in records], [(1, cc, cc)])
+        self.assertEqual(analyzer.packet(4, stream.packet([0] * 184, cc=9)), [])
+        self.assertEqual(analyzer.counters.cc_errors, 0)
 
 
 class MarkTest(unittest.TestCase):

@@ -325,7 +325,8 @@ class Checker:
             body = (1 << 39) | (1 << 36) | (header.cc << 28)
             return Expect(record_value(3, header.tag, header.pid, body), MASK64 & ~field_mask(35, 32))
         state = SlotState(key=(header.tag, header.pid)) if new else self.slots[slot]
-        first = new or state.packets == 0
+        # a slot whose every earlier packet carried TEI is still at its first packet
+        first = new or state.packets == state.tei
         expected_cc = header.cc if first else (state.cc + 1) & 0xF
         flags = {"new_pid": new, "cc_error": 0, "duplicate": 0, "tei": 0, "scrambled_psi": 0, "interval_error": 0}
         state.packets = count32(state.packets)
@@ -483,7 +484,7 @@ class Sections:
                     break
                 records += self.feed(index, byte, config, counters)
             if context.section and len(tail) == pointer:
-                raise Unspecified("pointer field ends before the open section")
+                records.append(self.abandon(index, 0))
             for byte in payload[1 + pointer:]:
                 if not context.section:
                     if byte == 0xFF:
