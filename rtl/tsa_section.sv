@@ -86,6 +86,7 @@ module tsa_section (
   logic              pointer_here;
   logic              finish_here;
   logic [2:0]        finish_lane;
+  logic              finish_after;
   logic              one_byte_known;
   logic [12:0]       one_byte_remaining;
   logic [8:0]        two_byte_base;
@@ -147,8 +148,8 @@ module tsa_section (
   logic [1:0]        align_filter_match;
   logic [23:0]       align_filter_value;
 
-  logic [1:0]        record_valid;
-  logic [1:0][63:0]  record;
+  logic [3:0]        record_valid;
+  logic [3:0][63:0]  record;
   logic              write0_valid;
   logic [1:0]        write0_memory;
   logic [8:0]        write0_address;
@@ -331,6 +332,7 @@ module tsa_section (
     .pointer_here       (pointer_here),
     .finish_here        (finish_here),
     .finish_lane        (finish_lane),
+    .finish_after       (finish_after),
     .one_byte_known     (one_byte_known),
     .one_byte_remaining (one_byte_remaining),
     .two_byte_base      (two_byte_base),
@@ -365,6 +367,7 @@ module tsa_section (
     .pointer_here       (pointer_here),
     .finish_here        (finish_here),
     .finish_lane        (finish_lane),
+    .finish_after       (finish_after),
     .one_byte_known     (one_byte_known),
     .one_byte_remaining (one_byte_remaining),
     .two_byte_base      (two_byte_base),
@@ -530,8 +533,12 @@ module tsa_section (
     .write_free       (write_free),
     .a_record_valid   (record_valid[0]),
     .a_record         (record[0]),
-    .b_record_valid   (record_valid[1]),
-    .b_record         (record[1]),
+    .a_abandon_valid  (record_valid[1]),
+    .a_abandon_record (record[1]),
+    .b_record_valid   (record_valid[2]),
+    .b_record         (record[2]),
+    .b_abandon_valid  (record_valid[3]),
+    .b_abandon_record (record[3]),
     .write0_valid     (write0_valid),
     .write0_memory    (write0_memory),
     .write0_address   (write0_address),
@@ -549,18 +556,22 @@ module tsa_section (
   );
 
   tsa_section_records u_records (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .first_valid  (record_valid[0]),
-    .first        (record[0]),
-    .second_valid (record_valid[1]),
-    .second       (record[1]),
-    .rec_valid    (sec_rec_valid),
-    .rec_data     (sec_rec_data),
-    .rec_ready    (sec_rec_ready),
-    .cnt_clear    (cnt_clear),
-    .cnt_dropped  (cnt_section_dropped)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .first_valid        (record_valid[0]),
+    .first              (record[0]),
+    .first_after_valid  (record_valid[1]),
+    .first_after        (record[1]),
+    .second_valid       (record_valid[2]),
+    .second             (record[2]),
+    .second_after_valid (record_valid[3]),
+    .second_after       (record[3]),
+    .rec_valid          (sec_rec_valid),
+    .rec_data           (sec_rec_data),
+    .rec_ready          (sec_rec_ready),
+    .cnt_clear          (cnt_clear),
+    .cnt_dropped        (cnt_section_dropped)
   );
 
   tsa_section_store u_store (

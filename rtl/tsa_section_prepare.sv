@@ -15,6 +15,7 @@ module tsa_section_prepare (
   output logic             pointer_here,
   output logic             finish_here,
   output logic [2:0]       finish_lane,
+  output logic             finish_after,
   output logic             one_byte_known,
   output logic [12:0]      one_byte_remaining,
   output logic [8:0]       two_byte_base,
@@ -39,6 +40,7 @@ module tsa_section_prepare (
   logic [8:0]       finish_q;
   logic [8:0]       finish_now;
   logic             finish_in_beat;
+  logic             finish_after_beat;
   logic [7:0]       low_byte;
   logic [7:0]       next_byte;
   logic [12:0]      remaining_one;
@@ -89,6 +91,8 @@ module tsa_section_prepare (
   assign finish_now = pointer ? finish : finish_q;
 
   assign finish_in_beat = (finish_now[8:3] == {1'b0, beat_number}) & (finish_now < 9'd188);
+
+  assign finish_after_beat = ~last & (finish_now == {1'b0, beat_number + 5'd1, 3'd0});
 
   tsa_clock_gate u_gate_finish (
     .clk     (clk),
@@ -160,6 +164,7 @@ module tsa_section_prepare (
       pointer_here <= 1'b0;
       finish_here <= 1'b0;
       finish_lane <= '0;
+      finish_after <= 1'b0;
       one_byte_known <= 1'b0;
       one_byte_remaining <= '0;
       two_byte_base <= '0;
@@ -178,6 +183,7 @@ module tsa_section_prepare (
       pointer_here <= pointer;
       finish_here <= finish_in_beat;
       finish_lane <= finish_now[2:0];
+      finish_after <= finish_after_beat;
       one_byte_known <= ({1'b0, low} < high);
       one_byte_remaining <= remaining_one;
       two_byte_base <= base_two;

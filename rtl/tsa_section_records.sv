@@ -4,8 +4,12 @@ module tsa_section_records (
   input  logic        scan_en,
   input  logic        first_valid,
   input  logic [63:0] first,
+  input  logic        first_after_valid,
+  input  logic [63:0] first_after,
   input  logic        second_valid,
   input  logic [63:0] second,
+  input  logic        second_after_valid,
+  input  logic [63:0] second_after,
   output logic        rec_valid,
   output logic [63:0] rec_data,
   input  logic        rec_ready,
@@ -18,38 +22,57 @@ module tsa_section_records (
   logic [3:0]       count_q;
 
   logic [3:0]       space;
-  logic             push_one;
-  logic             push_two;
-  logic [63:0]      lead;
-  logic [63:0]      next;
+  logic [3:0]       incoming;
+  logic [3:0]       room;
+  logic [3:0]       kept;
+  logic [2:0]       taken;
+  logic [1:0]       second_rank;
   logic [2:0]       tail;
-  logic [63:0]      even_data;
-  logic [63:0]      odd_data;
+  logic [7:0][2:0]  offset;
+  logic [7:0][3:0]  pick;
+  logic [7:0][63:0] arrival;
   logic             pop;
   logic [7:0]       load;
   logic [7:0]       gclk_entry;
 
-  // two records a cycle, in order; a record that finds the buffer full is dropped
+  // up to four records a cycle, in order; a record that finds the buffer full is dropped. A record after first or
+  // second comes only with it
   assign space = 4'd8 - count_q;
 
-  assign lead = first_valid ? first : second;
+  // bit n is set when at least n + 1 records come, and when the buffer has room for n + 1
+  assign incoming[0] = first_valid | second_valid;
 
-  assign next = second;
+  assign incoming[1] = (first_valid & (first_after_valid | second_valid)) | (second_valid & second_after_valid);
 
-  assign push_one = (first_valid | second_valid) & (space != 4'd0);
+  assign incoming[2] = (first_after_valid & second_valid) | (first_valid & second_after_valid);
 
-  assign push_two = first_valid & second_valid & (space >= 4'd2);
+  assign incoming[3] = first_after_valid & second_after_valid;
+
+  always_comb begin
+    for (int n = 0; n < 4; n++) begin
+      room[n] = (space > 4'(n));
+    end
+  end
+
+  assign kept = incoming & room;
+
+  assign taken = 3'(kept[0]) + 3'(kept[1]) + 3'(kept[2]) + 3'(kept[3]);
 
   assign tail = head_q + count_q[2:0];
 
-  // consecutive records land in different banks, so each bank takes one of two inputs
-  assign even_data = tail[0] ? next : lead;
+  assign second_rank = 2'(first_valid) + 2'(first_after_valid);
 
-  assign odd_data = tail[0] ? lead : next;
-
+  // each entry takes the record of its place after the tail through one and-or, because the records come late
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      load[i] = (push_one & (tail == 3'(i))) | (push_two & ((tail + 3'd1) == 3'(i)));
+      offset[i] = 3'(i) - tail;
+      load[i] = ~offset[i][2] & kept[offset[i][1:0]];
+      pick[i][0] = first_valid & (offset[i] == 3'd0);
+      pick[i][1] = first_after_valid & (offset[i] == 3'd1);
+      pick[i][2] = second_valid & (offset[i] == {1'b0, second_rank});
+      pick[i][3] = second_after_valid & (offset[i] == {1'b0, second_rank} + 3'd1);
+      arrival[i] = ({64{pick[i][0]}} & first) | ({64{pick[i][1]}} & first_after) | ({64{pick[i][2]}} & second) |
+                   ({64{pick[i][3]}} & second_after);
     end
   end
 
@@ -67,7 +90,7 @@ module tsa_section_records (
       if (!rst_n) begin
         record_q <= '0;
       end else begin
-        record_q <= (i % 2 == 0) ? even_data : odd_data;
+        record_q <= arrival[i];
       end
     end
 
@@ -82,7 +105,7 @@ module tsa_section_records (
       count_q <= '0;
     end else begin
       head_q <= head_q + {2'd0, pop};
-      count_q <= count_q - {3'd0, pop} + {3'd0, push_one} + {3'd0, push_two};
+      count_q <= count_q - {3'd0, pop} + {1'd0, taken};
     end
   end
 
@@ -91,17 +114,20 @@ module tsa_section_records (
   assign rec_data = entry[head_q];
 
   // records that found the buffer full
-  logic [1:0]  dropped;
+  logic [3:0]  lost;
+  logic [2:0]  dropped;
   logic [32:0] dropped_sum;
   logic        gclk_dropped;
 
-  assign dropped = {1'b0, (first_valid | second_valid) & ~push_one} + {1'b0, first_valid & second_valid & ~push_two};
+  assign lost = incoming & ~room;
 
-  assign dropped_sum = {1'b0, cnt_dropped} + {31'd0, dropped};
+  assign dropped = 3'(lost[0]) + 3'(lost[1]) + 3'(lost[2]) + 3'(lost[3]);
+
+  assign dropped_sum = {1'b0, cnt_dropped} + {30'd0, dropped};
 
   tsa_clock_gate u_gate_dropped (
     .clk     (clk),
-    .enable  (cnt_clear | (|dropped)),
+    .enable  (cnt_clear | (|lost)),
     .test_en (scan_en),
     .gclk    (gclk_dropped)
   );
@@ -110,7 +136,7 @@ module tsa_section_records (
     if (!rst_n) begin
       cnt_dropped <= '0;
     end else if (cnt_clear) begin
-      cnt_dropped <= {30'd0, dropped};
+      cnt_dropped <= {29'd0, dropped};
     end else if (dropped_sum[32]) begin
       cnt_dropped <= '1;
     end else begin

@@ -20,6 +20,7 @@ module tsa_section_track (
   input  logic             pointer_here,
   input  logic             finish_here,
   input  logic [2:0]       finish_lane,
+  input  logic             finish_after,
   input  logic             one_byte_known,
   input  logic [12:0]      one_byte_remaining,
   input  logic [8:0]       two_byte_base,
@@ -98,6 +99,7 @@ module tsa_section_track (
   logic              a_fits;
   logic [3:0]        a_end_lane;
   logic              finish_cut;
+  logic              finish_edge;
   logic              a_done;
   logic              a_abandon;
   logic              a_continue;
@@ -204,9 +206,12 @@ module tsa_section_track (
 
   assign finish_cut = (mode == MODE_FINISH) & finish_here;
 
+  // the pointer's bytes end with this beat, which may be the packet's last, so the cut is taken now
+  assign finish_edge = beat & (mode == MODE_FINISH) & finish_after;
+
   assign a_done = a_open & a_fits & (~finish_cut | (a_end_lane <= {1'b0, finish_lane}));
 
-  assign a_abandon = a_open & finish_cut & ~a_done;
+  assign a_abandon = ~a_done & ((a_open & finish_cut) | (current_open & finish_edge));
 
   assign a_continue = a_open & ~a_done & ~a_abandon;
 
@@ -274,8 +279,8 @@ module tsa_section_track (
     end
   end
 
-  // a malformed packet ends with its last beat and drops the section still open
-  assign abort = slot_end & slot_abort & beat;
+  // a malformed packet drops the section still open, also when its end comes cycles after its last beat
+  assign abort = slot_end & slot_abort & active_now;
 
   // next state
   always_comb begin
@@ -327,7 +332,7 @@ module tsa_section_track (
   // working state of the active context
   tsa_clock_gate u_gate_work (
     .clk     (clk),
-    .enable  (slot_start | lane_valid),
+    .enable  (slot_start | lane_valid | slot_end),
     .test_en (scan_en),
     .gclk    (gclk_work)
   );
@@ -342,7 +347,7 @@ module tsa_section_track (
       remaining_q <= '0;
       count_q <= '0;
     end else begin
-      active_q <= active_now & ~(slot_end & beat);
+      active_q <= active_now & ~slot_end;
       mode_q <= mode_next;
       open_q <= open_next;
       known_q <= known_next;

@@ -36,8 +36,12 @@ module tsa_section_verdict (
   input  logic [2:0]  write_free,
   output logic        a_record_valid,
   output logic [63:0] a_record,
+  output logic        a_abandon_valid,
+  output logic [63:0] a_abandon_record,
   output logic        b_record_valid,
   output logic [63:0] b_record,
+  output logic        b_abandon_valid,
+  output logic [63:0] b_abandon_record,
   output logic        write0_valid,
   output logic [1:0]  write0_memory,
   output logic [8:0]  write0_address,
@@ -170,7 +174,7 @@ module tsa_section_verdict (
 
   assign lost = version_event & ~capture;
 
-  // a section too long is reported when its length is seen; an abandon in that same beat gives no record
+  // a section too long is reported when its length is seen
   always_comb begin
     a_kind = 3'd2;
     a_reason = 2'd0;
@@ -191,6 +195,11 @@ module tsa_section_verdict (
 
   assign a_record = {RECORD_TYPE, record_tag, record_pid, a_kind, in_context, a_table, a_extension, a_version, old_version, a_reason};
 
+  // an abandon in the beat that shows the length too long follows the kind-3 record
+  assign a_abandon_valid = a_oversize_found & (a_cut | a_abort);
+
+  assign a_abandon_record = {RECORD_TYPE, record_tag, record_pid, 3'd2, in_context, a_table, a_extension, a_version, old_version, 1'b0, a_abort};
+
   // section b can end only inside its first beat, too short for a crc; it sees a version that a stores now
   assign b_old_version = capture ? a_version : old_version;
 
@@ -210,6 +219,10 @@ module tsa_section_verdict (
   assign b_record_valid = b_oversize | b_abort | (b_complete & b_bad);
 
   assign b_record = {RECORD_TYPE, record_tag, record_pid, b_kind, in_context, b_fields[29:22], b_fields[20:0], b_old_version, b_reason};
+
+  assign b_abandon_valid = b_oversize & b_abort;
+
+  assign b_abandon_record = {RECORD_TYPE, record_tag, record_pid, 3'd2, in_context, b_fields[29:22], b_fields[20:0], b_old_version, 2'd1};
 
   // bytes are written while the buffer is not held, and a section that was never held is whole
   assign held_after = held[in_context] | capture;
