@@ -453,15 +453,16 @@ version that was not written whole (the buffer was held when it began, or
 one of its writes was dropped) gives a kind-2 record with reason 2 instead
 of kind 1, and its version is not stored, so a later copy is reported and
 held once software releases the buffer. A section that is not held may miss
-its last partial word when the memory port is busy. Up to two records come
-per beat, the open section's first, and header fields not yet received read
-as 0. Clearing a filter's enable clears that context's counter, open section
+its last partial word when the memory port is busy. Up to two sections give
+records in a beat, the open section's first, and each gives one record, or a
+kind-3 record followed by the kind-2 record of its abandon in that beat.
+Header fields not yet received read as 0. Clearing a filter's enable clears that context's counter, open section
 and stored version, but not its held flag, and the records of the rest of a
 packet in flight at the ``APPLY`` that clears it are free. Changing an
 enabled filter keeps its counter, open section and version. The tracking
 reads ``FILTER_A`` bits 30 and 29 and ``FILTER_B`` when the section ends.
 When the 8-record buffer is full, a further section record is dropped and
-counted in ``SECTION_DROPPED`` (up to two in a cycle), while counters,
+counted in ``SECTION_DROPPED`` (up to four in a cycle), while counters,
 versions and held flags are still updated. A window access to a section
 memory waits for a cycle with no traffic write to that macro, and after 16
 cycles of waiting the window takes one cycle from the write queue.
