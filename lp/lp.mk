@@ -5,7 +5,7 @@ LP_CONFIG = flow/lp/config.mk
 LP_PATCHES = lp/rtl.patch lp/hold.patch
 LP_VARS = FLOW_BUILD=$(LP_HOME) LP_HOME=$(LP_HOME) FLOW_CONFIG=$(LP_CONFIG) DESIGN_JSON=$(LP_HOME)/design.json \
   FLOW_SCRIPTS="flow/config.mk $(LP_CONFIG)" FLOW_SCRIPTS_place="$(LP_SCRIPTS_place)" \
-  FLOW_SCRIPTS_cts="$(LP_SCRIPTS_cts)" FLOW_SCRIPTS_grt="flow/lp/route_layers.tcl flow/g143/route_layers.tcl"
+  FLOW_SCRIPTS_cts="$(LP_SCRIPTS_cts)" FLOW_SCRIPTS_grt=flow/lp/route_layers.tcl
 LP_SCRIPTS_place = flow/lp/detail_place_pre.tcl flow/lp/port_buffers.tcl flow/g143/pins.tcl handoff/pin_order.txt
 LP_SCRIPTS_cts = flow/lp/cts_post.tcl flow/lp/port_buffers.tcl
 

@@ -1,10 +1,6 @@
-# as the base's, with a tenth more of Metal2 for the global router: at 0.30 and at 0.25 two to four vertical
-# edges at the lower pins of the checker's bank 0 low memory, where its write data and mask registers and
-# the pair's read data registers meet in the channel, stayed one track over after repair
-set_global_routing_layer_adjustment Metal2 0.20
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
-set_routing_layers -signal Metal2-Metal5
+source [file join [file dirname [info script]] .. route_layers.tcl]
 
-# a congestion report is written only where a route overflows, so older ones go first
-file delete {*}[glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt]
+# Metal5 is the only horizontal layer over the memories and reaches no pin there, so the global router keeps
+# none of it free: at 0.1 the repair's buffers on the PCR state memory's read data, whose registers stand in
+# the pair's channel and whose loads lie west of it, left three edges over the memory a track over
+set_global_routing_layer_adjustment Metal5 0.0
