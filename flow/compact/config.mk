@@ -18,14 +18,15 @@ export PDN_TCL = $(TSA_ROOT)/flow/compact/pdn.tcl
 export TSA_CHANNEL_MOUTH = 40
 export TSA_CHANNEL_MOUTH_INSIDE = 40
 export TSA_CHANNEL_CORNER = 40
-# the middle 70 um of every channel left to the wires that leave it, and the street 60 um west of the band's
+# the middle 70 um of every channel left to the wires that leave it, and the street 80 um west of the band's
 # middle, so that the east part has room for the PCR and checker logic that leaves those channels. With the
-# street in the middle that part held 64% and one edge beside a mouth stayed full
+# street in the middle that part held 64% and one edge beside a mouth stayed full, and at 60 um four edges at
+# the PCR channel's west mouth stayed a track over
 export TSA_CHANNEL_SOFT = 70
-export TSA_STREET_OFFSET = 300
-# the east column 30 um off the core's east edge, a strip without cells for the wires that pass between its
-# channels' outer mouths; flush, and at 20 um, one to five vertical edges there stayed a track over
-export TSA_EAST_STRIP = 30
+export TSA_STREET_OFFSET = 280
+# the east column 40 um off the core's east edge, a strip without cells for the wires that pass between its
+# channels' outer mouths; flush, and at 20 and 30 um, one to five vertical edges there stayed a track over
+export TSA_EAST_STRIP = 40
 
 # placement: pins by interface at the channels' mouths and in the band
 export PRE_IO_PLACEMENT_TCL = $(TSA_ROOT)/flow/compact/pins.tcl
