@@ -17,39 +17,38 @@ start = "build/flow/final/tsa.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 except = [
-  "load_slew17034",
-  "u_pcr/u_update/_4295_",
-  "u_pcr/u_update/_4297_",
-  "u_pcr/u_update/_4298_",
-  "u_pcr/u_update/_4301_",
-  "u_pcr/u_update/_4303_",
-  "u_pcr/u_update/_4305_",
-  "u_pcr/u_update/_4306_",
-  "u_pcr/u_update/_4307_",
-  "u_pcr/u_update/_4308_",
-  "u_pcr/u_update/_4309_",
-  "u_pcr/u_update/_4310_",
-  "u_pcr/u_update/_4311_",
-  "u_pcr/u_update/_4313_",
-  "u_pcr/u_update/_4314_",
-  "u_pcr/u_update/_4315_",
-  "u_pcr/u_update/_4316_",
-  "u_pcr/u_update/_4317_",
-  "u_pcr/u_update/_4318_",
-  "u_pcr/u_update/_4319_",
-  "u_pcr/u_update/_4320_",
-  "u_pcr/u_update/_4321_",
-  "u_pcr/u_update/_4322_",
-  "u_pcr/u_update/_4323_",
-  "u_pcr/u_update/_4324_",
-  "u_pcr/u_update/_4325_",
-  "u_pcr/u_update/_4326_",
-  "u_pcr/u_update/_4327_",
-  "u_pcr/u_update/_4328_",
-  "u_pcr/u_update/_4329_",
-  "u_pcr/u_update/_4330_",
-  "u_pcr/u_update/_4331_",
-  "u_pcr/u_update/_4333_",
-  "u_pcr/u_update/rebuffer5374"
+  "u_pcr/u_update/_4357_",
+  "u_pcr/u_update/_4360_",
+  "u_pcr/u_update/_4361_",
+  "u_pcr/u_update/_4362_",
+  "u_pcr/u_update/_4364_",
+  "u_pcr/u_update/_4365_",
+  "u_pcr/u_update/_4366_",
+  "u_pcr/u_update/_4367_",
+  "u_pcr/u_update/_4368_",
+  "u_pcr/u_update/_4369_",
+  "u_pcr/u_update/_4370_",
+  "u_pcr/u_update/_4372_",
+  "u_pcr/u_update/_4374_",
+  "u_pcr/u_update/_4375_",
+  "u_pcr/u_update/_4376_",
+  "u_pcr/u_update/_4377_",
+  "u_pcr/u_update/_4378_",
+  "u_pcr/u_update/_4379_",
+  "u_pcr/u_update/_4382_",
+  "u_pcr/u_update/_4383_",
+  "u_pcr/u_update/_4384_",
+  "u_pcr/u_update/_4385_",
+  "u_pcr/u_update/_4386_",
+  "u_pcr/u_update/_4387_",
+  "u_pcr/u_update/_4388_",
+  "u_pcr/u_update/_4389_",
+  "u_pcr/u_update/_4390_",
+  "u_pcr/u_update/_4391_",
+  "u_pcr/u_update/_4392_",
+  "u_pcr/u_update/_4393_",
+  "u_pcr/u_update/_4394_",
+  "u_pcr/u_update/_4395_",
+  "u_pcr/u_update/rebuffer5352"
 ]
-reason = "cells of the changed cones that the patch removed, and one that the legalizer moved to make room"
+reason = "cells of the changed cones that the patch removed"

@@ -1,5 +1,5 @@
 # written by scripts/freeze_sums.py from build/flow/orfs/results/ihp-sg13g2/tsa/base; GDS sums skip the dates
-945a2dae159672d7dfe08b265ca9784a23ab2199618f2c6312c3fc0057455784  6_final.odb
-0ca24e68ff8f841785bd0f696bd17668d9770c0bb88bc908512274eedb5145b6  6_final.def
-e3afc99dcc774040d2d81c3ee79e70f45388015ac32f9792e725c2a9cdccb824  6_final.v
-4e8d041ef7e260a10997f2f96c522f1a850d636538f5914f9455ad0ffb2dd96e  6_final.gds
+fbe510a136e46dcfbf4071e636903461d68de9a08849860b441aeb2379ef3fd8  6_final.odb
+2aec871b52206e761a594ec1d67dc33f9369874c5300588c6c8afb4bc8b832b5  6_final.def
+d7ac9cd44f3aeaea03d3fba4ffcdb4f251d6ae69e369f4d2e3459dad080e2f0d  6_final.v
+326cbb8c8e9431881a5cc1f44b8c4968477edc01554a242d6f7155313fa434df  6_final.gds
