@@ -72,8 +72,7 @@
       "+test=queue",
       "+test=latency",
       "+test=absence",
-      "+test=bypass",
-      "+test=corners"
+      "+test=bypass"
     ]
   },
   "spec": "doc/specification.rst",

@@ -582,6 +582,10 @@ def case_framing():
 
     case.step("counters")
     case.read_counters()
+    corner_sections(case)
+    corner_first_packets(case)
+    corner_queue(case)
+    corner_cut_accesses(case)
     return case
 
 
@@ -2084,16 +2088,6 @@ def corner_sections(case):
     case.read_counters(["crc_errors", "sections", "malformed"])
 
 
-def case_corners():
-    case = Case("corners")
-    case.power_up()
-    corner_sections(case)
-    corner_first_packets(case)
-    corner_queue(case)
-    corner_cut_accesses(case)
-    return case
-
-
 CASE_BUILDERS = {
     "workload": case_workload,
     "queue": case_queue,
@@ -2106,7 +2100,6 @@ CASE_BUILDERS = {
     "framing": case_framing,
     "pcr": case_pcr,
     "latency": case_latency,
-    "corners": case_corners,
 }
 
 
