@@ -244,8 +244,8 @@ north end of the west edge (y = 1,427.58 to 1,606.50 um), ``clk`` and
 ``rst_n`` at its middle (917.70 and 908.04 um) and ``tod_time`` at its
 south end (215.88 to 401.10 um). ``evt_*`` leave at the north end of the
 east edge (1,383.48 to 1,601.88 um). ``pt_i_*`` and ``pt_o_*`` stand one
-Metal2 track apart inside the pass-through street (x = 1,094.88 to
-1,224.96 um), the test pins on the south edge west of the street and the
+Metal2 track apart inside the pass-through street (x = 1,075.20 to
+1,205.28 um), the test pins on the south edge west of the street and the
 APB pins with ``pclk`` and ``presetn`` east of it. No pin stands against a
 memory, and every port's first or last cell is within 100 um of its pin.
 The top feeds the TopMetal1 straps from TopMetal2 straps at a 75.6 um

@@ -1692,7 +1692,7 @@ Arrangement of the memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The memories lie flat (784.48 um wide, 191.34 um or 118.78 um tall), as
-drawn, in two columns, one against the west core edge and one 30 um off
+drawn, in two columns, one against the west core edge and one 40 um off
 the east edge. Their pins are all on one long edge, so each column is made
 of pairs whose pin edges face each other across a horizontal channel, and
 pairs meet back to back, 10 um apart. The upper memory of a pair stands as
@@ -1764,23 +1764,24 @@ reaches 40 um past the memories' corners, where the wires that leave the
 channel turn along the column, so that buffers do not crowd them there.
 The outer mouths keep their rows for the port cells. The wires between the
 east channels' outer mouths run beside the column on Metal2 and Metal4,
-which the memories block, so the east column stands 30 um off the core's
-edge and that strip holds no cells. Flush with the edge, and 20 um off it,
-one to five vertical edges there stayed a track over after the repair at
-global routing.
+which the memories block, so the east column stands 40 um off the core's
+edge and that strip holds no cells. Flush with the edge, and 20 or 30 um
+off it, one to five vertical edges there stayed a track over after the
+repair at global routing.
 
 Packet flow and regions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The band between the columns is 813.9 um wide. The packet flow enters at
+The band between the columns is 803.8 um wide. The packet flow enters at
 the west edge into the lookup channel's mouth, crosses the band to the
 checker and PCR logic in the east channels and the section logic in the
 band, and leaves from the event queue, which settles in the mouth of the
 section memories' east channel beside the event pins. The street stands
-300 um east of the west column, from x = 1,094.88 to 1,224.96 um, so that
+280 um east of the west column, from x = 1,075.20 to 1,205.28 um, so that
 the band's east part, which takes the logic that leaves the PCR and checker
-bank 1 channels, has 374 um. With the street in the band's middle that part
-held 64%, and one edge beside a mouth's corner stayed full after repair.
+bank 1 channels, has 384 um. With the street in the band's middle that part
+held 64%, and one edge beside a mouth's corner stayed full after repair. At
+300 um four edges at the PCR channel's west mouth stayed a track over.
 
 .. list-table:: Regions and density on the final layout
    :header-rows: 1
@@ -1797,11 +1798,11 @@ held 64%, and one edge beside a mouth's corner stayed full after repair.
      - 183,851 to 186,816 um2
      - PCR and checker logic, the event queue, 39.5 to 42.2%
      - 30 to 55%
-   * - band, west part (290 um)
+   * - band, west part (270 um)
      - 527,690 um2
      - lookup, ingress, section, register file, 60.1%
      - 45 to 70%
-   * - band, east part (374 um)
+   * - band, east part (384 um)
      - 681,283 um2
      - section, checker, register file, 66.7%
      - 45 to 70%

@@ -198,8 +198,8 @@ if {$plan eq "base"} {
         check {[$box dx] == [[$inst getMaster] getWidth] && [pin_side $inst y] eq $facing} \
           "$name flat, orientation [$inst getOrient], pins face $facing"
         set edge [expr {$column eq "west" ? abs([$box xMin] - [$core xMin]) < $dbu
-                                          : abs([$core xMax] - [$box xMax] - 30 * $dbu) < $dbu}]
-        check $edge [expr {$column eq "west" ? "$name against the west core edge" : "$name 30 um from the east core edge"}]
+                                          : abs([$core xMax] - [$box xMax] - 40 * $dbu) < $dbu}]
+        check $edge [expr {$column eq "west" ? "$name against the west core edge" : "$name 40 um from the east core edge"}]
       }
       set channel [expr {([[$upper_macro getBBox] yMin] - [[$lower_macro getBBox] yMax]) / $dbu}]
       check {abs($channel - [dict get $planned_channels $column]) <= 1} \
