@@ -81,21 +81,23 @@ place: floorplan
 	grep -q "^place check: pass" $(FLOW_BUILD)/place/check.log
 
 # floorplan and scan targets of the settings, the floorplan and the placed design
+# both views are checked, whatever the first finds
 check-floorplan: check-floorplan-case
-	DEF=$(FLOORPLAN_DEF) $(pnr_command) scripts/check_floorplan.tcl
-	DEF=$(PLACED_DEF) $(pnr_command) scripts/check_floorplan.tcl
+	status=0; DEF=$(FLOORPLAN_DEF) $(pnr_command) scripts/check_floorplan.tcl || status=1; \
+	DEF=$(PLACED_DEF) $(pnr_command) scripts/check_floorplan.tcl || status=1; exit $$status
 
-# a floorplan with one memory left unrotated, and one with two chains joined, must fail the check
+# a floorplan with one memory left unrotated, and one with two chains joined, must fail the check; their
+# FAIL lines are shown as the case's, apart from the check's own
 check-floorplan-case:
 	mkdir -p $(CASES_DIR)
 	python3 tests/cases/unrotated_macro.py $(PLACED_DEF) $(CASES_DIR)/unrotated_macro.def
 	! DEF=$(CASES_DIR)/unrotated_macro.def $(pnr_command) scripts/check_floorplan.tcl \
 	  > $(CASES_DIR)/unrotated_macro.log 2>&1
-	grep "FAIL.*orientation" $(CASES_DIR)/unrotated_macro.log
+	grep -q "FAIL.*orientation" $(CASES_DIR)/unrotated_macro.log && grep "FAIL.*orientation" $(CASES_DIR)/unrotated_macro.log | sed "s/^/case: /"
 	python3 tests/cases/joined_chains.py $(PLACED_DEF) $(CASES_DIR)/joined_chains.def
 	! DEF=$(CASES_DIR)/joined_chains.def $(pnr_command) scripts/check_floorplan.tcl \
 	  > $(CASES_DIR)/joined_chains.log 2>&1
-	grep "FAIL  clk: .* over the mean" $(CASES_DIR)/joined_chains.log
+	grep -q "FAIL  clk: .* over the mean" $(CASES_DIR)/joined_chains.log && grep "FAIL  clk: .* over the mean" $(CASES_DIR)/joined_chains.log | sed "s/^/case: /"
 
 # scan shift through every chain
 $(PLACED_NETLIST): $(RESULTS)/3_place.odb

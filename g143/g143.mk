@@ -22,7 +22,7 @@ g143-early: g143-place
 	signoff run signoff/tsa_143.toml --early $(G143_HOME)/place/$(DESIGN).def --out $(SIGNOFF_HOME)/tsa_143.early
 
 # the grade's own checks, with the tree targets of its clock plan
-G143_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells check-trees:clock_tree_143 check-spares
+G143_CHECKS = check-floorplan:floorplan_143 check-scan check-reset-x check-tm2 check-cells check-trees:clock_tree_143 check-spares
 G143_TREE_TARGETS = --insertion 3.2 --skew 0.25 --plan constraints/tsa_143_leads.tcl --tolerance 0.15
 
 g143-own-checks: g143-src

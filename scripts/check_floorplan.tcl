@@ -110,7 +110,7 @@ foreach inst [$block getInsts] {
 set utilization [expr {($cell_area + $macro_area) / $core_width / $core_height}]
 if {$placed == 0} {
   set planned [dict get {base 0.46 compact 0.632} $plan]
-  check {abs($utilization - $planned) <= 0.015} [format "utilization at the floorplan %.1f%%, planned %.1f%%" \
+  check {abs($utilization - $planned) <= 0.015} [format "utilization at the floorplan: %.1f%%, planned %.1f%%" \
     [expr {$utilization * 100}] [expr {$planned * 100}]]
 } else {
   puts [format "note  utilization after placement %.1f%%" [expr {$utilization * 100}]]
