@@ -251,6 +251,7 @@ def case_sections():
 
     section_limits(case)
     section_contexts(case)
+    section_pairs(case)
     return case
 
 
@@ -391,6 +392,39 @@ def section_contexts(case):
         case.drain()
         case.read(REG_CTX_HELD)
         case.release(0xFFFF)
+
+    # every other filter stays enabled, so that the clearing is context 3's own
+    case.step("filter 3 alone cleared and set again through APPLY with its counter known")
+    stream = streams[3]
+    cc = (stream.cc - 1) & 15
+    case.write(0x40 + 8 * 3, 0)
+    case.apply()
+    case.write(0x40 + 8 * 3, filters[3][0])
+    case.apply()
+    first = stream.packet(packetize(table(3, 6, 60))[0][1], 1, cc=cc)
+    assert kinds(case.packet(stream.tag, first)) == [1]
+    stream.cc = (cc + 1) & 15
+    case.drain()
+    case.read(REG_CTX_HELD)
+    case.release(0x0008)
+
+
+def section_pairs(case):
+    stream = Stream(6, 0x0A2)
+    case.configure(ctrl=0x7, filters=[(filter_a(6, 0x0A2), filter_b())] + [(0, 0)] * 15)
+
+    # beat 2 ends a section with a CRC error and holds the length of one too long, which the next packet abandons.
+    # Three records a packet move the pair through every place of the reassembler's 8-record buffer
+    case.step("a CRC error and a section too long reported in one beat, eight times")
+    records = []
+    for index in range(8):
+        lead = psi_section(0x73, 0x0300 + index, index, [index], corrupt=True)
+        too_long = [0x7E, 0xB3, 0xFF] + filler_bytes(index, 180)
+        records += case.packet(stream.tag, stream.packet([0] + lead + too_long, 1))
+    records += case.packet(stream.tag, stream.packet([0], 1))
+    assert kinds(records) == [0, 3] + [2, 0, 3] * 7 + [2], kinds(records)
+    case.drain()
+    case.read_counters(["crc_errors", "sections"])
 
 
 # pcr
