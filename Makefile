@@ -2,16 +2,16 @@ DESIGN = tsa
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 # the base's flow; the speed grade runs the same rules with its own build folder, settings, constraints and RTL
 FLOW_BUILD = build/flow
-FLOW_CONFIG = flow/config.mk
+FLOW_CONFIG = flow/base/config.mk
 FLOW_SDC = constraints/tsa_flow.sdc
 FUNC_SDC = constraints/tsa_func.sdc
 DESIGN_JSON = design.json
 # hook scripts that the variant's settings add to a stage's inputs
-FLOW_SCRIPTS =
+FLOW_SCRIPTS = flow/config.mk
 FLOW_SCRIPTS_floorplan =
-FLOW_SCRIPTS_place =
-FLOW_SCRIPTS_cts =
-FLOW_SCRIPTS_grt =
+FLOW_SCRIPTS_place = flow/g143/pins.tcl handoff/pin_order.txt
+FLOW_SCRIPTS_cts = flow/base/cts_post.tcl
+FLOW_SCRIPTS_grt = flow/base/route_layers.tcl
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 SYNTH_DIR = $(FLOW_BUILD)/synth
