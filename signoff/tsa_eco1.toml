@@ -49,6 +49,6 @@ except = [
   "u_pcr/u_update/_4393_",
   "u_pcr/u_update/_4394_",
   "u_pcr/u_update/_4395_",
-  "u_pcr/u_update/rebuffer5352"
+  "u_pcr/u_update/rebuffer14054"
 ]
 reason = "cells of the changed cones that the patch removed"

@@ -1,5 +1,5 @@
 # written by scripts/freeze_sums.py from build/eco2/orfs/results/ihp-sg13g2/tsa/base; GDS sums skip the dates
-390dd3976827f30008e9ce3ffd2e135a0f3b48a8e2008f098638bc34ca60e5ad  6_final.odb
-d7a3d549cf40ddfb1735f46e04aa6d9ee1064dfe5100a041aa521788c9aa4288  6_final.def
-7b4a3c1664f6ecc061e8ee95a8e97098112ab1976246e39c97be607389a010d8  6_final.v
-e11ecc2da40e0bb3004f5d698cf18838086dc7c31e807d6c16c68eb70f9beb18  6_final.gds
+7d716a30a1c1950ce411a21a52cc7d152fad7ec562412a8d5ae78cee782de510  6_final.odb
+20854d9315b7e4a90760e0a433a4a630da470609d252fe9c384264a193a2f377  6_final.def
+3703372740db34d7b08cbb9beb976cdef08d4253397fa4934cb3c26c5cdb584c  6_final.v
+6dcdd1d8add2f69b963e61b570dc28673b6590602b9d408b644baaba9fee3d9b  6_final.gds

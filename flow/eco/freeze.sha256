@@ -1,5 +1,5 @@
 # written by scripts/freeze_sums.py from build/flow/orfs/results/ihp-sg13g2/tsa/base; GDS sums skip the dates
-fbe510a136e46dcfbf4071e636903461d68de9a08849860b441aeb2379ef3fd8  6_final.odb
-2aec871b52206e761a594ec1d67dc33f9369874c5300588c6c8afb4bc8b832b5  6_final.def
-d7ac9cd44f3aeaea03d3fba4ffcdb4f251d6ae69e369f4d2e3459dad080e2f0d  6_final.v
-326cbb8c8e9431881a5cc1f44b8c4968477edc01554a242d6f7155313fa434df  6_final.gds
+fc86c0227f82418ad31463645deea2eab2bfbd35ff29d4669953149db4e89598  6_final.odb
+1ebb7fa5ed67766e59bf615e2b6e3c3a69409d89deba501fd2c140b2833fe6e9  6_final.def
+d09ec60cdd7c0d01477e2de7af92b31623673e96464233d2da7a222ef6b7a176  6_final.v
+384b492ef7ecbe1845143d0834cab135c776aeec6408e777a45614eaf95ffee9  6_final.gds
