@@ -16,9 +16,11 @@ for item in row.group(1).split(", "):
         sys.exit(f"{pending}: {key} lists {item}, which the case does not build")
     bins.append((int(match.group(1)), int(match.group(2))))
 
-# the bin grid starts at the core's lower left corner, 100 um a bin, rows 4 um high
+# the bin grid starts at the core's lower left corner, 100 um a bin, rows 4 um high; a bin of the lowest row
+# starts the rows itself
 x0 = min(x for x, _ in bins) - 300
-y0 = min(y for _, y in bins) - 100
+y0 = min(y for _, y in bins)
+y0 -= 100 * min(1, y0 // 100)
 x1 = max(x for x, _ in bins) + 300
 y1 = max(y for _, y in bins) + 200
 extra = (x1 - 200, y1 - 100)
