@@ -12,6 +12,7 @@ FLOW_SCRIPTS_floorplan =
 FLOW_SCRIPTS_place = flow/g143/pins.tcl handoff/pin_order.txt
 FLOW_SCRIPTS_cts = flow/base/cts_post.tcl
 FLOW_SCRIPTS_grt = flow/base/route_layers.tcl
+FLOW_SCRIPTS_route =
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 SYNTH_DIR = $(FLOW_BUILD)/synth
@@ -274,7 +275,7 @@ ROUTE_DIR = $(FLOW_BUILD)/route
 
 route: cts
 	$(call stage,grt,$(RESULTS)/4_cts.odb $(STAGE_INPUTS) flow/route_layers.tcl $(FLOW_SCRIPTS_grt),$(RESULTS)/5_*,$(RESULTS)/5_1_grt.odb)
-	$(call stage,route,$(RESULTS)/5_1_grt.odb $(STAGE_INPUTS) flow/route_gate.tcl,$(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*,$(RESULTS)/5_route.odb)
+	$(call stage,route,$(RESULTS)/5_1_grt.odb $(STAGE_INPUTS) flow/route_gate.tcl $(FLOW_SCRIPTS_route),$(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*,$(RESULTS)/5_route.odb)
 	mkdir -p $(ROUTE_DIR)
 	$(call to_def,$(RESULTS)/5_route.odb,$(ROUTE_DIR)/$(DESIGN).def)
 

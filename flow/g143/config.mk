@@ -21,4 +21,5 @@ export POST_GLOBAL_PLACE_TCL = $(TSA_ROOT)/flow/g143/place_post.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(TSA_ROOT)/flow/g143/route_layers.tcl
+export POST_DETAIL_ROUTE_TCL = $(TSA_ROOT)/flow/g143/timing_eco.tcl
 export POST_RESIZE_TCL = $(TSA_ROOT)/flow/g143/resize_post.tcl
