@@ -135,6 +135,17 @@ handoff_models_listed_g143 = \
   --listed "scan_in[[]1] setup: a 0.148 pF port net ahead of its buffer, interpolated in the model's input tables" \
   --listed "scan_in[[]1] hold: a 0.148 pF port net ahead of its buffer, interpolated in the model's input tables"
 
+# in the base and its revisions the buffers of ts_data[31] and scan_in[13] stand 1,270 and 650 um from their
+# pins, where placement left them, so the port nets carry 0.150 and 0.154 pF, whose input tables the fast
+# model interpolates up to 1.7% off
+handoff_models_listed_base = \
+  --listed "ts_data[[]31] hold: a 0.150 pF port net ahead of its buffer, interpolated in the model's input tables" \
+  --listed "scan_in[[]13] hold: a 0.154 pF port net ahead of its buffer, interpolated in the model's input tables" \
+  --listed "scan_in[[]13] setup: a 0.154 pF port net ahead of its buffer, interpolated in the model's input tables"
+handoff_models_listed_eco1 = $(handoff_models_listed_base)
+handoff_models_listed_eco2 = $(handoff_models_listed_base)
+handoff_models_listed_eco3 = $(handoff_models_listed_base)
+
 handoff_view_sdc = $(HANDOFF_HOME)/$(1)/$(notdir $(call handoff_sdc,$(1),$(2)))
 handoff_flat = (PLATFORM_DIR=$(PLATFORM_DIR) SIDE=flat MODE=$(2) CORNER=$(3) \
   ODB=$(HANDOFF_HOME)/$(1)/$(DESIGN).odb SPEF=$(HANDOFF_HOME)/$(1)/$(DESIGN)_$(3).spef \
