@@ -105,13 +105,12 @@ signoff-7), and two peaked at 35.4 GiB.
 Netlist freeze
 --------------
 
-The netlist is frozen on the layout of route-3, built from commit 9c3058e
-(41,311 synthesized cells, 54,544 standard cells placed besides fill,
+The netlist is frozen on the layout of mend-1, built from the mended RTL
+(42,219 synthesized cells, 56,291 standard cells placed besides fill,
 antenna diodes and the 12 macros). ``flow/eco/freeze.sha256`` holds the
 sums of its database, DEF, netlist and GDS (the GDS's dates left out), and
-the specification repeats them. A build from a clean checkout at the pinned
-4 threads gave the same database, DEF and netlist byte for byte, and the
-one in signoff-5 did again (the GDS too, dates left out).
+the specification repeats them. A second build from the committed files at
+the pinned 4 threads gave the same placed and clock-tree databases.
 
 Continuous integration
 ----------------------

@@ -182,11 +182,11 @@ drops into the same floorplan under the same budgets.
      - base
      - low-power build
    * - power on the bench's workload, typical corner
-     - 28.63 mW
-     - 16.59 mW
+     - 29.02 mW
+     - 16.81 mW
    * - static IR drop, worst rail
+     - 0.30%
      - 0.22%
-     - 0.23%
    * - hand-off views
      - ``build/handoff/base``
      - ``build/handoff/lp``, with the base's ``tsa_func.sdc`` and
@@ -227,13 +227,13 @@ on, the constraints, the port budgets and the clocks are the base's.
      - each net at 75.6 um, with more straps over each memory
      - 32 of ``VDD`` from x = 61.48 um and 32 of ``VSS`` from x = 23.68 um,
        at 75.6 um, and one more ``VSS`` strap in four pieces at
-       x = 2,415.98 um; the memories have Metal5 straps of their own
+       x = 2,397.74 um; the memories have Metal5 straps of their own
    * - power on the bench's workload, typical corner
-     - 28.63 mW (base), 16.59 mW (low-power build)
-     - 17.11 mW
+     - 29.02 mW (base), 16.81 mW (low-power build)
+     - 17.38 mW
    * - static IR drop, worst rail
-     - 0.22% (base), 0.23% (low-power build)
-     - 0.10%
+     - 0.30% (base), 0.22% (low-power build)
+     - 0.075%
    * - hand-off views
      - ``build/handoff/base``, ``build/handoff/lp``
      - ``build/handoff/compact``, with the base's ``tsa_func.sdc`` and

@@ -1,31 +1,31 @@
-.. written by scripts/power_breakdown.py from the base's sign-off run release-3; do not edit
+.. written by scripts/power_breakdown.py from signoff-12; do not edit
 
-.. list-table:: Power by class, the base's sign-off run release-3
+.. list-table:: Power by class, signoff-12
    :header-rows: 1
 
    * - class
      - mW
      - share
    * - clock
-     - 9.16
-     - 32.0%
+     - 9.48
+     - 32.7%
    * - sequential
-     - 13.17
-     - 46.0%
+     - 13.23
+     - 45.6%
    * - combinational
-     - 5.82
-     - 20.3%
+     - 5.83
+     - 20.1%
    * - macro
      - 0.48
      - 1.7%
    * - leakage
      - 0.02
      - 0.1%
-   * - total (internal 18.39, switching 10.23)
-     - 28.63
+   * - total (internal 18.65, switching 10.35)
+     - 29.02
      - 100%
 
-.. list-table:: Power by unit (mW), the base's sign-off run release-3
+.. list-table:: Power by unit (mW), signoff-12
    :header-rows: 1
 
    * - unit
@@ -41,80 +41,80 @@
      - fill and tap
      - total
    * - u_section
-     - 6.01
-     - 2.60
+     - 6.03
+     - 2.61
      - 0.00
      - 0.15
-     - 1.54
-     - 0.16
-     - 0.33
+     - 1.61
+     - 0.17
+     - 0.49
      - 0.00
      - 0.00
      - 0.00
-     - 10.79
+     - 11.07
    * - (top)
      - 0.00
      - 0.00
      - 0.00
      - 0.00
      - 0.00
-     - 5.28
-     - 0.27
-     - 0.46
-     - 0.01
+     - 5.57
+     - 0.53
+     - 0.50
+     - 0.06
      - -0.00
-     - 6.02
+     - 6.66
    * - u_passthru
-     - 3.04
+     - 3.03
      - 0.00
      - 0.00
      - 0.00
      - 0.00
      - 0.10
-     - 1.37
-     - 0.07
-     - 0.14
+     - 1.18
+     - 0.01
+     - 0.16
      - 0.00
-     - 4.73
+     - 4.49
    * - u_ingress
-     - 1.21
-     - 0.33
+     - 1.22
+     - 0.25
      - 0.00
      - 0.03
-     - 0.24
+     - 0.21
      - 0.02
-     - 0.05
-     - 0.50
+     - 0.01
+     - 0.29
+     - 0.01
      - 0.00
-     - 0.00
-     - 2.37
+     - 2.04
    * - u_check
-     - 0.81
-     - 0.36
+     - 0.83
+     - 0.41
      - 0.39
      - 0.04
      - 0.15
-     - 0.03
+     - 0.04
      - 0.02
      - 0.00
      - 0.00
      - 0.00
-     - 1.79
+     - 1.87
    * - u_lookup
-     - 1.20
-     - 0.17
+     - 1.21
+     - 0.11
      - 0.06
      - 0.06
      - 0.06
      - 0.08
-     - 0.01
+     - 0.02
      - 0.00
      - 0.00
      - 0.00
-     - 1.63
+     - 1.59
    * - u_pcr
      - 0.71
-     - 0.12
+     - 0.13
      - 0.03
      - 0.04
      - 0.03
@@ -128,16 +128,16 @@
      - 0.10
      - 0.00
      - 0.00
-     - 0.04
+     - 0.05
      - 0.00
-     - 0.02
-     - 0.01
+     - 0.03
+     - 0.00
      - 0.00
      - 0.00
      - 0.00
      - 0.18
    * - u_evq
-     - 0.07
+     - 0.08
      - 0.00
      - 0.00
      - 0.02
@@ -147,7 +147,7 @@
      - 0.00
      - 0.00
      - 0.00
-     - 0.11
+     - 0.12
    * - u_core_rst
      - 0.01
      - 0.00
@@ -173,35 +173,35 @@
      - 0.00
      - 0.01
    * - total
-     - 13.17
-     - 3.58
+     - 13.22
+     - 3.52
      - 0.48
      - 0.37
-     - 2.02
-     - 5.75
-     - 2.07
-     - 1.03
-     - 0.16
+     - 2.06
+     - 6.06
+     - 2.25
+     - 0.81
+     - 0.24
      - -0.00
-     - 28.63
+     - 29.02
 
-.. list-table:: The clock's split, the base's sign-off run release-3
+.. list-table:: The clock's split, signoff-12
    :header-rows: 1
 
    * - part
      - mW
    * - tree ahead of the clock gates (clk)
-     - 5.53
+     - 5.80
    * - tree behind the clock gates
-     - 2.02
+     - 2.06
    * - clock gate cells
      - 0.37
    * - tree ahead of the clock gates (pclk)
-     - 0.23
+     - 0.27
    * - registers' own clock and data power (in sequential)
-     - 13.17
+     - 13.23
 
-.. list-table:: Registers by unit, the base's sign-off run release-3
+.. list-table:: Registers by unit, signoff-12
    :header-rows: 1
 
    * - unit
@@ -212,38 +212,38 @@
      - clocked, seldom changed
      - their power (mW)
    * - u_section
-     - 4677
-     - 4324
+     - 4678
+     - 4325
      - 81%
-     - 6.01
-     - 471
-     - 2.27
+     - 6.03
+     - 472
+     - 2.29
    * - u_passthru
      - 290
      - 0
      - 0%
-     - 3.04
+     - 3.03
      - 0
      - 0.00
    * - u_ingress
      - 733
      - 705
      - 86%
-     - 1.21
+     - 1.22
      - 24
      - 0.13
    * - u_lookup
      - 1139
      - 933
      - 80%
-     - 1.20
+     - 1.21
      - 206
-     - 1.04
+     - 1.05
    * - u_check
      - 1321
      - 1250
      - 91%
-     - 0.81
+     - 0.83
      - 65
      - 0.33
    * - u_pcr
@@ -254,17 +254,17 @@
      - 120
      - 0.60
    * - u_regs
-     - 2219
+     - 2220
      - 2191
      - 99%
      - 0.10
-     - 11
+     - 12
      - 0.06
    * - u_evq
      - 653
      - 641
      - 98%
-     - 0.07
+     - 0.08
      - 12
      - 0.06
    * - u_core_rst
@@ -296,7 +296,7 @@
      - 0
      - 0.00
 
-.. list-table:: Memory accesses per packet, the base's sign-off run release-3 (24.46 cycles a packet, 3001 packets)
+.. list-table:: Memory accesses per packet, signoff-12 (24.46 cycles a packet, 3001 packets)
    :header-rows: 1
 
    * - memory
@@ -391,37 +391,37 @@
      - 80.0
      - 0.00
 
-.. list-table:: Wide data paths, the base's sign-off run release-3
+.. list-table:: Wide data paths, signoff-12
    :header-rows: 1
 
    * - path
      - logic (mW)
      - registers (mW)
    * - payload into the section banks (section align)
-     - 1.82
-     - 0.85
+     - 1.86
+     - 0.83
    * - section prepare and CRC
-     - 0.20
-     - 1.73
+     - 0.22
+     - 1.74
    * - section track
      - 0.03
-     - 1.13
+     - 1.22
    * - section bank interfaces
-     - 0.52
-     - 0.11
+     - 0.48
+     - 0.12
    * - section records and verdict
-     - 0.01
-     - 1.03
+     - 0.00
+     - 0.99
    * - ingress payload and records
-     - 0.33
-     - 1.21
+     - 0.25
+     - 1.22
    * - event queue records
      - 0.00
-     - 0.07
+     - 0.08
    * - checker bank interfaces
-     - 0.27
-     - 0.49
+     - 0.33
+     - 0.51
    * - 144-bit pass-through: buffers and port buffers on its nets
-     - 1.45
-     - 3.04
+     - 1.19
+     - 3.03
 

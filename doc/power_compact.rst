@@ -1,31 +1,31 @@
-.. written by scripts/power_breakdown.py from its sign-off run; do not edit
+.. written by scripts/power_breakdown.py from signoff-12; do not edit
 
-.. list-table:: Power by class, its sign-off run
+.. list-table:: Power by class, signoff-12
    :header-rows: 1
 
    * - class
      - mW
      - share
    * - clock
-     - 6.23
-     - 36.4%
+     - 6.29
+     - 36.2%
    * - sequential
      - 6.61
-     - 38.7%
+     - 38.0%
    * - combinational
-     - 3.78
-     - 22.1%
+     - 4.00
+     - 23.0%
    * - macro
      - 0.48
      - 2.8%
    * - leakage
      - 0.02
      - 0.1%
-   * - total (internal 10.13, switching 6.95)
-     - 17.11
+   * - total (internal 10.23, switching 7.14)
+     - 17.38
      - 100%
 
-.. list-table:: Power by unit (mW), its sign-off run
+.. list-table:: Power by unit (mW), signoff-12
    :header-rows: 1
 
    * - unit
@@ -41,91 +41,91 @@
      - fill and tap
      - total
    * - u_passthru
-     - 3.02
+     - 3.04
      - 0.00
      - 0.00
      - 0.00
      - 0.00
-     - 0.13
-     - 1.59
+     - 0.12
+     - 1.63
      - 0.00
-     - 0.22
+     - 0.16
      - 0.00
-     - 4.96
+     - 4.94
    * - (top)
      - 0.00
      - 0.00
      - 0.00
      - 0.00
      - 0.00
-     - 3.59
-     - 0.21
-     - 0.50
-     - 0.03
-     - 0.00
-     - 4.33
-   * - u_section
-     - 1.31
-     - 0.44
-     - 0.00
-     - 0.16
-     - 0.53
-     - 0.05
-     - 0.04
-     - 0.00
-     - 0.02
-     - 0.00
-     - 2.56
-   * - u_ingress
-     - 1.12
+     - 3.71
+     - 0.23
+     - 0.55
      - 0.27
      - 0.00
+     - 4.76
+   * - u_section
+     - 1.27
+     - 0.35
+     - 0.00
+     - 0.16
+     - 0.56
+     - 0.05
+     - 0.05
+     - 0.00
+     - 0.01
+     - 0.00
+     - 2.45
+   * - u_ingress
+     - 1.15
+     - 0.24
+     - 0.00
      - 0.03
-     - 0.26
+     - 0.30
      - 0.02
-     - 0.42
-     - 0.04
+     - 0.36
+     - 0.06
      - 0.00
      - 0.00
-     - 2.15
+     - 2.16
    * - u_check
      - 0.60
-     - 0.48
+     - 0.49
      - 0.39
-     - 0.04
+     - 0.05
      - 0.15
+     - 0.03
      - 0.02
-     - 0.02
      - 0.00
      - 0.00
      - 0.00
-     - 1.71
+     - 1.73
    * - u_lookup
      - 0.22
      - 0.14
      - 0.06
      - 0.08
-     - 0.07
+     - 0.06
+     - 0.03
      - 0.02
-     - 0.02
      - 0.00
      - 0.00
      - 0.00
-     - 0.61
+     - 0.60
    * - u_pcr
-     - 0.18
      - 0.17
+     - 0.13
      - 0.03
      - 0.05
      - 0.04
-     - 0.02
+     - 0.03
      - 0.01
      - 0.00
      - 0.00
      - 0.00
-     - 0.51
+     - 0.47
    * - u_regs
-     - 0.12
+     - 0.11
      - 0.00
      - 0.00
      - 0.04
@@ -133,16 +133,16 @@
      - 0.02
      - 0.01
      - 0.00
-     - 0.01
      - 0.00
-     - 0.20
+     - 0.00
+     - 0.19
    * - u_evq
-     - 0.02
+     - 0.03
      - 0.01
      - 0.00
      - 0.02
      - 0.00
-     - 0.01
+     - 0.00
      - 0.00
      - 0.00
      - 0.00
@@ -173,35 +173,35 @@
      - 0.00
      - 0.01
    * - total
-     - 6.61
-     - 1.51
+     - 6.60
+     - 1.37
      - 0.48
      - 0.43
-     - 1.06
-     - 3.89
-     - 2.31
-     - 0.54
-     - 0.28
+     - 1.12
+     - 4.01
+     - 2.33
+     - 0.61
+     - 0.44
      - 0.00
-     - 17.11
+     - 17.38
 
-.. list-table:: The clock's split, its sign-off run
+.. list-table:: The clock's split, signoff-12
    :header-rows: 1
 
    * - part
      - mW
    * - tree ahead of the clock gates (clk)
-     - 3.70
+     - 3.80
    * - tree behind the clock gates
-     - 1.06
+     - 1.12
    * - clock gate cells
      - 0.43
    * - tree ahead of the clock gates (pclk)
-     - 0.20
+     - 0.22
    * - registers' own clock and data power (in sequential)
      - 6.61
 
-.. list-table:: Registers by unit, its sign-off run
+.. list-table:: Registers by unit, signoff-12
    :header-rows: 1
 
    * - unit
@@ -215,21 +215,21 @@
      - 290
      - 0
      - 0%
-     - 3.02
+     - 3.04
      - 0
      - 0.00
    * - u_section
-     - 4677
-     - 4654
+     - 4678
+     - 4655
      - 96%
-     - 1.31
+     - 1.27
      - 23
      - 0.12
    * - u_ingress
      - 733
      - 708
      - 87%
-     - 1.12
+     - 1.15
      - 21
      - 0.11
    * - u_check
@@ -250,21 +250,21 @@
      - 1447
      - 1432
      - 98%
-     - 0.18
+     - 0.17
      - 11
-     - 0.05
+     - 0.06
    * - u_regs
-     - 2223
+     - 2224
      - 2193
      - 99%
-     - 0.12
-     - 11
+     - 0.11
+     - 12
      - 0.06
    * - u_evq
      - 653
      - 652
      - 100%
-     - 0.02
+     - 0.03
      - 1
      - 0.01
    * - u_core_rst
@@ -296,7 +296,7 @@
      - 0
      - 0.00
 
-.. list-table:: Memory accesses per packet, its sign-off run (24.46 cycles a packet, 3001 packets)
+.. list-table:: Memory accesses per packet, signoff-12 (24.46 cycles a packet, 3001 packets)
    :header-rows: 1
 
    * - memory
@@ -391,7 +391,7 @@
      - 80.0
      - 0.00
 
-.. list-table:: Wide data paths, its sign-off run
+.. list-table:: Wide data paths, signoff-12
    :header-rows: 1
 
    * - path
@@ -402,26 +402,26 @@
      - 0.48
    * - section prepare and CRC
      - 0.02
-     - 0.14
+     - 0.15
    * - section track
      - 0.01
-     - 0.30
+     - 0.27
    * - section bank interfaces
-     - 0.28
+     - 0.20
      - 0.09
    * - section records and verdict
-     - 0.01
-     - 0.05
+     - 0.00
+     - 0.03
    * - ingress payload and records
-     - 0.27
-     - 1.12
+     - 0.24
+     - 1.15
    * - event queue records
      - 0.01
-     - 0.02
+     - 0.03
    * - checker bank interfaces
      - 0.35
      - 0.49
    * - 144-bit pass-through: buffers and port buffers on its nets
-     - 1.59
-     - 3.02
+     - 1.63
+     - 3.04
 

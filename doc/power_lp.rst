@@ -1,31 +1,31 @@
-.. written by scripts/power_breakdown.py from the build's sign-off run signoff-lp-5; do not edit
+.. written by scripts/power_breakdown.py from signoff-12; do not edit
 
-.. list-table:: Power by class, the build's sign-off run signoff-lp-5
+.. list-table:: Power by class, signoff-12
    :header-rows: 1
 
    * - class
      - mW
      - share
    * - clock
-     - 6.38
-     - 38.5%
+     - 6.42
+     - 38.2%
    * - sequential
-     - 6.57
-     - 39.6%
+     - 6.60
+     - 39.3%
    * - combinational
-     - 3.15
-     - 19.0%
+     - 3.30
+     - 19.7%
    * - macro
      - 0.48
      - 2.9%
    * - leakage
      - 0.02
      - 0.1%
-   * - total (internal 10.23, switching 6.34)
-     - 16.59
+   * - total (internal 10.24, switching 6.55)
+     - 16.81
      - 100%
 
-.. list-table:: Power by unit (mW), the build's sign-off run signoff-lp-5
+.. list-table:: Power by unit (mW), signoff-12
    :header-rows: 1
 
    * - unit
@@ -40,81 +40,81 @@
      - hold buffers
      - fill and tap
      - total
+   * - u_passthru
+     - 3.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.11
+     - 1.39
+     - 0.00
+     - 0.19
+     - 0.00
+     - 4.70
    * - (top)
      - 0.00
      - 0.00
      - 0.00
      - 0.00
      - 0.00
-     - 3.68
-     - 0.42
+     - 3.78
+     - 0.24
      - 0.34
+     - 0.17
      - 0.00
-     - 0.00
-     - 4.44
-   * - u_passthru
-     - 2.94
-     - 0.00
-     - 0.00
-     - 0.00
-     - 0.00
-     - 0.10
-     - 1.16
-     - 0.00
-     - 0.22
-     - 0.00
-     - 4.43
+     - 4.53
    * - u_section
-     - 1.28
-     - 0.64
+     - 1.27
+     - 0.59
      - 0.00
      - 0.16
-     - 0.55
+     - 0.56
      - 0.05
-     - 0.05
+     - 0.06
      - 0.00
      - 0.00
      - 0.00
-     - 2.73
+     - 2.69
    * - u_ingress
-     - 1.21
-     - 0.28
+     - 1.19
+     - 0.23
      - 0.00
      - 0.03
-     - 0.22
-     - 0.02
+     - 0.23
+     - 0.01
+     - 0.01
+     - 0.31
      - 0.00
-     - 0.28
-     - 0.03
      - 0.00
-     - 2.07
+     - 2.02
    * - u_check
      - 0.60
-     - 0.30
+     - 0.36
      - 0.39
-     - 0.05
-     - 0.16
+     - 0.04
+     - 0.15
      - 0.02
-     - 0.02
+     - 0.01
      - 0.00
      - 0.00
      - 0.00
-     - 1.54
+     - 1.59
    * - u_lookup
-     - 0.23
-     - 0.17
+     - 0.22
+     - 0.11
      - 0.06
      - 0.08
      - 0.06
      - 0.02
-     - 0.02
+     - 0.01
      - 0.00
      - 0.00
      - 0.00
-     - 0.63
+     - 0.57
    * - u_pcr
      - 0.17
-     - 0.18
+     - 0.13
      - 0.03
      - 0.05
      - 0.03
@@ -123,19 +123,19 @@
      - 0.00
      - 0.00
      - 0.00
-     - 0.49
+     - 0.44
    * - u_regs
      - 0.11
      - 0.00
      - 0.00
+     - 0.05
+     - 0.00
      - 0.04
      - 0.00
-     - 0.03
-     - 0.01
      - 0.00
      - 0.00
      - 0.00
-     - 0.19
+     - 0.20
    * - u_evq
      - 0.02
      - 0.00
@@ -173,35 +173,35 @@
      - 0.00
      - 0.01
    * - total
-     - 6.57
-     - 1.57
+     - 6.60
+     - 1.44
      - 0.48
      - 0.43
-     - 1.03
-     - 3.94
-     - 1.69
-     - 0.62
-     - 0.26
+     - 1.05
+     - 4.05
+     - 1.75
+     - 0.65
+     - 0.36
      - 0.00
-     - 16.59
+     - 16.81
 
-.. list-table:: The clock's split, the build's sign-off run signoff-lp-5
+.. list-table:: The clock's split, signoff-12
    :header-rows: 1
 
    * - part
      - mW
    * - tree ahead of the clock gates (clk)
-     - 3.70
+     - 3.66
    * - tree behind the clock gates
-     - 1.03
+     - 1.05
    * - clock gate cells
      - 0.43
    * - tree ahead of the clock gates (pclk)
-     - 0.25
+     - 0.39
    * - registers' own clock and data power (in sequential)
-     - 6.57
+     - 6.60
 
-.. list-table:: Registers by unit, the build's sign-off run signoff-lp-5
+.. list-table:: Registers by unit, signoff-12
    :header-rows: 1
 
    * - unit
@@ -215,21 +215,21 @@
      - 290
      - 0
      - 0%
-     - 2.94
+     - 3.00
      - 0
      - 0.00
    * - u_section
-     - 4677
-     - 4654
+     - 4678
+     - 4655
      - 96%
-     - 1.28
+     - 1.27
      - 23
      - 0.12
    * - u_ingress
      - 733
      - 708
      - 87%
-     - 1.21
+     - 1.19
      - 21
      - 0.11
    * - u_check
@@ -243,7 +243,7 @@
      - 1139
      - 1129
      - 97%
-     - 0.23
+     - 0.22
      - 10
      - 0.05
    * - u_pcr
@@ -252,13 +252,13 @@
      - 98%
      - 0.17
      - 11
-     - 0.05
+     - 0.06
    * - u_regs
-     - 2223
+     - 2224
      - 2193
      - 99%
      - 0.11
-     - 11
+     - 12
      - 0.06
    * - u_evq
      - 653
@@ -296,7 +296,7 @@
      - 0
      - 0.00
 
-.. list-table:: Memory accesses per packet, the build's sign-off run signoff-lp-5 (24.46 cycles a packet, 3001 packets)
+.. list-table:: Memory accesses per packet, signoff-12 (24.46 cycles a packet, 3001 packets)
    :header-rows: 1
 
    * - memory
@@ -391,7 +391,7 @@
      - 80.0
      - 0.00
 
-.. list-table:: Wide data paths, the build's sign-off run signoff-lp-5
+.. list-table:: Wide data paths, signoff-12
    :header-rows: 1
 
    * - path
@@ -399,7 +399,7 @@
      - registers (mW)
    * - payload into the section banks (section align)
      - 0.11
-     - 0.47
+     - 0.46
    * - section prepare and CRC
      - 0.02
      - 0.14
@@ -407,21 +407,21 @@
      - 0.01
      - 0.28
    * - section bank interfaces
-     - 0.48
+     - 0.43
      - 0.09
    * - section records and verdict
-     - 0.01
-     - 0.05
+     - 0.00
+     - 0.03
    * - ingress payload and records
-     - 0.28
-     - 1.21
+     - 0.23
+     - 1.19
    * - event queue records
      - 0.00
      - 0.02
    * - checker bank interfaces
-     - 0.22
+     - 0.27
      - 0.50
    * - 144-bit pass-through: buffers and port buffers on its nets
-     - 1.16
-     - 2.94
+     - 1.39
+     - 3.00
 

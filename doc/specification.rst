@@ -612,7 +612,7 @@ the top and bottom, for 2,875.20 x 2,060.10 um.
 .. image:: layout.png
    :width: 720
 
-The routed base at netlist freeze (run route-3), as ``make final`` draws
+The routed base at netlist freeze (run mend-1), as ``make final`` draws
 it, reduced to 720 pixels wide.
 
 The macros stand rotated, 191.34 um (118.78 um for the 256x64) wide and
@@ -632,8 +632,11 @@ Pins are placed by interface on the edge that faces the neighbor:
 ``ts_*``, ``tod_time``, ``clk`` and ``rst_n`` on the west edge, ``evt_*``
 on the east edge, ``pt_i_*`` on the north and ``pt_o_*`` on the south edge
 inside the street, and the APB, ``pclk``, ``presetn`` and test pins on the
-south edge, the APB toward the south-east corner. Signals route on Metal2
-to Metal5; Metal1 carries the rails and pin access.
+south edge, the APB toward the south-east corner. Each pin stands where
+``handoff/pin_order.txt`` puts it, which the top's floorplan takes, and the
+buffer that placement gives each signal port is kept through the repairs
+after it. Signals route on Metal2 to Metal5; Metal1 carries the rails and
+pin access.
 
 The grid has Metal1 rails, TopMetal1 straps of 2.2 um at a 75.6 um pitch
 over the whole core (the block's supply pins), and over each macro Metal5
@@ -647,8 +650,11 @@ The mouth of each pair's channel, 40 um on either side of the macros' inner
 edge and across their keep-outs, is a placement blockage. The buffers that
 repair put there had left the vertical edges at the macros' corners one
 track over capacity after the repair at global routing. With that, and
-0.30 of Metal2 kept free by the global router (0.35 had left one such edge
-one track over), the global route has no overflow after repair.
+0.20 of Metal2 and 0.05 of Metal4 kept free by the global router, the
+global route has no overflow after repair. With more of either kept, one
+to four vertical edges at the lower pins of checker bank 0's memories,
+where their write data and mask registers meet the pair's read data
+registers, stayed one track over.
 
 Spare cells for ECOs are placed after global placement, in groups of 13
 gates (NAND2, NOR2, inverters, AND2, OR2, XOR2, MUX2, A21OI, O21AI and a
@@ -694,7 +700,7 @@ between its early and late value. The sign-off command's own arrival
 figures add 0.42 ns at the slow corner for the port's ``sg13g2_buf_2``
 driving cell, which drives the clock net in 0.28 ns and gives the first
 tree buffer a slower edge. That is the same for every register, so its
-skew is the same (0.260 ns). The flow's report on its own nominal extraction reads
+skew is the same (0.218 ns). The flow's report on its own nominal extraction reads
 up to 11 ps less skew and 0.06 to 0.1 ns less memory lead, and it was the
 one that the tree was built and judged on before netlist freeze. The base
 gives the following on the judging measurement (``make check-trees``).
@@ -706,23 +712,24 @@ gives the following on the judging measurement (``make check-trees``).
      - ``clk``
      - ``pclk``
    * - registers
-     - 11,364
+     - 11,366
      - 1,121
    * - arrival, min to max
-     - 1.719 to 1.979 ns
-     - 1.450 to 1.590 ns
+     - 1.810 to 2.028 ns
+     - 1.385 to 1.452 ns
    * - skew among registers
-     - 0.260 ns
-     - 0.140 ns
+     - 0.218 ns
+     - 0.067 ns
    * - memory leads
-     - 1.009 to 1.118 ns
+     - 0.999 to 1.210 ns
      -
 
-The ``clk`` skew misses its target by 10 ps, and three memory leads
-(checker bank 0 low word, both lookup ways) exceed 1.1 ns by 12 to 18 ps.
-Both misses come from wire delay that the signed-off extraction finds and
-the flow's did not. The tree is frozen with the netlist, so they stand as
-listed misses. Setup and hold pass at every corner with them.
+Five memory leads exceed 1.1 ns by 13 to 110 ps: checker bank 0 low
+(1.187 ns), both memories of checker bank 1 (1.209 and 1.210 ns) and
+section memories 1 and 2 (1.143 and 1.113 ns). They come from wire delay
+that the signed-off extraction finds and the flow's did not. The tree is
+frozen with the netlist, so they stand as listed misses. Setup and hold
+pass at every corner with them.
 
 The SRAM clock pins are taken off before the tree is built, and then each
 is hung on its own branch. The branch leaves the tree's net through a tap
@@ -827,14 +834,14 @@ kit multiplexer in the reset synchronizers.
 Netlist freeze
 --------------
 
-The netlist was frozen on the layout of run route-3, built from commit
-9c3058e: 41,311 synthesized cells (12,485 registers) and, after the trees,
-repair and spare cells, 54,544 standard cells (1,064 of them spare cells
+The netlist is frozen on the layout of run mend-1, built from the mended
+RTL: 42,219 synthesized cells (12,487 registers) and, after the trees,
+repair and spare cells, 56,291 standard cells (1,050 of them spare cells
 and their ties) besides fill, antenna diodes and the 12 macros. ECOs start
 from that routed database, and their start check holds it to the sha256
-sums that the ECO flow keeps (the GDS's creation dates left out). A build
-from a clean checkout at 4 threads gave the same database, DEF and netlist
-byte for byte.
+sums that the ECO flow keeps (the GDS's creation dates left out). A second
+build from the committed files at 4 threads gave the same placed and
+clock-tree databases.
 
 .. list-table:: Netlist-freeze database
    :header-rows: 1
@@ -842,13 +849,13 @@ byte for byte.
    * - file
      - sha256
    * - ``6_final.odb``
-     - ``945a2dae159672d7dfe08b265ca9784a23ab2199618f2c6312c3fc0057455784``
+     - ``fc86c0227f82418ad31463645deea2eab2bfbd35ff29d4669953149db4e89598``
    * - ``6_final.def``
-     - ``0ca24e68ff8f841785bd0f696bd17668d9770c0bb88bc908512274eedb5145b6``
+     - ``1ebb7fa5ed67766e59bf615e2b6e3c3a69409d89deba501fd2c140b2833fe6e9``
    * - ``6_final.v``
-     - ``e3afc99dcc774040d2d81c3ee79e70f45388015ac32f9792e725c2a9cdccb824``
+     - ``d09ec60cdd7c0d01477e2de7af92b31623673e96464233d2da7a222ef6b7a176``
    * - ``6_final.gds``, dates left out
-     - ``4e8d041ef7e260a10997f2f96c522f1a850d636538f5914f9455ad0ffb2dd96e``
+     - ``384b492ef7ecbe1845143d0834cab135c776aeec6408e777a45614eaf95ffee9``
 
 Unit interfaces
 ---------------
@@ -1340,9 +1347,9 @@ bench as it stands.
 Power of the base
 ~~~~~~~~~~~~~~~~~
 
-The tables below come from the base's sign-off run in release 2.0's
-release runs (release-3), whose 28.63 mW is the figure of signoff-5 and
-signoff-8. The power check runs the final netlist with its typical-corner
+The tables below come from the base's sign-off run of the mended RTL
+(signoff-12), 29.02 mW; release 2.0's runs of the RTL before the mends had
+28.63 mW (signoff-5, signoff-8, release-3). The power check runs the final netlist with its typical-corner
 parasitics on the activity of the workload, simulated on that netlist:
 3,001 packets in 73,412 cycles of ``clk``. Each unit's figure adds its own
 instances, the branches of the tree behind its gates, its share of the tree
@@ -1352,6 +1359,10 @@ memory's read or write enable is high, and each access's energy is the
 clock pin's internal power of the kit's typical Liberty under that access.
 
 .. include:: power_base.rst
+
+The figures in the paragraphs below are those of release 2.0's base
+(release-3), on which the levers of the low-power build were chosen; the
+tables above give the mended base's.
 
 Nearly half of the power is the registers' own (13.17 mW). Registers behind
 a gate are held off for 80 to 99% of their clocks, but two groups are
@@ -1583,38 +1594,38 @@ ports' root buffers are moved beside their pins once the tree is built.
      - ``clk``
      - ``pclk``
    * - registers
-     - 11,366
+     - 11,368
      - 1,123
    * - insertion delay, at most
-     - 1.882 ns
-     - 1.449 ns
+     - 2.152 ns
+     - 1.472 ns
    * - skew among registers
-     - 0.224 ns
-     - 0.087 ns
+     - 0.249 ns
+     - 0.078 ns
    * - memory leads
-     - 0.833 to 1.090 ns
+     - 0.999 to 1.201 ns
      -
 
-Section memory 3 leads by 0.833 ns, under its plan of 0.9 ns at least; the
-flow's own extraction read 0.801 ns, so the trim that the branch builder
-chose was short on both. It stands as a listed miss, and setup and hold
-pass at every corner with it. Every other target is met.
+Checker bank 0's memories lead by 1.151 and 1.201 ns, over the plan's
+1.1 ns. They stand as a listed miss, and setup and hold pass at every
+corner with them. Every other target is met.
 
 Results of the low-power build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The build's whole sign-off run ends in ``SIGNOFF PASS`` with +0.831 ns of
-setup slack at the slow corner and +0.071 ns of hold slack at the fast one,
-a static IR drop of 0.23% and 16.59 mW on the workload, 42% below the
-base's 28.63 mW. The recovered power cost no slack: the base signed off
-with +0.747 ns. The tables below come from that run.
+The build's whole sign-off run ends in ``SIGNOFF PASS`` with +0.842 ns of
+setup slack at the slow corner and +0.044 ns of hold slack at the fast one,
+a static IR drop of 0.22% and 16.81 mW on the workload, 42% below the
+base's 29.02 mW (signoff-12). The recovered power cost no slack: the base
+signed off with +0.541 ns. The tables below come from that run.
 
 .. include:: power_lp.rst
 
-The pass-through bus is now the largest consumer (4.43 mW with its
-buffers), and the trunk of the ``clk`` tree ahead of the gates the second
-(3.70 mW). The registers' own power fell from 13.17 to 6.57 mW, and the
-section reassembler's from 10.79 to 2.73 mW.
+On release 2.0's layouts the pass-through bus was the largest consumer
+(4.43 mW with its buffers) and the trunk of the ``clk`` tree ahead of the
+gates the second (3.70 mW); the registers' own power fell from 13.17 to
+6.57 mW, and the section reassembler's from 10.79 to 2.73 mW. On the
+mended RTL the registers take 6.60 mW against the base's 13.23 mW.
 
 Compact derivative
 ------------------
@@ -1792,19 +1803,19 @@ held 64%, and one edge beside a mouth's corner stayed full after repair. At
      - planned density
    * - west channels (lookup, sections 8 to 15, checker bank 0)
      - 145,301 um2 each
-     - their wrapper registers and port cells, 19.5 to 20.0%
+     - their wrapper registers and port cells, 19.4 to 19.8%
      - 12 to 35%
    * - east channels (sections 0 to 7, PCR, checker bank 1)
      - 183,851 to 186,816 um2
-     - PCR and checker logic, the event queue, 39.5 to 42.2%
+     - PCR and checker logic, the event queue, 41.6 to 44.4%
      - 30 to 55%
    * - band, west part (270 um)
-     - 527,690 um2
-     - lookup, ingress, section, register file, 60.1%
+     - 492,206 um2
+     - lookup, ingress, section, register file, 60.9%
      - 45 to 70%
    * - band, east part (384 um)
-     - 681,283 um2
-     - section, checker, register file, 66.7%
+     - 698,592 um2
+     - section, checker, register file, 67.4%
      - 45 to 70%
    * - street (130 um)
      - 234,542 um2
@@ -1950,21 +1961,15 @@ Results of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's sign-off run ends in ``SIGNOFF PASS`` in its outline of
-4,442,244 um2 with +0.178 ns of setup slack at the slow corner, +0.072 ns
-of hold slack at the fast one, a static IR drop of 0.10% and 17.11 mW on
-the workload, 3.1% over the low-power build's 16.59 mW (signoff-compact-2).
-The combinational part draws 0.63 mW more than the low-power build's, in
-the longer wires from the wrapper registers at the far ends of the
-channels to the logic in the band. The tables below come from that run.
+4,442,244 um2 with +0.477 ns of setup slack at the slow corner, +0.068 ns
+of hold slack at the fast one, a static IR drop of 0.075% and 17.38 mW on
+the workload (signoff-12). The tables below come from that run.
 
 .. include:: power_compact.rst
 
-On the signed-off extraction the tree's insertion delay is 2.115 ns and
-its skew 0.249 ns, within the plan, and nine of the twelve memory leads lie
-within 1.0 +/- 0.1 ns. Checker bank 0's memories lead by 1.114 and
-1.106 ns and lookup way 0 by 1.101 ns, 1 to 14 ps over, a listed miss.
-In the low-power build one lead fell 67 ps short of that window; here the
-aims of ``flow/compact/memory_leads.tcl`` brought every lead within 14 ps
-of it. Every region holds the density planned
-for it, and 14 bins of 100 um in the band's east part exceed 80%, the
-densest 85.2%, a listed miss; the layout routes with no violation.
+On the signed-off extraction the tree's insertion delay is 2.218 ns and
+its skew 0.239 ns, within the plan, and ten of the twelve memory leads lie
+within 1.0 +/- 0.1 ns. Checker bank 0's low memory leads by 1.120 ns and
+the PCR state memory by 0.892 ns, a listed miss. Every region holds the
+density planned for it, and 22 bins of 100 um in the band exceed 80%, the
+densest 90.6%, a listed miss; the layout routes with no violation.
