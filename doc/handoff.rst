@@ -549,49 +549,42 @@ defined with the other tool commands in ``tools/``.
 Checksums
 ---------
 
-The base's shift constraints changed after release 2.1, since a scan port
-now takes its chain's clock through hold delay cells too, as the grade's
-had. The views of release 2.1's configurations below hold the older copy
-of ``tsa_shift.sdc`` (401246...), the compact derivative's the newer one
-(ea32d29...). The next ``make handoff`` gives every configuration the
-newer copy; whether any of their shift models then changes has not been
-checked.
+The views of the base, the low-power build and the compact derivative
+below come from ``make handoff-models-base``, ``handoff-models-lp`` and
+``handoff-models-compact`` on the layouts of run mend-1, with the
+parasitics of their sign-off runs in signoff-12; every model check passed
+(the base's worst unlisted figure 10.1 ps, the low-power build's 8.9 ps,
+the compact derivative's 7.1 ps). The views of revisions 1 to 3 and of the
+143 MHz grade were not made on the mended layouts, and their sums below are
+those of release 2.1's views, with the older copy of ``tsa_shift.sdc``
+(401246...); in those the SDC copies and the abstract of the revisions
+equal the base's of that release. The GDS sums include the files' creation dates, and the
+SPEF sums the date of the sign-off run in its header, so a rebuilt GDS or a
+later run's SPEF differs in them alone; the ECO flow's start check leaves
+the GDS dates out.
 
-These sums come from one ``make handoff`` on the netlist-freeze base and
-the revisions of run eco-1, with the parasitics of their sign-off runs
-signoff-4 and signoff-eco-1, and from ``make handoff-eco3`` on revision 3
-(run eco-3). The SDC copies and the abstract are the same
-in every revision. The GDS sums include the files' creation dates, and the
-SPEF sums the date of the sign-off run in its header, so a rebuilt GDS or
-a later run's SPEF differs in them alone; the ECO flow's start check leaves
-the GDS dates out. The whole sign-off run signoff-8 rebuilt the views of
-all five configurations from a clean checkout of cfdb685: in each, the 14
-other files equalled the sums below byte for byte, the GDS equalled them
-with its dates left out, and the SPEF files differed in their ``*DATE``
-line alone.
-
-Base:
+Base (signoff-12):
 
 .. code-block:: text
 
-   081a485d13de00b08a5adf3a5c73d95ee13b6ccbe4e763d511b38d2d7d87dc86  tsa.def
-   efd6c0f96fcfb437db367d7427b19416469041011b95a25b109242f4ed254a0c  tsa.gds
-   10e90255bc13028e6e93b9c1c771ede58d1bd470e58373b976b660950c9c92c3  tsa.lef
-   945a2dae159672d7dfe08b265ca9784a23ab2199618f2c6312c3fc0057455784  tsa.odb
-   f7a9a81caaa8dedc160a150b352ad5de965c82f94f15f676206b9292aecf4cda  tsa.v
-   4286f40146796834e83a512b01c11f25f2555977bb3b53955b51fb4db15c21d1  tsa_clock_latency.txt
-   60a30d024625b2f61b72e95a789ceb8cf786999e8d43a36293b46fa754a81d99  tsa_fast_1p32V_m40C.lib
-   388b3cace94abaf436f1e20473da028f47a8df09f552efe500beb9619d1691c9  tsa_fast_1p32V_m40C.spef
+   d314428b360c357fff3017ddd947f5fbe2a1819b52db58a8d51bfb3fdc08ef80  tsa.def
+   af4617420467474819b39faf4d32423506d887d30dff8b50007a48746db15376  tsa.gds
+   cd5718185d8cd9281981b8e22ec15d285ed6e516c3da1149a9ecc6293b8082af  tsa.lef
+   fc86c0227f82418ad31463645deea2eab2bfbd35ff29d4669953149db4e89598  tsa.odb
+   4bee7992281c244493b4a41595ced6d8c3a19c5bfdcb1edd8ad9762d8ef0cb02  tsa.v
+   bc2d8389b4ecf8432dd8a80a4db0b5d7a213c783b814baf627a4a4c51b83f5ce  tsa_clock_latency.txt
+   691d5a3e4a844319f273b2b3c9f12038b63df982f49a13e3dcd53afa4e7e5772  tsa_fast_1p32V_m40C.lib
+   8a43cfe83ee8d34edc35bc7b404851ba0ec9f9157132244168f2f5dd80952b76  tsa_fast_1p32V_m40C.spef
    a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
-   ccb598fd4b90c1f265d5d6e021d41304622a21000fd6a5266eed89fd114328dd  tsa_physical.v
-   401246eccb1a9cac570461652c7795965cc0ea538849f307a89cde7b12a683e6  tsa_shift.sdc
-   3199ec836b1abe6c01713be055145e0730340d7335f2207d75f867704d1d1531  tsa_shift_fast_1p32V_m40C.lib
-   3787f325e4e03ad36cf27b9c3d71fb822a74e11dbec90960ee77b8e7eb83c5e8  tsa_shift_slow_1p08V_125C.lib
-   b8b13021aaf9fd710f2a8220c4957a319a5e14d4c3d5f993caa8e78ed179e077  tsa_shift_typ_1p20V_25C.lib
-   5cfa2dcc123558ecb087d7cea385935ba227266519c04b83d5dcf7c816d159d9  tsa_slow_1p08V_125C.lib
-   0b2f091f8b30d72b662abdf7619d0bea385c2fd069fd54f4dbc3c85f3278771a  tsa_slow_1p08V_125C.spef
-   aba16e83f33fc7df766dd79a7f0442c8892cc2bfb990933edceb2d13439aacfb  tsa_typ_1p20V_25C.lib
-   4d9270350202ddbae0c561031dd0afa47b4e607d6ac84f8e26afe10c9776be43  tsa_typ_1p20V_25C.spef
+   3c42dacb4b21d762a71a1c986d1c44c444f7abe19a533ff665f558133304c3b1  tsa_physical.v
+   ea32d29c3c66726cecca0f9bdfb6d91eb80f54262ecf9ff1bf8e52a49f0846a7  tsa_shift.sdc
+   adece54fc2f26c5f507af68eb99ca409f5eaa5346e41b53283074ca4b0480bda  tsa_shift_fast_1p32V_m40C.lib
+   68891f493ccfa06953e506a3f970d4e391b4a63a5b6c40c5d342b58952ed3f9e  tsa_shift_slow_1p08V_125C.lib
+   8604a0d8c4aa9ff82d29e3434a72618480d42a9d66d2be2d06c20b66f03f8070  tsa_shift_typ_1p20V_25C.lib
+   773c65c9dbb79e08899e1c66d33c3b8c3ceea5a37a78f810e5dbfd8305160dea  tsa_slow_1p08V_125C.lib
+   c35e0007be2028994036ca7bbe6af27378d109950b5cbc6379c800ee99f94e57  tsa_slow_1p08V_125C.spef
+   88c6c722f5c52af957674ba7d4c5955660c8b18704909d1d94e30ee4211bccb7  tsa_typ_1p20V_25C.lib
+   f31d67923dbce21527c49fabd8743e413fea6400ce73c036cf59c327f88f5637  tsa_typ_1p20V_25C.spef
 
 Revision 1:
 
@@ -685,50 +678,48 @@ Revision 3 (its sign-off run signoff-eco-3):
    db3a7c5d6fcbfd33b64570513cccbf82ccc46b2dc1ec4f0ffbcd23edb98d3ccb  tsa_typ_1p20V_25C.lib
    d089e01d1e47b80c511d00fb7ecd99128822e6421705ee1b9c15a48da0290631  tsa_typ_1p20V_25C.spef
 
-Low-power build (views made on the layout of 0edc930 with the parasitics of
-signoff-lp-3):
+Low-power build (signoff-12):
 
 .. code-block:: text
 
-   67a82d87ef9cd358102771100770e06c5a4d491141925c57851028bda2f28f56  tsa.def
-   8b2704b527527994f97547d9ca746ccdd4d410d2290ceb57f069b5380efe0048  tsa.gds
-   ca6cbdf1b4e25a8568232b82db4a9ee36f56af3eaf2c39ad5ac0d374d910d996  tsa.lef
-   3a43aa47d0dafea364d02cd4d170dd4a6d95415ed048a62d550ed48fc69ed4c0  tsa.odb
-   b3397ab85ccab230c22c621677ee559551624648679a66483f9d67942e4de3a4  tsa.v
-   86e33bdc1e99555c8ff8bd65773709e07e57c29e26bc42afe8bb857ef7c3ce66  tsa_clock_latency.txt
-   995aa5637ff08094361a1bed4c89a0903034ce22527bf1e6394073afa27744ad  tsa_fast_1p32V_m40C.lib
-   7840b89a5ca914e7be583fb06a9da77f6090a5f347762128913dbcddefc423e1  tsa_fast_1p32V_m40C.spef
+   11da60dcb5afd0bbcb77712e64edc0770102537062a3392bc6715864285aa9c3  tsa.def
+   dc2863f8c51a822f80f24f79e117bbb0b8825fb86e6d5fc918a978048c0311c9  tsa.gds
+   80e796c2d7230daa6101f2130f18a468f5e2d742d764f7d57c029c63f47aeea9  tsa.lef
+   d17f6e678bee19e381555f51119a98cb2f4565c26f33c6c8860bafa11a6ab61b  tsa.odb
+   5a860f0c55433ea03f2c8c21234ba792e5d7e671d986aeb7c8e2a18e44c952a5  tsa.v
+   aa4bcb4efa6537939ea25540f5d73c0d03c458d27a99b5317b06fb82806345e5  tsa_clock_latency.txt
+   481d4960151d0916e00ab40587956d20b0933d849ed861330ffdb437152a2b06  tsa_fast_1p32V_m40C.lib
+   02b9ccd853d40b1a3992342a0af1362bc24f62327128768c7abddc95d7a49086  tsa_fast_1p32V_m40C.spef
    a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
-   55977da98f1fca036c944f66bec26c3970c328d20026a69519b5defb33d6a1b1  tsa_physical.v
-   401246eccb1a9cac570461652c7795965cc0ea538849f307a89cde7b12a683e6  tsa_shift.sdc
-   2b49d7d3d5d0b4e009e095c3fd26bab7d17552ea4dcb10cb558981dd606025b5  tsa_shift_fast_1p32V_m40C.lib
-   5798adc1f6c7bb8965fee9a10a7d575461ed602c0ff05f3cd368cefefd813159  tsa_shift_slow_1p08V_125C.lib
-   12699f40704645258165e1b811624df3b3cc851d29d6e3b305d4bfde9cd6366f  tsa_shift_typ_1p20V_25C.lib
-   c53d0391afa69272c1651ac0ef1bfcc80d8205aad079163203e39242376c2193  tsa_slow_1p08V_125C.lib
-   79f7ddcfd1025da4be8209903150e701eb5b65bfbbe1dbfd31d8b0b58842fad3  tsa_slow_1p08V_125C.spef
-   952e35d271ee80ea8adfbac15133b196b73d54939b8e3598b104cf62b951bf77  tsa_typ_1p20V_25C.lib
-   4ec8a4e065cd75f232d682c229f2a444be48f5423c96492f2378f83855e09ee9  tsa_typ_1p20V_25C.spef
-
-Compact derivative (views made on the layout of 5bc54b9 with the parasitics
-of signoff-compact-2):
-
-.. code-block:: text
-
-   4e11814cd9b06eea0d895ff923d5bd64c2fb9fd0b99aa5f93f06c5a5722f27e6  tsa.def
-   b9cf691b0adbba38d3485762f90f9ab5d18a8f15a7638e702739c624dba382cc  tsa.gds
-   183c5a3265a6e72d8150a40fd671247577c50df21480e8974cbb194e70137cfb  tsa.lef
-   bc0a241a5f224138d15de7ab0f75a5aa11ce3293a1e26ebaa38b857f815976c2  tsa.odb
-   00359349ebd0a1c3d6384793b6a10d3b92aa4ee1674ea9286362db43972202c8  tsa.v
-   51c3dc6262252bef42876e6359a9d2aae5a126d08d9957d50f39b764fc23cee5  tsa_clock_latency.txt
-   f9a229484366b0420241504272b54aee126e584443264e8d101fd1c5547099e0  tsa_fast_1p32V_m40C.lib
-   7646a8a1215d5e188f2dace1e1e09f592678ce14fec8f89ccd5c3aec447d41be  tsa_fast_1p32V_m40C.spef
-   a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
-   12686bf52d445b9bfead02e8c65320b9174cc821ab58eb5e15e4b3ee0e292860  tsa_physical.v
+   8eacc2ace5ad53f1707ce3091514040d74312ac7868a68ac20ffada44b347598  tsa_physical.v
    ea32d29c3c66726cecca0f9bdfb6d91eb80f54262ecf9ff1bf8e52a49f0846a7  tsa_shift.sdc
-   4b6fe73e78a1c984eed9a9d708ee38fab34e5131614747155293fe42a3528d3b  tsa_shift_fast_1p32V_m40C.lib
-   a14fa9b01f166f8a3b9c029fd4aff8640850f2f453dfe6624f070c216bc753be  tsa_shift_slow_1p08V_125C.lib
-   6af8298b19a741f92723e14c11acee51355cc209b35855a0d9535087db9de1ca  tsa_shift_typ_1p20V_25C.lib
-   d3658f84984b3bcf6731d48d08d34d670840647069b7771b4e9817bb13b8e780  tsa_slow_1p08V_125C.lib
-   df4c65e3e33076fd429264d71feaadd6b10422b93639ecd53fe31b6219116ad3  tsa_slow_1p08V_125C.spef
-   ea945e4f84b6b438a80034e5b289a380f8f6f84918e9da804a218ac3fa9d544f  tsa_typ_1p20V_25C.lib
-   904ba9c3b0dd3309c4d200d15648f854c151a9b4151207efdb20edd51184fc18  tsa_typ_1p20V_25C.spef
+   6d608a19ec39d39c216b35dc41b1a0848b0b91233b67a523bea9e823ccc8cfdd  tsa_shift_fast_1p32V_m40C.lib
+   d926634065d7da7d6a293dc1f7fb5cb680f8e95b934065b2d5478525aa22d701  tsa_shift_slow_1p08V_125C.lib
+   47010137ee214fa708180b6f16ce6bafe5b3af6637b665da9a82d3af96ba1b4c  tsa_shift_typ_1p20V_25C.lib
+   ece49b29124e54f6576c2ff8705daea4f97a789c06cf21d887bbb68ed848d5e2  tsa_slow_1p08V_125C.lib
+   112d7eaac7e9e8cfda9a9b70135b3f39d10973df2f8c2dc519891c407293e4c9  tsa_slow_1p08V_125C.spef
+   8eadb159f6aba1e29fa439100f0445d311f3af176bb05413744970185432a275  tsa_typ_1p20V_25C.lib
+   d81475cec98b668b905db8f3fbd7d2ed216bff6e0e236fef4e3a51594178ac10  tsa_typ_1p20V_25C.spef
+
+Compact derivative (signoff-12):
+
+.. code-block:: text
+
+   9eae4abe0d4c7a068f1d98d5c217b9c3e708ebdb2815901ddb58caad86ed4e81  tsa.def
+   0757cab3e945e5bc63c3aeed1b4143f9fc2fae2d085e1608c0a40002f585c9d8  tsa.gds
+   9d9e00e5a3d52cda42b19c90016ed4fdbc186e5c51931ffcfb826a88a40fc469  tsa.lef
+   e0cb8e172bfd3e28ad7e083458f324c79bee5e2c8a8939d0c358658ebf15f221  tsa.odb
+   e1b4384a5b556a2b858c4ead7f8ecec7ffb8b907605ae1cec16c842e0b9410ca  tsa.v
+   99dab1edc81eb78f75990f699ca0ad3b51884671efd91a5e897139e7152d0ca7  tsa_clock_latency.txt
+   77ca5057ee2e6018d83018c85ea21ee408a2a775054b38a2f52ff9a02879e49d  tsa_fast_1p32V_m40C.lib
+   d836131449997445d705a7b09d6540936c005beb6d300c216c7ec07b21a00f5f  tsa_fast_1p32V_m40C.spef
+   a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
+   2fee99f6dcd2667f5e6009b1414eb49e43eba9b87421e4478edc8c84d4edc2e0  tsa_physical.v
+   ea32d29c3c66726cecca0f9bdfb6d91eb80f54262ecf9ff1bf8e52a49f0846a7  tsa_shift.sdc
+   e5ad93ae8bae2a662bd66f10797d301c629980d6a26e3773dd46110e1197b0ef  tsa_shift_fast_1p32V_m40C.lib
+   15412723ef1b360f96bf48de32702c30333f505ae6bc0b4337c13ac4ad52569f  tsa_shift_slow_1p08V_125C.lib
+   9acfe1db1873b368d01b75c2af74471f20d7f6c7bcee1912ce63e291977524be  tsa_shift_typ_1p20V_25C.lib
+   36f9dacbebddb77ea4e5bc4283c1ee718b541fef92caaeddd020e9c8e32c5b49  tsa_slow_1p08V_125C.lib
+   cfd69b20f5a539f849a820879c724ab71fe88eb68c79f3b863bfc3293a836e51  tsa_slow_1p08V_125C.spef
+   c587a627691a1b801c1fa53ff5eea28a5124e7c890e9790058c6fb1be618bfde  tsa_typ_1p20V_25C.lib
+   b5529064cda65592a4757671fe21559faf0fe7013dbd3a1a8ad694a81c261c05  tsa_typ_1p20V_25C.spef

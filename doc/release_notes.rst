@@ -5,7 +5,7 @@ Release 3.0, in preparation
 ---------------------------
 
 Release 3.0 adds the compact derivative of ``tsa``, ``tsa_compact``, to
-release 2.1, whose six configurations it holds unchanged. The derivative
+release 2.1, and mends the RTL of all seven configurations. The derivative
 carries the low-power build's function, netlist and power with the same
 twelve memories at 117.5 MHz in an outline of 2,433.12 x 1,825.74 um
 (4,442,244 um2), 75.0% of the base's, with its pins on the base's edges at
@@ -23,13 +23,14 @@ once ``make signoff`` has run whole over all seven configurations with
 - Clock tree: the flow's RC settings now take the LEF's cut resistances and
   scale each corner's capacitance as sign-off does (run tree-2), and each
   memory branch aims at the lead that its signed-off lead meets the plan
-  with. Three leads stay 1 to 14 ps over the plan, listed.
-- Sign-off: ``SIGNOFF PASS`` at every corner of both modes, setup
-  +0.178 ns, hold +0.072 ns, static IR drop 0.10%, 17.11 mW against at
-  most 17.4 (signoff-compact-2); the final netlist ``EQUIVALENT`` to its
-  RTL; the own checks pass but for the listed tree and density bins.
+  with. On the mended RTL two leads miss the plan by 8 and 20 ps, listed.
+- Sign-off on the mended RTL: ``SIGNOFF PASS`` at every corner of both
+  modes, setup +0.477 ns, hold +0.068 ns, static IR drop 0.075%, 17.38 mW
+  against at most 17.4 (signoff-12); the final netlist ``EQUIVALENT`` to
+  its RTL; the own checks pass but for the listed tree and density bins.
 - Hand-off views with the new outline, pins, pin order and port budgets,
-  models checked against flat timing within 6.4 ps, and integration notes
+  models checked against flat timing within 7.1 ps on the mended layout,
+  and integration notes
   that give the top what changes.
 - Constraints: in the shift mode a scan port now takes its chain's clock
   through hold delay cells too, as the grade's constraints already did, so
@@ -37,6 +38,14 @@ once ``make signoff`` has run whole over all seven configurations with
   that uses it.
 - README: back to a block owner's hand-over; the release history moved
   here and the commands to ``doc/building.rst``.
+- RTL mends of every configuration: an access cut by ``presetn`` no
+  longer takes the next access's answer; a packet cut after idle cycles,
+  a section found too long in the beat that abandons it and a pointer that
+  ends at a beat's last byte give their abandon records; a slot's first
+  trusted packet after TEI packets is checked as a first packet; the event
+  arbiter grants in every cycle while ``evt_ready`` is low. Each has bench
+  steps, and every configuration was laid out again (runs mend-1 and
+  signoff-12). The 143 MHz grade is not signed off on the mended RTL.
 
 Release 2.1
 -----------

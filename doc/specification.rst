@@ -1237,10 +1237,17 @@ the patch changes no function.
 Results of the grade
 ~~~~~~~~~~~~~~~~~~~~
 
-The grade's whole sign-off run ends in ``SIGNOFF PASS`` with +0.267 ns of
-setup slack at the slow corner and +0.066 ns of hold slack at the fast one.
-Its worst setup path runs from ``ts_data[61]`` into the ingress payload's
-clock gate, a gate of the kind that the patch replaced elsewhere.
+On the mended RTL the grade is not signed off. Its first sign-off run
+missed setup at the slow corner by 0.375 ns at two register file response
+bits, on a path of weak cells that drive long wires with slews near 1 ns,
+where the signed-off extraction reads about a tenth more capacitance than
+the flow's. The flow now runs ``flow/g143/timing_eco.tcl`` after detailed
+routing: the ends with less than 0.6 ns of setup whose path carries a slew
+over 0.75 ns are repaired on the flow's extraction (10 ends), and only the
+changed cells move. On that layout the sign-off's timing misses by 16 ps
+at one end, the enable of the PCR unit's spare clock gate from
+``evt_ready``, which the flow reads at +0.058 ns (signoff-12). The tree
+figures below are those of release 2.0's grade.
 
 .. list-table:: Tree of the grade at the slow corner, signed-off extraction
    :header-rows: 1
