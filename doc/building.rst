@@ -122,6 +122,7 @@ synthesis, placement, floorplan check and early sign-off, the low-power
 build's bench, coverage and mutants with its extra case, synthesis,
 placement, floorplan check, gate enable timing and early sign-off, and the
 compact derivative's synthesis, placement, floorplan check with its failure
-cases and early sign-off. It passed in 23 to 24 minutes on clean clones of
-625cb9d, 2b5fd52 and ff4e6cb with an empty home (``CI PASS``); the commits
-after ff4e6cb change documents alone.
+cases and early sign-off. It passed in 34 minutes on a clean clone of
+33e512a with an empty home (``CI PASS``), beside two sign-off runs; the
+commits after 33e512a change documents, hand-off files and listings, which
+CI does not run.

@@ -1240,14 +1240,16 @@ Results of the grade
 On the mended RTL the grade is not signed off. Its first sign-off run
 missed setup at the slow corner by 0.375 ns at two register file response
 bits, on a path of weak cells that drive long wires with slews near 1 ns,
-where the signed-off extraction reads about a tenth more capacitance than
-the flow's. The flow now runs ``flow/g143/timing_eco.tcl`` after detailed
+where the signed-off extraction at the slow corner reads 1.12 times the
+nominal capacitance that the flow's extraction uses. The flow now runs ``flow/g143/timing_eco.tcl`` after detailed
 routing: the ends with less than 0.6 ns of setup whose path carries a slew
 over 0.75 ns are repaired on the flow's extraction (10 ends), and only the
 changed cells move. On that layout the sign-off's timing misses by 16 ps
 at one end, the enable of the PCR unit's spare clock gate from
-``evt_ready``, which the flow reads at +0.058 ns (signoff-12). The tree
-figures below are those of release 2.0's grade.
+``evt_ready``, which the flow reads at +0.058 ns, and the slew at one
+memory pin (``u_pcr/u_pcr_state/u_mem/A_BM[42]``, 0.700 ns against
+0.595 ns) is over its limit (signoff-12). The tree figures below are those
+of release 2.0's grade.
 
 .. list-table:: Tree of the grade at the slow corner, signed-off extraction
    :header-rows: 1

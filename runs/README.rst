@@ -345,3 +345,26 @@ this folder, under the run's name.
      - 0 (ct3, ct7 to ct9)
      - 1,266,300 (ct8, final)
      - ``compact-1.rst``
+   * - mend-1
+     - 2707525 to 2d26121, e544c1a, 33e512a
+     - every configuration laid out again for the mended RTL; base with the
+       hand-off pins and kept port buffers; the grade with a timing ECO
+       after routing; revisions carried onto the new base
+     - +0.800 / +0.058 / +0.913 / +0.349 (base, grade, low-power,
+       compact; flow)
+     - 0
+     - +0.082 / +0.066 / +0.067 / +0.064
+     - 1 to 6 edges before each fix; 0 after
+     - 0
+     - 1,240,326 (base, sign-off)
+     - ``mend-1.rst``
+   * - signoff-12
+     - e544c1a to 98118f4 (working checkout)
+     - whole sign-off run of each configuration on the layouts of mend-1
+     - +0.541 / +0.541 / revisions 2 and 3 below / -0.016 / +0.842 / +0.477 (sign-off)
+     - 0
+     - +0.072 / +0.072 / below / not reached / +0.044 / +0.068 (sign-off)
+     - 0
+     - 0
+     -
+     - ``signoff-12.rst``

@@ -1,19 +1,19 @@
 name,figure,value
 tsa,bench_cycles_per_packet,24
 tsa,bench_verdict_latency,11
-tsa,cell_area_um2,1.22563e+06
+tsa,cell_area_um2,1.24033e+06
 tsa,core_area_um2,5.81692e+06
 tsa,die_area_um2,5.9232e+06
-tsa,excepted_endpoints,28916
+tsa,excepted_endpoints,28920
 tsa,exceptions,16
-tsa,hold_slack_ns,0.024276
+tsa,hold_slack_ns,0.072124
 tsa,max_delays_ns,8.51
 tsa,period_ns,8.51
-tsa,power_mw,28.6348
-tsa,setup_slack_ns,0.74747
-tsa,synth_cells,41299
-tsa,timed_endpoints,78274
-tsa,wire_length_um,5.96115e+06
+tsa,power_mw,29.0208
+tsa,setup_slack_ns,0.541155
+tsa,synth_cells,42207
+tsa,timed_endpoints,78318
+tsa,wire_length_um,5.91196e+06
 tsa_143,bench_cycles_per_packet,24
 tsa_143,bench_verdict_latency,11
 tsa_143,cell_area_um2,1.27073e+06
@@ -31,34 +31,34 @@ tsa_143,timed_endpoints,78286
 tsa_143,wire_length_um,6.1362e+06
 tsa_compact,bench_cycles_per_packet,24
 tsa_compact,bench_verdict_latency,11
-tsa_compact,cell_area_um2,1.26634e+06
+tsa_compact,cell_area_um2,1.2724e+06
 tsa_compact,core_area_um2,4.35071e+06
 tsa_compact,die_area_um2,4.44224e+06
-tsa_compact,excepted_endpoints,28932
+tsa_compact,excepted_endpoints,28936
 tsa_compact,exceptions,16
-tsa_compact,hold_slack_ns,0.072353
+tsa_compact,hold_slack_ns,0.068338
 tsa_compact,max_delays_ns,8.51
 tsa_compact,period_ns,8.51
-tsa_compact,power_mw,17.1055
-tsa_compact,setup_slack_ns,0.17755
-tsa_compact,synth_cells,41662
-tsa_compact,timed_endpoints,78366
-tsa_compact,wire_length_um,6.03595e+06
+tsa_compact,power_mw,17.384
+tsa_compact,setup_slack_ns,0.476552
+tsa_compact,synth_cells,42409
+tsa_compact,timed_endpoints,78410
+tsa_compact,wire_length_um,6.14038e+06
 tsa_eco1,bench_cycles_per_packet,24
 tsa_eco1,bench_verdict_latency,11
-tsa_eco1,cell_area_um2,1.22711e+06
+tsa_eco1,cell_area_um2,1.24178e+06
 tsa_eco1,core_area_um2,5.81692e+06
 tsa_eco1,die_area_um2,5.9232e+06
-tsa_eco1,excepted_endpoints,28916
+tsa_eco1,excepted_endpoints,28920
 tsa_eco1,exceptions,16
-tsa_eco1,hold_slack_ns,0.025216
+tsa_eco1,hold_slack_ns,0.072113
 tsa_eco1,max_delays_ns,8.51
 tsa_eco1,period_ns,8.51
-tsa_eco1,power_mw,28.6583
-tsa_eco1,setup_slack_ns,0.685455
-tsa_eco1,synth_cells,41399
-tsa_eco1,timed_endpoints,78274
-tsa_eco1,wire_length_um,6.00827e+06
+tsa_eco1,power_mw,29.0239
+tsa_eco1,setup_slack_ns,0.541155
+tsa_eco1,synth_cells,42393
+tsa_eco1,timed_endpoints,78318
+tsa_eco1,wire_length_um,5.93705e+06
 tsa_eco2,bench_cycles_per_packet,24
 tsa_eco2,bench_verdict_latency,11
 tsa_eco2,cell_area_um2,1.22614e+06
@@ -91,16 +91,16 @@ tsa_eco3,timed_endpoints,78298
 tsa_eco3,wire_length_um,5.97521e+06
 tsa_lp,bench_cycles_per_packet,24
 tsa_lp,bench_verdict_latency,11
-tsa_lp,cell_area_um2,1.23901e+06
+tsa_lp,cell_area_um2,1.24438e+06
 tsa_lp,core_area_um2,5.81692e+06
 tsa_lp,die_area_um2,5.9232e+06
-tsa_lp,excepted_endpoints,28932
+tsa_lp,excepted_endpoints,28936
 tsa_lp,exceptions,16
-tsa_lp,hold_slack_ns,0.0706
+tsa_lp,hold_slack_ns,0.043549
 tsa_lp,max_delays_ns,8.51
 tsa_lp,period_ns,8.51
-tsa_lp,power_mw,16.5911
-tsa_lp,setup_slack_ns,0.831389
-tsa_lp,synth_cells,41662
-tsa_lp,timed_endpoints,78366
-tsa_lp,wire_length_um,5.90446e+06
+tsa_lp,power_mw,16.808
+tsa_lp,setup_slack_ns,0.842394
+tsa_lp,synth_cells,42409
+tsa_lp,timed_endpoints,78410
+tsa_lp,wire_length_um,5.98833e+06
