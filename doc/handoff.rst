@@ -549,17 +549,17 @@ defined with the other tool commands in ``tools/``.
 Checksums
 ---------
 
-The views of the base, the low-power build and the compact derivative
-below come from ``make handoff-models-base``, ``handoff-models-lp`` and
-``handoff-models-compact`` on the layouts of run mend-1, with the
-parasitics of their sign-off runs in signoff-12; every model check passed
-(the base's worst unlisted figure 10.1 ps, the low-power build's 8.9 ps,
-the compact derivative's 7.1 ps). The views of revisions 1 to 3 and of the
-143 MHz grade were not made on the mended layouts, and their sums below are
+The views of the base, the three revisions, the low-power build and the
+compact derivative below come from ``make handoff-models-NAME`` on the
+layouts of run mend-1, with the parasitics of their sign-off runs in
+signoff-12, and every model check passed: the worst unlisted figure is 10.1
+ps in the base and its revisions, 8.9 ps in the low-power build and 7.1 ps
+in the compact derivative, and the base and its revisions list
+``ts_data[31]`` and ``scan_in[13]`` with their port nets. The views of the
+143 MHz grade were not made on the mended layout, and its sums below are
 those of release 2.1's views, with the older copy of ``tsa_shift.sdc``
-(401246...); in those the SDC copies and the abstract of the revisions
-equal the base's of that release. The GDS sums include the files' creation dates, and the
-SPEF sums the date of the sign-off run in its header, so a rebuilt GDS or a
+(401246...). The GDS sums include the files' creation dates, and the SPEF
+sums the date of the sign-off run in its header, so a rebuilt GDS or a
 later run's SPEF differs in them alone; the ECO flow's start check leaves
 the GDS dates out.
 
@@ -586,74 +586,74 @@ Base (signoff-12):
    88c6c722f5c52af957674ba7d4c5955660c8b18704909d1d94e30ee4211bccb7  tsa_typ_1p20V_25C.lib
    f31d67923dbce21527c49fabd8743e413fea6400ce73c036cf59c327f88f5637  tsa_typ_1p20V_25C.spef
 
-Revision 1:
+Revision 1 (signoff-12):
 
 .. code-block:: text
 
-   4754816c1348f322cce1ae682b16361ba11b1aa626ae7ade25c5fd59bada2405  tsa.def
-   85af4442f2a93744e6907da8cb554ab7ebae38190b314912bf9e9e1b2347e531  tsa.gds
-   10e90255bc13028e6e93b9c1c771ede58d1bd470e58373b976b660950c9c92c3  tsa.lef
-   5642d080f9623d91cb88aa0c7bb90c9c3a70011cd7b1c91995d807337541b891  tsa.odb
-   f561c1ba46c91e1a4a0c969bb0f9fd3ca2253f3aee17b13bae07eb9d0cb87d72  tsa.v
-   a3e6b29336629ebcb83b6075b6c03c7727688dc25c84476fc1cea59e99d499f3  tsa_clock_latency.txt
-   02b404de0735c391c1d6cb91e78cc4d5b64a5f7263ce592ab32914de230302d2  tsa_fast_1p32V_m40C.lib
-   00f1f734f8bee8238e2928b708faf98b54bda91140d5f9e6865223c7a4f5646d  tsa_fast_1p32V_m40C.spef
+   35d0d153fd71801a2cb9715a5bedd0bca2f30fb18c1053cb4a8ff2d2bb22d964  tsa.def
+   630aad8d8b38929a4555da4d4f611708b10b89951bd6f841472c6854668f0503  tsa.gds
+   cd5718185d8cd9281981b8e22ec15d285ed6e516c3da1149a9ecc6293b8082af  tsa.lef
+   de275ed510186440be0d55e656fa147a7dacd8acedd922eba57cde1fc67b13cb  tsa.odb
+   b776b892f3b12b2a130dbd0ce3ed5dde6d1beb157d3628d1805c3a0e9bed847b  tsa.v
+   9d3c6dc9a63feb0d0caf4ff23e7f0b702f8b1f1517535767661b7138e132a0cf  tsa_clock_latency.txt
+   8b5a6994f27468beffd2ce9783847a217adfd584fc78ad665d636403f777837a  tsa_fast_1p32V_m40C.lib
+   4eeb399de571a94ed9de348a485e569cef9d259afb61da8dd74c99bb433da5e6  tsa_fast_1p32V_m40C.spef
    a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
-   6a4fa80e34350c1a37b741fbb327bb3bfbff84ab8191cf368d074bc499d7004c  tsa_physical.v
-   401246eccb1a9cac570461652c7795965cc0ea538849f307a89cde7b12a683e6  tsa_shift.sdc
-   f0ff8eda2c949f68b3818e38e85c6b089041b9b0bee110da72e432cf9b1e9eeb  tsa_shift_fast_1p32V_m40C.lib
-   2785ce3e554d4066852acd7ff51ef1a5f7068d00c797f61172ee15aa835fbc7d  tsa_shift_slow_1p08V_125C.lib
-   872e41d87feccec7a88bd5f6c7e9625950a2307afd6ff0b10af7787aace064be  tsa_shift_typ_1p20V_25C.lib
-   c733006347a5b6a83ee5f8a46610e87556f9c2c741ce59babf0b123988fefa36  tsa_slow_1p08V_125C.lib
-   4aea05c13e5b7d0d58e14dc6d64e054dbe00019687322bf5ef271f9583278367  tsa_slow_1p08V_125C.spef
-   a0dab8c9aa9cd391e1979c008795a5fa565546e2a4ef527c86de16400c240bec  tsa_typ_1p20V_25C.lib
-   168c5c4998d972ad687a9de31554f4f24c727c73e9acd98e63ca735d7ca2e54c  tsa_typ_1p20V_25C.spef
+   96ddb7dd3abe353ccb63f5b816507df2b5b74ae0d5cfbcff0d6c89ae916af025  tsa_physical.v
+   ea32d29c3c66726cecca0f9bdfb6d91eb80f54262ecf9ff1bf8e52a49f0846a7  tsa_shift.sdc
+   b5599e1c2ee821d9caef97817aedfe16855960f13a4fd565d8167fdc50168d8c  tsa_shift_fast_1p32V_m40C.lib
+   9100eb55247e18a144a82bcd4a77101c68246b105f1d4ef45aeba6cd0665529c  tsa_shift_slow_1p08V_125C.lib
+   4797d07efa1c0c44c9ce0c4edf0211759951e61393815231d438ed0c7433d484  tsa_shift_typ_1p20V_25C.lib
+   7c38a7f4553db8c25fc6f7076176302b025d22cb8418abf4e33f0765ef17b616  tsa_slow_1p08V_125C.lib
+   35dad2e12ecce247e120a2b6b5595c6dba7c09a080388dcb1c5c2ff7716a33b4  tsa_slow_1p08V_125C.spef
+   721bb87dde1c5de701e40f25c0a39159f4c423f70056d143e0612a0c5bce262a  tsa_typ_1p20V_25C.lib
+   eabf87b4c8174a14ee945405647ea6b26cd7be1f3f663c79ac1eee749643b6d0  tsa_typ_1p20V_25C.spef
 
-Revision 2:
+Revision 2 (signoff-12):
 
 .. code-block:: text
 
-   e132311883bc6b35969d9f009c44707fe794da7568fff10bc2f7b9b60cfc1f5c  tsa.def
-   f777979031d744278ab58018a966c3b0da7b323fe50d87557d386e2e4bcbe42b  tsa.gds
-   10e90255bc13028e6e93b9c1c771ede58d1bd470e58373b976b660950c9c92c3  tsa.lef
-   10e3689124b7cfe381f0a268212b24218f5c6c88f0087eb0e1d14bfacd5e77a6  tsa.odb
-   26e04d3811bded3883c39acb8e27444c7d94d3f7f877d7a9b47e57347b914a55  tsa.v
-   b87c3ddcaf81ee1c26e5de80619d2bd218ee616d9c315b1589ac0ae9e836f530  tsa_clock_latency.txt
-   fdfce2dbd1304aee55b81f60846d6e032cc69816a731347fe6d2f6f499867522  tsa_fast_1p32V_m40C.lib
-   aaa1a14e242aa8b9f1f1193edb19ce1de1f56ba0acb4a175fb068447eb35a4a9  tsa_fast_1p32V_m40C.spef
+   f10e2c2dc5a998dadbda2a5c3d2dcae67e9520e2ef664fa5da07835dd4faa471  tsa.def
+   ca928b828dc536198a098ccca7ef2ad966c2d706f887a73c5c78fc654384e6a9  tsa.gds
+   cd5718185d8cd9281981b8e22ec15d285ed6e516c3da1149a9ecc6293b8082af  tsa.lef
+   7d716a30a1c1950ce411a21a52cc7d152fad7ec562412a8d5ae78cee782de510  tsa.odb
+   755b51f1d41c08f31d38bf754918241331fc1ba188918b936d5ece00c34868c9  tsa.v
+   575400cfe085cd1c326bd89f64b59bf810d525196ace532c635ad923d09157f1  tsa_clock_latency.txt
+   dccbbec01b8adf30f1f9a3b39f1c46051387742b9a7d79825b2bb8b91ee4116e  tsa_fast_1p32V_m40C.lib
+   87e197b38e19411631518ec01048ac8a2ff23f8d8fabd7473ee978ac1da08e32  tsa_fast_1p32V_m40C.spef
    a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
-   a0a9741d0e1031fa2cc29083fd643d664769ba442a4555b3c6e01c7f2a42f143  tsa_physical.v
-   401246eccb1a9cac570461652c7795965cc0ea538849f307a89cde7b12a683e6  tsa_shift.sdc
-   26732ded4b675a9e968eb69ae2d8b1eb8d083a397cbf01efd34030ff8785c1dd  tsa_shift_fast_1p32V_m40C.lib
-   00ce1bd4108d8dd9d00e6b40c3e95cac3fe5e8054da6ebfeeb6a4844007a5b06  tsa_shift_slow_1p08V_125C.lib
-   ea9a28156a059543d3110f8e6e14a2fec1e58779d9b0dac36f778d771958b759  tsa_shift_typ_1p20V_25C.lib
-   3b14035d1abcfb8ff42288e5e7296cc8ea44bf6d23bbcf49506ca063310b2014  tsa_slow_1p08V_125C.lib
-   914405b1a85dee53b5057c0442ae8b02e02d4084b4fcc4b465d3373676ce62b2  tsa_slow_1p08V_125C.spef
-   ceefe11f4921d188e196b1c1a8c925e2b08393173464e33642e75b239de6e548  tsa_typ_1p20V_25C.lib
-   2af4c7b368b15776a05e7573e603b45d38357d6e4c5f0499841283d8e3f82450  tsa_typ_1p20V_25C.spef
+   e6dc2c85fdd2bf47acc5568261b83d892e4d3e6bff5949c28e776af75de8097c  tsa_physical.v
+   ea32d29c3c66726cecca0f9bdfb6d91eb80f54262ecf9ff1bf8e52a49f0846a7  tsa_shift.sdc
+   087e3271273f8cb71c9fc117f7df741e8cb3db6918d553011202f884bf38cd9f  tsa_shift_fast_1p32V_m40C.lib
+   90757a2de4b7bc154a1d9744e29bb098c14ea678dc08f0d292a9d65d6c321935  tsa_shift_slow_1p08V_125C.lib
+   3c6ad8edbac0083db072513b8d8d4f4299eca03ce7717b5fd9b38d1493275121  tsa_shift_typ_1p20V_25C.lib
+   d3b2b900e667a8c37d3cf7a6624b95535da41831e11e0ea16121a2c748016f40  tsa_slow_1p08V_125C.lib
+   803ef420fb5e27df0608e612acb6918fde1b7ad54e04a91b4eb76ce28e4ad479  tsa_slow_1p08V_125C.spef
+   368e3b45060b39b2fc0f524145d24275e102a6da9873825965e2910721f3112d  tsa_typ_1p20V_25C.lib
+   4ee02c9045bab0a60f2a13c7608000c26816355340ca44db48cdf5948b570ebf  tsa_typ_1p20V_25C.spef
 
-Revision 3 (its sign-off run signoff-eco-3):
+Revision 3 (signoff-12):
 
 .. code-block:: text
 
-   791fdca50854b6969fcd573cd3286329386bb607394fcf9a28c6fc8f17dfc1f1  tsa.def
-   16b93e938f2331e40ece67f7cd08e80a0057ec866606911ef93cbcc0ea5fe2f3  tsa.gds
-   10e90255bc13028e6e93b9c1c771ede58d1bd470e58373b976b660950c9c92c3  tsa.lef
-   23ff3572eab104b94461152a9f835e27203ded6e6219d13df4e4ba7ed1ca4d04  tsa.odb
-   4b4df1ae75d147c6ba0efd5f58eb0b7c3fb12917245f7c72a2f530fd02976016  tsa.v
-   9fb989f645caeaa284ad202a8b63a7fdd067a1ec7bad8c94bff40c9a466ee463  tsa_clock_latency.txt
-   a6184cb0f6f97add0d19d2cc70337d4e6ba7e032f0d6c657a3b48672350db4a5  tsa_fast_1p32V_m40C.lib
-   5b6e54bed34057e45593e32352a94f834d74e481a87b345c360fab0903097749  tsa_fast_1p32V_m40C.spef
+   3c421f1469046c5f1158ad01736ddb5751f0d242cd5883e60f22d4043d8b7d59  tsa.def
+   51db710a9bbdbf5b85da2438addf9b0df04d6b0f35df786be0f9b59839d63806  tsa.gds
+   cd5718185d8cd9281981b8e22ec15d285ed6e516c3da1149a9ecc6293b8082af  tsa.lef
+   d289c0cf80ea4b9f5b91ab55e120c1aba953da00da8bf2a462fb8c01176dadcc  tsa.odb
+   420d428f226280af7aaeaa50f735aeeb195ef2ab1ce3a2da7bff5fff6be17192  tsa.v
+   4a20b472196b961350968378b96edfb5eaf948df47a19e426fb7aa01287dcf03  tsa_clock_latency.txt
+   0ea3586e762f11da46cbfcca110049a6946a3a5cdb3b21ea70f804e0d7ccce82  tsa_fast_1p32V_m40C.lib
+   1eaa5cb58b0ed8269b69d91fbe9967500efe7db1b1809481ca55ef75de241632  tsa_fast_1p32V_m40C.spef
    a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
-   b3cb2559acd7414165e481f7e7c215df0145ae27cec17f433321671e4ee4388b  tsa_physical.v
-   401246eccb1a9cac570461652c7795965cc0ea538849f307a89cde7b12a683e6  tsa_shift.sdc
-   62fb351bf9d860cc9b7863330d5b1a84f36fa9617cc9edfd8b2eae56c6620cc5  tsa_shift_fast_1p32V_m40C.lib
-   52d2d1f8ed7b8a8f257e69acba2e31ba8d0e8bc1574551cd2b6492fb71c43d87  tsa_shift_slow_1p08V_125C.lib
-   66134e3296354c7e7faf23d74b665b754ab3dcdbe3ffa60466c2e86ff77238bb  tsa_shift_typ_1p20V_25C.lib
-   8071fa5c613ebe327b783fa674307aa29df8c142f00be8cc75d2c6ced48f20a4  tsa_slow_1p08V_125C.lib
-   97595e05f2840cd817850ec56a6d683cae1c07a85c82f117da6ec7d4e891a3fb  tsa_slow_1p08V_125C.spef
-   b747483434c310e35505c485946736a881dc9017c3b941a1813cf90ec7091241  tsa_typ_1p20V_25C.lib
-   aa26bda83b1c9d5023292a088150f880a5c5405d53f83f527f29b8698ee1108c  tsa_typ_1p20V_25C.spef
+   0284eb1bd737bdb73523be5b39102c304abc8d08c13765cbf441d7147b2d6e88  tsa_physical.v
+   ea32d29c3c66726cecca0f9bdfb6d91eb80f54262ecf9ff1bf8e52a49f0846a7  tsa_shift.sdc
+   df09adb0411eab7b610e1811f98249f4d4c1791d24cfa5f21356d11d22c9b965  tsa_shift_fast_1p32V_m40C.lib
+   f7daa8fa94a8377d2284703faf324aceadb88198e9dacfbd45d1a8c7a9c65812  tsa_shift_slow_1p08V_125C.lib
+   9962a7f4344f23513ef9e6633471d95084e15e2e4e6ed451069b1cb667483302  tsa_shift_typ_1p20V_25C.lib
+   4580c8800b74e012cc9383ee95f25cd639c5a98e4bbe2c9bf3ca30eb885e8fc6  tsa_slow_1p08V_125C.lib
+   7ea877401b58a113e763814b30ed8fe91045033d48c8833a4186ab03549dafc1  tsa_slow_1p08V_125C.spef
+   628718f2688056d9814acfd03e2e9ce0fd8e3c16400fb447c5e185dd3d7d362c  tsa_typ_1p20V_25C.lib
+   ff62c3d3743a19a52065cbb59933464ee1f6dbd2881d068ee2fc662a83651060  tsa_typ_1p20V_25C.spef
 
 143 MHz grade (its sign-off run signoff-6, views made on that clean build):
 

@@ -361,9 +361,9 @@ this folder, under the run's name.
    * - signoff-12
      - e544c1a to 98118f4 (working checkout)
      - whole sign-off run of each configuration on the layouts of mend-1
-     - +0.541 / +0.541 / revisions 2 and 3 below / -0.016 / +0.842 / +0.477 (sign-off)
+     - +0.541 / +0.541 / +0.503 / +0.480 / -0.016 / +0.842 / +0.477 (sign-off; grade fails)
      - 0
-     - +0.072 / +0.072 / below / not reached / +0.044 / +0.068 (sign-off)
+     - +0.072 / +0.072 / +0.072 / +0.072 / not reached / +0.044 / +0.068 (sign-off)
      - 0
      - 0
      -

@@ -29,15 +29,15 @@ rule runs.
      - 29.02, 0.30%
      - proof, except list, grid and scan shift pass before the run
    * - revision 2
-     - not finished at this record's commit
-     -
-     -
-     -
+     - ``SIGNOFF PASS``, 30 passed
+     - +0.503, +0.072
+     - 29.03, 0.30%
+     - proof, except list, grid and scan shift pass before the run
    * - revision 3
-     - not finished at this record's commit
-     -
-     -
-     -
+     - ``SIGNOFF PASS``, 30 passed
+     - +0.480, +0.072
+     - 29.03, 0.30%
+     - proof, grid and scan shift pass before the run
    * - 143 MHz grade
      - ``SIGNOFF FAIL``: setup and slew (runs stopped after those groups)
      - -0.016 at one clock gate enable (after the ECO; -0.375 before)

@@ -61,34 +61,34 @@ tsa_eco1,timed_endpoints,78318
 tsa_eco1,wire_length_um,5.93705e+06
 tsa_eco2,bench_cycles_per_packet,24
 tsa_eco2,bench_verdict_latency,11
-tsa_eco2,cell_area_um2,1.22614e+06
+tsa_eco2,cell_area_um2,1.24102e+06
 tsa_eco2,core_area_um2,5.81692e+06
 tsa_eco2,die_area_um2,5.9232e+06
-tsa_eco2,excepted_endpoints,28924
+tsa_eco2,excepted_endpoints,28928
 tsa_eco2,exceptions,16
-tsa_eco2,hold_slack_ns,0.024378
+tsa_eco2,hold_slack_ns,0.072142
 tsa_eco2,max_delays_ns,8.51
 tsa_eco2,period_ns,8.51
-tsa_eco2,power_mw,28.6398
-tsa_eco2,setup_slack_ns,0.747356
-tsa_eco2,synth_cells,41384
-tsa_eco2,timed_endpoints,78286
-tsa_eco2,wire_length_um,5.97045e+06
+tsa_eco2,power_mw,29.0257
+tsa_eco2,setup_slack_ns,0.503064
+tsa_eco2,synth_cells,42205
+tsa_eco2,timed_endpoints,78330
+tsa_eco2,wire_length_um,5.92562e+06
 tsa_eco3,bench_cycles_per_packet,24
 tsa_eco3,bench_verdict_latency,11
-tsa_eco3,cell_area_um2,1.22614e+06
+tsa_eco3,cell_area_um2,1.24102e+06
 tsa_eco3,core_area_um2,5.81692e+06
 tsa_eco3,die_area_um2,5.9232e+06
-tsa_eco3,excepted_endpoints,28932
+tsa_eco3,excepted_endpoints,28936
 tsa_eco3,exceptions,16
-tsa_eco3,hold_slack_ns,0.024403
+tsa_eco3,hold_slack_ns,0.07222
 tsa_eco3,max_delays_ns,8.51
 tsa_eco3,period_ns,8.51
-tsa_eco3,power_mw,28.6446
-tsa_eco3,setup_slack_ns,0.730324
-tsa_eco3,synth_cells,41279
-tsa_eco3,timed_endpoints,78298
-tsa_eco3,wire_length_um,5.97521e+06
+tsa_eco3,power_mw,29.03
+tsa_eco3,setup_slack_ns,0.479814
+tsa_eco3,synth_cells,42318
+tsa_eco3,timed_endpoints,78342
+tsa_eco3,wire_length_um,5.9315e+06
 tsa_lp,bench_cycles_per_packet,24
 tsa_lp,bench_verdict_latency,11
 tsa_lp,cell_area_um2,1.24438e+06
