@@ -86,13 +86,10 @@ proc report_worst {label} {
   }
 }
 
-extract $::env(RESULTS_DIR)/timing_eco_start.spef
-report_worst start
-set ends [weak_ends]
-set pins [slow_memory_pins]
-puts "timing eco: [llength $ends] ends to repair, [expr {[llength $pins] / 3}] memory inputs over the slew limit"
-
-if {[llength $ends] > 0 || [llength $pins] > 0} {
+# one round: the memory inputs' drivers get their next drive strength, the ends are repaired with every other end
+# left out, the changed cells alone move, and their nets reroute
+proc repair_round {round ends pins} {
+  set block [ord::get_db_block]
   set masters [dict create]
   foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -109,12 +106,12 @@ if {[llength $ends] > 0 || [llength $pins] > 0} {
     replace_cell $driver [lindex [get_lib_cells */$next] 0]
   }
 
+  set others {}
   if {[llength $ends] > 0} {
     set kept [dict create]
     foreach end $ends {
       dict set kept $end 1
     }
-    set others {}
     foreach end [concat [all_registers -data_pins] [all_registers -async_pins] [all_outputs]] {
       if {![dict exists $kept [get_full_name $end]]} {
         lappend others $end
@@ -128,7 +125,7 @@ if {[llength $ends] > 0 || [llength $pins] > 0} {
       }
     }
     set_false_path -to $others
-    repair_timing -setup -setup_margin $margin -skip_cell_moves
+    repair_timing -setup -setup_margin $::timing_eco_margin -skip_cell_moves
   }
 
   # changed cells move alone, the rest stay locked
@@ -139,7 +136,7 @@ if {[llength $ends] > 0 || [llength $pins] > 0} {
       dict set changed $name [$inst getLocation]
     }
   }
-  puts "timing eco: [dict size $changed] cells changed: [lsort [dict keys $changed]]"
+  puts "timing eco round $round: [dict size $changed] cells changed: [lsort [dict keys $changed]]"
   global_connect
   set locked {}
   foreach inst [$block getInsts] {
@@ -163,34 +160,54 @@ if {[llength $ends] > 0 || [llength $pins] > 0} {
       }
     }
   }
-  puts "timing eco: wires of $rerouted nets removed for rerouting"
+  puts "timing eco round $round: wires of $rerouted nets removed for rerouting"
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco$round.rpt -droute_end_iter 64 -verbose 1
 
-  # the repaired ends and memory inputs on the new routes
-  extract $::env(RESULTS_DIR)/timing_eco_final.spef
-  if {[llength $ends] > 0} {
+  extract $::env(RESULTS_DIR)/timing_eco_$round.spef
+  if {[llength $others] > 0} {
     unset_path_exceptions -to $others
   }
+}
+
+extract $::env(RESULTS_DIR)/timing_eco_start.spef
+report_worst start
+set ends [weak_ends]
+set pins [slow_memory_pins]
+puts "timing eco: [llength $ends] ends to repair, [expr {[llength $pins] / 3}] memory inputs over the slew limit"
+
+# a reroute can move a memory input over the limit that was under it, so rounds of the memory inputs alone follow
+# while one is over, three rounds at most
+set round 0
+while {[llength $ends] > 0 || [llength $pins] > 0} {
+  incr round
+  if {$round > 3} {
+    break
+  }
+  repair_round $round $ends $pins
   set missed 0
   foreach end $ends {
     set slack [get_property [lindex [find_timing_paths -to [get_pins $end] -path_delay max -scene slow] 0] slack]
-    puts [format "timing eco: %s slack %.3f ns after" $end $slack]
+    puts [format "timing eco: %s slack %.3f ns after round %d" $end $slack $round]
     if {$slack < 0} {
       incr missed
     }
   }
-  foreach {pin driver slew} [slow_memory_pins] {
-    puts [format "timing eco: %s slew %.3f ns after" $pin $slew]
-    incr missed
-  }
-  report_worst final
   if {$missed > 0} {
-    error "timing eco: $missed repaired ends or memory inputs still miss at the slow corner"
+    error "timing eco: $missed repaired ends still miss setup at the slow corner"
   }
-  foreach scene {slow fast} {
-    if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
-      error "timing eco: the $scene corner misses after the ECO"
-    }
+  set ends {}
+  set pins [slow_memory_pins]
+  foreach {pin driver slew} $pins {
+    puts [format "timing eco: %s slew %.3f ns after round %d" $pin $slew $round]
+  }
+}
+report_worst final
+if {[llength $pins] > 0} {
+  error "timing eco: [expr {[llength $pins] / 3}] memory inputs still over the slew limit after three rounds"
+}
+foreach scene {slow fast} {
+  if {[worst_slack -max -scene $scene] < 0 || [worst_slack -min -scene $scene] < 0} {
+    error "timing eco: the $scene corner misses after the ECO"
   }
 }
