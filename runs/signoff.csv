@@ -16,19 +16,19 @@ tsa,timed_endpoints,78318
 tsa,wire_length_um,5.91196e+06
 tsa_143,bench_cycles_per_packet,24
 tsa_143,bench_verdict_latency,11
-tsa_143,cell_area_um2,1.27073e+06
+tsa_143,cell_area_um2,1.28248e+06
 tsa_143,core_area_um2,5.81692e+06
 tsa_143,die_area_um2,5.9232e+06
-tsa_143,excepted_endpoints,28932
+tsa_143,excepted_endpoints,28936
 tsa_143,exceptions,16
-tsa_143,hold_slack_ns,0.065591
+tsa_143,hold_slack_ns,0.062295
 tsa_143,max_delays_ns,7
 tsa_143,period_ns,7
-tsa_143,power_mw,38.5866
-tsa_143,setup_slack_ns,0.266809
-tsa_143,synth_cells,42382
-tsa_143,timed_endpoints,78286
-tsa_143,wire_length_um,6.1362e+06
+tsa_143,power_mw,38.5534
+tsa_143,setup_slack_ns,0.063906
+tsa_143,synth_cells,43607
+tsa_143,timed_endpoints,78330
+tsa_143,wire_length_um,6.16527e+06
 tsa_compact,bench_cycles_per_packet,24
 tsa_compact,bench_verdict_latency,11
 tsa_compact,cell_area_um2,1.2724e+06
