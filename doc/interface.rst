@@ -565,18 +565,18 @@ A created slot is taken exactly as a packet of a new key would take it,
 with the same hash, way and entry choice and slot numbering, and is counted
 in ``SLOTS_USED``. No packet is counted, no record is sent and no PCR
 program is taken. Its checker state is valid, with the last arrival set to
-the tick of the creation, the PID 0 mark set for PID 0, a packet count of 0
-and every other field 0. A creation that finds no free slot or no free
+the tick of the creation, a packet count of 0 and every other field 0. A creation that finds no free slot or no free
 place is a refusal. It is counted in ``REFUSED`` and reported by type-2
 records as a packet's refusal is, with the tag and PID of the key, and it
 is not tried again before the next ``APPLY``.
 
 The absence scan treats a created slot like any other. A packet is checked
 as the first packet of its slot, without continuity and interval checks,
-while the slot's packet count equals its TEI count, that is while every
-earlier packet of the slot carried ``transport_error_indicator``. A created
-slot starts with both counts 0, as a new slot does. Only a packet for which
-the lookup took the slot sets ``new_pid``.
+while the slot's trusted mark is clear, that is while every earlier packet
+of the slot carried ``transport_error_indicator``: the slot's first packet
+without it sets the mark, no other packet and no count changes it, and a
+created slot starts with it clear, as a new slot does. Only a packet for
+which the lookup took the slot sets ``new_pid``.
 
 A slot is released in two ways:
 
@@ -641,7 +641,8 @@ read and write-back. The word formats are:
        is clear), 5:0 are 0
    * - checker bank low word
      - 63 valid, 62:59 last continuity counter, 58 duplicate seen, 57
-       absent reported, 56:33 last arrival in ticks, 32 PID 0, 31:0
+       absent reported, 56:33 last arrival in ticks, 32 trusted (a packet
+       without TEI seen), 31:0
        packets
    * - checker bank high word
      - 63:48 continuity errors, 47:32 TEI packets, 31:16 scrambled

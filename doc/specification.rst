@@ -280,7 +280,7 @@ after an operation already loaded into the sequencer, so within 300 cycles
 of the apply. A creation that hits does nothing. One that misses takes a
 slot and a place as a header would, without a program, and in cycle k+5
 the checker writes the slot's two words: the low word valid, with the
-current tick as last arrival and bit 32 set for PID 0, and the rest 0. A
+current tick as last arrival and the rest 0. A
 creation refused for ``no_slot`` or ``no_place`` counts and reports the
 refusal in cycle k+4 as a header's refusal is in cycle 3.
 
@@ -348,11 +348,13 @@ A scan step never overlaps a packet's read and write-back of the same bank,
 and writes only the ``absent reported`` bit.
 
 A packet is checked as the first packet of a new slot (no continuity or
-interval check, the received counter as the expected one) while its slot's
-packet count equals its TEI count, that is while every earlier packet of
-the slot carried ``transport_error_indicator``. Such a packet stores its
+interval check, the received counter as the expected one) while bit 32 of
+its slot's low word, the trusted mark, is clear, that is while every
+earlier packet of the slot carried ``transport_error_indicator``. The
+slot's first packet without TEI sets the mark, and no other packet and no
+count changes it, so no count's saturation decides the test. Such a packet stores its
 received counter, with or without payload. A new slot and a slot that a
-creation has taken both have counts of 0, and ``new_pid`` is set only when
+creation has taken both start with the mark clear and counts of 0, and ``new_pid`` is set only when
 the lookup took the slot for that packet. A created slot's state is read
 from the bank, so a TEI packet keeps the creation's arrival time.
 
@@ -369,7 +371,8 @@ type-3 record is the last counter plus one for a packet with payload, the
 last counter for one without, the received counter for a slot's first
 packet and 0 without a slot. The interval check applies to every packet of a
 slot that is not its first and not TEI, and a ``PID_PERIOD`` of 0 leaves the 0.5 s limit of PID
-0 in force. Bit 32 of the low word marks a PID 0 slot for the scan. The
+0 in force. The scan takes the PID 0 limit for an entry whose key has PID
+0. The
 checker banks are not cleared at reset. The scan visits only slots that a
 lookup entry points at, and the ways are cleared at reset, so it never reads
 a slot not taken since the last core reset. A released slot has no entry and
@@ -1036,8 +1039,8 @@ copies of the applied registers, and change only when ``APPLY`` loads them.
    * - ``seq_busy``
      - 1
      - a sequencer operation or a created slot's write is in flight
-   * - ``create_valid``, ``create_slot``, ``create_pid_zero``
-     - 1, 10, 1
+   * - ``create_valid``, ``create_slot``
+     - 1, 10
      - one cycle, write the created slot's words
    * - ``notice_valid``, ``notice_taken``
      - 1, 1

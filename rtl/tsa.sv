@@ -131,7 +131,6 @@ module tsa #(
   logic        seq_busy;
   logic        create_valid;
   logic [9:0]  create_slot;
-  logic        create_pid_zero;
   logic        notice_valid;
   logic [9:0]  notice_slot;
   logic [3:0]  notice_tag;
@@ -290,7 +289,6 @@ module tsa #(
     .seq_busy            (seq_busy),
     .create_valid        (create_valid),
     .create_slot         (create_slot),
-    .create_pid_zero     (create_pid_zero),
     .notice_valid        (notice_valid),
     .notice_slot         (notice_slot),
     .notice_tag          (notice_tag),
@@ -348,7 +346,6 @@ module tsa #(
     .seq_busy            (seq_busy),
     .create_valid        (create_valid),
     .create_slot         (create_slot),
-    .create_pid_zero     (create_pid_zero),
     .notice_valid        (notice_valid),
     .notice_slot         (notice_slot),
     .notice_tag          (notice_tag),

@@ -30,7 +30,6 @@ module tsa_pid_check (
   input  logic        seq_busy,
   input  logic        create_valid,
   input  logic [9:0]  create_slot,
-  input  logic        create_pid_zero,
   input  logic        notice_valid,
   input  logic [9:0]  notice_slot,
   input  logic [3:0]  notice_tag,
@@ -169,8 +168,8 @@ module tsa_pid_check (
 
   assign pid_zero = held_pid == 13'd0;
 
-  // a slot whose every packet so far carried TEI (a created slot has none) takes its next packet as a new slot's first; each bank is tested apart to keep the test off the bank select
-  assign fresh = new_q | (slot_q[9] ? (macro_rdata[2][31:0] == {16'd0, macro_rdata[3][47:32]}) : (macro_rdata[0][31:0] == {16'd0, macro_rdata[1][47:32]}));
+  // bit 32 of the low word is set by the slot's first packet without TEI and by nothing else, so a slot whose every packet so far carried TEI (a created slot has none) takes its next packet as a new slot's first whatever its counts
+  assign fresh = new_q | ~bank_lo[32];
 
   // continuity and scrambling, cycle 6
   logic       checking;
@@ -280,7 +279,7 @@ module tsa_pid_check (
 
   assign write_back = packet_q[8] & has_slot;
 
-  assign write_lo = held_tei ? {state_lo[63:32], packets_q} : {1'b1, next_cc_q, next_duplicate_q, 1'b0, held_arrival, pid_zero, packets_q};
+  assign write_lo = held_tei ? {state_lo[63:32], packets_q} : {1'b1, next_cc_q, next_duplicate_q, 1'b0, held_arrival, 1'b1, packets_q};
 
   assign write_hi = {bump(state_hi[63:48], cc_error_q), bump(state_hi[47:32], held_tei), bump(state_hi[31:16], scrambled_q), bump(state_hi[15:0], interval_error_q)};
 
@@ -423,6 +422,7 @@ module tsa_pid_check (
   logic        within_pat;
   logic        within_period;
   logic        within_release;
+  logic        scan_pid_zero;
   logic        scan_found;
   logic        release_due;
   logic        found_q;
@@ -434,6 +434,9 @@ module tsa_pid_check (
   assign scan_lo = place_slot[9] ? macro_rdata[2] : macro_rdata[0];
 
   assign scan_arrival = scan_lo[56:33];
+
+  // the scanned entry's own PID chooses the limit
+  assign scan_pid_zero = place_pid == 13'd0;
 
   assign after_pat_floor = scan_arrival >= pat_floor_q;
 
@@ -449,7 +452,7 @@ module tsa_pid_check (
 
   assign within_release = release_wrap_q ? (after_release_floor | before_now) : (after_release_floor & before_now);
 
-  assign scan_found = scan_q[3] & scan_lo[63] & ~scan_lo[57] & (scan_lo[32] ? ~within_pat : (period_on_q & ~within_period));
+  assign scan_found = scan_q[3] & scan_lo[63] & ~scan_lo[57] & (scan_pid_zero ? ~within_pat : (period_on_q & ~within_period));
 
   assign release_due = scan_q[3] & scan_lo[63] & release_on_q & ~within_release;
 
@@ -632,7 +635,7 @@ module tsa_pid_check (
         macro_req[m] = create_slot[9] == m[1];
         macro_write[m] = 1'b1;
         macro_addr[m] = create_slot[8:0];
-        macro_wdata[m] = m[0] ? 64'd0 : {1'b1, 6'd0, now_q, create_pid_zero, 32'd0};
+        macro_wdata[m] = m[0] ? 64'd0 : {1'b1, 6'd0, now_q, 1'b0, 32'd0};
       end else if (scan_start) begin
         macro_req[m] = ~m[0] & (place_slot[9] == m[1]);
         macro_addr[m] = place_slot[8:0];

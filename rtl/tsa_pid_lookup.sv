@@ -36,7 +36,6 @@ module tsa_pid_lookup (
   output logic             seq_busy,
   output logic             create_valid,
   output logic [9:0]       create_slot,
-  output logic             create_pid_zero,
   output logic             notice_valid,
   output logic [9:0]       notice_slot,
   output logic [3:0]       notice_tag,
@@ -594,12 +593,10 @@ module tsa_pid_lookup (
     if (!rst_n) begin
       create_valid    <= 1'b0;
       create_slot     <= '0;
-      create_pid_zero <= 1'b0;
     end else begin
       create_valid <= seq_take_now;
       if (seq_take_now) begin
-        create_slot     <= update_slot_q;
-        create_pid_zero <= seq_key_q[12:0] == 13'd0;
+        create_slot <= update_slot_q;
       end
     end
   end
