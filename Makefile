@@ -260,7 +260,8 @@ $(FLOW_BUILD)/place/$(DESIGN).png: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 CTS_DIR = $(FLOW_BUILD)/cts
-CTS_SCRIPTS = flow/memory_clock_detach.tcl flow/clock_gates.tcl flow/cts_post.tcl flow/memory_clock.tcl flow/clock_arrival.tcl flow/scan_trace.tcl
+CTS_SCRIPTS = flow/memory_clock_detach.tcl flow/clock_gates.tcl flow/cts_post.tcl flow/memory_clock.tcl flow/memory_branches.tcl \
+  flow/clock_arrival.tcl flow/scan_trace.tcl
 
 cts: place
 	$(call stage,cts,$(RESULTS)/3_place.odb $(STAGE_INPUTS) $(CTS_SCRIPTS) $(FLOW_SCRIPTS_cts),$(RESULTS)/4_*,$(RESULTS)/4_cts.odb)

@@ -4,7 +4,7 @@ G143_HOME = build/g143
 G143_VARS = FLOW_BUILD=$(G143_HOME) FLOW_CONFIG=flow/g143/config.mk FLOW_SDC=constraints/tsa_143_flow.sdc \
   FUNC_SDC="constraints/tsa_143_func.sdc constraints/tsa_143_leads.tcl" DESIGN_JSON=$(G143_HOME)/design.json \
   FLOW_SCRIPTS=flow/config.mk FLOW_SCRIPTS_place="flow/g143/pins.tcl flow/g143/place_post.tcl flow/g143/resize_post.tcl handoff/pin_order.txt" \
-  FLOW_SCRIPTS_cts="flow/g143/cts_pre.tcl flow/g143/cts_post.tcl flow/g143/memory_branches.tcl" FLOW_SCRIPTS_grt=flow/g143/route_layers.tcl FLOW_SCRIPTS_route=flow/g143/timing_eco.tcl \
+  FLOW_SCRIPTS_cts="flow/g143/cts_pre.tcl flow/g143/cts_post.tcl" FLOW_SCRIPTS_grt=flow/g143/route_layers.tcl FLOW_SCRIPTS_route=flow/g143/timing_eco.tcl \
   SYNTH_OPTIONS="$(SYNTH_OPTIONS_g143)"
 
 .PHONY: g143 g143-src g143-early g143-own-checks g143-rev3-eqcheck g143-sums signoff-g143

@@ -65,7 +65,7 @@ puts "memory trunks: clk_memory_0 and clk_memory_1 beside the tree root [$root g
 # (flow/cts_post.tcl): port budgets count from the mean arrival of the built tree, so the constraints are read
 # again before repair
 source $::env(TSA_ROOT)/flow/memory_clock.tcl
-source $::env(TSA_ROOT)/flow/g143/memory_branches.tcl
+source $::env(TSA_ROOT)/flow/memory_branches.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TSA_FLOW_SDC)
 estimate_parasitics -placement

@@ -1,9 +1,10 @@
-# a second pass over the memory branches of the grade. The register tree starts behind a weak delay cell
-# (clk_trunk_delay, sg13g2_dlygate4sd2_1), and the first pass hangs some branches on that cell's output: each tap
-# there slowed every register behind it, so the registers that the first pass measured for the memories taken
-# earlier came about 0.45 ns later once all branches hung, and seven leads ended 0.02 to 0.40 ns over their
-# plan. Here no branch hangs on the delay cell's output, and each branch is chosen again against its registers'
-# arrival with every other branch in place.
+# a second pass over the memory branches. The first pass measures each memory's registers before the later
+# branches hang, and every tap hung after it slows the registers behind its net: on the base, the low-power
+# build and the compact derivative of mend-1 the worst lead ended 0.19 ns over its aim at the tree's own
+# estimate. In the grade the register tree starts behind a weak delay cell (clk_trunk_delay,
+# sg13g2_dlygate4sd2_1), whose output the first pass also tapped, and seven leads ended 0.02 to 0.40 ns over.
+# Here no branch hangs on that cell's output, and each branch is chosen again against its registers' arrival
+# with every other branch in place
 set db [ord::get_db]
 set block [ord::get_db_block]
 set excluded clk_trunk_delay_out
@@ -28,15 +29,17 @@ proc branch_net {wrapper} {
 }
 
 # the branches on the delay cell's output move to the buffer behind it first
-set moved 0
-foreach name $::memory_clocks {
-  set wrapper [string range $name 0 end-[string length /u_mem]]
-  if {[branch_net $wrapper] eq $excluded} {
-    hang_branch $wrapper [$block findNet clk_trunk] [$block findInst $wrapper/memory_clock_trim]
-    incr moved
+if {[$block findNet $excluded] ne "NULL"} {
+  set moved 0
+  foreach name $::memory_clocks {
+    set wrapper [string range $name 0 end-[string length /u_mem]]
+    if {[branch_net $wrapper] eq $excluded} {
+      hang_branch $wrapper [$block findNet clk_trunk] [$block findInst $wrapper/memory_clock_trim]
+      incr moved
+    }
   }
+  puts "memory branches: $moved taken off $excluded"
 }
-puts "memory branches: $moved taken off $excluded"
 
 set table {}
 foreach name $::memory_clocks {
@@ -44,11 +47,17 @@ foreach name $::memory_clocks {
   set trim [$block findInst $wrapper/memory_clock_trim]
   estimate_parasitics -placement
   lassign [wrapper_arrivals $wrapper] registers reference
-  set target [expr {$registers - [dict get $::memory_lead_plan $wrapper]}]
+  if {[info exists ::memory_lead_plan]} {
+    set target [expr {$registers - [dict get $::memory_lead_plan $wrapper]}]
+  } else {
+    set target [expr {$registers - $lead}]
+  }
   set best ""
   set candidates [tree_path $reference]
-  foreach trunk $::memory_trunk_nets {
-    lappend candidates $trunk 0
+  if {[info exists ::memory_trunk_nets]} {
+    foreach trunk $::memory_trunk_nets {
+      lappend candidates $trunk 0
+    }
   }
   foreach {candidate inverted} $candidates {
     if {$inverted || [$candidate getName] eq $excluded} {
