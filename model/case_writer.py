@@ -367,7 +367,8 @@ class Case:
             self.model.registers.values[REG_WIN_DATA_HI] = None
             return
         if expected is None:
-            expected = self.overlay.get((memory, word)) or self.model.memory_word(memory, word)
+            expected = self.model.memory_word(memory, word) if self.checker_slot_known(memory, word) else None
+            expected = expected or self.overlay.get((memory, word)) or self.model.memory_word(memory, word)
         if expected is None:
             value, mask = 0, 0
         else:
@@ -384,7 +385,18 @@ class Case:
         self.write(REG_WIN_CMD, 2, model=False)
         self.model_window_write(memory, word, value)
 
+    def checker_slot_known(self, memory, word):
+        """Whether a checker bank word belongs to a slot whose state the model holds."""
+        if not 2 <= memory <= 5:
+            return False
+        return ((((memory - 2) >> 1) << 9) | (word & 0x1FF)) in self.model.checker.slots
+
     def model_window_write(self, memory, word, value):
+        if self.checker_slot_known(memory, word):
+            # a written checker word is the slot's state from then on, its bit 32 the trusted mark
+            self.overlay.pop((memory, word & 0x1FF), None)
+            self.model.checker.window_write((((memory - 2) >> 1) << 9) | (word & 0x1FF), (memory - 2) & 1, value)
+            return
         if memory in (0, 1):
             self.model.lookup.ways[memory][word & 0x1FF] = value
         elif 6 <= memory <= 9:

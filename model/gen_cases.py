@@ -10,7 +10,7 @@ from case_writer import Case, dump, ns, CLK_NS, CREATION_CYCLES, RESP_ANY, RESP_
 from tsa_model import (COUNTER_ADDRESS, MASK64, NS_PER_TICK_NUMERATOR, PCR_MODULUS, RATE_LIMIT_CYCLES, REG_APPLY,
                        REG_CTRL, REG_CTX_HELD, REG_ID, REG_MANDATORY, REG_PID_PERIOD, REG_PID_RELEASE,
                        REG_RELEASE_TIME, REG_STATUS, REG_STREAMS, REG_WIN_CMD, REG_WIN_DATA_HI, REG_WIN_DATA_LO,
-                       REG_WIN_SEL, ID_VALUE, WRITABLE_MASK, Header, lookup_buckets, listed)
+                       REG_WIN_SEL, ID_VALUE, WRITABLE_MASK, Expect, Header, field_mask, lookup_buckets, listed, record_value)
 from ts_packets import Stream, filler_bytes, packetize, plain_section, psi_section, short_section, ts_packet
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -620,6 +620,7 @@ def case_framing():
     corner_first_packets(case)
     corner_queue(case)
     corner_cut_accesses(case)
+    corner_trusted_mark(case)
     return case
 
 
@@ -1287,6 +1288,11 @@ def case_apb():
         case.read(address)
 
     case.step("window writes and reads on all memories")
+    # word 0 of both ways gets entries of key {0, 0x0000} on slot 0, whose written low word is valid with an
+    # arrival long past: the scan takes the PID 0 limit from the entry's key, so it may report slot 0 absent
+    # and set its absent bit before the core reset ends the step, at a time the model does not know
+    assert all(bucket == 0 for bucket in lookup_buckets(0, 0x000)[0])
+    case.expect([Expect(record_value(4, 0, 0x000, 1 << 42))], optional=True)
     words = {}
     for memory in range(12):
         size = 256 if memory >= 10 else 512
@@ -1296,7 +1302,11 @@ def case_apb():
                               ^ 0x8000_0000_8000_0000)
     for memory in range(12):
         for word in words[memory]:
-            case.window_read(memory, word)
+            if (memory, word) == (2, 0):
+                written = case.overlay[(2, 0)][0]
+                case.window_read(2, 0, alternatives=((written, MASK64), written | (1 << 57)))
+            else:
+                case.window_read(memory, word)
     for memory in (10, 11):
         case.window_read(memory, 256 + 0x55, expected=case.overlay[(memory, 0x55)])
         case.window_write(memory, 256 + 1, 0x0123_4567_89AB_CDEF)
@@ -2113,6 +2123,67 @@ def corner_cut_accesses(case):
             case.window_read(9, word, expected=(new, MASK64))
         case.apb_sync()
         case.drain()
+
+
+def checker_flags(records):
+    """(cc_error, tei, expected, received) of each type-3 record."""
+    return [(record.value >> 41 & 1, record.value >> 39 & 1, record.value >> 32 & 0xF, record.value >> 28 & 0xF)
+            for record in records if record.record_type == 3]
+
+
+def corner_trusted_mark(case):
+    """A slot's first packet is told by the trusted mark, bit 32 of its low word, not by its counts: the window
+    writes the words that 65,536 TEI packets leave in a created PAT's slot (packet count 65,536, TEI count
+    saturated at 65,535, mark clear), and the slot's first good packet is still its first; a slot whose mark is
+    set with equal counts gets the continuity check."""
+    case.step("created PAT whose words say 65,536 TEI packets takes its first good packet as the first")
+    case.reset_core(4)
+    case.wait_ready()
+    case.write(REG_STREAMS, 0x0010)
+    case.configure(ctrl=0x6)
+    case.read_counters(["cc_errors", "slots_used"])
+    stream = Stream(4, 0x000)
+    data = payload(4)
+    slot = slot_of(case, stream.tag, stream.pid)
+    state = case.model.checker.slots[slot]
+    low, high = 2 + 2 * (slot >> 9), 3 + 2 * (slot >> 9)
+    assert not state.trusted and state.low_word() == (1 << 63) | (state.arrival << 33)
+    read_slot(case, slot)
+    case.window_write(low, slot & 0x1FF, (1 << 63) | (state.arrival << 33) | 65536)
+    case.window_write(high, slot & 0x1FF, 65535 << 32)
+    read_slot(case, slot)
+    assert (state.packets, state.tei, state.trusted) == (65536, 65535, 0)
+    # a TEI packet keeps the mark clear, and its record's expected counter is the received one
+    assert checker_flags(case.packet(stream.tag, stream.packet(data, cc=5, tei=1))) == [(0, 1, 5, 5)]
+    case.drain()
+    read_slot(case, slot)
+    assert (state.packets, state.tei, state.trusted) == (65537, 65535, 0)
+    stream.cc = 9
+    assert not case.packet(stream.tag, stream.packet(data))
+    assert (state.packets, state.trusted, state.cc, state.cc_errors) == (65538, 1, 9, 0)
+    case.drain()
+    case.read_counters(["cc_errors", "tei_packets"])
+    read_slot(case, slot)
+    assert not case.packet(stream.tag, stream.packet(data))
+    case.drain()
+    case.read_counters(["cc_errors"])
+
+    case.step("slot whose words say trusted with equal counts gets the continuity check")
+    last = state.cc
+    case.window_write(low, slot & 0x1FF, state.low_word() & ~0xFFFFFFFF | 7)
+    case.window_write(high, slot & 0x1FF, state.high_word() & ~field_mask(47, 32) | (7 << 32))
+    read_slot(case, slot)
+    assert (state.packets, state.tei, state.trusted) == (7, 7, 1)
+    stream.cc = (last + 3) & 15
+    assert checker_flags(case.packet(stream.tag, stream.packet(data))) == [(1, 0, (last + 1) & 15, (last + 3) & 15)]
+    assert (state.cc_errors, case.model.counters.cc_errors) == (1, 1)
+    case.drain()
+    case.read_counters(["cc_errors"])
+    read_slot(case, slot)
+    # and in order after it, no record
+    assert not case.packet(stream.tag, stream.packet(data))
+    case.drain()
+    read_slot(case, slot)
 
 
 def corner_sections(case):

@@ -229,7 +229,8 @@ class MandatoryTest(unittest.TestCase):
         self.assertEqual(analyzer.config.mandatory_keys(), [(3, 0), (6, 0), (6, 0x40)])
         self.assertEqual(analyzer.counters.slots_used, 3)
         self.assertEqual(analyzer.counters.packets, 0)
-        self.assertEqual(analyzer.checker.slots[1].low_word(), (1 << 63) | (77 << 33) | (1 << 32))
+        # a creation writes the trusted mark, bit 32, clear, and no PID 0 mark
+        self.assertEqual(analyzer.checker.slots[1].low_word(), (1 << 63) | (77 << 33))
         records = analyzer.packet(6, Stream(6, 0).packet([0] * 184, cc=9, tsc=2))
         self.assertEqual([(record.value >> 37) & 0x3F for record in records], [0b000010])
         self.assertEqual((records[0].value >> 28) & 0xFF, 0x99)
@@ -245,6 +246,40 @@ class MandatoryTest(unittest.TestCase):
                               for record in records], [(1, cc, cc)])
         self.assertEqual(analyzer.packet(4, stream.packet([0] * 184, cc=9)), [])
         self.assertEqual(analyzer.counters.cc_errors, 0)
+
+    def test_first_packet_after_saturated_tei_count(self):
+        # the state 65,536 TEI packets leave: packet count 65,536, TEI count saturated, trusted mark clear
+        analyzer = Analyzer()
+        analyzer.registers.write(REG_STREAMS, 1 << 4)
+        analyzer.apply(ticks=5)
+        slot = (analyzer.lookup.find(4, 0)[3] >> 13) & 0x3FF
+        self.assertTrue(analyzer.checker.window_write(slot, False, (1 << 63) | (5 << 33) | 65536))
+        self.assertTrue(analyzer.checker.window_write(slot, True, 65535 << 32))
+        self.assertEqual(analyzer.packet(4, Stream(4, 0).packet([0] * 184, cc=9)), [])
+        state = analyzer.checker.slots[slot]
+        self.assertEqual((state.trusted, state.packets, state.tei, analyzer.counters.cc_errors), (1, 65537, 65535, 0))
+        self.assertEqual(state.low_word() >> 32 & 1, 1)
+
+    def test_trusted_mark_with_equal_counts_checks_continuity(self):
+        analyzer = Analyzer()
+        analyzer.registers.write(REG_STREAMS, 1 << 4)
+        analyzer.apply(ticks=5)
+        slot = (analyzer.lookup.find(4, 0)[3] >> 13) & 0x3FF
+        analyzer.checker.window_write(slot, False, (1 << 63) | (9 << 59) | (5 << 33) | (1 << 32) | 7)
+        analyzer.checker.window_write(slot, True, 7 << 32)
+        records = analyzer.packet(4, Stream(4, 0).packet([0] * 184, cc=12))
+        self.assertEqual([(record.value >> 41 & 1, record.value >> 32 & 0xF, record.value >> 28 & 0xF)
+                          for record in records], [(1, 10, 12)])
+        self.assertEqual(analyzer.counters.cc_errors, 1)
+
+    def test_scan_limit_follows_the_key(self):
+        # a trusted slot of another PID, bit 32 set, keeps PID_PERIOD 0: no absence at any age
+        analyzer = Analyzer()
+        analyzer.registers.write(REG_STREAMS, 1 << 4)
+        analyzer.apply(ticks=0)
+        analyzer.packet(4, Stream(4, 0x44).packet([0] * 184, cc=1), tod0=0)
+        absent, _ = analyzer.checker.due(600000, analyzer.config, analyzer.config.mandatory_keys())
+        self.assertEqual([analyzer.checker.slots[slot].key for slot in absent], [(4, 0)])
 
 
 class MarkTest(unittest.TestCase):

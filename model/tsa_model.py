@@ -288,15 +288,34 @@ class SlotState:
     tei: int = 0
     scrambled: int = 0
     interval_errors: int = 0
+    # bit 32 of the low word: a packet without TEI seen since the slot was taken or created
+    trusted: int = 0
     key: tuple = (0, 0)
 
     def low_word(self):
         return ((self.valid << 63) | (self.cc << 59) | (self.duplicate_seen << 58)
-                | (self.absent << 57) | (self.arrival << 33) | (int(self.key[1] == 0) << 32) | self.packets)
+                | (self.absent << 57) | (self.arrival << 33) | (self.trusted << 32) | self.packets)
 
     def high_word(self):
         return ((self.cc_errors << 48) | (self.tei << 32) | (self.scrambled << 16)
                 | self.interval_errors)
+
+    def set_low_word(self, value):
+        """A window write of the low word; the trusted mark is taken from bit 32."""
+        self.valid = (value >> 63) & 1
+        self.cc = (value >> 59) & 0xF
+        self.duplicate_seen = (value >> 58) & 1
+        self.absent = (value >> 57) & 1
+        self.arrival = (value >> 33) & 0xFFFFFF
+        self.trusted = (value >> 32) & 1
+        self.packets = value & 0xFFFFFFFF
+
+    def set_high_word(self, value):
+        """A window write of the high word."""
+        self.cc_errors = (value >> 48) & 0xFFFF
+        self.tei = (value >> 32) & 0xFFFF
+        self.scrambled = (value >> 16) & 0xFFFF
+        self.interval_errors = value & 0xFFFF
 
 
 def count16(value):
@@ -325,8 +344,8 @@ class Checker:
             body = (1 << 39) | (1 << 36) | (header.cc << 28)
             return Expect(record_value(3, header.tag, header.pid, body), MASK64 & ~field_mask(35, 32))
         state = SlotState(key=(header.tag, header.pid)) if new else self.slots[slot]
-        # a slot whose every earlier packet carried TEI is still at its first packet
-        first = new or state.packets == state.tei
+        # a slot whose every earlier packet carried TEI, its trusted mark clear, is still at its first packet
+        first = new or not state.trusted
         expected_cc = header.cc if first else (state.cc + 1) & 0xF
         flags = {"new_pid": new, "cc_error": 0, "duplicate": 0, "tei": 0, "scrambled_psi": 0, "interval_error": 0}
         state.packets = count32(state.packets)
@@ -336,6 +355,7 @@ class Checker:
             state.tei = count16(state.tei)
             counters.tei_packets = count32(counters.tei_packets)
         else:
+            state.trusted = 1
             has_payload = header.payload_start < 188
             if not first and has_payload:
                 if header.disc:
@@ -378,7 +398,19 @@ class Checker:
         return Expect(record_value(3, header.tag, header.pid, body))
 
     def create(self, slot, tag, pid, ticks):
+        # the creation's low word: valid, the arrival, the trusted mark clear, no PID 0 mark
         self.slots[slot] = SlotState(valid=1, arrival=ticks, key=(tag, pid))
+
+    def window_write(self, slot, high, value):
+        """A window write of a slot's low or high word; False when the model does not hold the slot."""
+        state = self.slots.get(slot)
+        if state is None:
+            return False
+        if high:
+            state.set_high_word(value)
+        else:
+            state.set_low_word(value)
+        return True
 
     def release(self, slot):
         del self.slots[slot]
@@ -392,6 +424,7 @@ class Checker:
             if not state.valid:
                 continue
             elapsed = (ticks - state.arrival) & 0xFFFFFF
+            # the PID 0 limit follows the scanned entry's key, not a bit of the word
             limit = self.limit(state.key[1], config)
             if limit and elapsed > limit and not state.absent:
                 absent.append(slot)

@@ -1011,7 +1011,7 @@ ffffffc000000000
 0880140100020006
 0880200000000001
 0800182100000000
-08001c2181f1f641
+08001c2181f1f640
 0880140100030006
 0880200000000001
 0800182100000000
@@ -1019,7 +1019,7 @@ ffffffc000000000
 0880140100020007
 0880200000000001
 0800182100000000
-08001c2181f1f641
+08001c2181f1f640
 0880140100030007
 0880200000000001
 0800182100000000

@@ -867,6 +867,8 @@ ffffffffffffffff
 0800d82100000000
 0800dc2100000000
 1600000000000004
+0580000000000000
+4000040000000000
 0880140100000000
 0880180180000001
 08801c0190000000
@@ -1205,8 +1207,10 @@ ffffffffffffffff
 08001c21a1ff05fd
 0880140100020000
 0880200000000001
-0800182180000003
-08001c21b0000000
+0800186180000003
+ffffffff80000003
+08001c61b0000000
+ffffffffb2000000
 0880140100020001
 0880200000000001
 0800182180070008

@@ -890,6 +890,8 @@ e5ab74635a99de4b
 0800d82100000000
 0800dc2100000000
 1600000000000004
+0580000000000000
+4000040000000000
 0880140100000000
 0880180180000001
 08801c0190000000
@@ -1228,8 +1230,10 @@ e5ab74635a99de4b
 08001c21a1ff05fd
 0880140100020000
 0880200000000001
-0800182180000003
-08001c21b0000000
+0800186180000003
+ffffffff80000003
+08001c61b0000000
+ffffffffb2000000
 0880140100020001
 0880200000000001
 0800182180070008
@@ -2132,7 +2136,7 @@ fffffff0ffffffff
 0880140100020040
 0880200000000001
 0800182100000002
-08001c21891a2652
+08001c21891a2653
 0880140100030040
 0880200000000001
 0800182100000000
@@ -2140,7 +2144,7 @@ fffffff0ffffffff
 0880140100020080
 0880200000000001
 0800182100000002
-08001c21911a2656
+08001c21911a2657
 0880140100030080
 0880200000000001
 0800182100000000
@@ -2183,7 +2187,7 @@ fffffff0ffffffff
 0880140100020041
 0880200000000001
 0800182100000002
-08001c21a11a2656
+08001c21a11a2657
 0880140100030041
 0880200000000001
 0800182100000000
@@ -2191,7 +2195,7 @@ fffffff0ffffffff
 0880140100020042
 0880200000000001
 0800182100000003
-08001c21851a2656
+08001c21851a2657
 0880140100030042
 0880200000000001
 0800182100000000
@@ -2199,7 +2203,7 @@ fffffff0ffffffff
 0880140100020043
 0880200000000001
 0800182100000002
-08001c21811a2638
+08001c21811a2639
 0880140100030043
 0880200000000001
 0800182100000000
@@ -2207,7 +2211,7 @@ fffffff0ffffffff
 0880140100020044
 0880200000000001
 0800182100000004
-08001c21991a266e
+08001c21991a266f
 0880140100030044
 0880200000000001
 0800182100000002
