@@ -7,7 +7,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 # a memory is clocked this much ahead of its interface registers at the slow corner, which covers most of the
 # hold that its inputs need and adds the same to the read margin
-set lead [expr {[info exists ::memory_lead_aim] ? $::memory_lead_aim : 1.0}]
+set lead 1.0
 set buffer_cell sg13g2_buf_8
 set trim_cells {sg13g2_buf_8 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set fanout_limit 8

@@ -16,8 +16,4 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 set_dont_touch [get_cells $kept]
 puts "port buffers: [llength $kept] kept from repair"
 
-# on the base of mend-1 the signed-off extraction read every lead 0.01 to 0.11 ns longer than the tree's own
-# estimate after repair, 0.04 ns on average, so its branches aim that much short of the plan's 1.0 ns
-set ::memory_lead_aim 0.96
-
 source [file join [file dirname [info script]] .. cts_post.tcl]
