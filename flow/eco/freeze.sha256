@@ -1,5 +1,5 @@
 # written by scripts/freeze_sums.py from build/flow/orfs/results/ihp-sg13g2/tsa/base; GDS sums skip the dates
-fc86c0227f82418ad31463645deea2eab2bfbd35ff29d4669953149db4e89598  6_final.odb
-1ebb7fa5ed67766e59bf615e2b6e3c3a69409d89deba501fd2c140b2833fe6e9  6_final.def
-d09ec60cdd7c0d01477e2de7af92b31623673e96464233d2da7a222ef6b7a176  6_final.v
-384b492ef7ecbe1845143d0834cab135c776aeec6408e777a45614eaf95ffee9  6_final.gds
+48ee1a51d163994f661fa556747fec30493179e21ebfdf66521c565d75fd91c5  6_final.odb
+e3221529eaa954d83f6d63b041ea0e208c1aa50d792037eaadefebf6b56ac893  6_final.def
+70b11ee302854c531c0a4237a71b0ca5960c227bd44ef4eb3268d82becd60093  6_final.v
+a9157242c461b359db1b7e3454de9918a00338022ade6bae8f0ff26a1d8eb3e0  6_final.gds
