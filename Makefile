@@ -205,14 +205,18 @@ TREE_REPORT =
 check-trees-report:
 	python3 scripts/check_trees.py $(TREE_TARGETS) $(TREE_REPORT)
 
-# under the own checks, on the base's targets, a generated report whose misses are the open items of clock_tree
-# must stay open, and the same report with one more memory lead over its plan must fail
+# under the own checks, on the base's targets and a pending row of the case's own, a generated report whose
+# misses are the row's open items must stay open, and the same report with one more memory lead over its plan
+# must fail
+TREES_PENDING = $(CASES_DIR)/trees_pending
 trees_verdict = $(MAKE) --no-print-directory own-checks OWN_CHECKS=check-trees-report:clock_tree CHECK_LOGS=$(CASES_DIR) \
-  TREE_TARGETS= TREE_REPORT=$(CASES_DIR)/$(1).log > $(CASES_DIR)/$(1)_verdict.log 2>&1
+  PENDING=$(TREES_PENDING) TREE_TARGETS= TREE_REPORT=$(CASES_DIR)/$(1).log > $(CASES_DIR)/$(1)_verdict.log 2>&1
 
 check-trees-listed-case:
 	mkdir -p $(CASES_DIR)
-	memory=$$(python3 tests/cases/unlisted_lead.py signoff/pending clock_tree $(CASES_DIR)/trees_listed.log \
+	echo "clock_tree  the listed case's row; open items: u_check/u_check_bank1_hi/u_mem lead, clk skew" \
+	  > $(TREES_PENDING)
+	memory=$$(python3 tests/cases/unlisted_lead.py $(TREES_PENDING) clock_tree $(CASES_DIR)/trees_listed.log \
 	  $(CASES_DIR)/trees_unlisted.log) && \
 	$(call trees_verdict,trees_listed) && \
 	grep -q "^OPEN  check-trees-report (clock_tree" $(CASES_DIR)/trees_listed_verdict.log && \
@@ -299,8 +303,9 @@ final: route
 # traceback or a usage message fails the check
 OWN_CHECKS = check-floorplan check-scan check-reset-x check-tm2 check-cells check-trees:clock_tree check-spares
 CHECK_LOGS = build
+PENDING = signoff/pending
 reported = grep -q "^FAIL  " $(1) && ! grep -q "^Traceback\|^usage: " $(1)
-open_items = sed -n "s/^$(1) .*open items: //p" signoff/pending | sed 's/ *$$//; s/, /\n/g'
+open_items = sed -n "s/^$(1) .*open items: //p" $(PENDING) | sed 's/ *$$//; s/, /\n/g'
 unlisted = sed -n 's/^FAIL  //p' $(1) | sed 's/: .*//' | grep -vxF "$$($(call open_items,$(2)))"
 
 own-checks:
@@ -308,9 +313,9 @@ own-checks:
 	for item in $(OWN_CHECKS); do \
 	  target=$${item%%:*}; key=$$(echo $$item | sed -n 's/^[^:]*://p'); log=$(CHECK_LOGS)/$$target.log; \
 	  if $(MAKE) --no-print-directory $$target > $$log 2>&1; then echo "PASS  $$target"; \
-	  elif [ -n "$$key" ] && grep -q "^$$key " signoff/pending && $(call reported,$$log) && \
+	  elif [ -n "$$key" ] && grep -q "^$$key " $(PENDING) && $(call reported,$$log) && \
 	    ! $(call unlisted,$$log,$$key) > /dev/null; then \
-	    echo "OPEN  $$target ($$key, listed in signoff/pending)"; \
+	    echo "OPEN  $$target ($$key, listed in $(PENDING))"; \
 	  else echo "FAIL  $$target ($$log)"; status=1; fi; \
 	done; \
 	exit $$status
