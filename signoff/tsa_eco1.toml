@@ -17,38 +17,37 @@ start = "build/flow/final/tsa.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 except = [
-  "u_pcr/u_update/_4357_",
-  "u_pcr/u_update/_4360_",
-  "u_pcr/u_update/_4361_",
-  "u_pcr/u_update/_4362_",
-  "u_pcr/u_update/_4364_",
-  "u_pcr/u_update/_4365_",
-  "u_pcr/u_update/_4366_",
-  "u_pcr/u_update/_4367_",
-  "u_pcr/u_update/_4368_",
-  "u_pcr/u_update/_4369_",
-  "u_pcr/u_update/_4370_",
-  "u_pcr/u_update/_4372_",
-  "u_pcr/u_update/_4374_",
-  "u_pcr/u_update/_4375_",
-  "u_pcr/u_update/_4376_",
-  "u_pcr/u_update/_4377_",
-  "u_pcr/u_update/_4378_",
-  "u_pcr/u_update/_4379_",
-  "u_pcr/u_update/_4382_",
-  "u_pcr/u_update/_4383_",
-  "u_pcr/u_update/_4384_",
-  "u_pcr/u_update/_4385_",
-  "u_pcr/u_update/_4386_",
-  "u_pcr/u_update/_4387_",
-  "u_pcr/u_update/_4388_",
-  "u_pcr/u_update/_4389_",
-  "u_pcr/u_update/_4390_",
-  "u_pcr/u_update/_4391_",
-  "u_pcr/u_update/_4392_",
-  "u_pcr/u_update/_4393_",
-  "u_pcr/u_update/_4394_",
-  "u_pcr/u_update/_4395_",
-  "u_pcr/u_update/rebuffer14054"
+  "u_pcr/u_update/_4824_",
+  "u_pcr/u_update/_4827_",
+  "u_pcr/u_update/_4828_",
+  "u_pcr/u_update/_4829_",
+  "u_pcr/u_update/_4831_",
+  "u_pcr/u_update/_4833_",
+  "u_pcr/u_update/_4834_",
+  "u_pcr/u_update/_4835_",
+  "u_pcr/u_update/_4836_",
+  "u_pcr/u_update/_4837_",
+  "u_pcr/u_update/_4838_",
+  "u_pcr/u_update/_4840_",
+  "u_pcr/u_update/_4841_",
+  "u_pcr/u_update/_4842_",
+  "u_pcr/u_update/_4843_",
+  "u_pcr/u_update/_4844_",
+  "u_pcr/u_update/_4846_",
+  "u_pcr/u_update/_4847_",
+  "u_pcr/u_update/_4848_",
+  "u_pcr/u_update/_4849_",
+  "u_pcr/u_update/_4850_",
+  "u_pcr/u_update/_4851_",
+  "u_pcr/u_update/_4852_",
+  "u_pcr/u_update/_4853_",
+  "u_pcr/u_update/_4854_",
+  "u_pcr/u_update/_4855_",
+  "u_pcr/u_update/_4856_",
+  "u_pcr/u_update/_4857_",
+  "u_pcr/u_update/_4858_",
+  "u_pcr/u_update/_4859_",
+  "u_pcr/u_update/_4860_",
+  "u_pcr/u_update/_4863_",
 ]
 reason = "cells of the changed cones that the patch removed"

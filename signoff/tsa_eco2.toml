@@ -17,15 +17,15 @@ start = "build/flow/final/tsa.def"
 keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 except = [
-  "u_pcr/u_update/_5890_",
-  "u_pcr/u_update/_7912_",
-  "u_pcr/u_update/_7913_",
-  "u_pcr/u_update/_7914_",
-  "u_pcr/u_update/_7916_",
-  "u_pcr/u_update/_7917_",
-  "u_pcr/u_update/_7919_",
-  "u_pcr/u_update/_7920_",
+  "u_pcr/u_update/_7798_",
+  "u_pcr/u_update/_7873_",
+  "u_pcr/u_update/_7874_",
+  "u_pcr/u_update/_7875_",
+  "u_pcr/u_update/_7876_",
+  "u_pcr/u_update/_7878_",
+  "u_pcr/u_update/_7879_",
+  "u_pcr/u_update/_7880_",
   "u_regs/ctrl_q[3]*",
-  "u_regs/core_ctrl_q[3]*"
+  "u_regs/core_ctrl_q[3]*",
 ]
 reason = "the two flops of CTRL bit 4, its pclk register and the core's copy, are new sinks on existing clock leaf nets, and the other cells are those of the changed cones that the patch removed"

@@ -13,7 +13,7 @@ gds = "build/eco3/tsa.gds"
 [frozen]
 start = "build/eco2/tsa.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_regs_4_13", "spare_regs_1_13", "rebuffer18622", "rebuffer18625"]
+except = ["spare_regs_4_13", "spare_regs_1_13", "rebuffer19109", "rebuffer19106"]
 reason = "the two spare flops beside the register file carry CTRL bit 5, its pclk register and the core's copy, and are new sinks on existing clock leaf nets; the two buffers whose nets held their clock pins low with the tied inputs of their groups stay in place, and their nets hold no other pin now"
 
 # the spare flops keep their names, so the applied registers' entry does not reach them
