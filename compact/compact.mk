@@ -56,6 +56,9 @@ check-density: check-density-listed-case
 	mkdir -p $(CASES_DIR)
 	! $(call density_check,$(FINAL_DIR)/$(DESIGN).def,street=0.5:0.6) > $(CASES_DIR)/density.log
 	grep "^street .*FAIL" $(CASES_DIR)/density.log
+	sed '0,/ + PLACED ( [0-9-]* [0-9-]* ) [A-Z0-9]*/s///' $(FINAL_DIR)/$(DESIGN).def > $(CASES_DIR)/unplaced.def
+	! $(call density_check,$(CASES_DIR)/unplaced.def,) > $(CASES_DIR)/unplaced.log 2>&1
+	grep -q "component without a placement" $(CASES_DIR)/unplaced.log
 	$(call density_check,$(FINAL_DIR)/$(DESIGN).def,$(DENSITY_PLAN))
 
 .PHONY: check-density-layout check-density-listed-case

@@ -34,7 +34,17 @@ def read_def(path):
     rows = [(int(x), int(y), int(count), int(step)) for x, y, count, step in
             re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M)]
     section = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
-    cells = re.findall(r"- (\S+) (\S+)(?: \+ \w+)* \+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", section)
+    # every component counts, whatever attributes (SOURCE, REGION, WEIGHT) stand before its placement
+    statements = [" ".join(part.split()) for part in section.split(";")[1:] if part.strip()]
+    cells = []
+    for statement in statements:
+        match = re.match(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        if not match:
+            sys.exit(f"{path}: component without a placement: {statement[:120]}")
+        cells.append(match.groups())
+    declared = int(re.search(r"\nCOMPONENTS (\d+) ;", text).group(1))
+    if len(cells) != declared:
+        sys.exit(f"{path}: {len(cells)} components read, {declared} declared")
     street = re.search(r"- street \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text)
     if not rows or not cells or not street:
         sys.exit(f"{path}: no rows, placed cells or street region")
@@ -80,15 +90,18 @@ def main():
     def row_area(x0, y0, x1, y1):
         total = 0
         for x, y, count, step in rows:
-            if y >= y0 and y + row_height <= y1:
-                total += max(0, min(x1, x + count * step) - max(x0, x)) * row_height
+            # a row across the box's edge counts by its share, as its cells count by their centres
+            height = max(0, min(y1, y + row_height) - max(y0, y))
+            total += max(0, min(x1, x + count * step) - max(x0, x)) * height
         return total
 
     def cell_area(x0, y0, x1, y1):
         total = 0.0
         for name, master, x, y, orient in cells:
-            if master.startswith("RM_IHPSG13_1P_") or "fill" in master or master not in sizes:
+            if master.startswith("RM_IHPSG13_1P_") or "fill" in master:
                 continue
+            if master not in sizes:
+                sys.exit(f"{arguments.def_path}: {name} is a {master}, which no LEF holds")
             width, height = sizes[master]
             center_x = int(x) + width * units / 2
             center_y = int(y) + height * units / 2
