@@ -23,10 +23,19 @@ export TSA_CHANNEL_CORNER = 40
 # street in the middle that part held 64% and one edge beside a mouth stayed full, and at 60 um four edges at
 # the PCR channel's west mouth stayed a track over
 export TSA_CHANNEL_SOFT = 70
+# the west channels closed to the placer over their whole height, as the kit's 40 um halos had left them. Open
+# to it with 10 um halos, they took 39 to 41% of their rows against the plan's 35%, and lookup logic that spread
+# into the section channel wired past two memories along the die's west edge, where one vertical edge stayed a
+# track over
+export TSA_WEST_CHANNEL_SOFT = 212
 export TSA_STREET_OFFSET = 280
 # the east column 40 um off the core's east edge, a strip without cells for the wires that pass between its
 # channels' outer mouths; flush, and at 20 and 30 um, one to five vertical edges there stayed a track over
 export TSA_EAST_STRIP = 40
+# memory halos of 10 um, the rows' keep-out. With the kit's 40 um the macro stage blocked 40 um along each column
+# and at each channel's memory edges, so the placer had 1,295,637 of about 1,730,000 um2 of open rows, the band
+# filled to 74 to 77% and most of its 100 um bins held over 80%
+export MACRO_PLACE_HALO = 10 10
 
 # placement: pins by interface at the channels' mouths and in the band
 export PRE_IO_PLACEMENT_TCL = $(TSA_ROOT)/flow/compact/pins.tcl

@@ -103,6 +103,7 @@ dict for {column wrappers} $columns {
 # still use it. Filled to the placer's density with their units' logic, the channels of whichever column held
 # the lookup, PCR and checker memories overflowed on their horizontal tracks at the mouths
 set soft [expr {round($::env(TSA_CHANNEL_SOFT) * $dbu)}]
+set west_soft [expr {round($::env(TSA_WEST_CHANNEL_SOFT) * $dbu)}]
 dict for {column wrappers} $columns {
   foreach {upper lower} $wrappers {
     set upper_box [[find_macro $upper] getBBox]
@@ -115,7 +116,8 @@ dict for {column wrappers} $columns {
       set low_x [expr {[$upper_box xMin] + $inside}]
       set high_x [$upper_box xMax]
     }
-    [odb::dbBlockage_create $block $low_x [expr {$middle - $soft / 2}] $high_x [expr {$middle + $soft / 2}]] setSoft
+    set width [expr {$column eq "west" ? $west_soft : $soft}]
+    [odb::dbBlockage_create $block $low_x [expr {$middle - $width / 2}] $high_x [expr {$middle + $width / 2}]] setSoft
   }
 }
 
