@@ -67,14 +67,17 @@ DENSITY_CASE = $(CASES_DIR)/density_listed
 check-density-layout:
 	python3 scripts/check_density.py $(DENSITY_CASE)/$(DENSITY_LAYOUT).def --lef $(DENSITY_CASE)/cells.lef
 
-# under the own checks, a generated layout whose bins over 80% are the open items of density_compact must stay
-# open, and the same layout with one more bin over 80% must fail
+# under the own checks and a pending row of the case's own, a generated layout whose bins over 80% are the row's
+# open items must stay open, and the same layout with one more bin over 80% must fail
+DENSITY_PENDING = $(CASES_DIR)/density_pending
 density_verdict = $(MAKE) --no-print-directory own-checks OWN_CHECKS=check-density-layout:density_compact \
-  CHECK_LOGS=$(CASES_DIR) DENSITY_LAYOUT=$(1) > $(CASES_DIR)/density_$(1)_verdict.log 2>&1
+  CHECK_LOGS=$(CASES_DIR) PENDING=$(DENSITY_PENDING) DENSITY_LAYOUT=$(1) > $(CASES_DIR)/density_$(1)_verdict.log 2>&1
 
 check-density-listed-case:
 	mkdir -p $(CASES_DIR)
-	bin=$$(python3 tests/cases/unlisted_bin.py signoff/pending density_compact $(DENSITY_CASE)) && \
+	echo "density_compact  the listed case's row; open items: bin 910 111, bin 1210 311, bin 1410 1611" \
+	  > $(DENSITY_PENDING)
+	bin=$$(python3 tests/cases/unlisted_bin.py $(DENSITY_PENDING) density_compact $(DENSITY_CASE)) && \
 	$(call density_verdict,listed) && \
 	grep -q "^OPEN  check-density-layout (density_compact" $(CASES_DIR)/density_listed_verdict.log && \
 	! $(call density_verdict,unlisted) && \
