@@ -105,8 +105,8 @@ signoff-7), and two peaked at 35.4 GiB.
 Netlist freeze
 --------------
 
-The netlist is frozen on the layout of mend-1, built from the mended RTL
-(42,219 synthesized cells, 56,291 standard cells placed besides fill,
+The netlist is frozen on the layout of mend-2, built from the mended RTL
+(42,194 synthesized cells, 56,427 standard cells placed besides fill,
 antenna diodes and the 12 macros). ``flow/eco/freeze.sha256`` holds the
 sums of its database, DEF, netlist and GDS (the GDS's dates left out), and
 the specification repeats them. A second build from the committed files at

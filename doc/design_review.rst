@@ -194,14 +194,16 @@ fault that breaks timing or function. Its four findings follow.
      - fix
      - covered by
    * - G1
-     - On the signed-off extraction lookup way 1 leads by 1.655 ns and
+     - On the signed-off extraction lookup way 1 led by 1.655 ns and
        section memory 1 by 1.356 ns, 5 and 6 ps over their plan, so the
-       grade's tree check fails.
+       grade's tree check failed.
      - medium
-     - None in the frozen layout: the branches were built to the flow's
-       extraction, which reads 0.06 to 0.10 ns less. Listed as
-       ``clock_tree_143`` in ``signoff/pending`` and in the specification.
-     - ``make g143-own-checks`` (``check-trees``), OPEN
+     - The branch builder measured each memory's registers before the later
+       taps loaded their nets. The memory branches are now chosen a second
+       time with every other branch in place (``flow/memory_branches.tcl``);
+       on the layout of mend-2 every lead lies within its plan (1.457 to
+       1.587 ns and 1.184 to 1.288 ns, signoff-14).
+     - ``make g143-own-checks`` (``check-trees``), PASS
    * - G2
      - The plan gave the least lead (1.2 ns) to the section memories, which
        are 512x64 and need the most, and 1.5 ns to the 256x64 PCR memories,

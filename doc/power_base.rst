@@ -1,31 +1,31 @@
-.. written by scripts/power_breakdown.py from signoff-12; do not edit
+.. written by scripts/power_breakdown.py from signoff-14; do not edit
 
-.. list-table:: Power by class, signoff-12
+.. list-table:: Power by class, signoff-14
    :header-rows: 1
 
    * - class
      - mW
      - share
    * - clock
-     - 9.48
-     - 32.7%
+     - 9.73
+     - 33.1%
    * - sequential
      - 13.23
-     - 45.6%
+     - 45.0%
    * - combinational
-     - 5.83
-     - 20.1%
+     - 5.96
+     - 20.3%
    * - macro
      - 0.48
-     - 1.7%
+     - 1.6%
    * - leakage
      - 0.02
      - 0.1%
-   * - total (internal 18.65, switching 10.35)
-     - 29.02
+   * - total (internal 18.92, switching 10.46)
+     - 29.41
      - 100%
 
-.. list-table:: Power by unit (mW), signoff-12
+.. list-table:: Power by unit (mW), signoff-14
    :header-rows: 1
 
    * - unit
@@ -41,56 +41,56 @@
      - fill and tap
      - total
    * - u_section
-     - 6.03
-     - 2.61
+     - 5.93
+     - 2.65
      - 0.00
      - 0.15
-     - 1.61
+     - 1.60
      - 0.17
-     - 0.49
+     - 0.46
      - 0.00
+     - 0.01
      - 0.00
-     - 0.00
-     - 11.07
+     - 10.97
    * - (top)
      - 0.00
      - 0.00
      - 0.00
      - 0.00
      - 0.00
-     - 5.57
-     - 0.53
+     - 5.82
+     - 0.38
      - 0.50
-     - 0.06
+     - 0.04
      - -0.00
-     - 6.66
+     - 6.75
    * - u_passthru
-     - 3.03
+     - 3.12
      - 0.00
      - 0.00
      - 0.00
      - 0.00
-     - 0.10
-     - 1.18
-     - 0.01
-     - 0.16
+     - 0.13
+     - 1.28
+     - 0.05
+     - 0.13
      - 0.00
-     - 4.49
+     - 4.72
    * - u_ingress
-     - 1.22
-     - 0.25
+     - 1.23
+     - 0.31
      - 0.00
      - 0.03
-     - 0.21
+     - 0.27
      - 0.02
-     - 0.01
-     - 0.29
+     - 0.02
+     - 0.33
      - 0.01
      - 0.00
-     - 2.04
+     - 2.22
    * - u_check
-     - 0.83
-     - 0.41
+     - 0.85
+     - 0.37
      - 0.39
      - 0.04
      - 0.15
@@ -99,14 +99,14 @@
      - 0.00
      - 0.00
      - 0.00
-     - 1.87
+     - 1.85
    * - u_lookup
-     - 1.21
-     - 0.11
+     - 1.19
+     - 0.12
      - 0.06
      - 0.06
      - 0.06
-     - 0.08
+     - 0.09
      - 0.02
      - 0.00
      - 0.00
@@ -114,11 +114,11 @@
      - 1.59
    * - u_pcr
      - 0.71
-     - 0.13
+     - 0.12
      - 0.03
      - 0.04
      - 0.03
-     - 0.05
+     - 0.06
      - 0.01
      - 0.00
      - 0.00
@@ -128,7 +128,7 @@
      - 0.10
      - 0.00
      - 0.00
-     - 0.05
+     - 0.04
      - 0.00
      - 0.03
      - 0.00
@@ -137,8 +137,8 @@
      - 0.00
      - 0.18
    * - u_evq
-     - 0.08
-     - 0.00
+     - 0.07
+     - 0.01
      - 0.00
      - 0.02
      - 0.00
@@ -147,7 +147,7 @@
      - 0.00
      - 0.00
      - 0.00
-     - 0.12
+     - 0.11
    * - u_core_rst
      - 0.01
      - 0.00
@@ -173,35 +173,35 @@
      - 0.00
      - 0.01
    * - total
-     - 13.22
-     - 3.52
+     - 13.23
+     - 3.59
      - 0.48
-     - 0.37
-     - 2.06
-     - 6.06
-     - 2.25
-     - 0.81
-     - 0.24
+     - 0.38
+     - 2.11
+     - 6.36
+     - 2.18
+     - 0.89
+     - 0.19
      - -0.00
-     - 29.02
+     - 29.41
 
-.. list-table:: The clock's split, signoff-12
+.. list-table:: The clock's split, signoff-14
    :header-rows: 1
 
    * - part
      - mW
    * - tree ahead of the clock gates (clk)
-     - 5.80
+     - 6.12
    * - tree behind the clock gates
-     - 2.06
+     - 2.11
    * - clock gate cells
-     - 0.37
+     - 0.38
    * - tree ahead of the clock gates (pclk)
-     - 0.27
+     - 0.24
    * - registers' own clock and data power (in sequential)
      - 13.23
 
-.. list-table:: Registers by unit, signoff-12
+.. list-table:: Registers by unit, signoff-14
    :header-rows: 1
 
    * - unit
@@ -215,35 +215,35 @@
      - 4678
      - 4325
      - 81%
-     - 6.03
+     - 5.93
      - 472
      - 2.29
    * - u_passthru
      - 290
      - 0
      - 0%
-     - 3.03
+     - 3.12
      - 0
      - 0.00
    * - u_ingress
      - 733
      - 705
      - 86%
-     - 1.22
+     - 1.23
      - 24
      - 0.13
    * - u_lookup
-     - 1139
+     - 1138
      - 933
      - 80%
-     - 1.21
-     - 206
-     - 1.05
+     - 1.19
+     - 205
+     - 1.04
    * - u_check
      - 1321
      - 1250
      - 91%
-     - 0.83
+     - 0.85
      - 65
      - 0.33
    * - u_pcr
@@ -264,7 +264,7 @@
      - 653
      - 641
      - 98%
-     - 0.08
+     - 0.07
      - 12
      - 0.06
    * - u_core_rst
@@ -296,7 +296,7 @@
      - 0
      - 0.00
 
-.. list-table:: Memory accesses per packet, signoff-12 (24.46 cycles a packet, 3001 packets)
+.. list-table:: Memory accesses per packet, signoff-14 (24.46 cycles a packet, 3001 packets)
    :header-rows: 1
 
    * - memory
@@ -391,37 +391,37 @@
      - 80.0
      - 0.00
 
-.. list-table:: Wide data paths, signoff-12
+.. list-table:: Wide data paths, signoff-14
    :header-rows: 1
 
    * - path
      - logic (mW)
      - registers (mW)
    * - payload into the section banks (section align)
-     - 1.86
+     - 1.97
      - 0.83
    * - section prepare and CRC
-     - 0.22
-     - 1.74
+     - 0.20
+     - 1.71
    * - section track
      - 0.03
-     - 1.22
+     - 1.18
    * - section bank interfaces
-     - 0.48
-     - 0.12
+     - 0.43
+     - 0.09
    * - section records and verdict
      - 0.00
-     - 0.99
+     - 0.98
    * - ingress payload and records
-     - 0.25
-     - 1.22
+     - 0.31
+     - 1.23
    * - event queue records
-     - 0.00
-     - 0.08
+     - 0.01
+     - 0.07
    * - checker bank interfaces
-     - 0.33
-     - 0.51
+     - 0.29
+     - 0.53
    * - 144-bit pass-through: buffers and port buffers on its nets
-     - 1.19
-     - 3.03
+     - 1.34
+     - 3.12
 

@@ -615,7 +615,7 @@ the top and bottom, for 2,875.20 x 2,060.10 um.
 .. image:: layout.png
    :width: 720
 
-The routed base at netlist freeze (run mend-1), as ``make final`` draws
+The routed base at netlist freeze (run mend-2), as ``make final`` draws
 it, reduced to 720 pixels wide.
 
 The macros stand rotated, 191.34 um (118.78 um for the 256x64) wide and
@@ -703,10 +703,10 @@ between its early and late value. The sign-off command's own arrival
 figures add 0.42 ns at the slow corner for the port's ``sg13g2_buf_2``
 driving cell, which drives the clock net in 0.28 ns and gives the first
 tree buffer a slower edge. That is the same for every register, so its
-skew is the same (0.218 ns). The flow's report on its own nominal extraction reads
-up to 11 ps less skew and 0.06 to 0.1 ns less memory lead, and it was the
-one that the tree was built and judged on before netlist freeze. The base
-gives the following on the judging measurement (``make check-trees``).
+skew is the same (0.184 ns). The flow's report on its own nominal extraction reads
+up to 0.03 ns more skew and 0.01 to 0.11 ns less memory lead, and it is the
+one that the tree is built on. The base gives the following on the judging
+measurement (``make check-trees``, signoff-14).
 
 .. list-table:: Tree of the base at the slow corner, signed-off extraction
    :header-rows: 1
@@ -715,33 +715,28 @@ gives the following on the judging measurement (``make check-trees``).
      - ``clk``
      - ``pclk``
    * - registers
-     - 11,366
+     - 11,365
      - 1,121
    * - arrival, min to max
-     - 1.810 to 2.028 ns
-     - 1.385 to 1.452 ns
+     - 1.908 to 2.092 ns
+     - 1.387 to 1.467 ns
    * - skew among registers
-     - 0.218 ns
-     - 0.067 ns
+     - 0.184 ns
+     - 0.080 ns
    * - memory leads
-     - 0.999 to 1.210 ns
+     - 0.995 to 1.096 ns
      -
-
-Five memory leads exceed 1.1 ns by 13 to 110 ps: checker bank 0 low
-(1.187 ns), both memories of checker bank 1 (1.209 and 1.210 ns) and
-section memories 1 and 2 (1.143 and 1.113 ns). They come from wire delay
-that the signed-off extraction finds and the flow's did not. The tree is
-frozen with the netlist, so they stand as listed misses. Setup and hold
-pass at every corner with them.
 
 The SRAM clock pins are taken off before the tree is built, and then each
 is hung on its own branch. The branch leaves the tree's net through a tap
 buffer at that net's pin nearest the memory, runs through a repeater every
 1,000 um to a trim cell (a buffer or a delay cell) and a buffer beside the
 clock pin. Walking up the tree from the memory's enable register, the net
-and trim cell that come nearest a lead of 1.0 ns are taken. The lead covers
-most of the macros' input hold (up to 1.05 ns on DIN and BM) and widens the
-read margin by the same amount.
+and trim cell that come nearest a lead of 1.0 ns are taken. Every tap hung
+later slows the registers behind its net, so once all branches hang each
+is chosen a second time against its registers' arrival with every other
+branch in place. The lead covers most of the macros' input hold (up to
+1.05 ns on DIN and BM) and widens the read margin by the same amount.
 
 The scan enable and the two synchronized resets reach up to 12,700 pins.
 Their trees are built after placement as planned trees: the pins are cut
@@ -837,9 +832,9 @@ kit multiplexer in the reset synchronizers.
 Netlist freeze
 --------------
 
-The netlist is frozen on the layout of run mend-1, built from the mended
-RTL: 42,219 synthesized cells (12,487 registers) and, after the trees,
-repair and spare cells, 56,291 standard cells (1,050 of them spare cells
+The netlist is frozen on the layout of run mend-2, built from the mended
+RTL: 42,194 synthesized cells (12,486 registers) and, after the trees,
+repair and spare cells, 56,427 standard cells (1,050 of them spare cells
 and their ties) besides fill, antenna diodes and the 12 macros. ECOs start
 from that routed database, and their start check holds it to the sha256
 sums that the ECO flow keeps (the GDS's creation dates left out). A second
@@ -852,13 +847,13 @@ clock-tree databases.
    * - file
      - sha256
    * - ``6_final.odb``
-     - ``fc86c0227f82418ad31463645deea2eab2bfbd35ff29d4669953149db4e89598``
+     - ``48ee1a51d163994f661fa556747fec30493179e21ebfdf66521c565d75fd91c5``
    * - ``6_final.def``
-     - ``1ebb7fa5ed67766e59bf615e2b6e3c3a69409d89deba501fd2c140b2833fe6e9``
+     - ``e3221529eaa954d83f6d63b041ea0e208c1aa50d792037eaadefebf6b56ac893``
    * - ``6_final.v``
-     - ``d09ec60cdd7c0d01477e2de7af92b31623673e96464233d2da7a222ef6b7a176``
+     - ``70b11ee302854c531c0a4237a71b0ca5960c227bd44ef4eb3268d82becd60093``
    * - ``6_final.gds``, dates left out
-     - ``384b492ef7ecbe1845143d0834cab135c776aeec6408e777a45614eaf95ffee9``
+     - ``a9157242c461b359db1b7e3454de9918a00338022ade6bae8f0ff26a1d8eb3e0``
 
 Unit interfaces
 ---------------
@@ -1240,19 +1235,26 @@ the patch changes no function.
 Results of the grade
 ~~~~~~~~~~~~~~~~~~~~
 
-On the mended RTL the grade is not signed off. Its first sign-off run
-missed setup at the slow corner by 0.375 ns at two register file response
-bits, on a path of weak cells that drive long wires with slews near 1 ns,
-where the signed-off extraction at the slow corner reads 1.12 times the
-nominal capacitance that the flow's extraction uses. The flow now runs ``flow/g143/timing_eco.tcl`` after detailed
-routing: the ends with less than 0.6 ns of setup whose path carries a slew
-over 0.75 ns are repaired on the flow's extraction (10 ends), and only the
-changed cells move. On that layout the sign-off's timing misses by 16 ps
-at one end, the enable of the PCR unit's spare clock gate from
-``evt_ready``, which the flow reads at +0.058 ns, and the slew at one
-memory pin (``u_pcr/u_pcr_state/u_mem/A_BM[42]``, 0.700 ns against
-0.595 ns) is over its limit (signoff-12). The tree figures below are those
-of release 2.0's grade.
+The grade is signed off on the mended RTL (signoff-14): setup +0.103 ns at
+7.00 ns and hold +0.034 ns. Its weakest paths pass cells that drive long
+wires with slews near 1 ns, where the signed-off extraction at the slow
+corner reads 1.12 times the nominal capacitance that the flow's extraction
+uses and 0.88 times at the fast corner. The flow therefore runs
+``flow/g143/timing_eco.tcl`` after detailed routing. It extracts once and
+reads that extraction with the capacitance scaled as sign-off's corners do,
+repairs every end under 0.1 ns at the slow corner, clock gate enables
+included, with every other end left out, and gives a stronger driver to
+each memory input whose slew passes 95% of the memories' limit of
+0.595 ns. Only the changed cells move and only their nets reroute, in up to
+three rounds. On the layout of mend-2 it repaired one end
+(``u_section/u_align/crc_q[13]``) by one cell.
+
+The memory branches are chosen twice (``flow/memory_branches.tcl``): the
+first pass measures each memory's registers before the later taps load
+their nets, and on the delay cell at the register tree's root four taps had
+taken its delay from 0.35 to 0.78 ns, so that seven leads ended 0.02 to
+0.40 ns over their plan. The second pass hangs no branch on the delay
+cell's output and chooses each branch again with every other one in place.
 
 .. list-table:: Tree of the grade at the slow corner, signed-off extraction
    :header-rows: 1
@@ -1261,23 +1263,20 @@ of release 2.0's grade.
      - ``clk``
      - ``pclk``
    * - registers
-     - 11,366
+     - 11,367
      - 1,123
    * - insertion delay, at most
-     - 2.382 ns
-     - 1.352 ns
+     - 2.433 ns
+     - 1.687 ns
    * - skew among registers
-     - 0.171 ns
-     - 0.083 ns
+     - 0.198 ns
+     - 0.108 ns
    * - memory leads
-     - 1.529 to 1.655 ns (planned 1.5), 1.205 to 1.356 ns (planned 1.2)
+     - 1.457 to 1.587 ns (planned 1.5), 1.184 to 1.288 ns (planned 1.2)
      -
 
-Two leads miss their plan by 5 and 6 ps: lookup way 1 at 1.655 ns and
-section memory 1 at 1.356 ns. The branches were built to the flow's own
-extraction, which reads them at 1.554 and 1.290 ns, and the signed-off one
-reads the leads 0.06 to 0.10 ns longer, as in the base. Both stand as listed
-misses, and timing passes with them.
+Every lead lies within its plan, and the scan netlist fills 47.4% of the
+outline at the floorplan, within the plan's 46.0 +/- 1.5%.
 
 Size of the grade
 ~~~~~~~~~~~~~~~~~
@@ -1360,7 +1359,7 @@ Power of the base
 ~~~~~~~~~~~~~~~~~
 
 The tables below come from the base's sign-off run of the mended RTL
-(signoff-12), 29.02 mW; release 2.0's runs of the RTL before the mends had
+(signoff-14), 29.41 mW; release 2.0's runs of the RTL before the mends had
 28.63 mW (signoff-5, signoff-8, release-3). The power check runs the final netlist with its typical-corner
 parasitics on the activity of the workload, simulated on that netlist:
 3,001 packets in 73,412 cycles of ``clk``. Each unit's figure adds its own

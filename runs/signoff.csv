@@ -1,34 +1,34 @@
 name,figure,value
 tsa,bench_cycles_per_packet,24
 tsa,bench_verdict_latency,11
-tsa,cell_area_um2,1.24033e+06
+tsa,cell_area_um2,1.24422e+06
 tsa,core_area_um2,5.81692e+06
 tsa,die_area_um2,5.9232e+06
-tsa,excepted_endpoints,28920
+tsa,excepted_endpoints,28918
 tsa,exceptions,16
-tsa,hold_slack_ns,0.072124
+tsa,hold_slack_ns,0.0659
 tsa,max_delays_ns,8.51
 tsa,period_ns,8.51
-tsa,power_mw,29.0208
-tsa,setup_slack_ns,0.541155
-tsa,synth_cells,42207
-tsa,timed_endpoints,78318
-tsa,wire_length_um,5.91196e+06
+tsa,power_mw,29.4057
+tsa,setup_slack_ns,0.370195
+tsa,synth_cells,42182
+tsa,timed_endpoints,78312
+tsa,wire_length_um,5.92345e+06
 tsa_143,bench_cycles_per_packet,24
 tsa_143,bench_verdict_latency,11
-tsa_143,cell_area_um2,1.28248e+06
+tsa_143,cell_area_um2,1.28355e+06
 tsa_143,core_area_um2,5.81692e+06
 tsa_143,die_area_um2,5.9232e+06
-tsa_143,excepted_endpoints,28936
+tsa_143,excepted_endpoints,28934
 tsa_143,exceptions,16
-tsa_143,hold_slack_ns,0.062295
+tsa_143,hold_slack_ns,0.034368
 tsa_143,max_delays_ns,7
 tsa_143,period_ns,7
-tsa_143,power_mw,38.5534
-tsa_143,setup_slack_ns,0.063906
-tsa_143,synth_cells,43607
-tsa_143,timed_endpoints,78330
-tsa_143,wire_length_um,6.16527e+06
+tsa_143,power_mw,39.1399
+tsa_143,setup_slack_ns,0.10259
+tsa_143,synth_cells,43073
+tsa_143,timed_endpoints,78324
+tsa_143,wire_length_um,6.11949e+06
 tsa_compact,bench_cycles_per_packet,24
 tsa_compact,bench_verdict_latency,11
 tsa_compact,cell_area_um2,1.2724e+06
@@ -46,19 +46,19 @@ tsa_compact,timed_endpoints,78410
 tsa_compact,wire_length_um,6.14038e+06
 tsa_eco1,bench_cycles_per_packet,24
 tsa_eco1,bench_verdict_latency,11
-tsa_eco1,cell_area_um2,1.24178e+06
+tsa_eco1,cell_area_um2,1.24567e+06
 tsa_eco1,core_area_um2,5.81692e+06
 tsa_eco1,die_area_um2,5.9232e+06
-tsa_eco1,excepted_endpoints,28920
+tsa_eco1,excepted_endpoints,28918
 tsa_eco1,exceptions,16
-tsa_eco1,hold_slack_ns,0.072113
+tsa_eco1,hold_slack_ns,0.065951
 tsa_eco1,max_delays_ns,8.51
 tsa_eco1,period_ns,8.51
-tsa_eco1,power_mw,29.0239
-tsa_eco1,setup_slack_ns,0.541155
-tsa_eco1,synth_cells,42393
-tsa_eco1,timed_endpoints,78318
-tsa_eco1,wire_length_um,5.93705e+06
+tsa_eco1,power_mw,29.4074
+tsa_eco1,setup_slack_ns,0.370195
+tsa_eco1,synth_cells,42209
+tsa_eco1,timed_endpoints,78312
+tsa_eco1,wire_length_um,5.94069e+06
 tsa_eco2,bench_cycles_per_packet,24
 tsa_eco2,bench_verdict_latency,11
 tsa_eco2,cell_area_um2,1.24102e+06
@@ -91,16 +91,16 @@ tsa_eco3,timed_endpoints,78342
 tsa_eco3,wire_length_um,5.9315e+06
 tsa_lp,bench_cycles_per_packet,24
 tsa_lp,bench_verdict_latency,11
-tsa_lp,cell_area_um2,1.24438e+06
+tsa_lp,cell_area_um2,1.24262e+06
 tsa_lp,core_area_um2,5.81692e+06
 tsa_lp,die_area_um2,5.9232e+06
-tsa_lp,excepted_endpoints,28936
+tsa_lp,excepted_endpoints,28934
 tsa_lp,exceptions,16
-tsa_lp,hold_slack_ns,0.043549
+tsa_lp,hold_slack_ns,0.029802
 tsa_lp,max_delays_ns,8.51
 tsa_lp,period_ns,8.51
-tsa_lp,power_mw,16.808
-tsa_lp,setup_slack_ns,0.842394
-tsa_lp,synth_cells,42409
-tsa_lp,timed_endpoints,78410
-tsa_lp,wire_length_um,5.98833e+06
+tsa_lp,power_mw,16.6285
+tsa_lp,setup_slack_ns,0.700112
+tsa_lp,synth_cells,42479
+tsa_lp,timed_endpoints,78404
+tsa_lp,wire_length_um,5.89899e+06
