@@ -129,22 +129,15 @@ $(addprefix handoff-,$(handoff_all)): handoff-%:
 handoff_models_listed = \
   --listed "rst_n setup: the arc counts from the clock at the block pin, the budget ignores clock latency" \
   --listed "presetn setup: the arc counts from the clock at the block pin, the budget ignores clock latency"
-# the grade's scan_in[1] buffer stands 1,450 um from its pin, on the way to the chain's first flop, so the port
-# net carries 0.148 pF, whose input tables the fast model interpolates 1.2% off
+# in the grade the input buffers of apb_pwdata[26] to [28] stand 1,450 to 1,470 um from their pins, where
+# placement left them, so the port nets carry 0.20 to 0.22 pF, whose input tables the fast model interpolates up
+# to 17 ps off
 handoff_models_listed_g143 = \
-  --listed "scan_in[[]1] setup: a 0.148 pF port net ahead of its buffer, interpolated in the model's input tables" \
-  --listed "scan_in[[]1] hold: a 0.148 pF port net ahead of its buffer, interpolated in the model's input tables"
+  --listed "apb_pwdata[[]26] hold: a 0.20 pF port net ahead of its buffer, interpolated in the model's input tables" \
+  --listed "apb_pwdata[[]27] hold: a 0.22 pF port net ahead of its buffer, interpolated in the model's input tables" \
+  --listed "apb_pwdata[[]28] hold: a 0.22 pF port net ahead of its buffer, interpolated in the model's input tables" \
+  --listed "apb_pwdata[[]28] setup: a 0.22 pF port net ahead of its buffer, interpolated in the model's input tables"
 
-# in the base and its revisions the buffers of ts_data[31] and scan_in[13] stand 1,270 and 650 um from their
-# pins, where placement left them, so the port nets carry 0.150 and 0.154 pF, whose input tables the fast
-# model interpolates up to 1.7% off
-handoff_models_listed_base = \
-  --listed "ts_data[[]31] hold: a 0.150 pF port net ahead of its buffer, interpolated in the model's input tables" \
-  --listed "scan_in[[]13] hold: a 0.154 pF port net ahead of its buffer, interpolated in the model's input tables" \
-  --listed "scan_in[[]13] setup: a 0.154 pF port net ahead of its buffer, interpolated in the model's input tables"
-handoff_models_listed_eco1 = $(handoff_models_listed_base)
-handoff_models_listed_eco2 = $(handoff_models_listed_base)
-handoff_models_listed_eco3 = $(handoff_models_listed_base)
 
 handoff_view_sdc = $(HANDOFF_HOME)/$(1)/$(notdir $(call handoff_sdc,$(1),$(2)))
 handoff_flat = (PLATFORM_DIR=$(PLATFORM_DIR) SIDE=flat MODE=$(2) CORNER=$(3) \
