@@ -176,7 +176,9 @@ differences below.
      - ``flow/eco/apply_metal.tcl`` reconnects the spares' pins, puts each
        spare flop on the nearest clock leaf of its domain with room, on the
        nearest reset net of its domain and into a scan chain ahead of a flop
-       of its leaf, then routes only the touched nets. No cell is placed,
+       of its leaf, takes an input whose net already has 8 loads from the
+       nearest net with room that the net's buffers drive, then routes only
+       the touched nets. No cell is placed,
        moved or resized, fillers stay, and no diode is added.
        ``nets_rerouted.txt`` lists each net's wire before and after, and
        touched paths are timed at global route and on the extracted wires.

@@ -242,6 +242,7 @@ global_route -start_incremental
 
 # the edit list: spare cells take the patch's connections, then the changed endpoints move
 set edits [open $::env(EDITS)]
+set crowded {}
 set deferred {}
 set spares {}
 set flops {}
@@ -267,6 +268,8 @@ while {[gets $edits line] >= 0} {
         set nets [split $nets |]
         if {[string index $nets 0] eq "@" || [llength $nets] > 1} {
           dict set deferred $inst $pin $nets
+        } elseif {[load_count [net_named [lindex $nets 0]]] >= 8} {
+          lappend crowded $inst $pin [lindex $nets 0]
         } else {
           attach $inst $pin [net_named [lindex $nets 0]]
         }
@@ -282,6 +285,59 @@ while {[gets $edits line] >= 0} {
   }
 }
 close $edits
+
+# an input on a net that already has 8 loads: the nearest free spare buffer hangs on the net, and the new input
+# and the net's load nearest that buffer move behind it
+foreach {inst pin name} $crowded {
+  set net [net_named $name]
+  set point [center $inst]
+  set buffer ""
+  foreach spare [$block getInsts] {
+    if {![string match spare_* [$spare getName]] || [[$spare getMaster] getName] ne "sg13g2_buf_2" ||
+        [lsearch -exact $spares $spare] >= 0} {
+      continue
+    }
+    set output [[$spare findITerm X] getNet]
+    if {$output ne "NULL" && [load_count $output] > 0} {
+      continue
+    }
+    lassign [center $spare] x y
+    set cost [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$buffer eq "" || $cost < $buffer_cost} {
+      set buffer $spare
+      set buffer_cost $cost
+    }
+  }
+  if {$buffer eq ""} {
+    error "eco: $name has 8 loads and no spare buffer is free"
+  }
+  $buffer setDoNotTouch 0
+  lappend spares $buffer
+  lassign [center $buffer] x y
+  set moved ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $buffer} {
+      continue
+    }
+    lassign [center [$iterm getInst]] load_x load_y
+    set cost [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$moved eq "" || $cost < $moved_cost} {
+      set moved $iterm
+      set moved_cost $cost
+    }
+  }
+  set output [[$buffer findITerm X] getNet]
+  if {$output eq "NULL"} {
+    set output [odb::dbNet_create $block ${prefix}_split_[llength $spares]]
+    [$buffer findITerm X] connect $output
+  }
+  set moved_inst [$moved getInst]
+  set moved_pin [[$moved getMTerm] getName]
+  attach $buffer A $net
+  attach $moved_inst $moved_pin $output
+  attach $inst $pin $output
+  puts "eco: $name at 8 loads: [$buffer getName] takes [$inst getName]/$pin and [$moved_inst getName]/$moved_pin"
+}
 
 # clocks and resets of the spare flops: the leaf of their domain nearest to them with room, and the nearest
 # net of the reset tree with room
