@@ -6,7 +6,7 @@ COMPACT_VARS = FLOW_BUILD=$(COMPACT_HOME) COMPACT_HOME=$(COMPACT_HOME) FLOW_CONF
   DESIGN_JSON=$(COMPACT_HOME)/design.json FLOW_SCRIPTS="flow/config.mk $(LP_CONFIG) $(COMPACT_CONFIG)" \
   FLOW_SCRIPTS_floorplan="$(COMPACT_SCRIPTS_floorplan)" FLOW_SCRIPTS_place="$(COMPACT_SCRIPTS_place)" \
   FLOW_SCRIPTS_cts="$(LP_SCRIPTS_cts) flow/compact/cts_pre.tcl flow/compact/memory_leads.tcl" \
-  FLOW_SCRIPTS_grt=flow/lp/route_layers.tcl \
+  FLOW_SCRIPTS_grt=flow/lp/route_layers.tcl FLOW_SCRIPTS_route=flow/compact/tree_eco.tcl \
   FLOORPLAN_PLAN=compact LAYER_PARASITICS_FILE=flow/parasitics.tcl
 COMPACT_SCRIPTS_floorplan = flow/compact/macro_place.tcl flow/compact/pdn.tcl flow/parasitics.tcl
 COMPACT_SCRIPTS_place = flow/compact/place_pre.tcl flow/compact/wrapper_registers.tcl flow/compact/reset_ports.tcl flow/compact/place_post.tcl flow/compact/pins.tcl flow/lp/detail_place_pre.tcl flow/lp/port_buffers.tcl
@@ -57,7 +57,7 @@ check-density: check-density-listed-case
 	! $(call density_check,$(FINAL_DIR)/$(DESIGN).def,street=0.5:0.6) > $(CASES_DIR)/density.log
 	grep "^street .*FAIL" $(CASES_DIR)/density.log
 	sed '0,/ + PLACED ( [0-9-]* [0-9-]* ) [A-Z0-9]*/s///' $(FINAL_DIR)/$(DESIGN).def > $(CASES_DIR)/unplaced.def
-	! $(call density_check,$(CASES_DIR)/unplaced.def,) > $(CASES_DIR)/unplaced.log 2>&1
+	! $(call density_check,$(CASES_DIR)/unplaced.def,street=0.05:0.15) > $(CASES_DIR)/unplaced.log 2>&1
 	grep -q "component without a placement" $(CASES_DIR)/unplaced.log
 	$(call density_check,$(FINAL_DIR)/$(DESIGN).def,$(DENSITY_PLAN))
 

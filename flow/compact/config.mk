@@ -49,5 +49,9 @@ export PRE_CTS_TCL = $(TSA_ROOT)/flow/compact/cts_pre.tcl
 export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 800 -max_skew 0.10 \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} -load_ratio 0.9
 
+# after routing, leaf buffers whose every register arrives early take a delay cell (tree_eco.tcl). The tree's
+# skew bound does not reach them: its estimate put the clk skew at 0.160 ns, and the routed tree read 0.278 ns
+export POST_DETAIL_ROUTE_TCL = $(TSA_ROOT)/flow/compact/tree_eco.tcl
+
 # estimates and the flow's extraction with the LEF's cut resistances and each corner's capacitance scale
 export LAYER_PARASITICS_FILE = $(TSA_ROOT)/flow/parasitics.tcl
