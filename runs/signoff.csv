@@ -31,19 +31,19 @@ tsa_143,timed_endpoints,78324
 tsa_143,wire_length_um,6.11949e+06
 tsa_compact,bench_cycles_per_packet,24
 tsa_compact,bench_verdict_latency,11
-tsa_compact,cell_area_um2,1.2724e+06
+tsa_compact,cell_area_um2,1.27112e+06
 tsa_compact,core_area_um2,4.35071e+06
 tsa_compact,die_area_um2,4.44224e+06
 tsa_compact,excepted_endpoints,28936
 tsa_compact,exceptions,16
-tsa_compact,hold_slack_ns,0.068338
+tsa_compact,hold_slack_ns,0.080945
 tsa_compact,max_delays_ns,8.51
 tsa_compact,period_ns,8.51
-tsa_compact,power_mw,17.384
-tsa_compact,setup_slack_ns,0.476552
-tsa_compact,synth_cells,42409
-tsa_compact,timed_endpoints,78410
-tsa_compact,wire_length_um,6.14038e+06
+tsa_compact,power_mw,17.1761
+tsa_compact,setup_slack_ns,0.248774
+tsa_compact,synth_cells,42479
+tsa_compact,timed_endpoints,78404
+tsa_compact,wire_length_um,6.14313e+06
 tsa_eco1,bench_cycles_per_packet,24
 tsa_eco1,bench_verdict_latency,11
 tsa_eco1,cell_area_um2,1.24567e+06
@@ -61,46 +61,46 @@ tsa_eco1,timed_endpoints,78312
 tsa_eco1,wire_length_um,5.94069e+06
 tsa_eco2,bench_cycles_per_packet,24
 tsa_eco2,bench_verdict_latency,11
-tsa_eco2,cell_area_um2,1.24102e+06
+tsa_eco2,cell_area_um2,1.24482e+06
 tsa_eco2,core_area_um2,5.81692e+06
 tsa_eco2,die_area_um2,5.9232e+06
-tsa_eco2,excepted_endpoints,28928
+tsa_eco2,excepted_endpoints,28926
 tsa_eco2,exceptions,16
-tsa_eco2,hold_slack_ns,0.072142
+tsa_eco2,hold_slack_ns,0.065981
 tsa_eco2,max_delays_ns,8.51
 tsa_eco2,period_ns,8.51
-tsa_eco2,power_mw,29.0257
-tsa_eco2,setup_slack_ns,0.503064
-tsa_eco2,synth_cells,42205
-tsa_eco2,timed_endpoints,78330
-tsa_eco2,wire_length_um,5.92562e+06
+tsa_eco2,power_mw,29.411
+tsa_eco2,setup_slack_ns,0.369137
+tsa_eco2,synth_cells,42124
+tsa_eco2,timed_endpoints,78324
+tsa_eco2,wire_length_um,5.93432e+06
 tsa_eco3,bench_cycles_per_packet,24
 tsa_eco3,bench_verdict_latency,11
-tsa_eco3,cell_area_um2,1.24102e+06
+tsa_eco3,cell_area_um2,1.24482e+06
 tsa_eco3,core_area_um2,5.81692e+06
 tsa_eco3,die_area_um2,5.9232e+06
-tsa_eco3,excepted_endpoints,28936
+tsa_eco3,excepted_endpoints,28934
 tsa_eco3,exceptions,16
-tsa_eco3,hold_slack_ns,0.07222
+tsa_eco3,hold_slack_ns,0.066018
 tsa_eco3,max_delays_ns,8.51
 tsa_eco3,period_ns,8.51
-tsa_eco3,power_mw,29.03
-tsa_eco3,setup_slack_ns,0.479814
-tsa_eco3,synth_cells,42318
-tsa_eco3,timed_endpoints,78342
-tsa_eco3,wire_length_um,5.9315e+06
+tsa_eco3,power_mw,29.4165
+tsa_eco3,setup_slack_ns,0.367706
+tsa_eco3,synth_cells,42185
+tsa_eco3,timed_endpoints,78336
+tsa_eco3,wire_length_um,5.94159e+06
 tsa_lp,bench_cycles_per_packet,24
 tsa_lp,bench_verdict_latency,11
-tsa_lp,cell_area_um2,1.24262e+06
+tsa_lp,cell_area_um2,1.2469e+06
 tsa_lp,core_area_um2,5.81692e+06
 tsa_lp,die_area_um2,5.9232e+06
 tsa_lp,excepted_endpoints,28934
 tsa_lp,exceptions,16
-tsa_lp,hold_slack_ns,0.029802
+tsa_lp,hold_slack_ns,0.047389
 tsa_lp,max_delays_ns,8.51
 tsa_lp,period_ns,8.51
-tsa_lp,power_mw,16.6285
-tsa_lp,setup_slack_ns,0.700112
+tsa_lp,power_mw,16.5208
+tsa_lp,setup_slack_ns,0.556559
 tsa_lp,synth_cells,42479
 tsa_lp,timed_endpoints,78404
-tsa_lp,wire_length_um,5.89899e+06
+tsa_lp,wire_length_um,5.93923e+06
