@@ -181,12 +181,12 @@ drops into the same floorplan under the same budgets.
    * - item
      - base
      - low-power build
-   * - power on the bench's workload, typical corner
-     - 29.02 mW
-     - 16.81 mW
-   * - static IR drop, worst rail
-     - 0.30%
-     - 0.22%
+   * - power on the bench's workload, typical corner (signoff-14)
+     - 29.41 mW
+     - 16.52 mW
+   * - static IR drop, worst rail (signoff-14)
+     - 0.31%
+     - 0.31%
    * - hand-off views
      - ``build/handoff/base``
      - ``build/handoff/lp``, with the base's ``tsa_func.sdc`` and
@@ -228,12 +228,12 @@ on, the constraints, the port budgets and the clocks are the base's.
      - 32 of ``VDD`` from x = 61.48 um and 32 of ``VSS`` from x = 23.68 um,
        at 75.6 um, and one more ``VSS`` strap in four pieces at
        x = 2,397.74 um; the memories have Metal5 straps of their own
-   * - power on the bench's workload, typical corner
-     - 29.02 mW (base), 16.81 mW (low-power build)
-     - 17.38 mW
-   * - static IR drop, worst rail
-     - 0.30% (base), 0.22% (low-power build)
-     - 0.075%
+   * - power on the bench's workload, typical corner (signoff-14)
+     - 29.41 mW (base), 16.52 mW (low-power build)
+     - 17.18 mW
+   * - static IR drop, worst rail (signoff-14)
+     - 0.31% (base and low-power build)
+     - 0.086%
    * - hand-off views
      - ``build/handoff/base``, ``build/handoff/lp``
      - ``build/handoff/compact``, with the base's ``tsa_func.sdc`` and

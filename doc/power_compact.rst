@@ -1,31 +1,31 @@
-.. written by scripts/power_breakdown.py from signoff-12; do not edit
+.. written by scripts/power_breakdown.py from signoff-14; do not edit
 
-.. list-table:: Power by class, signoff-12
+.. list-table:: Power by class, signoff-14
    :header-rows: 1
 
    * - class
      - mW
      - share
    * - clock
-     - 6.29
-     - 36.2%
+     - 6.12
+     - 35.7%
    * - sequential
-     - 6.61
-     - 38.0%
+     - 6.60
+     - 38.4%
    * - combinational
-     - 4.00
-     - 23.0%
+     - 3.97
+     - 23.1%
    * - macro
      - 0.48
      - 2.8%
    * - leakage
      - 0.02
      - 0.1%
-   * - total (internal 10.23, switching 7.14)
-     - 17.38
+   * - total (internal 9.91, switching 7.24)
+     - 17.18
      - 100%
 
-.. list-table:: Power by unit (mW), signoff-12
+.. list-table:: Power by unit (mW), signoff-14
    :header-rows: 1
 
    * - unit
@@ -41,15 +41,15 @@
      - fill and tap
      - total
    * - u_passthru
-     - 3.04
+     - 3.02
      - 0.00
      - 0.00
      - 0.00
      - 0.00
      - 0.12
-     - 1.63
+     - 1.61
      - 0.00
-     - 0.16
+     - 0.19
      - 0.00
      - 4.94
    * - (top)
@@ -58,74 +58,74 @@
      - 0.00
      - 0.00
      - 0.00
-     - 3.71
-     - 0.23
-     - 0.55
-     - 0.27
+     - 3.51
+     - 0.28
+     - 0.56
      - 0.00
-     - 4.76
+     - 0.00
+     - 4.35
    * - u_section
-     - 1.27
-     - 0.35
+     - 1.30
+     - 0.38
      - 0.00
      - 0.16
-     - 0.56
+     - 0.59
      - 0.05
      - 0.05
      - 0.00
      - 0.01
      - 0.00
-     - 2.45
+     - 2.54
    * - u_ingress
-     - 1.15
-     - 0.24
+     - 1.12
+     - 0.34
      - 0.00
      - 0.03
-     - 0.30
+     - 0.34
      - 0.02
-     - 0.36
-     - 0.06
+     - 0.46
+     - 0.01
+     - 0.01
      - 0.00
-     - 0.00
-     - 2.16
+     - 2.33
    * - u_check
      - 0.60
-     - 0.49
+     - 0.40
      - 0.39
-     - 0.05
-     - 0.15
+     - 0.04
+     - 0.14
      - 0.03
      - 0.02
      - 0.00
      - 0.00
      - 0.00
-     - 1.73
+     - 1.62
    * - u_lookup
      - 0.22
      - 0.14
      - 0.06
      - 0.08
-     - 0.06
-     - 0.03
+     - 0.07
+     - 0.02
      - 0.02
      - 0.00
      - 0.00
      - 0.00
-     - 0.60
+     - 0.61
    * - u_pcr
      - 0.17
-     - 0.13
+     - 0.18
      - 0.03
      - 0.05
      - 0.04
-     - 0.03
+     - 0.02
      - 0.01
      - 0.00
      - 0.00
      - 0.00
-     - 0.47
+     - 0.50
    * - u_regs
-     - 0.11
+     - 0.12
      - 0.00
      - 0.00
      - 0.04
@@ -133,11 +133,11 @@
      - 0.02
      - 0.01
      - 0.00
+     - 0.01
      - 0.00
-     - 0.00
-     - 0.19
+     - 0.20
    * - u_evq
-     - 0.03
+     - 0.02
      - 0.01
      - 0.00
      - 0.02
@@ -173,35 +173,35 @@
      - 0.00
      - 0.01
    * - total
-     - 6.60
-     - 1.37
+     - 6.59
+     - 1.44
      - 0.48
      - 0.43
-     - 1.12
-     - 4.01
-     - 2.33
-     - 0.61
-     - 0.44
+     - 1.18
+     - 3.80
+     - 2.45
+     - 0.57
+     - 0.22
      - 0.00
-     - 17.38
+     - 17.18
 
-.. list-table:: The clock's split, signoff-12
+.. list-table:: The clock's split, signoff-14
    :header-rows: 1
 
    * - part
      - mW
    * - tree ahead of the clock gates (clk)
-     - 3.80
+     - 3.59
    * - tree behind the clock gates
-     - 1.12
+     - 1.18
    * - clock gate cells
      - 0.43
    * - tree ahead of the clock gates (pclk)
-     - 0.22
+     - 0.21
    * - registers' own clock and data power (in sequential)
-     - 6.61
+     - 6.60
 
-.. list-table:: Registers by unit, signoff-12
+.. list-table:: Registers by unit, signoff-14
    :header-rows: 1
 
    * - unit
@@ -215,21 +215,21 @@
      - 290
      - 0
      - 0%
-     - 3.04
+     - 3.02
      - 0
      - 0.00
    * - u_section
      - 4678
      - 4655
      - 96%
-     - 1.27
+     - 1.30
      - 23
      - 0.12
    * - u_ingress
      - 733
      - 708
      - 87%
-     - 1.15
+     - 1.12
      - 21
      - 0.11
    * - u_check
@@ -240,8 +240,8 @@
      - 17
      - 0.09
    * - u_lookup
-     - 1139
-     - 1129
+     - 1138
+     - 1128
      - 97%
      - 0.22
      - 10
@@ -257,14 +257,14 @@
      - 2224
      - 2193
      - 99%
-     - 0.11
+     - 0.12
      - 12
      - 0.06
    * - u_evq
      - 653
      - 652
      - 100%
-     - 0.03
+     - 0.02
      - 1
      - 0.01
    * - u_core_rst
@@ -289,14 +289,14 @@
      - 1
      - 0.01
    * - spare cells
-     - 26
+     - 25
      - 0
      - 100%
      - 0.00
      - 0
      - 0.00
 
-.. list-table:: Memory accesses per packet, signoff-12 (24.46 cycles a packet, 3001 packets)
+.. list-table:: Memory accesses per packet, signoff-14 (24.46 cycles a packet, 3001 packets)
    :header-rows: 1
 
    * - memory
@@ -391,7 +391,7 @@
      - 80.0
      - 0.00
 
-.. list-table:: Wide data paths, signoff-12
+.. list-table:: Wide data paths, signoff-14
    :header-rows: 1
 
    * - path
@@ -399,29 +399,29 @@
      - registers (mW)
    * - payload into the section banks (section align)
      - 0.11
-     - 0.48
+     - 0.50
    * - section prepare and CRC
      - 0.02
      - 0.15
    * - section track
      - 0.01
-     - 0.27
+     - 0.28
    * - section bank interfaces
-     - 0.20
+     - 0.23
      - 0.09
    * - section records and verdict
      - 0.00
      - 0.03
    * - ingress payload and records
-     - 0.24
-     - 1.15
+     - 0.34
+     - 1.12
    * - event queue records
      - 0.01
-     - 0.03
+     - 0.02
    * - checker bank interfaces
-     - 0.35
+     - 0.26
      - 0.49
    * - 144-bit pass-through: buffers and port buffers on its nets
-     - 1.63
-     - 3.04
+     - 1.61
+     - 3.02
 

@@ -1,31 +1,31 @@
-.. written by scripts/power_breakdown.py from signoff-12; do not edit
+.. written by scripts/power_breakdown.py from signoff-14; do not edit
 
-.. list-table:: Power by class, signoff-12
+.. list-table:: Power by class, signoff-14
    :header-rows: 1
 
    * - class
      - mW
      - share
    * - clock
-     - 6.42
-     - 38.2%
+     - 6.08
+     - 36.8%
    * - sequential
-     - 6.60
-     - 39.3%
+     - 6.55
+     - 39.6%
    * - combinational
-     - 3.30
-     - 19.7%
+     - 3.42
+     - 20.7%
    * - macro
      - 0.48
      - 2.9%
    * - leakage
      - 0.02
      - 0.1%
-   * - total (internal 10.24, switching 6.55)
-     - 16.81
+   * - total (internal 9.96, switching 6.54)
+     - 16.52
      - 100%
 
-.. list-table:: Power by unit (mW), signoff-12
+.. list-table:: Power by unit (mW), signoff-14
    :header-rows: 1
 
    * - unit
@@ -40,68 +40,68 @@
      - hold buffers
      - fill and tap
      - total
-   * - u_passthru
-     - 3.00
-     - 0.00
-     - 0.00
-     - 0.00
-     - 0.00
-     - 0.11
-     - 1.39
-     - 0.00
-     - 0.19
-     - 0.00
-     - 4.70
    * - (top)
      - 0.00
      - 0.00
      - 0.00
      - 0.00
      - 0.00
-     - 3.78
-     - 0.24
-     - 0.34
-     - 0.17
+     - 3.34
+     - 0.64
+     - 0.41
      - 0.00
-     - 4.53
+     - 0.00
+     - 4.40
+   * - u_passthru
+     - 2.96
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.00
+     - 0.09
+     - 1.06
+     - 0.00
+     - 0.20
+     - 0.00
+     - 4.32
    * - u_section
-     - 1.27
-     - 0.59
+     - 1.26
+     - 0.62
      - 0.00
      - 0.16
-     - 0.56
+     - 0.52
+     - 0.04
      - 0.05
-     - 0.06
      - 0.00
      - 0.00
      - 0.00
-     - 2.69
+     - 2.66
    * - u_ingress
-     - 1.19
-     - 0.23
+     - 1.18
+     - 0.26
      - 0.00
      - 0.03
-     - 0.23
-     - 0.01
-     - 0.01
-     - 0.31
+     - 0.36
+     - 0.02
+     - 0.17
+     - 0.22
+     - 0.04
      - 0.00
-     - 0.00
-     - 2.02
+     - 2.28
    * - u_check
      - 0.60
      - 0.36
      - 0.39
-     - 0.04
-     - 0.15
+     - 0.05
+     - 0.16
+     - 0.03
      - 0.02
-     - 0.01
      - 0.00
      - 0.00
      - 0.00
-     - 1.59
+     - 1.60
    * - u_lookup
-     - 0.22
+     - 0.23
      - 0.11
      - 0.06
      - 0.08
@@ -111,10 +111,10 @@
      - 0.00
      - 0.00
      - 0.00
-     - 0.57
+     - 0.58
    * - u_pcr
      - 0.17
-     - 0.13
+     - 0.12
      - 0.03
      - 0.05
      - 0.03
@@ -128,14 +128,14 @@
      - 0.11
      - 0.00
      - 0.00
-     - 0.05
-     - 0.00
      - 0.04
      - 0.00
+     - 0.03
      - 0.00
      - 0.00
      - 0.00
-     - 0.20
+     - 0.00
+     - 0.19
    * - u_evq
      - 0.02
      - 0.00
@@ -173,35 +173,35 @@
      - 0.00
      - 0.01
    * - total
-     - 6.60
-     - 1.44
+     - 6.54
+     - 1.47
      - 0.48
      - 0.43
-     - 1.05
-     - 4.05
-     - 1.75
-     - 0.65
-     - 0.36
+     - 1.14
+     - 3.59
+     - 1.97
+     - 0.64
+     - 0.25
      - 0.00
-     - 16.81
+     - 16.52
 
-.. list-table:: The clock's split, signoff-12
+.. list-table:: The clock's split, signoff-14
    :header-rows: 1
 
    * - part
      - mW
    * - tree ahead of the clock gates (clk)
-     - 3.66
+     - 3.32
    * - tree behind the clock gates
-     - 1.05
+     - 1.14
    * - clock gate cells
      - 0.43
    * - tree ahead of the clock gates (pclk)
-     - 0.39
+     - 0.27
    * - registers' own clock and data power (in sequential)
-     - 6.60
+     - 6.55
 
-.. list-table:: Registers by unit, signoff-12
+.. list-table:: Registers by unit, signoff-14
    :header-rows: 1
 
    * - unit
@@ -215,21 +215,21 @@
      - 290
      - 0
      - 0%
-     - 3.00
+     - 2.96
      - 0
      - 0.00
    * - u_section
      - 4678
      - 4655
      - 96%
-     - 1.27
+     - 1.26
      - 23
      - 0.12
    * - u_ingress
      - 733
      - 708
      - 87%
-     - 1.19
+     - 1.18
      - 21
      - 0.11
    * - u_check
@@ -240,10 +240,10 @@
      - 17
      - 0.09
    * - u_lookup
-     - 1139
-     - 1129
+     - 1138
+     - 1128
      - 97%
-     - 0.22
+     - 0.23
      - 10
      - 0.05
    * - u_pcr
@@ -296,7 +296,7 @@
      - 0
      - 0.00
 
-.. list-table:: Memory accesses per packet, signoff-12 (24.46 cycles a packet, 3001 packets)
+.. list-table:: Memory accesses per packet, signoff-14 (24.46 cycles a packet, 3001 packets)
    :header-rows: 1
 
    * - memory
@@ -391,7 +391,7 @@
      - 80.0
      - 0.00
 
-.. list-table:: Wide data paths, signoff-12
+.. list-table:: Wide data paths, signoff-14
    :header-rows: 1
 
    * - path
@@ -407,21 +407,21 @@
      - 0.01
      - 0.28
    * - section bank interfaces
-     - 0.43
+     - 0.47
      - 0.09
    * - section records and verdict
      - 0.00
      - 0.03
    * - ingress payload and records
-     - 0.23
-     - 1.19
+     - 0.26
+     - 1.18
    * - event queue records
      - 0.00
      - 0.02
    * - checker bank interfaces
      - 0.27
-     - 0.50
+     - 0.49
    * - 144-bit pass-through: buffers and port buffers on its nets
-     - 1.39
-     - 3.00
+     - 1.06
+     - 2.96
 

@@ -23,15 +23,19 @@ once ``make signoff`` has run whole over all seven configurations with
 - Clock tree: the flow's RC settings now take the LEF's cut resistances and
   scale each corner's capacitance as sign-off does (run tree-2), and each
   memory branch aims at the lead that its signed-off lead meets the plan
-  with. On the mended RTL two leads miss the plan by 8 and 20 ps, listed.
+  with, chosen a second time with every other branch in place (mend-2).
+  After routing, the five leaf buffers whose wrapper registers arrive
+  early take a delay cell (``flow/compact/tree_eco.tcl``), which brought
+  the signed-off skew from 0.278 to 0.240 ns.
+- Floorplan: memory halos of 10 um and the west channels closed to the
+  placer (mend-2).
 - Sign-off on the mended RTL: ``SIGNOFF PASS`` at every corner of both
-  modes, setup +0.477 ns, hold +0.068 ns, static IR drop 0.075%, 17.38 mW
-  against at most 17.4 (signoff-12); the final netlist ``EQUIVALENT`` to
-  its RTL; the own checks pass but for the listed tree and density bins.
+  modes, setup +0.249 ns, hold +0.081 ns, static IR drop 0.086%, 17.18 mW
+  against at most 17.4 (signoff-14); the final netlist ``EQUIVALENT`` to
+  its RTL; the own checks pass but for the listed cell density.
 - Hand-off views with the new outline, pins, pin order and port budgets,
-  models checked against flat timing within 7.1 ps on the mended layout,
-  and integration notes
-  that give the top what changes.
+  models checked against flat timing on the layout of signoff-14, and
+  integration notes that give the top what changes.
 - Constraints: in the shift mode a scan port now takes its chain's clock
   through hold delay cells too, as the grade's constraints already did, so
   the hand-off copies of ``tsa_shift.sdc`` change for every configuration
@@ -43,9 +47,14 @@ once ``make signoff`` has run whole over all seven configurations with
   a section found too long in the beat that abandons it and a pointer that
   ends at a beat's last byte give their abandon records; a slot's first
   trusted packet after TEI packets is checked as a first packet; the event
-  arbiter grants in every cycle while ``evt_ready`` is low. Each has bench
-  steps, and every configuration was laid out again (runs mend-1 and
-  signoff-12). The 143 MHz grade is not signed off on the mended RTL.
+  arbiter grants in every cycle while ``evt_ready`` is low; a slot's first
+  trusted packet is told by the trusted mark, bit 32 of its checker low
+  word, so that no saturated count decides it (the word's PID 0 mark goes,
+  and the absence scan takes PID 0 from the entry's key). Each has bench
+  steps, and every configuration was laid out again (runs mend-1, mend-2)
+  and signed off (signoff-14).
+- Clock trees of every configuration meet their plan on the signed-off
+  extraction; the density check now counts every placed cell but fill.
 
 Release 2.1
 -----------

@@ -275,12 +275,13 @@ Layout of revision 3
 --------------------
 
 Revision 3 is a metal-only change on revision 2's routed layout. Its patch
-(15 gates and the two flops of the bit) is built from spare cells: 16
-spare gates of two grid groups and of the groups beside the register file,
-and two spare scan flops beside the register file, which join existing
-clock leaves, reset nets and scan chains of their domains by wiring alone.
-Every cell, filler and tap of revision 2 stays where it is, and 48 nets
-are rerouted. The ECO flow's reference and run eco-3 give the mapping.
+(15 gates and the two flops of the bit) is built from spare cells: 20
+spare gates of grid groups and of the groups beside the register file, a
+spare buffer that takes one patch input off a net already at the fanout
+limit of 8, and two spare scan flops beside the register file, which join
+existing clock leaves, reset nets and scan chains of their domains by
+wiring alone. Every cell, filler and tap of revision 2 stays where it is,
+and 58 nets are rerouted. The ECO flow's reference and run eco-3 give the mapping.
 
 Testbench
 ---------

@@ -1595,8 +1595,11 @@ skew bound of 0.15 ns, memory branches that lead their registers by
 1.0 +/- 0.1 ns, insertion delay of 2.3 ns or less and skew of 0.25 ns or
 less at the slow corner. Its leaves aim at a slew of 125 ps at the slow
 corner instead of 84 ps, so each leaf buffer gathers its eight pins over a
-wider area and the trunk ahead of the gates needs fewer of them. The clock
-ports' root buffers are moved beside their pins once the tree is built.
+wider area and the trunk ahead of the gates needs fewer of them. Its
+memory branches aim at 0.95 ns, which takes off the mean 0.048 ns by which
+the signed-off leads of a layout aimed at 1.0 ns exceeded the flow's
+reading (run mend-2). The clock ports' root buffers are moved beside their
+pins once the tree is built.
 
 .. list-table:: Tree of the low-power build at the slow corner, signed-off extraction
    :header-rows: 1
@@ -1605,30 +1608,28 @@ ports' root buffers are moved beside their pins once the tree is built.
      - ``clk``
      - ``pclk``
    * - registers
-     - 11,368
+     - 11,367
      - 1,123
    * - insertion delay, at most
-     - 2.152 ns
-     - 1.472 ns
+     - 2.034 ns
+     - 1.687 ns
    * - skew among registers
-     - 0.249 ns
-     - 0.078 ns
+     - 0.220 ns
+     - 0.094 ns
    * - memory leads
-     - 0.999 to 1.201 ns
+     - 0.943 to 1.045 ns
      -
 
-Checker bank 0's memories lead by 1.151 and 1.201 ns, over the plan's
-1.1 ns. They stand as a listed miss, and setup and hold pass at every
-corner with them. Every other target is met.
+Every target of the plan is met.
 
 Results of the low-power build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The build's whole sign-off run ends in ``SIGNOFF PASS`` with +0.842 ns of
-setup slack at the slow corner and +0.044 ns of hold slack at the fast one,
-a static IR drop of 0.22% and 16.81 mW on the workload, 42% below the
-base's 29.02 mW (signoff-12). The recovered power cost no slack: the base
-signed off with +0.541 ns. The tables below come from that run.
+The build's whole sign-off run ends in ``SIGNOFF PASS`` with +0.557 ns of
+setup slack at the slow corner and +0.047 ns of hold slack at the fast one,
+a static IR drop of 0.31% and 16.52 mW on the workload, 44% below the
+base's 29.41 mW (signoff-14). The recovered power cost no slack: the base
+signed off with +0.370 ns. The tables below come from that run.
 
 .. include:: power_lp.rst
 
@@ -1636,7 +1637,8 @@ On release 2.0's layouts the pass-through bus was the largest consumer
 (4.43 mW with its buffers) and the trunk of the ``clk`` tree ahead of the
 gates the second (3.70 mW); the registers' own power fell from 13.17 to
 6.57 mW, and the section reassembler's from 10.79 to 2.73 mW. On the
-mended RTL the registers take 6.60 mW against the base's 13.23 mW.
+mended RTL the registers take 6.55 mW against the base's 13.23 mW
+(signoff-14).
 
 Compact derivative
 ------------------
@@ -1776,9 +1778,17 @@ held their registers alone. The pairs are therefore split: the lookup and
 checker bank 0 in the west column with the section memories for contexts 8
 to 15, the PCR pair with checker bank 1 and the section memories for
 contexts 0 to 7 in the east, whose small PCR memories give that column's
-channels 48 um more height. The middle 70 um of every channel is a soft
-blockage that the placer keeps clear for the wires that leave the channel,
-and that legalization may still use.
+channels 48 um more height. The middle 70 um of every east channel is a
+soft blockage that the placer keeps clear for the wires that leave the
+channel, and that legalization may still use. The west channels hold only
+their wrapper registers and port cells: their whole height is a soft
+blockage, since open to the placer they took 39 to 41% of their rows
+against the plan's 35%, and lookup logic that spread into the section
+channel wired past two memories along the die's west edge, where one
+vertical edge stayed a track over. The memories keep placement halos of
+10 um, the rows' keep-out, where the kit's 40 um halos took 40 um along each
+column and at each channel's memory edges from the placer and filled the
+band to 74 to 77% at placement (run mend-2).
 
 The inner mouth of each channel is a placement blockage 40 um deep on both
 sides of the column's edge, across the halos, and on the band's side it
@@ -1805,7 +1815,7 @@ bank 1 channels, has 384 um. With the street in the band's middle that part
 held 64%, and one edge beside a mouth's corner stayed full after repair. At
 300 um four edges at the PCR channel's west mouth stayed a track over.
 
-.. list-table:: Regions and density on the final layout
+.. list-table:: Regions and density on the final layout (signoff-14), every placed cell but fill counted
    :header-rows: 1
 
    * - region
@@ -1814,23 +1824,23 @@ held 64%, and one edge beside a mouth's corner stayed full after repair. At
      - planned density
    * - west channels (lookup, sections 8 to 15, checker bank 0)
      - 145,301 um2 each
-     - their wrapper registers and port cells, 19.4 to 19.8%
+     - their wrapper registers and port cells, 23.5 to 24.6%
      - 12 to 35%
    * - east channels (sections 0 to 7, PCR, checker bank 1)
      - 183,851 to 186,816 um2
-     - PCR and checker logic, the event queue, 41.6 to 44.4%
+     - PCR and checker logic, the event queue, 55.4 to **59.3%**
      - 30 to 55%
    * - band, west part (270 um)
      - 492,206 um2
-     - lookup, ingress, section, register file, 60.9%
+     - lookup, ingress, section, register file, 64.5%
      - 45 to 70%
    * - band, east part (384 um)
      - 698,592 um2
-     - section, checker, register file, 67.4%
+     - section, checker, register file, **72.5%**
      - 45 to 70%
    * - street (130 um)
      - 234,542 um2
-     - pass-through stages and their buffers, 7.9%
+     - pass-through stages and their buffers, 10.4%
      - 5 to 15%
 
 The planned densities follow the first placements, which showed where the
@@ -1935,6 +1945,19 @@ that lead their wrapper registers, and the clock ports' root buffers beside
 their pins. Its skew bound is 0.10 ns, since at the low-power build's
 0.15 ns the first routed tree's signed-off skew was 0.271 ns.
 
+With the west channels closed to the placer, the wrapper registers of
+section memories 2 and 3 sit alone on five short leaf nets beside their
+pins and arrive about 0.04 ns before the rest of the tree once routed,
+which the tree's estimate does not show (skew 0.160 ns at the tree, 0.278 ns
+signed off). After routing, a leaf buffer whose every register lies more
+than 0.23 ns under the latest register on the flow's extraction scaled as
+sign-off's slow corner takes the shortest delay cell that lifts its
+registers over that floor and keeps them under the latest
+(``flow/compact/tree_eco.tcl``); the five buffers became
+``sg13g2_dlygate4sd1_1`` in their places, and only their six nets were
+rerouted. A weaker buffer does not serve, since it unloads the net above it
+and its registers arrive earlier still.
+
 The flow's estimates and extraction take the technology LEF's cut
 resistances and scale each corner's capacitance as sign-off does
 (``flow/parasitics.tcl``), from the comparison of the two extractions on
@@ -1972,15 +1995,19 @@ Results of the compact derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The derivative's sign-off run ends in ``SIGNOFF PASS`` in its outline of
-4,442,244 um2 with +0.477 ns of setup slack at the slow corner, +0.068 ns
-of hold slack at the fast one, a static IR drop of 0.075% and 17.38 mW on
-the workload (signoff-12). The tables below come from that run.
+4,442,244 um2 with +0.249 ns of setup slack at the slow corner, +0.081 ns
+of hold slack at the fast one, a static IR drop of 0.086% and 17.18 mW on
+the workload against at most 17.4 mW (signoff-14). The tables below come
+from that run.
 
 .. include:: power_compact.rst
 
-On the signed-off extraction the tree's insertion delay is 2.218 ns and
-its skew 0.239 ns, within the plan, and ten of the twelve memory leads lie
-within 1.0 +/- 0.1 ns. Checker bank 0's low memory leads by 1.120 ns and
-the PCR state memory by 0.892 ns, a listed miss. Every region holds the
-density planned for it, and 22 bins of 100 um in the band exceed 80%, the
-densest 90.6%, a listed miss; the layout routes with no violation.
+On the signed-off extraction the tree's insertion delay is 2.129 ns, its
+skew 0.240 ns and its memory leads 0.922 to 1.062 ns, all within the plan.
+Counted with every placed cell but fill, 34 bins of 100 um exceed 80%, the
+densest 96.2% at (1810, 1311) um at section memory 1's pin edge, and the
+PCR, section 0 and 1 and checker bank 1 channels and the band's east part
+exceed their planned densities, a listed miss; the layout routes with no
+violation. A bin at an east memory's pin edge holds only the 10 or 11 rows
+next to the pins, which its wrapper registers, their buffers and the
+unit's registers fill.

@@ -368,3 +368,40 @@ this folder, under the run's name.
      - 0
      -
      - ``signoff-12.rst``
+   * - signoff-13
+     - 5500ac5, 10a70bd (working checkout)
+     - whole sign-off runs of the 143 MHz grade on two layouts of the first
+       mends
+     - +0.070 / +0.064 (sign-off)
+     - 0
+     - +0.073 / +0.062 (sign-off)
+     - 0
+     - 0
+     -
+     - ``signoff-13.rst``
+   * - mend-2
+     - 8825ade to 02d6a59, c61b3d3
+     - every configuration laid out again for the trusted mark; the memory
+       branches chosen a second time; the grade's Metal4 and the low-power
+       build's Metal5 reserves; the compact derivative's halos and closed
+       west channels; revisions carried onto the new base; the compact
+       derivative's skew ECO and density trials
+     - +0.811 / +0.113 / +0.715 / +0.615 (base, grade after its ECO,
+       low-power, compact; flow)
+     - 0
+     - +0.059 / +0.028 / +0.050 / +0.038
+     - 1 to 3 edges before each fix; 0 after
+     - 0
+     - 1,244,221 (base, sign-off)
+     - ``mend-2.rst``
+   * - signoff-14
+     - c246cca to c61b3d3 (working checkout)
+     - whole sign-off run of each configuration on the layouts of mend-2
+     - +0.370 / +0.370 / +0.369 / +0.368 / +0.103 / +0.557 / +0.249 (base,
+       revisions 1 to 3, grade, low-power, compact; sign-off)
+     - 0
+     - +0.066 / +0.066 / +0.066 / +0.066 / +0.034 / +0.047 / +0.081
+     - 0
+     - 0
+     -
+     - ``signoff-14.rst``
