@@ -273,11 +273,10 @@ figure at all. Each comparison has 1,181 figures. Twenty ports have no path
 on either side: ``apb_paddr[1:0]`` and ``tod_time[15:0]``, which the logic
 doesn't read, and ``scan_en`` and ``test_mode``, which case analysis holds.
 
-The run of ``make handoff`` on the sign-off runs' parasitics (523 s on
-four threads, and ``make handoff-models-eco3`` for revision 3) gave the
-following worst differences, model minus flat
-timing in ps, over both modes and every figure of a group. The listed reset
-arcs are left out.
+The runs of ``make handoff-models-NAME`` for the base and revisions 1 to 3
+on the parasitics of signoff-14 gave the following worst differences,
+model minus flat timing in ps, over both modes and every figure of a group.
+The listed reset arcs are left out.
 
 .. list-table:: Worst difference of the models from flat timing, in ps
    :header-rows: 1
@@ -293,121 +292,121 @@ arcs are left out.
      - clocks
    * - base
      - ``slow_1p08V_125C``
-     - +5.3
-     - +4.5
-     - +5.8
      - +5.1
-     - +11.4
-     - +9.6
-     - +0.8
+     - +4.2
+     - +6.2
+     - +5.1
+     - -11.8
+     - +9.3
+     - +1.0
    * - base
      - ``typ_1p20V_25C``
-     - +4.8
-     - +4.0
-     - +4.7
-     - +4.8
-     - +8.3
-     - -9.4
-     - +0.8
-   * - base
-     - ``fast_1p32V_m40C``
-     - +4.2
-     - +3.4
-     - +4.2
-     - -4.7
-     - +7.0
-     - +8.9
-     - +0.5
-   * - revision 1
-     - ``slow_1p08V_125C``
-     - +5.3
-     - +4.5
-     - +5.8
-     - +5.1
-     - +11.4
-     - +9.9
-     - +0.8
-   * - revision 1
-     - ``typ_1p20V_25C``
-     - +4.8
-     - +4.0
-     - +4.7
-     - +4.8
-     - +8.3
-     - -9.5
-     - +0.8
-   * - revision 1
-     - ``fast_1p32V_m40C``
-     - +4.2
-     - +3.4
-     - +4.2
-     - -4.7
-     - +7.0
-     - +9.0
-     - +0.5
-   * - revision 2
-     - ``slow_1p08V_125C``
-     - +5.3
      - +4.6
-     - +5.8
+     - +3.9
+     - +5.0
+     - +4.7
+     - -9.3
+     - -8.7
+     - +0.7
+   * - base
+     - ``fast_1p32V_m40C``
+     - +4.3
+     - +3.8
+     - +4.4
+     - +5.0
+     - -6.1
+     - +8.7
+     - +0.6
+   * - revision 1
+     - ``slow_1p08V_125C``
      - +5.1
-     - +11.4
-     - +9.5
-     - +0.8
+     - +4.3
+     - +6.2
+     - +5.1
+     - -11.8
+     - +8.7
+     - +1.0
+   * - revision 1
+     - ``typ_1p20V_25C``
+     - +4.6
+     - +4.1
+     - +5.0
+     - +4.7
+     - -9.3
+     - -8.6
+     - +0.7
+   * - revision 1
+     - ``fast_1p32V_m40C``
+     - +4.3
+     - +3.8
+     - +4.4
+     - +4.9
+     - -6.1
+     - +8.6
+     - +0.6
+   * - revision 2
+     - ``slow_1p08V_125C``
+     - +5.1
+     - +4.4
+     - +6.2
+     - +5.1
+     - -11.8
+     - +9.0
+     - +1.0
    * - revision 2
      - ``typ_1p20V_25C``
-     - +4.8
+     - +4.6
      - +4.1
+     - +5.0
      - +4.7
-     - +4.8
-     - +8.4
-     - -9.5
-     - +0.8
+     - -9.3
+     - +8.7
+     - +0.6
    * - revision 2
      - ``fast_1p32V_m40C``
-     - +4.2
-     - +3.4
-     - +4.2
-     - -4.7
-     - +6.9
-     - +9.0
-     - +0.5
+     - +4.3
+     - +3.8
+     - +4.5
+     - +4.9
+     - -6.0
+     - +8.7
+     - +0.6
    * - revision 3
      - ``slow_1p08V_125C``
-     - +5.3
-     - +4.4
-     - +5.8
      - +5.1
-     - +11.4
-     - +9.5
-     - +0.9
+     - +4.3
+     - +6.2
+     - +5.1
+     - +11.8
+     - +8.8
+     - +1.0
    * - revision 3
      - ``typ_1p20V_25C``
-     - +4.8
-     - +4.0
+     - +4.6
+     - +4.1
+     - +5.0
      - +4.7
-     - +4.9
-     - +8.4
-     - -9.5
-     - +0.8
+     - -9.3
+     - -8.7
+     - +0.7
    * - revision 3
      - ``fast_1p32V_m40C``
-     - +4.2
-     - +3.4
-     - +4.2
-     - -4.7
-     - +7.0
-     - +9.0
-     - +0.5
+     - +4.3
+     - +3.8
+     - +4.5
+     - +4.9
+     - -6.0
+     - +8.7
+     - +0.6
 
-The largest, +11.4 ps, is the setup requirement of ``apb_pwdata[25]`` at
-the slow corner, where the tolerance is 27 ps. Every other figure lies
-within 9.6 ps. The clock-to-output figures agree because the wrapper's derates
-reach the model's arcs. Without them every output would arrive 5% of its
-arc too early for setup and too late for hold (0.14 ns on ``evt_data[0]``
-at the slow corner). The clock tree arcs agree with flat timing within
-0.3 ps, and at zero transition they give the least and greatest figures of
-the clock latency table above.
+The largest, -11.8 ps, is the hold requirement of ``apb_paddr[9]`` at
+the slow corner, where the tolerance is 29 ps, in the base and every
+revision. Every other figure of the base lies within 11.1 ps
+(``apb_paddr[8]`` setup). The clock-to-output figures agree because the
+wrapper's derates reach the model's arcs. Without them every output would
+arrive 5% of its arc too early for setup and too late for hold (0.14 ns on
+``evt_data[0]`` at the slow corner). The clock latency figures agree with
+flat timing within 1.0 ps.
 
 Only the setup requirements of ``rst_n`` and ``presetn`` lie outside the
 tolerance, at every corner and in both modes. The model writer takes the
@@ -417,7 +416,7 @@ clock latency, so against that bound the model is optimistic by the delay
 to their synchronizers (to the flops themselves in shift). Both are listed
 with this cause, and the integration notes tell the top to take the
 insertion delay off the bound. The base gives the following, and the ECO
-revisions are within 1 ps of it.
+revisions are within 10 ps of it.
 
 .. list-table:: Setup requirement of the reset inputs in the base, model minus flat timing, in ns
    :header-rows: 1
@@ -429,29 +428,29 @@ revisions are within 1 ps of it.
      - ``fast_1p32V_m40C``
    * - ``rst_n``, ``clk``
      - functional
-     - -1.886
-     - -1.248
-     - -0.885
+     - -1.890
+     - -1.241
+     - -0.868
    * - ``rst_n``, ``clk``
      - shift
-     - -1.833
-     - -1.209
-     - -0.850
+     - -1.963
+     - -1.273
+     - -0.873
    * - ``presetn``, ``clk``
      - both
-     - -1.867
-     - -1.214
-     - -0.848
+     - -1.933
+     - -1.263
+     - -0.877
    * - ``presetn``, ``pclk``
      - functional
-     - -1.414
-     - -0.909
-     - -0.624
+     - -1.391
+     - -0.897
+     - -0.622
    * - ``presetn``, ``pclk``
      - shift
-     - -1.473
-     - -0.937
-     - -0.632
+     - -1.398
+     - -0.905
+     - -0.624
 
 Pin order and port budgets
 --------------------------
@@ -502,39 +501,52 @@ Every check has a case that must fail, which ``make handoff-case`` and
      - the base's typical functional model with both tables of the setup
        arc from ``ts_data[0]`` 0.3 ns higher
 
-The grade's models agree with its flat timing within 11.5 ps (``ts_ready``)
-but for ``scan_in[1]``, whose setup and hold requirements differ by 15.1
-and 17.7 ps at the fast corner, 1.2% of the delay behind them. That port's
-buffer stands 1,450 um from its pin, on the way to its chain's first flop in
-the PCR state memory's wrapper, so the port's own net carries 0.148 pF,
-which the model's input tables interpolate; the figure is listed with that
-cause for the grade alone. The grade's reset inputs are optimistic under
-their 7.00 ns budget by up to 2.30 ns at the slow corner, for the reason
-given above. These figures come from ``make handoff-text-g143
-handoff-models-g143`` on the clean build of signoff-6 with its parasitics.
+The grade's models agree with its flat timing within 8.5 ps
+(``scan_in[4]``) but for ``apb_pwdata[26]`` to ``[28]``, whose hold
+requirements and the setup requirement of ``[28]`` differ by up to
+18.9 ps at the slow corner. Their input buffers stand 1,450 to 1,470 um
+from their pins, where placement left them, so the port nets carry 0.20 to
+0.22 pF, whose input tables the model interpolates; the four figures are
+listed with that cause for the grade alone. The grade's reset inputs are
+optimistic under their 7.00 ns budget by up to 2.33 ns at the slow corner,
+for the reason given above. These figures come from ``make
+handoff-text-g143 handoff-models-g143`` on the layout of signoff-14 with
+its parasitics.
 
-The low-power build's models agree with its flat timing within 5.0 ps
-(``ts_ready``); only the reset inputs are listed, for the reason given
-above. Every port's first or last cell stands within 30 um of its pin, so
-no port net needs a listing. Its pin order and port budgets equal the
-base's, line for line, but for the line that names their source. These
-figures come from ``make handoff-text-lp handoff-models-lp`` on the layout
-of 0edc930 with the parasitics of signoff-lp-3, which signoff-lp-5 extracted
-again identically but for the SPEF's date line.
+The low-power build's models agree with its flat timing within 8.8 ps
+(``apb_prdata[23]``); only the reset inputs are listed, for the reason
+given above. Every port's first or last cell stands within 30 um of its
+pin (29.9 um at most, ``pt_o_data[98]``), so no port net needs a listing.
+Its pin order and port budgets equal the base's, line for line, but for
+the line that names their source. These figures come from ``make
+handoff-text-lp handoff-models-lp`` on the layout of signoff-14 with its
+parasitics.
 
-The compact derivative's models agree with its flat timing within 6.4 ps
-(``apb_paddr[10]`` setup); only the reset inputs are listed, for the reason
-given above. Its abstract has the derivative's outline, 2,433.12 x
-1,825.74 um, and the same 613 pins at their new places, and every port's
-first or last cell stands within 42 um of its pin. Its port budgets equal
-the base's, and its pin order is its own (``handoff/compact``). These
-figures come from ``make handoff-text-compact handoff-models-compact`` on
-the layout of 5bc54b9 with the parasitics of signoff-compact-2.
+The compact derivative's shift models agree with its flat timing within
+3.2 ps; only the reset inputs are listed, for the reason given above. Its
+functional models fail their check at all three corners, on
+``scan_in[15]``. The functional constraints give a scan port the clock of
+the chain behind it by tracing through buffers and inverters, not through
+hold delay cells as the shift and grade constraints do; in this layout the
+hold repair put a delay cell behind ``scan_in[15]``, so its functional
+budget names ``clk`` although its chain runs on ``pclk``. The flat side
+then times the port under the ``clk`` to ``pclk`` bound, the wrapper
+against the model's ``pclk`` check, and the wrapper's path report carries
+the timer's warning that the two clocks share no period, which the check
+cannot read. The committed ``handoff/compact/port_budgets.txt`` is what
+these constraints give, ``clk`` for that port in the functional mode. Its
+abstract has the derivative's outline, 2,433.12 x 1,825.74 um, and the
+same 613 pins at their new places, and every port's first or last cell
+stands within 53 um of its pin (52.4 um at most, ``evt_data[42]``). Its
+port budgets equal the base's but for that line, and its pin order is its
+own (``handoff/compact``). These figures come from ``make
+handoff-text-compact handoff-models-compact`` on the layout of signoff-14
+with its parasitics.
 
 Build
 -----
 
-``make handoff`` runs the text files, the views of the five revisions,
+``make handoff`` runs the text files, the views of the seven configurations,
 the model check of each and the cases. Each revision's views take about
 1.7 minutes and its model check about 1.5 minutes on four threads. It needs
 each revision's whole sign-off run in ``build/signoff``, whose parasitics it
@@ -549,177 +561,174 @@ defined with the other tool commands in ``tools/``.
 Checksums
 ---------
 
-The views of the base, the three revisions, the low-power build and the
-compact derivative below come from ``make handoff-models-NAME`` on the
-layouts of run mend-1, with the parasitics of their sign-off runs in
-signoff-12, and every model check passed: the worst unlisted figure is 10.1
-ps in the base and its revisions, 8.9 ps in the low-power build and 7.1 ps
-in the compact derivative, and the base and its revisions list
-``ts_data[31]`` and ``scan_in[13]`` with their port nets. The views of the
-143 MHz grade were not made on the mended layout, and its sums below are
-those of release 2.1's views, with the older copy of ``tsa_shift.sdc``
-(401246...). The GDS sums include the files' creation dates, and the SPEF
+The views of every configuration below come from ``make
+handoff-models-NAME`` on the layouts of run mend-2 (the compact
+derivative's with its skew ECO), with the parasitics of their sign-off
+runs in signoff-14. Every model check passed but the compact derivative's
+functional one: the worst unlisted figure is 11.8 ps in the base and its
+revisions, 8.5 ps in the grade, which lists ``apb_pwdata[26]`` to
+``[28]`` with their port nets, and 8.8 ps in the low-power build. The GDS sums include the files' creation dates, and the SPEF
 sums the date of the sign-off run in its header, so a rebuilt GDS or a
 later run's SPEF differs in them alone; the ECO flow's start check leaves
 the GDS dates out.
 
-Base (signoff-12):
+Base (signoff-14):
 
 .. code-block:: text
 
-   d314428b360c357fff3017ddd947f5fbe2a1819b52db58a8d51bfb3fdc08ef80  tsa.def
-   af4617420467474819b39faf4d32423506d887d30dff8b50007a48746db15376  tsa.gds
-   cd5718185d8cd9281981b8e22ec15d285ed6e516c3da1149a9ecc6293b8082af  tsa.lef
-   fc86c0227f82418ad31463645deea2eab2bfbd35ff29d4669953149db4e89598  tsa.odb
-   4bee7992281c244493b4a41595ced6d8c3a19c5bfdcb1edd8ad9762d8ef0cb02  tsa.v
-   bc2d8389b4ecf8432dd8a80a4db0b5d7a213c783b814baf627a4a4c51b83f5ce  tsa_clock_latency.txt
-   691d5a3e4a844319f273b2b3c9f12038b63df982f49a13e3dcd53afa4e7e5772  tsa_fast_1p32V_m40C.lib
-   8a43cfe83ee8d34edc35bc7b404851ba0ec9f9157132244168f2f5dd80952b76  tsa_fast_1p32V_m40C.spef
+   94e74bb6f2af1f6452503e0b8e516b5be1a75c6eca101188bc3b09c52111db97  tsa.def
+   a7c39d72f5f2809d238befb6ae114d9c4ec45a8440dfe30533e43bcf509c2e1f  tsa.gds
+   c6e5b6c77973132f9ee59c63b50eccd7fbd99f721442b39b162227d478c79639  tsa.lef
+   48ee1a51d163994f661fa556747fec30493179e21ebfdf66521c565d75fd91c5  tsa.odb
+   acbc73a6e559300c87abf776acc2d836beddca31a920634e179aef1151166d4f  tsa.v
+   4a91c6f8d436b7287c207613d9aac4dca692be376d93f957e4c83c0120395e6c  tsa_clock_latency.txt
+   b6b26286e72cd13754e9f716dd49eda30e1ccf006b9c0ba6de002a63b5f31d95  tsa_fast_1p32V_m40C.lib
+   2964a030a6235e5e3b9929948c29b1488dbc063970c5e2d4b23dacd2d2f98540  tsa_fast_1p32V_m40C.spef
    a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
-   3c42dacb4b21d762a71a1c986d1c44c444f7abe19a533ff665f558133304c3b1  tsa_physical.v
+   d93ab67071c1dea153ea181cbbff60a1e7362efbe570c8e446afcf2a6549e8ab  tsa_physical.v
    ea32d29c3c66726cecca0f9bdfb6d91eb80f54262ecf9ff1bf8e52a49f0846a7  tsa_shift.sdc
-   adece54fc2f26c5f507af68eb99ca409f5eaa5346e41b53283074ca4b0480bda  tsa_shift_fast_1p32V_m40C.lib
-   68891f493ccfa06953e506a3f970d4e391b4a63a5b6c40c5d342b58952ed3f9e  tsa_shift_slow_1p08V_125C.lib
-   8604a0d8c4aa9ff82d29e3434a72618480d42a9d66d2be2d06c20b66f03f8070  tsa_shift_typ_1p20V_25C.lib
-   773c65c9dbb79e08899e1c66d33c3b8c3ceea5a37a78f810e5dbfd8305160dea  tsa_slow_1p08V_125C.lib
-   c35e0007be2028994036ca7bbe6af27378d109950b5cbc6379c800ee99f94e57  tsa_slow_1p08V_125C.spef
-   88c6c722f5c52af957674ba7d4c5955660c8b18704909d1d94e30ee4211bccb7  tsa_typ_1p20V_25C.lib
-   f31d67923dbce21527c49fabd8743e413fea6400ce73c036cf59c327f88f5637  tsa_typ_1p20V_25C.spef
+   fcf4ae8ed26a59c2e88b29b28bb1db5054f68c8b6430197c61e1e618502332c9  tsa_shift_fast_1p32V_m40C.lib
+   9444d42d23eed2b86643ed48b43d39d391681c9694c86a1cc4c4a3ccf3160ee3  tsa_shift_slow_1p08V_125C.lib
+   a961ad7eddafce74cb230b94323d4531e1a779ab1a1e5e3c739e026676ed490c  tsa_shift_typ_1p20V_25C.lib
+   2a4f9b7e2b09d897aabf60053ae309377434a34bc8f4125ddca33ca2c550c475  tsa_slow_1p08V_125C.lib
+   4c08fd0d322bfce2b1827966d0413d643b6fac18d5d26f16818c88d8461835bb  tsa_slow_1p08V_125C.spef
+   ab87f17f9c211003d66583dc24749cea53914f724c111629fb8e1b973c755dc4  tsa_typ_1p20V_25C.lib
+   f3bbb33c0cbbc5e964190f732a829625104fa97174e1aad95c14576bc4db2984  tsa_typ_1p20V_25C.spef
 
-Revision 1 (signoff-12):
+Revision 1 (signoff-14):
 
 .. code-block:: text
 
-   35d0d153fd71801a2cb9715a5bedd0bca2f30fb18c1053cb4a8ff2d2bb22d964  tsa.def
-   630aad8d8b38929a4555da4d4f611708b10b89951bd6f841472c6854668f0503  tsa.gds
-   cd5718185d8cd9281981b8e22ec15d285ed6e516c3da1149a9ecc6293b8082af  tsa.lef
-   de275ed510186440be0d55e656fa147a7dacd8acedd922eba57cde1fc67b13cb  tsa.odb
-   b776b892f3b12b2a130dbd0ce3ed5dde6d1beb157d3628d1805c3a0e9bed847b  tsa.v
-   9d3c6dc9a63feb0d0caf4ff23e7f0b702f8b1f1517535767661b7138e132a0cf  tsa_clock_latency.txt
-   8b5a6994f27468beffd2ce9783847a217adfd584fc78ad665d636403f777837a  tsa_fast_1p32V_m40C.lib
-   4eeb399de571a94ed9de348a485e569cef9d259afb61da8dd74c99bb433da5e6  tsa_fast_1p32V_m40C.spef
+   b1bb20f5985756bb65d95a17f43da630655ed62511cfa4a307960a4cdaae1398  tsa.def
+   86ac7db75ced65ef462c57672e35aa9873a847c6687c391e188b59bbf8215c5f  tsa.gds
+   c6e5b6c77973132f9ee59c63b50eccd7fbd99f721442b39b162227d478c79639  tsa.lef
+   07a5df9581ad7feae9b6d5054548fa27e5c9f6a81b6c1b863997ef2ce31b4544  tsa.odb
+   7f1ed451f88e148527375d776ce49e9c6e016df68da8e624e4c57661b69da497  tsa.v
+   4e6d76c7ebfe0e6c8009b7498719ed35d94e9a0b299e9ee5ad03c8cd41652390  tsa_clock_latency.txt
+   272fe38187c1e0cb2582c217d23efc14c73f37342d68f8dbec4e837fd2f46666  tsa_fast_1p32V_m40C.lib
+   539b7aaef9f595bb9155209df41a86deabf2ef28d3294b96f933a2cc51e57a67  tsa_fast_1p32V_m40C.spef
    a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
-   96ddb7dd3abe353ccb63f5b816507df2b5b74ae0d5cfbcff0d6c89ae916af025  tsa_physical.v
+   4973b08c5fe976836fe841b2e3fc2793be0f142257b0a3412c71304f823137ec  tsa_physical.v
    ea32d29c3c66726cecca0f9bdfb6d91eb80f54262ecf9ff1bf8e52a49f0846a7  tsa_shift.sdc
-   b5599e1c2ee821d9caef97817aedfe16855960f13a4fd565d8167fdc50168d8c  tsa_shift_fast_1p32V_m40C.lib
-   9100eb55247e18a144a82bcd4a77101c68246b105f1d4ef45aeba6cd0665529c  tsa_shift_slow_1p08V_125C.lib
-   4797d07efa1c0c44c9ce0c4edf0211759951e61393815231d438ed0c7433d484  tsa_shift_typ_1p20V_25C.lib
-   7c38a7f4553db8c25fc6f7076176302b025d22cb8418abf4e33f0765ef17b616  tsa_slow_1p08V_125C.lib
-   35dad2e12ecce247e120a2b6b5595c6dba7c09a080388dcb1c5c2ff7716a33b4  tsa_slow_1p08V_125C.spef
-   721bb87dde1c5de701e40f25c0a39159f4c423f70056d143e0612a0c5bce262a  tsa_typ_1p20V_25C.lib
-   eabf87b4c8174a14ee945405647ea6b26cd7be1f3f663c79ac1eee749643b6d0  tsa_typ_1p20V_25C.spef
+   633805125042fee5828d39d85b34edc6cf2efc1ecd1cf59c9505bd3c6c6cc6b4  tsa_shift_fast_1p32V_m40C.lib
+   5d7b4fa624634b2965eb4d3c145f39424f5edc74ee463cd0c64654f05e271429  tsa_shift_slow_1p08V_125C.lib
+   d97953e0828dccdbd5c5e4cdd1a1313743f15a0db74d66ebcbe3fe38bde1ea1e  tsa_shift_typ_1p20V_25C.lib
+   4fba4bf36fa65eefa56277569bf5ee21ea811f8b489f09232061c0f8e58b354c  tsa_slow_1p08V_125C.lib
+   e55f147e34ae16544fbefd727d35e93664e075ce4fd76d766207a2e06dcf397f  tsa_slow_1p08V_125C.spef
+   a6158295a762573feda7da61f5a0c497901b19a27ddd64cf5f5a2dabf710544a  tsa_typ_1p20V_25C.lib
+   f1cadca3549ba31f405d88c21a0eece5f02e853adf0e8e99da0cd72ad6f715e1  tsa_typ_1p20V_25C.spef
 
-Revision 2 (signoff-12):
+Revision 2 (signoff-14):
 
 .. code-block:: text
 
-   f10e2c2dc5a998dadbda2a5c3d2dcae67e9520e2ef664fa5da07835dd4faa471  tsa.def
-   ca928b828dc536198a098ccca7ef2ad966c2d706f887a73c5c78fc654384e6a9  tsa.gds
-   cd5718185d8cd9281981b8e22ec15d285ed6e516c3da1149a9ecc6293b8082af  tsa.lef
-   7d716a30a1c1950ce411a21a52cc7d152fad7ec562412a8d5ae78cee782de510  tsa.odb
-   755b51f1d41c08f31d38bf754918241331fc1ba188918b936d5ece00c34868c9  tsa.v
-   575400cfe085cd1c326bd89f64b59bf810d525196ace532c635ad923d09157f1  tsa_clock_latency.txt
-   dccbbec01b8adf30f1f9a3b39f1c46051387742b9a7d79825b2bb8b91ee4116e  tsa_fast_1p32V_m40C.lib
-   87e197b38e19411631518ec01048ac8a2ff23f8d8fabd7473ee978ac1da08e32  tsa_fast_1p32V_m40C.spef
+   78a60b9deb47c02aed6e1dd9b03b58b24604b796fa376368ea252eca638e05ca  tsa.def
+   d9320dedfc84280120c4c1d41edec2b1f5d22733c4828b0d9b2d927b0e4a9d55  tsa.gds
+   c6e5b6c77973132f9ee59c63b50eccd7fbd99f721442b39b162227d478c79639  tsa.lef
+   5dcdeeec1ece9bb8e3ed17186b1614d829cb4f0d2ee39e2a746f3fa2ec24572b  tsa.odb
+   5b2a6fe47de15eb9cad592ea7ae844c1990a06d51ec8e2c6f1a61ea6144eba71  tsa.v
+   271d5c42e1d1d8020b07daf29c3400380071cc876e31d42379d10e514b932a16  tsa_clock_latency.txt
+   048d1e98b699dcfd5efe8710c9b7071e7c9f806614a8a40d9b5ace2e12945889  tsa_fast_1p32V_m40C.lib
+   ec73d4e42a25d59048a082ed3af6d0905b4f093e9004c39080c6a024ecc61956  tsa_fast_1p32V_m40C.spef
    a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
-   e6dc2c85fdd2bf47acc5568261b83d892e4d3e6bff5949c28e776af75de8097c  tsa_physical.v
+   e614032d3f53f18a7d32dd411cb13da4924f03b16c536c6f3947a06d3942633d  tsa_physical.v
    ea32d29c3c66726cecca0f9bdfb6d91eb80f54262ecf9ff1bf8e52a49f0846a7  tsa_shift.sdc
-   087e3271273f8cb71c9fc117f7df741e8cb3db6918d553011202f884bf38cd9f  tsa_shift_fast_1p32V_m40C.lib
-   90757a2de4b7bc154a1d9744e29bb098c14ea678dc08f0d292a9d65d6c321935  tsa_shift_slow_1p08V_125C.lib
-   3c6ad8edbac0083db072513b8d8d4f4299eca03ce7717b5fd9b38d1493275121  tsa_shift_typ_1p20V_25C.lib
-   d3b2b900e667a8c37d3cf7a6624b95535da41831e11e0ea16121a2c748016f40  tsa_slow_1p08V_125C.lib
-   803ef420fb5e27df0608e612acb6918fde1b7ad54e04a91b4eb76ce28e4ad479  tsa_slow_1p08V_125C.spef
-   368e3b45060b39b2fc0f524145d24275e102a6da9873825965e2910721f3112d  tsa_typ_1p20V_25C.lib
-   4ee02c9045bab0a60f2a13c7608000c26816355340ca44db48cdf5948b570ebf  tsa_typ_1p20V_25C.spef
+   f8c4f1b954feaf7c105fdd5901d96a09c0ab8c5136bbbc8edaa39dac142cd9c1  tsa_shift_fast_1p32V_m40C.lib
+   21b8afb15bea0441f0273d87a3ace054c10ad16e541144dc96e0016fb8da68b8  tsa_shift_slow_1p08V_125C.lib
+   8e30fdb214b7b94b08070f1106e77932f3f2a551c0a12220b3f0ffe69418a0fe  tsa_shift_typ_1p20V_25C.lib
+   868d27cfe13a20b6b4669148158abcbd20d9f84bba445592897541cec8c9c912  tsa_slow_1p08V_125C.lib
+   9af898fa23d85400b3438846ab5837d70be841f188e3d1ffb9111648ea1f80d5  tsa_slow_1p08V_125C.spef
+   38452497d1e8041c15bae4e33f8601c1d723503830c70682e1656e147c7fc5de  tsa_typ_1p20V_25C.lib
+   dfadf06c9623da9d94628316246a492aab6af3df62de1cfe033f197cc8496f6a  tsa_typ_1p20V_25C.spef
 
-Revision 3 (signoff-12):
+Revision 3 (signoff-14):
 
 .. code-block:: text
 
-   3c421f1469046c5f1158ad01736ddb5751f0d242cd5883e60f22d4043d8b7d59  tsa.def
-   51db710a9bbdbf5b85da2438addf9b0df04d6b0f35df786be0f9b59839d63806  tsa.gds
-   cd5718185d8cd9281981b8e22ec15d285ed6e516c3da1149a9ecc6293b8082af  tsa.lef
-   d289c0cf80ea4b9f5b91ab55e120c1aba953da00da8bf2a462fb8c01176dadcc  tsa.odb
-   420d428f226280af7aaeaa50f735aeeb195ef2ab1ce3a2da7bff5fff6be17192  tsa.v
-   4a20b472196b961350968378b96edfb5eaf948df47a19e426fb7aa01287dcf03  tsa_clock_latency.txt
-   0ea3586e762f11da46cbfcca110049a6946a3a5cdb3b21ea70f804e0d7ccce82  tsa_fast_1p32V_m40C.lib
-   1eaa5cb58b0ed8269b69d91fbe9967500efe7db1b1809481ca55ef75de241632  tsa_fast_1p32V_m40C.spef
+   18c763b0d78cdf87d30e83e4dc8ba28314f000ac04deadea6cec8932a9a144cc  tsa.def
+   47cec313463d59ad745392518725163614cc997912b1bc4f95436aca8a50bcea  tsa.gds
+   c6e5b6c77973132f9ee59c63b50eccd7fbd99f721442b39b162227d478c79639  tsa.lef
+   c7829715c8daf1eebf46c7e5fb46f2ea0749da19058fbda440c173e6fc17638c  tsa.odb
+   26e0c9516631e268261463b7bfcca49d74de86fe06be7d97f67ca6e3f1a89eeb  tsa.v
+   b6de4070f2fb96a5c50a035deb1f5a6de6fb3f6123d1b5b985d78481ba1d1763  tsa_clock_latency.txt
+   07bf9db609fb2c065ba625eabdfcf9121ac4a8367a5da356bd00d96a19b8c62f  tsa_fast_1p32V_m40C.lib
+   7bf1ef6f2f9d13e6c819d6290762bfffa6fcb8ee4a1c82234c0a2357907964c2  tsa_fast_1p32V_m40C.spef
    a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
-   0284eb1bd737bdb73523be5b39102c304abc8d08c13765cbf441d7147b2d6e88  tsa_physical.v
+   aa088777e16cc074cee306fad97d20c1501d86869c1a35794d98c4857cdc3d9a  tsa_physical.v
    ea32d29c3c66726cecca0f9bdfb6d91eb80f54262ecf9ff1bf8e52a49f0846a7  tsa_shift.sdc
-   df09adb0411eab7b610e1811f98249f4d4c1791d24cfa5f21356d11d22c9b965  tsa_shift_fast_1p32V_m40C.lib
-   f7daa8fa94a8377d2284703faf324aceadb88198e9dacfbd45d1a8c7a9c65812  tsa_shift_slow_1p08V_125C.lib
-   9962a7f4344f23513ef9e6633471d95084e15e2e4e6ed451069b1cb667483302  tsa_shift_typ_1p20V_25C.lib
-   4580c8800b74e012cc9383ee95f25cd639c5a98e4bbe2c9bf3ca30eb885e8fc6  tsa_slow_1p08V_125C.lib
-   7ea877401b58a113e763814b30ed8fe91045033d48c8833a4186ab03549dafc1  tsa_slow_1p08V_125C.spef
-   628718f2688056d9814acfd03e2e9ce0fd8e3c16400fb447c5e185dd3d7d362c  tsa_typ_1p20V_25C.lib
-   ff62c3d3743a19a52065cbb59933464ee1f6dbd2881d068ee2fc662a83651060  tsa_typ_1p20V_25C.spef
+   8fc4e751922a919cfe3115fe4f75b5136477590876da7ff42b12cb24c76b5889  tsa_shift_fast_1p32V_m40C.lib
+   b070f9eebec242e04cd0155a188b0abe29920b154f5c402cbf435314e199d8b1  tsa_shift_slow_1p08V_125C.lib
+   eda1ea0ee9c2657a8d1e2c9b866442ce39628d0a7f2000fc40412b6f5ba251c7  tsa_shift_typ_1p20V_25C.lib
+   3480eba216e64f5d23192ace8a455ba43e7475a7eb6764ebeaaf393c577b6478  tsa_slow_1p08V_125C.lib
+   bc04a1a0d44a24455caf9942951fbd8fc0acdb6b329347cc7710c6ec3a395978  tsa_slow_1p08V_125C.spef
+   40d6a53e3b2fedbe4f4842df7cfa7f59b76e3e4517160538a7ebd3bd2d5fbb2c  tsa_typ_1p20V_25C.lib
+   c41166b5464f301e50053afd97581c89b724c7dd34f8ce720a62287ea2a163bb  tsa_typ_1p20V_25C.spef
 
-143 MHz grade (its sign-off run signoff-6, views made on that clean build):
+143 MHz grade (signoff-14):
 
 .. code-block:: text
 
-   247eaa8044c13a060c263a713b9e4f77d8da2bf2e359b958bb65ff50f9c53e5f  tsa.def
-   3a6d02427328478c81a927576bd65146ff76651e7df3110ff69b4d9000e7823a  tsa.gds
-   ac139fee28a72ca2f503cb5b9004d04db14cdf41b02b3257a1d0c0f6ce46c0cc  tsa.lef
-   cd61074df5c6fbcf8239a1e79d72f624580c618d45064950e9a708d2e068952a  tsa.odb
-   7adc66246585114269aad8252c42d29651c793a5b834a1acb89644494f50a674  tsa.v
+   1fad51e9732f3eb5809377e2ff954d00968a031dc8834098101e26827a68b6e1  tsa.def
+   467174c3801397b3da5a448b13c9201762924325f3a3563b895feb7579be14a1  tsa.gds
+   9ef37dbe643690185a28d1fab0fcc4c607f9fcb4aacb9b336961a8bcb29748f4  tsa.lef
+   c2b41b1da3929983f0242b880fb88796e27b20d6c54adf0c501353f537b8db42  tsa.odb
+   280048bca1d25c88eef137b185ccaf5f4a4a5bde0891cb0b014c18fffa961591  tsa.v
    85a3fa3e1991d9ce7b04fcc9814ff07f768ca8a72e74a070b09c7aadecc86116  tsa_143_func.sdc
    7d11171a57b800d637f97525b6cd0937a099f4d757c765677b3e711078691837  tsa_143_shift.sdc
-   f9504b58d47ba6edfbe921e093d77fbc9664704c8c7719cbbe3a4819b34b7998  tsa_clock_latency.txt
-   a0bcb589e2eeab8388cd4184cbf3a539c14244bd4bb39de8eb775cae9727000c  tsa_fast_1p32V_m40C.lib
-   00b6449a5f2bbb14c256f40dfb9557b6821476b9fc610875b40728622c55ab55  tsa_fast_1p32V_m40C.spef
-   625368a16e975200c1ba56d92e6f0b548365c189288bdb245a50eef26d22cbca  tsa_physical.v
-   7d9a2e12a7b7650cd25d59da84d0688a3bb33f1624d528d24077087772d016be  tsa_shift_fast_1p32V_m40C.lib
-   9c726e386c092f4ed85ce772ec3d99ecb2f6a474237c188166192a1445cd5b9d  tsa_shift_slow_1p08V_125C.lib
-   36792067a3b20854728030872aa10cd04fec1bb7dc5c943390e3dbea13107b2e  tsa_shift_typ_1p20V_25C.lib
-   05d67b45fef72a1752a79c31a95b828e1b4d314fe0bdc1be82c6a21ff0120330  tsa_slow_1p08V_125C.lib
-   15a4004161fae7f2d8dd47de87401d728a1861ce4493c164550a294d63d67e6a  tsa_slow_1p08V_125C.spef
-   db3a7c5d6fcbfd33b64570513cccbf82ccc46b2dc1ec4f0ffbcd23edb98d3ccb  tsa_typ_1p20V_25C.lib
-   d089e01d1e47b80c511d00fb7ecd99128822e6421705ee1b9c15a48da0290631  tsa_typ_1p20V_25C.spef
+   98b12b4f22ccc39574f95a28a57fa9c03c88961fd14174f6d882a896a8951283  tsa_clock_latency.txt
+   ba39ef743581fdcd3b2dea18cf2a631b681bd2382f0a88ea25d55c05a5a76d9a  tsa_fast_1p32V_m40C.lib
+   30c97a53197b4a0309f5531c3697c3376ee93ef69a243f9b2ba2b4bd59b3679f  tsa_fast_1p32V_m40C.spef
+   f3427ba964aa24c6710701b228571ebe6461a898083d3a2dce1c14735acd31dd  tsa_physical.v
+   545641ffc386a76eba58ae466ecf651d4d701b9fc7344257374e0fdda28155a6  tsa_shift_fast_1p32V_m40C.lib
+   3b9294eee718354f10014a8fc15fd81b3c08c734451ca33a68d96e2546ff7e2e  tsa_shift_slow_1p08V_125C.lib
+   42b20a412f076252531186002e8451349e9b2b7ce55ae1357f0d3d0bbe2c36aa  tsa_shift_typ_1p20V_25C.lib
+   d134f5d3a24e0dfc8fb8e93d39f3dc80988d2710e25e044c87848c946129c3f5  tsa_slow_1p08V_125C.lib
+   4c01261eae3e965dae89b05eebb8eac92a7a285a16f1384374eebff8a3a4df6b  tsa_slow_1p08V_125C.spef
+   713721bd6be06f117bd7ebff662ef8b8b1f93b00140d55a80d38abb3f8225a01  tsa_typ_1p20V_25C.lib
+   218b33b909cfce09649c4e23c857c549256941588faf719b5bac9cf04ecd7f85  tsa_typ_1p20V_25C.spef
 
-Low-power build (signoff-12):
-
-.. code-block:: text
-
-   11da60dcb5afd0bbcb77712e64edc0770102537062a3392bc6715864285aa9c3  tsa.def
-   dc2863f8c51a822f80f24f79e117bbb0b8825fb86e6d5fc918a978048c0311c9  tsa.gds
-   80e796c2d7230daa6101f2130f18a468f5e2d742d764f7d57c029c63f47aeea9  tsa.lef
-   d17f6e678bee19e381555f51119a98cb2f4565c26f33c6c8860bafa11a6ab61b  tsa.odb
-   5a860f0c55433ea03f2c8c21234ba792e5d7e671d986aeb7c8e2a18e44c952a5  tsa.v
-   aa4bcb4efa6537939ea25540f5d73c0d03c458d27a99b5317b06fb82806345e5  tsa_clock_latency.txt
-   481d4960151d0916e00ab40587956d20b0933d849ed861330ffdb437152a2b06  tsa_fast_1p32V_m40C.lib
-   02b9ccd853d40b1a3992342a0af1362bc24f62327128768c7abddc95d7a49086  tsa_fast_1p32V_m40C.spef
-   a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
-   8eacc2ace5ad53f1707ce3091514040d74312ac7868a68ac20ffada44b347598  tsa_physical.v
-   ea32d29c3c66726cecca0f9bdfb6d91eb80f54262ecf9ff1bf8e52a49f0846a7  tsa_shift.sdc
-   6d608a19ec39d39c216b35dc41b1a0848b0b91233b67a523bea9e823ccc8cfdd  tsa_shift_fast_1p32V_m40C.lib
-   d926634065d7da7d6a293dc1f7fb5cb680f8e95b934065b2d5478525aa22d701  tsa_shift_slow_1p08V_125C.lib
-   47010137ee214fa708180b6f16ce6bafe5b3af6637b665da9a82d3af96ba1b4c  tsa_shift_typ_1p20V_25C.lib
-   ece49b29124e54f6576c2ff8705daea4f97a789c06cf21d887bbb68ed848d5e2  tsa_slow_1p08V_125C.lib
-   112d7eaac7e9e8cfda9a9b70135b3f39d10973df2f8c2dc519891c407293e4c9  tsa_slow_1p08V_125C.spef
-   8eadb159f6aba1e29fa439100f0445d311f3af176bb05413744970185432a275  tsa_typ_1p20V_25C.lib
-   d81475cec98b668b905db8f3fbd7d2ed216bff6e0e236fef4e3a51594178ac10  tsa_typ_1p20V_25C.spef
-
-Compact derivative (signoff-12):
+Low-power build (signoff-14):
 
 .. code-block:: text
 
-   9eae4abe0d4c7a068f1d98d5c217b9c3e708ebdb2815901ddb58caad86ed4e81  tsa.def
-   0757cab3e945e5bc63c3aeed1b4143f9fc2fae2d085e1608c0a40002f585c9d8  tsa.gds
-   9d9e00e5a3d52cda42b19c90016ed4fdbc186e5c51931ffcfb826a88a40fc469  tsa.lef
-   e0cb8e172bfd3e28ad7e083458f324c79bee5e2c8a8939d0c358658ebf15f221  tsa.odb
-   e1b4384a5b556a2b858c4ead7f8ecec7ffb8b907605ae1cec16c842e0b9410ca  tsa.v
-   99dab1edc81eb78f75990f699ca0ad3b51884671efd91a5e897139e7152d0ca7  tsa_clock_latency.txt
-   77ca5057ee2e6018d83018c85ea21ee408a2a775054b38a2f52ff9a02879e49d  tsa_fast_1p32V_m40C.lib
-   d836131449997445d705a7b09d6540936c005beb6d300c216c7ec07b21a00f5f  tsa_fast_1p32V_m40C.spef
+   65e6fb15bc719536decba387aac915babe688b9108a103650f8ebaddf63d4103  tsa.def
+   60ca2ec9d9249a5f2e6b672d3561f24f8c22e8a0066d6e34b134fcd009cca82c  tsa.gds
+   04fb3d9f864f587bd03373d3633aba865250b1e21803931261f74edc89fd6ac0  tsa.lef
+   82c2cbaa1e6d9f42eb03b15ece84b1a891ffc6aff1a479ab842dda84554f8250  tsa.odb
+   61c35067a9ea39e6fabeaf9efc505d3e512add5768c0c4173745ff86dda3a8c1  tsa.v
+   cdac8c7c8d3f9161780d204ac4c7f10cede7a783c241a9a178f454d912890ed6  tsa_clock_latency.txt
+   6d9c606c4b366ecb187dc14e4d856eadeed976c4111433534fa4a2b563c48cdb  tsa_fast_1p32V_m40C.lib
+   cff95f241e9e96b37d1f20c180b2ed5c97349ff0b0a0c6eb63a7cca21f6c64d3  tsa_fast_1p32V_m40C.spef
    a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
-   2fee99f6dcd2667f5e6009b1414eb49e43eba9b87421e4478edc8c84d4edc2e0  tsa_physical.v
+   17128f3cee72803f183e9d2b422c79c9e3c2a823a3833dbf9b3420e4499fb8b0  tsa_physical.v
    ea32d29c3c66726cecca0f9bdfb6d91eb80f54262ecf9ff1bf8e52a49f0846a7  tsa_shift.sdc
-   e5ad93ae8bae2a662bd66f10797d301c629980d6a26e3773dd46110e1197b0ef  tsa_shift_fast_1p32V_m40C.lib
-   15412723ef1b360f96bf48de32702c30333f505ae6bc0b4337c13ac4ad52569f  tsa_shift_slow_1p08V_125C.lib
-   9acfe1db1873b368d01b75c2af74471f20d7f6c7bcee1912ce63e291977524be  tsa_shift_typ_1p20V_25C.lib
-   36f9dacbebddb77ea4e5bc4283c1ee718b541fef92caaeddd020e9c8e32c5b49  tsa_slow_1p08V_125C.lib
-   cfd69b20f5a539f849a820879c724ab71fe88eb68c79f3b863bfc3293a836e51  tsa_slow_1p08V_125C.spef
-   c587a627691a1b801c1fa53ff5eea28a5124e7c890e9790058c6fb1be618bfde  tsa_typ_1p20V_25C.lib
-   b5529064cda65592a4757671fe21559faf0fe7013dbd3a1a8ad694a81c261c05  tsa_typ_1p20V_25C.spef
+   2b7a0d80a7441b9a36d7ab3f36f168a54a80a065f15524adb075dd53cde1b64b  tsa_shift_fast_1p32V_m40C.lib
+   ebb93419e31e853a5b92ec73700b73f48b2fe821d03f2d6f2d81a5724127e70f  tsa_shift_slow_1p08V_125C.lib
+   a1924e263e191a8db62220fc08698fe07f06c0e1913308cf37a805d4d10101e7  tsa_shift_typ_1p20V_25C.lib
+   ec3fbd2d408ef7ca981dd3955c3b0550e80ef063fc1856ce7d953e6cc03ba607  tsa_slow_1p08V_125C.lib
+   2c3e2a03cae0f5446fcd63b1e49aec29a65c702cacec51b0f3c70a0a8cda7ce7  tsa_slow_1p08V_125C.spef
+   a446ee96d4bb75819b40f908203e5df83a1edad46ac79cc3eab041737bda29f4  tsa_typ_1p20V_25C.lib
+   1e343e035c0e9c8242a2fd1a4108f74e245246bc219250e043b24ea61f600830  tsa_typ_1p20V_25C.spef
+
+Compact derivative (signoff-14):
+
+.. code-block:: text
+
+   9a8f0b207b2b17a62b4eaca05e518d4fceaec5fa1080b4bb80798134bdfe5358  tsa.def
+   d8c274c74ce46076a38bf3235ad57a7737a9013be021a77474414b6524c57430  tsa.gds
+   42dbd031d031a6352781fe0195c9c4e65cf463b0d3c4c01782127c708c5fdf9b  tsa.lef
+   80f83703ebf1f435644eda66f439a9ae793416ee6e57ce0448a005c44d67a6cd  tsa.odb
+   abfb704530a50b194cfd607e5b05128517a5ac1ba9d8e8a38fa00eb5e46edd1e  tsa.v
+   be71564a9e73f88c6d7748521da9f7a68020c52887484273906d40c575f7148e  tsa_clock_latency.txt
+   82068cb31457f4f65058dcc055e9f2720c72d1b307a0a2feadba414d6f80ad0b  tsa_fast_1p32V_m40C.lib
+   25575e6a063f82213e8d48cd6625505897495648a944ddec43edd96c39221957  tsa_fast_1p32V_m40C.spef
+   a89e36e3a9ee277931df65c1ec63a1bbf8d25da9a40719ac7985ec91683a8a0a  tsa_func.sdc
+   f1b04573783f9814f52d13f2a654fba7e5c500f4ecc9f4a19db7c95f715fc90f  tsa_physical.v
+   ea32d29c3c66726cecca0f9bdfb6d91eb80f54262ecf9ff1bf8e52a49f0846a7  tsa_shift.sdc
+   487bfcf14d43e4aa0713948de02ab534566ee068461b7538c8a925ca8babf561  tsa_shift_fast_1p32V_m40C.lib
+   595cd5a15ef35b7c384a0f16615250aea2cd73c9f07f63603f5d272c2ff0025b  tsa_shift_slow_1p08V_125C.lib
+   7b6d4b7727bd7143aceef30cafa2da191b80f44717e0cd639de9d127c1f4e84d  tsa_shift_typ_1p20V_25C.lib
+   443bdad5acdb4fec52d9a6b8e81a562cb48c2ab0bf8ee19c4a139887d19933c5  tsa_slow_1p08V_125C.lib
+   232118761fe2f2c46066f823400f4b9232e4791853e1e5e45519afadf479da6f  tsa_slow_1p08V_125C.spef
+   2259226773279043c90d824cbe6dbaf83f1308bdfb9281fb76887eab9afc92bf  tsa_typ_1p20V_25C.lib
+   407c60b4b6e5511e93521338c85b7dc3a6cd3d3bdec79dc961bdb6def881bfff  tsa_typ_1p20V_25C.spef
