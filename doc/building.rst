@@ -122,7 +122,6 @@ synthesis, placement, floorplan check and early sign-off, the low-power
 build's bench, coverage and mutants with its extra case, synthesis,
 placement, floorplan check, gate enable timing and early sign-off, and the
 compact derivative's synthesis, placement, floorplan check with its failure
-cases and early sign-off. It passed in 34 minutes on a clean clone of
-33e512a with an empty home (``CI PASS``), beside two sign-off runs; the
-commits after 33e512a change documents, hand-off files and listings, which
-CI does not run.
+cases and early sign-off. It passed in 30 minutes on a clean clone of
+1bef0a0 with an empty home (``CI PASS``); the commits after 1bef0a0
+change documents alone.
