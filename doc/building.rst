@@ -116,12 +116,13 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` is what CI runs: the bench, coverage and mutants under the
-sign-off command, the three revisions' benches, the flow through placement
+sign-off command, the three revisions' benches, the reference model's unit
+tests, the flow through placement
 with its checks, equivalence and the early sign-off, the grade's
 synthesis, placement, floorplan check and early sign-off, the low-power
 build's bench, coverage and mutants with its extra case, synthesis,
 placement, floorplan check, gate enable timing and early sign-off, and the
 compact derivative's synthesis, placement, floorplan check with its failure
-cases and early sign-off. It passed in 30 minutes on a clean clone of
-1bef0a0 with an empty home (``CI PASS``); the commits after 1bef0a0
+cases and early sign-off. It passed in 26 minutes on a clean clone of
+57b72c6 with an empty home (``CI PASS``); the commits after 57b72c6
 change documents alone.

@@ -277,7 +277,9 @@ seven findings that the table keeps.
        along their pin edges by script, the plan's densities follow the
        placements of run compact-1, and a density check holds each region
        and every 100 um bin.
-     - ``check-density`` on the final layout
+     - ``check-density`` on the final layout; on the layout of signoff-14
+       it is open with the listed ``density_compact`` items (three east
+       channels, the band's east part and 34 bins)
    * - C3
      - The event pins' 66 nets and the section logic would cross the mouth
        of the east column's middle channel, taking 89% of its horizontal
