@@ -27,8 +27,8 @@ proc port_budget {clock direction delay ports} {
   set_${direction}_delay {*}$clock -min 0.0 $ports
 }
 
-# a scan port takes the clock of the chain behind it, through the port's buffers and hold delay cells, and clk
-# until the chains are stitched
+# a scan port takes the clock of the chain behind it, through any cell of one input and one output that
+# port buffering or hold repair puts ahead of the chain, and clk until the chains are stitched
 proc chain_clock {port direction} {
   set apb_registers [lmap cell [all_registers -clock pclk -cells] {get_full_name $cell}]
   set side [expr {$direction eq "input" ? "input" : "output"}]
@@ -40,7 +40,8 @@ proc chain_clock {port direction} {
       if {[get_full_name $cell] in $apb_registers} {
         return pclk
       }
-      if {[regexp {^sg13g2_(buf|inv|dlygate\w*)_} [get_property $cell ref_name]]} {
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+      if {[llength $inputs] == 1 && [llength [get_pins -of_objects $cell -filter "direction == output"]] == 1} {
         set through [expr {$side eq "input" ? "output" : "input"}]
         lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == $through"]]
       }
