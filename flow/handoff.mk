@@ -45,6 +45,9 @@ handoff_mode_func =
 handoff_mode_shift = shift_
 handoff_model = $(HANDOFF_HOME)/$(1)/$(DESIGN)_$(handoff_mode_$(2))$(3).lib
 
+# the kit's cells and memories, whose pin directions the scan clock check reads
+handoff_cell_lefs = $(addprefix --lef ,$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(wildcard $(PLATFORM_DIR)/lef/RM_IHPSG13_*.lef))
+
 handoff_compare = (cmp -s $(1) $(2) || \
   (diff -u $(1) $(2) | head -20; echo "FAIL  $(1) differs from what flow/handoff_text.tcl writes"; exit 1))
 
@@ -82,7 +85,8 @@ handoff-text $(addprefix handoff-text-,$(HANDOFF_GRADES)):
 	@echo "PASS  $(call handoff_text,$(handoff_text_revision)) as generated"
 
 # a pin order with two pins swapped must fail the comparison, an abstract without a pin or without the
-# TopMetal1 power pin must fail its check
+# TopMetal1 power pin must fail its check, and a scan input's functional budget on the wrong clock must fail
+# the scan clock check
 handoff-case: handoff-text handoff-base
 	mkdir -p $(HANDOFF_HOME)/cases
 	sed '6{h;d};7G' handoff/pin_order.txt > $(HANDOFF_HOME)/cases/pin_order.txt
@@ -94,6 +98,10 @@ handoff-case: handoff-text handoff-base
 	  > $(HANDOFF_HOME)/cases/broken_lef.log
 	grep "FAIL  .*pin scan_in\[0\] missing" $(HANDOFF_HOME)/cases/broken_lef.log
 	grep "FAIL  .*no power pin on TopMetal1" $(HANDOFF_HOME)/cases/broken_lef.log
+	sed '/^func   scan_in\[15:14\]/s/ pclk / clk  /' handoff/port_budgets.txt > $(HANDOFF_HOME)/cases/port_budgets.txt
+	! python3 scripts/check_scan_clocks.py $(HANDOFF_HOME)/base/$(DESIGN).def $(HANDOFF_HOME)/cases/port_budgets.txt \
+	  $(handoff_cell_lefs) > $(HANDOFF_HOME)/cases/scan_clocks.log
+	grep "FAIL  scan_in\[15\]: the func budget names clk, its chain runs on pclk" $(HANDOFF_HOME)/cases/scan_clocks.log
 
 # every view of one revision; logs and run-time copies stay beside the views, in their own folder
 $(addprefix handoff-,$(handoff_all)): handoff-%:
@@ -106,6 +114,8 @@ $(addprefix handoff-,$(handoff_all)): handoff-%:
 	ODB=$(HANDOFF_HOME)/$*/$(DESIGN).odb VIEWS=$(HANDOFF_HOME)/$* $(handoff_command) flow/handoff_views.tcl \
 	  > $(HANDOFF_HOME)/run/$*/views.log 2>&1 || (tail -20 $(HANDOFF_HOME)/run/$*/views.log; exit 1)
 	python3 scripts/check_lef.py $(HANDOFF_HOME)/$*/$(DESIGN).lef $(HANDOFF_HOME)/$*/$(DESIGN).def
+	python3 scripts/check_scan_clocks.py $(HANDOFF_HOME)/$*/$(DESIGN).def \
+	  $(call handoff_text_home,$*)/port_budgets.txt $(handoff_cell_lefs)
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(call handoff_signoff,$*)/parasitics/$(corner).spef \
 	  $(HANDOFF_HOME)/$*/$(DESIGN)_$(corner).spef &&) true
 	$(foreach mode,$(HANDOFF_MODES),grep -q '^set_driving_cell' $(call handoff_sdc,$*,$(mode)) && \
