@@ -170,6 +170,9 @@ class Netlist:
             for instance, pin in members:
                 if instance == "PIN":
                     raise ReadError(f"port {port} reaches port {pin}")
+                if "OUTPUT" not in self.pins(instance).values():
+                    # an antenna diode
+                    continue
                 if self.one_to_one(instance):
                     through = self.pin(instance, "OUTPUT" if direction == "input" else "INPUT")
                     todo.append(self.net_of.get((instance, through)))
