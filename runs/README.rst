@@ -405,3 +405,15 @@ this folder, under the run's name.
      - 0
      -
      - ``signoff-14.rst``
+   * - signoff-15
+     - c40c8ce (clean clone), hand-off 027732a
+     - whole sign-off run of each configuration under the mended scan chain
+       trace, from an empty build folder
+     - +0.370 / +0.370 / +0.369 / +0.368 / +0.103 / +0.557 / +0.249 (base,
+       revisions 1 to 3, grade, low-power, compact; sign-off)
+     - 0
+     - +0.066 / +0.066 / +0.066 / +0.066 / +0.034 / +0.047 / +0.081
+     - 0
+     - 0
+     -
+     - ``signoff-15.rst``

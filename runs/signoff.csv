@@ -34,7 +34,7 @@ tsa_compact,bench_verdict_latency,11
 tsa_compact,cell_area_um2,1.27112e+06
 tsa_compact,core_area_um2,4.35071e+06
 tsa_compact,die_area_um2,4.44224e+06
-tsa_compact,excepted_endpoints,28936
+tsa_compact,excepted_endpoints,28934
 tsa_compact,exceptions,16
 tsa_compact,hold_slack_ns,0.080945
 tsa_compact,max_delays_ns,8.51
