@@ -100,7 +100,9 @@ hours at ``-j2`` with 4 cores a run (signoff-8). With 7 cores a run
 (signoff-10, signoff-11), and ``make -j2 signoff`` of all six took 2 hours
 27 minutes (signoff-11). Three sign-off runs side by side ran out of memory
 on this 47 GiB machine during the kit's extra DRC rules (signoff-6,
-signoff-7), and two peaked at 35.4 GiB.
+signoff-7), and two peaked at 35.4 GiB. From an empty build folder every configuration's
+rule at ``-j2`` took 3 hours 47 minutes, a proof run again included
+(signoff-15).
 
 Netlist freeze
 --------------
@@ -124,5 +126,5 @@ build's bench, coverage and mutants with its extra case, synthesis,
 placement, floorplan check, gate enable timing and early sign-off, and the
 compact derivative's synthesis, placement, floorplan check with its failure
 cases and early sign-off. It passed in 26 minutes on a clean clone of
-57b72c6 with an empty home (``CI PASS``); the commits after 57b72c6
+027732a with an empty home (``CI PASS``); the commits after 027732a
 change documents alone.

@@ -31,15 +31,19 @@ once ``make signoff`` has run whole over all seven configurations with
   placer (mend-2).
 - Sign-off on the mended RTL: ``SIGNOFF PASS`` at every corner of both
   modes, setup +0.249 ns, hold +0.081 ns, static IR drop 0.086%, 17.18 mW
-  against at most 17.4 (signoff-14); the final netlist ``EQUIVALENT`` to
+  against at most 17.4 (signoff-15); the final netlist ``EQUIVALENT`` to
   its RTL; the own checks pass but for the listed cell density.
 - Hand-off views with the new outline, pins, pin order and port budgets,
-  models checked against flat timing on the layout of signoff-14, and
+  models checked against flat timing on the layout of signoff-15, and
   integration notes that give the top what changes.
-- Constraints: in the shift mode a scan port now takes its chain's clock
-  through hold delay cells too, as the grade's constraints already did, so
-  the hand-off copies of ``tsa_shift.sdc`` change for every configuration
-  that uses it.
+- Constraints: in both modes and in every configuration's constraints a
+  scan port takes its chain's clock through any cell of one input and one
+  output, its buffers and the hold repair's delay cells among them. Before,
+  the functional trace stopped at a delay cell, which gave the compact
+  derivative's ``scan_in[15]`` a ``clk`` budget and failed its functional
+  models. The hand-off copies of the mode constraints change for every
+  configuration, and ``make handoff`` now checks each scan port's budgets
+  against the clock of the chain behind it in the layout.
 - README: back to a block owner's hand-over; the release history moved
   here and the commands to ``doc/building.rst``.
 - RTL mends of every configuration: an access cut by ``presetn`` no
@@ -52,7 +56,7 @@ once ``make signoff`` has run whole over all seven configurations with
   word, so that no saturated count decides it (the word's PID 0 mark goes,
   and the absence scan takes PID 0 from the entry's key). Each has bench
   steps, and every configuration was laid out again (runs mend-1, mend-2)
-  and signed off (signoff-14).
+  and signed off (signoff-15).
 - Clock trees of every configuration meet their plan on the signed-off
   extraction; the density check now counts every placed cell but fill.
 
