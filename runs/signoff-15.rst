@@ -27,10 +27,11 @@ scan clock check) on that build folder, each configuration's
 ``make handoff-text-NAME handoff-models-NAME`` as its sign-off finished,
 and ``make handoff-case`` with the model check cases on the base.
 
-The make stopped at 02:16 with revision 1's sign-off running: the grade's
-proof against revision 3's RTL used its whole budget of 1,800 s wall time
-and left 17 compare points undecided (``INCONCLUSIVE``, exit 2), while two
-sign-off runs, the hand-off of the base and a CI run shared the machine.
+At 02:16 the grade's proof against revision 3's RTL used its whole budget
+of 1,800 s wall time and left 17 compare points undecided
+(``INCONCLUSIVE``, exit 2), while two sign-off runs, the hand-off of the
+base and a CI run shared the machine. The make let revision 1's sign-off
+finish and stopped.
 It had taken 193 to 291 s before. Run again beside revision 1's sign-off
 alone (``make g143-rev3-eqcheck``, 02:27 to 02:47) it ended
 ``EQUIVALENT``. That was the last step of the grade's rule, and a second
@@ -117,10 +118,12 @@ Hand-off
 The compact derivative's functional models now agree with flat timing
 within 3.2 ps at every corner (``apb_paddr[8]`` setup, fast corner), as its
 shift models do. Against signoff-14 its abstract, netlists, DEF, database
-and every timing model have the same sums; the two constraint copies carry
-the mend. The views of the other six configurations have the same
-sums but for the constraint copies, GDS and SPEF as well, and their model
-checks pass with the worst figures of signoff-14.
+and every timing model have the same sums, and the two constraint copies
+carry the mend. The GDS and SPEF sums differ: the GDS matches the freeze
+sums with its dates left out, and the SPEF, which carries the run's date,
+had no earlier copy to compare beyond its sum. The views of the other six
+configurations differ from signoff-14's in the same files alone, and their
+model checks pass with the worst figures of signoff-14.
 
 .. list-table:: The scan clock check
    :header-rows: 1
